@@ -1,0 +1,29 @@
+// ============================================================================
+// sync_2ff.sv : two-stage synchronizer for level signals
+// ============================================================================
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  // Both stages stay off the scan chains; the flow finds them by name
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_stage1 <= '0;
+      sync_stage2 <= '0;
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule

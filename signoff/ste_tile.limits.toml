@@ -1,0 +1,39 @@
+# ste_tile: one tracking tile of the ifakara-ste tracking domain (hardened partition)
+# Targets of the specification for the tile level. The tile has the modes func and shift;
+# in trk_off it is unpowered, so that mode exists at the block level only.
+
+kind = "block"
+kit = "asap7"
+cells = 52000                      # ceiling: twice the planned 26,000 cells of a tile
+
+[limits]
+ir_drop_pct = 0.5                  # tile share of 2.4% (3% at 1.25 x the peak workload)
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 1.0                 # crossings between clk_core and clk_ring
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "trk_off"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func", "trk_off"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "bench_node_cycles"       # FIGURE node_cycles: most cycles for one node, load included
+max = 6500
