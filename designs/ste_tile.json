@@ -1,0 +1,19 @@
+{
+  "top": "ste_tile",
+  "files": ["rtl/common/clock_gate.sv", "rtl/common/sync_2ff.sv", "rtl/common/sram_256x64.sv", "rtl/common/sram_64x256.sv", "rtl/tile/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": true}],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/ste_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ste_tile.sdc"]},
+  "goal": {"figure": "bench_node_cycles", "claimed": 6500},
+  "lineage": {"kind": "own", "documents": []}
+}

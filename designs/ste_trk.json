@@ -1,0 +1,19 @@
+{
+  "top": "ste_trk",
+  "files": ["rtl/common/*.sv", "rtl/tile/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": "model/ste_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram_256x128", "ste_tile"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ste_trk_func.sdc"]},
+  "goal": {"figure": "bench_node_cycles", "claimed": 6500},
+  "lineage": {"kind": "own", "documents": ["An extension to JTAG for at-speed debug on a system"]}
+}

@@ -1,0 +1,45 @@
+# ==============================================================================
+# ste_trk.toml : sign-off configuration of the tracking domain
+# ==============================================================================
+include = "signoff/ste_trk.limits.toml"
+design  = "designs/ste_trk.json"
+
+[files]
+synth = "build/ste_trk/1_synth.v"
+def   = "build/ste_trk/final.def"
+gds   = "build/ste_trk/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/ste_trk.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "trk_off"
+sdc  = ["constraints/ste_trk.sdc"]
+vars = { SIGNOFF_MODE = "trk_off" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ste_trk.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "ste_tile"
+lef  = "build/ste_tile/views/ste_tile.lef"
+gds  = "build/ste_tile/final.gds"
+lib  = { slow = "build/ste_tile/views/ste_tile_slow.lib", typical = "build/ste_tile/views/ste_tile_typical.lib", fast = "build/ste_tile/views/ste_tile_fast.lib" }
