@@ -1,0 +1,781 @@
+.. ============================================================================
+.. interface.rst : ports, registers and protocols of the tracking domain
+.. ============================================================================
+
+=============================
+Tracking domain: interface
+=============================
+
+The tracking domain ``ste_trk`` follows up to 1,024 mesh nodes from one
+ultrasound volume to the next. Eight tracking tiles (``ste_tile``, instances
+``u_tile0`` to ``u_tile7``) each compute one node at a time. The top holds the
+dispatcher, the position tables, a 256-bit AXI4 manager, the register ring,
+the power sequencer, the clamps and the beam-bus pipeline. The tiles sit on the
+switched rail VDD_TRK and the top on VDD.
+
+This document gives what is seen at the ports and in the registers of both
+levels. The internal units and the derived budgets are in the specification.
+
+1. Conventions
+==============
+
+Two clocks enter the block, ``clk_core`` at 1.0 GHz and ``clk_ring`` at
+50 MHz, and they are asynchronous to each other. Every port named below
+belongs to one of them, as the port tables show. ``pwr_good`` and the scan
+pins are the exceptions.
+
+Both resets are active low. At the block, ``rst_core_n`` and ``rst_ring_n``
+assert asynchronously and are released through a two-stage synchronizer in
+their own clock, so the logic behind them leaves reset at the second rising
+edge of that clock after the pin rises. "Reset ends" below means that edge.
+At the tile, both resets are synchronous and come from top registers.
+
+A valid and ready pair follows the usual rule. A transfer takes place at every
+rising clock edge at which both are high. A sender that has raised valid keeps
+it high, with its payload unchanged, until the transfer. The two exceptions
+are the masks and resets of sections 9 and 10, after which the receiving side
+is reset too. Both ends of every tile port are registers, so a sender's hold
+and a receiver's capture take the other side's signal straight into the
+register input.
+
+Bit 0 is the least significant bit of every field. Positions are 16-bit
+unsigned fixed point with 5 fraction bits (11.5), so the stored value P is 32
+times the position in voxels. Axes are named r (range), a (azimuth) and e
+(elevation), and packed triples are {e, a, r} with r in the low bits.
+
+2. Block ports
+==============
+
+Clocks and resets enter on the south edge.
+
+=============== ===== ===== ========= ===== ==========================================
+Port            Dir   Width Clock     Reset Meaning
+=============== ===== ===== ========= ===== ==========================================
+``clk_core``    in    1     (clock)         Core clock, 1.0 GHz
+``clk_ring``    in    1     (clock)         Ring clock, 50 MHz, asynchronous to clk_core
+``rst_core_n``  in    1     clk_core        Core reset and AXI ARESETn, active low
+``rst_ring_n``  in    1     clk_ring        Ring reset, active low
+=============== ===== ===== ========= ===== ==========================================
+
+The AXI4 manager ports are on the north edge. All are in the ``clk_core``
+domain with 450 ps of input and output delay outside the block. The optional
+AXI4 signals (lock, cache, protection, quality of service, region, user) are
+not ports and are tied by the interconnect.
+
+================ ===== ===== ===== ==============================================
+Port             Dir   Width Reset Meaning
+================ ===== ===== ===== ==============================================
+``axi_awid``     out   4     0     Always 0
+``axi_awaddr``   out   32    0     Result byte address, section 6.3
+``axi_awlen``    out   8     0     Always 0 (one beat)
+``axi_awsize``   out   3     3     Always 3 (8 bytes)
+``axi_awburst``  out   2     1     Always INCR
+``axi_awvalid``  out   1     0     Write address valid
+``axi_awready``  in    1           Write address ready
+``axi_wdata``    out   256   0     Result entry in lane n mod 4, zero elsewhere
+``axi_wstrb``    out   32    0     0xFF shifted left by 8 (n mod 4)
+``axi_wlast``    out   1     0     1 with every beat
+``axi_wvalid``   out   1     0     Write data valid
+``axi_wready``   in    1           Write data ready
+``axi_bid``      in    4           Write response ID (always 0)
+``axi_bresp``    in    2           Write response, nonzero flags write_error
+``axi_bvalid``   in    1           Write response valid
+``axi_bready``   out   1     0     1 whenever the core is out of reset
+``axi_arid``     out   4     0     {kernel flag, tile} for tile reads, 0 for seeds
+``axi_araddr``   out   32    0     Byte address, 32-byte aligned
+``axi_arlen``    out   8     0     Beats minus 1, at most 15
+``axi_arsize``   out   3     5     Always 5 (32 bytes)
+``axi_arburst``  out   2     1     Always INCR
+``axi_arvalid``  out   1     0     Read address valid
+``axi_arready``  in    1           Read address ready
+``axi_rid``      in    4           Read data ID
+``axi_rdata``    in    256         Read data beat
+``axi_rresp``    in    2           Read response, nonzero flags a read error
+``axi_rlast``    in    1           Last beat of a burst
+``axi_rvalid``   in    1           Read data valid
+``axi_rready``   out   1     0     1 whenever the core is out of reset
+================ ===== ===== ===== ==============================================
+
+The beam bus from the beamformer to the scan converter crosses the block from
+the west edge to the east edge. It is passed through exactly two ``clk_core``
+registers with no reset and no enable, so ``beam_out`` equals ``beam_in``
+delayed by two cycles at all times, a core reset included. Input and output
+delays are 400 ps.
+
+================== ===== ===== ===== =========================================
+Port               Dir   Width Reset Meaning
+================== ===== ===== ===== =========================================
+``beam_in_data``   in    512         Beam data, west edge
+``beam_in_valid``  in    1           Beam valid, west edge
+``beam_in_side``   in    15          Beam sideband, west edge
+``beam_out_data``  out   512   none  beam_in_data two cycles earlier, east edge
+``beam_out_valid`` out   1     none  beam_in_valid two cycles earlier
+``beam_out_side``  out   15    none  beam_in_side two cycles earlier
+================== ===== ===== ===== =========================================
+
+The register ring and the power controls are on the south edge with 9 ns of
+input and output delay outside the block.
+
+================== ===== ===== ========= ===== ===================================
+Port               Dir   Width Clock     Reset Meaning
+================== ===== ===== ========= ===== ===================================
+``ring_in``        in    1     clk_ring        Serial data into top segment bit 0
+``ring_shift``     in    1     clk_ring        Shift the ring one bit
+``ring_capture``   in    1     clk_ring        Load the shift stages from capture values
+``ring_update``    in    1     clk_ring        Load the update stages from the shift stages
+``ring_out``       out   1     clk_ring  0     Last bit of the ring
+``pwr_good``       in    1     (async)         VDD_TRK in range, from the regulator
+``pwr_req``        out   1     clk_ring  0     1 asks the regulator for VDD_TRK
+================== ===== ===== ========= ===== ===================================
+
+``pwr_req`` is the power request bit of the top segment ORed with
+``scan_mode``, so VDD_TRK stays on through scan test.
+
+The scan pins are on the south edge. Shift runs at 100 MHz on every clock pin.
+
+=============== ===== ===== ============================================================
+Port            Dir   Width Meaning
+=============== ===== ===== ============================================================
+``scan_en``     in    1     Shift enable, also the test enable of every clock gate
+``scan_mode``   in    1     Test mode: reset synchronizers bypassed, clamps open, pwr_req 1
+``scan_in``     in    104   Bits 7..0 top chains, bits 8+12k+11..8+12k tile k chains
+``scan_out``    out   104   Same assignment, tile chains through their clamps
+=============== ===== ===== ============================================================
+
+3. Tile ports
+=============
+
+Every signal pin of ``ste_tile`` is on the edge that faces the spine, and
+every port is registered inside the tile. The tile outputs reach the top
+through the clamps of section 9, which force each of them to 0. The reset
+column gives the value while the tile's own reset is asserted.
+
+The clocks, resets and the node dispatch port come first.
+
+================= ===== ===== ========= ===== ==============================================
+Port              Dir   Width Clock     Reset Meaning
+================= ===== ===== ========= ===== ==============================================
+``clk_core``      in    1     (clock)         Core clock from the top's tile clock gate
+``clk_ring``      in    1     (clock)         Ring clock, not gated
+``rst_core_n``    in    1     clk_core        Synchronous core reset from the sequencer
+``rst_ring_n``    in    1     clk_ring        Synchronous ring reset from the top
+``node_valid``    in    1     clk_core        A node is offered
+``node_ready``    out   1     clk_core  0     The tile is idle and takes a node
+``node_seed``     in    48    clk_core        Seed position {e, a, r}, each 11.5
+================= ===== ===== ========= ===== ==============================================
+
+The read request and read data ports carry the node's load.
+
+================= ===== ===== ========= ===== ==============================================
+Port              Dir   Width Clock     Reset Meaning
+================= ===== ===== ========= ===== ==============================================
+``rdreq_valid``   out   1     clk_core  0     A read burst is requested
+``rdreq_ready``   in    1     clk_core        The top takes the request
+``rdreq_addr``    out   27    clk_core  0     Beat address, byte address bits 31..5
+``rdreq_len``     out   2     clk_core  0     Beats minus 1
+``rdreq_kernel``  out   1     clk_core  0     1 for a kernel burst, 0 for a region burst
+``rdreq_last``    out   1     clk_core  0     Last burst of the node's load
+``rd_valid``      in    1     clk_core        One beat, to be taken in this cycle
+``rd_data``       in    256   clk_core        Beat data
+``rd_kernel``     in    1     clk_core        The beat belongs to a kernel burst (ARID bit 3)
+``rd_err``        in    1     clk_core        The beat came with a nonzero RRESP
+================= ===== ===== ========= ===== ==============================================
+
+The result port and the configuration inputs follow. The configuration is
+held static by the top while a volume runs.
+
+================= ===== ===== ========= ===== ==============================================
+Port              Dir   Width Clock     Reset Meaning
+================= ===== ===== ========= ===== ==============================================
+``res_valid``     out   1     clk_core  0     A result is offered
+``res_ready``     in    1     clk_core        The top takes the result
+``res_entry``     out   64    clk_core  0     Result entry, section 5.2
+``cfg_cur_base``  in    27    clk_core        Beat address of the current volume
+``cfg_prev_base`` in    27    clk_core        Beat address of the previous volume
+``cfg_size_r``    in    11    clk_core        Range size in voxels
+``cfg_size_a``    in    11    clk_core        Azimuth size in voxels
+``cfg_size_e``    in    11    clk_core        Elevation size in voxels
+================= ===== ===== ========= ===== ==============================================
+
+The ring segment and the scan pins close the list. The ring controls are the
+block's own ring pins, buffered, so every segment acts on the same
+``clk_ring`` edge.
+
+================= ===== ===== ========= ===== ==============================================
+Port              Dir   Width Clock     Reset Meaning
+================= ===== ===== ========= ===== ==============================================
+``ring_in``       in    1     clk_ring        Serial data into segment bit 0
+``ring_shift``    in    1     clk_ring        Shift
+``ring_capture``  in    1     clk_ring        Capture
+``ring_update``   in    1     clk_ring        Update (the tile segment has no update stage)
+``ring_out``      out   1     clk_ring  0     Segment bit 31
+``scan_en``       in    1     (scan)          Shift enable
+``scan_mode``     in    1     (scan)          Test mode
+``scan_in``       in    12    (scan)          Chain inputs
+``scan_out``      out   12    (scan)    0     Chain outputs, tied to 0 in the RTL
+================= ===== ===== ========= ===== ==============================================
+
+The volume sizes must be multiples of 8 (r), 2 (a) and 2 (e), at least 32,
+32 and 16, and at most 2040, 2046 and 2046. The top refuses a start with other
+sizes, so a tile never sees them.
+
+4. Data in memory
+=================
+
+4.1 Volumes
+-----------
+
+A volume is stored as bricks of 8 r by 2 a by 2 e voxels, one 256-bit beat
+per brick, with the range brick fastest. Brick (rb, ab, eb) of a volume of
+size (size_r, size_a, size_e) at beat address B is at beat address::
+
+    B + (eb x size_a / 2 + ab) x size_r / 8 + rb
+
+Voxel (r, a, e) is byte r mod 8 + 8 (a mod 2) + 16 (e mod 2) of brick
+(r div 8, a div 2, e div 2). Byte 0 is in bits 7..0 of the beat. Voxels are
+unsigned 8-bit envelope samples.
+
+4.2 Seeds and results
+---------------------
+
+Seed entries are stored four to a beat. Entry n is in bits 64j + 63..64j of
+the beat at beat address seed_base + n div 4, with j = n mod 4. Result entry n
+is written to byte address 32 x result_base + 8n, so results use the same
+packing as seeds and a result area can serve as the seed area of a later seed
+load.
+
+5. Entries
+==========
+
+5.1 Result and seed entry
+-------------------------
+
+A result, a seed and a position table entry share one 64-bit format, given in
+the next table.
+
+======== ============ ============================================================
+Bits     Field        Meaning
+======== ============ ============================================================
+15..0    pos_r        Range position, unsigned 11.5
+31..16   pos_a        Azimuth position, unsigned 11.5
+47..32   pos_e        Elevation position, unsigned 11.5
+48       lost         The node is not tracked
+49       read_error   A beat of this node's load came with a nonzero RRESP
+50       flat_r       Range fit had a zero or negative denominator
+51       flat_a       Azimuth fit had a zero or negative denominator
+52       flat_e       Elevation fit had a zero or negative denominator
+53       edge_r       Range position saturated to the volume
+54       edge_a       Azimuth position saturated to the volume
+55       edge_e       Elevation position saturated to the volume
+63..56   best_sum     Bits 18..11 of the best sum after refinement
+======== ============ ============================================================
+
+A seed is dispatched to a tile only if lost is 0 and each position is below
+32 times the size of its axis. Any other seed is not dispatched. Its result is
+the seed entry itself with lost set, written by the top without a tile. Only
+the three positions of a dispatched seed reach the tile (``node_seed``), so
+the tile's result carries its own flags and best sum.
+
+5.2 Tile result
+---------------
+
+``res_entry`` has the format of 5.1. The tile always clears lost. It sets
+read_error when any beat of the node's load (kernel or region) arrived with
+``rd_err``, and it still completes the node with the data as received. The
+positions, flat and edge flags and best sum follow the numerics of the
+specification.
+
+5.3 Position table word
+-----------------------
+
+Node n is held in table macro n div 256, word n mod 256. Each 128-bit word
+holds both tables, as the next table shows.
+
+======== ============ ============================================================
+Bits     Field        Meaning
+======== ============ ============================================================
+63..0    table 0      Entry of node n in table 0
+127..64  table 1      Entry of node n in table 1
+======== ============ ============================================================
+
+A volume with parity v reads the seed of node n from table v and writes the
+whole word when the node is done, with the new entry in table 1 - v and the
+seed entry of the dispatch record in table v. A seed load writes each entry
+into both halves.
+
+6. AXI behaviour
+================
+
+6.1 Tile reads
+--------------
+
+Each read request accepted from tile k becomes one AXI read burst with
+``axi_arid`` = {rdreq_kernel, k}, ``axi_araddr`` = 32 x rdreq_addr,
+``axi_arlen`` = rdreq_len, ``axi_arsize`` = 5 and ``axi_arburst`` = INCR. A
+burst that would cross a 4 KB boundary is issued as two bursts with the same
+ID, the first ending at the boundary. Each of the two counts as one
+outstanding burst.
+
+Loads are served one tile at a time. The manager takes every request of one
+tile, from its first request up to and including the one with
+``rdreq_last``, before it takes any request of another tile. Tiles that wait
+are served in the order of their first request, and the lowest tile number
+first when two first requests arrive in one cycle. Within a load the requests
+are issued in the order the tile made them. The next tile's requests may be
+issued while read data of the previous load is still outstanding.
+
+The manager keeps at most 48 read bursts outstanding (issued and not yet
+ended by their last beat). It issues a burst whenever fewer are outstanding
+and a request waits, at most one per cycle. The memory system must accept 48
+outstanding reads for the load to reach its budget.
+
+``axi_rready`` is 1 whenever the core is out of reset. A beat with
+``axi_rid`` = {x, k} is sent to tile k with ``rd_kernel`` = x and
+``rd_err`` = (``axi_rresp`` != 0), after a fixed pipeline delay, so the beats
+of one ID reach the tile in the order they arrived. The interconnect may
+interleave beats of different IDs, including the kernel and region IDs of one
+tile, at beat granularity.
+
+6.2 Seed load
+-------------
+
+A seed load reads ceil(N / 4) beats from beat address seed_base on, where N is
+the node count. The beats are requested in bursts of 16, the last one
+shorter, each split at a 4 KB boundary as in 6.1, with ``axi_arid`` = 0. Entry
+j of beat i is written to node 4i + j for every 4i + j below N, and the rest of
+the last beat is ignored. A seed load runs only while no volume runs, so ID 0
+never carries both seeds and tile 0 region data.
+
+6.3 Result writes
+-----------------
+
+Every done node, dispatched or not, gives one single-beat write with
+``axi_awid`` = 0, ``axi_awlen`` = 0, ``axi_awsize`` = 3, ``axi_awburst`` =
+INCR and ``axi_awaddr`` = 32 x result_base + 8n. The entry is in bits
+64j + 63..64j of ``axi_wdata`` with j = n mod 4, the other bits are 0,
+``axi_wstrb`` = 0xFF << 8j and ``axi_wlast`` = 1. The write data is never
+offered before its address. At most 8 writes are outstanding (address issued
+and no response yet). ``axi_bready`` is 1 whenever the core is out of reset.
+Results are written in the order the nodes finish, which is not node order.
+
+6.4 Error responses
+-------------------
+
+Any nonzero RRESP or BRESP counts as an error. The flags that an error sets
+are listed in the next table. No error stops a volume or a seed load.
+
+======================== ======================================================
+Error                    Outcome
+======================== ======================================================
+RRESP on a tile beat     Beat delivered with rd_err, read_error in the node's
+                         result, read_error status bit set
+RRESP on a seed beat     Entries written as received, read_error status bit
+                         set, seeds_valid stays 0 at the end of the seed load
+BRESP on a result write  write_error status bit set, the node still counts
+                         as done
+======================== ======================================================
+
+6.5 AXI and reset
+-----------------
+
+``rst_core_n`` is also the ARESETn of the interconnect, so no transaction
+survives it. ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+``axi_rready`` and ``axi_bready`` go low from the asynchronous assertion of
+``rst_core_n`` and stay low until reset ends.
+
+7. Tile handshakes
+==================
+
+7.1 Node dispatch
+-----------------
+
+``node_ready`` is high while the tile is idle and out of reset. A node is
+transferred at a rising edge at which ``node_valid`` and ``node_ready`` are
+high, and the tile lowers ``node_ready`` until its result has been
+transferred. The top offers a tile at most one node at a time and sends the
+next only after the previous result.
+
+From the seed P (per axis) and the configured sizes the tile derives the
+block centre c per axis with step s (8 for r, 2 for a and e) and half width h
+(16 for r and a, 8 for e)::
+
+    c = s x floor((P + 16 s) / (32 s)), clamped to [h, size - h]
+
+The search region is voxels c - h to c + h - 1 of the current volume and the
+kernel is voxels c - h/2 to c + h/2 - 1 of the previous volume, on each axis.
+Both are whole bricks.
+
+7.2 Load order
+--------------
+
+A node is loaded with 160 read requests, 32 kernel bursts of 2 beats and then
+128 region bursts of 4 beats, always in the order below. Brick indices are
+relative to the start of the kernel or of the region.
+
+#. Kernel, from ``cfg_prev_base``: for ab in 0..7, for eb in 0..3 (eb
+   fastest), one burst of bricks rb 0..1 with ``rdreq_kernel`` = 1 and
+   ``rdreq_len`` = 1.
+#. Region, from ``cfg_cur_base``: for eb in 0..7, for ab in 0..15 (ab
+   fastest), one burst of bricks rb 0..3 with ``rdreq_kernel`` = 0 and
+   ``rdreq_len`` = 3.
+
+``rdreq_last`` is set on the last region burst only. The request address is
+the brick's beat address from 4.1. The tile makes its requests as fast as
+they are taken.
+
+7.3 Read data
+-------------
+
+``rd_valid`` has no ready. The tile takes one beat in every cycle in which it
+is high, from its first accepted request until it has received 64 kernel and
+512 region beats. The kernel beats arrive in the order of the kernel bursts
+and the region beats in the order of the region bursts, and the two streams
+may interleave in any way. The tile places each beat by ``rd_kernel`` and its
+own count of that stream. The top delivers only beats that the tile
+requested.
+
+7.4 Result
+----------
+
+The tile raises ``res_valid`` with ``res_entry`` when the node is done, and
+the result is transferred at a rising edge at which ``res_valid`` and
+``res_ready`` are high. The tile then raises ``node_ready`` again. The top
+keeps ``res_ready`` low while the tile's result cannot be taken.
+
+8. Register ring
+================
+
+8.1 Protocol
+------------
+
+The ring is a serial data register in the manner of IEEE 1149.1. It runs from
+``ring_in`` through the top segment and the segments of tiles 0 to 7 to
+``ring_out``. Each tile segment has a bypass multiplexer in the top, and all
+eight share one bypass select. While the select is set, the ring runs from the
+top segment straight to ``ring_out``. Bypassing unselected segments in this
+way follows "An extension to JTAG for at-speed debug on a system", section
+"Re-configurable boundary scan".
+
+Every segment has a shift stage. The top segment also has an update stage for
+its writable fields. The three controls act at a rising edge of ``clk_ring``
+as follows:
+
+* ``ring_capture`` loads every shift stage from its capture values.
+* ``ring_shift`` moves every ring bit one place toward ``ring_out``. Top
+  segment bit 0 takes ``ring_in``.
+* ``ring_update`` loads the update stage from the value that the shift stage
+  held before the edge.
+
+Capture takes precedence over shift when both are high. Update acts
+independently of the other two. ``ring_out`` always shows the last bit of the
+ring and changes only after a rising edge.
+
+Bit 0 of each segment is nearest ``ring_in``. With the tiles in the ring, top
+segment bit i is ring position i (0 to 180) and bit j of tile k is position
+181 + 32k + j, so the ring holds 437 bits. With the tiles bypassed it holds the
+181 top bits. After a capture, ``ring_out`` shows the last position. A
+controller reads the ring by sampling ``ring_out`` before each shift edge,
+last position first, and writes it by driving, at each shift edge, the value
+for the last position first.
+
+The bypass select is loaded at every ring update, and only there, with the
+isolation request after that update ORed with NOT tile_ready. The length of
+the ring therefore never changes during a shift, and an unpowered segment is
+bypassed from the next update on. While the select is set, the tile's
+``rst_ring_n`` is held low.
+
+Each tile's ``ring_out`` is clamped to 0 by a ``clk_ring`` register that is
+set while the bypass select is set or the tile_ready seen through a
+``clk_ring`` synchronizer is 0. A segment that loses power during a shift
+therefore feeds zeros, not unknown values, until the next update bypasses it.
+The clamp changes the data only, never the length of the ring.
+
+8.2 Tile segment
+----------------
+
+The tile segment holds 32 capture-only bits, given in the next table. Update
+has no effect on it.
+
+======== ============== ======================================================
+Bits     Field          Meaning
+======== ============== ======================================================
+15..0    nodes_done     Results transferred since the tile's core reset,
+                        wrapping
+28..16   node_cycles    Cycles from the node transfer to the result transfer
+                        of the last node, saturating at 8191
+31..29   state          0 idle, 1 load, 2 coarse search, 3 refinement, 4 fit,
+                        5 result offered, 6 and 7 unused
+======== ============== ======================================================
+
+The counters cross from ``clk_core`` to ``clk_ring`` inside the tile. A
+capture taken while a counter steps returns its old or its new value.
+
+8.3 Top segment
+---------------
+
+The top segment holds 181 bits. Its fields are listed in the next table, with
+the access types RW (update stage, read back by capture), C (command,
+acting at update, captured as 0) and R (status, captured, ignored by update).
+Reset values are those after a reset of the field's own domain, which is
+``clk_ring`` for RW and C fields and the domain named in 8.5 for R fields.
+
+========= ================ ===== ======= ===================================================
+Bits      Field            Acc   Reset   Meaning
+========= ================ ===== ======= ===================================================
+0         iso_req          RW    1       Isolation request, tiles stopped and clamped
+1         pwr_req          RW    0       Power request, drives pwr_req
+2         cmd_start        C     0       Start a volume
+3         cmd_seed         C     0       Load the seeds
+4         cmd_abort        C     0       Abort the volume or seed load
+15..5     node_count       RW    0       Number of nodes N, 1 to 1024
+26..16    size_r           RW    0       Range size in voxels
+37..27    size_a           RW    0       Azimuth size in voxels
+48..38    size_e           RW    0       Elevation size in voxels
+75..49    cur_base         RW    0       Beat address of the current volume
+102..76   prev_base        RW    0       Beat address of the previous volume
+129..103  result_base      RW    0       Beat address of the results
+156..130  seed_base        RW    0       Beat address of the seeds
+157       pwr_good         R     0       pwr_good, synchronized into clk_ring
+158       pwr_armed        R     0       pwr_good seen low since the last accepted
+                                         power request
+159       power_fault      R     0       A fall of pwr_good has set iso_req
+160       tile_ready       R     0       Tiles out of reset with clocks running
+161       clamped          R     1       clk_core clamps engaged
+162       bypass           R     1       Bypass select of the tile segments
+163       busy             R     0       A volume or a seed load is running or draining
+164       seeds_valid      R     0       The tables hold loaded seeds
+165       parity           R     0       Table that the next volume reads
+166       aborted          R     0       The last volume or seed load was aborted
+167       refused          R     0       The last start or seed load was refused
+168       read_error       R     0       A read came with a nonzero RRESP
+169       write_error      R     0       A result write came with a nonzero BRESP
+180..170  nodes_done       R     0       Nodes done in the current volume
+========= ================ ===== ======= ===================================================
+
+The RW fields other than iso_req and pwr_req are the configuration. The core
+copies it into its own registers when it accepts a start or a seed load, and
+the copy drives the ``cfg_*`` ports of the tiles, the dispatcher and the AXI
+manager until the next accepted command. An update while a volume runs
+therefore changes the ring copy only, which takes effect at the next start.
+
+iso_req can also be set by the power sequencer (section 9). A set from the
+sequencer at the same edge as an update that writes 0 wins. power_fault is
+cleared by an update that writes iso_req to 0.
+
+An update that writes pwr_req to 1 while it is 0 is accepted only when
+pwr_armed is 1. Otherwise pwr_req stays 0, which a capture shows. An accepted
+request clears pwr_armed. pwr_armed is set while the synchronized pwr_good is
+0. Writing pwr_req to 0 is always accepted.
+
+8.4 Commands
+------------
+
+A command bit that is 1 in the shift stage at an update gives one command to
+the core, which takes it within 4 ``clk_ring`` cycles. If more than one
+command bit is set, only the first of abort, seed load and start is taken. A
+command given within 4 ``clk_ring`` cycles of the previous command may be
+lost, so commands are kept further apart (a full shift of the top segment
+already takes 181 cycles). A ring reset gives no command, and a command
+reaching the core while it is in reset is dropped.
+
+Start is accepted when all of the following hold, and refused otherwise:
+
+* busy is 0,
+* seeds_valid is 1,
+* the tiles run (tile_ready 1, iso_req 0),
+* node_count is 1 to 1024,
+* each size is a multiple of its step and within the limits of section 3.
+
+Seed load is accepted when busy is 0 and node_count is 1 to 1024. An accepted
+start or seed load clears aborted, refused, read_error, write_error and
+nodes_done and sets busy. A refused command sets refused and changes nothing
+else. Abort acts only while busy is 1 and is otherwise ignored.
+
+A volume ends when all N nodes are done. A node is done when its table word
+has been written and its write response received. busy then clears and
+parity flips. A seed load ends when all its beats have arrived. busy then
+clears, parity becomes 0 and seeds_valid is set unless a beat had an error.
+An accepted seed load clears seeds_valid at its start.
+
+8.5 Status
+----------
+
+pwr_good, pwr_armed, power_fault and bypass are ``clk_ring`` registers. The
+other status bits are ``clk_core`` state, reset by ``rst_core_n``, and reach
+the capture through synchronizers. A change is seen by a capture at most 3
+``clk_ring`` cycles later. nodes_done crosses as a Gray code, so a capture
+taken while it steps returns its old or its new value.
+
+9. Power sequencing and clamps
+==============================
+
+9.1 Run condition
+-----------------
+
+The tiles run exactly while the synchronized pwr_good is 1 and the
+synchronized iso_req is 0. A ``clk_core`` sequencer enters and leaves that
+state. Each domain has its own clamp register. The ``clk_core`` clamp forces
+every ``clk_core`` output of every tile to 0 at the top. The ``clk_ring``
+clamp of 8.1 forces each tile's ``ring_out`` to 0. The
+tiles' scan outputs are clamped with the ``clk_core`` clamp. Every clamp is
+open while ``scan_mode`` is 1.
+
+On entering run, the sequencer starts the tile clocks with the tile core
+resets held for 16 ``clk_core`` cycles, then releases the resets and sets
+tile_ready. The ``clk_core`` clamps open in the next cycle, because they are
+open only while iso_req is clear and tile_ready is set.
+
+On leaving run, the sequencer acts on consecutive ``clk_core`` edges, starting
+at the first edge at which its synchronizers show the change:
+
+#. The top masks every valid and ready of the tile ports (``node_valid``,
+   ``res_ready``, ``rdreq_ready``, ``rd_valid``) and ignores the tiles'
+   valids.
+#. The ``clk_core`` clamps engage.
+#. The tile clocks stop.
+#. The tile core resets assert and tile_ready clears.
+
+The clamps are engaged within 3 ``clk_core`` cycles of the synchronized
+change. Leaving run while a volume runs aborts the volume (9.5).
+
+9.2 Power-up
+------------
+
+The software sequence for power-up is:
+
+#. Write pwr_req = 1 with iso_req = 1. Check by a capture that pwr_req reads
+   1. If it reads 0, pwr_armed was 0. Wait for pwr_good = 0 and repeat.
+#. Wait until a capture shows pwr_good = 1.
+#. Write iso_req = 0 with pwr_req = 1.
+#. Wait until a capture shows tile_ready = 1 and clamped = 0.
+#. Perform any update. It clears the bypass select, and the tile segments are
+   in the ring from then on.
+
+9.3 Power-down
+--------------
+
+The software sequence for power-down is:
+
+#. Wait until busy = 0, or give an abort and wait for busy = 0.
+#. Write iso_req = 1 with pwr_req = 1. The tiles leave the ring at this update.
+#. Wait until a capture shows tile_ready = 0 and clamped = 1.
+#. Write pwr_req = 0 with iso_req = 1.
+
+9.4 Power-good fall
+-------------------
+
+A fall of pwr_good while the tiles run takes them out of run as in 9.1 and
+sets iso_req and power_fault, even when pwr_good rises again before the
+``clk_ring`` synchronizer has seen it fall. iso_req stays set until software
+clears it. The tiles therefore restart only through the power-up sequence,
+with their resets. The regulator must keep VDD_TRK in range for at least
+100 ns after pwr_good falls, which covers the clamp delay of 9.1 with margin.
+
+9.5 Abort
+---------
+
+A volume is aborted by the abort command or by leaving run. The dispatcher
+stops dispatching, the valids of the tile ports are masked and the tile core
+resets are held for 16 cycles with the clocks running (when the tiles still
+run). Every read burst already issued completes and its data is discarded.
+Every write whose address was issued completes with its data, and its
+response is taken. No new AXI transaction starts. aborted is set when the
+abort is taken and busy clears when nothing is outstanding. parity does not
+flip, and table 1 - v is undefined. Table v is unchanged, so the same volume
+can be started again.
+
+An abort command during a seed load stops it in the same way and leaves
+seeds_valid at 0. Leaving run does not affect a seed load, which uses no
+tile.
+
+10. Resets of one domain
+========================
+
+10.1 Core reset alone
+---------------------
+
+``rst_core_n`` alone clears the dispatcher, the AXI manager, the sequencer
+and, through the sequencer, the tiles' core logic. The clamps engage, the tile
+clocks stop and tile_ready clears. busy, seeds_valid, parity and the status
+flags of the top segment clear. A running volume or seed load ends without
+completion, and no AXI transaction survives. After reset ends the sequencer
+enters run again if the run condition holds, with the 16-cycle tile reset.
+Starts are refused until a seed load has completed, because seeds_valid is 0.
+The ring registers, the power request, the bypass select, the tile ring
+segments and the position table contents keep their values. The tile segments
+read as 0 until tile_ready is set again (8.1). The beam pipeline
+is not affected.
+
+10.2 Ring reset alone
+---------------------
+
+``rst_ring_n`` alone returns every ring register to its reset value, so
+iso_req is set, pwr_req is clear, the configuration is 0, pwr_armed and
+power_fault are 0 and the bypass select is set, which holds the tile ring
+resets. The set iso_req takes the tiles out of run and so aborts a running
+volume (9.5). A running seed load continues with the configuration copied at
+its start. The ``clk_core`` status is not affected.
+
+10.3 Tile resets
+----------------
+
+A tile's ``rst_core_n`` alone clears its node, load, search and result state
+and its nodes_done counter. Its ring segment keeps working. A tile's
+``rst_ring_n`` alone clears its ring shift stage only.
+
+10.4 Transfers and reset
+------------------------
+
+No port accepts a transfer while the logic behind it is in reset. In reset
+``node_ready``, ``rdreq_valid`` and ``res_valid`` of a tile are 0, the top
+holds ``node_valid``, ``rd_valid``, ``rdreq_ready`` and ``res_ready`` of a
+tile in core reset at 0, and the AXI handshake outputs are 0 (6.5). Ring
+controls before reset ends have no effect. The first ``clk_core`` or
+``clk_ring`` edge after reset ends accepts a transfer or a ring operation.
+
+11. Meeting requests
+====================
+
+Where two requests can meet on one address or resource, the outcome is given
+in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Dispatch read and result write on one table macro
+     - Arbitrated. The order is free, because within a volume a result write
+       touches only its own node's word, after that node's dispatch read, and
+       rewrites the table v half with the value read.
+   * - Seed load and a dispatch read or result write
+     - Cannot meet. A seed load is refused while busy is 1, and a start is
+       refused during a seed load.
+   * - Two tiles on the read channel
+     - One load at a time, in the order of the first requests (6.1). Read data
+       of different tiles may interleave.
+   * - Kernel and region beats of one tile
+     - Different IDs. Their relative order is free, and each stream arrives in
+       order (7.3).
+   * - Seed beats and tile 0 region beats (both ID 0)
+     - Cannot meet, as in 6.2.
+   * - Result writes of several nodes
+     - Any order. Each goes to its own address.
+   * - Ring update while a volume runs
+     - iso_req, pwr_req and the commands act at once. The configuration changes
+       only the ring copy and takes effect at the next accepted command.
+   * - Start while busy
+     - Refused and refused set. The running volume or seed load continues.
+   * - Start before seeds, or after a core reset
+     - Refused until a seed load completes without error.
+   * - Seed load while busy
+     - Refused.
+   * - Abort while idle
+     - Ignored.
+   * - Several commands in one update
+     - The first of abort, seed load and start is taken.
+   * - Update writing iso_req = 0 at the edge of a power fault
+     - iso_req is set.
+   * - Power request before pwr_good was seen low
+     - Not accepted, and pwr_req reads 0.
