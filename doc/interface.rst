@@ -395,15 +395,10 @@ high, and the tile lowers ``node_ready`` until its result has been
 transferred. The top offers a tile at most one node at a time and sends the
 next only after the previous result.
 
-From the seed P (per axis) and the configured sizes the tile derives the
-block centre c per axis with step s (8 for r, 2 for a and e) and half width h
-(16 for r and a, 8 for e)::
-
-    c = s x floor((P + 16 s) / (32 s)), clamped to [h, size - h]
-
-The search region is voxels c - h to c + h - 1 of the current volume and the
-kernel is voxels c - h/2 to c + h/2 - 1 of the previous volume, on each axis.
-Both are whole bricks.
+From the seed and the configured sizes the tile derives a block centre per
+axis, and from it the search region in the current volume and the kernel in
+the previous volume, as the specification gives in its section 3.1. Both are
+whole bricks.
 
 7.2 Load order
 --------------

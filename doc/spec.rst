@@ -1,0 +1,689 @@
+.. ============================================================================
+.. spec.rst : specification of the ifakara-ste tracking domain
+.. ============================================================================
+
+=========================================
+ifakara-ste tracking domain specification
+=========================================
+
+The tracking domain ``ste_trk`` of the ifakara-ste 4D echocardiography
+processor follows up to 1,024 myocardial mesh nodes from one volume to the
+next in acoustic coordinates (range r, azimuth a, elevation e). Area and strain
+are computed downstream from the node trajectories. For each node the domain
+compares a reference kernel from the previous volume with a search region of
+the current volume by the sum of absolute differences (SAD), finds the best
+integer displacement in a coarse and a fine search, and refines it to 1/32
+voxel by a parabolic fit on each axis.
+
+The domain is built in ASAP7 for 1.0 GHz. Eight identical tracking tiles
+(``ste_tile``) sit on the switched rail VDD_TRK, which the board regulator
+turns off when tracking is idle. The top, on the always-on rail VDD, holds the
+dispatcher, the position tables, a 256-bit AXI4 manager, the register ring,
+the power sequencer, the clamps and a beam-bus pipeline that only passes
+through. Ports, registers and protocols are given in the interface document of
+this specification. This document describes the units, the numerics and the
+physical design, and derives the sizes and margins.
+
+1. Operation
+============
+
+Software loads the seed positions of all nodes once, through the register ring
+and an AXI seed load, into the position tables. For each new volume it starts
+the domain. The dispatcher then reads the nodes in order from the current
+position table and hands each one to a free tile. The tile loads the node's
+kernel from the previous volume and its search region from the current
+volume, runs the search and the fit, and returns the new position. The top
+writes that position into the other position table and to memory. When every
+node is done the tables swap roles, so each node's new position seeds its
+search in the next volume.
+
+The main figures of the domain are listed in the next table.
+
+=============================== ==============================================
+Item                            Value
+=============================== ==============================================
+Nodes per volume                1 to 1,024
+Tiles                           8, one node at a time each
+Search region                   32 r x 32 a x 16 e voxels, 8 bits
+Kernel                          16 r x 16 a x 8 e voxels
+Coarse search                   7 x 7 x 3 points at step 2 (147)
+Refinement                      26 points around the coarse best
+Fit resolution                  1/32 voxel
+SAD lanes per tile              64 (parameter LANES, 32 also supported)
+Cycles per node at 64 lanes     6,366 (budget 6,500)
+Clocks                          clk_core 1.0 GHz, clk_ring 50 MHz
+Memory interface                AXI4, 256 bits, 48 outstanding reads
+Macros                          84 (80 in tiles, 4 at the top)
+Cells                           about 222,000
+=============================== ==============================================
+
+2. Tile
+=======
+
+2.1 Data flow
+-------------
+
+A tile takes a node (its seed position) from the dispatcher, computes the
+block centre, and requests the kernel and then the region as 160 read bursts.
+The loader writes the arriving beats into the kernel store and the region
+banks. When all 576 beats are in, the search controller runs the coarse search
+and the refinement through the gather and the SAD array. The fit unit then
+computes the subvoxel position, and the result unit offers the 64-bit result
+entry to the top.
+
+The units of the tile are listed in the next table.
+
+=================== =======================================================
+Unit                Function
+=================== =======================================================
+Port registers      One register stage on every port
+Request generator   Block centre, the 160 burst addresses in load order
+Loader              Places kernel and region beats into their macros
+Region banks        Eight 256x64 macros holding the 32 x 32 x 16 region
+Kernel store        Two 64x256 macros holding the 16 x 16 x 8 kernel
+Gather              Line buffer, rotation and funnel feeding 64 lanes
+SAD array           64 absolute differences and a pipelined adder tree
+Search controller   Candidate sequence, accumulators, best and cube sums
+Fit                 Parabolic fit per axis with a 5-bit restoring divider
+Result              New position, saturation, flags, result entry
+Ring segment        32-bit capture-only status segment on clk_ring
+=================== =======================================================
+
+2.2 Request generator
+---------------------
+
+The block centre is computed per axis from the seed P (11.5 fixed point) and
+the volume size, as given in section 3.1. The region and the kernel start on
+brick boundaries, so the generator issues the kernel as 32 bursts of 2 beats
+and the region as 128 bursts of 4 beats, in the order fixed by the interface
+document (kernel first, elevation brick fastest, then region, azimuth brick
+fastest). A request is made in every cycle in which the previous one was
+taken, so the requests never limit the load.
+
+The kernel has no prefetch. It travels with the region of the same node,
+which keeps the read-data port without a ready safe: every beat has a free
+write port when it arrives.
+
+2.3 Loader and region banks
+---------------------------
+
+A region beat holds brick (rb, ab, eb) of the region, which is four lines of
+8 range voxels, one for each azimuth a = 2ab + i and elevation e = 2eb + j (i,
+j in 0..1). Region voxel (r, a, e), counted from the region start, is held as
+follows::
+
+    bank  = (e + 4a) mod 8
+    word  = 8a + 4 (e div 8) + (r div 8)
+    byte  = r mod 8
+
+The four lines of one beat fall into four different banks, so the loader
+writes a beat in one cycle as four whole 64-bit words. Any 2 azimuth rows by 4
+elevation planes fall into eight different banks, which is what the gather
+reads in one cycle. The mapping uses every word of every bank exactly once.
+
+2.4 Kernel store
+----------------
+
+A kernel beat holds one kernel brick, which is written as one 256-bit word.
+Kernel brick (rb, ab, eb), counted from the kernel start, is held in macro
+m = eb mod 2 at word 16 (eb div 2) + 2ab + rb. Only words 0 to 31 (buffer 0)
+are used. Because the kernel bursts are requested with the elevation brick
+fastest, successive bursts alternate between the two macros. The second macro
+is kept for the gather, which needs one kernel word from each macro in the
+same cycle.
+
+2.5 Gather
+----------
+
+The 64 lanes cover 8 range by 2 azimuth by 4 elevation voxels of one
+candidate. A group is one azimuth row pair p (kernel rows 2p and 2p + 1) and
+one elevation quad q (kernel planes 4q to 4q + 3) of the kernel, so a
+candidate has 16 groups and each group has two halves of 8 range voxels.
+
+For candidate offset (dr, da, de) the group needs the region lines
+a = 2p + 8 + da + i and e = 4q + 4 + de + j (i in 0..1, j in 0..3), 32 range
+voxels each. These eight lines lie in eight different banks. The gather reads
+them as four columns of eight words (column w holds range voxels 8w to
+8w + 7 of every line), one column per cycle, into a 32-word line buffer. On
+the way in the words are rotated by (e0 + 4 a0) mod 8, where (a0, e0) is the
+group's first line, so that line slot j + 4i always holds line (i, j).
+
+From the line buffer a funnel shifter takes 8 consecutive range voxels of
+every line, starting at range voxel o + 8h, where o = 8 + dr is the range
+offset and h the half. The kernel hold register supplies the matching kernel
+voxels, which are the bricks (rb = h, ab = p, eb = 2q) and (h, p, 2q + 1), one
+word from each kernel macro. All range candidates that share the azimuth and
+elevation offset use the same line buffer, so each group is computed for 7
+range candidates in coarse search and for 3 (or 2) in refinement, one half per
+cycle, in ascending range offset with half 0 before half 1.
+
+The path from bank address to lane operand is exactly 4 cycles: address
+register, macro read, line buffer, operand register.
+
+The line buffer has a single copy, so the next group's columns are written
+while the current group is still being computed. Counting the current group's
+compute cycles from 0, with cycle C the first compute cycle of the next group,
+the next group's columns are written in ascending column order in the cycles
+given in the next table. A column written in cycle W is read by the funnel
+from cycle W + 1 on. A read in cycle W still sees the old contents. Each slot
+lies after the current group's last read of that column and before the next
+group's first read of it.
+
+================================ ============== ====== ============= ==============
+Search phase and range base      Offsets o      C      Columns       Write cycles
+================================ ============== ====== ============= ==============
+Coarse                           2 to 14, even  14     0, 1, 2, 3    11, 12, 13, 14
+Refinement, base 2, 4 or 6       b - 1 to b + 1 6 or 4 0, 1, 2       C-2, C-1, C
+Refinement, base 8               7 to 9         6 or 4 0, 1, 2, 3    C-3 to C
+Refinement, base 10, 12 or 14    b - 1 to b + 1 6 or 4 1, 2, 3       C-2, C-1, C
+================================ ============== ====== ============= ==============
+
+In the table b = 8 + cr is the range offset of the coarse best cr. C is 4 in
+the refinement row through the cube centre, which computes only b - 1 and
+b + 1, and 6 in the other eight rows. The slack is zero in the refinement rows,
+so these slots are exact. The kernel hold register is split the same way. Its
+half-h part (two words, 512 bits) is rewritten in cycle C - 1 + h, just after
+the current group's last use of that half.
+
+With 32 lanes a group is one azimuth row pair and one elevation pair, and every
+cycle count of the search doubles.
+
+2.6 SAD array
+-------------
+
+Each lane forms the absolute difference of two unsigned 8-bit voxels. The 64
+differences are summed by an adder tree of six levels to a 14-bit sum
+(64 x 255 = 16,320), pipelined at two adder levels per stage, so the tree has
+three stages after the difference stage. The search controller adds the group
+sums of a candidate into one 19-bit accumulator per range candidate
+(2,048 x 255 = 522,240 < 2^19).
+
+2.7 Search controller
+---------------------
+
+The coarse search visits dr and da in -6, -4, ..., 6 and de in -2, 0, 2. It
+computes one (da, de) row of 7 range candidates at a time, 16 groups of 14
+cycles each, and compares the finished sums in the visit order of section 3.3.
+The refinement then computes the nine rows of the cube around the coarse best,
+in the same way with 3 range candidates per row (2 in the centre row). The
+controller keeps the 27 sums of the cube, the centre sum coming from the
+coarse search, for the fit.
+
+The search starts only when the whole load is in, because the banks are
+single-port and the loader's writes would otherwise contend with the gather.
+
+2.8 Fit and result
+------------------
+
+The fit unit takes, for each axis, the three cube sums on the line through
+the refined best along that axis and computes the subvoxel offset as in
+section 3.4. The quotient comes from a restoring divider that produces 5
+quotient bits, one per cycle, and the three axes share it. The result unit
+adds the displacement to the seed, saturates it to the volume, and assembles
+the result entry with its flags and the scaled best sum.
+
+3. Numerics
+===========
+
+The reference model and the RTL agree bit for bit on everything in this
+section. Positions are stored as P = 32 x position, 16 bits unsigned.
+
+3.1 Block centre, region and kernel
+-----------------------------------
+
+Each axis has a step s and a half width h, as listed in the next table.
+
+====== ====== ============ ============== ===============================
+Axis   Step s Half width h Region voxels  Kernel voxels
+====== ====== ============ ============== ===============================
+r      8      16           32             16
+a      2      16           32             16
+e      2      8            16             8
+====== ====== ============ ============== ===============================
+
+The block centre on each axis is::
+
+    c = s x floor((P + 16 s) / (32 s)), then clamped to [h, size - h]
+
+The region is voxels c - h to c + h - 1 of the current volume and the kernel
+is voxels c - h/2 to c + h/2 - 1 of the previous volume. Both consist of whole
+bricks.
+
+3.2 Sum of absolute differences
+-------------------------------
+
+Kernel voxel k = (kr, ka, ke) runs over [0, 16) x [0, 16) x [0, 8), K(k) is the
+kernel voxel and R the region voxel counted from the region start. The SAD of
+candidate d = (dr, da, de) is::
+
+    SAD(d) = sum over k of | K(k) - R(kr + 8 + dr, ka + 8 + da, ke + 4 + de) |
+
+3.3 Visit order and ties
+------------------------
+
+The coarse candidates are dr, da in {-6, -4, ..., 6} and de in {-2, 0, 2},
+visited with de outermost, then da, then dr, each ascending. The best starts
+with the first candidate and is replaced only by a strictly lower sum, so the
+first minimum in visit order wins.
+
+The refinement visits the 26 points (cr + i, ca + j, ce + k) with i, j, k in
+{-1, 0, 1}, except the centre, with k outermost, then j, then i, each
+ascending. Its best starts as the coarse best (cr, ca, ce) with its sum and is
+replaced only by a strictly lower sum.
+
+3.4 Fit
+-------
+
+For each axis x, let c_x be the coarse best coordinate on that axis and b the
+refined best. The samples S-, S0 and S+ are the sums at c_x - 1, c_x and
+c_x + 1 on the line through b along x, with the other two coordinates taken
+from b. All three lie in the cube. Then::
+
+    N = S- - S+
+    D = S- - 2 S0 + S+
+
+If D > 0, the offset in 1/32 voxel is f = sign(N) x q, where
+q = floor(16 ``|N|`` / D) from the divider when ``|N| < 2D``, and q = 32 otherwise. The
+displacement in 1/32 voxel is 32 c_x + f.
+
+If D <= 0, the lowest of S-, S0 and S+, taken in the order -1, 0, +1 and
+replaced only by a strictly lower sum, gives k. The displacement is
+32 (c_x + k) and the axis's flat flag is set.
+
+The divider starts with the remainder 16 ``|N|`` and for i = 4 down to 0
+subtracts D x 2^i when the remainder is at least that value, setting quotient
+bit i. It runs only when ``|N| < 2D``, so 5 bits hold the quotient.
+
+3.5 New position and flags
+--------------------------
+
+Per axis the new position is P + displacement, saturated to
+[0, 32 x size - 1]. An axis that saturates sets its edge flag. The result entry
+carries the three positions, lost = 0, the read error flag of the load, the
+three flat and three edge flags and bits 18 to 11 of the best sum after
+refinement. The bit layout is given in the interface document, section 5.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The units of the top are listed in the next table.
+
+=================== =============================================================
+Unit                Function
+=================== =============================================================
+Dispatcher          Nodes 0 to N - 1 in order, one record per tile, start
+                    stagger, lost nodes written without a tile
+Position tables     Four 256x128 macros, both tables in every word
+AXI manager         Tile reads, seed load and result writes on one AXI4 port
+Register ring       Top segment, tile bypass, command and status crossings
+Power sequencer     Run state, tile clock gates, tile resets, clamps
+Clamps              One gate on every tile output bit, to 0
+Beam pipeline       528 bits through two clk_core registers
+=================== =============================================================
+
+4.2 Dispatcher
+--------------
+
+The dispatcher reads node n from table v of the position tables and checks the
+seed. A seed with lost set, or with a position at or beyond 32 x size on any
+axis, is not dispatched. Its result is the seed entry with lost set, which is
+written to the table and to memory at once. Any other node goes to the lowest
+free tile, and the dispatcher keeps one record per tile (node number and seed
+entry) until the tile's result arrives.
+
+At volume start the k-th tile receives its first node no earlier than 576k
+cycles after the start was accepted. One load takes 576 beats, so the tiles'
+loads follow each other on the read channel without queueing. Every node takes
+the same number of cycles, so the tiles stay staggered for the rest of the
+volume.
+
+When a result arrives, the dispatcher writes the whole table word of that node
+(new entry in table 1 - v, seed entry from the record in table v) and passes
+the entry to the AXI manager. Dispatch reads and result writes on one macro
+are arbitrated in any order, because a result write never changes the entry
+that a later dispatch reads.
+
+4.3 AXI manager
+---------------
+
+The manager serves one tile's load at a time, in the order of the loads'
+first requests, and splits bursts at 4 KB boundaries. It counts outstanding
+read bursts against a limit of 48 and routes each returning beat by its ID to
+the tile (bits 2 to 0) with the kernel flag (bit 3) and the error flag. It
+issues the result writes as single 8-byte beats and runs the seed load in
+bursts of 16 beats. After an abort it completes every transaction already
+issued and discards the read data. Its ports are never stalled by the tiles,
+because ``axi_rready`` is always 1 and every tile takes a beat in every cycle.
+
+4.4 Register ring
+-----------------
+
+The top segment of 181 bits holds the power controls, the commands, the
+configuration and the status. Each tile's 32-bit segment has a bypass
+multiplexer in the top, with one select for all eight. The select changes only
+at a ring update, so the ring length is constant during a shift. A mux chain
+of eight bypasses stays far below half the 20 ns ring period, as required by
+"An extension to JTAG for at-speed debug on a system", section
+"Re-configurable boundary scan".
+
+The configuration is copied into ``clk_core`` registers when a start or a
+seed load is accepted. The copy is safe without a synchronizer on each bit,
+because the ring fields have been stable since the update that gave the
+command, which reaches the core only through a synchronizer.
+
+4.5 Power sequencer and clamps
+------------------------------
+
+The sequencer runs on ``clk_core`` with its own synchronizers for pwr_good
+and the isolation request. Every control that gates a ``clk_core`` path (valid
+masks, clamps, tile clock gates, tile resets) changes on a ``clk_core`` edge.
+The clamp on the tiles' ring outputs is a ``clk_ring`` register. The order of
+the steps on entering and leaving run is given in the interface document,
+section 9.
+
+Every tile output bit passes one plain gate in the top that forces it to 0,
+the inactive value of every valid, ready, data and scan output. ASAP7 has no
+isolation cell, so these gates are ordinary logic, placed in the spine along
+the tile's edge. They are forced open while ``scan_mode`` is 1.
+
+4.6 Beam pipeline
+-----------------
+
+The 512 data bits, the valid and the 15 sideband bits of the beam bus pass
+through exactly two ``clk_core`` registers with no reset and no enable. The
+first stands in the west third of the spine and the second in the east third.
+
+5. Performance
+==============
+
+5.1 Cycles per node
+-------------------
+
+The cycles of one node at 64 lanes, from its first read request to its
+result, are derived in the next table.
+
+=================================================== ===========
+Step                                                     Cycles
+=================================================== ===========
+Load, 64 kernel and 512 region beats, one per cycle         576
+First-beat read latency at the AXI port                     150
+Kernel bursts too short to cover the latency                 24
+Coarse search, 147 candidates x 2,048 / 64                4,704
+Refinement, 26 candidates x 32                              832
+Line buffer fill, pipeline drain, fit and result       about 80
+Total                                               about 6,366
+Budget                                                    6,500
+=================================================== ===========
+
+The third row comes from the outstanding limit. The first 48 bursts of a
+load are the 32 kernel bursts and 16 region bursts, which hold 128 beats, fewer
+than the 150 cycles of latency, so the read channel idles for about 24 cycles
+before the region bursts fill it. The margin is 134 cycles, or 2.1%.
+
+5.2 Volume time
+---------------
+
+The k-th tile starts 576k cycles after the volume start, so the last tile starts
+7 x 576 = 4,032 cycles late. Each tile handles at most ceil(N / 8) nodes, so a
+volume of N nodes ends within::
+
+    ceil(N / 8) x 6,500 + 7 x 576 cycles
+
+which is 17,032 cycles for 16 nodes and 836,032 cycles (0.84 ms) for 1,024
+nodes at 1.0 GHz.
+
+5.3 AXI read bandwidth
+----------------------
+
+Eight tiles read 8 x 576 = 4,608 beats every 6,342 to 6,366 cycles, which
+loads the read channel to 73%, or 23 GB/s of the 32 GB/s that a 256-bit port
+carries at 1.0 GHz. The result writes (one beat per node) and the seed load
+(before a volume) add little.
+
+5.4 Outstanding reads
+---------------------
+
+At one beat per cycle with 150 cycles of latency, 150 beats must be in flight.
+With 4-beat region bursts that is ceil(150 / 4) = 38 bursts. The manager keeps
+48, which carries 192 beats and so covers up to 192 cycles of latency at full
+rate, 42 cycles more than the nominal latency. The integration notes require
+the memory system to accept 48 outstanding reads. With 38 outstanding a load
+would take about 70 cycles more than 576 + 150, and with 32 about 166 more,
+which the budget cannot absorb.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The block is a rectangle with the tiles in two rows of four on either side of a
+west-east spine. Tile k stands in row k div 4 (0 north) and column k mod 4
+from the west. The south row is the same tile mirrored about the x axis, so
+every tile's pin edge faces the spine. With a tile of W x H um, channels of
+12 um, an edge margin of 5 um and a spine of height S, the die is::
+
+    (4W + 46) x (2H + S + 10) um
+
+The spine height S = 92 um is set by the 84 um position-table macros with a
+4 um halo. For W = H = 155 um the die is 666 x 412 um, an aspect of 1.62 : 1.
+A square tile keeps the aspect at or above 1.6 : 1 for W of 147 um or more,
+and no square tile reaches 1.9 : 1. The outline is fixed at RTL freeze, after
+trial synthesis of the tile.
+
+6.2 Tile
+--------
+
+A tile is near square at 53% utilization (cells, taps and macros over the
+core area). Its ten macros take 8,730 um2 (eight 256x64 of 16.7 x 42.0 um and
+two 64x256 of 33.3 x 46.8 um), so a 155 um tile leaves 4,000 um2 of cell area
+at 53%, or 0.154 um2 per cell for 26,000 cells.
+
+The banks stand in two facing columns of three with their pins toward the
+centre, and the other two banks stand on the far edge. The kernel macros are
+next to the SAD array. The line buffer and the funnel sit between the banks
+and the lanes, and the loader and the port registers sit along the spine edge.
+Every signal pin is on the spine-facing edge, about 530 pins on vertical
+layers. Routing uses M1 to M6 with the power pins on M6.
+
+6.3 Spine and pins
+------------------
+
+The regions of the spine and the pin edges are listed in the next table.
+
+============================ ======================================================
+Region                       Contents
+============================ ======================================================
+Spine, west third            Beam input ports, first beam register, read-data
+                             fan-out to tiles 0, 1, 4 and 5
+Spine, centre                AXI manager, dispatcher, position tables, ring top
+                             segment, power sequencer, clk_core root
+Spine, east third            Second beam register, beam output ports, read-data
+                             fan-out to tiles 2, 3, 6 and 7
+Along each tile edge         That tile's clamp gates, clock gate and pin buffers
+North edge                   AXI pins (666), centred over tiles 1 and 2, routed
+                             straight south on M7
+West and east edges          Beam pins (528 each), within the spine's band
+South edge                   Ring, power, scan, clock and reset pins (221)
+============================ ======================================================
+
+Top nets cross tiles only on M7 and are never buffered over a tile. The
+south-edge pins reach the spine on M7 across the south row, unbuffered, except
+clk_core, which runs in the middle channel between tiles 5 and 6.
+
+6.4 Layers
+----------
+
+The tiles route on M1 to M6. The top routes signals on M1 to M7, and M8 and M9
+carry power only. The top's M7 straps join the tiles' M6 power pins.
+
+7. Clocks and resets
+====================
+
+``clk_core`` enters on the south edge in the middle channel, is buffered only
+in that channel, and drives a trunk along the spine with one tap for each
+tile's clock gate and for the spine's own registers. Each tile's clock comes
+from its clock gate in the spine, which the power sequencer controls. The top's
+tree is balanced to the tiles' inner insertion delay. ``clk_ring`` is a small
+tree to the ring registers and the tiles' ring pins.
+
+Every register bank with an enable is clock-gated through the clock gate
+wrapper, whose test enable is driven by ``scan_en``. Logic uses synchronous
+reset from the synchronized reset, because ASAP7's scan flops have no
+asynchronous reset. The AXI handshake outputs are the exception, which are
+forced low from the asynchronous assertion of ``rst_core_n``.
+
+The signals that cross between the two clocks are listed in the next table.
+Each crossing is constrained to at most 1 ns, the ``clk_core`` period.
+
+============================== ================ ======================================
+Signal                         Direction        Method
+============================== ================ ======================================
+pwr_good                       pin to both      Two-stage synchronizer in each domain
+iso_req                        ring to core     Two-stage synchronizer
+Commands                       ring to core     Request and acknowledge through
+                                                synchronizers
+Configuration                  ring to core     Copied at an accepted command, stable
+                                                since the update
+Power fault                    core to ring     Synchronizer, sets iso_req
+tile_ready, status bits        core to ring     Two-stage synchronizers
+nodes_done                     core to ring     Gray code through synchronizers
+Tile counters                  core to ring     Inside the tile, Gray code or held
+============================== ================ ======================================
+
+8. Power
+========
+
+8.1 Domains
+-----------
+
+The block has two power domains, as the next table shows. Both rails are
+0.7 V, so no level shifter is needed.
+
+=========== ========== =========================================================
+Domain      Supply     Contents
+=========== ========== =========================================================
+PD_TOP      VDD, VSS   Top logic, position tables, clamps, beam pipeline
+PD_TILE     VDD_TRK,   The eight tiles
+            VSS
+=========== ========== =========================================================
+
+The UPF describes both domains, their supply ports and nets, and two power
+states: both on, and VDD_TRK off with VDD on. The isolation strategy covers
+every output of PD_TILE with clamp value 0, located in the parent, mapped to
+the clamp instances of the RTL, and enabled by the clamp registers of 4.5.
+There is no retention and no switch cell. VDD_TRK is switched off the chip by
+the regulator that ``pwr_req`` controls.
+
+8.2 Power grid and IR drop
+--------------------------
+
+Bumps stand on a 50 um pitch, VDD_TRK and VSS over the tiles and VDD and VSS
+over the spine. The limit is a static drop of 3% per rail at 1.25 times the
+peak workload. Static drop is linear in current, so at the peak workload
+itself the limit is 3% / 1.25 = 2.4%, or 16.8 mV. The drops of the two levels
+add, so the limit is shared as 0.5% (3.5 mV) inside the tile and 1.9%
+(13.3 mV) at the top.
+
+The peak workload is every tile in coarse search with all banks reading each
+cycle, the AXI reads at full rate and the beam bus toggling at 50%. The macro
+power at that workload is estimated from 3.0 mW per 256x64 and 4.5 mW per
+64x256 or 256x128 macro accessed every cycle, as the next table shows.
+
+========================== ===== =============== ==============
+Macros                     Count Access rate     Power (mW)
+========================== ===== =============== ==============
+Region banks               64    every cycle     192
+Kernel macros              16    2 of 14 cycles  10.3
+Position tables            4     rare            below 1
+========================== ===== =============== ==============
+
+The logic power comes from the activity of the workload run and is added in
+the IR analysis. At about 1.9 W/mm2 over the tiles (estimate) the top meets
+1.9% only with wide, dense M8 and M9 straps, source points over each bump's pad
+footprint, and M7 straps kept over tiles 1 and 2 between the AXI wires. The
+top grid therefore gets an IR run from its first placement.
+
+9. Scan
+=======
+
+Every flip-flop is a scan flop except the synchronizer and reset-synchronizer
+stages. Chains stay in one clock domain and hold at most 800 flops. A tile has
+12 chains and the top 8, on ports ``scan_in`` and ``scan_out`` as the interface
+document assigns them. The tile chains pass through the clamps, which are
+forced open in scan mode. In scan mode the reset synchronizers are bypassed,
+the clock gates are enabled by ``scan_en`` during shift and ``pwr_req`` is
+forced to 1 so that VDD_TRK stays on. Shift runs at 100 MHz on every clock.
+The RTL declares the scan ports and ties the chain outputs to 0. The flow
+replaces the flops and stitches the chains by location.
+
+10. Budgets
+===========
+
+10.1 Timing
+-----------
+
+The timing budgets of the block are derived in the next table from the
+1,000 ps ``clk_core`` period and the 30 ps setup uncertainty.
+
+============================ ==================================================
+Interface                    Budget
+============================ ==================================================
+Tile ports                   600 ps outside every tile port in the tile's
+                             constraints. The tile has 400 ps from the port to
+                             its register. The top has 570 ps for its register,
+                             wires and the clamp gate.
+Beam bus                     400 ps outside at each end. The end segments have
+                             about 570 ps of wire and buffers, the middle
+                             segment between the two registers about 970 ps.
+AXI                          450 ps outside, 520 ps from the pin to the first
+                             register in the spine.
+Ring and power pins          9 ns outside on the 20 ns clk_ring period.
+Crossings                    At most 1 ns (set_max_delay), the clk_core period.
+Scan shift                   100 MHz on every clock, 30% of the period outside
+                             each port.
+============================ ==================================================
+
+Each tile port has a register at both ends, so a tile-to-top path never
+carries more than the port's wires, its buffers and the clamp gate.
+
+10.2 Threshold voltage mix
+--------------------------
+
+SLVT cells may be at most 25% of the cells at each level, and LVT cells are
+free. Synthesis and repair use LVT cells by default and SLVT only on paths that
+miss, and the project's own script counts the SLVT share of each level.
+
+10.3 Cells
+----------
+
+The cell budget at synthesis is listed in the next table.
+
+=========== ========= =========== =======================================
+Level       Cells     Macros      Note
+=========== ========= =========== =======================================
+Tile        26,000    10          LANES = 64
+Top         14,000    4           Own logic, without the tiles
+Total       222,000   84          8 x 26,000 + 14,000
+=========== ========= =========== =======================================
+
+Hold buffers on the macro inputs (about five for each of about 1,100 inputs in
+a tile) and the port buffers come on top after layout, which puts the routed
+top nearer 19,000 cells. The run records compare the synthesis count with these
+estimates and report the routed count beside it.
+
+11. Verification
+================
+
+A Python reference model computes the tracking of every node bit for bit from
+a volume pair and writes the vectors that the testbenches read. The top
+testbench is written from this specification apart from the RTL. Its workload
+run starts a volume cold, keeps all eight tiles busy with at least 16 nodes at
+150 cycles of read latency, and prints ``FIGURE node_cycles N``, the largest
+number of cycles from a node's first read request to its result. The run also
+checks that the volume ends within the bound of 5.2. The specification's
+target is node_cycles at most 6,500. The tile has a testbench of its own for
+its sign-off.
