@@ -494,6 +494,197 @@ def write_tile_set(folder):
 # Top cases
 # -----------------------------------------------------------------------------
 
+TOP_SIZES = (64, 64, 32)
+TOP_SPREAD = 5.0
+
+# Beat addresses; the volume bases sit off the 4 KB grid so that some bursts split
+MEMORY_BASE = 0x0040000
+VOLUME_OFFSETS = (0x0003, 0x1085, 0x2107)
+SEED_OFFSET = 0x31FE
+RESULT_OFFSETS = (0x3240, 0x3280)
+MEMORY_BEATS = 0x3300
+
+# label, position in voxels or raw 11.5 words, lost, first shift, second shift
+TOP_NODES = (
+    ("interior", (32.3, 32.4, 16.2), 0, (1.35, -0.6, 0.45), (-0.8, 1.2, -0.3)),
+    ("lost seed", (20.0, 40.0, 12.0), 1, None, None),
+    ("low range edge", (0.4, 32.6, 7.7), 0, (-1.7, 0.3, 0.6), (0.9, -0.4, 0.2)),
+    ("high range edge", (63.6, 47.6, 24.3), 0, (1.8, -0.5, -0.2), (2.2, 0.3, 0.4)),
+    ("interior", (17.2, 15.7, 15.8), 0, (-2.6, 3.3, -1.1), (1.4, -1.7, 0.8)),
+    ("low azimuth edge", (31.8, 0.9, 23.6), 0, (0.7, -2.4, 0.3), (-0.5, -1.3, -0.6)),
+    ("high azimuth edge", (15.5, 62.8, 16.3), 0, (0.2, 2.1, -0.4), (1.1, -0.9, 0.5)),
+    ("range outside the volume", (2048, 1000, 500), 0, None, None),
+    ("low elevation edge", (48.9, 16.5, 0.5), 0, (-1.2, 0.8, -1.4), (0.6, 1.5, -0.9)),
+    ("high elevation edge", (33.0, 48.4, 31.4), 0, (-0.4, -1.1, 1.3), (0.3, 0.7, 1.6)),
+    ("interior", (47.3, 32.8, 15.9), 0, (3.6, 1.7, 2.3), (-2.2, 0.4, -1.8)),
+    ("elevation outside the volume", (700, 900, 1024), 0, None, None),
+    ("interior", (16.6, 16.2, 24.5), 0, (-0.9, -3.2, 0.9), (2.7, 0.6, -0.2)),
+    ("low range, high azimuth, low elevation", (1.2, 63.2, 0.9), 0, (-2.1, 1.6, -1.2), (-0.6, 0.8, -0.5)),
+    ("interior", (30.9, 17.3, 8.8), 0, (4.4, -0.2, 1.9), (-1.0, 2.4, 0.7)),
+    ("azimuth outside the volume", (1500, 0xFFFF, 20), 0, None, None),
+)
+
+TOP_EDGES = {2: (1, 0, 0), 3: (1, 0, 0), 5: (0, 1, 0), 6: (0, 1, 0), 8: (0, 0, 1), 9: (0, 0, 1),
+             13: (1, 1, 1)}
+
+
+def top_seed(position, lost):
+    if all(isinstance(value, int) for value in position):
+        entry = model.make_entry(position)
+    else:
+        entry = entry_of(position)
+    return entry | (lost << model.LOST_BIT)
+
+
+def displacement_field(points, anchors):
+    centres = numpy.array([centre for centre, _ in anchors], dtype=numpy.float64)
+    shifts = numpy.array([shift for _, shift in anchors], dtype=numpy.float64)
+    distance = ((points[..., None, :] - centres) ** 2).sum(axis=-1)
+    weight = -distance / (2 * TOP_SPREAD * TOP_SPREAD)
+    weight = numpy.exp(weight - weight.max(axis=-1, keepdims=True))
+    weight /= weight.sum(axis=-1, keepdims=True)
+    return weight @ shifts
+
+
+def anchors_of(seeds, shift_index):
+    anchors = []
+    for index, seed in enumerate(seeds):
+        if model.seed_dispatched(seed, TOP_SIZES):
+            anchors.append((model.block_centres(seed, TOP_SIZES), TOP_NODES[index][shift_index]))
+    return anchors
+
+
+def direct_results(seeds, previous, current):
+    results = []
+    for seed in seeds:
+        if not model.seed_dispatched(seed, TOP_SIZES):
+            results.append(model.lost_entry(seed))
+            continue
+        centre = model.block_centres(seed, TOP_SIZES)
+        kernel = previous[tuple(slice(centre[axis] - model.HALF_WIDTH[axis] // 2,
+                                      centre[axis] + model.HALF_WIDTH[axis] // 2) for axis in range(3))]
+        region = current[tuple(slice(centre[axis] - model.HALF_WIDTH[axis],
+                                     centre[axis] + model.HALF_WIDTH[axis]) for axis in range(3))]
+        results.append(model.track(seed & model.SEED_MASK, TOP_SIZES, kernel, region).entry)
+    return results
+
+
+def split_bursts(seeds, previous_base, current_base):
+    count = 0
+    for seed in seeds:
+        if not model.seed_dispatched(seed, TOP_SIZES):
+            continue
+        for request in model.load_requests(seed, TOP_SIZES, previous_base, current_base):
+            first = request.address // 128
+            last = (request.address + request.beats - 1) // 128
+            count += int(first != last)
+    return count
+
+
+def write_top_set(folder):
+    generator = numpy.random.default_rng(20260103)
+    texture = Texture(generator, 128, 6.0, 12.0)
+    bases = [MEMORY_BASE + offset for offset in VOLUME_OFFSETS]
+    seed_base = MEMORY_BASE + SEED_OFFSET
+    result_bases = [MEMORY_BASE + offset for offset in RESULT_OFFSETS]
+    coordinates = grid(TOP_SIZES, (0, 0, 0))
+    seeds = [top_seed(position, lost) for _, position, lost, _, _ in TOP_NODES]
+
+    # volumes
+    first_anchors = anchors_of(seeds, 3)
+    volumes = [texture.sample(coordinates), texture.sample(coordinates - displacement_field(coordinates, first_anchors))]
+    memory = {}
+    for volume_index in range(2):
+        for offset, beat in enumerate(model.volume_beats(volumes[volume_index])):
+            memory[bases[volume_index] + offset] = beat
+
+    # first volume
+    first = model.run_volume(seeds, TOP_SIZES, memory, bases[0], bases[1])
+    if first != direct_results(seeds, volumes[0], volumes[1]):
+        raise AssertionError("memory load and direct slicing disagree in the first volume")
+    for index, edge in TOP_EDGES.items():
+        flags = tuple((first[index] >> (model.EDGE_BIT + axis)) & 1 for axis in range(3))
+        if flags != edge:
+            raise AssertionError("node {} edge flags {} instead of {}".format(index, flags, edge))
+
+    # second volume, seeded by the first results
+    second_anchors = anchors_of(first, 4)
+    moved = coordinates - displacement_field(coordinates, second_anchors)
+    volumes.append(texture.sample(moved - displacement_field(moved, first_anchors)))
+    for offset, beat in enumerate(model.volume_beats(volumes[2])):
+        memory[bases[2] + offset] = beat
+    second = model.run_volume(first, TOP_SIZES, memory, bases[1], bases[2])
+    if second != direct_results(first, volumes[1], volumes[2]):
+        raise AssertionError("memory load and direct slicing disagree in the second volume")
+
+    splits = (split_bursts(seeds, bases[0], bases[1]), split_bursts(first, bases[1], bases[2]))
+    if min(splits) == 0:
+        raise AssertionError("no burst crosses a 4 KB boundary")
+
+    # files
+    for volume_index in range(3):
+        name = "trk_volume{}.hex".format(volume_index)
+        write_lines(folder, name, [hex_word(beat, 256) for beat in model.volume_beats(volumes[volume_index])])
+
+    seed_lines = []
+    for index, beat in enumerate(model.seed_beats(seeds)):
+        seed_lines.append("// nodes {} to {}".format(4 * index, 4 * index + 3))
+        seed_lines.append(hex_word(beat, 256))
+    write_lines(folder, "trk_seeds.hex", seed_lines)
+
+    for volume_index, (results, previous_seeds) in enumerate(((first, seeds), (second, first))):
+        result_lines = []
+        table_lines = []
+        for index, result in enumerate(results):
+            title = "// node {}: {}".format(index, TOP_NODES[index][0])
+            result_lines.append(title)
+            result_lines.append(hex_word(result, 64))
+            table_lines.append(title)
+            table_lines.append(hex_word(model.table_word(volume_index, previous_seeds[index], result), 128))
+        write_lines(folder, "trk_results{}.hex".format(volume_index + 1), result_lines)
+        write_lines(folder, "trk_table{}.hex".format(volume_index + 1), table_lines)
+
+    parameters = [
+        ("TRK_NODES", len(seeds), "nodes per volume"),
+        ("TRK_SIZE_R", TOP_SIZES[0], "range size in voxels"),
+        ("TRK_SIZE_A", TOP_SIZES[1], "azimuth size in voxels"),
+        ("TRK_SIZE_E", TOP_SIZES[2], "elevation size in voxels"),
+        ("TRK_VOLUME_BEATS", len(memory) // 3, "beats per volume file"),
+        ("TRK_MEMORY_BASE", MEMORY_BASE, "beat address of memory word 0"),
+        ("TRK_MEMORY_BEATS", MEMORY_BEATS, "memory words"),
+        ("TRK_VOLUME0_BASE", bases[0], "trk_volume0.hex, beat address"),
+        ("TRK_VOLUME1_BASE", bases[1], "trk_volume1.hex, beat address"),
+        ("TRK_VOLUME2_BASE", bases[2], "trk_volume2.hex, beat address"),
+        ("TRK_SEED_BASE", seed_base, "trk_seeds.hex, beat address"),
+        ("TRK_RESULT1_BASE", result_bases[0], "results of the first volume, beat address"),
+        ("TRK_RESULT2_BASE", result_bases[1], "results of the second volume, beat address"),
+        ("TRK_VOLUME0_OFFSET", VOLUME_OFFSETS[0], "memory word of trk_volume0.hex line 0"),
+        ("TRK_VOLUME1_OFFSET", VOLUME_OFFSETS[1], "memory word of trk_volume1.hex line 0"),
+        ("TRK_VOLUME2_OFFSET", VOLUME_OFFSETS[2], "memory word of trk_volume2.hex line 0"),
+        ("TRK_SEED_OFFSET", SEED_OFFSET, "memory word of trk_seeds.hex line 0"),
+        ("TRK_RESULT1_OFFSET", RESULT_OFFSETS[0], "memory word of the first results"),
+        ("TRK_RESULT2_OFFSET", RESULT_OFFSETS[1], "memory word of the second results"),
+        ("TRK_SPLIT_BURSTS1", splits[0], "bursts crossing 4 KB in the first volume"),
+        ("TRK_SPLIT_BURSTS2", splits[1], "bursts crossing 4 KB in the second volume"),
+    ]
+    write_svh(folder, "trk_map.svh", parameters)
+    return seeds, first, second
+
+
+def top_summary(seeds, first, second):
+    lines = []
+    for index, node in enumerate(TOP_NODES):
+        for volume, (results, previous) in enumerate(((first, seeds), (second, first))):
+            before = model.position_of(previous[index])
+            after = model.position_of(results[index])
+            moved = tuple((after[axis] - before[axis]) / 32 for axis in range(3))
+            status = (results[index] >> 48) & 0xFF
+            shift = node[3 + volume]
+            lines.append("top {:2d} volume {} moved {} shift {} status {:02x} : {}".format(
+                index, volume + 1, moved, shift, status, node[0]))
+    return lines
+
+
 def write_svh(folder, name, parameters):
     path = os.path.join(folder, name)
     lines = []
@@ -527,6 +718,13 @@ def main():
                     index, result.search.coarse, result.search.best, result.displacement,
                     result.flat, result.edge, result.search.best_sum, name))
         print("tile cases: {}".format(len(summary)))
+
+    if arguments.set in ("top", "all"):
+        seeds, first, second = write_top_set(folder)
+        if arguments.verbose:
+            for line in top_summary(seeds, first, second):
+                print(line)
+        print("top nodes: {} in each of two volumes".format(len(seeds)))
 
     return 0
 
