@@ -631,42 +631,32 @@ at the first edge at which its synchronizers show the change:
 #. The tile core resets assert and tile_ready clears.
 
 The clamps are engaged within 3 ``clk_core`` cycles of the synchronized
-change. Leaving run while a volume runs aborts the volume (9.5).
+change. Leaving run while a volume runs aborts the volume (9.4).
 
-9.2 Power-up
-------------
+9.2 Power-up and power-down
+---------------------------
 
-The software sequence for power-up is:
+Power-up begins with an accepted power request while iso_req is set. The
+regulator raises pwr_good, and the tiles enter run once software clears
+iso_req. The clamps open when tile_ready is set, and the tile segments join
+the ring at the next update. Power-down is the reverse. Setting iso_req takes
+the tiles out of run and out of the ring at that update, and clearing the
+power request afterwards lets the regulator switch VDD_TRK off. The software
+sequences, with the status bits to poll between the steps, are given in the
+integration notes.
 
-#. Write pwr_req = 1 with iso_req = 1. Check by a capture that pwr_req reads
-   1. If it reads 0, pwr_armed was 0. Wait for pwr_good = 0 and repeat.
-#. Wait until a capture shows pwr_good = 1.
-#. Write iso_req = 0 with pwr_req = 1.
-#. Wait until a capture shows tile_ready = 1 and clamped = 0.
-#. Perform any update. It clears the bypass select, and the tile segments are
-   in the ring from then on.
-
-9.3 Power-down
---------------
-
-The software sequence for power-down is:
-
-#. Wait until busy = 0, or give an abort and wait for busy = 0.
-#. Write iso_req = 1 with pwr_req = 1. The tiles leave the ring at this update.
-#. Wait until a capture shows tile_ready = 0 and clamped = 1.
-#. Write pwr_req = 0 with iso_req = 1.
-
-9.4 Power-good fall
+9.3 Power-good fall
 -------------------
 
 A fall of pwr_good while the tiles run takes them out of run as in 9.1 and
 sets iso_req and power_fault, even when pwr_good rises again before the
 ``clk_ring`` synchronizer has seen it fall. iso_req stays set until software
 clears it. The tiles therefore restart only through the power-up sequence,
-with their resets. The regulator must keep VDD_TRK in range for at least
-100 ns after pwr_good falls, which covers the clamp delay of 9.1 with margin.
+with their resets. The time for which the regulator keeps VDD_TRK in range
+after pwr_good falls, given in the integration notes, covers the clamp delay
+of 9.1 with wide margin.
 
-9.5 Abort
+9.4 Abort
 ---------
 
 A volume is aborted by the abort command or by leaving run. The dispatcher
@@ -708,7 +698,7 @@ is not affected.
 iso_req is set, pwr_req is clear, the configuration is 0, pwr_armed and
 power_fault are 0 and the bypass select is set, which holds the tile ring
 resets. The set iso_req takes the tiles out of run and so aborts a running
-volume (9.5). A running seed load continues with the configuration copied at
+volume (9.4). A running seed load continues with the configuration copied at
 its start. The ``clk_core`` status is not affected.
 
 10.3 Tile resets
