@@ -599,7 +599,8 @@ pwr_good, pwr_armed, power_fault and bypass are ``clk_ring`` registers. The
 other status bits are ``clk_core`` state, reset by ``rst_core_n``, and reach
 the capture through synchronizers. A change is seen by a capture at most 3
 ``clk_ring`` cycles later. nodes_done crosses as a Gray code, so a capture
-taken while it steps returns its old or its new value.
+taken while it steps by one returns its old or its new value. Its clear at an
+accepted start or seed load is settled 3 ``clk_ring`` cycles later.
 
 9. Power sequencing and clamps
 ==============================
@@ -611,9 +612,9 @@ The tiles run exactly while the synchronized pwr_good is 1 and the
 synchronized iso_req is 0. A ``clk_core`` sequencer enters and leaves that
 state. Each domain has its own clamp register. The ``clk_core`` clamp forces
 every ``clk_core`` output of every tile to 0 at the top. The ``clk_ring``
-clamp of 8.1 forces each tile's ``ring_out`` to 0. The
-tiles' scan outputs are clamped with the ``clk_core`` clamp. Every clamp is
-open while ``scan_mode`` is 1.
+clamp of 8.1 forces each tile's ``ring_out`` to 0. The tiles' scan outputs
+are clamped with the ``clk_core`` clamp. Every clamp is open while
+``scan_mode`` is 1.
 
 On entering run, the sequencer starts the tile clocks with the tile core
 resets held for 16 ``clk_core`` cycles, then releases the resets and sets
@@ -688,8 +689,8 @@ enters run again if the run condition holds, with the 16-cycle tile reset.
 Starts are refused until a seed load has completed, because seeds_valid is 0.
 The ring registers, the power request, the bypass select, the tile ring
 segments and the position table contents keep their values. The tile segments
-read as 0 until tile_ready is set again (8.1). The beam pipeline
-is not affected.
+read as 0 until tile_ready is set again (8.1). The beam pipeline is not
+affected.
 
 10.2 Ring reset alone
 ---------------------
@@ -699,7 +700,7 @@ iso_req is set, pwr_req is clear, the configuration is 0, pwr_armed and
 power_fault are 0 and the bypass select is set, which holds the tile ring
 resets. The set iso_req takes the tiles out of run and so aborts a running
 volume (9.4). A running seed load continues with the configuration copied at
-its start. The ``clk_core`` status is not affected.
+its start. The ``clk_core`` status changes only through that abort.
 
 10.3 Tile resets
 ----------------
