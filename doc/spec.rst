@@ -585,7 +585,7 @@ Bumps stand on a 50 um pitch, VDD_TRK and VSS over the tiles and VDD and VSS
 over the spine. The limit is a static drop of 3% per rail at 1.25 times the
 peak workload. Static drop is linear in current, so at the peak workload
 itself the limit is 3% / 1.25 = 2.4%, or 16.8 mV. The drops of the two levels
-add, so the limit is shared as 0.5% (3.5 mV) inside the tile and 1.9%
+add, so the limit is split as 0.5% (3.5 mV) inside the tile and 1.9%
 (13.3 mV) at the top.
 
 The peak workload is every tile in coarse search with all banks reading each
