@@ -130,13 +130,13 @@ module axi_manager (
     end
   end
 
+  // Loaded every cycle, so the valid has no fanout to the data bits
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      rd_data   <= beat_data;
-      rd_kernel <= beat_id[3];
-      rd_err    <= beat_resp != 2'b00;
-    end
+    rd_data   <= beat_data;
+    rd_kernel <= beat_id[3];
+    rd_err    <= beat_resp != 2'b00;
   end
+
 
   // ==========================================================================
   // Tile read requests
@@ -402,8 +402,8 @@ module axi_manager (
   logic        wvalid;
   logic [26:0] awaddr_beat;
   logic [1:0]  awaddr_lane;
-  logic [3:0]  write_lane;
-  logic [63:0] write_entry;
+  logic [255:0] write_data;
+  logic [31:0]  write_strobe;
   logic [3:0]  writes_outstanding;
   logic        write_ready;
   logic        response_valid;
@@ -418,7 +418,7 @@ module axi_manager (
       wvalid      <= 1'b0;
       awaddr_beat <= 27'd0;
       awaddr_lane <= 2'd0;
-      write_lane  <= 4'd0;
+      write_strobe <= 32'd0;
     end else begin
       if (awvalid) begin
         awvalid <= ~axi_awready;
@@ -434,14 +434,18 @@ module axi_manager (
       if (aw_load) begin
         awaddr_beat <= result_base + {19'd0, result_write_node[9:2]};
         awaddr_lane <= result_write_node[1:0];
-        write_lane  <= 4'b0001 << result_write_node[1:0];
+        write_strobe <= 32'hFF << {result_write_node[1:0], 3'd0};
       end
     end
   end
 
+  // Entry in its lane, zero elsewhere; loaded while no write is offered, so
+  // the enable does not wait for the request
   always_ff @(posedge clk) begin
-    if (aw_load) begin
-      write_entry <= result_write_entry;
+    if (!awvalid && !wvalid) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        write_data[64*lane +: 64] <= (result_write_node[1:0] == 2'(lane)) ? result_write_entry : 64'd0;
+      end
     end
   end
 
@@ -476,11 +480,8 @@ module axi_manager (
   assign axi_awburst = 2'b01;
   assign axi_wlast   = wvalid;
 
-  // Entry in its lane, zero elsewhere
-  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign axi_wdata[64*lane +: 64] = write_entry & {64{write_lane[lane]}};
-    assign axi_wstrb[8*lane +: 8]   = {8{write_lane[lane]}};
-  end
+  assign axi_wdata   = write_data;
+  assign axi_wstrb   = write_strobe;
 
   // ==========================================================================
   // Handshake outputs, low from the asynchronous assertion of the reset pin

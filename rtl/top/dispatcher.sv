@@ -131,8 +131,8 @@ module dispatcher (
   assign seed_accept     = seed_command & ~busy & count_ok;
   assign command_accept  = start_accept | seed_accept;
   assign command_refused = (start_command & ~start_accept) | (seed_command & ~seed_accept);
-  assign abort_take      = (abort_command & ((state == RUN) | (state == SEED))) | leave_run;
-  assign leave_run       = (state == RUN) & tile_mask;
+  assign abort_take      = (abort_command & (run_mode | seed_mode)) | leave_run;
+  assign leave_run       = run_mode & tile_mask;
 
   // ==========================================================================
   // Volume state
@@ -172,18 +172,19 @@ module dispatcher (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      busy  <= 1'b0;
-      flush <= 1'b0;
+      state     <= IDLE;
+      busy      <= 1'b0;
+      run_mode  <= 1'b0;
+      seed_mode <= 1'b0;
+      flush     <= 1'b0;
     end else begin
-      state <= state_next;
-      busy  <= state_next != IDLE;
-      flush <= state_next == ABORT;
+      state     <= state_next;
+      busy      <= state_next != IDLE;
+      run_mode  <= state_next == RUN;
+      seed_mode <= state_next == SEED;
+      flush     <= state_next == ABORT;
     end
   end
-
-  assign run_mode  = state == RUN;
-  assign seed_mode = state == SEED;
 
   // Abort drains for at least 16 cycles of tile reset and until the AXI
   // manager has nothing outstanding
@@ -266,21 +267,26 @@ module dispatcher (
   logic [8:0] seed_arrived;
   logic [8:0] seed_remaining;
 
-  assign seed_total     = 9'((node_count + 11'd3) >> 2);
-  assign seed_remaining = seed_total - seed_issued;
-
   // Bursts of 16 beats, the last one shorter
-  assign seed_read_valid = seed_mode & (seed_issued != seed_total);
+  assign seed_read_valid = seed_mode & (seed_remaining != 9'd0);
   assign seed_read_addr  = seed_base + {18'd0, seed_issued};
   assign seed_read_len   = (seed_remaining > 9'd16) ? 4'd15 : 4'(seed_remaining - 9'd1);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || seed_accept) begin
-      seed_issued  <= 9'd0;
-      seed_arrived <= 9'd0;
+    if (!rst_n) begin
+      seed_total     <= 9'd0;
+      seed_remaining <= 9'd0;
+      seed_issued    <= 9'd0;
+      seed_arrived   <= 9'd0;
+    end else if (seed_accept) begin
+      seed_total     <= 9'((ring_node_count + 11'd3) >> 2);
+      seed_remaining <= 9'((ring_node_count + 11'd3) >> 2);
+      seed_issued    <= 9'd0;
+      seed_arrived   <= 9'd0;
     end else if (seed_mode) begin
       if (seed_read_taken) begin
-        seed_issued <= seed_issued + {5'd0, seed_read_len} + 9'd1;
+        seed_issued    <= seed_issued + {5'd0, seed_read_len} + 9'd1;
+        seed_remaining <= seed_remaining - {5'd0, seed_read_len} - 9'd1;
       end
       if (seed_beat) begin
         seed_arrived <= seed_arrived + 9'd1;
@@ -472,15 +478,18 @@ module dispatcher (
   assign writer_from_tile      = run_mode & ~writer_valid & (|result_pending);
   assign writer_from_candidate = run_mode & ~writer_valid & ~(|result_pending) & candidate_valid & candidate_lost;
 
+  // Loaded while the writer is free, so the enable is a single register
   always_ff @(posedge clk) begin
-    if (writer_from_tile) begin
-      writer_node  <= record_node[pending_index];
-      writer_entry <= result_entry_seen[pending_index];
-      writer_seed  <= record_seed[pending_index];
-    end else if (writer_from_candidate) begin
-      writer_node  <= candidate_node;
-      writer_entry <= candidate_entry | (64'd1 << LOST_BIT);
-      writer_seed  <= candidate_entry;
+    if (!writer_valid) begin
+      if (|result_pending) begin
+        writer_node  <= record_node[pending_index];
+        writer_entry <= result_entry_seen[pending_index];
+        writer_seed  <= record_seed[pending_index];
+      end else begin
+        writer_node  <= candidate_node;
+        writer_entry <= candidate_entry | (64'd1 << LOST_BIT);
+        writer_seed  <= candidate_entry;
+      end
     end
   end
 

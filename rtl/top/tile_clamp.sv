@@ -45,9 +45,10 @@ module tile_clamp (
   assign rdreq_last_out   = rdreq_last_in & open_core;
   assign res_valid_out    = res_valid_in & open_core;
   assign res_entry_out    = res_entry_in & {64{open_core}};
-  assign scan_out_out     = scan_out_in & {12{open_core}};
+  assign scan_out_out[10:0] = scan_out_in[10:0] & {11{open_core}};
 
-  // Ring clock output
-  assign ring_out_out = ring_out_in & open_ring;
+  // Ring clock outputs, including chain 11 that holds the tile's ring registers
+  assign scan_out_out[11] = scan_out_in[11] & open_ring;
+  assign ring_out_out     = ring_out_in & open_ring;
 
 endmodule
