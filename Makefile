@@ -1,0 +1,101 @@
+# ==============================================================================
+# Makefile : synthesis, layout and checks of the tile and the top
+# ==============================================================================
+
+SHELL      := /bin/bash
+BUILD      := build
+FLOW_HOME  ?= /opt/orfs/flow
+
+# RTL files of a design description, globs expanded
+design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(sort $(wildcard $(pattern))))
+
+include tools/tools.mk
+include flow/common/platform.mk
+include flow/ste_tile.mk
+-include flow/ste_trk.mk
+
+LEVELS := ste_tile ste_trk
+
+.PHONY: all synth tile top
+.DELETE_ON_ERROR:
+
+all: tile
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_CELL_LIBS DONT_USE_CELLS TAP_CELL THREADS
+
+# ------------------------------------------------------------------------------
+# Layout stages: build/LEVEL/STAGE.odb from flow/LEVEL_DIR/STAGE.tcl
+# ------------------------------------------------------------------------------
+
+# $(1) level, $(2) stage, $(3) stage before it (empty for the first)
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl $($(1)_SDC) \
+    $(if $(3),$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/1_synth.v) $(wildcard flow/common/*.tcl)
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) \
+	NETLIST=$(BUILD)/$(1)/1_synth.v \
+	SDC_FILES="$($(1)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
+	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
+	RESULTS=$(BUILD)/$(1) \
+	$$(call layout_stage,$($(1)_FLOW_DIR)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+# Stages ahead of $(1) in the list $(2), and the one just before it
+ahead = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call ahead,$(1),$(wordlist 2,$(words $(2)),$(2))))
+previous = $(lastword $(call ahead,$(1),$(2)))
+
+# ------------------------------------------------------------------------------
+# Targets of one level
+# ------------------------------------------------------------------------------
+
+# $(1) level
+define level_rules
+$(BUILD)/$(1)/1_synth.v: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl
+	$$(call synthesize,$(1),$(BUILD)/synth/$(1),$$@)
+	python3 scripts/cell_mix.py --netlist $$@ --top $(1) --budget $($(1)_CELLS) \
+	  > $(BUILD)/synth/$(1)/cell_mix.txt || (cat $(BUILD)/synth/$(1)/cell_mix.txt; exit 1)
+	cat $(BUILD)/synth/$(1)/cell_mix.txt
+
+$(foreach stage,$($(1)_STAGES),$(eval $(call stage_rule,$(1),$(stage),$(call previous,$(stage),$($(1)_STAGES)))))
+
+synth-$(1): $(BUILD)/$(1)/1_synth.v
+place-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+$(foreach stage,$($(1)_STAGES),$(eval $(stage)-$(1): $(BUILD)/$(1)/$(stage).odb))
+
+# Equivalence of the last netlist through global placement with the RTL
+equivalence-$(1): $(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).odb
+	$$(call prove_equivalence,$(1),$(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).v,$(BUILD)/synth/$(1))
+
+# Floorplan, scan and layer checks of the placed level against its settings
+check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
+	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.rpt; \
+	  status=$$$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(1)/reports/floorplan_check.rpt; exit $$$$status
+	python3 scripts/cell_mix.py --def $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
+	  | tee $(BUILD)/$(1)/reports/cell_mix.rpt
+
+# Early sign-off: constraints and taps of the placed level
+early-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def
+
+# Picture of the placed level
+picture-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
+	PICTURE_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def PICTURE_PNG=$(BUILD)/$(1)/reports/$(1)_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1) $(BUILD)/synth/$(1)
+
+.PHONY: synth-$(1) place-$(1) equivalence-$(1) check-$(1) early-$(1) picture-$(1) clean-$(1)
+.PHONY: $(addsuffix -$(1),$($(1)_STAGES))
+endef
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+export MACRO_LEFS_ALL := $(sort $(foreach level,$(LEVELS),$(call macro_lefs,$($(level)_MACROS)) $($(level)_EXTRA_LEFS)))
+
+$(foreach level,$(LEVELS),$(if $($(level)_STAGES),$(eval $(call level_rules,$(level)))))
+
+synth: $(foreach level,$(LEVELS),$(if $($(level)_STAGES),synth-$(level)))
+tile: place-ste_tile
+top: place-ste_trk
