@@ -11,7 +11,6 @@ ste_tile_MACROS     := fakeram_256x64 fakeram7_64x256
 ste_tile_SDC        := constraints/ste_tile.sdc
 ste_tile_STAGES     := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_detail_place
 ste_tile_CELLS      := 26000
-ste_tile_LEAK_PRICE := 0.2
 
 # Netlist that the equivalence check proves: the last before detailed placement
 ste_tile_EQUIVALENCE_STAGE := 4_global_place
