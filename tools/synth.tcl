@@ -22,7 +22,7 @@ set macro_libs  [setting SYNTH_MACRO_LIBS]
 set dont_use    [setting SYNTH_DONT_USE]
 set threads     [setting SYNTH_THREADS 4]
 set effort      [setting SYNTH_EFFORT medium]
-set leak_price  [setting SYNTH_LEAK_PRICE]
+set leak_price  [setting SYNTH_LEAK_PRICE 0.2]
 
 file mkdir $out_dir
 
@@ -47,9 +47,9 @@ set_keep_registers
 # Constant outputs (the unstitched scan outputs) get one tie cell each
 set_tie_cells -per_port
 
-if {$leak_price ne ""} {
-  set_layout_estimate -figures [list leak_price $leak_price]
-}
+# A higher price on the leakiest twin of each cell keeps SLVT well under a
+# quarter of the cells; 0.2 gave 1 to 3% on the tile
+set_layout_estimate -figures [list leak_price $leak_price]
 
 # Sources
 set read_options [list -top $top]

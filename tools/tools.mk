@@ -23,7 +23,6 @@ define synthesize
 	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	SYNTH_LEAK_PRICE="$($(1)_LEAK_PRICE)" \
 	SYNTH_THREADS="$(THREADS)" \
 	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(2)/synth.log
