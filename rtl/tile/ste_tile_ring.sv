@@ -1,0 +1,69 @@
+// ============================================================================
+// ste_tile_ring.sv : capture-only register ring segment
+// ============================================================================
+module ste_tile_ring (
+  input  logic         clk_ring,
+  input  logic         rst_ring_n,
+
+  input  logic         ring_in,
+  input  logic         ring_shift,
+  input  logic         ring_capture,
+  output logic         ring_out,
+
+  input  logic [15:0]  nodes_done,
+  input  logic [12:0]  node_cycles,
+  input  logic [2:0]   tile_state
+);
+
+  logic [2:0]  state_synchronized;
+  logic [2:0]  state_number;
+  logic [15:0] nodes_done_held;
+  logic [12:0] node_cycles_held;
+  logic [31:0] shift_stage;
+
+  // tile state is Gray coded, so one bit moves per step across the crossing
+  sync_2ff #(
+    .WIDTH (3)
+  ) u_state_sync (
+    .clk   (clk_ring),
+    .rst_n (rst_ring_n),
+    .d     (tile_state),
+    .q     (state_synchronized)
+  );
+
+  always_comb begin
+    case (state_synchronized)
+      3'b001:  state_number = 3'd1;
+      3'b011:  state_number = 3'd2;
+      3'b111:  state_number = 3'd3;
+      3'b110:  state_number = 3'd4;
+      3'b100:  state_number = 3'd5;
+      default: state_number = 3'd0;
+    endcase
+  end
+
+  // Both counts change only at the clk_core edge that returns the tile to idle, so they are
+  // copied while the synchronized state reads idle, two clk_ring edges after they settled.
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      nodes_done_held  <= '0;
+      node_cycles_held <= '0;
+    end else if (state_synchronized == 3'b000) begin
+      nodes_done_held  <= nodes_done;
+      node_cycles_held <= node_cycles;
+    end
+  end
+
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      shift_stage <= '0;
+    end else if (ring_capture) begin
+      shift_stage <= {state_number, node_cycles_held, nodes_done_held};
+    end else if (ring_shift) begin
+      shift_stage <= {shift_stage[30:0], ring_in};
+    end
+  end
+
+  assign ring_out = shift_stage[31];
+
+endmodule
