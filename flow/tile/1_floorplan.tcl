@@ -1,0 +1,122 @@
+# ==============================================================================
+# 1_floorplan.tcl : tile outline, macros, pins, keep-outs and taps
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/tile/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/scan.tcl
+
+load_netlist
+
+# ------------------------------------------------------------------------------
+# Outline from the netlist's area
+# ------------------------------------------------------------------------------
+
+set block      [ord::get_db_block]
+set macro_area [macro_area $block]
+set cell_area  [expr {[standard_cell_area $block] + [scan_swap_growth $block $scan_skip_pattern]}]
+
+# Taps and the buffers of placement's repairs add about 2% to the netlist's area
+set core_side [expr {sqrt(($cell_area + $macro_area) * $placement_growth / $core_utilization)}]
+
+# The bank columns set the least height: three banks, their gaps and a band
+# of 16 um along the spine for the loader and the port registers
+set banks   [macros_of_master $block fakeram_256x64]
+set kernels [macros_of_master $block fakeram7_64x256]
+if {[llength $banks] != 8 || [llength $kernels] != 2} {
+  stage_error "expected 8 banks and 2 kernel macros, found [llength $banks] and [llength $kernels]"
+}
+set bank_master   [[lindex $banks 0] getMaster]
+set kernel_master [[lindex $kernels 0] getMaster]
+set bank_width    [microns [$bank_master getWidth]]
+set bank_height   [microns [$bank_master getHeight]]
+set kernel_width  [microns [$kernel_master getWidth]]
+set kernel_height [microns [$kernel_master getHeight]]
+
+set column_height [expr {3 * $bank_height + 2 * $bank_gap + 16.0}]
+set core_side [expr {max($core_side, $column_height)}]
+
+set die_side [expr {round(($core_side + 2 * $core_margin) / $die_step) * $die_step}]
+if {$fixed_die_side > 0} {
+  set die_side $fixed_die_side
+}
+set core_low  $core_margin
+set core_high [expr {$die_side - $core_margin}]
+
+puts [format "Standard cells %.0f um2, macros %.0f um2, die %.2f um square" \
+  $cell_area $macro_area $die_side]
+
+initialize_floorplan \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_low $core_low $core_high $core_high] \
+  -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Banks by index: 0 to 2 in the west column, 3 to 5 in the east column, 6 and 7
+# on the far (north) edge; kernel buffers 0 and 1 west and east of the SAD array.
+# Every macro turns its pins (the kit puts them on the west side) to the centre.
+set middle [expr {$die_side / 2.0}]
+
+for {set row 0} {$row < 3} {incr row} {
+  set y [expr {$core_high - $bank_height - $row * ($bank_height + $bank_gap)}]
+  place_macro_snapped [lindex $banks $row] $core_low $y MY
+  place_macro_snapped [lindex $banks [expr {$row + 3}]] [expr {$core_high - $bank_width}] $y R0
+}
+
+set far_y [expr {$core_high - $bank_height}]
+place_macro_snapped [lindex $banks 6] [expr {$middle - $far_pair_channel / 2 - $bank_width}] $far_y MY
+place_macro_snapped [lindex $banks 7] [expr {$middle + $far_pair_channel / 2}] $far_y R0
+
+set kernel_y [expr {$far_y - $kernel_gap - $kernel_height}]
+place_macro_snapped [lindex $kernels 0] [expr {$middle - $kernel_channel / 2 - $kernel_width}] $kernel_y MY
+place_macro_snapped [lindex $kernels 1] [expr {$middle + $kernel_channel / 2}] $kernel_y R0
+
+# ------------------------------------------------------------------------------
+# Keep-outs, rows and taps
+# ------------------------------------------------------------------------------
+
+foreach bank $banks {
+  add_pin_strip $block $bank $macro_halo $bank_pin_strip
+}
+foreach kernel $kernels {
+  add_pin_strip $block $kernel $macro_halo $kernel_pin_strip
+}
+
+tapcell \
+  -distance $tap_distance \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Scan ports of the clk_core chains sit over the middle of their chain's strip
+set fixed {}
+set strip_width [expr {($core_high - $core_low) / ($scan_chains - 1)}]
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+  set centre [expr {$core_low + ($chain + 0.5) * $strip_width}]
+  dict set fixed "scan_in\[$chain\]" [expr {$centre - $pin_pitch}]
+  dict set fixed "scan_out\[$chain\]" [expr {$centre + $pin_pitch}]
+}
+
+set ports [ordered_ports $pin_groups [dict keys $fixed]]
+set count [expr {[llength $ports] + [dict size $fixed]}]
+set slots [pin_slots $count $core_low $core_high $pin_pitch]
+
+foreach {port x} [assign_pin_slots $ports $fixed $slots] {
+  place_pin -pin_name $port -layer $pin_layer \
+    -location [list $x [expr {$pin_length / 2}]] \
+    -pin_size [list 0.024 $pin_length]
+}
+
+check_unplaced_pins $block
+
+save_stage

@@ -1,0 +1,84 @@
+# ==============================================================================
+# settings.tcl : tile layout settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Cells, taps and macros over the core
+set core_utilization   0.53
+set placement_growth   1.02
+set core_margin        1.08
+# Die sides snap to this step, a common multiple of rows, sites and M4 and M5
+# tracks; a side above 0 fixes the outline instead
+set die_step           2.16
+set fixed_die_side     0
+
+set routing_layer_min  M2
+set routing_layer_max  M6
+set pin_layer          M5
+# Least pitch; pins spread over the core width where it allows
+# Least pitch; pins spread over the core width where it allows
+set pin_pitch          0.192
+set pin_length         0.288
+
+# Hard keep-out around every macro (no rows), and a strip along its pins that
+# global placement leaves free for about five hold buffers a macro input
+set macro_halo         2.16
+set bank_pin_strip     3.24
+set kernel_pin_strip   5.4
+
+# Bank columns and the pair on the far edge
+set bank_gap           4.32
+set far_pair_channel   17.28
+set kernel_channel     28.08
+set kernel_gap         8.64
+
+# Signal pins on the spine-facing (south) edge, west to east
+set pin_groups {
+  {clk_ring rst_ring_n ring_in ring_shift ring_capture ring_update ring_out scan_in[11] scan_out[11]}
+  {cfg_cur_base* cfg_prev_base* cfg_size_r* cfg_size_a* cfg_size_e*}
+  {node_valid node_ready node_seed*}
+  {res_valid res_ready res_entry*}
+  {rdreq_valid rdreq_ready rdreq_addr* rdreq_len* rdreq_kernel rdreq_last}
+  {clk_core rst_core_n scan_en scan_mode}
+  {rd_valid rd_kernel rd_err rd_data*}
+}
+
+set tap_distance       25.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width         0.018
+set rail_pitch         0.54
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.4
+set m5_strap_offset    0.3
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     5.4
+set m6_strap_offset    0.513
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains        12
+set scan_chain_limit   800
+# Synchronizer stages stay plain flip-flops
+set scan_skip_pattern  *sync_stage*
+# The last chain holds the clk_ring registers, the others clk_core's
+set scan_chain_clocks  {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.62
+set max_fanout         24
+# Setup repair at placement aims this far past the clock, in ps
+set setup_margin       20
