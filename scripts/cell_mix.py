@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# cell_mix.py : cell counts, units and threshold mix of a level
+# ==============================================================================
+"""Counts the cells of a flat netlist or a DEF, by unit and by threshold flavour.
+
+Exits 1 when the SLVT share of the standard cells is above the limit, and
+when no cell at all was read (a check that reads nothing fails).
+"""
+
+import argparse
+import collections
+import re
+import sys
+
+SLVT_LIMIT = 0.25
+FLAVOURS = (("_SL", "SLVT"), ("_SRAM", "SRAM"), ("_L", "LVT"), ("_R", "RVT"))
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+STATEMENT_START = re.compile(r"^\s*(\\?\S+)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+
+
+def flavour(cell):
+    for suffix, name in FLAVOURS:
+        if cell.endswith(suffix):
+            return name
+    return "macro"
+
+
+def unit(instance):
+    name = instance.lstrip("\\")
+    head = re.split(r"[./]", name, maxsplit=1)
+    return head[0] if len(head) > 1 else "(top)"
+
+
+def read_netlist(path, top):
+    cells = []
+    inside = top is None
+    with open(path) as netlist:
+        for line in netlist:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "module":
+                inside = top is None or words[1].split("(")[0] == top
+                continue
+            if not inside or words[0] in KEYWORDS:
+                continue
+            match = STATEMENT_START.match(line)
+            if match:
+                cells.append((match.group(1), match.group(2)))
+    return cells
+
+
+def read_def(path):
+    cells = []
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if inside and line.lstrip().startswith("-"):
+                words = line.split()
+                cells.append((words[2], words[1]))
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist")
+    source.add_argument("--def", dest="layout")
+    parser.add_argument("--top")
+    parser.add_argument("--budget", type=int, help="planned cells of the level")
+    parser.add_argument("--copies", type=int, default=1, help="instances of the level in the design")
+    arguments = parser.parse_args()
+
+    if arguments.netlist:
+        cells = read_netlist(arguments.netlist, arguments.top)
+    else:
+        cells = read_def(arguments.layout)
+
+    physical = [cell for cell in cells if cell[0].startswith(PHYSICAL)]
+    logic = [cell for cell in cells if not cell[0].startswith(PHYSICAL)]
+    macros = [cell for cell in logic if flavour(cell[0]) == "macro"]
+    standard = [cell for cell in logic if flavour(cell[0]) != "macro"]
+    if not standard:
+        print("no standard cells read", file=sys.stderr)
+        return 1
+
+    by_flavour = collections.Counter(flavour(cell) for cell, _ in standard)
+    by_unit = collections.Counter(unit(instance) for _, instance in standard)
+    flops = sum(1 for cell, _ in standard if cell.startswith(("DFF", "SDF")))
+    slvt_share = by_flavour["SLVT"] / len(standard)
+
+    print(f"standard cells   {len(standard):8d}")
+    print(f"flip-flops       {flops:8d}")
+    print(f"macros           {len(macros):8d}")
+    print(f"taps and fill    {len(physical):8d}")
+    if arguments.budget:
+        share = len(standard) / arguments.budget
+        print(f"planned          {arguments.budget:8d}   ({share:.0%} of plan)")
+    print()
+    print("Flavour            cells   share")
+    for name in ("LVT", "RVT", "SLVT", "SRAM"):
+        print(f"{name:<16} {by_flavour[name]:8d}   {by_flavour[name] / len(standard):6.1%}")
+    print()
+    print("Unit                                     cells")
+    for name, count in sorted(by_unit.items(), key=lambda item: -item[1]):
+        print(f"{name:<40} {count:6d}")
+    print()
+    verdict = "PASS" if slvt_share <= SLVT_LIMIT else "FAIL"
+    print(f"SLVT share {slvt_share:.1%} against {SLVT_LIMIT:.0%}: {verdict}")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

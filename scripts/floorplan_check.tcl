@@ -1,0 +1,286 @@
+# ==============================================================================
+# floorplan_check.tcl : placed design against its floorplan and scan settings
+# ==============================================================================
+# Reads CHECK_SETTINGS (a level's settings.tcl) and CHECK_DEF, with the views
+# named by TECH_LEF, CELL_LEFS and MACRO_LEFS_ALL. Prints one line a check and
+# exits 1 if any fails.
+
+source $::env(CHECK_SETTINGS)
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS_ALL)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc verdict {name pass figure} {
+  global failures
+  if {$pass} {
+    puts [format "PASS  %-22s %s" $name $figure]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $figure]
+    incr failures
+  }
+}
+
+proc um {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc area_of {box} {
+  return [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------------------
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {$aspect > 0.9 && $aspect < 1.1}] \
+  [format "%.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set used [expr {$used + [area_of [$inst getBBox]]}]
+}
+set utilization [expr {$used / [area_of $core]}]
+verdict utilization [expr {abs($utilization - $core_utilization) <= 0.03}] \
+  [format "%.1f%% against %.0f%% (cells, taps and macros over the core)" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+
+# ------------------------------------------------------------------------------
+# Macros: orientation, pins toward the centre, keep-outs
+# ------------------------------------------------------------------------------
+
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set turned {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  set orient [$macro getOrient]
+  set facing [expr {$orient eq "R0" ? "west" : ($orient eq "MY" ? "east" : "none")}]
+  if {($facing eq "west" && $centre < $middle) || ($facing eq "east" && $centre > $middle) || $facing eq "none"} {
+    lappend turned "[$macro getName] $orient"
+  }
+}
+verdict macro_orientation [expr {[llength macros] && ![llength $turned]}] \
+  [expr {[llength $turned] ? "pins away from the centre: $turned" : "[llength $macros] macros, pins toward the centre"}]
+
+set intruders 0
+set halo [ord::microns_to_dbu $macro_halo]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set left [expr {[$box xMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  set low [expr {[$box yMin] - $halo}]
+  set high [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    set other [$cell getBBox]
+    if {[$other xMin] < $right && $left < [$other xMax] && [$other yMin] < $high && $low < [$other yMax]} {
+      incr intruders
+    }
+  }
+}
+verdict keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+set strips 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr strips
+  }
+}
+verdict pin_strips [expr {$strips >= [llength $macros]}] "$strips soft blockages beside [llength $macros] macro pin sides"
+
+# ------------------------------------------------------------------------------
+# Ports: signal pins on the spine-facing edge, supply pins on the top layer
+# ------------------------------------------------------------------------------
+
+set stray {}
+set supply_layers {}
+set signal_count 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_layers $layer
+      } else {
+        incr signal_count
+        if {[$box yMin] != [$die yMin] || $layer ne $pin_layer} {
+          lappend stray [$bterm getName]
+        }
+      }
+    }
+  }
+}
+verdict pin_side [expr {$signal_count && ![llength $stray]}] \
+  [expr {[llength $stray] ? "off the south edge or layer: [lrange $stray 0 5]" : "$signal_count signal pins on the south edge, $pin_layer"}]
+set supply_layers [lsort -unique $supply_layers]
+verdict supply_pins [expr {$supply_layers eq $routing_layer_max}] "supply pins on [join $supply_layers {, }]"
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+# Layer names above the top layer, looked for in the DEF's pins and wires
+set top_level [[$tech findLayer $routing_layer_max] getRoutingLevel]
+set higher {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    lappend higher [$layer getName]
+  }
+}
+set pattern "\\m([join $higher |])\\M"
+set above {}
+set section ""
+set channel [open $::env(CHECK_DEF)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^(PINS|NETS|SPECIALNETS) } $line -> section]} continue
+  if {[regexp {^END } $line]} {
+    set section ""
+  }
+  if {$section ne "" && [regexp $pattern $line]} {
+    lappend above $section
+  }
+}
+close $channel
+set above [lsort -unique $above]
+verdict routing_layers [expr {![llength $above] && $routing_layer_max eq "M6"}] \
+  [expr {[llength $above] ? "$routing_layer_max exceeded in [lsort -unique $above]" : "M1 to $routing_layer_max, nothing above"}]
+
+# ------------------------------------------------------------------------------
+# Scan chains: length, one clock each, every scan flop on a chain
+# ------------------------------------------------------------------------------
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "(undriven)"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set net [[$inst getFirstInput] getNet]
+    }
+  }
+  return "(unknown)"
+}
+
+# The cell that a scan input reads, through buffers and inverters
+proc scan_successors {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL"} {
+        lappend found {*}[scan_successors [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [reaches_port [$output getNet] $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set stitched {}
+set chain_faults {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_chain_limit + 1} {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      if {[reaches_port $net "scan_out\[$chain\]"] && $length} {
+        set ended 1
+      }
+      break
+    }
+    set flop [lindex $next 0]
+    if {[dict exists $stitched [$flop getName]]} {
+      break
+    }
+    dict set stitched [$flop getName] $chain
+    lappend clocks [clock_source [$flop findITerm CLK]]
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if {[reaches_port $net "scan_out\[$chain\]"]} {
+      set ended 1
+      break
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  set wanted [lindex $scan_chain_clocks $chain]
+  if {!$ended || $length > $scan_chain_limit || $clocks ne [list $wanted]} {
+    lappend chain_faults "chain $chain: $length flops, clocks $clocks, ends at scan_out $ended"
+  }
+  puts [format "      chain %-2d %4d flops on %s" $chain $length [join $clocks {, }]]
+}
+verdict scan_chains [expr {![llength $chain_faults]}] \
+  [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "$scan_chains chains, at most $scan_chain_limit flops, one clock each"}]
+
+set loose 0
+foreach cell $cells {
+  if {[string match SDFH* [[$cell getMaster] getName]] && ![dict exists $stitched [$cell getName]]} {
+    incr loose
+  }
+}
+set plain 0
+foreach cell $cells {
+  if {[string match DFF* [[$cell getMaster] getName]] && ![string match $scan_skip_pattern [$cell getName]]} {
+    incr plain
+  }
+}
+verdict scan_coverage [expr {$loose == 0 && $plain == 0 && [dict size $stitched]}] \
+  "[dict size $stitched] scan flops stitched, $loose left off the chains, $plain plain flops outside synchronizers"
+
+puts ""
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
