@@ -90,7 +90,6 @@ module axi_manager (
   // Read data
   // ==========================================================================
 
-  logic         read_ready;
   logic         beat_valid;
   logic [3:0]   beat_id;
   logic [255:0] beat_data;
@@ -100,11 +99,9 @@ module axi_manager (
   // Pin registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ready <= 1'b0;
       beat_valid <= 1'b0;
     end else begin
-      read_ready <= 1'b1;
-      beat_valid <= axi_rvalid & read_ready;
+      beat_valid <= axi_rvalid;
     end
   end
 
@@ -405,7 +402,6 @@ module axi_manager (
   logic [255:0] write_data;
   logic [31:0]  write_strobe;
   logic [3:0]  writes_outstanding;
-  logic        write_ready;
   logic        response_valid;
   logic [1:0]  response_code;
 
@@ -452,12 +448,10 @@ module axi_manager (
   // Responses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ready    <= 1'b0;
       response_valid <= 1'b0;
       response_code  <= 2'd0;
     end else begin
-      write_ready    <= 1'b1;
-      response_valid <= axi_bvalid & write_ready;
+      response_valid <= axi_bvalid;
       response_code  <= axi_bresp;
     end
   end
@@ -487,11 +481,13 @@ module axi_manager (
   // Handshake outputs, low from the asynchronous assertion of the reset pin
   // ==========================================================================
 
+  // The ready outputs follow the synchronized reset itself, so they are high
+  // from the edge at which reset ends
   assign axi_arvalid = arvalid & rst_pin_n;
-  assign axi_rready  = read_ready & rst_pin_n;
+  assign axi_rready  = rst_n & rst_pin_n;
   assign axi_awvalid = awvalid & rst_pin_n;
   assign axi_wvalid  = wvalid & rst_pin_n;
-  assign axi_bready  = write_ready & rst_pin_n;
+  assign axi_bready  = rst_n & rst_pin_n;
 
   assign idle = (reads_outstanding == 6'd0) & ~arvalid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
 
