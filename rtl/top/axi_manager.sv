@@ -226,7 +226,7 @@ module axi_manager (
     end
   end
 
-  // Arrival order; of two first requests in one cycle the lower tile is older
+  // Arrival order, the lower tile first on a tie
   always_ff @(posedge clk) begin
     for (int first = 0; first < 8; first++) begin
       for (int second = 0; second < 8; second++) begin
@@ -435,8 +435,8 @@ module axi_manager (
     end
   end
 
-  // Entry in its lane, zero elsewhere; loaded while no write is offered, so
-  // the enable does not wait for the request
+  // Entry in its lane, zero elsewhere. The registers load while no write is
+  // offered, so their enable does not wait for the request.
   always_ff @(posedge clk) begin
     if (!awvalid && !wvalid) begin
       for (int lane = 0; lane < 4; lane++) begin

@@ -116,7 +116,7 @@ module ring_segment (
   assign write_isolation = shift_stage[0];
   assign write_power     = shift_stage[1];
 
-  // Commands, one clk_ring cycle each; abort before seed load before start
+  // Commands, one clk_ring cycle each, abort first and start last
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_request <= 3'd0;
