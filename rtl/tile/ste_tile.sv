@@ -80,7 +80,9 @@ module ste_tile #(
   logic         search_start;
   logic         fit_start;
 
-  logic [15:0]  nodes_completed;
+  logic [15:0]  nodes_done;
+  logic [15:0]  nodes_done_next;
+  logic [15:0]  nodes_done_gray;
   logic [12:0]  cycle_count;
   logic [12:0]  node_cycles;
 
@@ -127,7 +129,10 @@ module ste_tile #(
   logic [18:0]       cube_sum [27];
 
   logic              fit_done;
-  logic [63:0]       fit_result;
+  logic [47:0]       fit_position;
+  logic [14:0]       fit_status;
+  logic [14:0]       entry_high;
+  logic [47:0]       entry_low;
 
   // port registers
   always_ff @(posedge clk_core) begin
@@ -221,15 +226,25 @@ module ste_tile #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (fit_done) begin
-      res_entry <= fit_result;
+    if (!rst_core_n || !reset_n) begin
+      entry_high <= '0;
+      entry_low  <= '0;
+    end else if (fit_done) begin
+      entry_high <= fit_status;
+      entry_low  <= fit_position;
     end
   end
 
+  // the tile never sets lost
+  assign res_entry = {entry_high, 1'b0, entry_low};
+
   // status for the ring
+  assign nodes_done_next = nodes_done + 16'd1;
+
   always_ff @(posedge clk_core) begin
     if (!reset_n) begin
-      nodes_completed <= 16'd0;
+      nodes_done      <= 16'd0;
+      nodes_done_gray <= 16'd0;
       cycle_count     <= 13'd0;
       node_cycles     <= 13'd0;
     end else begin
@@ -239,7 +254,8 @@ module ste_tile #(
         cycle_count <= cycle_count + 13'd1;
       end
       if ((state == TILE_RESULT) && res_accepted) begin
-        nodes_completed <= nodes_completed + 16'd1;
+        nodes_done      <= nodes_done_next;
+        nodes_done_gray <= nodes_done_next ^ (nodes_done_next >> 1);
         node_cycles     <= cycle_count;
       end
     end
@@ -392,7 +408,8 @@ module ste_tile #(
     .cube_sum         (cube_sum),
     .read_error       (read_error),
     .done             (fit_done),
-    .result           (fit_result)
+    .result_position  (fit_position),
+    .result_status    (fit_status)
   );
 
   ste_tile_ring u_ring (
@@ -402,7 +419,7 @@ module ste_tile #(
     .ring_shift      (ring_shift),
     .ring_capture    (ring_capture),
     .ring_out        (ring_out),
-    .nodes_done      (nodes_completed),
+    .nodes_done_gray (nodes_done_gray),
     .node_cycles     (node_cycles),
     .tile_state      (state)
   );

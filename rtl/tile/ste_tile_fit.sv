@@ -21,7 +21,8 @@ module ste_tile_fit (
   input  logic           read_error,
 
   output logic           done,
-  output logic [63:0]    result
+  output logic [47:0]    result_position,
+  output logic [14:0]    result_status
 );
 
   typedef enum logic [2:0] {
@@ -234,6 +235,7 @@ module ste_tile_fit (
     endcase
   end
 
-  assign result = {best_sum_high, edge_hit, flat, read_error, 1'b0, position[2], position[1], position[0]};
+  assign result_position = {position[2], position[1], position[0]};
+  assign result_status   = {best_sum_high, edge_hit, flat, read_error};
 
 endmodule

@@ -28,12 +28,11 @@ module ste_tile_kernel_store #(
 
   logic              request_valid_q;
   logic              request_half_q;
-  logic [1:0]        request_enable_q;
-  logic [5:0]        request_address_q;
+  logic [4:0]        request_address_q;
 
   logic              read_valid_q;
   logic [1:0]        read_enable_q;
-  logic [5:0]        read_address_q;
+  logic [4:0]        read_address_q;
   logic              read_half_q;
 
   logic              capture_valid_q;
@@ -46,16 +45,28 @@ module ste_tile_kernel_store #(
   logic [255:0]      read_data [2];
   logic [WIDTH-1:0]  captured;
 
-  logic [1:0]        request_enable;
-  logic [5:0]        request_address;
+  logic [1:0]        read_enable;
+  logic [4:0]        request_address;
 
-  // word 16 x (brick plane div 2) + 2 x brick row + range brick
+  // word 16 x (brick plane div 2) + 2 x brick row + range brick, buffer 0 only
   if (PLANES == 4) begin : g_four
-    assign request_enable  = 2'b11;
-    assign request_address = {1'b0, fill_plane[0], fill_row, fill_half};
+    assign request_address = {fill_plane[0], fill_row, fill_half};
+    assign read_enable     = {2{request_valid_q}};
+    assign captured        = {read_data[1], read_data[0]};
   end else begin : g_two
-    assign request_enable  = fill_plane[0] ? 2'b10 : 2'b01;
-    assign request_address = {1'b0, fill_plane[1], fill_row, fill_half};
+    logic request_macro_q;
+    logic read_macro_q;
+    logic capture_macro_q;
+
+    always_ff @(posedge clk) begin
+      request_macro_q <= fill_plane[0];
+      read_macro_q    <= request_macro_q;
+      capture_macro_q <= read_macro_q;
+    end
+
+    assign request_address = {fill_plane[1], fill_row, fill_half};
+    assign read_enable     = request_valid_q ? {request_macro_q, !request_macro_q} : 2'b00;
+    assign captured        = capture_macro_q ? read_data[1] : read_data[0];
   end
 
   // request stage, then address register
@@ -68,14 +79,13 @@ module ste_tile_kernel_store #(
     end else begin
       request_valid_q <= fill_valid;
       read_valid_q    <= request_valid_q;
-      read_enable_q   <= request_valid_q ? request_enable_q : 2'b00;
+      read_enable_q   <= read_enable;
       capture_valid_q <= read_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
     request_half_q    <= fill_half;
-    request_enable_q  <= request_enable;
     request_address_q <= request_address;
     read_address_q    <= request_address_q;
     read_half_q       <= request_half_q;
@@ -91,7 +101,7 @@ module ste_tile_kernel_store #(
     logic [5:0] address;
 
     assign macro_enable = load_write[macro] | read_enable_q[macro];
-    assign address      = load_write[macro] ? load_address : read_address_q;
+    assign address      = load_write[macro] ? load_address : {1'b0, read_address_q};
 
     sram_64x256 u_kernel (
       .clk   (clk),
@@ -101,20 +111,6 @@ module ste_tile_kernel_store #(
       .wdata (load_data),
       .rdata (read_data[macro])
     );
-  end
-
-  if (PLANES == 4) begin : g_capture_four
-    assign captured = {read_data[1], read_data[0]};
-  end else begin : g_capture_two
-    logic read_macro_q;
-    logic capture_macro_q;
-
-    always_ff @(posedge clk) begin
-      read_macro_q    <= request_enable_q[1];
-      capture_macro_q <= read_macro_q;
-    end
-
-    assign captured = capture_macro_q ? read_data[1] : read_data[0];
   end
 
   // hold register, one gated half per range brick

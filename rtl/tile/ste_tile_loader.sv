@@ -63,12 +63,12 @@ module ste_tile_loader (
   logic [9:0]   kernel_elevation;
 
   logic [26:0]  multiplicand;
-  logic [9:0]   elevation_bits;
+  logic [8:0]   elevation_bits;
   logic [7:0]   stride_bits;
   logic [19:0]  row_total;
   logic [17:0]  plane_stride;
   logic [26:0]  offset_total;
-  logic [26:0]  region_delta;
+  logic [18:0]  region_half_delta;
 
   logic [26:0]  line_address;
   logic [26:0]  region_start;
@@ -78,6 +78,7 @@ module ste_tile_loader (
   logic         request_accepted;
   logic         request_wrap;
   logic         request_final;
+  logic         request_switch;
   logic [26:0]  request_base;
   logic [26:0]  request_next;
 
@@ -97,6 +98,7 @@ module ste_tile_loader (
   assign request_accepted = rdreq_valid & rdreq_ready;
   assign request_wrap     = request_kernel ? (request_inner == 4'd3) : (request_inner == 4'd15);
   assign request_final    = !request_kernel && request_wrap && (request_outer == 3'd7);
+  assign request_switch   = request_kernel && request_wrap && (request_outer == 3'd7);
   assign request_base     = request_wrap ? line_address : rdreq_addr;
   assign request_next     = request_base + ((request_kernel != request_wrap) ? 27'(plane_stride) : 27'(row_stride));
 
@@ -193,7 +195,7 @@ module ste_tile_loader (
       end
       LOAD_ROW: begin
         if (count == 4'd0) begin
-          elevation_bits <= kernel_elevation >> 1;
+          elevation_bits <= kernel_elevation[9:1];
           if (kernel_elevation[0]) begin
             row_total <= 20'(multiplicand);
           end
@@ -213,7 +215,7 @@ module ste_tile_loader (
         if (count == 4'd0) begin
           stride_bits  <= row_stride;
           multiplicand <= 27'(row_total + 20'(kernel_azimuth));
-          region_delta <= {8'd0, plane_stride, 1'b0} + {17'd0, row_stride, 2'b00} + 27'd1;
+          region_half_delta <= {1'b0, plane_stride} + {10'd0, row_stride, 1'b0};
         end else begin
           if (stride_bits[0]) begin
             offset_total <= offset_total + multiplicand;
@@ -239,35 +241,43 @@ module ste_tile_loader (
   end
 
   always_ff @(posedge clk) begin
+    if (!port_reset_n || !reset_n) begin
+      rdreq_addr   <= 27'd0;
+      rdreq_len    <= 2'd0;
+      rdreq_kernel <= 1'b0;
+      rdreq_last   <= 1'b0;
+    end else if (state == LOAD_START) begin
+      rdreq_addr   <= previous_base + offset_total + 27'(kernel_range);
+      rdreq_len    <= 2'd1;
+      rdreq_kernel <= 1'b1;
+      rdreq_last   <= 1'b0;
+    end else if (request_accepted) begin
+      rdreq_addr   <= request_switch ? region_start : request_next;
+      rdreq_len    <= {!request_kernel || request_switch, 1'b1};
+      rdreq_kernel <= request_kernel && !request_switch;
+      rdreq_last   <= !request_kernel && (request_outer == 3'd7) && (request_inner == 4'd14);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == LOAD_START) begin
-      rdreq_addr     <= previous_base + offset_total + 27'(kernel_range);
       line_address   <= previous_base + offset_total + 27'(kernel_range);
-      region_start   <= current_base + offset_total + 27'(kernel_range) - region_delta;
-      rdreq_len      <= 2'd1;
-      rdreq_kernel   <= 1'b1;
-      rdreq_last     <= 1'b0;
+      region_start   <= current_base + offset_total + 27'(kernel_range) - {7'd0, region_half_delta, 1'b0} - 27'd1;
       request_kernel <= 1'b1;
       request_inner  <= 4'd0;
       request_outer  <= 3'd0;
-    end else if ((state == LOAD_REQUEST) && request_accepted) begin
-      if (request_kernel && request_wrap && (request_outer == 3'd7)) begin
-        rdreq_addr     <= region_start;
+    end else if (request_accepted) begin
+      if (request_switch) begin
         line_address   <= region_start;
-        rdreq_len      <= 2'd3;
-        rdreq_kernel   <= 1'b0;
         request_kernel <= 1'b0;
         request_inner  <= 4'd0;
         request_outer  <= 3'd0;
+      end else if (request_wrap) begin
+        line_address  <= request_next;
+        request_inner <= 4'd0;
+        request_outer <= request_outer + 3'd1;
       end else begin
-        rdreq_addr <= request_next;
-        if (request_wrap) begin
-          line_address  <= request_next;
-          request_inner <= 4'd0;
-          request_outer <= request_outer + 3'd1;
-        end else begin
-          request_inner <= request_inner + 4'd1;
-        end
-        rdreq_last <= !request_kernel && (request_outer == 3'd7) && (request_inner == 4'd14);
+        request_inner <= request_inner + 4'd1;
       end
     end
   end

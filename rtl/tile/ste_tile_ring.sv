@@ -10,25 +10,27 @@ module ste_tile_ring (
   input  logic         ring_capture,
   output logic         ring_out,
 
-  input  logic [15:0]  nodes_done,
+  input  logic [15:0]  nodes_done_gray,
   input  logic [12:0]  node_cycles,
   input  logic [2:0]   tile_state
 );
 
   logic [2:0]  state_synchronized;
   logic [2:0]  state_number;
-  logic [15:0] nodes_done_held;
+  logic [15:0] count_synchronized;
+  logic [15:0] count_previous;
+  logic [15:0] nodes_done;
   logic [12:0] node_cycles_held;
   logic [31:0] shift_stage;
 
-  // tile state is Gray coded, so one bit moves per step across the crossing
+  // state and count are Gray coded, so one bit moves per step across the crossing
   sync_2ff #(
-    .WIDTH (3)
-  ) u_state_sync (
+    .WIDTH (19)
+  ) u_status_sync (
     .clk   (clk_ring),
     .rst_n (rst_ring_n),
-    .d     (tile_state),
-    .q     (state_synchronized)
+    .d     ({tile_state, nodes_done_gray}),
+    .q     ({state_synchronized, count_synchronized})
   );
 
   always_comb begin
@@ -42,15 +44,21 @@ module ste_tile_ring (
     endcase
   end
 
-  // Both counts change only at the clk_core edge that returns the tile to idle, so they are
-  // copied while the synchronized state reads idle, two clk_ring edges after they settled.
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_binary
+    assign nodes_done[bit_index] = ^count_synchronized[15:bit_index];
+  end
+
+  // node_cycles changes on the clk_core edge that steps the count and then holds for the
+  // whole next node, so it is copied, settled, once the synchronized count has moved
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
-      nodes_done_held  <= '0;
+      count_previous   <= '0;
       node_cycles_held <= '0;
-    end else if (state_synchronized == 3'b000) begin
-      nodes_done_held  <= nodes_done;
-      node_cycles_held <= node_cycles;
+    end else begin
+      count_previous <= count_synchronized;
+      if (count_synchronized != count_previous) begin
+        node_cycles_held <= node_cycles;
+      end
     end
   end
 
@@ -58,7 +66,7 @@ module ste_tile_ring (
     if (!rst_ring_n) begin
       shift_stage <= '0;
     end else if (ring_capture) begin
-      shift_stage <= {state_number, node_cycles_held, nodes_done_held};
+      shift_stage <= {state_number, node_cycles_held, nodes_done};
     end else if (ring_shift) begin
       shift_stage <= {shift_stage[30:0], ring_in};
     end
