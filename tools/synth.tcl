@@ -51,6 +51,10 @@ set_tie_cells -per_port
 # quarter of the cells; 0.2 gave 1 to 3% on the tile
 set_layout_estimate -figures [list leak_price $leak_price]
 
+# Cells keep their unit's name in the flat netlist, for counts by unit; logic
+# is still optimised across the units' borders
+set_keep_hierarchy -all -across
+
 # Sources
 set read_options [list -top $top]
 foreach parameter $parameters {
@@ -72,4 +76,4 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
-write_netlist $netlist
+write_netlist -flat -paths $netlist
