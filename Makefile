@@ -41,6 +41,20 @@ $(BUILD)/$(1)/$(2).odb: $($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl 
 	$$(call layout_stage,$($(1)_FLOW_DIR)/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
 endef
 
+# View $(2) of level $(1), with the cell libraries $(3) of its corner
+define write_view
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/views
+	LEVEL=$(1) STAGE=views PREVIOUS=$($(1)_VIEWS_STAGE) VIEW=$(2) SDC_FOR_VIEWS=1 \
+	$(if $(3),CORNER_CELL_LIBS="$(3)") \
+	SDC_FILES="$($(1)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
+	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
+	RESULTS=$(BUILD)/$(1) \
+	$(call layout_stage,flow/common/write_views.tcl,$(BUILD)/$(1)/logs/views_$(2).log)
+endef
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+
 # Stages ahead of $(1) in the list $(2), and the one just before it
 ahead = $(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call ahead,$(1),$(wordlist 2,$(words $(2)),$(2))))
 previous = $(lastword $(call ahead,$(1),$(2)))
@@ -70,6 +84,7 @@ equivalence-$(1): $(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).odb
 # Floorplan, scan and layer checks of the placed level against its settings
 check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
+	  MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.rpt; \
 	  status=$$$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(1)/reports/floorplan_check.rpt; exit $$$$status
 	python3 scripts/cell_mix.py --def $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
@@ -79,20 +94,30 @@ check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 early-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def
 
+# Views for the level above: LEF abstract and a timing view of each corner,
+# from the constraints without their port drivers, which the level above has
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl
+	$$(call write_view,$(1),abstract,)
+
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl
+	$$(call write_view,$(1),$$*,$$($$(call upper,$$*)_CELL_LIBS))
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
 # Picture of the placed level
 picture-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	PICTURE_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def PICTURE_PNG=$(BUILD)/$(1)/reports/$(1)_placed.png \
+	  MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl
 
 clean-$(1):
 	rm -rf $(BUILD)/$(1) $(BUILD)/synth/$(1)
 
-.PHONY: synth-$(1) place-$(1) equivalence-$(1) check-$(1) early-$(1) picture-$(1) clean-$(1)
+.PHONY: synth-$(1) place-$(1) equivalence-$(1) check-$(1) early-$(1) views-$(1) picture-$(1) clean-$(1)
 .PHONY: $(addsuffix -$(1),$($(1)_STAGES))
 endef
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
-export MACRO_LEFS_ALL := $(sort $(foreach level,$(LEVELS),$(call macro_lefs,$($(level)_MACROS)) $($(level)_EXTRA_LEFS)))
 
 $(foreach level,$(LEVELS),$(if $($(level)_STAGES),$(eval $(call level_rules,$(level)))))
 

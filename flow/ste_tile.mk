@@ -12,5 +12,8 @@ ste_tile_SDC        := constraints/ste_tile.sdc
 ste_tile_STAGES     := 1_floorplan 2_power_grid 3_scan_swap 4_global_place 5_detail_place
 ste_tile_CELLS      := 26000
 
+# Database that the views for the top are written from
+ste_tile_VIEWS_STAGE := 5_detail_place
+
 # Netlist that the equivalence check proves: the last before detailed placement
 ste_tile_EQUIVALENCE_STAGE := 4_global_place

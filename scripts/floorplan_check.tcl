@@ -2,13 +2,13 @@
 # floorplan_check.tcl : placed design against its floorplan and scan settings
 # ==============================================================================
 # Reads CHECK_SETTINGS (a level's settings.tcl) and CHECK_DEF, with the views
-# named by TECH_LEF, CELL_LEFS and MACRO_LEFS_ALL. Prints one line a check and
+# named by TECH_LEF, CELL_LEFS and MACRO_LEFS. Prints one line a check and
 # exits 1 if any fails.
 
 source $::env(CHECK_SETTINGS)
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS_ALL)] {
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)

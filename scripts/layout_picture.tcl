@@ -2,13 +2,13 @@
 # layout_picture.tcl : PNG picture of a placed DEF
 # ==============================================================================
 # Reads PICTURE_DEF and writes PICTURE_PNG, with the views named by TECH_LEF,
-# CELL_LEFS and MACRO_LEFS_ALL in the environment.
+# CELL_LEFS and MACRO_LEFS in the environment.
 
 set def_file $::env(PICTURE_DEF)
 set png_file $::env(PICTURE_PNG)
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS_ALL)] {
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $def_file

@@ -9,13 +9,18 @@ LEF_DIR      := $(PLATFORM_DIR)/lef
 # Threshold flavours in order of preference
 VT_FLAVOURS  := LVT RVT SLVT
 
-# Slow corner (SS, 0.63 V, 100 C), one set of files per flavour
-SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# Cell libraries of one corner (SS, TT or FF), one set of files per flavour
+corner_cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# Slow (SS, 0.63 V, 100 C), typical (TT, 0.7 V, 25 C), fast (FF, 0.77 V, 0 C)
+SLOW_CELL_LIBS    := $(call corner_cell_libs,SS)
+TYPICAL_CELL_LIBS := $(call corner_cell_libs,TT)
+FAST_CELL_LIBS    := $(call corner_cell_libs,FF)
 
 TECH_LEF  := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \

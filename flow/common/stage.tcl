@@ -19,8 +19,13 @@ proc read_views {} {
     read_lef $lef
   }
 
-  # Standard cells first: their units (ps, fF) are those of the constraints
-  foreach lib $::env(SLOW_CELL_LIBS) {
+  # Standard cells first: their units (ps, fF) are those of the constraints.
+  # Stages time the slow corner; views name their own corner's libraries.
+  set cell_libs $::env(SLOW_CELL_LIBS)
+  if {[info exists ::env(CORNER_CELL_LIBS)]} {
+    set cell_libs $::env(CORNER_CELL_LIBS)
+  }
+  foreach lib $cell_libs {
     read_liberty $lib
   }
   foreach lib $::env(MACRO_LIBS) {
