@@ -9,6 +9,10 @@ FLOW_HOME  ?= /opt/orfs/flow
 # RTL files of a design description, globs expanded
 design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(sort $(wildcard $(pattern))))
 
+# Each level's flow/LEVEL.mk names, with the level as prefix: FLOW_DIR (its
+# stage scripts and settings.tcl), RTL, PARAMETERS, BLACKBOXES, MACROS, SDC,
+# STAGES, CELLS (planned), VIEWS_STAGE and EQUIVALENCE_STAGE, and EXTRA_LIBS
+# and EXTRA_LEFS for the views of hardened blocks inside it.
 include tools/tools.mk
 include flow/common/platform.mk
 include flow/ste_tile.mk
@@ -16,7 +20,7 @@ include flow/ste_tile.mk
 
 LEVELS := ste_tile ste_trk
 
-.PHONY: all synth tile top
+.PHONY: all synth cells tile top
 .DELETE_ON_ERROR:
 
 all: tile
@@ -122,5 +126,10 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 $(foreach level,$(LEVELS),$(if $($(level)_STAGES),$(eval $(call level_rules,$(level)))))
 
 synth: $(foreach level,$(LEVELS),$(if $($(level)_STAGES),synth-$(level)))
+
+# Synthesized cells of eight tiles and the top against the planned total
+cells: $(BUILD)/ste_tile/1_synth.v $(BUILD)/ste_trk/1_synth.v
+	python3 scripts/cell_mix.py --budget 222000 \
+	  --level $(BUILD)/ste_tile/1_synth.v:ste_tile:8 --level $(BUILD)/ste_trk/1_synth.v:ste_trk:1
 tile: place-ste_tile
 top: place-ste_trk

@@ -2,10 +2,11 @@
 # ==============================================================================
 # cell_mix.py : cell counts, units and threshold mix of a level
 # ==============================================================================
-"""Counts the cells of a flat netlist or a DEF, by unit and by threshold flavour.
+"""Counts the cells of a flat netlist or a DEF, by unit and by threshold flavour,
+or with --level the cells of several levels and their copies against the plan.
 
-Exits 1 when the SLVT share of the standard cells is above the limit, and
-when no cell at all was read (a check that reads nothing fails).
+Exits 1 when the SLVT share of the standard cells is above the limit, and when
+no cell at all was read (a check that reads nothing fails).
 """
 
 import argparse
@@ -68,15 +69,37 @@ def read_def(path):
     return cells
 
 
+def standard_cells(cells):
+    return [cell for cell in cells if not cell[0].startswith(PHYSICAL) and flavour(cell[0]) != "macro"]
+
+
+def report_total(levels, budget):
+    total = 0
+    print("Level       cells  copies      total  netlist")
+    for level in levels:
+        netlist, top, copies = level.split(":")
+        count = len(standard_cells(read_netlist(netlist, top)))
+        if not count:
+            print(f"no standard cells read from {netlist}", file=sys.stderr)
+            return 1
+        total += count * int(copies)
+        print(f"{top:<10} {count:6d}  {int(copies):6d}  {count * int(copies):9d}  {netlist}")
+    print(f"All levels {total} cells, {total / budget:.0%} of the planned {budget}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist")
     source.add_argument("--def", dest="layout")
+    source.add_argument("--level", action="append", help="NETLIST:TOP:COPIES, once for each level")
     parser.add_argument("--top")
-    parser.add_argument("--budget", type=int, help="planned cells of the level")
-    parser.add_argument("--copies", type=int, default=1, help="instances of the level in the design")
+    parser.add_argument("--budget", type=int, help="planned cells of the level, or of all levels with --level")
     arguments = parser.parse_args()
+
+    if arguments.level:
+        return report_total(arguments.level, arguments.budget)
 
     if arguments.netlist:
         cells = read_netlist(arguments.netlist, arguments.top)
@@ -86,7 +109,7 @@ def main():
     physical = [cell for cell in cells if cell[0].startswith(PHYSICAL)]
     logic = [cell for cell in cells if not cell[0].startswith(PHYSICAL)]
     macros = [cell for cell in logic if flavour(cell[0]) == "macro"]
-    standard = [cell for cell in logic if flavour(cell[0]) != "macro"]
+    standard = standard_cells(cells)
     if not standard:
         print("no standard cells read", file=sys.stderr)
         return 1

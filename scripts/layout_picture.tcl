@@ -13,10 +13,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $def_file
 
-save_image -width 1000 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   -display_option {Instances/Physical/* false} \
+  -display_option {Layers/* false} \
   -display_option {{Misc/Scale bar} true} \
   $png_file
