@@ -149,8 +149,10 @@ module ste_tile #(
   // node port, ready while idle
   assign node_accepted = node_valid & node_ready;
 
+  // Only the port reset holds node_ready, so a node is taken at the second edge after release,
+  // when the registered reset has already let the node sequence run.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n || !reset_n) begin
+    if (!rst_core_n) begin
       node_ready <= 1'b0;
     end else begin
       node_ready <= ((state == TILE_IDLE) && !node_accepted) || ((state == TILE_RESULT) && res_accepted);

@@ -28,7 +28,7 @@ module ste_tile_ring (
     .WIDTH (19)
   ) u_status_sync (
     .clk   (clk_ring),
-    .rst_n (rst_ring_n),
+    .rst_n (1'b1),
     .d     ({tile_state, nodes_done_gray}),
     .q     ({state_synchronized, count_synchronized})
   );
@@ -49,16 +49,13 @@ module ste_tile_ring (
   end
 
   // node_cycles changes on the clk_core edge that steps the count and then holds for the
-  // whole next node, so it is copied, settled, once the synchronized count has moved
+  // whole next node, so it is copied, settled, once the synchronized count has moved. A ring
+  // reset clears only the shift stage, and the copy tracks node_cycles meanwhile; the top
+  // holds the tile ring reset until its core reset has ended.
   always_ff @(posedge clk_ring) begin
-    if (!rst_ring_n) begin
-      count_previous   <= '0;
-      node_cycles_held <= '0;
-    end else begin
-      count_previous <= count_synchronized;
-      if (count_synchronized != count_previous) begin
-        node_cycles_held <= node_cycles;
-      end
+    count_previous <= count_synchronized;
+    if (!rst_ring_n || (count_synchronized != count_previous)) begin
+      node_cycles_held <= node_cycles;
     end
   end
 

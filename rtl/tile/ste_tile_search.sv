@@ -254,8 +254,9 @@ module ste_tile_search #(
             current  <= '0;
             upcoming <= second_group();
           end else if (refine && refine_done) begin
-            phase <= PHASE_IDLE;
-            done  <= 1'b1;
+            phase  <= PHASE_IDLE;
+            refine <= 1'b0;
+            done   <= 1'b1;
           end
         end
       endcase
