@@ -29,9 +29,10 @@ create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# The ring captures node counts that change only while its synchronized tile
-# state reads busy, so the crossing needs a bound but no hold check.
-# clk_core to clk_ring: node counts into the ring capture, within one clk_core period
+# Tile state and node count enter the ring through synchronizers, and the node
+# cycles are copied only once the synchronized count has moved, when they have
+# settled. So the crossing needs a bound on skew between bits, not a hold check.
+# clk_core to clk_ring: synchronizer inputs and the settled node cycles, within one clk_core period
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # clk_core to clk_ring: asynchronous clocks, hold between them has no meaning
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
