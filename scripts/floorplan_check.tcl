@@ -68,9 +68,13 @@ verdict utilization [expr {abs($utilization - $core_utilization) <= 0.03}] \
 # Macros: orientation, pins toward the centre, keep-outs
 # ------------------------------------------------------------------------------
 
+# The kit's SRAMs have their pins on the west side in R0, the east side in MY
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set turned {}
+set facing_count 0
 foreach macro $macros {
+  if {![string match $centre_facing_masters [[$macro getMaster] getName]]} continue
+  incr facing_count
   set box [$macro getBBox]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
   set orient [$macro getOrient]
@@ -79,8 +83,8 @@ foreach macro $macros {
     lappend turned "[$macro getName] $orient"
   }
 }
-verdict macro_orientation [expr {[llength macros] && ![llength $turned]}] \
-  [expr {[llength $turned] ? "pins away from the centre: $turned" : "[llength $macros] macros, pins toward the centre"}]
+verdict macro_orientation [expr {$facing_count && ![llength $turned]}] \
+  [expr {[llength $turned] ? "pins away from the centre: $turned" : "$facing_count SRAMs, pins toward the centre"}]
 
 set intruders 0
 set halo [ord::microns_to_dbu $macro_halo]
@@ -111,6 +115,30 @@ verdict pin_strips [expr {$strips >= [llength $macros]}] "$strips soft blockages
 # Ports: signal pins on the spine-facing edge, supply pins on the top layer
 # ------------------------------------------------------------------------------
 
+# Edge of a pin shape on the die boundary
+proc pin_edge {box die} {
+  if {[$box yMin] == [$die yMin]} {
+    return south
+  } elseif {[$box yMax] == [$die yMax]} {
+    return north
+  } elseif {[$box xMin] == [$die xMin]} {
+    return west
+  } elseif {[$box xMax] == [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+# First entry of the settings' pin_edges whose pattern the port matches
+proc wanted_edge {name} {
+  foreach {pattern edge} $::pin_edges {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
+      return $edge
+    }
+  }
+  return none
+}
+
 set stray {}
 set supply_layers {}
 set signal_count 0
@@ -122,7 +150,7 @@ foreach bterm [$block getBTerms] {
         lappend supply_layers $layer
       } else {
         incr signal_count
-        if {[$box yMin] != [$die yMin] || $layer ne $pin_layer} {
+        if {[pin_edge $box $die] ne [wanted_edge [$bterm getName]] || $layer ni $pin_layers} {
           lappend stray [$bterm getName]
         }
       }
@@ -130,9 +158,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pin_side [expr {$signal_count && ![llength $stray]}] \
-  [expr {[llength $stray] ? "off the south edge or layer: [lrange $stray 0 5]" : "$signal_count signal pins on the south edge, $pin_layer"}]
+  [expr {[llength $stray] ? "off their edge or layers: [lrange $stray 0 5]" : "$signal_count signal pins on their edges and layers"}]
 set supply_layers [lsort -unique $supply_layers]
-verdict supply_pins [expr {$supply_layers eq $routing_layer_max}] "supply pins on [join $supply_layers {, }]"
+verdict supply_pins [expr {$supply_layers eq $supply_pin_layer}] "supply pins on [join $supply_layers {, }]"
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -16,7 +16,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: M1 and M2 rails on every row, M5 and M6 straps, pins on M6
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \

@@ -18,7 +18,9 @@ set fixed_die_side     0
 set routing_layer_min  M2
 set routing_layer_max  M6
 set pin_layer          M5
-# Least pitch; pins spread over the core width where it allows
+set pin_layers         {M5}
+# Edge of each port, first matching pattern
+set pin_edges          {* south}
 # Least pitch; pins spread over the core width where it allows
 set pin_pitch          0.192
 set pin_length         0.288
@@ -28,6 +30,9 @@ set pin_length         0.288
 set macro_halo         2.16
 set bank_pin_strip     3.24
 set kernel_pin_strip   5.4
+
+# SRAMs turned so that their pins face the tile's centre
+set centre_facing_masters fakeram*
 
 # Bank columns and the pair on the far edge
 set bank_gap           4.32
@@ -52,6 +57,8 @@ set tap_distance       25.0
 # Power grid
 # ------------------------------------------------------------------------------
 
+# The top's M7 straps land on the tile's M6 supply pins
+set supply_pin_layer   M6
 set rail_width         0.018
 set rail_pitch         0.54
 set m5_strap_width     0.12
