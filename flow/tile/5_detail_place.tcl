@@ -24,10 +24,11 @@ estimate_parasitics -placement
 write_report $reports/5_detail_place_timing.rpt {
   report_wns
   report_tns
+  report_worst_slack -max
   report_worst_slack -min
-  report_checks -path_delay max -group_path_count 20 -format end
-  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -group_path_count 5 -digits 1
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format short
+  report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area
 }
