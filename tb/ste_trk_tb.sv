@@ -346,6 +346,13 @@ module ste_trk_tb;
     if (status[BYPASS] !== (ring_length == TOP_BITS)) begin
       fail($sformatf("bypass reads %b with a ring of %0d bits", status[BYPASS], ring_length));
     end
+    if (status[CMD_ABORT:CMD_START] !== 3'b000) begin
+      fail("a command bit reads back as 1");
+    end
+    if (status[SEED_BASE+26:NODE_COUNT] !== control[SEED_BASE+26:NODE_COUNT]) begin
+      fail($sformatf("configuration reads back %h, written %h", status[SEED_BASE+26:NODE_COUNT],
+                     control[SEED_BASE+26:NODE_COUNT]));
+    end
   endtask
 
   // Capture, shift control with the commands, update. The bypass select then
@@ -499,6 +506,31 @@ module ste_trk_tb;
     start_time = u_ring.update_time;
     ring_read();
     expect_bit(REFUSED, 1'b0, "refused after a valid start");
+    expect_bit(BUSY, 1'b1, "busy after a valid start");
+  endtask
+
+  // nodes_done only counts up, and never past the write responses seen
+  task automatic wait_volume_end(input int count);
+    int reads;
+    int done;
+    int last_done;
+
+    reads = 0;
+    last_done = 0;
+    ring_read();
+    while (status[BUSY] === 1'b1 && reads < 30) begin
+      done = field(NODES_DONE, 11);
+      if (done < last_done || done > count || done > u_loads.responses) begin
+        fail($sformatf("nodes_done reads %0d after %0d, with %0d write responses of %0d nodes", done, last_done,
+                       u_loads.responses, count));
+      end
+      last_done = done;
+      ring_read();
+      reads = reads + 1;
+    end
+    if (status[BUSY] !== 1'b0) begin
+      fail($sformatf("volume still busy after %0d reads", reads + 1));
+    end
   endtask
 
   // Waits for the end, then checks every result, the status and the tables
@@ -510,7 +542,7 @@ module ste_trk_tb;
     int          split_requests;
 
     result_base = (volume == 1) ? TRK_RESULT1_BASE : TRK_RESULT2_BASE;
-    wait_status(BUSY, 1'b0, "busy during the volume", 30);
+    wait_volume_end(count);
     volume_cycles = int'((u_loads.last_response - start_time) / core_period);
     u_loads.finish_volume(worst_cycles, split_requests);
     u_loads.stop();
@@ -621,7 +653,9 @@ module ste_trk_tb;
       fail("AW outputs differ from their reset values in core reset");
     end
     if ({axi_wdata, axi_wstrb, axi_wlast, axi_wvalid, axi_bready} !== {256'd0, 32'd0, 1'b0, 1'b0, 1'b0}) begin
-      fail($sformatf("W and B outputs differ from their reset values in core reset (wdata unknown %b)", $isunknown(axi_wdata)));
+      fail($sformatf("W and B outputs differ from their reset values in core reset (wdata %0s, wstrb %h, wlast %b, wvalid %b, bready %b)",
+                     $isunknown(axi_wdata) ? "unknown" : (axi_wdata == '0 ? "0" : "nonzero"), axi_wstrb, axi_wlast, axi_wvalid,
+                     axi_bready));
     end
     if ({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arvalid, axi_rready}
         !== {4'd0, 32'd0, 8'd0, 3'd5, 2'd1, 1'b0, 1'b0}) begin
