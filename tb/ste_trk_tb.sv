@@ -742,6 +742,7 @@ module ste_trk_tb;
     u_memory.write_latency_min = 1;
     u_memory.write_latency_max = 40;
     u_memory.ready_percent     = 70;
+    u_memory.interleave        = 1'b1;
     bring_up(TRK_NODES);
     run_volume(1, TRK_NODES);
   endtask

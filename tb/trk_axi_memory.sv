@@ -55,6 +55,7 @@ module trk_axi_memory (
   int unsigned write_latency_min;
   int unsigned write_latency_max;
   int unsigned ready_percent;
+  logic        interleave;
   logic [26:0] read_error_beat  [ERROR_SLOTS];
   int          read_error_count;
   logic [28:0] write_error_word [ERROR_SLOTS];
@@ -80,11 +81,10 @@ module trk_axi_memory (
   int          read_count      [16];
   longint      read_last_due   [16];
 
-  // Read burst in progress
+  // Beats sent of each ID's oldest burst, and the ID sending now
+  logic [7:0]  read_offset [16];
   logic        read_active;
   logic [3:0]  read_active_id;
-  logic [26:0] read_active_beat;
-  logic [7:0]  read_active_left;
 
   // Write address and data queues
   logic [31:0]  write_queue_addr [WRITE_DEPTH];
@@ -138,6 +138,7 @@ module trk_axi_memory (
     write_latency_min = 2;
     write_latency_max = 2;
     ready_percent     = 100;
+    interleave        = 1'b0;
     read_error_count  = 0;
     write_error_count = 0;
     errors            = 0;
@@ -270,6 +271,7 @@ module trk_axi_memory (
         read_head[id]     = 0;
         read_count[id]    = 0;
         read_last_due[id] = 0;
+        read_offset[id]   = 0;
       end
       write_addr_head  = 0;
       write_data_head  = 0;
@@ -291,6 +293,8 @@ module trk_axi_memory (
     int          slot;
     int          best_id;
     longint      best_due;
+    int          ready_ids;
+    int          chosen;
     int unsigned latency;
     logic [26:0] beat;
     logic [31:0] address;
@@ -385,50 +389,64 @@ module trk_axi_memory (
       read_bursts = read_bursts + 1;
     end
 
-    // Read data, bursts unbroken, oldest due first between IDs
+    // Read data in order per ID. Between IDs the oldest due burst goes first
+    // and runs to its end, or with interleave a random ready ID sends each beat.
     if (axi_rvalid && !axi_rready) begin
       fail("R beat offered while RREADY is low");
     end
     if (read_active && axi_rvalid && axi_rready) begin
       read_beats = read_beats + 1;
-      if (read_active_left == 0) begin
-        read_active = 1'b0;
+      id   = read_active_id;
+      slot = read_head[id];
+      if (read_offset[id] == read_queue_len[id][slot]) begin
+        read_offset[id] = 0;
+        read_head[id]   = (slot + 1) % QUEUE_DEPTH;
+        read_count[id]  = read_count[id] - 1;
         next_outstanding = next_outstanding - 1;
+        read_active = 1'b0;
       end else begin
-        read_active_left = read_active_left - 1;
-        read_active_beat = read_active_beat + 1;
+        read_offset[id] = read_offset[id] + 1;
+        read_active = !interleave;
       end
     end
     if (!read_active) begin
       best_id  = -1;
       best_due = 0;
+      ready_ids = 0;
       for (int candidate = 0; candidate < 16; candidate++) begin
-        if (read_count[candidate] > 0) begin
-          slot = read_head[candidate];
-          if (read_queue_due[candidate][slot] <= cycle) begin
-            if (best_id < 0 || read_queue_due[candidate][slot] < best_due) begin
-              best_id  = candidate;
-              best_due = read_queue_due[candidate][slot];
+        if (read_count[candidate] > 0 && read_queue_due[candidate][read_head[candidate]] <= cycle) begin
+          ready_ids = ready_ids + 1;
+          if (best_id < 0 || read_queue_due[candidate][read_head[candidate]] < best_due) begin
+            best_id  = candidate;
+            best_due = read_queue_due[candidate][read_head[candidate]];
+          end
+        end
+      end
+      if (interleave && ready_ids > 1) begin
+        chosen = $urandom_range(ready_ids - 1, 0);
+        for (int candidate = 0; candidate < 16; candidate++) begin
+          if (read_count[candidate] > 0 && read_queue_due[candidate][read_head[candidate]] <= cycle) begin
+            if (chosen == 0) begin
+              best_id = candidate;
             end
+            chosen = chosen - 1;
           end
         end
       end
       if (best_id >= 0) begin
-        slot = read_head[best_id];
-        read_active      = 1'b1;
-        read_active_id   = best_id;
-        read_active_beat = read_queue_beat[best_id][slot];
-        read_active_left = read_queue_len[best_id][slot];
-        read_head[best_id]  = (slot + 1) % QUEUE_DEPTH;
-        read_count[best_id] = read_count[best_id] - 1;
+        read_active    = 1'b1;
+        read_active_id = best_id;
       end
     end
     if (read_active) begin
+      id   = read_active_id;
+      slot = read_head[id];
+      beat = read_queue_beat[id][slot] + read_offset[id];
       axi_rvalid <= 1'b1;
       axi_rid    <= read_active_id;
-      axi_rdata  <= storage[index(read_active_beat)];
-      axi_rlast  <= (read_active_left == 0);
-      if (read_error_at(read_active_beat)) begin
+      axi_rdata  <= storage[index(beat)];
+      axi_rlast  <= (read_offset[id] == read_queue_len[id][slot]);
+      if (read_error_at(beat)) begin
         axi_rresp <= 2'b10;
         read_error_responses = read_error_responses + 1;
       end else begin
