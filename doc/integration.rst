@@ -71,9 +71,10 @@ pwr_good low pulse              At least 2 ns, so that the clk_core
                                 synchronizer sees it
 =============================== ===============================================
 
-The 100 ns hold lets the block take the tiles out of run and engage the clamps,
-which takes about 6 ns, before the tiles' outputs become unknown. ``pwr_req``
-is forced to 1 while ``scan_mode`` is 1, so VDD_TRK stays on through scan test.
+The 100 ns hold lets the block take the tiles out of run and engage the clamps
+before the tiles' outputs become unknown. The ``clk_core`` clamps take about 6
+ns and the ``clk_ring`` clamps at most about 66 ns. ``pwr_req`` is forced to 1
+while ``scan_mode`` is 1, so VDD_TRK stays on through scan test.
 
 Bumps stand on a 50 um pitch. VDD_TRK and VSS bumps are placed over the tiles,
 and VDD and VSS bumps over the spine. M8 and M9 carry power only.
@@ -81,22 +82,27 @@ and VDD and VSS bumps over the spine. M8 and M9 carry power only.
 3. Clocks and resets
 ====================
 
-``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 50 MHz, with no phase
-relation between them. Both resets may be asserted at any time and released at
-any time, since the block synchronizes their release. A core reset leaves the
-ring registers, the power controls and the position table contents as they
-are, and a ring reset returns the power controls to their off state. The beam
-pipeline has no reset, so the beam bus keeps flowing through a core reset.
+``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 50 MHz, with no phase relation
+between them. ``clk_ring`` must run without pause, also between ring accesses,
+because the clamps on the tiles' ring outputs and the synchronizers of the
+commands and the status act only on its edges. Both resets may be asserted at
+any time and released at any time, since the block synchronizes their release.
+A core reset leaves the ring registers, the power controls and the position
+table contents as they are, and a ring reset returns the power controls to
+their off state. The beam pipeline has no reset, so the beam bus keeps flowing
+through a core reset.
 
 4. Software sequences
 =====================
 
 The ring controller writes the top segment by a capture, a shift of the whole
-ring and an update, and reads it by a capture and a shift. A write should
-always start from a capture, so that fields that are not meant to change are
-written back with their present values. Commands read back as 0, so they are
-never repeated by a write-back. The ring holds 181 bits while the tiles are
-bypassed and 437 bits once they are in.
+ring and an update, and reads it by a capture and a shift. The outcome of a
+command (busy, refused) is shown only by a capture taken 7 or more ``clk_ring``
+cycles after the update that gave it. A write should always start from a
+capture, so that fields that are not meant to change are written back with
+their present values. Commands read back as 0, so they are never repeated by a
+write-back. The ring holds 181 bits while the tiles are bypassed and 437 bits
+once they are in.
 
 4.1 Power-up
 ------------
@@ -157,7 +163,10 @@ Each new volume is tracked against the previous one. The sequence is:
 
 The next start may follow at once with new base addresses. If a volume is
 aborted, parity stays as it was, and the same volume can be started again from
-the same seeds.
+the same seeds. After a core reset the seeds must be loaded again before the
+interrupted volume is started again. They are the seeds that volume started
+from, which are the results of the last completed volume (or the first seeds),
+not the partial results of the interrupted one.
 
 5. Scan
 =======
@@ -174,11 +183,12 @@ Pin             Width Use
 ``scan_out``    104   Same assignment as scan_in
 =============== ===== =======================================================
 
-Shift runs at 100 MHz on clk_core and clk_ring. Every chain holds at most 800
-flops of one clock domain. In scan mode the reset synchronizers are bypassed,
-so the reset pins act directly, the clamps are open, and pwr_req is 1. The
-tile chains run through the top's clamps between the tile and the scan_out
-port.
+Shift runs at 100 MHz on clk_core and clk_ring. If VDD_TRK is off when
+scan_mode rises, the forced pwr_req turns it on, and the test waits until
+pwr_good is 1 before the first shift. Every chain holds at most 800 flops of
+one clock domain. In scan mode the reset synchronizers are bypassed, so the
+reset pins act directly, the clamps are open, and pwr_req is 1. The tile chains
+run through the top's clamps between the tile and the scan_out port.
 
 6. Beam bus
 ===========

@@ -288,8 +288,10 @@ specification.
 5.3 Position table word
 -----------------------
 
-Node n is held in table macro n div 256, word n mod 256. Each 128-bit word
-holds both tables, as the next table shows.
+Node n is held in table macro n mod 4, word n div 4. The four entries of one
+seed beat therefore go to the same word of the four macros, so a seed load
+writes each beat in the cycle after it arrives, without a buffer. Each 128-bit
+word holds both tables, as the next table shows.
 
 ======== ============ ============================================================
 Bits     Field        Meaning
@@ -566,12 +568,23 @@ request clears pwr_armed. pwr_armed is set while the synchronized pwr_good is
 ------------
 
 A command bit that is 1 in the shift stage at an update gives one command to
-the core, which takes it within 4 ``clk_ring`` cycles. If more than one
-command bit is set, only the first of abort, seed load and start is taken. A
-command given within 4 ``clk_ring`` cycles of the previous command may be
-lost, so commands are kept further apart (a full shift of the top segment
-already takes 181 cycles). A ring reset gives no command, and a command
-reaching the core while it is in reset is dropped.
+the core. Its update stage is then 1 for exactly one ``clk_ring`` cycle. The
+core passes this pulse through a two-stage synchronizer and takes the command
+at its rising edge, within 4 ``clk_ring`` cycles of the update. There is no
+acknowledge. A ring reset clears the pulse without a rising edge, so it gives
+no command. If more than one command bit is set, only the first of abort,
+seed load and start is taken. A command given within 4 ``clk_ring`` cycles of
+the previous command may be lost, so commands are kept further apart (a full
+shift of the top segment already takes 181 cycles).
+
+A command reaching the core while it is in reset is dropped. One given in the
+last ``clk_ring`` cycle before the core reset ends, whose pulse is still high
+when the reset ends, may be taken or dropped.
+
+The outcome of a command reaches the status within 7 ``clk_ring`` cycles of
+its update (4 to take it and 3 to cross back, 8.5). A capture taken 7 or more
+``clk_ring`` cycles after the update shows busy and refused as the command left
+them. An earlier capture may still show the values from before the command.
 
 Start is accepted when all of the following hold, and refused otherwise:
 
@@ -586,11 +599,13 @@ start or seed load clears aborted, refused, read_error, write_error and
 nodes_done and sets busy. A refused command sets refused and changes nothing
 else. Abort acts only while busy is 1 and is otherwise ignored.
 
-A volume ends when all N nodes are done. A node is done when its table word
-has been written and its write response received. busy then clears and
-parity flips. A seed load ends when all its beats have arrived. busy then
-clears, parity becomes 0 and seeds_valid is set unless a beat had an error.
-An accepted seed load clears seeds_valid at its start.
+A volume ends when all N nodes are done. A node is done when its table word has
+been written and its write response received. busy then clears and parity
+flips. An abort taken while busy is 1 prevails over the completion, even when
+the last node becomes done in the same cycle or while the abort drains. aborted
+is then set and parity does not flip. A seed load ends when all its beats have
+arrived. busy then clears, parity becomes 0 and seeds_valid is set unless a
+beat had an error. An accepted seed load clears seeds_valid at its start.
 
 8.5 Status
 ----------
@@ -608,13 +623,15 @@ accepted start or seed load is settled 3 ``clk_ring`` cycles later.
 9.1 Run condition
 -----------------
 
-The tiles run exactly while the synchronized pwr_good is 1 and the
-synchronized iso_req is 0. A ``clk_core`` sequencer enters and leaves that
-state. Each domain has its own clamp register. The ``clk_core`` clamp forces
-every ``clk_core`` output of every tile to 0 at the top. The ``clk_ring``
-clamp of 8.1 forces each tile's ``ring_out`` to 0. The tiles' scan outputs
-are clamped with the ``clk_core`` clamp. Every clamp is open while
-``scan_mode`` is 1.
+The tiles run exactly while the synchronized pwr_good is 1, the synchronized
+iso_req is 0 and no power fault is on its way to iso_req (9.3). A
+``clk_core`` sequencer enters and leaves that state. Each domain has its own
+clamp register. The ``clk_core`` clamp forces every ``clk_core`` output of
+every tile to 0 at the top. The ``clk_ring`` clamp of 8.1 forces each tile's
+``ring_out`` to 0. Tile scan chains 0 to 10 hold ``clk_core`` flops and their
+scan outputs pass the ``clk_core`` clamp. Chain 11 holds the tile's
+``clk_ring`` ring registers, and its scan output passes the ``clk_ring`` clamp
+of the same tile. Every clamp is open while ``scan_mode`` is 1.
 
 On entering run, the sequencer starts the tile clocks with the tile core
 resets held for 16 ``clk_core`` cycles, then releases the resets and sets
@@ -651,19 +668,27 @@ integration notes.
 
 A fall of pwr_good while the tiles run takes them out of run as in 9.1 and
 sets iso_req and power_fault, even when pwr_good rises again before the
-``clk_ring`` synchronizer has seen it fall. iso_req stays set until software
-clears it. The tiles therefore restart only through the power-up sequence,
-with their resets. The time for which the regulator keeps VDD_TRK in range
-after pwr_good falls, given in the integration notes, covers the clamp delay
-of 9.1 with wide margin.
+``clk_ring`` synchronizer has seen it fall. The sequencer holds the fault
+until its own synchronizer shows iso_req set, and the tiles do not enter run
+again meanwhile. iso_req stays set until software clears it. The tiles
+therefore restart only through the power-up sequence, with their resets.
+
+The ``clk_core`` clamps engage about 6 ns after pwr_good falls. The
+``clk_ring`` clamps follow through the ``clk_ring`` synchronizer of
+tile_ready, at most about 66 ns after the fall (6 ns and three ``clk_ring``
+cycles). The time for which the regulator keeps VDD_TRK in range after
+pwr_good falls, given in the integration notes, covers both.
 
 9.4 Abort
 ---------
 
 A volume is aborted by the abort command or by leaving run. The dispatcher
-stops dispatching, the valids of the tile ports are masked and the tile core
-resets are held for 16 cycles with the clocks running (when the tiles still
-run). Every read burst already issued completes and its data is discarded.
+stops dispatching and clears its tile records, the valids of the tile ports
+are masked and the tile core resets are held for 16 cycles with the clocks
+running (when the tiles still run). The AXI manager drops the load that it
+serves and the loads waiting behind it, because a reset tile never makes the
+rest of its requests. Every read burst already issued completes and its data
+is discarded.
 Every write whose address was issued completes with its data, and its
 response is taken. No new AXI transaction starts. aborted is set when the
 abort is taken and busy clears when nothing is outstanding. parity does not
@@ -759,6 +784,8 @@ in the next table.
      - Refused.
    * - Abort while idle
      - Ignored.
+   * - Abort taken in the cycle in which the last node becomes done
+     - The abort prevails. aborted is set and parity does not flip.
    * - Several commands in one update
      - The first of abort, seed load and start is taken.
    * - Update writing iso_req = 0 at the edge of a power fault

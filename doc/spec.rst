@@ -544,15 +544,21 @@ Signal                         Direction        Method
 ============================== ================ ======================================
 pwr_good                       pin to both      Two-stage synchronizer in each domain
 iso_req                        ring to core     Two-stage synchronizer
-Commands                       ring to core     Request and acknowledge through
-                                                synchronizers
+Commands                       ring to core     One-cycle update pulse, two-stage
+                                                synchronizer, rising edge detected
 Configuration                  ring to core     Copied at an accepted command, stable
                                                 since the update
-Power fault                    core to ring     Synchronizer, sets iso_req
+Power fault                    core to ring     Level held until iso_req is seen set,
+                                                synchronizer, sets iso_req
 tile_ready, status bits        core to ring     Two-stage synchronizers
 nodes_done                     core to ring     Gray code through synchronizers
 Tile counters                  core to ring     Inside the tile, Gray code or held
 ============================== ================ ======================================
+
+A command crosses as a pulse of one ``clk_ring`` cycle rather than as a
+toggle. A ring reset returns a toggle register to 0, which the core would take
+as a command. The pulse needs no acknowledge, because commands are kept at
+least 4 ``clk_ring`` cycles apart and the core takes one within that time.
 
 8. Power
 ========
@@ -613,10 +619,14 @@ top grid therefore gets an IR run from its first placement.
 Every flip-flop is a scan flop except the synchronizer and reset-synchronizer
 stages. Chains stay in one clock domain and hold at most 800 flops. A tile has
 12 chains and the top 8, on ports ``scan_in`` and ``scan_out`` as the interface
-document assigns them. The tile chains pass through the clamps, which are
-forced open in scan mode. In scan mode the reset synchronizers are bypassed,
-the clock gates are enabled by ``scan_en`` during shift and ``pwr_req`` is
-forced to 1 so that VDD_TRK stays on. Shift runs at 100 MHz on every clock.
+document assigns them. Tile chains 0 to 10 hold the ``clk_core`` flops and
+chain 11 the ``clk_ring`` ring registers. Each chain output passes the clamp of
+its own clock, the ``clk_core`` clamp for chains 0 to 10 and the tile's
+``clk_ring`` clamp for chain 11, so every clamp changes on an edge of the
+clock that drives its chain. The clamps are forced open in scan mode. In scan
+mode the reset synchronizers are bypassed, the clock gates are enabled by
+``scan_en`` during shift and ``pwr_req`` is forced to 1 so that VDD_TRK stays
+on. Shift runs at 100 MHz on every clock.
 The RTL declares the scan ports and ties the chain outputs to 0. The flow
 replaces the flops and stitches the chains by location.
 
