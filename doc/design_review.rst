@@ -11,7 +11,8 @@ requirements and the plan, and again after the architecture changed. Each
 review worked concrete cases through the design and kept only faults that it
 could show. Rows R1 to R18 come from the first review and rows S1 to S5 from
 the second. Where the second review's changes altered a first-review fix, the
-row says so.
+row says so. The architecture as the specification then changed it was
+reviewed once more, and section 2 keeps that review.
 
 1. Findings
 ===========
@@ -202,3 +203,247 @@ errors, and the tile's own testbench is ste_tile_tb.
      - medium
      - The bound is ceil(N/8) x 6,500 + 7 x 576.
      - workload
+
+2. Review of the changed architecture
+=====================================
+
+This review covers the changes that the specification made to the plan:
+kernel loads, power sequencing, the ring clamps, the abort reset, table parity
+and mapping, ring commands, scan chain 11 and the volume bound. The read
+channel figures come from a cycle model of the channel with one beat per
+cycle, a fixed latency, beats in issue order and at most 48 bursts
+outstanding. Rows T1 to T12 are faults and rows T13 to T20 record cases that
+held. The faults are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The tiles start 576 cycles apart, but a load holds the read channel for
+       about 600 cycles. With 48 bursts outstanding, the 32 kernel bursts and
+       the first 16 region bursts carry 128 beats, so the channel idles for
+       about 24 of the 150 cycles of latency. Each first load of a volume then
+       waits about 26 cycles longer than the one before. The model gives
+       6,548 cycles for tile 7's first node at 150 cycles of latency and 6,990
+       at 192, against 6,500. For the same reason 48 bursts cover only 128
+       cycles of latency in the kernel part of a load, not the 192 that the
+       specification (5.4) and the integration notes state.
+     - serious
+     - Open, needs RTL. With 64 bursts outstanding, and the memory system
+       required to accept them, the model gives 6,342 cycles for every first
+       node at 150 cycles and at most 6,414 at 192. A stagger of 660 cycles
+       with 48 bursts also holds (at most 6,458 at 192), but the volume bound
+       grows with it.
+     - workload, jitter
+   * - T2
+     - The volume bound stops at the last node's result, but a volume ends
+       only when the last result write has its response. With 8 nodes,
+       6,366-cycle nodes and write responses after 150 cycles, tile 7 starts
+       at 4,032, offers its result at about 10,400 and the volume ends at about
+       10,560, beyond the bound of 10,532. With 16 nodes about 100 cycles of
+       margin remain only once T1 is fixed.
+     - medium
+     - Open. The bound should add one result write round trip (the memory
+       model's write response latency and the few cycles of the result path)
+       and use the stagger that T1 settles on.
+     - workload, with a run of 8 nodes still to add
+   * - T3
+     - The top segment sits at the input end of the ring, so every top bit
+       leaves through the tile segments and their ``clk_ring`` clamps. After a
+       pwr_good fall with the tiles in the ring, the whole ring reads 0 until
+       the next update, the top segment included. busy and aborted read 0, so
+       the volume sequence of the integration notes takes the aborted volume
+       as complete. A write that starts from such a capture writes iso_req 0,
+       pwr_req 0 and a zero configuration, which also clears the power fault.
+       A core reset held for a while does the same, and a short one zeroes
+       the top bits that cross a tile boundary while its clamp is set.
+     - serious
+     - Open, needs RTL. A 32-bit register in the top beside each tile segment,
+       shifting the same data, can stand in for the segment's output while its
+       clamp is set. The ring keeps its length, the top bits pass intact and
+       only the tile's own status reads 0.
+     - glitch, reset_core, four-state clamp simulation
+   * - T4
+     - A write whose capture comes before a power fault and whose update comes
+       after it writes iso_req back as 0, which clears iso_req and power_fault.
+       Every write leaves 181 to 437 shift cycles for this. The fault is lost,
+       and the tiles enter run again on pwr_good alone, which the interface
+       document (9.3) rules out.
+     - medium
+     - Open, needs RTL. While power_fault is 1, an update clears iso_req and
+       power_fault only if its shift stage holds power_fault = 1, which only a
+       capture taken after the fault supplies.
+     - glitch, with a fault during a write still to add
+   * - T5
+     - A pwr_good low pulse of 2 ns is seen by the ``clk_core`` synchronizer
+       only. The sequencer leaves run, and as soon as pwr_good reads 1 again
+       the run condition holds, so the tiles enter run (16-cycle reset,
+       tile_ready, clamps open) about 20 ns later. The set iso_req arrives up
+       to about 60 ns after the fall and takes them out again. tile_ready and
+       the clamps pulse, and a ring read in progress is partly clamped.
+     - minor
+     - The run condition also requires that no power fault is on its way to
+       iso_req, and the sequencer holds the fault until it sees iso_req set.
+       Written into the interface document (9.1, 9.3) and the crossing table
+       of the specification. The RTL needs a check.
+     - glitch
+   * - T6
+     - An abort taken in the cycle in which the last write response arrives
+       both completes the volume (parity flips) and aborts it (parity does not
+       flip). If parity flips while aborted reads 1, software starts the same
+       volume again as the integration notes advise, and its seeds are then
+       this volume's results, so every node moves twice.
+     - medium
+     - The abort prevails. aborted is set and parity does not flip, also when
+       the last node becomes done while the abort drains. Written into the
+       interface document (8.4 and the table of section 11). The RTL needs a
+       check.
+     - none yet, needs an abort timed to the last write response
+   * - T7
+     - The AXI manager takes every request of one tile up to rdreq_last before
+       another tile's, and the dispatcher keeps a record per tile until its
+       result. An abort that resets tile 3 after 100 of its 160 requests
+       leaves both waiting for a request and a result that never come. After
+       the next start no other tile's load is served and no tile is free.
+     - medium
+     - At an abort the dispatcher clears its records, and the manager drops the
+       load it serves and the loads waiting behind it. Written into the
+       interface document (9.4). The RTL needs a check.
+     - none yet, needs an abort during a load followed by a start
+   * - T8
+     - Commands have no acknowledge, and their outcome reaches the status up to
+       7 ``clk_ring`` cycles after the update (4 to take the command and 3 to
+       cross back). A controller that captures at the next edge after the
+       update reads busy 0 and the previous refused, so the volume sequence of
+       the integration notes treats a refused or not yet started volume as
+       finished.
+     - medium
+     - A capture that checks a command comes 7 or more ``clk_ring`` cycles
+       after its update. Written into the interface document (8.4) and the
+       integration notes (4). No RTL change.
+     - workload, seeds
+   * - T9
+     - The ``clk_ring`` clamps and their tile_ready synchronizers act only on
+       ``clk_ring`` edges, and nothing required ``clk_ring`` to run between
+       accesses. A controller that stops its clock when idle, as test clocks
+       often are, leaves each tile's ``ring_out`` and chain 11 output
+       unclamped after a power fault, so ``ring_out`` and ``scan_out`` become
+       unknown once VDD_TRK is off. With the clock running the clamp sets
+       within about 66 ns, inside the 100 ns hold.
+     - minor
+     - The integration notes require ``clk_ring`` to run without pause and
+       give both clamp delays, and the interface document (9.3) gives the
+       66 ns. No RTL change.
+     - four-state clamp simulation, glitch
+   * - T10
+     - A command given in the last ``clk_ring`` cycle before a core reset ends
+       still has its pulse high when the reset ends. An edge detector that
+       leaves reset at 0 takes it, although the interface document said that
+       a command reaching the core in reset is dropped, so a testbench that
+       checks for the drop fails on a sound design.
+     - minor
+     - Such a command may be taken or dropped. Written into the interface
+       document (8.4). No RTL change.
+     - reset_core
+   * - T11
+     - pwr_req is forced to 1 in scan mode, but VDD_TRK takes time to come up.
+       A scan test that starts shifting as scan_mode rises with VDD_TRK off
+       shifts through unpowered tile chains.
+     - minor
+     - The integration notes (5) say to wait for pwr_good before the first
+       shift. No RTL change.
+     - scan shift simulation
+   * - T12
+     - After a core reset a start is refused until a seed load, but the
+       integration notes did not say which seeds to load. The result area of
+       the interrupted volume holds new positions for the nodes already done
+       and stale entries for the rest, and a restart from it moves the done
+       nodes a second time.
+     - minor
+     - The integration notes (4.4) say to load the seeds that the interrupted
+       volume started from. No RTL change.
+     - reset_core
+
+The cases tried on each change that held are listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 54 30
+
+   * - Case
+     - Change
+     - Case tried
+     - Covered by
+   * - T13
+     - Kernel loaded with the region
+     - Kernel and region beats of one node interleaved in any order at one
+       beat per cycle. Each beat finds its macro idle, because the search
+       starts only after all 576 beats. From the second node on, the tiles
+       start as far apart as their first nodes ended (about 602 cycles in the
+       model), so loads no longer queue and a node takes 6,366 cycles.
+       Checked, holds.
+     - ste_tile_tb, workload
+   * - T14
+     - Power sequencing
+     - Power-down from run with 48 reads outstanding and a result on offer.
+       Mask, clamp, clock stop and reset fall on four consecutive ``clk_core``
+       edges, so no transfer is torn, and the ``clk_core`` clamps engage about
+       6 ns after pwr_good falls. A ring reset alone sets iso_req and the
+       bypass at one ``clk_ring`` edge, and every later entry into run resets
+       the tiles for 16 cycles with clocks running. Checked, holds.
+     - power, reset_ring
+   * - T15
+     - Ring clamp
+     - A tile losing power in the middle of a 437-bit shift. The clamp changes
+       data only and the bypass select changes only at an update, so the ring
+       keeps its length. At the update that clears the bypass the clamp opens
+       at the same edge as the multiplexer. Checked, holds for the length. The
+       data is T3.
+     - glitch, four-state clamp simulation
+   * - T16
+     - Abort reset
+     - Abort command during coarse search with a result on offer. The tiles
+       are reset for 16 cycles with clocks running and the masked result is
+       dropped. The next command comes at least 4 ``clk_ring`` cycles (80
+       ``clk_core`` cycles) later, so a start never meets a tile in that
+       reset. Checked, holds.
+     - power, glitch
+   * - T17
+     - Parity and seeds
+     - Abort at node 500 of 1,024, then a start of the same volume. Every
+       result write rewrote the table v half with the value read at dispatch,
+       so table v is unchanged and parity did not flip. After a core reset
+       parity and seeds_valid are 0, so no start can read a table of unknown
+       parity. Checked, holds.
+     - seeds, reset_core
+   * - T18
+     - Table mapping
+     - A seed load of 1,023 nodes. Beat 255 writes nodes 1,020 to 1,022 into
+       word 255 of macros 0 to 2 and leaves macro 3 alone. Every beat is four
+       writes to four macros in one cycle, and the dispatch read and the
+       result write of node n use the same macro and word. Checked, holds.
+     - seeds
+   * - T19
+     - Command pulses
+     - Ring reset while idle and during a start pulse. The pulse register
+       returns to 0 without a rising edge, so the reset gives no command. Two
+       updates one cycle apart merge into one pulse and give one command.
+       Checked, holds.
+     - reset_ring
+   * - T20
+     - Scan chain 11
+     - VDD_TRK off in the four-state simulation. The last flop of chain 11 is
+       a ``clk_ring`` register, and its output passes the ``clk_ring`` clamp,
+       which is set while the tile is bypassed or not ready, so scan output
+       8 + 12k + 11 reads 0. In scan mode every clamp is open and pwr_req
+       is 1. Checked, holds.
+     - four-state clamp simulation, scan shift simulation
+
+The volume bound of the specification (5.2) has no row of its own here,
+because it fails in T1 and T2.
