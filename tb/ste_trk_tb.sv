@@ -668,28 +668,40 @@ module ste_trk_tb;
   // ==========================================================================
   logic ports_checked;
 
+  // Each port check reports its first failure and counts the rest
+  logic [6:0] port_failed;
+  int         port_failures;
+
+  task automatic port_fail(input int check, input string text);
+    port_failures = port_failures + 1;
+    if (!port_failed[check]) begin
+      port_failed[check] = 1'b1;
+      fail($sformatf("%s (reported once)", text));
+    end
+  endtask
+
   always @(posedge clk_core) begin
     if (ports_checked) begin
       if ($isunknown({axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awvalid})) begin
-        fail("unknown value on the AW outputs");
+        port_fail(0, "unknown value on the AW outputs");
       end
       if ($isunknown({axi_wdata, axi_wstrb, axi_wlast, axi_wvalid, axi_bready})) begin
-        fail("unknown value on the W or B outputs");
+        port_fail(1, "unknown value on the W or B outputs");
       end
       if ($isunknown({axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst, axi_arvalid, axi_rready})) begin
-        fail("unknown value on the AR or R outputs");
+        port_fail(2, "unknown value on the AR or R outputs");
       end
       if ($isunknown({ring_out, pwr_req})) begin
-        fail("unknown value on ring_out or pwr_req");
+        port_fail(3, "unknown value on ring_out or pwr_req");
       end
       if ($isunknown(scan_out)) begin
-        fail("unknown value on scan_out");
+        port_fail(4, "unknown value on scan_out");
       end
       if (scan_out !== '0) begin
-        fail("scan_out is not 0");
+        port_fail(5, "scan_out is not 0");
       end
       if (rst_core_n === 1'b0 && {axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready} !== 5'b0) begin
-        fail("AXI handshake output high in core reset");
+        port_fail(6, "AXI handshake output high in core reset");
       end
     end
   end
@@ -709,6 +721,7 @@ module ste_trk_tb;
     int worst_cycles;
     int volume_cycles;
     int bound;
+    int tile_cycles;
 
     bring_up(TRK_NODES);
     start_volume(1, TRK_NODES);
@@ -724,7 +737,14 @@ module ste_trk_tb;
       end
     end
 
+    tile_cycles = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile_segment[tile][28:16] > tile_cycles) begin
+        tile_cycles = tile_segment[tile][28:16];
+      end
+    end
     $display("FIGURE node_cycles %0d", worst_cycles);
+    $display("FIGURE tile_node_cycles %0d", tile_cycles);
     $display("FIGURE volume_cycles %0d", volume_cycles);
     $display("FIGURE max_outstanding_reads %0d", u_memory.max_outstanding);
     if (worst_cycles > NODE_BUDGET) begin
@@ -810,6 +830,50 @@ module ste_trk_tb;
       end
     end
     note($sformatf("table 0 read back: %0d nodes as lost entries, %0d through their load addresses", count, TRK_NODES - count));
+  endtask
+
+  // An abort that drains while the last node becomes done, and an abort in
+  // the middle of a load; both volumes must then run again from the same seeds
+  task automatic test_abort();
+    logic [511:0] value;
+    int           wait_cycles;
+    realtime      last_write;
+
+    u_memory.write_latency_min = 200;
+    u_memory.write_latency_max = 200;
+    bring_up(TRK_NODES);
+    start_volume(1, 4);
+    value = '0;
+    value[TOP_BITS-1:0] = control | command(CMD_ABORT);
+    u_ring.prepare(ring_length, value);
+    wait_cycles = 0;
+    while (u_loads.address_writes < 4 && wait_cycles < 20000) begin
+      @(posedge clk_core);
+      wait_cycles = wait_cycles + 1;
+    end
+    last_write = $realtime;
+    u_ring.commit();
+    if (u_memory.writes_outstanding == 0) begin
+      fail("the last result write was answered before the abort");
+    end
+    note($sformatf("abort update %0d cycles after the last result address, its response due after 200",
+                   int'((u_ring.update_time - last_write) / core_period)));
+    ring_cycles(8);
+    u_loads.stop();
+    expect_abort_drained();
+    expect_bit(PARITY, 1'b0, "parity after an abort that drained over the last node");
+    run_volume(1, 4);
+
+    // Table 1 holds results for nodes 0 to 3 and seeds beyond, which keeps every tile loading
+    start_volume(2, TRK_NODES);
+    wait_traffic(24);
+    ring_write(command(CMD_ABORT));
+    u_loads.stop();
+    expect_abort_drained();
+    expect_bit(PARITY, 1'b1, "parity after an abort in a load");
+    u_memory.write_latency_min = 2;
+    u_memory.write_latency_max = 2;
+    run_volume(2, 4);
   endtask
 
   task automatic test_reset_core();
@@ -1137,6 +1201,8 @@ module ste_trk_tb;
     errors        = 0;
     messages      = 0;
     ports_checked = 1'b0;
+    port_failed   = '0;
+    port_failures = 0;
     rst_core_n    = 1'b0;
     rst_ring_n    = 1'b0;
     scan_en       = 1'b0;
@@ -1172,6 +1238,7 @@ module ste_trk_tb;
       "power":      test_power();
       "glitch":     test_glitch();
       "errors":     test_errors();
+      "abort":      test_abort();
       "scan_power": test_scan_power();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

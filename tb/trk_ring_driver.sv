@@ -60,6 +60,25 @@ module trk_ring_driver (
     accesses = accesses + 1;
   endtask
 
+  // Capture and shift now, update later with commit, so that an update can be
+  // timed to an event
+  task automatic prepare(input int length, input logic [MAX_BITS-1:0] value);
+    drive(1'b0, 1'b1, 1'b0, 1'b0);
+    for (int step = 0; step < length; step++) begin
+      drive(1'b1, 1'b0, 1'b0, value[length-1-step]);
+      captured[length-1-step] = ring_out;
+    end
+    idle();
+  endtask
+
+  task automatic commit();
+    drive(1'b0, 1'b0, 1'b1, 1'b0);
+    @(posedge clk_ring);
+    update_time = $realtime;
+    idle();
+    accesses = accesses + 1;
+  endtask
+
   // Capture and shift without update. A random marker shifted in first shows
   // the ring length, which is expected_length or else alternate_length.
   task automatic read(input int expected_length, input int alternate_length);
