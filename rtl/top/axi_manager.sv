@@ -78,7 +78,7 @@ module axi_manager (
   output logic              idle
 );
 
-  localparam int READ_LIMIT  = 48;
+  localparam int READ_LIMIT  = 64;
   localparam int WRITE_LIMIT = 8;
   localparam int QUEUE_DEPTH = 4;
 
@@ -316,7 +316,7 @@ module axi_manager (
   logic [3:0]  arid;
   logic [26:0] araddr;
   logic [3:0]  arlen;
-  logic [5:0]  reads_outstanding;
+  logic [6:0]  reads_outstanding;
   logic [32:0] queue_head;
 
   assign queue_head = queue_entry[queue_read];
@@ -326,7 +326,7 @@ module axi_manager (
   assign head_crosses = {3'd0, head_len} > head_space;
 
   assign seed_read_taken = ~head_valid & seed_mode & seed_read_valid;
-  assign ar_load         = ~arvalid & head_valid & (reads_outstanding < 6'(READ_LIMIT)) & active;
+  assign ar_load         = ~arvalid & head_valid & (reads_outstanding < 7'(READ_LIMIT)) & active;
 
   // Head of the read requests, split at a 4 KB boundary
   always_ff @(posedge clk) begin
@@ -378,9 +378,9 @@ module axi_manager (
   // Outstanding bursts, counted from the load of the address register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reads_outstanding <= 6'd0;
+      reads_outstanding <= 7'd0;
     end else begin
-      reads_outstanding <= reads_outstanding + 6'(ar_load) - 6'(beat_valid & beat_last);
+      reads_outstanding <= reads_outstanding + 7'(ar_load) - 7'(beat_valid & beat_last);
     end
   end
 
@@ -489,6 +489,6 @@ module axi_manager (
   assign axi_wvalid  = wvalid & rst_pin_n;
   assign axi_bready  = rst_n & rst_pin_n;
 
-  assign idle = (reads_outstanding == 6'd0) & ~arvalid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
+  assign idle = (reads_outstanding == 7'd0) & ~arvalid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
 
 endmodule
