@@ -30,6 +30,7 @@ module ring_segment (
   input  logic [10:0] nodes_done,
 
   // Tile segments
+  input  logic [7:0]  ring_clamp,
   input  logic [7:0]  tile_ring_out,
   output logic [7:0]  tile_ring_in,
   output logic        ring_out,
@@ -131,13 +132,30 @@ module ring_segment (
   // Tile segments with their bypass multiplexers
   // --------------------------------------------------------------------------
 
-  logic [8:0] chain;
+  // While a tile's ring clamp is set and the bypass select has not yet
+  // changed, the segment's output comes from a top register that shifts the
+  // same data, so the top bits pass a dead tile intact. Only the tile's own
+  // status reads 0.
+  logic [8:0]       chain;
+  logic [7:0][31:0] shadow;
+  logic [7:0]       segment_out;
 
   assign chain[0] = shift_stage[WIDTH-1];
 
   for (genvar tile = 0; tile < 8; tile++) begin : g_bypass
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        shadow[tile] <= '0;
+      end else if (ring_capture) begin
+        shadow[tile] <= '0;
+      end else if (ring_shift) begin
+        shadow[tile] <= {shadow[tile][30:0], chain[tile]};
+      end
+    end
+
     assign tile_ring_in[tile] = chain[tile];
-    assign chain[tile + 1]    = bypass ? chain[tile] : tile_ring_out[tile];
+    assign segment_out[tile]  = ring_clamp[tile] ? shadow[tile][31] : tile_ring_out[tile];
+    assign chain[tile + 1]    = bypass ? chain[tile] : segment_out[tile];
   end
 
   assign ring_out = chain[8];

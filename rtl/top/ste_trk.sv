@@ -267,6 +267,7 @@ module ste_trk (
     .read_error        (ring_read_error),
     .write_error       (ring_write_error),
     .nodes_done        (ring_nodes_done),
+    .ring_clamp        (ring_clamp),
     .tile_ring_out     (clamped_ring_out),
     .tile_ring_in      (tile_ring_in),
     .ring_out          (ring_out),
