@@ -7,6 +7,7 @@ module ring_power_control (
   input  logic       update,
   input  logic       write_isolation,
   input  logic       write_power,
+  input  logic       write_power_fault,
   input  logic       pwr_good,
   input  logic       tile_ready,
   input  logic       fault_request,
@@ -22,11 +23,19 @@ module ring_power_control (
 );
 
   logic isolation_next;
+  logic isolation_write;
+  logic fault_kept;
   logic power_accept;
   logic bypass_next;
 
+  // While power_fault is set, only a write that returns power_fault as 1,
+  // which needs a capture taken after the fault, may clear isolation. A write
+  // prepared from an older capture therefore cannot lose the fault.
+  assign fault_kept      = power_fault & ~write_power_fault;
+  assign isolation_write = write_isolation | fault_kept;
+
   // A fault from the core sequencer wins over an update that clears isolation
-  assign isolation_next = fault_request | (update ? write_isolation : isolation_request);
+  assign isolation_next = fault_request | (update ? isolation_write : isolation_request);
 
   // Power request needs pwr_good seen low since the last accepted request
   assign power_accept = update & write_power & ~power_request & pwr_armed;
@@ -49,7 +58,7 @@ module ring_power_control (
         power_request <= write_power & (power_request | pwr_armed);
       end
       pwr_armed         <= ~pwr_good | (pwr_armed & ~power_accept);
-      power_fault       <= fault_request | (power_fault & ~(update & ~write_isolation));
+      power_fault       <= fault_request | (power_fault & ~(update & ~isolation_write));
       bypass            <= bypass_next;
       ring_clamp        <= {8{bypass_next | ~tile_ready}};
       tile_ring_reset_n <= {8{~bypass_next}};

@@ -38,6 +38,7 @@ module ring_segment (
   // Update stage
   output logic        write_isolation,
   output logic        write_power,
+  output logic        write_power_fault,
   output logic [2:0]  command_request,
   output logic [10:0] node_count,
   output logic [10:0] size_r,
@@ -113,9 +114,11 @@ module ring_segment (
   assign result_base = configuration[124:98];
   assign seed_base   = configuration[151:125];
 
-  // Isolation and power requests are held by the power control
-  assign write_isolation = shift_stage[0];
-  assign write_power     = shift_stage[1];
+  // Isolation and power requests are held by the power control, which also
+  // reads the power_fault bit written back
+  assign write_isolation   = shift_stage[0];
+  assign write_power       = shift_stage[1];
+  assign write_power_fault = shift_stage[159];
 
   // Commands, one clk_ring cycle each, abort first and start last
   always_ff @(posedge clk) begin

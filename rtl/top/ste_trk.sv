@@ -184,6 +184,7 @@ module ste_trk (
   logic bypass;
   logic write_isolation;
   logic write_power;
+  logic write_power_fault;
   logic ring_tile_ready;
   logic ring_fault_request;
 
@@ -193,6 +194,7 @@ module ste_trk (
     .update            (ring_update),
     .write_isolation   (write_isolation),
     .write_power       (write_power),
+    .write_power_fault (write_power_fault),
     .pwr_good          (ring_pwr_good),
     .tile_ready        (ring_tile_ready),
     .fault_request     (ring_fault_request),
@@ -273,6 +275,7 @@ module ste_trk (
     .ring_out          (ring_out),
     .write_isolation   (write_isolation),
     .write_power       (write_power),
+    .write_power_fault (write_power_fault),
     .command_request   (command_request),
     .node_count        (ring_node_count),
     .size_r            (ring_size_r),
