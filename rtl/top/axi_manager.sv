@@ -435,10 +435,11 @@ module axi_manager (
     end
   end
 
-  // Entry in its lane, zero elsewhere. The registers load while no write is
-  // offered, so their enable does not wait for the request.
+  // Entry in its lane, zero elsewhere
   always_ff @(posedge clk) begin
-    if (!awvalid && !wvalid) begin
+    if (!rst_n) begin
+      write_data <= 256'd0;
+    end else if (aw_load) begin
       for (int lane = 0; lane < 4; lane++) begin
         write_data[64*lane +: 64] <= (result_write_node[1:0] == 2'(lane)) ? result_write_entry : 64'd0;
       end
@@ -472,7 +473,6 @@ module axi_manager (
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd3;
   assign axi_awburst = 2'b01;
-  assign axi_wlast   = wvalid;
 
   assign axi_wdata   = write_data;
   assign axi_wstrb   = write_strobe;
@@ -487,6 +487,7 @@ module axi_manager (
   assign axi_rready  = rst_n & rst_pin_n;
   assign axi_awvalid = awvalid & rst_pin_n;
   assign axi_wvalid  = wvalid & rst_pin_n;
+  assign axi_wlast   = wvalid & rst_pin_n;
   assign axi_bready  = rst_n & rst_pin_n;
 
   assign idle = (reads_outstanding == 7'd0) & ~arvalid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
