@@ -355,7 +355,8 @@ module ste_trk_tb;
     end
   endtask
 
-  // Capture, shift control with the commands, update. The bypass select then
+  // Capture, shift control with the commands and the status of the last
+  // capture written back, update. The bypass select then
   // follows iso_req OR NOT tile_ready, with tile_ready from this capture.
   // Eight idle ring cycles let a command reach the status before the next capture.
   task automatic ring_write(input logic [TOP_BITS-1:0] commands);
@@ -363,6 +364,7 @@ module ste_trk_tb;
 
     value = '0;
     value[TOP_BITS-1:0] = control | commands;
+    value[TOP_BITS-1:PWR_GOOD] = status[TOP_BITS-1:PWR_GOOD];
     u_ring.write(ring_length, value, 1'b1);
     status = u_ring.captured[TOP_BITS-1:0];
     ring_length = (control[ISO_REQ] || !status[TILE_READY]) ? TOP_BITS : RING_BITS;
@@ -417,6 +419,7 @@ module ste_trk_tb;
     ring_cycles(4);
     control = '0;
     control[ISO_REQ] = 1'b1;
+    status = '0;
     ring_length = TOP_BITS;
     parity = 0;
   endtask
@@ -898,6 +901,18 @@ module ste_trk_tb;
     core_cycles(30);
     expect_reset_values();
 
+    // In core reset the top bits still pass the clamped tile segments
+    ring_read();
+    expect_bit(TILE_READY, 1'b0, "tile_ready in core reset");
+    expect_bit(CLAMPED, 1'b1, "clamped in core reset");
+    expect_bit(BUSY, 1'b0, "busy in core reset");
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile_segment[tile] !== 32'd0) begin
+        fail($sformatf("tile %0d segment reads %h in core reset", tile, tile_segment[tile]));
+      end
+    end
+    @(posedge clk_core);
+
     // Release; reset ends at the second edge and the third accepts a transfer
     #(core_period * 0.4);
     rst_core_n = 1'b1;
@@ -963,6 +978,7 @@ module ste_trk_tb;
     reset_time = $realtime;
     control = '0;
     control[ISO_REQ] = 1'b1;
+    status = '0;
     ring_length = TOP_BITS;
     @(posedge clk_ring);
     #0.01;
@@ -1046,9 +1062,14 @@ module ste_trk_tb;
   endtask
 
   task automatic test_glitch();
+    logic [TOP_BITS-1:0] before_fault;
+    logic [511:0]        value;
+
     bring_up(TRK_NODES);
     start_volume(1, TRK_NODES);
     wait_traffic(24);
+    before_fault = control;
+    before_fault[TOP_BITS-1:PWR_GOOD] = status[TOP_BITS-1:PWR_GOOD];
 
     // A dip shorter than a ring period, with isolation clear
     @(posedge clk_core);
@@ -1059,27 +1080,38 @@ module ste_trk_tb;
     core_cycles(20);
     u_loads.stop();
 
-    // Until the next update the clamped segments feed zeros, top bits included
-    ring_cycles(10);
-    u_ring.read(RING_BITS, TOP_BITS);
-    if (u_ring.found_length != 0 || u_ring.ones_seen != 0) begin
-      fail($sformatf("ring gave %0d ones through the clamped segments", u_ring.ones_seen));
-    end
-
-    // Power-up step 1 with the configuration the bench wrote; this update bypasses the tiles
-    control[ISO_REQ] = 1'b1;
-    ring_write('0);
+    // Before the next update the top bits pass the clamped segments intact
+    ring_cycles(20);
     ring_read();
     expect_bit(ISO_REQ, 1'b1, "iso_req after a pwr_good fall");
     expect_bit(POWER_FAULT, 1'b1, "power_fault after a pwr_good fall");
     expect_bit(TILE_READY, 1'b0, "tile_ready after a pwr_good fall");
     expect_bit(CLAMPED, 1'b1, "clamped after a pwr_good fall");
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile_segment[tile] !== 32'd0) begin
+        fail($sformatf("tile %0d segment reads %h behind its clamp", tile, tile_segment[tile]));
+      end
+    end
+
+    // A write prepared from a capture before the fault must not clear it
+    value = '0;
+    value[TOP_BITS-1:0] = before_fault;
+    u_ring.prepare(ring_length, value);
+    u_ring.commit();
+    ring_length = TOP_BITS;
+    ring_cycles(8);
+    ring_read();
+    expect_bit(ISO_REQ, 1'b1, "iso_req after a write-back of 0 prepared before the fault");
+    expect_bit(POWER_FAULT, 1'b1, "power_fault after a write-back of 0 prepared before the fault");
     expect_bit(PWR_REQ, 1'b1, "pwr_req after the power fault");
     expect_abort_drained();
-    expect_bit(ISO_REQ, 1'b1, "iso_req stays set");
     expect_bit(PWR_GOOD, 1'b1, "pwr_good back");
 
-    // Restart with isolation cleared
+    // Restart: isolation kept, then cleared from a capture that shows the fault
+    control[ISO_REQ] = 1'b1;
+    ring_write('0);
+    ring_read();
+    expect_bit(ISO_REQ, 1'b1, "iso_req stays set");
     control[ISO_REQ] = 1'b0;
     ring_write('0);
     wait_status(TILE_READY, 1'b1, "tile_ready after the restart", 10);
@@ -1210,6 +1242,7 @@ module ste_trk_tb;
     scan_in       = '0;
     control       = '0;
     control[ISO_REQ] = 1'b1;
+    status        = '0;
     ring_length   = TOP_BITS;
     parity        = 0;
 
