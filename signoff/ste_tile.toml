@@ -20,6 +20,14 @@ name = "shift"
 sdc  = ["constraints/ste_tile.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Partition budgets: 600 ps outside every port, leaving 570 ps at the top
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5.0
+
 # Macros
 [[macro]]
 name  = "fakeram_256x64"
