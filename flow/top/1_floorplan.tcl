@@ -1,0 +1,176 @@
+# ==============================================================================
+# 1_floorplan.tcl : die, tiles, position tables, rows and fences
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/checks.tcl
+
+load_netlist
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+
+set geometry [floorplan_geometry]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [dict get $geometry die] \
+  -core_area [dict get $geometry core]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+lassign [dict get $geometry die] die_left die_bottom die_right die_top
+set die_aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+puts [format "Die %.3f x %.3f um, aspect %.3f, tile %.3f x %.3f um, channels %.3f um" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_aspect \
+  [dict get $geometry tile_width] [dict get $geometry tile_height] [dict get $geometry channel]]
+lassign $die_aspect_range least_aspect most_aspect
+if {$die_aspect < $least_aspect || $die_aspect > $most_aspect} {
+  stage_error "die aspect $die_aspect lies outside $die_aspect_range; change the tile's aspect"
+}
+
+# ------------------------------------------------------------------------------
+# Tiles
+# ------------------------------------------------------------------------------
+
+set tiles [tile_instances $block]
+dict for {tile inst} $tiles {
+  lassign [tile_place $geometry $tile] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Position tables
+# ------------------------------------------------------------------------------
+
+# Two back-to-back pairs either side of the spine's middle, where the
+# dispatcher and the AXI manager stand; each table's pins face out of its pair
+set tables [macros_of_master $block fakeram_256x128]
+if {[llength $tables] != 4} {
+  stage_error "found [llength $tables] position tables, not 4"
+}
+
+lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
+set table_master [[lindex $tables 0] getMaster]
+set table_width [microns [$table_master getWidth]]
+set table_height [microns [$table_master getHeight]]
+set spine_middle [expr {($spine_left + $spine_right) / 2}]
+set pair_offset [expr {$table_pair_offset * ($spine_right - $spine_left)}]
+set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
+
+foreach {pair_middle west east} [list \
+    [expr {$spine_middle - $pair_offset}] [lindex $tables 0] [lindex $tables 1] \
+    [expr {$spine_middle + $pair_offset}] [lindex $tables 2] [lindex $tables 3]] {
+  set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
+  place_macro_snapped $west $west_x $table_y R0
+  place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
+}
+
+# Room along each table's pins for the hold buffers of its inputs
+foreach table $tables {
+  add_pin_strip $block $table $macro_halo $table_pin_strip
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+# Standard cells stand in the spine alone: every top cell stays on VDD, and
+# neither repair buffers nor any other cell can land over a tile or in a
+# channel, where only the top's M7 wires cross
+set spine_low [dbu $spine_bottom]
+set spine_high [dbu $spine_top]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+    odb::dbRow_destroy $row
+  }
+}
+
+tapcell -distance $tap_distance \
+  -tapcell_master $::env(TAP_CELL) \
+  -endcap_master $::env(TAP_CELL) \
+  -halo_width_x $macro_halo \
+  -halo_width_y $macro_halo
+
+# ------------------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------------------
+
+proc cells_of_pins {pins} {
+  set cells {}
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && $inst ne ""} {
+      dict set cells [get_full_name $inst] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Cells of a fence stay inside it and all others outside; the global
+# placement stage adds the buffers that repair puts on a fence's nets
+proc fence {name box cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach cell $cells {
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts [format "Fence %-11s %5d cells in %.1f %.1f %.1f %.1f" $name $count $x1 $y1 $x2 $y2]
+}
+
+set middle_bottom [expr {$spine_bottom + $clamp_band_depth}]
+set middle_top [expr {$spine_top - $clamp_band_depth}]
+
+# Clamps: the first gates behind each tile's outputs, in a band of the spine
+# along that tile's pin edge. A gate that takes outputs of several tiles
+# (synthesis merges some clamps into the dispatcher's selects) stays free.
+set fed_by {}
+dict for {tile inst} $tiles {
+  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach cell [cells_of_pins [get_fanout -from $outputs -pin_levels 1]] {
+    if {$cell ne [$inst getName]} {
+      dict lappend fed_by $cell $tile
+    }
+  }
+}
+dict for {tile inst} $tiles {
+  set tile_box [$inst getBBox]
+  set x1 [microns [$tile_box xMin]]
+  set x2 [microns [$tile_box xMax]]
+  if {$tile < 4} {
+    set band [list $x1 $middle_top $x2 $spine_top]
+  } else {
+    set band [list $x1 $spine_bottom $x2 $middle_bottom]
+  }
+  set clamps [lmap {cell feeders} $fed_by {
+    if {[lsort -unique $feeders] ne $tile} continue
+    set cell
+  }]
+  fence clamp_$tile $band $clamps
+}
+
+# Beam bus: the first register in a strip by the west pins, the second in a
+# strip by the east pins, so that the middle segment crosses the spine
+set beam_first [cells_of_pins [get_fanout -from [get_ports beam_in_*] -endpoints_only]]
+set beam_second [cells_of_pins [get_fanin -to [get_ports beam_out_*] -startpoints_only]]
+fence beam_first [list $spine_left $middle_bottom [expr {$spine_left + $beam_strip_width}] $middle_top] \
+  $beam_first
+fence beam_second [list [expr {$spine_right - $beam_strip_width}] $middle_bottom $spine_right $middle_top] \
+  $beam_second
+
+check_macros $block {R0 MX MY}
+
+save_stage

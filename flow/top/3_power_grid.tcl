@@ -1,0 +1,201 @@
+# ==============================================================================
+# 3_power_grid.tcl : VDD, VDD_TRK and VSS grids and bump feed points
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/checks.tcl
+
+load_stage
+
+set block [ord::get_db_block]
+set geometry [floorplan_geometry]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+foreach {name type} {VDD POWER VDD_TRK POWER VSS GROUND} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  $net setSpecial
+  $net setSigType $type
+}
+
+# The tiles run from the switched rail and every other cell from the
+# always-on one; the first rule that matches a pin connects it
+add_global_connection -net VDD_TRK -inst_pattern {^u_tile[0-7]$} -pin_pattern {^VDD(_TRK)?$} -power
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+dict for {tile inst} [tile_instances $block] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "POWER" && [[$iterm getNet] getName] ne "VDD_TRK"} {
+      stage_error "[$inst getName]/[[$iterm getMTerm] getName] is not on VDD_TRK"
+    }
+  }
+}
+check_supplies $block
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TRK
+
+# ------------------------------------------------------------------------------
+# Spine and channels
+# ------------------------------------------------------------------------------
+
+# Rails, M5 and M6 over the spine's rows, M7 down to M6
+define_pdn_grid -name spine -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid spine -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid spine -layer M2 -width $rail_width -followpins
+foreach layer {m5 m6 m7} {
+  set width [set ${layer}_strap_width]
+  set pitch [set ${layer}_strap_pitch]
+  add_pdn_stripe -grid spine -layer [string toupper $layer] -width $width -pitch $pitch \
+    -spacing [expr {$pitch / 2 - $width}] -offset [set ${layer}_strap_offset] -nets {VDD VSS}
+}
+
+# M8 and M9 in turn VSS, VDD and VDD_TRK. Over the spine the VDD_TRK straps
+# join the tile columns to each other; on M9 they also join the north and
+# south rows, and VSS runs unbroken over the whole die.
+set top_strap_pitch [expr {3 * ($top_strap_width + $top_strap_spacing)}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid spine -layer $layer -width $top_strap_width -pitch $top_strap_pitch \
+    -spacing $top_strap_spacing -offset $top_strap_offset -nets {VSS VDD VDD_TRK}
+}
+
+add_pdn_connect -grid spine -layers {M1 M2}
+add_pdn_connect -grid spine -layers {M2 M5}
+add_pdn_connect -grid spine -layers {M5 M6}
+add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid spine -layers {M7 M8}
+add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ------------------------------------------------------------------------------
+# Tiles
+# ------------------------------------------------------------------------------
+
+# M7 straps over each tile join its M6 supply pins to its own M8 straps,
+# which the spine grid's M9 straps of the same nets cross
+define_pdn_grid -name tiles -macro -cells ste_tile -halo $tile_grid_halo -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid tiles -layer M7 -width $tile_strap_width -pitch $tile_strap_pitch \
+  -spacing [expr {$tile_strap_pitch / 2 - $tile_strap_width}] -offset $tile_strap_offset -nets {VDD_TRK VSS}
+add_pdn_stripe -grid tiles -layer M8 -width $top_strap_width \
+  -pitch [expr {2 * ($top_strap_width + $top_strap_spacing)}] \
+  -spacing $top_strap_spacing -offset $top_strap_offset -nets {VDD_TRK VSS}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tiles -layers {M7 M8}
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ------------------------------------------------------------------------------
+# Position tables
+# ------------------------------------------------------------------------------
+
+# The spine's M5 straps pass over the tables and drop onto their M4 pins
+define_pdn_grid -name tables -macro -cells fakeram_256x128 -halo $macro_halo -voltage_domains CORE
+add_pdn_connect -grid tables -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VDD_TRK VSS} {
+  check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $reports/grid_$net.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+
+# Bump rows and columns are centred on the die's middle line and on the
+# spine, so that two rows fall in the spine (VDD and VSS) and three over each
+# tile row (VDD_TRK and VSS), the nets alternating in both directions. Each
+# bump feeds every M9 strap of its net under its pad at a few points.
+lassign [dict get $geometry die] die_left die_bottom die_right die_top
+lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
+
+proc bump_lines {middle low high} {
+  set lines {}
+  for {set at [expr {$middle - $::bump_pitch / 2}]} {$at > $low} {set at [expr {$at - $::bump_pitch}]} {
+    lappend lines $at
+  }
+  for {set at [expr {$middle + $::bump_pitch / 2}]} {$at < $high} {set at [expr {$at + $::bump_pitch}]} {
+    lappend lines $at
+  }
+  return [lsort -real $lines]
+}
+
+proc m9_straps {net} {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+  return $straps
+}
+
+set bump_columns [bump_lines [expr {($die_left + $die_right) / 2}] $die_left $die_right]
+set bump_rows [bump_lines [expr {($spine_bottom + $spine_top) / 2}] $die_bottom $die_top]
+
+set straps [dict create VDD [m9_straps VDD] VDD_TRK [m9_straps VDD_TRK] VSS [m9_straps VSS]]
+set sources [dict create VDD {} VDD_TRK {} VSS {}]
+set bumps {}
+set half_pad [expr {$bump_pad_size / 2}]
+foreach x $bump_columns column [lsearch -all $bump_columns *] {
+  foreach y $bump_rows row [lsearch -all $bump_rows *] {
+    if {($column + $row) % 2} {
+      set net VSS
+    } elseif {$y > $spine_bottom && $y < $spine_top} {
+      set net VDD
+    } else {
+      set net VDD_TRK
+    }
+    set points 0
+    foreach strap [dict get $straps $net] {
+      lassign $strap x1 y1 x2 y2
+      set strap_x [expr {($x1 + $x2) / 2}]
+      if {abs($strap_x - $x) > $half_pad} {
+        continue
+      }
+      foreach step $bump_feed_steps {
+        set point_y [expr {$y + $step}]
+        if {$point_y >= $y1 && $point_y <= $y2} {
+          dict lappend sources $net [list $strap_x $point_y]
+          incr points
+        }
+      }
+    }
+    if {!$points} {
+      stage_error "the $net bump at $x $y has no $net strap under its pad"
+    }
+    lappend bumps [list $net $x $y $points]
+  }
+}
+
+# Feed points for the sign-off configuration, as a TOML fragment
+set toml [open $results/power_sources.toml w]
+puts $toml "# Bump feed points of the ste_trk grid: layer, x and y in um on the straps"
+puts $toml "# under each bump's pad. Written by flow/top/3_power_grid.tcl; do not edit."
+puts $toml "\[power\]"
+foreach net {VDD VDD_TRK VSS} {
+  set points [lmap point [dict get $sources $net] {format {["M9", %.3f, %.3f]} {*}$point}]
+  puts $toml "sources.$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $toml
+
+write_report $reports/bumps.rpt {
+  puts [format "%-8s %9s %9s %6s" net x y points]
+  foreach bump $bumps {
+    puts [format "%-8s %9.3f %9.3f %6d" {*}$bump]
+  }
+  foreach net {VDD VDD_TRK VSS} {
+    set count [llength [lsearch -all -index 0 $bumps $net]]
+    puts "$net: $count bumps, [llength [dict get $sources $net]] feed points"
+  }
+}
+
+save_stage

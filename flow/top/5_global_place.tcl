@@ -1,0 +1,43 @@
+# ==============================================================================
+# 5_global_place.tcl : global placement, scan chains by location, repair
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+
+load_stage
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+set_max_fanout $max_fanout [current_design]
+
+# First placement sets the flop positions that the chains follow
+global_placement -density $place_density
+
+set lengths [stitch_scan_chains $block $scan_chain_clocks $scan_chain_limit]
+dict for {chain length} $lengths {
+  puts "Scan chain $chain ([lindex $scan_chain_clocks $chain]): $length flops"
+}
+
+# Placement again with the chains. Every port that switches gets a buffer
+# at its pin, then buffer trees for scan_en and every net over the fan-out,
+# slew or capacitance limits. No row stands over a tile, so none of these
+# buffers can land there.
+global_placement -density $place_density -timing_driven -incremental
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+join_fences $block
+
+global_connect
+
+check_timing_setup $reports/5_global_place_setup.rpt
+check_macros $block {R0 MX MY}
+check_supplies $block
+
+save_stage
+write_verilog $results/5_global_place.v
