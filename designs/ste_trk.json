@@ -18,7 +18,7 @@
   "model": "model/ste_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram_256x128", "ste_tile"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ste_trk_func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ste_trk.sdc"]},
   "goal": {"figure": "bench_node_cycles", "claimed": 6500},
   "lineage": {"kind": "own", "documents": ["An extension to JTAG for at-speed debug on a system"]}
 }

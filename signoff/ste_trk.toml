@@ -1,7 +1,7 @@
 # ==============================================================================
 # ste_trk.toml : sign-off configuration of the tracking domain
 # ==============================================================================
-include = "signoff/ste_trk.limits.toml"
+include = ["signoff/ste_trk.limits.toml", "flow/top/power_sources.toml"]
 design  = "designs/ste_trk.json"
 
 [files]
@@ -24,6 +24,13 @@ vars = { SIGNOFF_MODE = "trk_off" }
 name = "shift"
 sdc  = ["constraints/ste_trk.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# Scan pins are held quiet by the tester outside shift, so their budget there is the pin itself
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "trk_off"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Macros
 [[macro]]
