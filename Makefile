@@ -28,13 +28,30 @@ all: tile
 export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_CELL_LIBS DONT_USE_CELLS TAP_CELL THREADS
 
 # ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each input has a stamp whose date moves only when its checksum changes
+STAMPS := $(BUILD)/stamps
+stamp   = $(foreach file,$(1),$(STAMPS)/$(file).sum)
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $< | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
+FORCE:
+
+.PRECIOUS: $(STAMPS)/%.sum
+
+# ------------------------------------------------------------------------------
 # Layout stages: build/LEVEL/STAGE.odb from flow/LEVEL_DIR/STAGE.tcl
 # ------------------------------------------------------------------------------
 
 # $(1) level, $(2) stage, $(3) stage before it (empty for the first)
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl $($(1)_SDC) \
-    $(if $(3),$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/1_synth.v) $(wildcard flow/common/*.tcl)
+$(BUILD)/$(1)/$(2).odb: $(call stamp,$($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl $($(1)_SDC) \
+    $(if $(3),$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/1_synth.v) $(wildcard flow/common/*.tcl))
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) \
 	NETLIST=$(BUILD)/$(1)/1_synth.v \
@@ -69,7 +86,7 @@ previous = $(lastword $(call ahead,$(1),$(2)))
 
 # $(1) level
 define level_rules
-$(BUILD)/$(1)/1_synth.v: $($(1)_RTL) $($(1)_SDC) tools/synth.tcl
+$(BUILD)/$(1)/1_synth.v: $(call stamp,$($(1)_RTL) $($(1)_SDC) tools/synth.tcl scripts/cell_mix.py)
 	$$(call synthesize,$(1),$(BUILD)/synth/$(1),$$@)
 	python3 scripts/cell_mix.py --netlist $$@ --top $(1) --budget $($(1)_CELLS) \
 	  > $(BUILD)/synth/$(1)/cell_mix.txt || (cat $(BUILD)/synth/$(1)/cell_mix.txt; exit 1)
@@ -100,10 +117,10 @@ early-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 
 # Views for the level above: LEF abstract and a timing view of each corner,
 # from the constraints without their port drivers, which the level above has
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl
+$(BUILD)/$(1)/views/$(1).lef: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
 	$$(call write_view,$(1),abstract,)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl
+$(BUILD)/$(1)/views/$(1)_%.lib: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
 	$$(call write_view,$(1),$$*,$$($$(call upper,$$*)_CELL_LIBS))
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
@@ -133,3 +150,12 @@ cells: $(BUILD)/ste_tile/1_synth.v $(BUILD)/ste_trk/1_synth.v
 	  --level $(BUILD)/ste_tile/1_synth.v:ste_tile:8 --level $(BUILD)/ste_trk/1_synth.v:ste_trk:1
 tile: place-ste_tile
 top: place-ste_trk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
+
+.PHONY: ci

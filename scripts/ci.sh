@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh : steps of continuous integration with a closing count
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# One step: name, then the command; its log goes to build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    tail -25 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Reference model
+step model_self_test python3 model/test_model.py
+
+# Lock, design and benches of both levels, mutants of the tile
+step signoff_tile_function signoff run signoff/ste_tile.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_tile
+step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
+
+# Tile flow through global placement, its equivalence and floorplan checks
+step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile
+step tile_equivalence make THREADS="$THREADS" equivalence-ste_tile
+step tile_floorplan_check make THREADS="$THREADS" check-ste_tile
+
+# Early sign-off: the placed tile, the synthesized top
+step tile_early signoff run signoff/ste_tile.toml -j "$THREADS" --early build/ste_tile/5_detail_place.def --out build/signoff/ci_tile_early
+step top_synthesis make THREADS="$THREADS" synth-ste_trk
+step top_early signoff run signoff/ste_trk.toml -j "$THREADS" --early build/ste_trk/1_synth.v --out build/signoff/ci_top_early
+
+if ((failed)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
