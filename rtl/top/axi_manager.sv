@@ -255,6 +255,7 @@ module axi_manager (
   logic [32:0]                  queue_push_entry;
   logic                         queue_room;
   logic                         head_valid;
+  logic                         head_free;
 
   // Entry {tile, kernel, len, addr}
   always_comb begin
@@ -267,7 +268,7 @@ module axi_manager (
   end
 
   assign queue_push       = |request_taken;
-  assign queue_pop        = ~head_valid & (queue_count != 3'd0) & run_mode;
+  assign queue_pop        = head_free & (queue_count != 3'd0) & run_mode;
   assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
 
   // Room for a transfer at the next edge and one more at the edge after
@@ -306,36 +307,39 @@ module axi_manager (
   // Read address
   // ==========================================================================
 
-  logic [3:0]  head_id;
-  logic [26:0] head_addr;
-  logic [3:0]  head_len;
-  logic [6:0]  head_space;
-  logic        head_crosses;
-  logic        ar_load;
-  logic        arvalid;
-  logic [3:0]  arid;
-  logic [26:0] araddr;
-  logic [3:0]  arlen;
-  logic [6:0]  reads_outstanding;
-  logic [32:0] queue_head;
+  logic [3:0]       head_id;
+  logic [26:0]      head_addr;
+  logic [3:0]       head_len;
+  logic [6:0]       head_space;
+  logic [3:0]       head_burst_len;
+  logic             head_crosses;
+  logic             ar_load;
+  logic             ar_taken;
+  logic             ar_drop;
+  logic [1:0][34:0] address_entry;
+  logic             address_write;
+  logic             address_read;
+  logic [1:0]       address_count;
+  logic [6:0]       reads_outstanding;
+  logic [32:0]      queue_head;
 
   assign queue_head = queue_entry[queue_read];
 
   // Beats left before the 4 KB boundary, less one
-  assign head_space   = 7'd127 - head_addr[6:0];
-  assign head_crosses = {3'd0, head_len} > head_space;
+  assign head_space     = 7'd127 - head_addr[6:0];
+  assign head_crosses   = {3'd0, head_len} > head_space;
+  assign head_burst_len = head_crosses ? head_space[3:0] : head_len;
 
-  assign seed_read_taken = ~head_valid & seed_mode & seed_read_valid;
-  assign ar_load         = ~arvalid & head_valid & (reads_outstanding < 7'(READ_LIMIT)) & active;
+  assign ar_load         = (address_count != 2'd2) & head_valid & (reads_outstanding < 7'(READ_LIMIT)) & active;
+  assign head_free       = ~head_valid | (ar_load & ~head_crosses);
+  assign seed_read_taken = head_free & seed_mode & seed_read_valid;
 
   // Head of the read requests, split at a 4 KB boundary
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin
       head_valid <= 1'b0;
-    end else if (!head_valid) begin
+    end else if (head_free) begin
       head_valid <= queue_pop | seed_read_taken;
-    end else if (ar_load && !head_crosses) begin
-      head_valid <= 1'b0;
     end
   end
 
@@ -354,39 +358,41 @@ module axi_manager (
     end
   end
 
-  // Address channel register, near the pins
+  // Address channel, two entries deep, so that a burst can follow every
+  // transfer while axi_arready reaches only the read pointer and the count.
+  // At an abort the entry not yet on the pins is dropped, because no new
+  // transaction may start.
+  assign ar_taken = (address_count != 2'd0) & axi_arready;
+  assign ar_drop  = ~active & (address_count == 2'd2);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arvalid <= 1'b0;
-      arid    <= 4'd0;
-      araddr  <= 27'd0;
-      arlen   <= 4'd0;
+      address_entry <= '0;
+      address_write <= 1'b0;
+      address_read  <= 1'b0;
+      address_count <= 2'd0;
     end else begin
-      if (arvalid) begin
-        arvalid <= ~axi_arready;
-      end else begin
-        arvalid <= ar_load;
-      end
       if (ar_load) begin
-        arid   <= head_id;
-        araddr <= head_addr;
-        arlen  <= head_crosses ? head_space[3:0] : head_len;
+        address_entry[address_write] <= {head_id, head_burst_len, head_addr};
       end
+      address_write <= address_write ^ ar_load ^ ar_drop;
+      address_read  <= address_read ^ ar_taken;
+      address_count <= address_count + 2'(ar_load) - 2'(ar_taken) - 2'(ar_drop);
     end
   end
 
-  // Outstanding bursts, counted from the load of the address register
+  // Outstanding bursts, counted from the load of the address channel
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reads_outstanding <= 7'd0;
     end else begin
-      reads_outstanding <= reads_outstanding + 7'(ar_load) - 7'(beat_valid & beat_last);
+      reads_outstanding <= reads_outstanding + 7'(ar_load) - 7'(beat_valid & beat_last) - 7'(ar_drop);
     end
   end
 
-  assign axi_arid    = arid;
-  assign axi_araddr  = {araddr, 5'd0};
-  assign axi_arlen   = {4'd0, arlen};
+  assign axi_arid    = address_entry[address_read][34:31];
+  assign axi_araddr  = {address_entry[address_read][26:0], 5'd0};
+  assign axi_arlen   = {4'd0, address_entry[address_read][30:27]};
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'b01;
 
@@ -483,13 +489,13 @@ module axi_manager (
 
   // The ready outputs follow the synchronized reset itself, so they are high
   // from the edge at which reset ends
-  assign axi_arvalid = arvalid & rst_pin_n;
+  assign axi_arvalid = (address_count != 2'd0) & rst_pin_n;
   assign axi_rready  = rst_n & rst_pin_n;
   assign axi_awvalid = awvalid & rst_pin_n;
   assign axi_wvalid  = wvalid & rst_pin_n;
   assign axi_wlast   = wvalid & rst_pin_n;
   assign axi_bready  = rst_n & rst_pin_n;
 
-  assign idle = (reads_outstanding == 7'd0) & ~arvalid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
+  assign idle = (reads_outstanding == 7'd0) & (address_count == 2'd0) & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
 
 endmodule
