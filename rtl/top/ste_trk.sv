@@ -20,7 +20,9 @@ module ste_trk (
   output logic         axi_wlast,
   output logic         axi_wvalid,
   input  logic         axi_wready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]   axi_bid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   axi_bresp,
   input  logic         axi_bvalid,
   output logic         axi_bready,
@@ -60,7 +62,9 @@ module ste_trk (
   // Scan
   input  logic         scan_en,
   input  logic         scan_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [103:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [103:0] scan_out
 );
 
