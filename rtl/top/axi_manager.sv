@@ -314,12 +314,13 @@ module axi_manager (
   logic [3:0]       head_burst_len;
   logic             head_crosses;
   logic             ar_load;
-  logic             ar_taken;
   logic             ar_drop;
-  logic [1:0][34:0] address_entry;
-  logic             address_write;
-  logic             address_read;
-  logic [1:0]       address_count;
+  logic             address_free;
+  logic [34:0]      head_entry;
+  logic             arvalid;
+  logic [34:0]      address_entry;
+  logic             skid_valid;
+  logic [34:0]      skid_entry;
   logic [6:0]       reads_outstanding;
   logic [32:0]      queue_head;
 
@@ -330,7 +331,7 @@ module axi_manager (
   assign head_crosses   = {3'd0, head_len} > head_space;
   assign head_burst_len = head_crosses ? head_space[3:0] : head_len;
 
-  assign ar_load         = (address_count != 2'd2) & head_valid & (reads_outstanding < 7'(READ_LIMIT)) & active;
+  assign ar_load         = ~skid_valid & head_valid & (reads_outstanding < 7'(READ_LIMIT)) & active;
   assign head_free       = ~head_valid | (ar_load & ~head_crosses);
   assign seed_read_taken = head_free & seed_mode & seed_read_valid;
 
@@ -358,26 +359,33 @@ module axi_manager (
     end
   end
 
-  // Address channel, two entries deep, so that a burst can follow every
-  // transfer while axi_arready reaches only the read pointer and the count.
-  // At an abort the entry not yet on the pins is dropped, because no new
-  // transaction may start.
-  assign ar_taken = (address_count != 2'd0) & axi_arready;
-  assign ar_drop  = ~active & (address_count == 2'd2);
+  // Address channel register at the pins, with a skid register behind it, so
+  // that a burst can follow every transfer while the head sees only the skid
+  // register's state. At an abort the skid entry, not yet on the pins, is
+  // dropped, because no new transaction may start.
+  assign head_entry   = {head_id, head_burst_len, head_addr};
+  assign address_free = ~arvalid | axi_arready;
+  assign ar_drop      = ~active & skid_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      address_entry <= '0;
-      address_write <= 1'b0;
-      address_read  <= 1'b0;
-      address_count <= 2'd0;
-    end else begin
-      if (ar_load) begin
-        address_entry[address_write] <= {head_id, head_burst_len, head_addr};
+      arvalid       <= 1'b0;
+      address_entry <= 35'd0;
+      skid_valid    <= 1'b0;
+      skid_entry    <= 35'd0;
+    end else if (address_free) begin
+      arvalid    <= (skid_valid & active) | ar_load;
+      skid_valid <= 1'b0;
+      if (skid_valid) begin
+        address_entry <= skid_entry;
+      end else if (ar_load) begin
+        address_entry <= head_entry;
       end
-      address_write <= address_write ^ ar_load ^ ar_drop;
-      address_read  <= address_read ^ ar_taken;
-      address_count <= address_count + 2'(ar_load) - 2'(ar_taken) - 2'(ar_drop);
+    end else if (ar_load) begin
+      skid_valid    <= 1'b1;
+      skid_entry    <= head_entry;
+    end else if (ar_drop) begin
+      skid_valid    <= 1'b0;
     end
   end
 
@@ -390,9 +398,9 @@ module axi_manager (
     end
   end
 
-  assign axi_arid    = address_entry[address_read][34:31];
-  assign axi_araddr  = {address_entry[address_read][26:0], 5'd0};
-  assign axi_arlen   = {4'd0, address_entry[address_read][30:27]};
+  assign axi_arid    = address_entry[34:31];
+  assign axi_araddr  = {address_entry[26:0], 5'd0};
+  assign axi_arlen   = {4'd0, address_entry[30:27]};
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'b01;
 
@@ -489,13 +497,13 @@ module axi_manager (
 
   // The ready outputs follow the synchronized reset itself, so they are high
   // from the edge at which reset ends
-  assign axi_arvalid = (address_count != 2'd0) & rst_pin_n;
+  assign axi_arvalid = arvalid & rst_pin_n;
   assign axi_rready  = rst_n & rst_pin_n;
   assign axi_awvalid = awvalid & rst_pin_n;
   assign axi_wvalid  = wvalid & rst_pin_n;
   assign axi_wlast   = wvalid & rst_pin_n;
   assign axi_bready  = rst_n & rst_pin_n;
 
-  assign idle = (reads_outstanding == 7'd0) & (address_count == 2'd0) & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
+  assign idle = (reads_outstanding == 7'd0) & ~arvalid & ~skid_valid & ~awvalid & ~wvalid & (writes_outstanding == 4'd0);
 
 endmodule
