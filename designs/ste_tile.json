@@ -8,7 +8,10 @@
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": true}],
-  "bench": null,
+  "bench": {"top": "ste_tile_tb", "files": ["tb/ste_tile_tb.sv"], "inc": ["tests/cases"], "data": ["tests/cases"],
+            "timescale": "1ns/1ps", "seconds": 5,
+            "plusargs": ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors",
+                         "+test=backpressure", "+test=reset", "+test=ring"]},
   "spec": "doc/spec.rst",
   "model": "model/ste_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],
