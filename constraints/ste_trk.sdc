@@ -202,9 +202,9 @@ set_false_path -hold -from [get_ports pwr_good]
 # ------------------------------------------------------------------------------
 
 # Every chain stays in one clock domain. Top chain 7 and chain 11 of each tile
-# hold the clk_ring registers. In shift mode the scan ports keep 30% of the
-# period; in the functional modes they carry no data, and a zero delay keeps
-# their paths timed.
+# hold the clk_ring registers. The scan ports keep 30% of the period in every
+# mode; in the functional modes they carry no data, but the budget keeps their
+# paths timed.
 set ring_chains [list 7]
 for {set tile 0} {$tile < 8} {incr tile} {
   lappend ring_chains [expr {8 + 12 * $tile + 11}]
@@ -224,13 +224,8 @@ for {set chain 0} {$chain < 104} {incr chain} {
   }
 }
 
-if {$sdc_mode eq "shift"} {
-  set core_scan_budget [expr {0.3 * $core_period}]
-  set ring_scan_budget [expr {0.3 * $ring_period}]
-} else {
-  set core_scan_budget 0
-  set ring_scan_budget 0
-}
+set core_scan_budget [expr {0.3 * $core_period}]
+set ring_scan_budget [expr {0.3 * $ring_period}]
 
 set_input_delay {*}$core_outside -max $core_scan_budget [get_ports $core_scan_inputs]
 set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_inputs]

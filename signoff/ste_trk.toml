@@ -25,12 +25,12 @@ name = "shift"
 sdc  = ["constraints/ste_trk.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Scan pins are held quiet by the tester outside shift, so their budget there is the pin itself
+# Scan pins carry no data outside shift; they keep the shift budget so their paths stay timed
 [[timing.port]]
-name      = ["scan_in*", "scan_out*"]
-modes     = ["func", "trk_off"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func", "trk_off"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 
 # Macros
 [[macro]]
