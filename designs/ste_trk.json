@@ -13,7 +13,8 @@
                       "tb/trk_regulator.sv", "tb/trk_beam_checker.sv", "tb/ste_trk_tb.sv"],
             "inc": ["tests/cases"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 14,
             "plusargs": ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
-                         "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=scan_power"]},
+                         "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words",
+                         "+test=scan_power"]},
   "spec": "doc/spec.rst",
   "model": "model/ste_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256", "fakeram_256x128", "ste_tile"],

@@ -465,10 +465,14 @@ module ste_trk_tb;
   endtask
 
   task automatic seed_load(input int count);
+    seed_load_from(count, TRK_SEED_BASE);
+  endtask
+
+  task automatic seed_load_from(input int count, input logic [26:0] seed_base);
     set_field(NODE_COUNT, 11, count);
-    set_field(SEED_BASE, 27, TRK_SEED_BASE);
+    set_field(SEED_BASE, 27, seed_base);
     u_loads.node_count = count;
-    u_loads.seed_base  = TRK_SEED_BASE;
+    u_loads.seed_base  = seed_base;
     u_loads.start_seed_load();
     ring_write(command(CMD_SEED));
     wait_status(BUSY, 1'b0, "busy during the seed load", 20);
@@ -556,6 +560,12 @@ module ste_trk_tb;
     end
     if (u_memory.outstanding != 0) begin
       fail($sformatf("%0d read bursts still outstanding at the end of the volume", u_memory.outstanding));
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      if (u_loads.tile_loads[tile] > 0 && int'((u_loads.tile_first[tile] - start_time) / core_period) < STAGGER * tile) begin
+        fail($sformatf("tile %0d first read %0d cycles after the start, stagger is %0d", tile,
+                       int'((u_loads.tile_first[tile] - start_time) / core_period), STAGGER * tile));
+      end
     end
 
     for (int node = 0; node < count; node++) begin
@@ -734,9 +744,6 @@ module ste_trk_tb;
     for (int tile = 0; tile < 8; tile++) begin
       if (u_loads.tile_loads[tile] == 0) begin
         fail($sformatf("tile %0d took no node", tile));
-      end else if (int'((u_loads.tile_first[tile] - start_time) / core_period) < STAGGER * tile) begin
-        fail($sformatf("tile %0d first read %0d cycles after the start, stagger is %0d", tile,
-                       int'((u_loads.tile_first[tile] - start_time) / core_period), STAGGER * tile));
       end
     end
 
@@ -1184,6 +1191,68 @@ module ste_trk_tb;
     note($sformatf("%0d nodes read an error beat, %0d write errors answered", flagged, u_memory.write_error_responses));
   endtask
 
+  // 1,024 lost seeds pass through every word of both tables and count
+  // nodes_done through all its bits. The seed base leaves 13 beats to the
+  // 4 KB boundary, so 16-beat seed bursts split there.
+  localparam logic [26:0] WORDS_SEED_BASE    = 27'h00433F3;
+  localparam logic [26:0] WORDS_RESULT1_BASE = 27'h0043600;
+  localparam logic [26:0] WORDS_RESULT2_BASE = 27'h0043800;
+
+  function automatic logic [63:0] lost_entry(input int node);
+    logic [63:0] entry;
+    entry = {8'(node * 37), 7'(node), 1'b1, 16'(node * 5 + 3), 16'(16'hFFFF - node), 16'(node * 13)};
+    return entry;
+  endfunction
+
+  task automatic test_table_words();
+    logic [63:0] stored;
+    logic [26:0] result_base;
+    int          wrong;
+
+    reset_both();
+    ports_checked = 1'b1;
+    power_up();
+    for (int node = 0; node < 1024; node++) begin
+      u_memory.write_entry(32 * WORDS_SEED_BASE + 8 * node, lost_entry(node));
+    end
+    seed_load_from(1024, WORDS_SEED_BASE);
+    expect_bit(SEEDS_VALID, 1'b1, "seeds_valid after 1,024 seeds");
+    parity = 0;
+
+    for (int volume = 1; volume <= 2; volume++) begin
+      result_base = (volume == 1) ? WORDS_RESULT1_BASE : WORDS_RESULT2_BASE;
+      configure(1024, TRK_VOLUME0_BASE, TRK_VOLUME1_BASE, result_base);
+      for (int node = 0; node < 1024; node++) begin
+        u_loads.seed_entry[node] = lost_entry(node);
+        u_memory.write_entry(32 * result_base + 8 * node, 64'd0);
+      end
+      u_loads.start_volume();
+      ring_write(command(CMD_START));
+      start_time = u_ring.update_time;
+      wait_volume_end(1024);
+      u_loads.stop();
+      if (field(NODES_DONE, 11) != 1024) begin
+        fail($sformatf("nodes_done reads %0d after 1,024 nodes", field(NODES_DONE, 11)));
+      end
+      expect_bit(PARITY, 1'(volume % 2), "parity after a volume of lost seeds");
+      if (u_loads.loads != 0) begin
+        fail($sformatf("%0d loads for lost seeds", u_loads.loads));
+      end
+      wrong = 0;
+      for (int node = 0; node < 1024; node++) begin
+        stored = u_memory.read_entry(32 * result_base + 8 * node);
+        if (u_loads.writes[node] != 1 || stored !== lost_entry(node)) begin
+          wrong = wrong + 1;
+          if (wrong <= 4) begin
+            fail($sformatf("volume %0d node %0d result %h, expected %h", volume, node, stored, lost_entry(node)));
+          end
+        end
+      end
+      note($sformatf("volume %0d of 1,024 lost seeds: %0d cycles, %0d wrong entries", volume,
+                     int'((u_loads.last_response - start_time) / core_period), wrong));
+    end
+  endtask
+
   // pwr_req follows the register in functional mode and is 1 in scan mode
   task automatic expect_pwr_req(input logic value, input string when);
     #1;
@@ -1272,6 +1341,7 @@ module ste_trk_tb;
       "glitch":     test_glitch();
       "errors":     test_errors();
       "abort":      test_abort();
+      "table_words": test_table_words();
       "scan_power": test_scan_power();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase

@@ -272,12 +272,19 @@ module trk_load_checker (
     end
   endtask
 
-  // The first request of a load is kernel burst 0, which names the node
+  // The first request of a load is kernel burst 0, which names the node.
+  // Nodes are dispatched in order and identical tiles make their first
+  // requests in that order, so loads start in node order.
   task automatic start_load(input int tile);
     int node;
+    int next_node;
 
     node = -1;
+    next_node = -1;
     for (int candidate = 0; candidate < node_count; candidate++) begin
+      if (next_node < 0 && dispatched[candidate] && !started[candidate]) begin
+        next_node = candidate;
+      end
       if (node < 0 && dispatched[candidate] && !started[candidate]
           && axi_araddr[31:5] == kernel_start[candidate]) begin
         node = candidate;
@@ -286,6 +293,9 @@ module trk_load_checker (
     if (node < 0) begin
       fail($sformatf("tile %0d starts a load at %h that matches no waiting node", tile, axi_araddr[31:5]));
       return;
+    end
+    if (kernel_start[node] != kernel_start[next_node]) begin
+      fail($sformatf("tile %0d loads node %0d while node %0d, dispatched earlier, has not started", tile, node, next_node));
     end
     started[node]    = 1'b1;
     first_read[node] = $realtime;
