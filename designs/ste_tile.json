@@ -11,7 +11,8 @@
   "bench": {"top": "ste_tile_tb", "files": ["tb/ste_tile_tb.sv"], "inc": ["tests/cases"], "data": ["tests/cases"],
             "timescale": "1ns/1ps", "seconds": 5,
             "plusargs": ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors",
-                         "+test=backpressure", "+test=reset", "+test=ring"]},
+                         "+test=backpressure", "+test=reset", "+test=ring",
+                         "+test=jitter +seed=7", "+test=errors +seed=3"]},
   "spec": "doc/spec.rst",
   "model": "model/ste_model.py",
   "macros": ["fakeram_256x64", "fakeram7_64x256"],

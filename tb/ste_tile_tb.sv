@@ -143,9 +143,9 @@ module ste_tile_tb;
   // Failures and randomness
   // ==========================================================================
 
-  int unsigned failures;
+  int unsigned failures = '0;
   string       test_name;
-  int unsigned random_state;
+  int unsigned random_state = '0;
 
   task automatic fail(input string message);
     failures++;
@@ -289,6 +289,7 @@ module ste_tile_tb;
   int unsigned     res_stall_percent;
   int unsigned     res_hold_cycles;
   bit              hold_beats;
+  bit              kernel_beats_last;
   int unsigned     watchdog_cycles;
 
   // ==========================================================================
@@ -302,49 +303,52 @@ module ste_tile_tb;
     int unsigned     beats;
   } burst_t;
 
-  int unsigned     cycle;
+  int unsigned     cycle = '0;
   int              case_queue [$];
 
   // Long enough to cover the ring reset at start-up
   int unsigned     core_reset_cycles = 100;
-  int unsigned     reset_release_cycle;
+  int unsigned     reset_release_cycle = '0;
+
+  // First edge at which an idle tile shows node_ready
+  int unsigned     ready_due_cycle = 32'hFFFF_FFFF;
 
   // Node in flight
   int              offered_case = -1;
   int              node_case    = -1;
-  bit              node_busy;
-  int unsigned     settle_until;
-  int unsigned     node_transfer_cycle;
-  int unsigned     first_request_cycle;
-  int unsigned     res_valid_cycle;
-  bit              res_valid_seen;
-  int unsigned     request_count;
-  int unsigned     kernel_beats_sent;
-  int unsigned     region_beats_sent;
-  int unsigned     load_done_cycle;
+  bit              node_busy = '0;
+  int unsigned     settle_until = '0;
+  int unsigned     node_transfer_cycle = '0;
+  int unsigned     first_request_cycle = '0;
+  int unsigned     res_valid_cycle = '0;
+  bit              res_valid_seen = '0;
+  int unsigned     request_count = '0;
+  int unsigned     kernel_beats_sent = '0;
+  int unsigned     region_beats_sent = '0;
+  int unsigned     load_done_cycle = '0;
 
   // Read bursts accepted and not yet ended
   burst_t          kernel_bursts [$];
   burst_t          region_bursts [$];
-  int unsigned     kernel_burst_beat;
-  int unsigned     region_burst_beat;
-  int unsigned     rdreq_stall_until;
+  int unsigned     kernel_burst_beat = '0;
+  int unsigned     region_burst_beat = '0;
+  int unsigned     rdreq_stall_until = '0;
 
   // Results and figures
-  int unsigned     results_checked;
-  int unsigned     nodes_done;
-  int unsigned     nodes_aborted;
-  int unsigned     last_node_cycles;
-  int unsigned     node_cycles_max;
-  int unsigned     node_cycles_last;
-  int unsigned     res_hold_until;
+  int unsigned     results_checked = '0;
+  int unsigned     nodes_done = '0;
+  int unsigned     nodes_aborted = '0;
+  int unsigned     last_node_cycles = '0;
+  int unsigned     node_cycles_max = '0;
+  int unsigned     node_cycles_last = '0;
+  int unsigned     res_hold_until = '0;
 
   // Protocol state of the previous edge
-  bit              core_reset_before;
-  bit              rdreq_waiting;
-  logic [30:0]     rdreq_waiting_payload;
-  bit              res_waiting;
-  logic [63:0]     res_waiting_entry;
+  bit              core_reset_before = '0;
+  bit              rdreq_waiting = '0;
+  logic [30:0]     rdreq_waiting_payload = '0;
+  bit              res_waiting = '0;
+  logic [63:0]     res_waiting_entry = '0;
 
   function automatic logic [30:0] rdreq_payload();
     return {rdreq_last, rdreq_kernel, rdreq_len, rdreq_addr};
@@ -373,10 +377,15 @@ module ste_tile_tb;
     res_waiting       = 1'b0;
   endtask
 
+  // Every clk_core output at its reset value
   task automatic check_reset_outputs();
     if (node_ready !== 1'b0 || rdreq_valid !== 1'b0 || res_valid !== 1'b0) begin
       fail($sformatf("in core reset: node_ready %b rdreq_valid %b res_valid %b, all must be 0",
                      node_ready, rdreq_valid, res_valid));
+    end
+    if (rdreq_payload() !== '0 || res_entry !== '0) begin
+      fail($sformatf("in core reset: rdreq payload %h res_entry %h, both must be 0", rdreq_payload(),
+                     res_entry));
     end
   endtask
 
@@ -452,6 +461,7 @@ module ste_tile_tb;
     results_checked++;
     nodes_done++;
     last_node_cycles = int'(cycle - node_transfer_cycle);
+    ready_due_cycle  = cycle + 1;
     node_busy        = 1'b0;
     node_case        = -1;
   endtask
@@ -463,7 +473,8 @@ module ste_tile_tb;
     bit          use_kernel;
     int unsigned index;
     burst_t      burst;
-    kernel_due = kernel_bursts.size() != 0 && kernel_bursts[0].due <= cycle + 1;
+    kernel_due = kernel_bursts.size() != 0 && kernel_bursts[0].due <= cycle + 1 &&
+                 !(kernel_beats_last && (request_count < LOAD_REQUESTS || region_bursts.size() != 0));
     region_due = region_bursts.size() != 0 && region_bursts[0].due <= cycle + 1;
     if (hold_beats || (!kernel_due && !region_due) || random_percent(beat_gap_percent)) begin
       rd_valid  <= 1'b0;
@@ -561,6 +572,16 @@ module ste_tile_tb;
     if (node_busy && node_ready !== 1'b0) begin
       fail($sformatf("case %0d: node_ready high before the result was transferred", node_case));
     end
+    if (!node_busy && cycle >= ready_due_cycle && node_ready !== 1'b1) begin
+      fail($sformatf("node_ready %b while the tile is idle", node_ready));
+    end
+    if (node_busy && request_count != 0 && request_count < LOAD_REQUESTS && rdreq_valid !== 1'b1) begin
+      fail($sformatf("case %0d: rdreq_valid low after request %0d was taken, %0d requests left",
+                     node_case, request_count - 1, LOAD_REQUESTS - request_count));
+    end
+    if (scan_out !== '0) begin
+      fail($sformatf("scan_out %h, tied to 0 in the RTL", scan_out));
+    end
     if (rdreq_valid === 1'b1 && (!node_busy || request_count >= LOAD_REQUESTS)) begin
       fail("rdreq_valid high with no request left in the load");
     end
@@ -607,6 +628,7 @@ module ste_tile_tb;
       if (core_reset_cycles == 0) begin
         rst_core_n          <= 1'b1;
         reset_release_cycle = cycle;
+        ready_due_cycle     = cycle + 2;
         rdreq_ready         <= 1'b1;
         offer_node();
       end
@@ -656,7 +678,7 @@ module ste_tile_tb;
   // Ring domain
   // ==========================================================================
 
-  int unsigned     ring_capture_cycle;
+  int unsigned     ring_capture_cycle = '0;
 
   // Ring controls change at the falling edge, away from the edge that acts on them
 
@@ -774,6 +796,7 @@ module ste_tile_tb;
     res_stall_percent   = 0;
     res_hold_cycles     = 0;
     hold_beats          = 1'b0;
+    kernel_beats_last   = 1'b0;
     watchdog_cycles     = 200000;
   endtask
 
@@ -814,7 +837,19 @@ module ste_tile_tb;
     interleave_random   = 1'b1;
     rdreq_stall_percent = 10;
     res_stall_percent   = 20;
-    run_cases(23, 29);
+    run_cases(23, 25);
+    wait_results(3);
+
+    // Kernel stream held back until the region is in
+    kernel_beats_last = 1'b1;
+    run_cases(26, 27);
+    wait_results(5);
+    kernel_beats_last = 1'b0;
+
+    // Beats from the edge after their request on
+    latency_min = 1;
+    latency_max = 12;
+    run_cases(28, 29);
     wait_results(7);
   endtask
 
@@ -1039,6 +1074,19 @@ module ste_tile_tb;
     res_hold_cycles = 0;
     wait_core(200);
     ring_expect("after the first node", 1, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
+
+    // Capture wins over a shift at the same edge
+    @(negedge clk_ring);
+    ring_capture = 1'b1;
+    ring_shift   = 1'b1;
+    ring_in      = 1'b1;
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    ring_shift   = 1'b0;
+    ring_in      = 1'b0;
+    ring_shift_out(1'b0, SEGMENT_BITS, '0, seen);
+    check_segment("captured with a shift at the same edge", segment_of(seen), 1, 1'b1,
+                  saturated_cycles(last_node_cycles), STATE_IDLE);
 
     case_queue.push_back(4);
     wait_results(2);
