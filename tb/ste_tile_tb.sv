@@ -20,6 +20,7 @@ module ste_tile_tb;
   localparam int unsigned SEGMENT_BITS     = 32;
   localparam int unsigned CYCLES_SATURATE  = 8191;
   localparam int unsigned FAIL_LIMIT       = 20;
+  localparam int unsigned CROSSING_WINDOW  = 100;
 
   // Tile states seen in the ring segment
   localparam logic [2:0] STATE_IDLE    = 3'd0;
@@ -343,6 +344,10 @@ module ste_tile_tb;
   int unsigned     node_cycles_last = '0;
   int unsigned     res_hold_until = '0;
 
+  // Every result since the core reset: transfer edge and node_cycles
+  int unsigned     result_cycles [$];
+  int unsigned     result_node_cycles [$];
+
   // Protocol state of the previous edge
   bit              core_reset_before = '0;
   bit              rdreq_waiting = '0;
@@ -373,6 +378,8 @@ module ste_tile_tb;
     kernel_burst_beat = 0;
     region_burst_beat = 0;
     nodes_done        = 0;
+    result_cycles.delete();
+    result_node_cycles.delete();
     rdreq_waiting     = 1'b0;
     res_waiting       = 1'b0;
   endtask
@@ -461,6 +468,8 @@ module ste_tile_tb;
     results_checked++;
     nodes_done++;
     last_node_cycles = int'(cycle - node_transfer_cycle);
+    result_cycles.push_back(cycle);
+    result_node_cycles.push_back(last_node_cycles);
     ready_due_cycle  = cycle + 1;
     node_busy        = 1'b0;
     node_case        = -1;
@@ -745,6 +754,53 @@ module ste_tile_tb;
     return cycles > CYCLES_SATURATE ? CYCLES_SATURATE : cycles;
   endfunction
 
+  // Results transferred at or before a clk_core cycle
+  function automatic int unsigned results_by(int unsigned when);
+    int unsigned count;
+    count = 0;
+    foreach (result_cycles[index]) begin
+      if (result_cycles[index] <= when) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A capture may see a counter up to CROSSING_WINDOW cycles old
+  task automatic check_running_capture(input logic [31:0] segment);
+    int unsigned oldest;
+    int unsigned newest;
+    bit          cycles_match;
+    oldest = results_by(ring_capture_cycle > CROSSING_WINDOW ? ring_capture_cycle - CROSSING_WINDOW : 0);
+    newest = results_by(ring_capture_cycle);
+    if (segment[15:0] < 16'(oldest) || segment[15:0] > 16'(newest)) begin
+      fail($sformatf("capture at cycle %0d: nodes_done %0d, expected %0d to %0d", ring_capture_cycle,
+                     segment[15:0], oldest, newest));
+    end
+    cycles_match = oldest == 0;
+    for (int unsigned count = oldest; count <= newest; count++) begin
+      if (count != 0 && segment[28:16] == 13'(saturated_cycles(result_node_cycles[count - 1]))) begin
+        cycles_match = 1'b1;
+      end
+    end
+    if (!cycles_match) begin
+      fail($sformatf("capture at cycle %0d: node_cycles %0d is not that of result %0d to %0d",
+                     ring_capture_cycle, segment[28:16], oldest, newest));
+    end
+
+    // Load until the last beat, coarse search for 4,000 cycles after it
+    if (node_busy && node_transfer_cycle + CROSSING_WINDOW < ring_capture_cycle) begin
+      if ((load_done_cycle == 0 || load_done_cycle > ring_capture_cycle) && segment[31:29] !== STATE_LOAD) begin
+        fail($sformatf("capture at cycle %0d: state %0d in the load", ring_capture_cycle, segment[31:29]));
+      end
+      if (load_done_cycle != 0 && load_done_cycle + CROSSING_WINDOW < ring_capture_cycle &&
+          ring_capture_cycle < load_done_cycle + 4000 && segment[31:29] !== STATE_COARSE) begin
+        fail($sformatf("capture at cycle %0d: state %0d in the coarse search", ring_capture_cycle,
+                       segment[31:29]));
+      end
+    end
+  endtask
+
   // Asserted over cycles + 1 edges, released at a falling edge
   task automatic ring_reset(input int unsigned cycles);
     @(negedge clk_ring);
@@ -871,8 +927,8 @@ module ste_tile_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_fit();
-    run_cases(10, 22);
-    wait_results(13);
+    run_cases(10, 29);
+    wait_results(20);
   endtask
 
   // --------------------------------------------------------------------------
@@ -920,7 +976,7 @@ module ste_tile_tb;
 
   // The case is offered again from the first cycle after the reset
   task automatic core_reset_and_repeat(input int index, input string where);
-    $display("core reset %s of case %0d", where, index);
+    $display("case %0d: core reset %s", index, where);
     case_queue.push_front(index);
     core_reset_cycles = CORE_RESET;
     while (core_reset_cycles != 0) begin
@@ -1001,10 +1057,27 @@ module ste_tile_tb;
 
     wait_results(3);
     wait_core(200);
-    ring_expect("after the reset run", 2, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
+    ring_expect("after the ring resets", 2, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
     if (node_cycles_last > NODE_CYCLES_GOAL) begin
       fail($sformatf("case 29 took %0d cycles across the ring resets", node_cycles_last));
     end
+
+    // Core reset with the result offered; the ring shift stage holds through it
+    res_hold_cycles = 1000;
+    case_queue.push_back(23);
+    while (!(node_case == 23 && res_valid_seen && cycle > res_valid_cycle + 100)) begin
+      @(posedge clk_core);
+    end
+    ring_shift_out(1'b0, SEGMENT_BITS, 64'h0000_0000_A5C3_0F96, seen);
+    core_reset_and_repeat(23, "with its result offered");
+    res_hold_cycles = 0;
+    ring_shift_out(1'b0, SEGMENT_BITS, '0, seen);
+    if (seen[31:0] !== 32'hA5C3_0F96) begin
+      fail($sformatf("segment %h after a core reset, expected a5c30f96 as shifted in", seen[31:0]));
+    end
+    wait_results(4);
+    wait_core(200);
+    ring_expect("after the reset run", 1, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1016,6 +1089,7 @@ module ste_tile_tb;
     logic [63:0] pattern;
     logic [31:0] segment;
     logic [2:0]  state_before;
+    int unsigned captures;
 
     ring_expect("after reset", 0, 1'b0, 0, STATE_IDLE);
 
@@ -1092,6 +1166,20 @@ module ste_tile_tb;
     wait_results(2);
     wait_core(200);
     ring_expect("after the second node", 2, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
+
+    // Captures one after the other through nodes back to back
+    run_cases(5, 8);
+    captures = 0;
+    while (results_checked < 6) begin
+      ring_read(segment);
+      if (results_checked < 6) begin
+        check_running_capture(segment);
+        captures++;
+      end
+    end
+    $display("%0d captures checked while the nodes ran", captures);
+    wait_core(200);
+    ring_expect("after nodes back to back", 6, 1'b1, saturated_cycles(last_node_cycles), STATE_IDLE);
   endtask
 
   // ==========================================================================
