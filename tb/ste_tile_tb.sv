@@ -918,6 +918,10 @@ module ste_tile_tb;
     latency_max       = 180;
     interleave_random = 1'b1;
     run_cases(0, 6);
+    wait_results(7);
+
+    // Volume edges with the kernel stream after the region
+    kernel_beats_last = 1'b1;
     run_cases(30, 36);
     wait_results(14);
   endtask
