@@ -1037,7 +1037,7 @@ module ste_tile_tb;
     ring_in      = 1'b1;
     ring_reset(3);
 
-    // Shift stage cleared; the first edge after the reset shifts
+    // Shift stage cleared, shifting from the first edge after the reset
     ring_capture = 1'b0;
     ring_in      = 1'b0;
     for (int bit_index = 0; bit_index < SEGMENT_BITS; bit_index++) begin
@@ -1066,7 +1066,7 @@ module ste_tile_tb;
       fail($sformatf("case 29 took %0d cycles across the ring resets", node_cycles_last));
     end
 
-    // Core reset with the result offered; the ring shift stage holds through it
+    // Core reset with the result offered, ring shift stage held through it
     res_hold_cycles = 1000;
     case_queue.push_back(23);
     while (!(node_case == 23 && res_valid_seen && cycle > res_valid_cycle + 100)) begin
