@@ -117,8 +117,9 @@ errors, and the tile's own testbench is ste_tile_tb.
      - With 16 reads outstanding and 150 cycles of latency a region load takes
        about 1,232 cycles.
      - medium
-     - The manager keeps up to 48 read bursts outstanding, in order per ID, and
-       the integration notes require the memory system to accept them.
+     - The manager keeps up to 64 read bursts outstanding, in order per ID, and
+       the integration notes require the memory system to accept them. The
+       limit was 48 until T1 raised it.
      - workload, jitter
    * - R11
      - Nothing writes the first volume's seeds into the position tables.
@@ -175,7 +176,7 @@ errors, and the tile's own testbench is ste_tile_tb.
        about 11,000 cycles.
      - serious
      - Prefetch removed. Every node loads its kernel with its region, 576 beats
-       and about 6,366 cycles.
+       and about 6,342 cycles.
      - workload, jitter
    * - S2
      - Tiles restart only on a pwr_good rise, and tile_ready survives a normal
@@ -235,11 +236,13 @@ held. The faults are listed in the next table.
        cycles of latency in the kernel part of a load, not the 192 that the
        specification (5.4) and the integration notes state.
      - serious
-     - Open, needs RTL. With 64 bursts outstanding, and the memory system
-       required to accept them, the model gives 6,342 cycles for every first
-       node at 150 cycles and at most 6,414 at 192. A stagger of 660 cycles
-       with 48 bursts also holds (at most 6,458 at 192), but the volume bound
-       grows with it.
+     - Fixed. The manager keeps up to 64 bursts outstanding, and the
+       integration notes require the memory system to accept them. The model
+       gives 6,342 cycles for every first node at 150 cycles and at most 6,414
+       at 192. A scratch harness of the top RTL, started cold, measured 6,344
+       to 6,348 cycles for the eight first nodes at 150 cycles and 6,391 to
+       6,444 at 192, where the RTL with 48 bursts took up to 6,578. The
+       stagger stays at 576 cycles.
      - workload, jitter
    * - T2
      - The volume bound stops at the last node's result, but a volume ends
@@ -250,8 +253,8 @@ held. The faults are listed in the next table.
        margin remain only once T1 is fixed.
      - medium
      - Open. The bound should add one result write round trip (the memory
-       model's write response latency and the few cycles of the result path)
-       and use the stagger that T1 settles on.
+       model's write response latency and the few cycles of the result path).
+       T1's fix keeps the stagger at 576 cycles.
      - workload, with a run of 8 nodes still to add
    * - T3
      - The top segment sits at the input end of the ring, so every top bit

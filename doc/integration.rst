@@ -24,7 +24,7 @@ behaviour. Its requirements are listed in the next table.
 =============================== ===============================================
 Requirement                     Value
 =============================== ===============================================
-Outstanding read bursts         48 accepted at once, in any mix of IDs
+Outstanding read bursts         64 accepted at once, in any mix of IDs
 Read latency                    150 cycles nominal. Up to 192 cycles keeps
                                 the read channel at full rate
 Read data order                 In order per ID. Interleaving between IDs

@@ -326,9 +326,9 @@ first when two first requests arrive in one cycle. Within a load the requests
 are issued in the order the tile made them. The next tile's requests may be
 issued while read data of the previous load is still outstanding.
 
-The manager keeps at most 48 read bursts outstanding (issued and not yet
-ended by their last beat). It issues a burst whenever fewer are outstanding
-and a request waits, at most one per cycle. The memory system must accept 48
+The manager keeps at most 64 read bursts outstanding (issued and not yet
+ended by their last beat). It issues a burst in every cycle in which a request
+waits and fewer than 64 are outstanding. The memory system must accept 64
 outstanding reads for the load to reach its budget.
 
 ``axi_rready`` is 1 whenever the core is out of reset. A beat with

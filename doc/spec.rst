@@ -50,9 +50,9 @@ Coarse search                   7 x 7 x 3 points at step 2 (147)
 Refinement                      26 points around the coarse best
 Fit resolution                  1/32 voxel
 SAD lanes per tile              64 (parameter LANES, 32 also supported)
-Cycles per node at 64 lanes     6,366 (budget 6,500)
+Cycles per node at 64 lanes     about 6,342 (budget 6,500)
 Clocks                          clk_core 1.0 GHz, clk_ring 50 MHz
-Memory interface                AXI4, 256 bits, 48 outstanding reads
+Memory interface                AXI4, 256 bits, 64 outstanding reads
 Macros                          84 (80 in tiles, 4 at the top)
 Cells                           about 222,000
 =============================== ==============================================
@@ -351,7 +351,7 @@ that a later dispatch reads.
 
 The manager serves one tile's load at a time, in the order of the loads'
 first requests, and splits bursts at 4 KB boundaries. It counts outstanding
-read bursts against a limit of 48 and routes each returning beat by its ID to
+read bursts against a limit of 64 and routes each returning beat by its ID to
 the tile (bits 2 to 0) with the kernel flag (bit 3) and the error flag. It
 issues the result writes as single 8-byte beats and runs the seed load in
 bursts of 16 beats. After an abort it completes every transaction already
@@ -410,18 +410,19 @@ Step                                                     Cycles
 =================================================== ===========
 Load, 64 kernel and 512 region beats, one per cycle         576
 First-beat read latency at the AXI port                     150
-Kernel bursts too short to cover the latency                 24
 Coarse search, 147 candidates x 2,048 / 64                4,704
 Refinement, 26 candidates x 32                              832
 Line buffer fill, pipeline drain, fit and result       about 80
-Total                                               about 6,366
+Total                                               about 6,342
 Budget                                                    6,500
 =================================================== ===========
 
-The third row comes from the outstanding limit. The first 48 bursts of a
-load are the 32 kernel bursts and 16 region bursts, which hold 128 beats, fewer
-than the 150 cycles of latency, so the read channel idles for about 24 cycles
-before the region bursts fill it. The margin is 134 cycles, or 2.1%.
+The margin is 158 cycles, or 2.4%. A scratch harness of the top RTL, started
+cold with a fixed latency and one beat per cycle, measured 6,344 to 6,348
+cycles from the first read request to the result for the eight first nodes at
+150 cycles of latency, and 6,391 to 6,444 cycles at 192. The workload run of
+the top testbench prints ``FIGURE node_cycles 6346``. Neither is a sign-off
+figure.
 
 5.2 Volume time
 ---------------
@@ -438,7 +439,7 @@ nodes at 1.0 GHz.
 5.3 AXI read bandwidth
 ----------------------
 
-Eight tiles read 8 x 576 = 4,608 beats every 6,342 to 6,366 cycles, which
+Eight tiles read 8 x 576 = 4,608 beats about every 6,342 cycles, which
 loads the read channel to 73%, or 23 GB/s of the 32 GB/s that a 256-bit port
 carries at 1.0 GHz. The result writes (one beat per node) and the seed load
 (before a volume) add little.
@@ -447,12 +448,14 @@ carries at 1.0 GHz. The result writes (one beat per node) and the seed load
 ---------------------
 
 At one beat per cycle with 150 cycles of latency, 150 beats must be in flight.
-With 4-beat region bursts that is ceil(150 / 4) = 38 bursts. The manager keeps
-48, which carries 192 beats and so covers up to 192 cycles of latency at full
-rate, 42 cycles more than the nominal latency. The integration notes require
-the memory system to accept 48 outstanding reads. With 38 outstanding a load
-would take about 70 cycles more than 576 + 150, and with 32 about 166 more,
-which the budget cannot absorb.
+A load begins with the 2-beat kernel bursts, so the limit is set by the start
+of the load. The manager keeps up to 64 bursts outstanding. The first 64 bursts
+of a load, 32 kernel and 32 region, carry 192 beats, and any later 64 carry
+more. That covers 192 cycles of latency at one beat per cycle, 42 cycles more
+than the nominal latency. The integration notes require the memory system to
+accept 64 outstanding reads. With 48, the first bursts of a load carry only
+128 beats, so the channel idles for about 24 cycles in every load and the
+first nodes of a volume queue behind each other (design review, case T1).
 
 6. Floorplan
 ============
