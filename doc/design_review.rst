@@ -267,10 +267,11 @@ held. The faults are listed in the next table.
        A core reset held for a while does the same, and a short one zeroes
        the top bits that cross a tile boundary while its clamp is set.
      - serious
-     - Open, needs RTL. A 32-bit register in the top beside each tile segment,
-       shifting the same data, can stand in for the segment's output while its
-       clamp is set. The ring keeps its length, the top bits pass intact and
-       only the tile's own status reads 0.
+     - Fixed. Beside each tile segment a 32-bit top shadow register shifts the
+       same data (same ring_shift and input, 0 at a capture, on clk_ring,
+       cleared by the ring reset) and stands in for the segment's output while
+       that tile's ring clamp is set. The ring keeps its length, the top
+       segment reads back intact and only the tile's own status reads 0.
      - glitch, reset_core, four-state clamp simulation
    * - T4
      - A write whose capture comes before a power fault and whose update comes

@@ -481,11 +481,16 @@ the ring therefore never changes during a shift, and an unpowered segment is
 bypassed from the next update on. While the select is set, the tile's
 ``rst_ring_n`` is held low.
 
-Each tile's ``ring_out`` is clamped to 0 by a ``clk_ring`` register that is
-set while the bypass select is set or the tile_ready seen through a
-``clk_ring`` synchronizer is 0. A segment that loses power during a shift
-therefore feeds zeros, not unknown values, until the next update bypasses it.
-The clamp changes the data only, never the length of the ring.
+Each tile's ``ring_out`` is clamped to 0 by a ``clk_ring`` register, the
+tile's ring clamp, that is set while the bypass select is set or the
+tile_ready seen through a ``clk_ring`` synchronizer is 0. Beside each tile
+segment the top holds a 32-bit shadow register on ``clk_ring``. It shifts the
+same data as the segment, at the same ``ring_shift`` and from the same input,
+loads 0 at a capture and is cleared by the ring reset. While the tile's ring
+clamp is set, the shadow register's bit 31 stands in for the segment's output.
+A segment that loses power or is in core reset during a shift therefore never
+feeds unknown values, the ring keeps its length and the top segment reads
+back intact. Only that tile's status reads 0.
 
 8.2 Tile segment
 ----------------

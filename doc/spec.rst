@@ -369,6 +369,13 @@ of eight bypasses stays far below half the 20 ns ring period, as required by
 "An extension to JTAG for at-speed debug on a system", section
 "Re-configurable boundary scan".
 
+The top segment sits at the input end of the ring, so its bits leave through
+the tile segments. Beside each tile segment the top keeps a 32-bit shadow
+register that shifts the same data on ``clk_ring`` and stands in for the
+segment's output while that tile's ring clamp is set. The top bits therefore
+pass a clamped tile intact, and only that tile's status reads 0. The interface
+document gives the rule in its section 8.1.
+
 The configuration is copied into ``clk_core`` registers when a start or a
 seed load is accepted. The copy is safe without a synchronizer on each bit,
 because the ring fields have been stable since the update that gave the
