@@ -280,10 +280,10 @@ held. The faults are listed in the next table.
        and the tiles enter run again on pwr_good alone, which the interface
        document (9.3) rules out.
      - medium
-     - Open, needs RTL. While power_fault is 1, an update clears iso_req and
-       power_fault only if its shift stage holds power_fault = 1, which only a
-       capture taken after the fault supplies.
-     - glitch, with a fault during a write still to add
+     - Fixed. While power_fault is 1, an update clears iso_req and
+       power_fault only if it writes power_fault (bit 159) back as 1, which
+       only a capture taken after the fault supplies. Otherwise both stay set.
+     - glitch
    * - T5
      - A pwr_good low pulse of 2 ns is seen by the ``clk_core`` synchronizer
        only. The sequencer leaves run, and as soon as pwr_good reads 1 again

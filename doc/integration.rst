@@ -132,7 +132,9 @@ The sequence for power-down is:
 
 After a power-good fall the block sets iso_req and power_fault itself and
 aborts a running volume. Software then runs the power-down sequence from step
-4, or the power-up sequence from step 1 once pwr_good has returned.
+4, or the power-up sequence from step 1 once pwr_good has returned. The write
+that clears iso_req must start from a capture taken after the fault, because
+only a write that returns power_fault as 1 clears it.
 
 4.3 Seed load
 -------------

@@ -516,10 +516,11 @@ capture taken while a counter steps returns its old or its new value.
 ---------------
 
 The top segment holds 181 bits. Its fields are listed in the next table, with
-the access types RW (update stage, read back by capture), C (command,
-acting at update, captured as 0) and R (status, captured, ignored by update).
-Reset values are those after a reset of the field's own domain, which is
-``clk_ring`` for RW and C fields and the domain named in 8.5 for R fields.
+the access types RW (update stage, read back by capture), C (command, acting
+at update, captured as 0) and R (status, captured, ignored by update except
+for power_fault as given below). Reset values are those after a reset of the
+field's own domain, which is ``clk_ring`` for RW and C fields and the domain
+named in 8.5 for R fields.
 
 ========= ================ ===== ======= ===================================================
 Bits      Field            Acc   Reset   Meaning
@@ -540,7 +541,8 @@ Bits      Field            Acc   Reset   Meaning
 157       pwr_good         R     0       pwr_good, synchronized into clk_ring
 158       pwr_armed        R     0       pwr_good seen low since the last accepted
                                          power request
-159       power_fault      R     0       A fall of pwr_good has set iso_req
+159       power_fault      R     0       A fall of pwr_good has set iso_req. An
+                                         update reads it back while it is 1
 160       tile_ready       R     0       Tiles out of reset with clocks running
 161       clamped          R     1       clk_core clamps engaged
 162       bypass           R     1       Bypass select of the tile segments
@@ -561,8 +563,11 @@ manager until the next accepted command. An update while a volume runs
 therefore changes the ring copy only, which takes effect at the next start.
 
 iso_req can also be set by the power sequencer (section 9). A set from the
-sequencer at the same edge as an update that writes 0 wins. power_fault is
-cleared by an update that writes iso_req to 0.
+sequencer at the same edge as an update that writes 0 wins. While power_fault
+is 1, an update clears iso_req and power_fault only if it writes iso_req as 0
+and power_fault as 1. Otherwise both stay set. The shift stage holds
+power_fault = 1 only after a capture taken since the fault, so a write
+prepared from an older capture cannot clear the fault.
 
 An update that writes pwr_req to 1 while it is 0 is accepted only when
 pwr_armed is 1. Otherwise pwr_req stays 0, which a capture shows. An accepted
@@ -795,5 +800,8 @@ in the next table.
      - The first of abort, seed load and start is taken.
    * - Update writing iso_req = 0 at the edge of a power fault
      - iso_req is set.
+   * - Update writing iso_req = 0 while power_fault is 1
+     - iso_req and power_fault clear only if the update writes power_fault
+       back as 1. Otherwise both stay set.
    * - Power request before pwr_good was seen low
      - Not accepted, and pwr_req reads 0.
