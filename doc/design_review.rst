@@ -19,8 +19,8 @@ reviewed once more, and section 2 keeps that review.
 
 The findings are listed in the next table, with the testbench run or the
 flow or sign-off run that covers each. The top testbench runs are named
-workload, jitter, placement, seeds, reset_core, reset_ring, power, glitch and
-errors, and the tile's own testbench is ste_tile_tb.
+workload, jitter, placement, seeds, reset_core, reset_ring, power, glitch,
+errors and abort, and the tile's own testbench is ste_tile_tb.
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +213,9 @@ kernel loads, power sequencing, the ring clamps, the abort reset, table parity
 and mapping, ring commands, scan chain 11 and the volume bound. The read
 channel figures come from a cycle model of the channel with one beat per
 cycle, a fixed latency, beats in issue order and at most 48 bursts
-outstanding. Rows T1 to T12 are faults and rows T13 to T20 record cases that
-held. The faults are listed in the next table.
+outstanding, or 64 where a row says so. Rows T1 to T12 are faults and rows T13
+to T20 record cases that held. The faults are listed in the next table, whose
+last column names the run meant to cover each case, not its result.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,8 @@ held. The faults are listed in the next table.
      - The run condition also requires that no power fault is on its way to
        iso_req, and the sequencer holds the fault until it sees iso_req set.
        Written into the interface document (9.1, 9.3) and the crossing table
-       of the specification. The RTL needs a check.
+       of the specification. Checked by a scratch harness of the RTL, in which
+       a 2 ns pwr_good dip does not let tile_ready rise again.
      - glitch
    * - T6
      - An abort taken in the cycle in which the last write response arrives
@@ -306,9 +308,11 @@ held. The faults are listed in the next table.
      - medium
      - The abort prevails. aborted is set and parity does not flip, also when
        the last node becomes done while the abort drains. Written into the
-       interface document (8.4 and the table of section 11). The RTL needs a
-       check.
-     - none yet, needs an abort timed to the last write response
+       interface document (8.4 and the table of section 11). Checked by a
+       scratch harness of the RTL, in which an abort in the same cycle as the
+       last write response, or one or two cycles after it, leaves aborted at 1
+       and parity unflipped.
+     - abort
    * - T7
      - The AXI manager takes every request of one tile up to rdreq_last before
        another tile's, and the dispatcher keeps a record per tile until its
@@ -318,8 +322,10 @@ held. The faults are listed in the next table.
      - medium
      - At an abort the dispatcher clears its records, and the manager drops the
        load it serves and the loads waiting behind it. Written into the
-       interface document (9.4). The RTL needs a check.
-     - none yet, needs an abort during a load followed by a start
+       interface document (9.4). Checked by a scratch harness of the RTL, in
+       which an abort in the middle of a load followed by a start completes
+       all 16 nodes, each once.
+     - abort
    * - T8
      - Commands have no acknowledge, and their outcome reaches the status up to
        7 ``clk_ring`` cycles after the update (4 to take the command and 3 to
