@@ -775,6 +775,14 @@ module ste_trk_tb;
     u_memory.interleave        = 1'b1;
     bring_up(TRK_NODES);
     run_volume(1, TRK_NODES);
+
+    // A slow memory makes each load outlast two start intervals, so two tiles
+    // wait at once and must be served in the order of their requests
+    u_memory.read_latency_min = 600;
+    u_memory.read_latency_max = 600;
+    u_memory.ready_percent    = 100;
+    u_memory.interleave       = 1'b0;
+    run_volume(2, 4);
   endtask
 
   // Seeds, two volumes, then table 0 read back through a volume in which
