@@ -37,3 +37,7 @@ macro_lefs = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TAP_CELL       := TAPCELL_ASAP7_75t_L
+
+# Cell layouts of every flavour, for the GDS merge
+CELL_GDS       := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KLAYOUT_TECH   := $(PLATFORM_DIR)/KLayout/asap7.lyt

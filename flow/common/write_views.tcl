@@ -11,9 +11,25 @@ file mkdir $results/views
 
 load_stage
 
+proc routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$view eq "abstract"} {
   # The top routes over the tile on M7 alone, so every layer in use is blocked
   write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+} elseif {[routed [ord::get_db_block]]} {
+  # A routed level has its tree: port budgets follow it, wires are extracted
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_timing_model -library_name ${level}_$view -cell_name $level $results/views/${level}_$view.lib
 } else {
   estimate_parasitics -placement
   write_timing_model -library_name ${level}_$view -cell_name $level $results/views/${level}_$view.lib
