@@ -89,3 +89,64 @@ set place_density      0.62
 set max_fanout         24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin       20
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+# Stages from the clock tree on time both corners of the specification
+set timing_corners     {slow fast}
+set clock_ports        {clk_core clk_ring}
+# The tree is routed on M5 and its estimates take M5's values, not the
+# platform's clock wire figure, which is nearly three times M5's resistance
+set clock_wire_layer   M5
+# Limits on the tree, in ps: skew over all registers, which also keeps the
+# port registers near the mean arrival, and slew at the register pins
+set clock_max_skew     30
+set clock_max_slew     50
+set clock_root_buffer  BUFx4_ASAP7_75t_L
+# SRAM clock pins stay within this many ps of the registers' mean arrival
+set macro_clock_pin    clk
+set macro_clock_limit  40
+# Port buffers; scan_en and scan_mode are held by case analysis in each mode
+set port_buffer        BUFx2_ASAP7_75t_R
+set held_ports         {scan_en scan_mode}
+# Hold repair aims this far past the hold checks, in ps: hold inside a block
+# reads 4 to 6 ps worse in flat timing of the level above than alone
+set hold_margin        6
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router, judged by the congestion at global route. The kernel SRAMs put a
+# pin on every M4 track of their edge, and at 0.2 on every layer the gcells
+# beside those edges overflowed on the horizontal layers by one track each.
+# With those at 0.1, one or two vertical gcell edges stayed a track over at
+# the lower pin corner of a kernel SRAM, where the read data of 256 pins
+# turns south, so the vertical layers keep 0.1 too. The tile uses a fifth
+# of its tracks, and nowhere else comes near its capacity.
+set layer_adjustments  {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
+# Most rounds of rip-up and reroute; naming them turns off the early end,
+# which once stopped a route that still converged one track over
+set congestion_rounds  50
+# Detailed routing stops after this many seconds, converged or not
+set route_time_limit   3600
+# Most repair rounds on the routed tile
+set eco_rounds         2
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# The final report times every corner of the specification
+set report_corners     {slow typical fast}
+# Fillers of every threshold flavour, since each row gap takes the implant
+# of the cells beside it. The kit's decap cells are fillers too, and their
+# widths of up to 11 sites keep the count of fill instances down.
+set filler_cells       {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                        DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                        FILLERxp5_ASAP7_75t_*}
+# Clock slew at the registers, in ps, of the specification's typical corner
+set clock_slew_limit   60

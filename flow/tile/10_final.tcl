@@ -1,0 +1,70 @@
+# ==============================================================================
+# 10_final.tcl : fill, final database and sign-off timing
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/tile/settings.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/common/clock_tree.tcl
+source flow/common/routing.tcl
+
+load_stage_at_corners $report_corners $clock_wire_layer
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+check_grid
+
+# The router's own check, fill included, must find nothing
+detailed_route -check_only -output_drc $reports/10_final_drc.rpt
+set violations [count_route_violations $reports/10_final_drc.rpt]
+if {$violations} {
+  stage_error "$violations router violations in the final layout, see $reports/10_final_drc.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+# Written ahead of extraction, which drops the router's patches
+save_stage
+write_def $results/final.def
+write_verilog $results/final.v
+
+# ------------------------------------------------------------------------------
+# Timing on extracted wires
+# ------------------------------------------------------------------------------
+
+extract_wires $results/final.spef
+
+# The worst over all corners bounds the typical corner's from above
+lassign [worst_register_clock_slew] clock_slew clock_slew_pin
+puts [format "Worst clock slew at a register, all corners: %.1f ps at %s" $clock_slew $clock_slew_pin]
+if {$clock_slew > $clock_slew_limit} {
+  stage_error "clock slew of $clock_slew ps at $clock_slew_pin, over $clock_slew_limit ps"
+}
+
+write_report $reports/10_final_timing.rpt {
+  report_corner_slacks $report_corners
+  foreach corner $report_corners {
+    report_clock_latency -corner $corner
+    report_clock_skew -corner $corner
+  }
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}

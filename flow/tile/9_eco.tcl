@@ -1,0 +1,60 @@
+# ==============================================================================
+# 9_eco.tcl : repair on extracted wires of the routed tile
+# ==============================================================================
+# A round runs only where the extracted wires leave a setup, slew or
+# capacitance violation or hold under the margin: repairs, legal placement of
+# the changed cells, and routes of the touched nets alone.
+
+source flow/common/stage.tcl
+source flow/tile/settings.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/common/routing.tcl
+
+load_stage_at_corners $timing_corners $clock_wire_layer
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $routing_layer_min-$routing_layer_max
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+proc eco_needed {corners hold_margin} {
+  foreach corner $corners {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
+      return 1
+    }
+  }
+  with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [regexp {VIOLATED} $limits]
+}
+
+extract_wires $results/9_eco_before.spef
+report_corner_slacks $timing_corners
+
+for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_margin]} {incr round} {
+  puts "ECO round $round"
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  detailed_placement
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -droute_time_limit $route_time_limit \
+    -output_drc $reports/9_eco_drc.rpt
+  puts "Router violations left: [count_route_violations $reports/9_eco_drc.rpt]"
+
+  extract_wires $results/9_eco_round.spef
+  report_corner_slacks $timing_corners
+}
+
+global_connect
+check_supplies $block
+
+save_stage
