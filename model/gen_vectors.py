@@ -421,7 +421,40 @@ def tile_cases():
         add("speckle, read error on " + label, kernel, region,
             entry_of(interior((128, 64, 32))), (128, 64, 32), errors=errors)
 
+    # refined best equal to a coarse best in an outer elevation plane
+    def centre_stays_outer(elevation):
+        return lambda result: (result.search.best == result.search.coarse
+                               and result.search.coarse[2] == elevation and plane_matters(result))
+
+    for shift in ((2.3, -3.8, 1.8), (-3.7, 4.2, -2.2)):
+        origin = generator.uniform(-500, 500, size=3)
+        kernel, region = speckle(texture, shift, origin)
+        target = 2 * round(shift[2] / 2)
+        add("speckle, refined best at the coarse best, elevation offset {:+d}".format(target), kernel, region,
+            entry_of(interior(middle)), middle, check=centre_stays_outer(target))
+
     return cases
+
+
+def plane_matters(result):
+    """True when range and azimuth fits taken in either neighbouring elevation plane differ."""
+    sums = result.search.sums
+    coarse = result.search.coarse
+    best = result.search.best
+    for plane in (-1, 1):
+        same = True
+        for axis in range(2):
+            line = []
+            for step in model.REFINE_STEPS:
+                point = list(best)
+                point[axis] = coarse[axis] + step
+                point[2] = best[2] + plane
+                line.append(sums[tuple(point)])
+            displacement, _ = model.fit_axis(line[0], line[1], line[2], coarse[axis])
+            same = same and displacement == result.displacement[axis]
+        if same:
+            return False
+    return True
 
 
 def tile_bases(generator, seed, sizes):
