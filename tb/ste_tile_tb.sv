@@ -933,6 +933,10 @@ module ste_tile_tb;
   task automatic test_fit();
     run_cases(10, 29);
     wait_results(20);
+
+    // Refined best left at a coarse best in an outer elevation plane
+    run_cases(40, 41);
+    wait_results(22);
   endtask
 
   // --------------------------------------------------------------------------
