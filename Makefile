@@ -17,6 +17,7 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/ste_tile.mk
 -include flow/ste_trk.mk
+-include flow/checks.mk
 
 LEVELS := ste_tile ste_trk
 

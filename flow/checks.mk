@@ -1,0 +1,160 @@
+# ==============================================================================
+# checks.mk : scan, unknown-state, clamp and power intent checks
+# ==============================================================================
+
+include tools/simulation.mk
+
+CHECKS := $(BUILD)/checks
+
+.PHONY: checks scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
+
+checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
+
+# ------------------------------------------------------------------------------
+# Cell views and models
+# ------------------------------------------------------------------------------
+
+# The flavours share their functions, so one flavour's Liberty serves them all
+CHECK_CELL_LIBS := $(foreach lib,$(TYPICAL_CELL_LIBS),$(if $(findstring _RVT_,$(lib)),$(lib)))
+check_libs = $(foreach lib,$(CHECK_CELL_LIBS) $(1),--liberty $(lib))
+
+# The kit's Verilog models exist for RVT only: run-time copies renamed to the
+# other flavours stand beside them. Its second flip-flop file repeats cells.
+MODEL_DIR    := $(PLATFORM_DIR)/verilog/stdcell
+MODEL_FILES  := $(filter-out %/dff.v,$(wildcard $(MODEL_DIR)/*.v))
+MODEL_COPIES := $(foreach flavour,L SL,$(addprefix $(CHECKS)/models/$(flavour)_,$(notdir $(MODEL_FILES))))
+CELL_MODELS  := $(MODEL_FILES) $(MODEL_COPIES) $(wildcard rtl/models/*.sv)
+
+$(CHECKS)/models/L_%.v: $(MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/models/SL_%.v: $(MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Verdict $(1) when file $(2) is missing
+require = test -f $(2) || { echo "$(1): no $(2)"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+# Each chain is traced from its scan input to its scan output with scan_en and
+# scan_mode at 1, which gives its length and polarity, and a pattern longer
+# than the longest chain is shifted through all chains at once. At the top a
+# stand-in tile holds the traced tile's chains.
+SCAN_NETLIST_ste_tile ?= $(BUILD)/ste_tile/5_detail_place.v
+SCAN_NETLIST_ste_trk  ?= $(BUILD)/ste_trk/6_detail_place.v
+SCAN_BENCH            := tb/checks/scan_shift_check.sv
+
+# $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
+# options, $(4) more simulation files, $(5) more plusargs
+define scan_check
+	@$(call require,SCAN FAIL $(1),$(SCAN_NETLIST_$(1)))
+	@mkdir -p $(CHECKS)/$(1)
+	@python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST_$(1)) --top $(1) $(call check_libs,$(2)) $(3) \
+	  --table $(CHECKS)/$(1)/chains.txt --hex $(CHECKS)/$(1)/chains.hex > $(CHECKS)/$(1)/scan_trace.log; \
+	  status=$$?; grep -v PASS $(CHECKS)/$(1)/scan_trace.log; \
+	  if [ $$status -ne 0 ]; then echo "SCAN FAIL $(1): chain trace"; exit 1; fi
+	@$(call simulate,$(CELL_MODELS) $(SCAN_NETLIST_$(1)) $(4) $(SCAN_BENCH) tb/checks/$(1)_scan_tb.sv,$(1)_scan_tb,,+chains=$(CHECKS)/$(1)/chains.hex $(5),,$(CHECKS)/$(1)/scan_shift.log); \
+	  status=$$?; grep -v "PASS\|^compared" $(CHECKS)/$(1)/scan_shift.log | head -20; \
+	  trace=$$(grep -h "SCAN TRACE PASS" $(CHECKS)/$(1)/scan_trace.log | sed 's/.*: //'); \
+	  shift=$$(grep -h "SCAN SHIFT PASS" $(CHECKS)/$(1)/scan_shift.log | sed 's/.*: //'); \
+	  if [ $$status -eq 0 ] && [ -n "$$shift" ]; then \
+	    echo "SCAN PASS $(1): $$trace; $$shift"; \
+	  else echo "SCAN FAIL $(1): shift simulation"; exit 1; fi
+endef
+
+scan-ste_tile: $(MODEL_COPIES)
+	$(call scan_check,ste_tile,$(call macro_libs,$(ste_tile_MACROS)),,,)
+
+scan-ste_trk: scan-ste_tile $(MODEL_COPIES)
+	$(call scan_check,ste_trk,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS),\
+	  --block ste_tile=$(CHECKS)/ste_tile/chains.txt,tb/checks/ste_tile_scan_stub.sv,\
+	  +tile_chains=$(CHECKS)/ste_tile/chains.hex)
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset, in the RTL
+# ------------------------------------------------------------------------------
+
+XPROP_RTL_ste_tile ?= $(ste_tile_RTL)
+XPROP_RTL_ste_trk  ?= $(ste_trk_RTL)
+XPROP_BENCH_FILES_ste_tile :=
+XPROP_BENCH_FILES_ste_trk  := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
+
+define xprop_check
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call simulate,$(CELL_MODELS) $(XPROP_RTL_$(1)) $(XPROP_BENCH_FILES_$(1)) tb/checks/$(1)_xprop_tb.sv,$(1)_xprop_tb,,,,$(CHECKS)/$(1)/xprop.log); \
+	  status=$$?; grep -v "PASS" $(CHECKS)/$(1)/xprop.log | grep -v "warning" | head -20; \
+	  if [ $$status -eq 0 ] && grep -q "XPROP PASS" $(CHECKS)/$(1)/xprop.log; then \
+	    grep -h "XPROP PASS" $(CHECKS)/$(1)/xprop.log; else echo "XPROP FAIL $(1): see $(CHECKS)/$(1)/xprop.log"; exit 1; fi
+endef
+
+xprop-ste_tile: $(MODEL_COPIES)
+	$(call xprop_check,ste_tile)
+
+xprop-ste_trk: $(MODEL_COPIES)
+	$(call xprop_check,ste_trk)
+
+# ------------------------------------------------------------------------------
+# Clamps of the top netlist with every tile output unknown
+# ------------------------------------------------------------------------------
+
+# The top's flip-flops start from known states (all zeros, all ones, two
+# random seeds) and its macros hold random words, so the unpowered tiles are
+# the only unknown source. From an unknown start the registers without reset
+# would stay unknown whatever the clamps do.
+CLAMP_NETLIST ?= $(firstword $(wildcard $(BUILD)/ste_trk/6_detail_place.v) $(BUILD)/ste_trk/1_synth.v)
+CLAMP_STARTS  ?= zeros ones 1 2
+CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
+                 tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
+
+clamp-ste_trk: $(MODEL_COPIES)
+	@$(call require,CLAMP FAIL ste_trk,$(CLAMP_NETLIST))
+	@mkdir -p $(CHECKS)/ste_trk/clamp
+	@python3 scripts/flop_probes.py --netlist $(CLAMP_NETLIST) --top ste_trk \
+	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)) \
+	  --macro fakeram_256x128=memory,rd_out --output $(CHECKS)/ste_trk/clamp/flop_probes.svh \
+	  > $(CHECKS)/ste_trk/clamp/probes.log || { cat $(CHECKS)/ste_trk/clamp/probes.log; exit 1; }
+	@failed=0; \
+	for state in $(CLAMP_STARTS); do \
+	  log=$(CHECKS)/ste_trk/clamp/start_$$state.log; \
+	  $(call simulate,$(CELL_MODELS) $(CLAMP_NETLIST) $(CLAMP_FILES),ste_trk_clamp_tb,$(CHECKS)/ste_trk/clamp,,$$state,$$log); \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "CLAMP PASS" $$log; then \
+	    echo "start $$state: $$(grep -h 'CLAMP PASS' $$log | sed 's/.*: //')"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "start $$state: $$(grep -h 'CLAMP FAIL' $$log | sed 's/.*: //' | head -1)"; \
+	    { grep -m1 "flip-flops unknown" $$log; grep "^unknown flop" $$log | awk '!seen[$$0]++' | head -3; \
+	      grep -m1 "unknown block output" $$log; grep "^status\|read back\|error" $$log | head -4; } | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "CLAMP PASS ste_trk: $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST)"; \
+	else echo "CLAMP FAIL ste_trk: $$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST)"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Power intent against the netlist and layout
+# ------------------------------------------------------------------------------
+
+UPF_FILE    ?= upf/ste_trk.upf
+UPF_NETLIST ?= $(BUILD)/ste_trk/6_detail_place.v
+UPF_DEF     ?= $(basename $(UPF_NETLIST)).def
+UPF_EXAMPLES ?= 3
+
+# The isolation signals name RTL ports, which the flat netlist has lost: the
+# elaborated RTL leads each one to its register. The tile stays a black box,
+# and the clock gate cell is read from its Liberty view.
+$(CHECKS)/ste_trk/rtl.json: $(ste_trk_RTL)
+	@mkdir -p $(@D)
+	@yosys -q -l $(CHECKS)/ste_trk/rtl.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
+	  read_slang --top ste_trk --blackboxed-module ste_tile $(ste_trk_RTL) $(wildcard rtl/models/*.sv); \
+	  hierarchy -top ste_trk; proc; flatten; opt_clean; write_json $@"
+
+upf-ste_trk: $(CHECKS)/ste_trk/rtl.json
+	@$(call require,UPF FAIL ste_trk,$(UPF_NETLIST))
+	@$(call require,UPF FAIL ste_trk,$(UPF_DEF))
+	@python3 scripts/upf_check.py --upf $(UPF_FILE) --netlist $(UPF_NETLIST) --def $(UPF_DEF) --top ste_trk \
+	  --rtl $(CHECKS)/ste_trk/rtl.json --functional scan_mode=0 --functional scan_en=0 --examples $(UPF_EXAMPLES) \
+	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS))
