@@ -74,7 +74,7 @@ Port             Dir   Width Reset Meaning
 ``axi_awready``  in    1           Write address ready
 ``axi_wdata``    out   256   0     Result entry in lane n mod 4, zero elsewhere
 ``axi_wstrb``    out   32    0     0xFF shifted left by 8 (n mod 4)
-``axi_wlast``    out   1     0     1 with every beat
+``axi_wlast``    out   1     0     Equal to axi_wvalid, 1 with every beat
 ``axi_wvalid``   out   1     0     Write data valid
 ``axi_wready``   in    1           Write data ready
 ``axi_bid``      in    4           Write response ID (always 0)
@@ -381,9 +381,11 @@ BRESP on a result write  write_error status bit set, the node still counts
 -----------------
 
 ``rst_core_n`` is also the ARESETn of the interconnect, so no transaction
-survives it. ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+survives it. ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``, ``axi_arvalid``,
 ``axi_rready`` and ``axi_bready`` go low from the asynchronous assertion of
-``rst_core_n`` and stay low until reset ends.
+``rst_core_n`` and stay low until reset ends. The other outputs take the reset
+values of the port table at the first ``clk_core`` edge in reset, so
+``axi_wdata`` is 0. It is loaded only together with a write address.
 
 7. Tile handshakes
 ==================
