@@ -28,7 +28,9 @@ Both resets are active low. At the block, ``rst_core_n`` and ``rst_ring_n``
 assert asynchronously and are released through a two-stage synchronizer in
 their own clock, so the logic behind them leaves reset at the second rising
 edge of that clock after the pin rises. "Reset ends" below means that edge.
-At the tile, both resets are synchronous and come from top registers.
+At the tile, both resets are synchronous and come from top registers, and
+reset ends at the first ``clk_core`` (or ``clk_ring``) edge at which the tile
+samples its reset high. The tile's outputs are still 0 at that edge.
 
 A valid and ready pair follows the usual rule. A transfer takes place at every
 rising clock edge at which both are high. A sender that has raised valid keeps
@@ -181,8 +183,11 @@ Port              Dir   Width Clock     Reset Meaning
 ``rd_err``        in    1     clk_core        The beat came with a nonzero RRESP
 ================= ===== ===== ========= ===== ==============================================
 
-The result port and the configuration inputs follow. The configuration is
-held static by the top while a volume runs.
+The result port and the configuration inputs follow. The ``cfg_*`` inputs
+may change only while the tile is idle (``node_ready`` high) or in core reset,
+and must then hold their new values for at least 5 ``clk_core`` edges before
+the edge that transfers the next node. The top changes them only when it
+accepts a start or a seed load, or in core reset.
 
 ================= ===== ===== ========= ===== ==============================================
 Port              Dir   Width Clock     Reset Meaning
@@ -431,15 +436,17 @@ is high, from its first accepted request until it has received 64 kernel and
 and the region beats in the order of the region bursts, and the two streams
 may interleave in any way. The tile places each beat by ``rd_kernel`` and its
 own count of that stream. The top delivers only beats that the tile
-requested.
+requested. There is no minimum latency, so the first beat of a burst may come
+at the edge after the one that transferred its request.
 
 7.4 Result
 ----------
 
 The tile raises ``res_valid`` with ``res_entry`` when the node is done, and
 the result is transferred at a rising edge at which ``res_valid`` and
-``res_ready`` are high. The tile then raises ``node_ready`` again. The top
-keeps ``res_ready`` low while the tile's result cannot be taken.
+``res_ready`` are high. ``node_ready`` is high at the edge after the result
+transfer, because the tile is idle then. The top keeps ``res_ready`` low while
+the tile's result cannot be taken.
 
 8. Register ring
 ================
@@ -512,7 +519,8 @@ Bits     Field          Meaning
 ======== ============== ======================================================
 
 The counters cross from ``clk_core`` to ``clk_ring`` inside the tile. A
-capture taken while a counter steps returns its old or its new value.
+capture taken while a counter steps returns its old or its new value, and a
+capture shows each count as it stood at most 5 ``clk_ring`` cycles earlier.
 
 8.3 Top segment
 ---------------
@@ -753,8 +761,13 @@ No port accepts a transfer while the logic behind it is in reset. In reset
 ``node_ready``, ``rdreq_valid`` and ``res_valid`` of a tile are 0, the top
 holds ``node_valid``, ``rd_valid``, ``rdreq_ready`` and ``res_ready`` of a
 tile in core reset at 0, and the AXI handshake outputs are 0 (6.5). Ring
-controls before reset ends have no effect. The first ``clk_core`` or
-``clk_ring`` edge after reset ends accepts a transfer or a ring operation.
+controls before reset ends have no effect. At the block, the first
+``clk_core`` or ``clk_ring`` edge after reset ends accepts a transfer or a
+ring operation.
+
+At a tile, ``node_ready`` is still 0 at the edge at which reset ends, so a
+node offered since the release is taken at the next edge. A ring capture acts
+at the first edge that samples ``rst_ring_n`` high.
 
 11. Meeting requests
 ====================
