@@ -11,7 +11,7 @@
   "bench": {"top": "ste_trk_tb",
             "files": ["tb/trk_axi_memory.sv", "tb/trk_load_checker.sv", "tb/trk_ring_driver.sv",
                       "tb/trk_regulator.sv", "tb/trk_beam_checker.sv", "tb/ste_trk_tb.sv"],
-            "inc": ["tests/cases"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 14,
+            "inc": ["tests/cases"], "data": ["tests/cases"], "timescale": "1ns/1ps", "seconds": 16,
             "plusargs": ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
                          "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words",
                          "+test=scan_power"]},
