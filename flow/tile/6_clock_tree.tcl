@@ -19,10 +19,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ------------------------------------------------------------------------------
 
 # Every switching port behind a buffer of its own; the inputs that case
-# analysis holds are left out by buffer_ports and get theirs by hand
+# analysis holds are left out by buffer_ports and get theirs by hand, if
+# anything reads them
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port $held_ports {
-  insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $port_buffer \
+  set net [[$block findBTerm $port] getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
     -buffer_name ${port}_port -net_name ${port}_port
 }
 detailed_placement
