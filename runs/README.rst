@@ -1,0 +1,42 @@
+.. ============================================================================
+.. README.rst : table of the layout runs
+.. ============================================================================
+
+===========
+Layout runs
+===========
+
+1. Runs
+=======
+
+Each run that decided something has a row below and a record, named by its
+title and section. WNS is the worst setup slack and hold the worst hold
+slack, in ps, positive where met, and TNS the total negative setup slack.
+Figures before the repair stage rest on estimated wires, later ones on
+extracted wires, and all figures on SRAM paths are estimates, since the SRAM
+views are typical only. Overflow counts the gcell edges over capacity at the
+end of global routing (first route, then the route after repair), and DRC the
+router's violations. Area is the design area without fill, macros and taps included.
+
+The table lists the runs of the tile in the order in which they were made.
+
+==  ==============  ==============================  ======  ===  =======  =======  =======  ===========  ===  ========  =========================
+#   Stage reached   Change                          SS WNS  TNS  FF WNS   SS hold  FF hold  Overflow     DRC  Area um2  Record
+==  ==============  ==============================  ======  ===  =======  =======  =======  ===========  ===  ========  =========================
+1   5_detail_place  first placement, ideal clocks   +54.3   0    not run  -10.5    not run  not routed   -    13,027    Tile placement, first run
+2   6_clock_tree    SRAM clock pins hung by script  +62.6   0    +212.0   +23.8    +10.0    not routed   -    not read  Tile to GDS, section 3.1
+3   6_clock_tree    tree builder's SRAM leaves      +37.6   0    +205.2   +20.7    +10.0    not routed   -    13,361    Tile to GDS, section 3.1
+4   7_global_route  adjustment 0.2 on all layers    +103.0  0    +220.7   +28.4    +10.0    28 and 17    -    not read  Tile to GDS, section 3.3
+5   7_global_route  0 in SRAM pin strips            +97.1   0    +221.1   +29.4    +10.1    620 and 609  -    not read  Tile to GDS, section 3.3
+6   7_global_route  0.1 on horizontal layers        +101.5  0    +220.9   +24.9    +9.4     0 and 1      -    not read  Tile to GDS, section 3.3
+7   7_global_route  hold margin 6 ps                +110.1  0    +222.8   +27.8    +7.1     0 and 1      -    13,438    Tile to GDS, section 3.2
+8   7_global_route  0.15 on vertical layers         +111.2  0    +223.3   +19.3    +5.6     2 and 0      -    13,439    Tile to GDS, section 3.3
+9   9_eco           0.1 on all layers               +42.9   0    +192.8   +29.6    +8.4     0 and 0      0    not read  Tile to GDS, section 3.2
+10  10_final        missed ends only, filler fill   +43.1   0    +204.6   +18.9    +6.2     0 and 0      0    not read  Tile to GDS, section 3.4
+11  10_final        decap cells in the fill         +42.9   0    +204.6   +19.0    +6.1     0 and 0      0    13,346    Tile to GDS, section 4
+12  10_final        no buffer on unread scan_mode   +47.9   0    +207.0   +20.1    +6.3     0 and 0      0    13,341    Tile to GDS, section 2
+==  ==============  ==============================  ======  ===  =======  =======  =======  ===========  ===  ========  =========================
+
+Run 11 is the one that the whole sign-off judged, which read +53.4 ps of setup
+slack at SS and +3.9 ps of hold slack at FF, and 18 DRC markers of its deck.
+Run 12 is the committed flow.
