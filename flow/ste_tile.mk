@@ -37,7 +37,7 @@ tile_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
 # Stage $(1) of the tile after stage $(2)
 define tile_route_stage
 $(BUILD)/ste_tile/$(1).odb: $(call tile_stamp,flow/tile/$(1).tcl flow/tile/settings.tcl $(ste_tile_SDC) \
-    $(BUILD)/ste_tile/$(2).odb $(wildcard flow/common/*.tcl))
+    $(BUILD)/ste_tile/$(2).odb $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl)
 	mkdir -p $(BUILD)/ste_tile/logs $(BUILD)/ste_tile/reports
 	LEVEL=ste_tile STAGE=$(1) PREVIOUS=$(2) \
 	SDC_FILES="$(ste_tile_SDC)" \

@@ -63,7 +63,7 @@ proc worst_register_clock_slew {} {
   set worst 0.0
   set worst_pin ""
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    set slew [get_property $pin slew_max]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]

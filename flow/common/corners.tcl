@@ -62,7 +62,7 @@ proc extract_wires {spef} {
 proc report_corner_slacks {corners} {
   foreach corner $corners {
     puts [format "Corner %-8s setup worst %8.1f  TNS %10.1f  hold worst %8.1f  TNS %10.1f" $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
   }
 }

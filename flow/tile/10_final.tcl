@@ -25,7 +25,7 @@ check_supplies $block
 check_grid
 
 # The router's own check, fill included, must find nothing
-detailed_route -check_only -output_drc $reports/10_final_drc.rpt
+drt::check_drc -output_file $reports/10_final_drc.rpt
 set violations [count_route_violations $reports/10_final_drc.rpt]
 if {$violations} {
   stage_error "$violations router violations in the final layout, see $reports/10_final_drc.rpt"
@@ -56,14 +56,14 @@ if {$clock_slew > $clock_slew_limit} {
 write_report $reports/10_final_timing.rpt {
   report_corner_slacks $report_corners
   foreach corner $report_corners {
-    report_clock_latency -corner $corner
-    report_clock_skew -corner $corner
+    report_clock_latency -scenes $corner
+    report_clock_skew -scenes $corner
   }
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
   report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
   foreach corner {slow fast} {
-    report_checks -path_delay max -corner $corner -fields {slew cap fanout} -digits 1
-    report_checks -path_delay min -corner $corner -fields {slew cap fanout} -digits 1
+    report_checks -path_delay max -scenes $corner -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes $corner -fields {slew cap fanout} -digits 1
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   report_design_area

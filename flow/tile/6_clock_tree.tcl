@@ -7,6 +7,7 @@ source flow/tile/settings.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/common/clock_tree.tcl
+source tools/layout_hooks.tcl
 
 load_stage_at_corners $timing_corners
 
@@ -30,7 +31,7 @@ foreach port $held_ports {
 }
 detailed_placement
 
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+build_clock_trees $clock_max_skew $clock_max_slew
 buffer_bare_clocks $block $clock_ports $clock_root_buffer
 detailed_placement
 

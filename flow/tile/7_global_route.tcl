@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/tile/settings.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
+source tools/layout_hooks.tcl
 
 load_stage_at_corners $timing_corners $clock_wire_layer
 
@@ -30,7 +31,7 @@ report_corner_slacks $timing_corners
 # that meets it narrowly cost about 900 buffers at each stage
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_hold_under_margin $hold_margin
 detailed_placement
 
 # The repaired placement is routed anew, which takes seconds here and leaves

@@ -23,7 +23,7 @@ global_route -congestion_iterations $congestion_rounds
 detailed_route \
   -bottom_routing_layer $routing_layer_min \
   -top_routing_layer $routing_layer_max \
-  -droute_time_limit $route_time_limit \
+  -droute_end_iter $route_passes \
   -output_drc $reports/8_route_drc.rpt
 
 set violations [count_route_violations $reports/8_route_drc.rpt]

@@ -10,6 +10,7 @@ source flow/tile/settings.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/common/routing.tcl
+source tools/layout_hooks.tcl
 
 load_stage_at_corners $timing_corners $clock_wire_layer
 
@@ -21,7 +22,7 @@ foreach {layer share} $layer_adjustments {
 
 proc eco_needed {corners hold_margin} {
   foreach corner $corners {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $hold_margin} {
+    if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < $hold_margin} {
       return 1
     }
   }
@@ -39,14 +40,14 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_ma
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+  repair_hold_under_margin $hold_margin
   detailed_placement
   global_route -end_incremental
 
   detailed_route \
     -bottom_routing_layer $routing_layer_min \
     -top_routing_layer $routing_layer_max \
-    -droute_time_limit $route_time_limit \
+    -droute_end_iter $route_passes \
     -output_drc $reports/9_eco_drc.rpt
   puts "Router violations left: [count_route_violations $reports/9_eco_drc.rpt]"
 

@@ -131,8 +131,8 @@ set layer_adjustments  {M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1}
 # Most rounds of rip-up and reroute; naming them turns off the early end,
 # which once stopped a route that still converged one track over
 set congestion_rounds  50
-# Detailed routing stops after this many seconds, converged or not
-set route_time_limit   3600
+# Detailed routing stops after this many passes, converged or not
+set route_passes       64
 # Most repair rounds on the routed tile
 set eco_rounds         2
 
