@@ -16,7 +16,8 @@ Figures before the repair stage rest on estimated wires, later ones on
 extracted wires, and all figures on SRAM paths are estimates, since the SRAM
 views are typical only. Overflow counts the gcell edges over capacity at the
 end of global routing (first route, then the route after repair), and DRC the
-router's violations. Area is the design area without fill, macros and taps included.
+router's violations. Area is the design area without fill, macros and taps
+included.
 
 The table lists the runs of the tile in the order in which they were made.
 
