@@ -71,6 +71,13 @@ Run time                        1 min 39 s from the placed tile to the final
 The worst setup path at SS runs from ``u_loader.request_kernel`` to
 ``u_loader.rdreq_addr[23]``.
 
+The GDS was merged by KLayout from the final DEF with the platform's layer map
+and the kit's cell layouts of all three threshold flavours, the cells kept as
+instances. The kit ships no layout of its SRAMs, so they stay black boxes with
+their LEF pins. This layer map puts pin shapes on datatype 251 and the DRC
+deck reads datatype 0 alone, so the tile's own pins are also drawn on
+datatype 0, where the top's wires meet them.
+
 3. Decisive runs
 ================
 
