@@ -9,6 +9,23 @@ FLOW_HOME  ?= /opt/orfs/flow
 # RTL files of a design description, globs expanded
 design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)),$(sort $(wildcard $(pattern))))
 
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each input has a stamp whose date moves only when its checksum changes
+STAMPS := $(BUILD)/stamps
+stamp   = $(foreach file,$(1),$(STAMPS)/$(file).sum)
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha1sum < $< | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
+FORCE:
+
+.PRECIOUS: $(STAMPS)/%.sum
+
 # Each level's flow/LEVEL.mk names, with the level as prefix: FLOW_DIR (its
 # stage scripts and settings.tcl), RTL, PARAMETERS, BLACKBOXES, MACROS, SDC,
 # STAGES, CELLS (planned), VIEWS_STAGE and EQUIVALENCE_STAGE, and EXTRA_LIBS
@@ -27,23 +44,6 @@ LEVELS := ste_tile ste_trk
 all: tile
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_CELL_LIBS DONT_USE_CELLS TAP_CELL THREADS
-
-# ------------------------------------------------------------------------------
-# Content stamps
-# ------------------------------------------------------------------------------
-
-# A stage is redone when the content of its inputs changes, not their dates:
-# each input has a stamp whose date moves only when its checksum changes
-STAMPS := $(BUILD)/stamps
-stamp   = $(foreach file,$(1),$(STAMPS)/$(file).sum)
-
-$(STAMPS)/%.sum: % FORCE
-	@mkdir -p $(@D)
-	@sum=$$(sha1sum < $< | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
-
-FORCE:
-
-.PRECIOUS: $(STAMPS)/%.sum
 
 # ------------------------------------------------------------------------------
 # Layout stages: build/LEVEL/STAGE.odb from flow/LEVEL_DIR/STAGE.tcl
