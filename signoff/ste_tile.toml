@@ -36,3 +36,34 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Scan inserted by the layout flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["res_entry[48]"]
+reason = "the lost flag: only the top writes lost entries, for seeds that it never dispatches"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ring_update", "scan_mode"]
+reason = "the tile's ring segment captures only, and no tile logic changes in test mode"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["nodes_done_gray", "state"]
+reason = "Gray-coded node count and the tile state, each through a two-stage synchronizer into clk_ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["node_cycles"]
+to     = ["u_ring.node_cycles_held"]
+reason = "the last node's cycle count is held until the next result, and is copied once the synchronized node count has moved"
+

@@ -63,3 +63,11 @@ reason = "instanced only inside the tile, whose own sign-off draws its mutants"
 [[mutants.keep]]
 module = "sram_64x256"
 reason = "instanced only inside the tile, whose own sign-off draws its mutants"
+
+# Scan inserted by the layout flow
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
+
