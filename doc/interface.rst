@@ -217,7 +217,7 @@ Port              Dir   Width Clock     Reset Meaning
 ``scan_en``       in    1     (scan)          Shift enable
 ``scan_mode``     in    1     (scan)          Test mode
 ``scan_in``       in    12    (scan)          Chain inputs
-``scan_out``      out   12    (scan)    0     Chain outputs, tied to 0 in the RTL
+``scan_out``      out   12    (scan)          Chain outputs, meaningful in shift only
 ================= ===== ===== ========= ===== ==============================================
 
 The volume sizes must be multiples of 8 (r), 2 (a) and 2 (e), at least 32,

@@ -588,9 +588,6 @@ module ste_tile_tb;
       fail($sformatf("case %0d: rdreq_valid low after request %0d was taken, %0d requests left",
                      node_case, request_count - 1, LOAD_REQUESTS - request_count));
     end
-    if (scan_out !== '0) begin
-      fail($sformatf("scan_out %h, tied to 0 in the RTL", scan_out));
-    end
     if (rdreq_valid === 1'b1 && (!node_busy || request_count >= LOAD_REQUESTS)) begin
       fail("rdreq_valid high with no request left in the load");
     end
