@@ -562,6 +562,7 @@ module ste_trk (
   tile_clamp u_clamp0 (
     .isolate_core     (core_clamp[0]),
     .isolate_ring     (ring_clamp[0]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[0]),
     .rdreq_valid_in   (tile_rdreq_valid[0]),
@@ -635,6 +636,7 @@ module ste_trk (
   tile_clamp u_clamp1 (
     .isolate_core     (core_clamp[1]),
     .isolate_ring     (ring_clamp[1]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[1]),
     .rdreq_valid_in   (tile_rdreq_valid[1]),
@@ -708,6 +710,7 @@ module ste_trk (
   tile_clamp u_clamp2 (
     .isolate_core     (core_clamp[2]),
     .isolate_ring     (ring_clamp[2]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[2]),
     .rdreq_valid_in   (tile_rdreq_valid[2]),
@@ -781,6 +784,7 @@ module ste_trk (
   tile_clamp u_clamp3 (
     .isolate_core     (core_clamp[3]),
     .isolate_ring     (ring_clamp[3]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[3]),
     .rdreq_valid_in   (tile_rdreq_valid[3]),
@@ -854,6 +858,7 @@ module ste_trk (
   tile_clamp u_clamp4 (
     .isolate_core     (core_clamp[4]),
     .isolate_ring     (ring_clamp[4]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[4]),
     .rdreq_valid_in   (tile_rdreq_valid[4]),
@@ -927,6 +932,7 @@ module ste_trk (
   tile_clamp u_clamp5 (
     .isolate_core     (core_clamp[5]),
     .isolate_ring     (ring_clamp[5]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[5]),
     .rdreq_valid_in   (tile_rdreq_valid[5]),
@@ -1000,6 +1006,7 @@ module ste_trk (
   tile_clamp u_clamp6 (
     .isolate_core     (core_clamp[6]),
     .isolate_ring     (ring_clamp[6]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[6]),
     .rdreq_valid_in   (tile_rdreq_valid[6]),
@@ -1073,6 +1080,7 @@ module ste_trk (
   tile_clamp u_clamp7 (
     .isolate_core     (core_clamp[7]),
     .isolate_ring     (ring_clamp[7]),
+    .core_reset_n     (core_reset_n),
     .scan_mode        (scan_mode),
     .node_ready_in    (tile_node_ready[7]),
     .rdreq_valid_in   (tile_rdreq_valid[7]),

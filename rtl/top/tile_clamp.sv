@@ -4,6 +4,7 @@
 module tile_clamp (
   input  logic         isolate_core,
   input  logic         isolate_ring,
+  input  logic         core_reset_n,
   input  logic         scan_mode,
 
   input  logic         node_ready_in,
@@ -31,9 +32,13 @@ module tile_clamp (
 
   // Clamp enables, low to clamp
   logic open_core;
+  logic open_scan;
   logic open_ring;
 
-  assign open_core = ~isolate_core | scan_mode;
+  // The core reset clamps the outputs that top logic reads from its asynchronous assertion
+  assign open_core = (~isolate_core & core_reset_n) | scan_mode;
+  // Scan outputs only reach block pins, so no reset path joins their port timing
+  assign open_scan = ~isolate_core | scan_mode;
   assign open_ring = ~isolate_ring | scan_mode;
 
   // Core clock outputs
@@ -45,7 +50,7 @@ module tile_clamp (
   assign rdreq_last_out   = rdreq_last_in & open_core;
   assign res_valid_out    = res_valid_in & open_core;
   assign res_entry_out    = res_entry_in & {64{open_core}};
-  assign scan_out_out[10:0] = scan_out_in[10:0] & {11{open_core}};
+  assign scan_out_out[10:0] = scan_out_in[10:0] & {11{open_scan}};
 
   // Ring clock outputs, including chain 11 that holds the tile's ring registers
   assign scan_out_out[11] = scan_out_in[11] & open_ring;
