@@ -23,6 +23,7 @@ set dont_use    [setting SYNTH_DONT_USE]
 set threads     [setting SYNTH_THREADS 4]
 set effort      [setting SYNTH_EFFORT medium]
 set leak_price  [setting SYNTH_LEAK_PRICE 0.2]
+set keep_modules [setting SYNTH_KEEP_MODULES]
 
 file mkdir $out_dir
 
@@ -55,6 +56,12 @@ set_layout_estimate -figures [list leak_price $leak_price]
 # is still optimised across the units' borders
 set_keep_hierarchy -all -across
 
+# The level's kept modules hold their ports and cells, each place built with
+# the times of the whole design, so that the layout finds their gates by name
+if {[llength $keep_modules] > 0} {
+  set_keep_hierarchy -in_place $keep_modules
+}
+
 # Sources
 set read_options [list -top $top]
 foreach parameter $parameters {
@@ -64,6 +71,10 @@ foreach module $blackboxes {
   lappend read_options -blackbox $module
 }
 read_rtl {*}$read_options {*}$rtl_files
+
+foreach module $keep_modules {
+  set_dont_touch [get_cells -hierarchical -filter "ref_name == $module"]
+}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
