@@ -21,8 +21,12 @@ ste_trk_EXTRA_LIBS := $(TILE_VIEWS)/ste_tile_slow.lib
 # repair runs after the first legal placement
 ste_trk_EQUIVALENCE_STAGE := 6_detail_place
 
+# Content stamps as the Makefile's stamp helper names them; that helper is
+# defined after this file is read
+top_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
+
 # The outline follows the tile's abstract
-$(BUILD)/ste_trk/1_floorplan.odb: $(call stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_EXTRA_LIBS))
+$(BUILD)/ste_trk/1_floorplan.odb: $(call top_stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_EXTRA_LIBS))
 
 # ------------------------------------------------------------------------------
 # Placed timing of every mode, the bump feed points and the picture
@@ -30,7 +34,7 @@ $(BUILD)/ste_trk/1_floorplan.odb: $(call stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_E
 
 TOP_MODES := func trk_off shift
 
-$(BUILD)/ste_trk/reports/timing_%.rpt: $(call stamp,$(BUILD)/ste_trk/6_detail_place.odb flow/top/report_timing.tcl $(ste_trk_SDC))
+$(BUILD)/ste_trk/reports/timing_%.rpt: $(call top_stamp,$(BUILD)/ste_trk/6_detail_place.odb flow/top/report_timing.tcl $(ste_trk_SDC))
 	LEVEL=ste_trk STAGE=6_detail_place SIGNOFF_MODE=$* \
 	SDC_FILES="$(ste_trk_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)" \
