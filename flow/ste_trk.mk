@@ -7,6 +7,9 @@ ste_trk_RTL        := $(call design_files,designs/ste_trk.json)
 ste_trk_PARAMETERS :=
 # The tile stays an instance; its placed views stand for it
 ste_trk_BLACKBOXES := ste_tile
+# The clamps keep their own module and gates, one plain gate on every tile
+# output bit, as the power intent maps them
+ste_trk_KEEP_MODULES := tile_clamp
 ste_trk_MACROS     := fakeram_256x128
 ste_trk_SDC        := constraints/ste_trk.sdc
 ste_trk_STAGES     := 1_floorplan 2_pin_place 3_power_grid 4_scan_swap 5_global_place 6_detail_place

@@ -58,11 +58,14 @@ add_pst_state tracking_off -pst ste_trk_states -state {on off ground}
 # ----------------------------------------------------------------------------
 
 # The clamps are written in the RTL: instance u_clampN of module tile_clamp
-# holds one AND gate for every output bit of tile N. Its two enable ports are
+# holds one AND gate for every output bit of tile N, kept through synthesis
+# and fixed in layout as the cell mapped below. Its two enable ports are
 # high to clamp. isolate_core comes from the clk_core clamp register and
 # covers the clk_core outputs and scan chains 0 to 10, isolate_ring comes
 # from the clk_ring clamp register and covers ring_out and scan chain 11.
-# scan_mode opens both inside the clamp module.
+# The core reset also engages the clk_core clamps of the outputs that top
+# logic reads from its asynchronous assertion, ahead of the clamp register's
+# synchronous reset. scan_mode opens both inside the clamp module.
 foreach tile $tiles {
   set ring_outputs [list u_tile$tile/ring_out u_tile$tile/scan_out\[11\]]
 
@@ -87,11 +90,11 @@ foreach tile $tiles {
 
   use_interface_cell clamp_core$tile -domain PD_TILE \
     -strategy iso_core$tile \
-    -lib_cells {AND2x2_ASAP7_75t_L} \
+    -lib_cells {AND2x2_ASAP7_75t_R} \
     -force_function
 
   use_interface_cell clamp_ring$tile -domain PD_TILE \
     -strategy iso_ring$tile \
-    -lib_cells {AND2x2_ASAP7_75t_L} \
+    -lib_cells {AND2x2_ASAP7_75t_R} \
     -force_function
 }

@@ -134,18 +134,145 @@ proc fence {name box cells} {
 set middle_bottom [expr {$spine_bottom + $clamp_band_depth}]
 set middle_top [expr {$spine_top - $clamp_band_depth}]
 
-# Clamps: the first gates behind each tile's outputs, in a band of the spine
-# along that tile's pin edge. A gate that takes outputs of several tiles
-# (synthesis merges some clamps into the dispatcher's selects) stays free.
-set fed_by {}
-dict for {tile inst} $tiles {
-  set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
-  foreach cell [cells_of_pins [get_fanout -from $outputs -pin_levels 1]] {
-    if {$cell ne [$inst getName]} {
-      dict lappend fed_by $cell $tile
+# Clamps: every tile output pin drives exactly one clamp gate, of the cell
+# that the power intent names. Each gate stands fixed on the spine row next
+# to its pin, and neither the pin's net nor the gate may be changed by
+# repair, so that nothing stands between a tile output and its clamp. The
+# rest of each clamp instance (the enables and their buffers) takes a band
+# of the spine along the tile's pin edge.
+set clamp_rows {}
+foreach row [$block getRows] {
+  lappend clamp_rows [list $row [[$row getBBox] yMin]]
+}
+
+# Occupied spans at each row height, from the taps and endcaps placed so far
+set row_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Left edge of the free spot of the given width nearest to x in one row,
+# within limit of it, or "" where the row has none
+proc free_spot {row x width limit} {
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set spans {}
+  if {[dict exists $::row_spans [$box yMin]]} {
+    set spans [dict get $::row_spans [$box yMin]]
+  }
+
+  # The wanted place, and each place that touches a taken span or a row end
+  set candidates [list [expr {$origin + round(double($x - $origin) / $site) * $site}] \
+    [$box xMin] [expr {$origin + int(floor(double([$box xMax] - $width - $origin) / $site)) * $site}]]
+  foreach span $spans {
+    lassign $span low high
+    lappend candidates [expr {$origin + int(ceil(double($high - $origin) / $site)) * $site}]
+    lappend candidates [expr {$origin + int(floor(double($low - $width - $origin) / $site)) * $site}]
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    set distance [expr {abs($candidate - $x)}]
+    if {$distance > $limit || $candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+      continue
+    }
+    if {$best ne "" && $distance >= abs($best - $x)} {
+      continue
+    }
+    set clear 1
+    foreach span $spans {
+      if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set best $candidate
     }
   }
+  return $best
 }
+
+set clamp_gates 0
+dict for {tile inst} $tiles {
+  set tile_box [$inst getBBox]
+  if {$tile < 4} {
+    set edge [$tile_box yMin]
+    set rows [lsort -integer -decreasing -index 1 [lmap pair $clamp_rows {
+      if {[lindex $pair 1] >= $edge || [lindex $pair 1] < $edge - [dbu $clamp_band_depth]} continue
+      set pair
+    }]]
+  } else {
+    set edge [$tile_box yMax]
+    set rows [lsort -integer -increasing -index 1 [lmap pair $clamp_rows {
+      if {[lindex $pair 1] < $edge || [lindex $pair 1] >= $edge + [dbu $clamp_band_depth]} continue
+      set pair
+    }]]
+  }
+
+  # Output pins from west to east
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend pins [list $iterm [[$iterm getBBox] xCenter]]
+  }
+
+  foreach pair [lsort -integer -index 1 $pins] {
+    lassign $pair iterm pin_x
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    set loads [lmap other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      $other getInst
+    }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 0} {
+      stage_error "u_tile$tile/$pin drives [llength $loads] cells and [llength [$net getBTerms]] ports, not one clamp gate"
+    }
+    set gate [lindex $loads 0]
+    set master [$gate getMaster]
+    if {![string match "u_clamp$tile.*" [$gate getName]] || [$master getName] ne $clamp_cell} {
+      stage_error "u_tile$tile/$pin drives [$gate getName] ([$master getName]), not a $clamp_cell of u_clamp$tile"
+    }
+
+    # Spot of the least distance from the pin, over the rows of the band
+    set width [$master getWidth]
+    set wanted [expr {$pin_x - $width / 2}]
+    set best ""
+    set best_distance 0
+    foreach row_pair $rows {
+      lassign $row_pair row row_low
+      set row_distance [expr {$tile < 4 ? $edge - $row_low : $row_low - $edge}]
+      if {$best ne "" && $row_distance >= $best_distance} {
+        break
+      }
+      set x [free_spot $row $wanted $width [dbu $clamp_pin_reach]]
+      if {$x ne "" && ($best eq "" || abs($x - $wanted) + $row_distance < $best_distance)} {
+        set best [list $row $row_low $x]
+        set best_distance [expr {abs($x - $wanted) + $row_distance}]
+      }
+    }
+    if {$best eq ""} {
+      stage_error "no row within reach of u_tile$tile/$pin has room for its clamp gate"
+    }
+    lassign $best row row_low x
+    $gate setOrient [$row getOrient]
+    $gate setLocation $x $row_low
+    $gate setPlacementStatus FIRM
+    dict lappend row_spans $row_low [list $x [expr {$x + $width}]]
+    $gate setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr clamp_gates
+  }
+}
+puts "Clamps: $clamp_gates gates placed next to their tile pins"
+
 dict for {tile inst} $tiles {
   set tile_box [$inst getBBox]
   set x1 [microns [$tile_box xMin]]
@@ -155,9 +282,9 @@ dict for {tile inst} $tiles {
   } else {
     set band [list $x1 $spine_bottom $x2 $middle_bottom]
   }
-  set clamps [lmap {cell feeders} $fed_by {
-    if {[lsort -unique $feeders] ne $tile} continue
-    set cell
+  set clamps [lmap inst [$block getInsts] {
+    if {![string match "u_clamp$tile.*" [$inst getName]]} continue
+    $inst getName
   }]
   fence clamp_$tile $band $clamps
 }

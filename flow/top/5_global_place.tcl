@@ -28,6 +28,29 @@ dict for {chain length} $lengths {
 # buffers can land there.
 global_placement -density $place_density -timing_driven -incremental
 buffer_ports
+
+# buffer_ports leaves out the outputs that a clamp gate drives, since repair
+# may not change that gate. Each gets the same buffer at its pin by hand,
+# with the gate released for that step alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![$gate isDoNotTouch]} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set pin_box [$bterm getBBox]
+    $gate setDoNotTouch 0
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port \
+      -location [list [microns [$pin_box xCenter]] [microns [$pin_box yCenter]]]
+    $gate setDoNotTouch 1
+    break
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -30,6 +30,12 @@ set table_pin_strip     5.4
 set clamp_band_depth   10.0
 set beam_strip_width   24.0
 
+# Cell of every clamp gate, as the power intent maps the isolation, and how
+# far along its row a gate may stand from its tile pin. The reach spans a
+# pair of position tables, which leave no row next to the pins above them.
+set clamp_cell         AND2x2_ASAP7_75t_R
+set clamp_pin_reach    30.0
+
 set tap_distance       25.0
 
 # ------------------------------------------------------------------------------
@@ -107,6 +113,9 @@ set scan_chain_clocks   {clk_core clk_core clk_core clk_core clk_core clk_core c
 # The spine holds every cell at low density; a moderate target keeps each
 # unit close to its pins and macros
 set place_density       0.55
+# Buffer of the ports that repair may not buffer, the cell that buffer_ports
+# takes for the others
+set port_buffer         BUFx3_ASAP7_75t_SL
 set max_fanout          24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin        20
