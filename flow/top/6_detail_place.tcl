@@ -20,6 +20,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 join_fences $block
 detailed_placement
+
+# Setup repair once more on the legal placement, since legalizing the first
+# repair's buffers near the tile edges can move them off their paths
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+join_fences $block
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
