@@ -1201,7 +1201,9 @@ module ste_trk_tb;
 
   // 1,024 lost seeds pass through every word of both tables and count
   // nodes_done through all its bits. The seed base leaves 13 beats to the
-  // 4 KB boundary, so 16-beat seed bursts split there.
+  // 4 KB boundary, so 16-beat seed bursts split there. A third volume stops
+  // at 682 nodes (1010101010b), whose Gray code sets bits 0 to 9 of the
+  // nodes_done crossing, where 1,024 sets only bits 9 and 10.
   localparam logic [26:0] WORDS_SEED_BASE    = 27'h00433F3;
   localparam logic [26:0] WORDS_RESULT1_BASE = 27'h0043600;
   localparam logic [26:0] WORDS_RESULT2_BASE = 27'h0043800;
@@ -1215,6 +1217,7 @@ module ste_trk_tb;
   task automatic test_table_words();
     logic [63:0] stored;
     logic [26:0] result_base;
+    int          count;
     int          wrong;
 
     reset_both();
@@ -1227,9 +1230,10 @@ module ste_trk_tb;
     expect_bit(SEEDS_VALID, 1'b1, "seeds_valid after 1,024 seeds");
     parity = 0;
 
-    for (int volume = 1; volume <= 2; volume++) begin
-      result_base = (volume == 1) ? WORDS_RESULT1_BASE : WORDS_RESULT2_BASE;
-      configure(1024, TRK_VOLUME0_BASE, TRK_VOLUME1_BASE, result_base);
+    for (int volume = 1; volume <= 3; volume++) begin
+      count = (volume == 3) ? 682 : 1024;
+      result_base = (volume == 2) ? WORDS_RESULT2_BASE : WORDS_RESULT1_BASE;
+      configure(count, TRK_VOLUME0_BASE, TRK_VOLUME1_BASE, result_base);
       for (int node = 0; node < 1024; node++) begin
         u_loads.seed_entry[node] = lost_entry(node);
         u_memory.write_entry(32 * result_base + 8 * node, 64'd0);
@@ -1237,10 +1241,10 @@ module ste_trk_tb;
       u_loads.start_volume();
       ring_write(command(CMD_START));
       start_time = u_ring.update_time;
-      wait_volume_end(1024);
+      wait_volume_end(count);
       u_loads.stop();
-      if (field(NODES_DONE, 11) != 1024) begin
-        fail($sformatf("nodes_done reads %0d after 1,024 nodes", field(NODES_DONE, 11)));
+      if (field(NODES_DONE, 11) != count) begin
+        fail($sformatf("nodes_done reads %0d after %0d nodes", field(NODES_DONE, 11), count));
       end
       expect_bit(PARITY, 1'(volume % 2), "parity after a volume of lost seeds");
       if (u_loads.loads != 0) begin
@@ -1249,14 +1253,21 @@ module ste_trk_tb;
       wrong = 0;
       for (int node = 0; node < 1024; node++) begin
         stored = u_memory.read_entry(32 * result_base + 8 * node);
-        if (u_loads.writes[node] != 1 || stored !== lost_entry(node)) begin
+        if (node >= count) begin
+          if (stored !== 64'd0) begin
+            wrong = wrong + 1;
+            if (wrong <= 4) begin
+              fail($sformatf("volume %0d node %0d beyond the node count was written", volume, node));
+            end
+          end
+        end else if (u_loads.writes[node] != 1 || stored !== lost_entry(node)) begin
           wrong = wrong + 1;
           if (wrong <= 4) begin
             fail($sformatf("volume %0d node %0d result %h, expected %h", volume, node, stored, lost_entry(node)));
           end
         end
       end
-      note($sformatf("volume %0d of 1,024 lost seeds: %0d cycles, %0d wrong entries", volume,
+      note($sformatf("volume %0d of %0d lost seeds: %0d cycles, %0d wrong entries", volume, count,
                      int'((u_loads.last_response - start_time) / core_period), wrong));
     end
   endtask
