@@ -47,6 +47,7 @@ step tile_scan_shift make THREADS="$THREADS" scan-ste_tile
 
 # Early sign-off: the placed tile, the synthesized top
 step tile_early signoff run signoff/ste_tile.toml -j "$THREADS" --early build/ste_tile/5_detail_place.def --out build/signoff/ci_tile_early
+step tile_views make THREADS="$THREADS" views-ste_tile
 step top_synthesis make THREADS="$THREADS" synth-ste_trk
 step top_early signoff run signoff/ste_trk.toml -j "$THREADS" --early build/ste_trk/1_synth.v --out build/signoff/ci_top_early
 

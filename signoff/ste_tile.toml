@@ -67,3 +67,7 @@ from   = ["node_cycles"]
 to     = ["u_ring.node_cycles_held"]
 reason = "the last node's cycle count is held until the next result, and is copied once the synchronized node count has moved"
 
+
+# Peak workload: each macro at the specification's estimate for an access in every cycle
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.5 }

@@ -51,18 +51,6 @@ lef  = "build/ste_tile/views/ste_tile.lef"
 gds  = "build/ste_tile/final.gds"
 lib  = { slow = "build/ste_tile/views/ste_tile_slow.lib", typical = "build/ste_tile/views/ste_tile_typical.lib", fast = "build/ste_tile/views/ste_tile_fast.lib" }
 
-# Mutants
-[[mutants.keep]]
-module = "ste_tile*"
-reason = "the tile is a hardened partition; its own sign-off draws its mutants against the tile testbench"
-
-[[mutants.keep]]
-module = "sram_256x64"
-reason = "instanced only inside the tile, whose own sign-off draws its mutants"
-
-[[mutants.keep]]
-module = "sram_64x256"
-reason = "instanced only inside the tile, whose own sign-off draws its mutants"
 
 # Scan inserted by the layout flow
 [[inserted]]
