@@ -137,7 +137,7 @@ errors and abort, and the tile's own testbench is ste_tile_tb.
        unsigned 11.5.
      - minor
      - Each axis saturates to the volume and sets its edge flag.
-     - placement, ste_tile_tb
+     - edges run of the tile testbench (cases at every volume edge)
    * - R14
      - A reset on the beam pipeline drops live beam data during a core reset,
        and the beam bus has no ready.
@@ -253,10 +253,10 @@ last column names the run meant to cover each case, not its result.
        10,560, beyond the bound of 10,532. With 16 nodes about 100 cycles of
        margin remain only once T1 is fixed.
      - medium
-     - Open. The bound should add one result write round trip (the memory
-       model's write response latency and the few cycles of the result path).
-       T1's fix keeps the stagger at 576 cycles.
-     - workload, with a run of 8 nodes still to add
+     - Changed. The bound of the specification's section on volume time adds
+       one result write round trip, and T1's fix keeps the stagger at 576
+       cycles.
+     - workload (16 nodes); no run of 8 nodes exists yet
    * - T3
      - The top segment sits at the input end of the ring, so every top bit
        leaves through the tile segments and their ``clk_ring`` clamps. After a

@@ -435,12 +435,15 @@ figure.
 ---------------
 
 The k-th tile starts 576k cycles after the volume start, so the last tile starts
-7 x 576 = 4,032 cycles late. Each tile handles at most ceil(N / 8) nodes, so a
-volume of N nodes ends within::
+7 x 576 = 4,032 cycles late. Each tile handles at most ceil(N / 8) nodes. A
+volume ends when the last result write has its response, which adds the
+memory system's write response latency and at most 50 cycles of the result
+path. With 150 cycles of write response latency a volume of N nodes ends
+within::
 
-    ceil(N / 8) x 6,500 + 7 x 576 cycles
+    ceil(N / 8) x 6,500 + 7 x 576 + 200 cycles
 
-which is 17,032 cycles for 16 nodes and 836,032 cycles (0.84 ms) for 1,024
+which is 17,232 cycles for 16 nodes and 836,232 cycles (0.84 ms) for 1,024
 nodes at 1.0 GHz.
 
 5.3 AXI read bandwidth

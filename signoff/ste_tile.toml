@@ -68,6 +68,10 @@ to     = ["u_ring.node_cycles_held"]
 reason = "the last node's cycle count is held until the next result, and is copied once the synchronized node count has moved"
 
 
-# Peak workload: each macro at the specification's estimate for an access in every cycle
+# Peak workload: the second node's search in the workload run, every lane busy,
+# and each macro at the specification's estimate for an access in every cycle
 [power]
+workload = "test=workload"
+from_ns  = "search_from_ns"
+to_ns    = "search_to_ns"
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.5 }

@@ -327,6 +327,7 @@ module ste_tile_tb;
   int unsigned     kernel_beats_sent = '0;
   int unsigned     region_beats_sent = '0;
   int unsigned     load_done_cycle = '0;
+  realtime         load_done_time = 0.0;
 
   // Read bursts accepted and not yet ended
   burst_t          kernel_bursts [$];
@@ -343,6 +344,11 @@ module ste_tile_tb;
   int unsigned     node_cycles_max = '0;
   int unsigned     node_cycles_last = '0;
   int unsigned     res_hold_until = '0;
+
+  // Search of the second node, the power workload's window
+  int unsigned     searches_seen = '0;
+  realtime         search_from_time = 0.0;
+  realtime         search_to_time = 0.0;
 
   // Every result since the core reset: transfer edge and node_cycles
   int unsigned     result_cycles [$];
@@ -524,6 +530,7 @@ module ste_tile_tb;
     end
     if (kernel_beats_sent + region_beats_sent == LOAD_BEATS) begin
       load_done_cycle = cycle + 1;
+      load_done_time  = $realtime + core_period_ns;
     end
     rd_valid  <= 1'b1;
     rd_data   <= beats[burst.case_index * LOAD_BEATS + index];
@@ -608,6 +615,11 @@ module ste_tile_tb;
       node_cycles_last = res_valid_cycle - first_request_cycle;
       if (node_cycles_last > node_cycles_max) begin
         node_cycles_max = node_cycles_last;
+      end
+      searches_seen++;
+      if (searches_seen == 2) begin
+        search_from_time = load_done_time;
+        search_to_time   = $realtime;
       end
     end
   endtask
@@ -872,6 +884,14 @@ module ste_tile_tb;
     wait_idle();
     wait_core(200);
     $display("FIGURE node_cycles %0d", node_cycles_max);
+
+    // The second node's search, from its last read beat to its result, has
+    // every lane of the array busy with no load beside it
+    $display("FIGURE search_from_ns %0d", $rtoi(search_from_time));
+    $display("FIGURE search_to_ns %0d", $rtoi(search_to_time));
+    if (search_to_time - search_from_time < 1000.0 * core_period_ns) begin
+      fail($sformatf("search window of %0.0f ns, under 1,000 cycles", search_to_time - search_from_time));
+    end
     if (node_cycles_max > NODE_CYCLES_GOAL) begin
       fail($sformatf("node_cycles %0d above the specification's %0d", node_cycles_max,
                      NODE_CYCLES_GOAL));
