@@ -35,6 +35,7 @@ include flow/common/platform.mk
 include flow/ste_tile.mk
 -include flow/ste_trk.mk
 -include flow/checks.mk
+-include flow/hierarchy.mk
 
 LEVELS := ste_tile ste_trk
 

@@ -37,15 +37,34 @@ $(CHECKS)/models/SL_%.v: $(MODEL_DIR)/%.v
 require = test -f $(2) || { echo "$(1): no $(2)"; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Netlists under check
+# ------------------------------------------------------------------------------
+
+# Sign-off checks read each level's routed netlist, and fail when it is
+# missing. CHECK_STAGE=placed reads the last placement stage instead, for runs
+# that build no route (continuous integration). Any other value stops make.
+# Seen to fail: scan-ste_trk and clamp-ste_trk with the top unrouted (no
+# final.v), CHECK_STAGE=routed, and scan-ste_tile on a copy of the routed
+# tile with one scan input tied low (chain trace, 2 faults).
+CHECK_STAGE ?= final
+check_netlist = $(strip \
+  $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/$(1)/final.v, \
+  $(if $(filter placed,$(CHECK_STAGE)),$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).v, \
+  $(error CHECK_STAGE is '$(CHECK_STAGE)', not final or placed))))
+
+# ------------------------------------------------------------------------------
 # Scan shift through every chain
 # ------------------------------------------------------------------------------
 
 # Each chain is traced from its scan input to its scan output with scan_en and
 # scan_mode at 1, which gives its length and polarity, and a pattern longer
 # than the longest chain is shifted through all chains at once. At the top a
-# stand-in tile holds the traced tile's chains.
-SCAN_NETLIST_ste_tile ?= $(BUILD)/ste_tile/5_detail_place.v
-SCAN_NETLIST_ste_trk  ?= $(BUILD)/ste_trk/6_detail_place.v
+# stand-in tile holds the traced tile's chains. The routed netlists also hold
+# fill, decap and tap cells, which have no pins: the trace passes over them,
+# and the kit's empty models (renamed for each flavour) stand for them in the
+# simulation.
+SCAN_NETLIST_ste_tile ?= $(call check_netlist,ste_tile)
+SCAN_NETLIST_ste_trk  ?= $(call check_netlist,ste_trk)
 SCAN_BENCH            := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
@@ -105,7 +124,7 @@ xprop-ste_trk: $(MODEL_COPIES)
 # random seeds) and its macros hold random words, so the unpowered tiles are
 # the only unknown source. From an unknown start the registers without reset
 # would stay unknown whatever the clamps do.
-CLAMP_NETLIST ?= $(firstword $(wildcard $(BUILD)/ste_trk/6_detail_place.v) $(BUILD)/ste_trk/1_synth.v)
+CLAMP_NETLIST ?= $(call check_netlist,ste_trk)
 CLAMP_STARTS  ?= zeros ones 1 2
 CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
                  tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
@@ -139,7 +158,7 @@ clamp-ste_trk: $(MODEL_COPIES)
 # ------------------------------------------------------------------------------
 
 UPF_FILE    ?= upf/ste_trk.upf
-UPF_NETLIST ?= $(BUILD)/ste_trk/6_detail_place.v
+UPF_NETLIST ?= $(call check_netlist,ste_trk)
 UPF_DEF     ?= $(basename $(UPF_NETLIST)).def
 UPF_EXAMPLES ?= 3
 

@@ -40,10 +40,11 @@ step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile
 step tile_equivalence make THREADS="$THREADS" equivalence-ste_tile
 step tile_floorplan_check make THREADS="$THREADS" check-ste_tile
 
-# Own checks: four-state reset runs of both levels, scan shift of the placed tile
+# Own checks: four-state reset runs of both levels, scan shift of the placed
+# tile, which CI does not route
 step xprop_tile make THREADS="$THREADS" xprop-ste_tile
 step xprop_top make THREADS="$THREADS" xprop-ste_trk
-step tile_scan_shift make THREADS="$THREADS" scan-ste_tile
+step tile_scan_shift make THREADS="$THREADS" CHECK_STAGE=placed scan-ste_tile
 
 # Early sign-off: the placed tile, the synthesized top
 step tile_early signoff run signoff/ste_tile.toml -j "$THREADS" --early build/ste_tile/5_detail_place.def --out build/signoff/ci_tile_early

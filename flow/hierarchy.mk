@@ -1,0 +1,171 @@
+# ==============================================================================
+# hierarchy.mk : flat timing and level reports across both levels
+# ==============================================================================
+
+.PHONY: timing-flat level-report
+
+# ------------------------------------------------------------------------------
+# Inputs as they stand
+# ------------------------------------------------------------------------------
+
+# These targets judge the levels' databases as the levels' own flows left
+# them and never rebuild them, since other runs may be writing there. Each
+# input gets a stamp of its own here that follows its content, without the
+# flow's rule behind it, and a missing input fails.
+read_stamp = $(foreach file,$(1),$(BUILD)/$(2)/inputs/$(file).sum)
+
+define read_stamp_rule
+$(BUILD)/$(1)/inputs/%.sum: FORCE
+	@mkdir -p $$(@D)
+	@test -f $$* || { echo "missing input $$*"; exit 1; }
+	@sum=$$$$(sha1sum < $$* | cut -d' ' -f1); [ -f $$@ ] && [ "$$$$(cat $$@)" = "$$$$sum" ] || echo $$$$sum > $$@
+endef
+
+$(eval $(call read_stamp_rule,flat))
+$(eval $(call read_stamp_rule,report))
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# The top's netlist with the routed tile's netlist in each of its eight
+# copies, every copy annotated with the tile's SPEF, timed by the top's
+# constraints in every mode, at the slow and the fast corner, one session
+# each. FLAT_STAGE names the top's stage: final reads its routed netlist and
+# SPEF with propagated clocks, and fails while they are missing. An earlier
+# stage (6_detail_place) takes a netlist and estimated wires written from its
+# database, as an estimate only, with ideal clocks at both levels unless
+# FLAT_CLOCKS=propagated is given for a stage after the top's tree.
+#
+# Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
+# a tile SPEF without 200 of its nets (1,600 loaded drivers without
+# parasitics); the top's constraints without the beam input delays (528
+# unconstrained endpoints); and a clock 60 ps faster (setup slack -50.6 ps).
+FLAT_STAGE   ?= final
+FLAT_MODES   ?= func trk_off shift
+FLAT_CORNERS := slow fast
+FLAT         := $(BUILD)/flat/$(FLAT_STAGE)
+
+ifeq ($(FLAT_STAGE),final)
+FLAT_TOP_NETLIST ?= $(BUILD)/ste_trk/final.v
+FLAT_TOP_SPEF    ?= $(BUILD)/ste_trk/final.spef
+FLAT_TOP_INPUTS  := $(call read_stamp,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),flat)
+FLAT_CLOCKS      ?= propagated
+else
+FLAT_TOP_NETLIST ?= $(FLAT)/ste_trk.v
+FLAT_TOP_SPEF    ?= $(FLAT)/ste_trk.spef
+FLAT_TOP_INPUTS  := $(FLAT_TOP_SPEF)
+FLAT_CLOCKS      ?= ideal
+endif
+FLAT_TILE_NETLIST ?= $(BUILD)/ste_tile/final.v
+FLAT_TILE_SPEF    ?= $(BUILD)/ste_tile/final.spef
+
+# Netlist and estimated SPEF of an unrouted top, from one reading of its database
+$(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat) $(call stamp,scripts/placed_parasitics.tcl)
+	mkdir -p $(FLAT)/logs
+	LEVEL=ste_trk STAGE=$(FLAT_STAGE) RESULTS=$(BUILD)/ste_trk PARASITICS_OUT=$(FLAT) \
+	FLOW_SETTINGS=$(ste_trk_FLOW_DIR)/settings.tcl \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	$(call layout_stage,scripts/placed_parasitics.tcl,$(FLAT)/logs/parasitics.log)
+
+$(FLAT)/ste_trk.v: $(FLAT)/ste_trk.spef
+
+# One session: the report $(FLAT)/MODE_CORNER.rpt
+define flat_session
+$(FLAT)/$(1)_$(2).rpt: $(FLAT_TOP_INPUTS) $(call read_stamp,$(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF),flat) \
+    $(call stamp,$(ste_trk_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
+	mkdir -p $(FLAT)/logs
+	LEVEL=ste_trk STAGE=flat RESULTS=$(FLAT) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$$@ \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(ste_tile_MACROS)" \
+	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF) \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
+	$$(call layout_stage,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
+endef
+
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).rpt))
+
+# Worst setup slack at the slow corner and worst hold slack at the fast one
+# by mode; any negative slack at either corner, or a report without its
+# figures, fails
+timing-flat: $(FLAT_REPORTS)
+	@python3 scripts/flat_summary.py --stage $(FLAT_STAGE) --clocks $(FLAT_CLOCKS) \
+	  --modes "$(FLAT_MODES)" --folder $(FLAT) | tee $(FLAT)/summary.rpt; exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------------------
+# Level reports
+# ------------------------------------------------------------------------------
+
+# Utilization, clock insertion and skew at the slow and the fast corner, and
+# the SLVT share by count (the cell mix of the routed DEF) and by area, of
+# each level's database. REPORT_TOP_STAGE=final reads the routed top and
+# fails while it is missing; an earlier stage (6_detail_place) has no clock
+# tree, so its clocks are ideal and only its area is reported. The utilization must lie within the
+# placed check's 3 points of the floorplan's 53% (tile only), and SLVT within
+# 25% of the cells at each level.
+#
+# Seen to fail: a tile DEF with two thirds of its RVT cells renamed to SLVT
+# (63.3%), REPORT_UTILIZATION_ste_tile=60 (53.7% read), and the default
+# REPORT_TOP_STAGE=final while the top is unrouted (missing input).
+REPORT_TOP_STAGE ?= final
+REPORT           := $(BUILD)/report
+
+REPORT_DB_ste_tile   ?= $(BUILD)/ste_tile/$(lastword $(ste_tile_ROUTE_STAGES)).odb
+REPORT_DEF_ste_tile  ?= $(BUILD)/ste_tile/final.def
+REPORT_SPEF_ste_tile ?= $(BUILD)/ste_tile/final.spef
+REPORT_VIEWS_ste_tile :=
+
+ifeq ($(REPORT_TOP_STAGE),final)
+REPORT_DB_ste_trk   ?= $(BUILD)/ste_trk/$(or $(lastword $(ste_trk_ROUTE_STAGES)),final).odb
+REPORT_DEF_ste_trk  ?= $(BUILD)/ste_trk/final.def
+REPORT_SPEF_ste_trk ?= $(BUILD)/ste_trk/final.spef
+else
+REPORT_DB_ste_trk   ?= $(BUILD)/ste_trk/$(REPORT_TOP_STAGE).odb
+REPORT_DEF_ste_trk  ?= $(BUILD)/ste_trk/$(REPORT_TOP_STAGE).def
+REPORT_SPEF_ste_trk :=
+endif
+REPORT_VIEWS_ste_trk := $(TILE_VIEWS)/ste_tile_CORNER.lib
+
+REPORT_UTILIZATION_ste_tile := 53
+
+# $(1) level: the session's figures, then the verdicts of the whole report
+define level_report
+$(REPORT)/$(1)_clocks.txt: $(call read_stamp,$(REPORT_DB_$(1)) $(REPORT_SPEF_$(1)) \
+    $(subst CORNER,slow,$(REPORT_VIEWS_$(1))) $(subst CORNER,fast,$(REPORT_VIEWS_$(1))),report) \
+    $(call stamp,scripts/level_report.tcl $($(1)_SDC))
+	mkdir -p $(REPORT)/logs
+	LEVEL=$(1) STAGE=report RESULTS=$(REPORT) REPORT_OUT=$$@ \
+	REPORT_DB=$(REPORT_DB_$(1)) REPORT_SPEF="$(REPORT_SPEF_$(1))" \
+	BLOCK_VIEWS="$(REPORT_VIEWS_$(1))" \
+	SDC_FILES="$($(1)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
+	$$(call layout_stage,scripts/level_report.tcl,$(REPORT)/logs/$(1).log)
+
+level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)),report)
+	@python3 scripts/cell_mix.py --def $(REPORT_DEF_$(1)) > $(REPORT)/$(1)_cell_mix.txt; \
+	  status=$$$$?; \
+	  { cat $(REPORT)/$(1)_clocks.txt; echo; echo "Cell mix of $(REPORT_DEF_$(1))"; echo; \
+	    cat $(REPORT)/$(1)_cell_mix.txt; echo; } > $(REPORT)/$(1).rpt; \
+	  util=$$$$(awk '/^utilization/ {print $$$$2}' $(REPORT)/$(1)_clocks.txt); \
+	  if [ -z "$$$$util" ]; then echo "FAIL no utilization figure" >> $(REPORT)/$(1).rpt; status=1; \
+	  elif [ -n "$(REPORT_UTILIZATION_$(1))" ] && \
+	    ! awk -v u=$$$$util -v t=$(REPORT_UTILIZATION_$(1)) 'BEGIN {exit !(u - t <= 3 && t - u <= 3)}'; then \
+	    echo "FAIL utilization $$$$util% against $(REPORT_UTILIZATION_$(1))%" >> $(REPORT)/$(1).rpt; status=1; fi; \
+	  if [ $$$$status -eq 0 ]; then echo "LEVEL REPORT PASS $(1)" >> $(REPORT)/$(1).rpt; \
+	  else echo "LEVEL REPORT FAIL $(1)" >> $(REPORT)/$(1).rpt; fi; \
+	  cat $(REPORT)/$(1).rpt; exit $$$$status
+
+.PHONY: level-report-$(1)
+endef
+
+$(foreach level,ste_tile ste_trk,$(eval $(call level_report,$(level))))
+
+level-report: level-report-ste_tile level-report-ste_trk
