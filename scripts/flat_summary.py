@@ -4,8 +4,9 @@
 # ==============================================================================
 """Reads the report of every mode and corner of a flat timing run and prints
 the worst setup slack at the slow corner and the worst hold slack at the fast
-one by mode. Exits 1 on a missing report or figure, on a report whose verdict
-is not PASS, and on a negative slack at either corner."""
+one by mode, between registers, and the port paths' slack beside them. Exits 1
+on a missing report or figure, on a report whose verdict is not PASS, and on a
+negative slack between registers at either corner."""
 
 import argparse
 import pathlib
@@ -13,7 +14,8 @@ import re
 import sys
 
 CORNERS = ("slow", "fast")
-FIELDS = ("setup_slack", "hold_slack", "setup_tns", "hold_tns", "pulse_width", "verdict")
+FIELDS = ("setup_slack", "hold_slack", "port_setup", "port_hold", "setup_tns", "hold_tns", "pulse_width",
+          "verdict")
 FIGURE = re.compile(r"^(\w+)\s+(\S+)(?:\s+(\S+) from (\S+))?\s*$")
 
 
@@ -30,7 +32,7 @@ def read_report(path):
     missing = [field for field in FIELDS if field not in figures]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
-    for field in ("setup_slack", "hold_slack", "setup_tns", "hold_tns"):
+    for field in ("setup_slack", "hold_slack", "port_setup", "port_hold", "setup_tns", "hold_tns"):
         figures[field] = float(figures[field])
     return figures
 
@@ -73,12 +75,15 @@ def main():
 
     print(f"Flat timing of ste_trk with 8 x ste_tile, top stage {arguments.stage}, clocks {arguments.clocks}")
     print()
-    print(f"{'mode':<9} {'setup SS':>9} {'hold FF':>9} {'setup FF':>9} {'hold SS':>9}")
+    print("Between registers, judged; port paths, reported only:")
+    print(f"{'mode':<9} {'setup SS':>9} {'hold FF':>9} {'setup FF':>9} {'hold SS':>9}"
+          f" {'port setup SS':>14} {'port hold FF':>13}")
     for mode, reports in rows:
-        def figure(corner, field):
-            return f"{reports[corner][field]:9.1f}" if corner in reports else f"{'-':>9}"
+        def figure(corner, field, width=9):
+            return f"{reports[corner][field]:{width}.1f}" if corner in reports else f"{'-':>{width}}"
         print(f"{mode:<9} {figure('slow', 'setup_slack')} {figure('fast', 'hold_slack')} "
-              f"{figure('fast', 'setup_slack')} {figure('slow', 'hold_slack')}")
+              f"{figure('fast', 'setup_slack')} {figure('slow', 'hold_slack')}"
+              f" {figure('slow', 'port_setup', 14)} {figure('fast', 'port_hold', 13)}")
     print()
     print("Worst endpoints, setup at SS and hold at FF:")
     for mode, reports in rows:
@@ -87,7 +92,9 @@ def main():
         if "fast" in reports:
             print(f"  {mode:<9} hold   {reports['fast']['hold_slack_end']}")
     print()
-    print("Slack in ps. Paths: MODE_CORNER.rpt in the same folder.")
+    print("Slack in ps. Paths: MODE_CORNER.rpt in the same folder. Port budgets count from the")
+    print("mean clock arrival over the tiles' registers too, so port paths are judged by each")
+    print("level's sign-off run and not here.")
     if arguments.stage != "final":
         print("Estimate: the top is unrouted and its wires are estimated from placement.")
     if arguments.clocks != "propagated":

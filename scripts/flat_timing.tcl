@@ -161,20 +161,37 @@ if {[llength $faults]} {
 # Slack and worst paths
 # ------------------------------------------------------------------------------
 
-# Worst path end of one side as {slack endpoint startpoint}
-proc worst_end {side} {
-  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+# Worst path end of one side as {slack endpoint startpoint}, among the
+# paths between registers or among those from or to a port
+proc worst_end {side paths} {
+  if {$paths eq "registers"} {
+    set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 \
+      -from [all_registers] -to [all_registers]]
+  } else {
+    set ends [concat \
+      [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -from [all_inputs]] \
+      [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -to [all_outputs]]]
+    set ends [lsort -real -command {apply {{a b} {
+      expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $ends]
+  }
   if {![llength $ends]} {
-    stage_error "no timed path for $side"
+    stage_error "no timed path for $side between $paths"
   }
   set worst [lindex $ends 0]
   list [get_property $worst slack] [get_full_name [get_property $worst endpoint]] \
     [get_full_name [get_property $worst startpoint]]
 }
 
-lassign [worst_end max] setup_slack setup_end setup_start
-lassign [worst_end min] hold_slack hold_end hold_start
-foreach slack [list $setup_slack $hold_slack] {
+# The port budgets count from the mean clock arrival over every register of
+# the flat netlist, the tiles' included, where each level's own sign-off
+# counts from its own registers alone. Port paths are therefore reported
+# here but judged by the levels' sign-off runs; paths between registers,
+# those across the tile edges among them, are judged.
+lassign [worst_end max registers] setup_slack setup_end setup_start
+lassign [worst_end min registers] hold_slack hold_end hold_start
+lassign [worst_end max ports] port_setup_slack port_setup_end port_setup_start
+lassign [worst_end min ports] port_hold_slack port_hold_end port_hold_start
+foreach slack [list $setup_slack $hold_slack $port_setup_slack $port_hold_slack] {
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     stage_error "slack '$slack' is no timed figure"
   }
@@ -206,15 +223,21 @@ write_report $report.tmp {
   puts "unread_inputs  [expr {[llength $unread_inputs] ? $unread_inputs : "none"}]"
   puts [format "setup_slack    %.1f %s from %s" $setup_slack $setup_end $setup_start]
   puts [format "hold_slack     %.1f %s from %s" $hold_slack $hold_end $hold_start]
+  puts [format "port_setup     %.1f %s from %s" $port_setup_slack $port_setup_end $port_setup_start]
+  puts [format "port_hold      %.1f %s from %s" $port_hold_slack $port_hold_end $port_hold_start]
   puts [format "setup_tns      %.1f" [total_negative_slack -max]]
   puts [format "hold_tns       %.1f" [total_negative_slack -min]]
   puts "pulse_width    $pulse_width"
   puts "verdict        $verdict"
   puts ""
   puts $pulse_text
+  report_checks -path_delay max -group_path_count 10 -format end -from [all_registers] -to [all_registers]
+  report_checks -path_delay min -group_path_count 10 -format end -from [all_registers] -to [all_registers]
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    -from [all_registers] -to [all_registers]
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    -from [all_registers] -to [all_registers]
   report_checks -path_delay max -group_path_count 10 -format end
   report_checks -path_delay min -group_path_count 10 -format end
-  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
-  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
 file rename -force $report.tmp $report
