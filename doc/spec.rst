@@ -620,11 +620,32 @@ Kernel macros              16    2 of 14 cycles  10.3
 Position tables            4     rare            below 1
 ========================== ===== =============== ==============
 
-The logic power comes from the activity of the workload run and is added in
-the IR analysis. At about 1.9 W/mm2 over the tiles (estimate) the top meets
+The logic power comes from the activity of the workload run of each level's
+testbench, counted over a window that the run prints, as section 8.3 gives,
+and is added in the IR analysis. At about 1.9 W/mm2 over the tiles (estimate) the top meets
 1.9% only with wide, dense M8 and M9 straps, source points over each bump's pad
 footprint, and M7 straps kept over tiles 1 and 2 between the AXI wires. The
 top grid therefore gets an IR run from its first placement.
+
+8.3 Workload window
+-------------------
+
+The power and IR analyses of each level count activity only inside a window
+of its workload run, which the run prints as two figures in ns. The window is
+the stretch of normal operation with the most switching logic, since the
+macros are already counted at their peak estimates.
+
+In the tile the window is the second node's search, from its last read beat
+(``search_from_ns``) to its result (``search_to_ns``), 5,608 cycles in the
+tile workload run. Every lane of the SAD array and every region bank works in
+each cycle of it, and no load runs beside it. The first node is left out
+because its load starts from reset with the array idle.
+
+At the top the window runs from the first read request of the last tile's
+first load (``peak_from_ns``) to the first result write of a tracked node
+(``peak_to_ns``), 2,314 cycles in the top workload run. Seven tiles search
+while the eighth loads at the full AXI read rate, and then all eight search.
+Each tile counts at the power of its own level's window.
 
 9. Scan
 =======

@@ -59,3 +59,10 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
 
+
+# Peak workload: from the last tile's first load, with the seven others in
+# search, to the first result write; tiles count at their own run's power
+[power]
+workload = "test=workload"
+from_ns  = "peak_from_ns"
+to_ns    = "peak_to_ns"

@@ -494,6 +494,13 @@ module ste_trk_tb;
     parity = 0;
   endtask
 
+  // A volume of more nodes than the vectors hold repeats their seeds, node n
+  // taking the seed of node n mod TRK_NODES, and four more nodes past the count
+  // are checked to stay unwritten
+  function automatic int node_span(input int count);
+    return (count > TRK_NODES) ? count + 4 : TRK_NODES;
+  endfunction
+
   // Volume 1 tracks volume 0 to 1, volume 2 tracks 1 to 2
   task automatic start_volume(input int volume, input int count);
     logic [26:0] result_base;
@@ -504,8 +511,8 @@ module ste_trk_tb;
     end else begin
       configure(count, TRK_VOLUME1_BASE, TRK_VOLUME2_BASE, result_base);
     end
-    for (int node = 0; node < TRK_NODES; node++) begin
-      u_loads.seed_entry[node] = table_word[node][64 * parity +: 64];
+    for (int node = 0; node < node_span(count); node++) begin
+      u_loads.seed_entry[node] = table_word[node % TRK_NODES][64 * parity +: 64];
       u_memory.write_entry(32 * result_base + 8 * node, {48'hDEAD_BEEF_0BAD, 16'(node)});
     end
     u_loads.start_volume();
@@ -569,7 +576,7 @@ module ste_trk_tb;
     end
 
     for (int node = 0; node < count; node++) begin
-      expected = (volume == 1) ? results1[node] : results2[node];
+      expected = (volume == 1) ? results1[node % TRK_NODES] : results2[node % TRK_NODES];
       if (u_loads.read_error[node]) begin
         expected[49] = 1'b1;
       end
@@ -580,9 +587,11 @@ module ste_trk_tb;
       if (stored !== expected) begin
         fail($sformatf("volume %0d node %0d in memory %h, expected %h", volume, node, stored, expected));
       end
-      table_word[node][64 * (1 - parity) +: 64] = u_loads.result_entry[node];
+      if (node < TRK_NODES) begin
+        table_word[node][64 * (1 - parity) +: 64] = u_loads.result_entry[node];
+      end
     end
-    for (int node = count; node < TRK_NODES; node++) begin
+    for (int node = count; node < node_span(count); node++) begin
       stored = u_memory.read_entry(32 * result_base + 8 * node);
       if (stored !== {48'hDEAD_BEEF_0BAD, 16'(node)}) begin
         fail($sformatf("node %0d beyond the node count was written", node));
@@ -730,6 +739,43 @@ module ste_trk_tb;
     expect_seed_load_done();
   endtask
 
+  // Power window: from the first read request of the last tile to start its
+  // first load, while the seven others search, to the first result write of
+  // a tracked node (a node without a seed has its result written at once)
+  task automatic report_peak_window();
+    realtime first_load [8];
+    realtime peak_from;
+    realtime peak_to;
+
+    for (int tile = 0; tile < 8; tile++) begin
+      first_load[tile] = -1.0;
+    end
+    peak_to = -1.0;
+    for (int node = 0; node < TRK_NODES; node++) begin
+      if (u_loads.load_tile[node] >= 0 && first_load[u_loads.load_tile[node]] < 0.0) begin
+        first_load[u_loads.load_tile[node]] = u_loads.first_read[node];
+      end
+      if (u_loads.load_tile[node] >= 0 && u_loads.result_time[node] > 0.0
+          && (peak_to < 0.0 || u_loads.result_time[node] < peak_to)) begin
+        peak_to = u_loads.result_time[node];
+      end
+    end
+    peak_from = 0.0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (first_load[tile] > peak_from) begin
+        peak_from = first_load[tile];
+      end
+      if (first_load[tile] < 0.0) begin
+        fail($sformatf("tile %0d started no load, so the power window has no start", tile));
+      end
+    end
+    $display("FIGURE peak_from_ns %0d", $rtoi(peak_from));
+    $display("FIGURE peak_to_ns %0d", $rtoi(peak_to));
+    if (peak_to - peak_from < 1000.0 * core_period) begin
+      fail($sformatf("power window of %0.0f ns, under 1,000 cycles", peak_to - peak_from));
+    end
+  endtask
+
   task automatic test_workload();
     int worst_cycles;
     int volume_cycles;
@@ -757,14 +803,20 @@ module ste_trk_tb;
     $display("FIGURE tile_node_cycles %0d", tile_cycles);
     $display("FIGURE volume_cycles %0d", volume_cycles);
     $display("FIGURE max_outstanding_reads %0d", u_memory.max_outstanding);
+    report_peak_window();
     if (worst_cycles > NODE_BUDGET) begin
       fail($sformatf("node_cycles %0d above the budget of %0d", worst_cycles, NODE_BUDGET));
     end
-    bound = ((TRK_NODES + 7) / 8) * NODE_BUDGET + 7 * STAGGER;
+    // The volume ends with the last result write's response: 150 cycles of
+    // write latency and up to 50 of the result path
+    bound = ((TRK_NODES + 7) / 8) * NODE_BUDGET + 7 * STAGGER + 200;
     if (volume_cycles > bound) begin
       fail($sformatf("volume took %0d cycles, bound %0d", volume_cycles, bound));
     end
   endtask
+
+  localparam logic [26:0] QUEUE_SEED_BASE = 27'h0043300;
+  localparam int          QUEUE_NODES     = 17;
 
   task automatic test_jitter();
     u_memory.read_latency_min  = 100;
@@ -776,13 +828,56 @@ module ste_trk_tb;
     bring_up(TRK_NODES);
     run_volume(1, TRK_NODES);
 
-    // A slow memory makes each load outlast two start intervals, so two tiles
-    // wait at once and must be served in the order of their requests
+    // A slow memory makes each load outlast a start interval, so a tile waits
+    // for the read channel behind the one before it
     u_memory.read_latency_min = 600;
     u_memory.read_latency_max = 600;
     u_memory.ready_percent    = 100;
     u_memory.interleave       = 1'b0;
     run_volume(2, 4);
+
+    // A read address channel that takes about one request in 25 holds each
+    // load for about 4,000 cycles, so the tiles queue for it. Seventeen nodes,
+    // the last one repeating seed 0, give tiles 0 to 4 a second node, each
+    // asked for while higher tiles of the first round still wait, so a lower
+    // tile number must not be served first.
+    u_memory.read_latency_min = 150;
+    u_memory.read_latency_max = 150;
+    u_memory.ready_percent    = 4;
+    for (int node = 0; node < 20; node++) begin
+      u_memory.write_entry(32 * QUEUE_SEED_BASE + 8 * node, seed_beats[(node % TRK_NODES) / 4][64 * (node % 4) +: 64]);
+    end
+    seed_load_from(QUEUE_NODES, QUEUE_SEED_BASE);
+    expect_seed_load_done();
+    run_volume(1, QUEUE_NODES);
+    expect_queue_reached();
+  endtask
+
+  // Tile 4 must have finished its first node before the first load of tile 7
+  // started, or the run tests no queue out of tile order
+  task automatic expect_queue_reached();
+    int first_node [8];
+    int second_loads;
+
+    second_loads = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      first_node[tile] = -1;
+    end
+    for (int node = 0; node < QUEUE_NODES; node++) begin
+      if (u_loads.load_tile[node] >= 0) begin
+        if (first_node[u_loads.load_tile[node]] < 0) begin
+          first_node[u_loads.load_tile[node]] = node;
+        end else begin
+          second_loads = second_loads + 1;
+        end
+      end
+    end
+    if (first_node[4] < 0 || first_node[7] < 0 || second_loads < 5) begin
+      fail($sformatf("queue volume gave tile 4 node %0d, tile 7 node %0d and %0d second loads", first_node[4],
+                     first_node[7], second_loads));
+    end else if (u_loads.result_time[first_node[4]] >= u_loads.first_read[first_node[7]]) begin
+      fail("tile 7 started its first load before tile 4 finished its first node");
+    end
   endtask
 
   // Seeds, two volumes, then table 0 read back through a volume in which
@@ -1146,6 +1241,8 @@ module ste_trk_tb;
   task automatic test_errors();
     logic [26:0] kernel_beat;
     logic [26:0] region_beat;
+    logic [26:0] error_beat;
+    int          first_round;
 
     // A seed beat with an error leaves seeds_valid clear
     reset_both();
@@ -1176,6 +1273,22 @@ module ste_trk_tb;
     u_loads.error_beat[0] = kernel_beat;
     u_loads.error_beat[1] = region_beat;
     u_loads.error_count = 2;
+
+    // One more error beat in each of the other first-round loads, kernel and
+    // region in turn, so that every tile takes an error beat
+    first_round = 0;
+    for (int node = 0; node < TRK_NODES && first_round < 8; node++) begin
+      if (u_loads.dispatched[node]) begin
+        if (node != 0 && node != 4) begin
+          error_beat = (first_round % 2 == 0) ? u_loads.kernel_address(node, (5 * first_round) % 32, 1)
+                                              : u_loads.region_address(node, (37 * first_round) % 128, first_round % 4);
+          u_memory.set_read_error(error_beat);
+          u_loads.error_beat[u_loads.error_count] = error_beat;
+          u_loads.error_count = u_loads.error_count + 1;
+        end
+        first_round = first_round + 1;
+      end
+    end
     u_memory.set_write_error(32 * TRK_RESULT1_BASE + 8 * 2);
     start_volume(1, TRK_NODES);
     run_errors_end();
@@ -1195,6 +1308,11 @@ module ste_trk_tb;
     end
     if (!u_loads.read_error[0] || !u_loads.read_error[4]) begin
       fail("nodes 0 and 4 did not read their error beats");
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      if (u_loads.tile_errors[tile] == 0) begin
+        fail($sformatf("tile %0d read no error beat", tile));
+      end
     end
     note($sformatf("%0d nodes read an error beat, %0d write errors answered", flagged, u_memory.write_error_responses));
   endtask
@@ -1395,6 +1513,7 @@ module ste_trk_tb;
     case (test_name)
       "scan_power": time_limit = 60000.0;
       "seeds":      time_limit = 120000.0;
+      "jitter":     time_limit = 160000.0;
       default:      time_limit = 80000.0;
     endcase
     #(time_limit);

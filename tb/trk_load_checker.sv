@@ -52,6 +52,7 @@ module trk_load_checker (
   logic        loaded       [MAX_NODES];
   logic        read_error   [MAX_NODES];
   realtime     first_read   [MAX_NODES];
+  int          load_tile    [MAX_NODES];
   realtime     result_time  [MAX_NODES];
   int          writes       [MAX_NODES];
   logic [63:0] result_entry [MAX_NODES];
@@ -64,6 +65,7 @@ module trk_load_checker (
   int          region_beat  [TILES];
   int          tile_loads   [TILES];
   realtime     tile_first   [TILES];
+  int          tile_errors  [TILES];
 
   // Whole phase
   int          load_owner;
@@ -156,6 +158,7 @@ module trk_load_checker (
       tile_node[tile]  = -1;
       tile_loads[tile] = 0;
       tile_first[tile] = 0;
+      tile_errors[tile] = 0;
     end
     for (int node = 0; node < MAX_NODES; node++) begin
       started[node]    = 1'b0;
@@ -163,6 +166,7 @@ module trk_load_checker (
       read_error[node] = 1'b0;
       writes[node]     = 0;
       first_read[node] = 0;
+      load_tile[node]  = -1;
       result_time[node] = 0;
       result_entry[node] = '0;
     end
@@ -256,6 +260,7 @@ module trk_load_checker (
     end
     if (error_in(axi_araddr[31:5], axi_arlen + 1)) begin
       read_error[node] = 1'b1;
+      tile_errors[tile] = tile_errors[tile] + 1;
     end
 
     beat = beat + axi_arlen + 1;
@@ -299,6 +304,7 @@ module trk_load_checker (
     end
     started[node]    = 1'b1;
     first_read[node] = $realtime;
+    load_tile[node]  = tile;
     tile_node[tile]  = node;
     kernel_burst[tile] = 0;
     kernel_beat[tile]  = 0;
