@@ -734,8 +734,9 @@ enters run again if the run condition holds, with the 16-cycle tile reset.
 Starts are refused until a seed load has completed, because seeds_valid is 0.
 The ring registers, the power request, the bypass select, the tile ring
 segments and the position table contents keep their values. The tile segments
-read as 0 until tile_ready is set again (8.1). The beam pipeline is not
-affected.
+read as 0 until tile_ready is set again (8.1). In scan mode every clamp
+stays open (9.1), so neither the clamps nor the tile segments change there.
+The beam pipeline is not affected.
 
 10.2 Ring reset alone
 ---------------------
