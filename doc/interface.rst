@@ -735,7 +735,7 @@ Starts are refused until a seed load has completed, because seeds_valid is 0.
 The ring registers, the power request, the bypass select, the tile ring
 segments and the position table contents keep their values. The tile segments
 read as 0 until tile_ready is set again (8.1). In scan mode every clamp
-stays open (9.1), so neither the clamps nor the tile segments change there.
+stays open (9.1), so the tile segments are not forced to 0 there.
 The beam pipeline is not affected.
 
 10.2 Ring reset alone
