@@ -716,11 +716,10 @@ module ste_trk_tb;
       if ($isunknown({ring_out, pwr_req})) begin
         port_fail(3, "unknown value on ring_out or pwr_req");
       end
+      // The chains stitched in layout drive scan_out from their last flops in
+      // every mode, so only a known value is checked
       if ($isunknown(scan_out)) begin
         port_fail(4, "unknown value on scan_out");
-      end
-      if (scan_out !== '0) begin
-        port_fail(5, "scan_out is not 0");
       end
       if (rst_core_n === 1'b0 && {axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready} !== 5'b0) begin
         port_fail(6, "AXI handshake output high in core reset");
