@@ -15,3 +15,17 @@ proc build_clock_trees {max_skew max_sink_slew} {
 proc repair_hold_under_margin {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Trees on the named nets alone, with the same bounds; what drives these
+# nets, such as a trunk built by hand, stays as it stands
+proc build_clock_trees_on_nets {nets max_skew max_sink_slew} {
+  clock_tree_synthesis -clk_nets $nets -max_skew $max_skew -max_sink_slew $max_sink_slew
+}
+
+# Repairs buffer only for the limits that sign-off holds. The router's own
+# cures of nets that switching neighbours may disturb (resets, block inputs,
+# wires over hardened blocks) strung chains of buffers along the top's AXI
+# wires, which no limit asks for. The setting is kept in the database.
+proc leave_out_noise_cures {} {
+  set_signoff_parts -noise_cures 0
+}
