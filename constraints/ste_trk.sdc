@@ -89,7 +89,10 @@ if {$sdc_mode eq "trk_off"} {
 # Drivers, loads and derates
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Views for the level above leave the drivers out, since it times its own
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95

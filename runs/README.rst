@@ -41,3 +41,27 @@ The table lists the runs of the tile in the order in which they were made.
 Run 11 is the one that the whole sign-off judged, which read +53.4 ps of setup
 slack at SS and +3.9 ps of hold slack at FF, and 18 DRC markers of its deck.
 Run 12 is the committed flow.
+
+The next table lists the runs of the top in the same way. Its area includes
+the eight tiles, and every run from the clock tree on reads the tile's routed
+views.
+
+==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
+#   Stage reached   Change                         SS WNS  TNS     FF WNS    SS hold   FF hold   Overflow         DRC  Area um2  Record
+==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
+1   7_clock_tree    own clk_core trunk             -137.3  -8,201  not read  not read  not read  not routed       -    not read  Top to GDS, section 3.2
+2   7_clock_tree    no crosstalk cures in repair   -104.7  -6,018  +105.1    +33.2     +8.3      not routed       -    not read  Top to GDS, section 3.2
+3   7_clock_tree    port wires held from repair    +51.0   0       +192.2    +33.6     +7.4      not routed       -    214,930   Top to GDS, section 3.2
+4   8_global_route  tables at 15% from the middle  -       -       -         -         -         282,140 tracks   -    not read  Top to GDS, section 3.3
+5   8_global_route  tables centred on channels     -       -       -         -         -         20,524 tracks    -    not read  Top to GDS, section 3.3
+6   8_global_route  M6 straps off the tables       -0.7    -0.7    +237.0    +10.4     +1.6      2,519 and 1,896  -    not read  Top to GDS, section 3.3
+7   8_global_route  0.05 on horizontal layers      +12.7   0       +230.7    +10.5     +4.5      1,996 and 766    -    not read  Top to GDS, section 3.3
+8   8_global_route  0 on M6                        +3.6    0       +230.0    +15.5     +4.6      2 and 0          -    not read  Top to GDS, section 3.3
+9   11_final        0 on M2, M4 and M6             +45.8   0       +266.9    +18.4     +7.9      0 and 0          0    215,094   Top to GDS, section 4
+10  11_final        scan enable, shift removal     +34.7   0       +262.3    +11.1     +7.1      0 and 0          0    215,059   Top to GDS, section 3.5
+11  11_final        M8 and M9 nets by current      +30.6   0       +267.0    +17.7     +7.5      0 and 0          0    215,097   Top to GDS, section 2
+==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
+
+Runs 4 and 5 stopped at their first global route, so they have no timing.
+The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
+runs 10 and 11.

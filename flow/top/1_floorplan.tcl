@@ -46,8 +46,8 @@ dict for {tile inst} $tiles {
 # Position tables
 # ------------------------------------------------------------------------------
 
-# Two back-to-back pairs either side of the spine's middle, where the
-# dispatcher and the AXI manager stand; each table's pins face out of its pair
+# Two back-to-back pairs, each centred on a channel between tile columns;
+# each table's pins face out of its pair
 set tables [macros_of_master $block fakeram_256x128]
 if {[llength $tables] != 4} {
   stage_error "found [llength $tables] position tables, not 4"
@@ -57,13 +57,16 @@ lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
 set table_master [[lindex $tables 0] getMaster]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
-set spine_middle [expr {($spine_left + $spine_right) / 2}]
-set pair_offset [expr {$table_pair_offset * ($spine_right - $spine_left)}]
 set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
+set columns [dict get $geometry columns]
+set tile_width [dict get $geometry tile_width]
+set pair_middles [lmap channel $table_pair_channels {
+  expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}
+}]
 
 foreach {pair_middle west east} [list \
-    [expr {$spine_middle - $pair_offset}] [lindex $tables 0] [lindex $tables 1] \
-    [expr {$spine_middle + $pair_offset}] [lindex $tables 2] [lindex $tables 3]] {
+    [lindex $pair_middles 0] [lindex $tables 0] [lindex $tables 1] \
+    [lindex $pair_middles 1] [lindex $tables 2] [lindex $tables 3]] {
   set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
   place_macro_snapped $west $west_x $table_y R0
   place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
@@ -78,16 +81,35 @@ foreach table $tables {
 # Rows and taps
 # ------------------------------------------------------------------------------
 
-# Standard cells stand in the spine alone: every top cell stays on VDD, and
-# neither repair buffers nor any other cell can land over a tile or in a
-# channel, where only the top's M7 wires cross
+# Standard cells stand in the spine alone, but for the clk_core root rows
+# below: every top cell stays on VDD, and neither repair buffers nor any
+# other cell can land over a tile or in a channel, where only the top's M7
+# wires cross
 set spine_low [dbu $spine_bottom]
 set spine_high [dbu $spine_top]
+set root_low [dbu [expr {$spine_bottom - $clock_root_depth}]]
+set root_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box yMin] >= $root_low && [$box yMax] <= $spine_low} {
+    lappend root_rows [list [$row getName] [$row getSite] [$box yMin] [$row getOrient]]
+  }
   if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
     odb::dbRow_destroy $row
   }
+}
+
+# Clock root: short rows at the top of the middle channel, where clk_core
+# comes up from its south pin, for its root buffers alone
+set root_left [expr {[lindex $columns 1] + [dict get $geometry tile_width] + $clock_root_inset}]
+set root_right [expr {[lindex $columns 2] - $clock_root_inset}]
+foreach entry $root_rows {
+  lassign $entry name site y orient
+  set site_width [$site getWidth]
+  set core_left [dbu [lindex [dict get $geometry core] 0]]
+  set x [expr {$core_left + int(ceil(double([dbu $root_left] - $core_left) / $site_width)) * $site_width}]
+  set sites [expr {([dbu $root_right] - $x) / $site_width}]
+  odb::dbRow_create $block clock_root_$name $site $x $y $orient HORIZONTAL $sites $site_width
 }
 
 tapcell -distance $tap_distance \
@@ -156,8 +178,8 @@ foreach inst [$block getInsts] {
 }
 
 # Left edge of the free spot of the given width nearest to x in one row,
-# within limit of it, or "" where the row has none
-proc free_spot {row x width limit} {
+# within limit of it and between left and right, or "" where there is none
+proc free_spot {row x width limit left right} {
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
   set origin [lindex [$row getOrigin] 0]
@@ -178,7 +200,7 @@ proc free_spot {row x width limit} {
   set best ""
   foreach candidate $candidates {
     set distance [expr {abs($candidate - $x)}]
-    if {$distance > $limit || $candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+    if {$distance > $limit || $candidate < max([$box xMin], $left) || $candidate + $width > min([$box xMax], $right)} {
       continue
     }
     if {$best ne "" && $distance >= abs($best - $x)} {
@@ -252,7 +274,7 @@ dict for {tile inst} $tiles {
       if {$best ne "" && $row_distance >= $best_distance} {
         break
       }
-      set x [free_spot $row $wanted $width [dbu $clamp_pin_reach]]
+      set x [free_spot $row $wanted $width [dbu $clamp_pin_reach] [$tile_box xMin] [$tile_box xMax]]
       if {$x ne "" && ($best eq "" || abs($x - $wanted) + $row_distance < $best_distance)} {
         set best [list $row $row_low $x]
         set best_distance [expr {abs($x - $wanted) + $row_distance}]
@@ -297,6 +319,9 @@ fence beam_first [list $spine_left $middle_bottom [expr {$spine_left + $beam_str
   $beam_first
 fence beam_second [list [expr {$spine_right - $beam_strip_width}] $middle_bottom $spine_right $middle_top] \
   $beam_second
+
+# The clock tree stage puts the clk_core root buffers into this fence
+fence clock_root [list $root_left [expr {$spine_bottom - $clock_root_depth}] $root_right $spine_bottom] {}
 
 check_macros $block {R0 MX MY}
 

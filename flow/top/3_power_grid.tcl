@@ -58,13 +58,13 @@ foreach layer {m5 m6 m7} {
     -spacing [expr {$pitch / 2 - $width}] -offset [set ${layer}_strap_offset] -nets {VDD VSS}
 }
 
-# M8 and M9 in turn VSS, VDD and VDD_TRK. Over the spine the VDD_TRK straps
-# join the tile columns to each other; on M9 they also join the north and
-# south rows, and VSS runs unbroken over the whole die.
-set top_strap_pitch [expr {3 * ($top_strap_width + $top_strap_spacing)}]
+# M8 and M9 in the order of top_strap_nets. Over the spine the VDD_TRK
+# straps join the tile columns to each other; on M9 they also join the north
+# and south rows, and VSS runs unbroken over the whole die.
+set top_strap_pitch [expr {[llength $top_strap_nets] * ($top_strap_width + $top_strap_spacing)}]
 foreach layer {M8 M9} {
   add_pdn_stripe -grid spine -layer $layer -width $top_strap_width -pitch $top_strap_pitch \
-    -spacing $top_strap_spacing -offset $top_strap_offset -nets {VSS VDD VDD_TRK}
+    -spacing $top_strap_spacing -offset $top_strap_offset -nets $top_strap_nets
 }
 
 add_pdn_connect -grid spine -layers {M1 M2}
@@ -98,7 +98,25 @@ add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 define_pdn_grid -name tables -macro -cells fakeram_256x128 -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid tables -layers {M4 M5}
 
+# Over the tables M6 is the only layer along the spine, and every net that
+# passes a table pair runs on it. The spine's M6 straps are kept out of each
+# table but for a band across its middle, which joins the M5 straps over the
+# table to the grid above.
+set m6 [[ord::get_db_tech] findLayer M6]
+set obstructions {}
+foreach table [macros_of_master $block fakeram_256x128] {
+  set box [$table getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set half_band [dbu [expr {$table_m6_band / 2}]]
+  lappend obstructions [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [expr {$middle - $half_band}]]
+  lappend obstructions [odb::dbObstruction_create $block $m6 [$box xMin] [expr {$middle + $half_band}] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach net {VDD VDD_TRK VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $reports/grid_$net.rpt

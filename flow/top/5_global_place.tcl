@@ -8,9 +8,12 @@ source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 
+source tools/layout_hooks.tcl
+
 load_stage
 
 set block [ord::get_db_block]
+leave_out_noise_cures
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_max_fanout $max_fanout [current_design]
 
@@ -51,6 +54,16 @@ foreach bterm [$block getBTerms] {
     break
   }
 }
+# The wires between the ports and their buffers cross the tiles on M7, where
+# no buffer may stand. Left to repair they got strings of buffers heaped at
+# the spine's edge, so each stays as it is, port and buffer alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 

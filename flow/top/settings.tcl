@@ -18,9 +18,11 @@ set die_aspect_range   {1.6 1.9}
 set x_grid              0.432
 set y_grid              0.270
 
-# Position table pairs, left and right of the spine's middle by this share
-# of the spine's width, with a hard keep-out around each table
-set table_pair_offset   0.15
+# Position table pairs, each centred on a channel between tile columns, with
+# a hard keep-out around each table. A table takes the spine's height on M1
+# to M4, and the channels carry the least traffic along the spine and have
+# no tile pins beside them.
+set table_pair_channels {1 3}
 set macro_halo          2.0
 # Strip along each table's pins that placement leaves for hold buffers
 set table_pin_strip     5.4
@@ -37,6 +39,11 @@ set clamp_cell         AND2x2_ASAP7_75t_R
 set clamp_pin_reach    30.0
 
 set tap_distance       25.0
+
+# Short rows at the top of the middle channel for the clk_core root buffers,
+# kept clear of the tiles' grid halo
+set clock_root_depth    2.16
+set clock_root_inset    2.0
 
 # ------------------------------------------------------------------------------
 # Layers and pins
@@ -78,6 +85,11 @@ set m7_strap_offset     1.000
 set top_strap_width     1.6
 set top_strap_spacing   1.0
 set top_strap_offset    1.0
+# Order of the nets across M8 and M9. The tiles draw about 590 mW at the peak
+# workload and the top's own cells about 35 mW, so VDD_TRK and VSS take two
+# straps in five each. With VSS, VDD and VDD_TRK in turn, an estimate on the
+# routed top put the worst VDD_TRK drop at 2.0% of the 1.9% limit.
+set top_strap_nets      {VSS VDD_TRK VSS VDD_TRK VDD}
 
 # M7 straps over every tile, counted from the tile's lower left corner; the
 # AXI pins over tiles 1 and 2 take the tracks between them
@@ -86,6 +98,9 @@ set tile_strap_pitch   10.8
 set tile_strap_offset   1.000
 set tile_strap_keepout  0.100
 set tile_grid_halo      1.0
+
+# M6 straps cross each position table only in a band of this height
+set table_m6_band      10.8
 
 # Cut pitches that keep the vias of wide straps apart as the rules ask
 set m6_m7_cut_pitch     0.078
@@ -119,6 +134,70 @@ set port_buffer         BUFx3_ASAP7_75t_SL
 set max_fanout          24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin        20
+
+# ------------------------------------------------------------------------------
+# Clock trees and timing repair
+# ------------------------------------------------------------------------------
+
+# Stages from the clock tree on time both corners of the specification
+set timing_corners      {slow fast}
+# Tree estimates take M5's values, not the platform's clock wire figure
+set clock_wire_layer    M5
+# clk_core trunk: the root buffer in the middle channel, a branch buffer
+# midway to each pair of tile columns, a tap buffer on the spine's middle
+# line at each column's clock pins, and a root for the register tree
+set trunk_root_buffer   BUFx16f_ASAP7_75t_L
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set tap_buffer          BUFx12f_ASAP7_75t_L
+set register_root_buffer BUFx12f_ASAP7_75t_L
+# Delay cells ahead of the register root or the branch buffers, so that the
+# spine's registers see the clock when the tiles' registers do
+set delay_buffer        BUFx4_ASAP7_75t_L
+# Limits on the trees, in ps: skew over the registers of each tree, slew at
+# the register pins, the balance of the spine's mean arrival against the
+# tiles' registers at the slow corner
+set clock_max_skew      40
+set clock_max_slew      50
+set tile_balance_limit  30
+set tile_balance_tolerance 15
+# Position table clock pins stay within this many ps of the registers' mean
+set table_clock_pin     clk
+set table_clock_limit   40
+# Hold repair aims this far past the hold checks, in ps
+set hold_margin         6
+# Ports that case analysis holds in every mode, whose nets still switch
+set held_ports          {scan_en scan_mode}
+# Delay cell ahead of a reset pin whose removal check misses
+set removal_delay_cell  BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Every net that passes a position table pair runs on M6 over the
+# tables or in the narrow strips beside them. At 0.1 on every layer about
+# 1,900 gcell edges there stayed one track over, and 770 with 0.05 on the
+# horizontal layers, all over the western pair. With none on M6 two edges
+# stayed over at the corner of tile 5 below that pair, and the horizontal
+# layers keep none.
+set layer_adjustments   {M2 0.0 M3 0.1 M4 0.0 M5 0.1 M6 0.0 M7 0.1}
+set congestion_rounds   50
+# Detailed routing stops after this many passes, and the nets of what is
+# left are routed again from scratch in up to this many rounds
+set route_passes        16
+set reroute_rounds      2
+set eco_rounds          2
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set report_corners      {slow typical fast}
+set filler_cells        {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
+                         DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
+                         FILLERxp5_ASAP7_75t_*}
+set clock_slew_limit    60
 
 # ------------------------------------------------------------------------------
 # Geometry from the tile's abstract

@@ -1,0 +1,108 @@
+# ==============================================================================
+# 10_eco.tcl : repair on extracted wires of the routed top
+# ==============================================================================
+# A round runs only where the extracted wires leave a setup, slew or
+# capacitance violation or hold under the margin: repairs, legal placement of
+# the changed cells, and routes of the touched nets alone.
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/common/routing.tcl
+source flow/top/corners.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/repair.tcl
+source tools/layout_hooks.tcl
+
+load_top_stage_at_corners $timing_corners $clock_wire_layer
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# The limits count with the held ports switching, as sign-off counts them
+proc eco_needed {corners hold_margin} {
+  foreach corner $corners {
+    if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < $hold_margin} {
+      return 1
+    }
+  }
+  foreach port $::held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  read_constraints_on_tree $::clock_wire_layer
+  return [regexp {VIOLATED} $limits]
+}
+
+extract_wires $results/10_eco_before.spef
+set ::extracted 1
+report_corner_slacks $timing_corners
+
+for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_margin]} {incr round} {
+  puts "ECO round $round"
+  global_route -start_incremental
+  repair_design
+  repair_design_with_held_ports $held_ports $clock_wire_layer
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold_under_margin $hold_margin
+  join_fences $block
+  detailed_placement
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -droute_end_iter $route_passes \
+    -output_drc $reports/10_eco_drc.rpt
+  puts "Router violations left: [count_route_violations $reports/10_eco_drc.rpt]"
+
+  extract_wires $results/10_eco_round.spef
+  report_corner_slacks $timing_corners
+}
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# Hold and removal of the shift mode on the extracted wires; reset ports are
+# timed inputs in this mode. This comes last, since constraints read on top
+# of others keep the shift mode's port delays.
+read_shift_constraints $clock_wire_layer
+report_corner_slacks $timing_corners
+set shift_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners {sta::worst_slack -min -scene $corner}]]
+if {$shift_hold < $hold_margin || [llength [removal_misses $hold_margin]]} {
+  puts "Shift mode round"
+  global_route -start_incremental
+  repair_hold_under_margin $hold_margin
+  repair_removal $hold_margin $removal_delay_cell 3
+  join_fences $block
+  detailed_placement
+  global_route -end_incremental
+
+  detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -droute_end_iter $route_passes \
+    -output_drc $reports/10_eco_shift_drc.rpt
+  puts "Router violations left: [count_route_violations $reports/10_eco_shift_drc.rpt]"
+
+  extract_wires $results/10_eco_shift.spef
+  report_corner_slacks $timing_corners
+  set pins [removal_misses 0]
+  if {[llength $pins]} {
+    puts "Removal still missed in shift mode at [llength $pins] pins"
+  }
+}
+
+global_connect
+check_supplies $block
+check_over_tiles $block [tile_instances $block]
+
+save_stage

@@ -1,0 +1,67 @@
+# ==============================================================================
+# 8_global_route.tcl : global routes and repair on their wires
+# ==============================================================================
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/floorplan.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/top/corners.tcl
+source flow/top/clock_trunk.tcl
+source flow/top/repair.tcl
+source tools/layout_hooks.tcl
+
+load_top_stage_at_corners $timing_corners $clock_wire_layer
+
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# Gcells crowded during the route go to a report; an overflow left at the
+# end of either route fails the stage in its log check
+global_route -congestion_report_file $reports/8_congestion.rpt -congestion_iterations $congestion_rounds -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on the routes' wires
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set ::global_routed 1
+report_corner_slacks $timing_corners
+
+repair_design
+repair_design_with_held_ports $held_ports $clock_wire_layer
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_under_margin $hold_margin
+join_fences $block
+detailed_placement
+
+# The repaired placement is routed anew, which leaves no overflow that an
+# incremental route would carry
+global_route -congestion_report_file $reports/8_congestion_repaired.rpt -congestion_iterations $congestion_rounds -verbose
+
+check_placement -verbose
+global_connect
+check_supplies $block
+check_over_tiles $block [tile_instances $block]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+write_report $reports/8_global_route_timing.rpt {
+  report_corner_slacks $timing_corners
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
+
+save_stage
