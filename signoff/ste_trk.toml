@@ -61,8 +61,9 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow a
 
 
 # Peak workload: from the last tile's first load, with the seven others in
-# search, to the first result write; tiles count at their own run's power
+# search, to the first result write; tiles count at their own run's power.
+# The ring clock runs at its signed-off period here, as the power check needs.
 [power]
-workload = "test=workload"
+workload = "test=workload +ring_period_ns=20"
 from_ns  = "peak_from_ns"
 to_ns    = "peak_to_ns"

@@ -46,8 +46,9 @@ module ste_trk_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  // clk_ring runs at its true 20 ns in scan_power only. The other runs use
-  // 4.3 ns, still asynchronous and at a non-integer ratio to clk_core, because
+  // clk_ring runs at its true 20 ns in scan_power and, by +ring_period_ns, in
+  // the power analysis's workload run. The other runs use 4.3 ns, still
+  // asynchronous and at a non-integer ratio to clk_core, because
   // each ring access shifts up to 437 bits and would otherwise take most of
   // the simulated time while the core waits.
   real   core_period;
@@ -1515,6 +1516,10 @@ module ste_trk_tb;
       "jitter":     time_limit = 160000.0;
       default:      time_limit = 80000.0;
     endcase
+    // Ring accesses take most of a run at the true ring period (power runs)
+    if (test_name != "scan_power" && ring_period > 4.3) begin
+      time_limit = time_limit * ring_period / 4.3;
+    end
     #(time_limit);
     fail($sformatf("watchdog after %0.0f ns", time_limit));
     finish_run();
