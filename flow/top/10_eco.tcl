@@ -17,6 +17,7 @@ source flow/top/repair.tcl
 source tools/layout_hooks.tcl
 
 load_top_stage_at_corners $timing_corners $clock_wire_layer
+add_tile_hold_uncertainty $tile_hold_uncertainty
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
@@ -38,6 +39,7 @@ proc eco_needed {corners hold_margin} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
   }
   read_constraints_on_tree $::clock_wire_layer
+  add_tile_hold_uncertainty $::tile_hold_uncertainty
   return [regexp {VIOLATED} $limits]
 }
 
@@ -75,6 +77,7 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_ma
 # timed inputs in this mode. This comes last, since constraints read on top
 # of others keep the shift mode's port delays.
 read_shift_constraints $clock_wire_layer
+add_tile_hold_uncertainty $tile_hold_uncertainty
 report_corner_slacks $timing_corners
 set shift_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners {sta::worst_slack -min -scene $corner}]]
 if {$shift_hold < $hold_margin || [llength [removal_misses $hold_margin]]} {

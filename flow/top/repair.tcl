@@ -87,3 +87,12 @@ proc read_shift_constraints {clock_layer} {
   set ::env(SIGNOFF_MODE) shift
   read_constraints_on_tree $clock_layer
 }
+
+# The tiles' views read hold at their inputs up to about 20 ps better than
+# flat timing does, where each tile is its netlist with its wires (tile 1's
+# loader data at FF, -12.9 ps flat against +7 ps with the views). The routed
+# repair therefore takes more hold uncertainty on the tiles' clock pins; the
+# sign-off constraints stay as they are.
+proc add_tile_hold_uncertainty {uncertainty} {
+  set_clock_uncertainty -hold $uncertainty [get_pins u_tile*/clk_core]
+}

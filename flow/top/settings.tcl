@@ -165,6 +165,10 @@ set table_clock_pin     clk
 set table_clock_limit   40
 # Hold repair aims this far past the hold checks, in ps
 set hold_margin         6
+# Hold uncertainty at the tiles' clock pins in the routed repair, in ps: the
+# clock's 8 and 25 more, by which the tiles' views read hold at their inputs
+# better than flat timing of the top with the tiles' netlists and wires
+set tile_hold_uncertainty 33
 # Ports that case analysis holds in every mode, whose nets still switch
 set held_ports          {scan_en scan_mode}
 # Delay cell ahead of a reset pin whose removal check misses
