@@ -380,6 +380,20 @@ last column names the run meant to cover each case, not its result.
        volume started from. No RTL change.
      - reset_core
 
+   * - T21
+     - With the position table pairs at 15% of the spine's width either side of
+       its middle, each table blocks M1 to M4 over 84 of the spine's 92 um and
+       the pairs face the pin edges of tiles 1, 2, 5 and 6, where the most nets
+       run along the spine. The top's first global route was 282,140 tracks
+       over, all horizontal and at the two pairs.
+     - serious
+     - Changed. Each pair is centred on the channel between columns 0 and 1
+       or 2 and 3, the spine's M6 straps cross a table only in a band across
+       its middle, and M2, M4 and M6 keep no global routing reserve. Global
+       routing ends with no edge over. The specification's floorplan section
+       moves the tables accordingly.
+     - top layout run record, section on the position tables
+
 The cases tried on each change that held are listed in the next table.
 
 .. list-table::

@@ -511,11 +511,15 @@ The regions of the spine and the pin edges are listed in the next table.
 Region                       Contents
 ============================ ======================================================
 Spine, west third            Beam input ports, first beam register, read-data
-                             fan-out to tiles 0, 1, 4 and 5
-Spine, centre                AXI manager, dispatcher, position tables, ring top
-                             segment, power sequencer, clk_core root
+                             fan-out to tiles 0, 1, 4 and 5, one pair of
+                             position tables centred on the channel between
+                             columns 0 and 1
+Spine, centre                AXI manager, dispatcher, ring top segment, power
+                             sequencer, clk_core trunk from the middle channel
 Spine, east third            Second beam register, beam output ports, read-data
-                             fan-out to tiles 2, 3, 6 and 7
+                             fan-out to tiles 2, 3, 6 and 7, the other pair of
+                             position tables centred on the channel between
+                             columns 2 and 3
 Along each tile edge         That tile's clamp gates, clock gate and pin buffers
 North edge                   AXI pins (666), centred over tiles 1 and 2, routed
                              straight south on M7
@@ -523,7 +527,13 @@ West and east edges          Beam pins (528 each), within the spine's band
 South edge                   Ring, power, scan, clock and reset pins (221)
 ============================ ======================================================
 
-Top nets cross tiles only on M7 and are never buffered over a tile. The
+A position table blocks M1 to M4 over 84 um of the spine's 92 um, so nets
+along the spine pass a pair on M5 and M6 or in the strips beside it. The pairs
+stand at the channels, where fewer nets run along the spine than at the tiles'
+pin edges, and the spine's M6 straps cross each table only in a band across
+its middle. With the pairs in the spine's centre global routing overflowed
+(design review, case T21). Top nets cross tiles only on M7 and are never
+buffered over a tile. The
 south-edge pins reach the spine on M7 across the south row, unbuffered, except
 clk_core, which runs in the middle channel between tiles 5 and 6.
 
@@ -622,10 +632,12 @@ Position tables            4     rare            below 1
 
 The logic power comes from the activity of the workload run of each level's
 testbench, counted over a window that the run prints, as section 8.3 gives,
-and is added in the IR analysis. At about 1.9 W/mm2 over the tiles (estimate) the top meets
-1.9% only with wide, dense M8 and M9 straps, source points over each bump's pad
-footprint, and M7 straps kept over tiles 1 and 2 between the AXI wires. The
-top grid therefore gets an IR run from its first placement.
+and is added in the IR analysis. At about 1.9 W/mm2 over the tiles (estimate)
+the top meets 1.9% only with wide, dense M8 and M9 straps, source points over
+each bump's pad footprint, and M7 straps kept over tiles 1 and 2 between the
+AXI wires. The tiles draw about 590 mW of the top's 630 mW, so the M8 and M9
+straps repeat in the order VSS, VDD_TRK, VSS, VDD_TRK, VDD, which gives the
+tile rails two straps in five.
 
 8.3 Workload window
 -------------------
