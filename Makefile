@@ -160,4 +160,13 @@ top: place-ste_trk
 ci:
 	scripts/ci.sh
 
-.PHONY: ci
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+# Both levels to GDS and views, the whole sign-off run of each and the own
+# checks on the routed netlists; outside CI, as it takes about an hour
+signoff:
+	scripts/signoff.sh
+
+.PHONY: ci signoff

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh : both levels to GDS, sign-off runs and own checks
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+LOGS=build/signoff_steps
+mkdir -p "$LOGS"
+passed=0
+failed=0
+failures=()
+
+# One step: name, then the command; its log goes to build/signoff_steps/NAME.log
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "$LOGS/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    tail -15 "$LOGS/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Layout of both levels, the tile's views first
+step tile_gds make THREADS="$THREADS" gds-ste_tile
+step tile_views make THREADS="$THREADS" views-ste_tile
+step tile_equivalence make THREADS="$THREADS" equivalence-ste_tile
+step top_gds make THREADS="$THREADS" gds-ste_trk
+step top_views make THREADS="$THREADS" views-ste_trk
+step top_equivalence make THREADS="$THREADS" equivalence-ste_trk
+
+# Whole sign-off of each level, one at a time
+step signoff_tile signoff run signoff/ste_tile.toml -j "$THREADS" --out build/signoff/ste_tile
+step signoff_top signoff run signoff/ste_trk.toml -j "$THREADS" --out build/signoff/ste_trk
+
+# Own checks on the routed netlists
+step scan_tile make THREADS="$THREADS" scan-ste_tile
+step scan_top make THREADS="$THREADS" scan-ste_trk
+step xprop_tile make THREADS="$THREADS" xprop-ste_tile
+step xprop_top make THREADS="$THREADS" xprop-ste_trk
+step clamp_top make THREADS="$THREADS" clamp-ste_trk
+step upf_top make THREADS="$THREADS" upf-ste_trk
+step flat_timing make THREADS="$THREADS" timing-flat
+step level_report make THREADS="$THREADS" level-report
+
+for name in signoff_tile signoff_top; do
+  verdict=$(grep -h "^SIGNOFF" "$LOGS/$name.log" 2>/dev/null | tail -1)
+  echo "$name: ${verdict:-no verdict}"
+done
+if ((failed)); then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))
