@@ -1,0 +1,84 @@
+.. ============================================================================
+.. signoff.rst : whole sign-off runs of both levels
+.. ============================================================================
+
+================
+Sign-off runs
+================
+
+1. Runs
+=======
+
+Each whole run of the sign-off command on a routed level is listed below,
+with the commit of its layout and the checks that did not pass. The command
+ran every check of its configuration in every mode (func and shift at the
+tile, func, trk_off and shift at the top).
+
+===  ========  ========  ==========================================  ==============================
+#    Level     Layout    Checks not passed                           Verdict
+===  ========  ========  ==========================================  ==============================
+1    ste_tile  fa034d9   drc (M4.S.2), sdc (trk_off entry)           OPEN, both items pending
+2    ste_trk   1d299e1   structure, crossings, ir, drc, record;      FAIL
+                         levels open
+===  ========  ========  ==========================================  ==============================
+
+2. Tile, run 1
+==============
+
+The run was made with ``--record`` and wrote the figures of
+``runs/signoff.csv``. Every check passed but the two pending items. The lines
+below are from its log.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+            note: activity is counted from 7286 to 12894 ns of the run's 65046.5
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    OPEN  sdc          22 of 23 items passed
+    OPEN  drc          3 of 4 items passed
+    figures: ... power_mw=74.045 period_ns=1 setup_slack_ns=0.061273 hold_slack_ns=0.005759
+    SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc, sdc
+
+3. Top, run 2
+=============
+
+The first whole run of the routed top passed slack (setup +62.1 ps, hold
++7.2 ps over every mode and corner), electrical, clocks (skew 23.0 ps,
+insertion 423 ps), power (632.0 mW, of which 603.6 mW in the eight tiles and
+four tables), lvs, gatesim, equiv, routing, bench, coverage and mutants. The
+lines below are from its log.
+
+::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 34 constant outputs not listed under [[allow]] ...
+            fail unread_input: 4 unread inputs not listed under [[allow]] ...
+    FAIL  crossings    2 of 4 items passed
+            fail unlisted/func: 9115 crossings with no [[crossing]] entry ...
+    FAIL  ir           1 of 3 items passed
+            fail drop/VDD_TRK: 3.2463 % (at most 1.9), 22.7 mV at u_tile4 (85.104, 84.693)
+            fail drop/VSS: 3.0116 % (at most 1.9), 21.1 mV at u_tile1 (256.608, 336.933)
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.S.2: 804 of 'Min. horizontal spacing between M4 : 40nm' ...
+            note: the deck ran on 594 of the die's 2967 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL ste_trk (not signed off): 24 passed; failed: structure, crossings, ir, drc, record; open: levels
+
+What followed from each miss:
+
+- structure and crossings: the configuration now lists the AXI outputs that
+  the interface fixes, the unread write response ID and every crossing with
+  its scheme (commit 1bfe11d). An ``--only structure,crossings`` run on the
+  same layout then passed both. The core reset's asynchronous assertion is
+  listed as scheme other, which the command prints as not verified.
+- drc: all 804 markers lie between a kit SRAM pin and a supply bar of the same
+  macro's LEF, 24 nm apart, at the position tables and inside the tiles. The
+  item is pending.
+- ir: the drop at the tiles is above the top's share of 1.9%. The grid is the
+  next work.
+- record: the run was not made with ``--record``.
+- levels: the tile's own run is OPEN on its pending items, which leaves the
+  top open.
