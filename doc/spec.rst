@@ -743,3 +743,12 @@ number of cycles from a node's first read request to its result. The run also
 checks that the volume ends within the bound of 5.2. The specification's
 target is node_cycles at most 6,500. The tile has a testbench of its own for
 its sign-off.
+
+12. RTL freeze
+==============
+
+The RTL of both levels (``rtl/`` and ``upf/``) is frozen at commit fa690c7,
+the last commit that changed it. The first full pass of both levels to GDS and
+their whole sign-off runs called for no RTL change. A later change to the RTL
+needs a reason from a report, a review case or a failing test, named in its
+commit.

@@ -10,44 +10,73 @@ voxel. The always-on top holds the dispatcher, the position tables, a 256-bit
 AXI4 manager, the register ring, the power sequencer, the tile clamps and the
 two-stage beam-bus pipeline. The block is built in ASAP7 for 1.0 GHz.
 
-![Placed top](doc/pictures/ste_trk_placed.png)
+![Routed top](doc/pictures/ste_trk.png)
 
-The picture shows the placed top: eight tiles in two rows of four, the south
-row mirrored, with the spine between them.
+The picture shows the routed top: eight tiles in two rows of four, the south
+row mirrored, with the spine between them, the AXI wires coming down over
+tiles 1 and 2 and the position tables at the channels.
 
 ## Status
 
-The design is **not signed off**. RTL, reference model, testbenches,
-constraints and the flow through placement are in place at both levels. The
-tile is routed to GDS, and its whole sign-off run is open only on the items in
-`signoff/pending` (a locked clock entry that names the top's trk_off mode, and
-M4 spacing at the kit SRAM's own pins). The top's clock tree, routing, GDS and
-sign-off are not yet run, and the top's mutant check catches 24 of 30 against
-26. The figures below come from commit 1fca547 and later, as each run names.
+The design is **not signed off**. Both levels are routed to GDS with their
+hand-off views, and each has a whole sign-off run on record
+([runs/signoff.rst](runs/signoff.rst)).
+
+- `ste_tile`: SIGNOFF OPEN, only on the items in `signoff/pending` (a locked
+  clock entry that names the top's trk_off mode, and M4 spacing at the kit
+  SRAM's own pins).
+- `ste_trk`: SIGNOFF FAIL in its first whole run. Its structure and crossings
+  misses were configuration, fixed since and passing in `--only` runs. Still
+  failing: the static IR drop at the tiles (VDD_TRK 3.25% and VSS 3.01%
+  against 1.9%). Pending: M4 spacing at the kit SRAM pins. The top stays open
+  while the tile is open.
+
+The RTL is frozen at commit fa690c7 (specification, section 12). The figures
+below come from commits fa034d9 (tile) and 1d299e1 (top layout) and later, as
+each run names.
 
 The table below gives the specification's targets against the measured
-figures. Each figure names the run that made it.
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per node, load included | at most 6,500 | 6,346 (top bench), 6,356 (tile bench) | `signoff run --only bench`, both levels |
-| Tile cells at synthesis | about 26,000 | 22,374 at 64 lanes | `make synth-ste_tile` |
-| Top cells at synthesis | about 14,000 | 17,498 (888 of them clamp gates) | `make synth-ste_trk` |
-| All cells at synthesis | about 222,000 | 196,490 | 8 x tile + top |
-| Tile utilization | 53% | 52.4% | `make check-ste_tile` |
-| Tile outline | near square | 159.84 x 159.84 um | `make place-ste_tile` |
-| Die outline | 1.6:1 to 1.9:1 | 684.72 x 422.01 um, 1.62:1 | `make place-ste_trk` |
+| All cells at synthesis | about 222,000 | 196,418 (8 x 22,374 + 17,597) | top sign-off run 2, all_levels_cells |
+| Tile cells at synthesis | about 26,000 | 22,374 at 64 lanes | tile sign-off run 1 |
+| Top cells | about 14,000 at synthesis, 19,000 routed | 17,597 at synthesis, 40,494 routed | top sign-off run 2 |
+| Tile outline and utilization | near square, 53% | 159.84 x 159.84 um, 53.7% routed | `make level-report` |
+| Die outline | 1.6:1 to 1.9:1 | 684.72 x 422.01 um (0.289 mm2), 1.62:1 | top sign-off run 2 |
 | Channels | at most 12 um | 11.66 um | `make place-ste_trk` |
-| Setup at SS, routed tile | met at 1.0 GHz | +61 ps (SS), hold +5.8 ps (FF) | `signoff run signoff/ste_tile.toml --record` |
-| Tile static IR drop | at most 0.5% | 0.45% (3.2 mV) | same run, macros at the peak estimates |
-| Tile clock skew | | 20.5 ps | same run |
-| Setup at SS, placed top | met at 1.0 GHz, every mode | +82.5 ps in func and trk_off, met in shift | `make timing-ste_trk` |
-| SLVT share | at most 25% per level | tile 3.8%, top 9.3% (placed) | `scripts/cell_mix.py` |
+| Setup at SS, every mode | met at 1.0 GHz | tile +61.3 ps, top +62.1 ps | tile run 1, top run 2 |
+| Hold, every corner and mode | met | tile +5.8 ps, top +7.2 ps | tile run 1, top run 2 |
+| Flat timing, top with 8 tiles | met at SS and FF, every mode | setup +30.6 ps, hold +3.3 ps | `make timing-flat` at 1d299e1 |
+| Clock skew | | tile 20.5 ps, top 23.0 ps (insertion 423 ps) | tile run 1, top run 2 |
+| Power at the peak workload | | tile 74.0 mW, top 632.0 mW | tile run 1, top run 2 |
+| Tile static IR drop | at most 0.5% | 0.455% | tile run 1 |
+| Top static IR drop | at most 1.9% | 3.25% VDD_TRK, 3.01% VSS: **failing** | top run 2 |
+| SLVT share | at most 25% per level | tile 2.9%, top 21.4% of cells | `make level-report` |
 | Scan chains | at most 800 flops | tile 573, top 636 | `make scan-ste_tile scan-ste_trk` |
-| Top static IR drop | at most 1.9% | not yet run at sign-off | |
-| Clamp simulation | no unknown top flop or output | passes on the placed top netlist | `make clamp-ste_trk` |
+| Mutants | 26 of 30, 14 of 20 | tile 26 and 17, top 26 and 16 | tile run 1, top run 2 |
+| Coverage | 90% lines and branches | both levels pass | tile run 1, top run 2 |
+| Clamp simulation | no unknown top flop or output | passes on the routed top netlist | `make clamp-ste_trk` |
 | Power intent against netlist | every tile output clamped | 888 of 888 clamp gates | `make upf-ste_trk` |
-| Mutants | 26 of 30, 14 of 20 | tile 26 and 17, top 24 and passing control | `signoff run --only mutants` |
+
+## Open items
+
+- Top IR drop at the tiles, above the top's 1.9% share (runs/signoff.rst).
+- M4 spacing at the kit SRAMs' pins, whose LEF puts each pin 24 nm from a
+  supply bar of the same macro (`signoff/pending`, both levels).
+- The locked tile limits name the trk_off mode for the tile's clocks, which
+  the tile does not have; the limit misstates the requirements and the item
+  is pending.
+- The routed top has 40,494 cells against about 19,000 planned. Most of the
+  extra cells are buffers that timing-driven global placement added at the
+  top level while its slack was still far off.
+- The core reset's asynchronous assertion is listed as a crossing of scheme
+  other, which the sign-off command does not verify.
+- The top testbench cannot show the ordering rule for two first requests in
+  one cycle, since the dispatcher's stagger keeps them apart; four top
+  mutants survive (runs/signoff.rst).
 
 ## Use
 
@@ -57,17 +86,19 @@ The test command is
 
 It runs the reference model's self-test, the lock, design, bench and mutant
 checks of both levels, the tile flow through global placement with its
-equivalence check and floorplan check, and the early sign-off of both levels.
-`make place-ste_tile`, `make place-ste_trk` and `make checks` build and check
-the layouts. The build folder `build/` may be a link to a cache folder.
+equivalence and floorplan checks, the four-state reset checks, the tile's
+scan shift, the tile's views, the top's synthesis and the early sign-off of
+both levels. `make signoff` takes both levels to GDS, runs the whole sign-off
+of each and the project's own checks on the routed netlists; it runs outside
+CI. The build folder `build/` may be a link to a cache folder.
 
 The project needs these tools:
 
 - `signoff`, the project's sign-off command, configured in `signoff/`;
 - synthesis, place and route, simulation and equivalence tools, named with
   their versions and the steps they run in `tools/README.rst`;
-- OpenROAD and KLayout for pictures and checks, Python 3 with NumPy, and the
-  ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+- OpenROAD and KLayout for pictures, checks and the GDS merge, Yosys, Python 3
+  with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Contents
 
@@ -81,6 +112,6 @@ The project needs these tools:
 | `constraints/` | constraints of both levels by mode |
 | `flow/` | layout scripts by level and stage, make settings |
 | `tools/` | everything that names a tool |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `runs/` | run table and run records |
+| `runs/` | run tables, run records and sign-off runs |
