@@ -60,8 +60,10 @@ views.
 9   11_final        0 on M2, M4 and M6             +45.8   0       +266.9    +18.4     +7.9      0 and 0          0    215,094   Top to GDS, section 4
 10  11_final        scan enable, shift removal     +34.7   0       +262.3    +11.1     +7.1      0 and 0          0    215,059   Top to GDS, section 3.5
 11  11_final        M8 and M9 nets by current      +30.6   0       +267.0    +17.7     +7.5      0 and 0          0    215,097   Top to GDS, section 2
+12  11_final        M7 over tiles at 5.4 um        +56.0   0       +279.1    +7.2      +2.1      not read         0    not read  Top to GDS, section 5
+13  11_final        M7 at 2.7 um, M8 and M9 2 um   +68.6   0       +271.7    +21.6     +7.8      1 and 0          0    215,022   Top to GDS, section 5
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
-runs 10 and 11.
+runs 10 and 11. The sign-off drop check ran on runs 12 and 13.

@@ -255,7 +255,79 @@ The failing lines of so-1 were these::
             fail removal/shift/SS: -0.022374 ns (at least 0), rst_ring_n to
               u_reset_control.u_ring_reset_sync.sync_stage1$_DFF_PN0_/RESETN
 
-5. Not checked
+5. Drop at the top
+==================
+
+5.1 Cause
+---------
+
+The whole sign-off run of the routed top (run 11) failed its drop check, as
+these lines of its report show::
+
+    fail drop/VDD_TRK: 3.25 % (at most 1.9), 22.7 mV at u_tile4
+    fail drop/VSS: 3.01 % (at most 1.9), 21.1 mV at u_tile1
+
+The check draws each tile's 74.0 mW from its M6 supply pins at the tile's
+centre line, one node on every pin. Its segment currents (``ir/NET.current.csv``)
+show that about 3.7 mA reaches each VDD_TRK pin of tile 2 there, over 3.3 um
+of 0.288 um M6 from the nearest M7 strap on one side and 7.5 um on the other,
+since the straps of one net stood 10.8 um apart. That M6 run alone cost
+18 mV of the 21.2 mV at tile 2, and 12.7 mV of the 22.7 mV at tile 4, where
+the rest lay on M8 between the bump's straps and the centre line (about
+5 mV), on M9 (about 5 mV) and on M7 (1.7 mV). The vias carried under 1 mV,
+since each M6 to M7 crossing has 28 cuts. The feed points stood at three
+places along each strap under a pad.
+
+5.2 Fix
+-------
+
+The M7 straps over each tile were placed at 5.4 um (run 12) and then 2.7 um
+(run 13), so that the tile's centre line lies midway between a VDD_TRK and a
+VSS strap. The bump feed points were spread over the pad's whole 16 um length
+on every strap of its net under it, and the M8 and M9 straps widened from
+1.6 um to 2.0 um, M8's greatest width, at the same 1.0 um spacing. The bumps,
+their pitch and their nets are unchanged. The checks ran one at a time::
+
+    make gds-ste_trk views-ste_trk THREADS=8
+    signoff run signoff/ste_trk.toml -j 4 --only ir --out build/h4/ir-N
+    make timing-flat THREADS=4
+
+The table gives the worst drop of each rail, the limit being 1.9% (13.3 mV).
+
+=======  ====  ====================================  ===============  ===============  ===============
+Check    Run   Grid                                  VDD_TRK          VSS              VDD
+=======  ====  ====================================  ===============  ===============  ===============
+whole    11    M7 at 10.8 um, 3 points a strap       22.7 mV (3.25%)  21.1 mV (3.01%)  pass
+ir-1     12    M7 at 5.4 um, points over the pad     17.0 mV (2.43%)  16.0 mV (2.28%)  pass
+ir-2     13    M7 at 2.7 um, M8 and M9 at 2.0 um     14.1 mV (2.01%)  12.6 mV (1.80%)  10.5 mV (1.51%)
+=======  ====  ====================================  ===============  ===============  ===============
+
+In run 12 the M6 run at tile 4 fell to 6.6 mV over 1.6 um, and M8 then
+carried the largest share, 8 mV, between the bump's straps and the tile's
+centre line. In run 13 VSS passes and VDD_TRK misses by 0.8 mV at tile 3.
+Its M6 run is now under 1 um long and costs about 3 mV;
+most of the rest lies on the tile's M8 straps, the only horizontal layer
+between a bump's M9 straps and the centre line, which are already at M8's
+greatest width and least spacing.
+
+5.3 Layout after the fix
+------------------------
+
+Run 13 routed without router violations (0 at detailed route, ECO and final
+stage). Global routing ended its first route with 1 track of overflow and the
+route after repair with none. The final stage reads +68.6 ps of setup at SS
+and +7.8 ps of hold at FF (+21.6 ps at SS). The denser M7 straps leave the
+AXI pins over tiles 1 and 2 on the tracks between them, as the pin stage
+places them from the same settings.
+
+Flat timing across the hierarchy fails on hold at FF, by -2.5 ps at tile 1's
+loader data (``u_tile1/u_loader.beat_data[180]``), 8 register endpoints in
+run 12 and 2 in run 13, against +3.3 ps when it last passed. The figure is
+the same in both layouts, and the tile's routed netlist and parasitics were
+written after the tile views that the top's repair reads, so the miss is
+likely the tile's and not the grid's. It is listed as open below.
+
+6. Not checked
 ==============
 
 The sign-off drop check did not run. Its workload first failed on the routed
@@ -284,3 +356,8 @@ These stay open:
   and 2 at every run; the flow reroutes them after 16 passes.
 - The shift mode's hold is repaired in the clock tree and repair stages only,
   not at global route.
+- The top's drop on VDD_TRK reads 14.1 mV (2.01%) at tile 3 against 13.3 mV
+  (section 5). The check draws each tile's current at its centre line, and the
+  tile's M8 straps carry it there from the bumps.
+- Flat timing misses hold at FF by -2.5 ps at tile 1's loader data (section
+  5.3).

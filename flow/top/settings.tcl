@@ -80,22 +80,25 @@ set m7_strap_width      0.544
 set m7_strap_pitch     10.8
 set m7_strap_offset     1.000
 
-# M8 and M9 carry power alone: wide straps at the least spacing that their
-# width allows
-set top_strap_width     1.6
+# M8 and M9 carry power alone: straps of M8's greatest width at the least
+# spacing that it allows
+set top_strap_width     2.0
 set top_strap_spacing   1.0
 set top_strap_offset    1.0
 # Order of the nets across M8 and M9. The tiles draw about 590 mW at the peak
 # workload and the top's own cells about 35 mW, so VDD_TRK and VSS take two
-# straps in five each. With VSS, VDD and VDD_TRK in turn, an estimate on the
-# routed top put the worst VDD_TRK drop at 2.0% of the 1.9% limit.
+# straps in five each.
 set top_strap_nets      {VSS VDD_TRK VSS VDD_TRK VDD}
 
 # M7 straps over every tile, counted from the tile's lower left corner; the
-# AXI pins over tiles 1 and 2 take the tracks between them
+# AXI pins over tiles 1 and 2 take the tracks between them. A tile's current
+# runs along its 0.288 um M6 supply pins to the nearest M7 strap of the net:
+# at a 10.8 um pitch up to 7.5 um of M6 cost 13 to 18 mV of the top's drop.
+# At 2.7 um no point of a pin is more than 1.4 um from a strap of its net,
+# and the tile's centre line lies midway between a VDD_TRK and a VSS strap.
 set tile_strap_width    0.544
-set tile_strap_pitch   10.8
-set tile_strap_offset   1.000
+set tile_strap_pitch    2.7
+set tile_strap_offset   0.673
 set tile_strap_keepout  0.100
 set tile_grid_halo      1.0
 
@@ -106,10 +109,11 @@ set table_m6_band      10.8
 set m6_m7_cut_pitch     0.078
 set m8_m9_cut_pitch     0.114
 
-# Bumps: pitch, pad side, and feed points along each strap under a pad
+# Bumps: pitch, pad side, and feed points along each strap under a pad.
+# Points 1.6 um apart cover the pad's whole length.
 set bump_pitch         50.0
 set bump_pad_size      16.0
-set bump_feed_steps    {-6.0 0.0 6.0}
+set bump_feed_steps    {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -166,9 +170,10 @@ set table_clock_limit   40
 # Hold repair aims this far past the hold checks, in ps
 set hold_margin         6
 # Hold uncertainty at the tiles' clock pins in the routed repair, in ps: the
-# clock's 8 and 25 more, by which the tiles' views read hold at their inputs
-# better than flat timing of the top with the tiles' netlists and wires
-set tile_hold_uncertainty 33
+# clock's 8 and 32 more. The tiles' views read hold at their inputs up to
+# 25 ps better than flat timing of the top with the tiles' netlists and
+# wires, and with 25 more flat timing still missed by 2.5 ps.
+set tile_hold_uncertainty 40
 # Ports that case analysis holds in every mode, whose nets still switch
 set held_ports          {scan_en scan_mode}
 # Delay cell ahead of a reset pin whose removal check misses
