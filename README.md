@@ -25,14 +25,13 @@ hand-off views, and each has a whole sign-off run on record
 - `ste_tile`: SIGNOFF OPEN, only on the items in `signoff/pending` (a locked
   clock entry that names the top's trk_off mode, and M4 spacing at the kit
   SRAM's own pins).
-- `ste_trk`: SIGNOFF FAIL in its first whole run. Its structure and crossings
-  misses were configuration, fixed since and passing in `--only` runs. Still
-  failing: the static IR drop at the tiles (VDD_TRK 3.25% and VSS 3.01%
-  against 1.9%). Pending: M4 spacing at the kit SRAM pins. The top stays open
-  while the tile is open.
+- `ste_trk`: its recorded whole run (run 3 at 856ee70) passes 26 checks and
+  fails one, the static IR drop on VDD_TRK at the tiles (2.01% against 1.9%),
+  now a pending row. Also pending: M4 spacing at the kit SRAM pins. The top
+  stays open while the tile is open.
 
 The RTL is frozen at commit fa690c7 (specification, section 12). The figures
-below come from commits fa034d9 (tile) and 1d299e1 (top layout) and later, as
+below come from commits fa034d9 (tile layout) and 856ee70 (top layout), as
 each run names.
 
 The table below gives the specification's targets against the measured
@@ -41,35 +40,37 @@ figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Cycles per node, load included | at most 6,500 | 6,346 (top bench), 6,356 (tile bench) | `signoff run --only bench`, both levels |
-| All cells at synthesis | about 222,000 | 196,418 (8 x 22,374 + 17,597) | top sign-off run 2, all_levels_cells |
+| All cells at synthesis | about 222,000 | 196,418 (8 x 22,374 + 17,597) | top sign-off run 3, all_levels_cells |
 | Tile cells at synthesis | about 26,000 | 22,374 at 64 lanes | tile sign-off run 1 |
-| Top cells | about 14,000 at synthesis, 19,000 routed | 17,597 at synthesis, 40,494 routed | top sign-off run 2 |
+| Top cells | about 14,000 at synthesis, 19,000 routed | 17,597 at synthesis, 40,144 routed | top sign-off run 3 |
 | Tile outline and utilization | near square, 53% | 159.84 x 159.84 um, 53.7% routed | `make level-report` |
-| Die outline | 1.6:1 to 1.9:1 | 684.72 x 422.01 um (0.289 mm2), 1.62:1 | top sign-off run 2 |
+| Die outline | 1.6:1 to 1.9:1 | 684.72 x 422.01 um (0.289 mm2), 1.62:1 | top sign-off run 3 |
 | Channels | at most 12 um | 11.66 um | `make place-ste_trk` |
-| Setup at SS, every mode | met at 1.0 GHz | tile +61.3 ps, top +62.1 ps | tile run 1, top run 2 |
-| Hold, every corner and mode | met | tile +5.8 ps, top +7.2 ps | tile run 1, top run 2 |
-| Flat timing, top with 8 tiles | met at SS and FF, every mode | setup +30.6 ps, hold +3.3 ps | `make timing-flat` at 1d299e1 |
-| Clock skew | | tile 20.5 ps, top 23.0 ps (insertion 423 ps) | tile run 1, top run 2 |
-| Power at the peak workload | | tile 74.0 mW, top 632.0 mW | tile run 1, top run 2 |
+| Setup at SS, every mode | met at 1.0 GHz | tile +61.3 ps, top +98.7 ps | tile run 1, top run 3 |
+| Hold, every corner and mode | met | tile +5.8 ps, top +7.3 ps | tile run 1, top run 3 |
+| Flat timing, top with 8 tiles | met at SS and FF, every mode | setup +47.9 ps, hold +4.5 ps | `make timing-flat` at 856ee70 |
+| Clock skew | | tile 20.5 ps, top 28.1 ps (insertion 419 ps) | tile run 1, top run 3 |
+| Power at the peak workload | | tile 74.0 mW, top 632.3 mW | tile run 1, top run 3 |
 | Tile static IR drop | at most 0.5% | 0.455% | tile run 1 |
-| Top static IR drop | at most 1.9% | 3.25% VDD_TRK, 3.01% VSS: **failing** | top run 2 |
+| Top static IR drop | at most 1.9% | VDD_TRK 2.01% (**failing**), VSS 1.80%, VDD 1.51% | top run 3 |
 | SLVT share | at most 25% per level | tile 2.9%, top 21.4% of cells | `make level-report` |
 | Scan chains | at most 800 flops | tile 573, top 636 | `make scan-ste_tile scan-ste_trk` |
-| Mutants | 26 of 30, 14 of 20 | tile 26 and 17, top 26 and 16 | tile run 1, top run 2 |
-| Coverage | 90% lines and branches | both levels pass | tile run 1, top run 2 |
+| Mutants | 26 of 30, 14 of 20 | tile 26 and 17, top 26 and 16 | tile run 1, top run 3 |
+| Coverage | 90% lines and branches | both levels pass | tile run 1, top run 3 |
 | Clamp simulation | no unknown top flop or output | passes on the routed top netlist | `make clamp-ste_trk` |
 | Power intent against netlist | every tile output clamped | 888 of 888 clamp gates | `make upf-ste_trk` |
 
 ## Open items
 
-- Top IR drop at the tiles, above the top's 1.9% share (runs/signoff.rst).
+- Top IR drop on VDD_TRK at the tiles, 2.01% against the top's 1.9% share.
+  Most of what is left lies on the tiles' M8 straps, already at M8's greatest
+  width; the next step is the bump map.
 - M4 spacing at the kit SRAMs' pins, whose LEF puts each pin 24 nm from a
   supply bar of the same macro (`signoff/pending`, both levels).
 - The locked tile limits name the trk_off mode for the tile's clocks, which
   the tile does not have; the limit misstates the requirements and the item
   is pending.
-- The routed top has 40,494 cells against about 19,000 planned. Most of the
+- The routed top has 40,144 cells against about 19,000 planned. Most of the
   extra cells are buffers that timing-driven global placement added at the
   top level while its slack was still far off.
 - The core reset's asynchronous assertion is listed as a crossing of scheme
