@@ -108,5 +108,5 @@ its log.
 
 VSS read 1.80% and VDD 1.51%, both within 1.9%. The VDD_TRK drop is listed in
 ``signoff/pending``, which the run had read before the row was added, so its
-verdict is FAIL rather than OPEN. With the row in place the same layout is
-OPEN on ir, drc and levels.
+verdict is FAIL rather than OPEN. An ``--only ir`` run of the same layout with
+the row in place reads the item as open.
