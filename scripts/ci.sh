@@ -46,10 +46,12 @@ step xprop_tile make THREADS="$THREADS" xprop-ste_tile
 step xprop_top make THREADS="$THREADS" xprop-ste_trk
 step tile_scan_shift make THREADS="$THREADS" CHECK_STAGE=placed scan-ste_tile
 
-# Early sign-off: the placed tile, the synthesized top
+# Early sign-off: the placed tile, the synthesized top; the top's floorplan
+# stage stops on any change of the frozen outline
 step tile_early signoff run signoff/ste_tile.toml -j "$THREADS" --early build/ste_tile/5_detail_place.def --out build/signoff/ci_tile_early
 step tile_views make THREADS="$THREADS" views-ste_tile
 step top_synthesis make THREADS="$THREADS" synth-ste_trk
+step top_floorplan make THREADS="$THREADS" 1_floorplan-ste_trk
 step top_early signoff run signoff/ste_trk.toml -j "$THREADS" --early build/ste_trk/1_synth.v --out build/signoff/ci_top_early
 
 if ((failed)); then

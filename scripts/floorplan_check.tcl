@@ -52,8 +52,10 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {$aspect > 0.9 && $aspect < 1.1}] \
-  [format "%.2f x %.2f um, aspect %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+lassign $frozen_die frozen_width frozen_height
+verdict outline [expr {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001}] \
+  [format "%.2f x %.2f um (%.0f um2), aspect %.3f, frozen at %.2f x %.2f um" \
+    [um [$die dx]] [um [$die dy]] [expr {[um [$die dx]] * [um [$die dy]]}] $aspect $frozen_width $frozen_height]
 
 set used 0.0
 foreach inst [concat $macros $cells] {

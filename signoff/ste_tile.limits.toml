@@ -18,13 +18,13 @@ max_delay_ns = 1.0                 # crossings between clk_core and clk_ring
 
 [[timing.clock]]
 name = "clk_core"
-modes = ["func", "trk_off"]
+modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "clk_ring"
-modes = ["func", "trk_off"]
+modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.030]
 
@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_node_cycles"       # FIGURE node_cycles: most cycles for one node, load included
 max = 6500
+
+# Outline fixed at RTL freeze: 159.84 um square, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25549

@@ -68,3 +68,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_node_cycles"       # FIGURE node_cycles: most cycles for one node, load included
 max = 6500
+
+# Outline fixed at RTL freeze: 684.72 x 422.01 um (1.62:1), tiles at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 288960

@@ -41,6 +41,10 @@ set die_side [expr {round(($core_side + 2 * $core_margin) / $die_step) * $die_st
 if {$fixed_die_side > 0} {
   set die_side $fixed_die_side
 }
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_side - $frozen_width) > 0.001 || abs($die_side - $frozen_height) > 0.001} {
+  stage_error "die $die_side um square differs from the frozen outline $frozen_die"
+}
 set core_low  $core_margin
 set core_high [expr {$die_side - $core_margin}]
 

@@ -14,6 +14,8 @@ set core_margin        1.08
 # tracks; a side above 0 fixes the outline instead
 set die_step           2.16
 set fixed_die_side     0
+# Outline frozen with the RTL; the floorplan stops if the derived die differs
+set frozen_die         {159.84 159.84}
 
 set routing_layer_min  M2
 set routing_layer_max  M6

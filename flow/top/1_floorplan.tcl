@@ -26,6 +26,10 @@ set die_aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
 puts [format "Die %.3f x %.3f um, aspect %.3f, tile %.3f x %.3f um, channels %.3f um" \
   [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_aspect \
   [dict get $geometry tile_width] [dict get $geometry tile_height] [dict get $geometry channel]]
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_right - $die_left - $frozen_width) > 0.001 || abs($die_top - $die_bottom - $frozen_height) > 0.001} {
+  stage_error "die [expr {$die_right - $die_left}] x [expr {$die_top - $die_bottom}] um differs from the frozen outline $frozen_die"
+}
 lassign $die_aspect_range least_aspect most_aspect
 if {$die_aspect < $least_aspect || $die_aspect > $most_aspect} {
   stage_error "die aspect $die_aspect lies outside $die_aspect_range; change the tile's aspect"

@@ -12,6 +12,8 @@ set channel_width      12.0
 set edge_margin         5.0
 set spine_height       92.0
 set die_aspect_range   {1.6 1.9}
+# Outline frozen with the RTL; the floorplan stops if the derived die differs
+set frozen_die         {684.72 422.01}
 
 # Every tile corner keeps a grid that lines the tiles' M3 and M5 pins and the
 # cell sites up with the top's tracks and rows
