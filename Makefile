@@ -144,6 +144,9 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 
 $(foreach level,$(LEVELS),$(if $($(level)_STAGES),$(eval $(call level_rules,$(level)))))
 
+# Hand-off views of both levels (netlist, parasitics, constraints by mode, UPF)
+include flow/handoff.mk
+
 synth: $(foreach level,$(LEVELS),$(if $($(level)_STAGES),synth-$(level)))
 
 # Synthesized cells of eight tiles and the top against the planned total

@@ -145,22 +145,4 @@ $(BUILD)/ste_trk/views/ste_trk_$(1).lib: $(call top_stamp,$(BUILD)/ste_trk/11_fi
 endef
 $(foreach corner,slow typical fast,$(eval $(call top_timing_view,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
 
-# Netlist, parasitics of each corner and constraints beside the views
-TOP_HANDOFF := $(BUILD)/ste_trk/views/ste_trk.v $(BUILD)/ste_trk/views/ste_trk.sdc \
-               $(foreach corner,slow typical fast,$(BUILD)/ste_trk/views/ste_trk_$(corner).spef)
-
-$(BUILD)/ste_trk/views/ste_trk.v: $(BUILD)/ste_trk/11_final.odb
-	mkdir -p $(@D)
-	cp $(BUILD)/ste_trk/final.v $@
-
-$(BUILD)/ste_trk/views/ste_trk_%.spef: $(BUILD)/ste_trk/11_final.odb
-	mkdir -p $(@D)
-	cp $(BUILD)/ste_trk/final_$*.spef $@
-
-$(BUILD)/ste_trk/views/ste_trk.sdc: $(ste_trk_SDC)
-	mkdir -p $(@D)
-	cp $< $@
-
-views-ste_trk: $(TOP_HANDOFF)
-
 .PHONY: gds-ste_trk

@@ -30,10 +30,10 @@ step() {
 
 # Layout of both levels, the tile's views first
 step tile_gds make THREADS="$THREADS" gds-ste_tile
-step tile_views make THREADS="$THREADS" views-ste_tile
+step tile_views make THREADS="$THREADS" handoff-ste_tile
 step tile_equivalence make THREADS="$THREADS" equivalence-ste_tile
 step top_gds make THREADS="$THREADS" gds-ste_trk
-step top_views make THREADS="$THREADS" views-ste_trk
+step top_views make THREADS="$THREADS" handoff-ste_trk
 step top_equivalence make THREADS="$THREADS" equivalence-ste_trk
 
 # Whole sign-off of each level, one at a time
