@@ -110,3 +110,29 @@ VSS read 1.80% and VDD 1.51%, both within 1.9%. The VDD_TRK drop is listed in
 ``signoff/pending``, which the run had read before the row was added, so its
 verdict is FAIL rather than OPEN. An ``--only ir`` run of the same layout with
 the row in place reads the item as open.
+
+5. Tile constraints at the corrected limits
+===========================================
+
+The locked limits now give the tile's ``clk_core`` and ``clk_ring`` entries
+the mode func only, so the two sdc pending rows of the tile were removed. The
+routed tile of commit 96456f0 was checked with ``--only sdc`` and its placed
+tile with ``--early``. Both pass, as the lines below from their logs show.
+
+::
+
+    PASS  sdc          23 of 23 items passed, 319 s
+    SIGNOFF PARTIAL ste_tile (not signed off): 1 passed; not run: ...
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    2 of 2 items passed, 3 s
+    PASS  exceptions   3 of 3 items passed, 72 s
+    PASS  constrained  19 of 19 items passed, 72 s
+    PASS  sdc          23 of 23 items passed, 72 s
+    SIGNOFF PARTIAL ste_tile (not signed off): 5 passed; not run: ...
+
+The frozen outline of each level (tile 159.84 um square, 25,549 um2; top
+684.72 x 422.01 um, 288,960 um2) is held by the floorplan stage of each level,
+which stops on any other die, and by the floorplan check, which passes on the
+placed tile (``PASS outline 159.84 x 159.84 um (25549 um2)``). The tile's
+floorplan stage was seen to stop with a frozen outline of 159.84 x 157.68 um.
