@@ -1,12 +1,13 @@
 # ==============================================================================
-# checks.mk : scan, unknown-state, clamp and power intent checks
+# checks.mk : scan, unknown-state, clamp, power intent and SRAM pin checks
 # ==============================================================================
 
 include tools/simulation.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
+.PHONY: checks scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk \
+        drc-pins-ste_tile drc-pins-ste_trk
 
 checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
 
@@ -177,3 +178,34 @@ upf-ste_trk: $(CHECKS)/ste_trk/rtl.json
 	@python3 scripts/upf_check.py --upf $(UPF_FILE) --netlist $(UPF_NETLIST) --def $(UPF_DEF) --top ste_trk \
 	  --rtl $(CHECKS)/ste_trk/rtl.json --functional scan_mode=0 --functional scan_en=0 --examples $(UPF_EXAMPLES) \
 	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS))
+
+# ------------------------------------------------------------------------------
+# DRC markers at the kit SRAM pins
+# ------------------------------------------------------------------------------
+
+# The kit's SRAM LEFs draw some signal pins 24 nm from a supply bar of the
+# same macro in the same M4 row, under the deck's 40 nm of M4.S.2, so every
+# block that places them carries those markers. The check reads a sign-off
+# run's markers and the GDS it read (matched by checksum), and passes only if
+# every M4.S.2 marker lies in such a gap as the LEF draws it. It re-runs no
+# rule. Seen to fail on copies of the tile's run folder: one marker moved by
+# 0.1 um, a line cut short, one marker line removed, no report.json, and
+# the top's GDS given for the tile's.
+PYTHON_EXE       ?= python3
+DRC_RUN_ste_tile ?= $(BUILD)/signoff/ste_tile
+DRC_RUN_ste_trk  ?= $(BUILD)/signoff/ste_trk
+DRC_GDS_ste_tile ?=
+DRC_GDS_ste_trk  ?=
+DRC_PINS_LEFS    := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
+
+# $(1) level
+define drc_pins_check
+	@$(PYTHON_EXE) scripts/sram_pin_gaps.py --config signoff/$(1).toml --run $(DRC_RUN_$(1)) \
+	  $(if $(DRC_GDS_$(1)),--gds $(DRC_GDS_$(1))) $(DRC_PINS_LEFS)
+endef
+
+drc-pins-ste_tile:
+	$(call drc_pins_check,ste_tile)
+
+drc-pins-ste_trk:
+	$(call drc_pins_check,ste_trk)

@@ -50,6 +50,10 @@ step upf_top make THREADS="$THREADS" upf-ste_trk
 step flat_timing make THREADS="$THREADS" timing-flat
 step level_report make THREADS="$THREADS" level-report
 
+# M4.S.2 markers of both runs at the kit SRAM pins
+step drc_pins_tile make drc-pins-ste_tile
+step drc_pins_top make drc-pins-ste_trk
+
 for name in signoff_tile signoff_top; do
   verdict=$(grep -h "^SIGNOFF" "$LOGS/$name.log" 2>/dev/null | tail -1)
   echo "$name: ${verdict:-no verdict}"
