@@ -67,3 +67,12 @@ views.
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
 runs 10 and 11. The sign-off drop check ran on runs 12 and 13.
+
+The record below reads the markers of sign-off runs and changed no layout.
+
+========================  =============================  =================================================
+Record                    Sign-off runs read             Result
+========================  =============================  =================================================
+DRC at the kit SRAM pins  tile run 1, top run 3          18 and 772 M4.S.2 markers, every one between a
+                                                         kit SRAM pin and its own supply bar (24 nm)
+========================  =============================  =================================================
