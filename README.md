@@ -65,8 +65,11 @@ figures.
 - Top IR drop on VDD_TRK at the tiles, 2.01% against the top's 1.9% share.
   Most of what is left lies on the tiles' M8 straps, already at M8's greatest
   width; the next step is the bump map.
-- M4 spacing at the kit SRAMs' pins, whose LEF puts each pin 24 nm from a
-  supply bar of the same macro (`signoff/pending`, both levels).
+- M4 spacing at the kit SRAMs' pins, whose LEF puts some signal pins 24 nm
+  from a supply bar of the same macro (`signoff/pending`, both levels, as a
+  fault of the kit's abstract). Every marker of both runs lies in such a gap,
+  which `make drc-pins-ste_tile drc-pins-ste_trk` checks
+  ([runs/drc_sram_pins.rst](runs/drc_sram_pins.rst)).
 - The locked tile limits name the trk_off mode for the tile's clocks, which
   the tile does not have; the limit misstates the requirements and the item
   is pending.
