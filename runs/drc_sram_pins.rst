@@ -10,8 +10,9 @@ DRC at the kit SRAM pins
 ============
 
 The tile's whole sign-off run 1 (layout fa034d9) and the top's run 3 (layout
-856ee70), recorded in Sign-off runs, sections 2 and 4, fail one rule of the deck
-beyond what stock blocks break: M4.S.2, the 40 nm end-to-end spacing of M4.
+856ee70), recorded in Sign-off runs, sections 2 and 4, fail one rule of the
+deck beyond what stock blocks break: M4.S.2, the 40 nm end-to-end spacing of
+M4.
 This record reads the markers of those two runs against the GDS that each run
 checked. No layout was changed and no sign-off run was made.
 
@@ -42,7 +43,8 @@ pair of edges.
 
 For every marker, the M4 shapes of the flattened GDS (drawn and pin
 datatypes, which the run merges) whose boundary holds the marker's edge were
-listed with the cell that draws them. The table gives the result by class, as
+listed with the cell that draws them, in a one-off reading with KLayout's
+Python module. The table gives the result by class, as
 gaps, with the markers in parentheses.
 
 =====================================================  ===========  ===========
@@ -68,9 +70,10 @@ position tables and the 358 at 25 of the 64 banks inside the tiles.
 ============
 
 The GDS merge draws each kit SRAM as its LEF pins, supply bars included, on
-the M4 pin datatype, which the sign-off run checks as metal. The LEFs place some signal
-pins in the M4 row of a supply bar of the same macro, 24 nm short of it. The
-table gives one such pair from each LEF, in the macro's own coordinates (um).
+the M4 pin datatype, which the sign-off run checks as metal. The LEFs place
+some signal pins in the M4 row of a supply bar of the same macro, 24 nm short
+of it. The table gives one such pair from each LEF, in the macro's own
+coordinates (um).
 
 ===============  =========  =========================  ==============================  =====
 Macro            Pin        Pin shape                  Supply bar                      Gap
@@ -138,5 +141,7 @@ No sign-off run in the build folder    FAIL, no report
   never drawn. The gaps there are counted from the LEF, not seen by the deck.
 - The check was run on the recorded runs' folders. No new drc run was made,
   neither on the committed tile flow nor on the top.
+- The class count of section 2 came from that one-off reading, which is not
+  kept as a script. The own check holds the markers to the LEF gaps only.
 - The kit ships no layout of these SRAMs. Whether a real macro keeps 40 nm at
   these pins is unknown.
