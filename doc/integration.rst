@@ -14,7 +14,33 @@ beamformer passes through it. This note gives what the chip must provide and
 how software runs the block. The ports and registers are defined in the
 interface document of the specification.
 
-1. Memory system
+1. Pins
+=======
+
+Every signal pin lies on the die edge that faces its partner, on the layers in
+the next table. Positions are the span of pin centres along the edge, in um
+from the die's south-west corner (die 684.72 x 422.01 um). The LEF of the
+block gives every pin's shape.
+
+=========================== ======= ========== ======== =====================
+Group                       Edge    Layers     Pins     Span (um)
+=========================== ======= ========== ======== =====================
+AXI read address            north   M7         51       255.2 to 270.9
+AXI read data, response     north   M7         265      271.1 to 342.4
+AXI write address           north   M7         51       342.5 to 349.7
+AXI write data, strobes     north   M7         291      349.8 to 437.3
+AXI write response          north   M7         8        437.5 to 440.0
+Beam bus in                 west    M4, M6     528      181.5 to 239.4
+Beam bus out                east    M4, M6     528      181.3 to 239.5
+Clocks, resets, ring, power south   M3, M5     13       337.7 to 347.7
+Scan in and out             south   M3, M5     208      165.6 to 519.2
+=========================== ======= ========== ======== =====================
+
+The beam pins of the two edges stand at the same heights, so the bus can pass
+straight through the spine. The clocks enter in the middle channel
+(``clk_core`` at x = 344.9 um on M5, ``clk_ring`` at 339.7 um on M3).
+
+2. Memory system
 ================
 
 The read channel carries the voxel loads of all eight tiles at about 73% of
@@ -54,7 +80,7 @@ Volumes, seeds and results are placed by software. Every base address is a
 beat address (byte address divided by 32). The volume layout, the seed format
 and the result format are given in the interface document, sections 4 and 5.
 
-2. Power
+3. Power
 ========
 
 VDD and VDD_TRK are both 0.7 V. The regulator of VDD_TRK must meet the
@@ -79,7 +105,34 @@ while ``scan_mode`` is 1, so VDD_TRK stays on through scan test.
 Bumps stand on a 50 um pitch. VDD_TRK and VSS bumps are placed over the tiles,
 and VDD and VSS bumps over the spine. M8 and M9 carry power only.
 
-3. Clocks and resets
+3.1 Clamps
+----------
+
+While VDD_TRK is off, every tile output is held by a clamp gate in the
+always-on spine, an AND gate with the tile output and an open signal. The
+clamp values by output class are given in the next table. ``scan_mode`` opens
+every clamp.
+
+=============================== ======= ===============================================
+Tile outputs                    Value   Clamped by
+=============================== ======= ===============================================
+node_ready, rdreq_valid,        0       The tile's ``clk_core`` clamp register, and the
+rdreq_last, res_valid                   asynchronous assertion of ``rst_core_n``
+rdreq_addr, rdreq_len,          0       The same as the handshakes
+rdreq_kernel, res_entry
+scan_out bits 0 to 10           0       The ``clk_core`` clamp register
+scan_out bit 11, ring_out       0       The tile's ``clk_ring`` clamp register
+=============================== ======= ===============================================
+
+While a tile is clamped, its ring segment is bypassed by the top, so the ring
+reads back through the top segment and the bypass registers alone. The clamps
+engage at a power-down before ``pwr_req`` falls and release at a power-up only
+after the synchronized ``pwr_good`` (section 5). The four-state simulation of
+the final block netlist with every tile output unknown while VDD_TRK is off
+(``make clamp-ste_trk``) shows no unknown register or block output and reads
+the ring back through the bypassed segments.
+
+4. Clocks and resets
 ====================
 
 ``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 50 MHz, with no phase relation
@@ -92,7 +145,53 @@ table contents as they are, and a ring reset returns the power controls to
 their off state. The beam pipeline has no reset, so the beam bus keeps flowing
 through a core reset.
 
-4. Software sequences
+What each reset does alone is given in the next table. The interface document,
+section 10, gives the full behaviour, and no port accepts a transfer while
+the logic behind it is in reset.
+
+=============== ============================================ =============================================
+Reset alone     Cleared                                      Kept
+=============== ============================================ =============================================
+``rst_core_n``  Dispatcher, AXI manager, sequencer, tile     Ring registers, power request, bypass
+                core logic, busy, seeds_valid, parity and    select, tile ring segments, position table
+                status flags. Clamps engage, tile clocks     contents, beam pipeline
+                stop. AXI handshake outputs low at once
+``rst_ring_n``  Every ring register: iso_req set, pwr_req    clk_core state, apart from the abort that
+                clear, configuration 0, bypass select set    the set iso_req causes; a running seed load
+                                                             continues
+=============== ============================================ =============================================
+
+4.1 Port budgets and clock insertion
+------------------------------------
+
+The constraints outside the block's ports are given in the next table. They
+hold at SS, 0.63 V, 100 C, with 30 ps of setup and 8 ps of hold uncertainty.
+
+=============================== =================== ===============================
+Ports                           Clock               Input and output delay
+=============================== =================== ===============================
+AXI4 (north)                    clk_core, 1.0 GHz   450 ps
+Beam bus (west in, east out)    clk_core            400 ps
+Ring, power, resets (south)     clk_ring, 50 MHz    9 ns
+Scan (south), shift mode        100 MHz             30% of the period
+=============================== =================== ===============================
+
+The port budgets count the block's own clock insertion delay inside the block.
+The chip's clock tree must therefore reach the block's clock pins earlier than
+the chip's own registers by that insertion delay, which the next table gives
+as the earliest and latest arrival at a register clock pin of the routed
+block, derates included (``make level-report`` at commit 856ee70).
+
+=========== =============== =============== ===============
+Clock       Corner          Earliest (ps)   Latest (ps)
+=========== =============== =============== ===============
+clk_core    SS              257.4           469.5
+clk_core    FF              167.3           294.8
+clk_ring    SS              273.9           399.5
+clk_ring    FF              158.7           236.8
+=========== =============== =============== ===============
+
+5. Software sequences
 =====================
 
 The ring controller writes the top segment by a capture, a shift of the whole
@@ -104,7 +203,7 @@ their present values. Commands read back as 0, so they are never repeated by a
 write-back. The ring holds 181 bits while the tiles are bypassed and 437 bits
 once they are in.
 
-4.1 Power-up
+5.1 Power-up
 ------------
 
 The sequence for power-up is:
@@ -119,7 +218,7 @@ The sequence for power-up is:
 #. Perform one more update. It clears the bypass select, and the tile segments
    are in the ring from then on.
 
-4.2 Power-down
+5.2 Power-down
 --------------
 
 The sequence for power-down is:
@@ -136,7 +235,7 @@ aborts a running volume. Software then runs the power-down sequence from step
 that clears iso_req must start from a capture taken after the fault, because
 only a write that returns power_fault as 1 clears it.
 
-4.3 Seed load
+5.3 Seed load
 -------------
 
 The seeds are 64-bit entries, four to a 32-byte beat, in node order. A seed
@@ -147,7 +246,7 @@ load needs no power on VDD_TRK. The sequence is:
 #. Wait until busy reads 0. Check that refused, aborted and read_error read 0
    and that seeds_valid reads 1.
 
-4.4 Volume
+5.4 Volume
 ----------
 
 Each new volume is tracked against the previous one. The sequence is:
@@ -170,7 +269,7 @@ interrupted volume is started again. They are the seeds that volume started
 from, which are the results of the last completed volume (or the first seeds),
 not the partial results of the interrupted one.
 
-5. Scan
+6. Scan
 =======
 
 The scan pins are on the south edge and listed in the next table.
@@ -192,7 +291,7 @@ one clock domain. In scan mode the reset synchronizers are bypassed, so the
 reset pins act directly, the clamps are open, and pwr_req is 1. The tile chains
 run through the top's clamps between the tile and the scan_out port.
 
-6. Beam bus
+7. Beam bus
 ===========
 
 The beam bus enters on the west edge and leaves on the east edge, within the
@@ -200,23 +299,42 @@ band of the spine. ``beam_out`` follows ``beam_in`` by exactly two
 ``clk_core`` cycles. Its ports have 400 ps of input and output delay outside
 the block.
 
-7. Hand-off views
+8. Hand-off views
 =================
 
-The Makefile builds the views of both levels from a clean checkout. The views
-are listed in the next table.
+The Makefile builds the views of both levels from a clean checkout with
+``make handoff-ste_tile`` and ``make handoff-ste_trk``, which leave them in
+``build/LEVEL/views/``. They are listed in the next table, with the make
+target that builds each alone.
 
-=================== ==============================================================
-View                Content
-=================== ==============================================================
-GDS                 Layout of the tile and of the block
-LEF                 Abstracts of the tile and of the block
-Liberty             Timing models at the slow, typical and fast corners
-Netlist             Final Verilog netlist of each level
-SPEF                Extracted parasitics of each level at each corner
-SDC                 Constraints by mode (func, trk_off, shift)
-UPF                 Power intent of the block (VDD, VDD_TRK, clamps)
-=================== ==============================================================
+=================== ======================================= ==================================
+View                Files                                   Target
+=================== ======================================= ==================================
+GDS                 LEVEL.gds, the tile's layout merged     ``gds-LEVEL``
+                    into the block's
+LEF                 LEVEL.lef                               ``views-LEVEL``
+Liberty             LEVEL_slow.lib, LEVEL_typical.lib,      ``views-LEVEL``
+                    LEVEL_fast.lib, one session a corner
+Netlist             LEVEL.v, the final netlist              ``route-LEVEL``
+SPEF                LEVEL_slow.spef, LEVEL_typical.spef,    ``route-LEVEL``
+                    LEVEL_fast.spef
+SDC                 LEVEL_func.sdc, LEVEL_shift.sdc, and    ``handoff-LEVEL``
+                    ste_trk_trk_off.sdc
+UPF                 LEVEL.upf                               ``handoff-LEVEL``
+=================== ======================================= ==================================
 
-The SRAM macros have abstract layouts and a timing model for a single corner,
-so every figure that rests on them is an estimate.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. Each SDC is the level's constraints for one mode
+written out flat, with no helper script. The tile has no trk_off mode, since
+it is unpowered there. The block's Liberty views time the block with its
+tiles, and the tile views serve only a chip that places the tile alone.
+
+9. Estimates
+============
+
+The kit's SRAM macros have abstract layouts and a timing model at the typical
+corner only. Every figure on an SRAM path is an estimate, with the SRAM delays
+derated by 10% for that reason. The macro power in the power and IR analyses
+is the specification's estimate of 3.0 mW for each 256x64 and 4.5 mW for each
+64x256 or 256x128 macro accessed every cycle, so every power and IR drop
+figure is an estimate as well. Nothing in this note rests on silicon.
