@@ -2,7 +2,7 @@
 # hierarchy.mk : flat timing and level reports across both levels
 # ==============================================================================
 
-.PHONY: timing-flat level-report
+.PHONY: timing-flat level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -23,6 +23,7 @@ endef
 
 $(eval $(call read_stamp_rule,flat))
 $(eval $(call read_stamp_rule,report))
+$(eval $(call read_stamp_rule,view_ports))
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -169,3 +170,72 @@ endef
 $(foreach level,ste_tile ste_trk,$(eval $(call level_report,$(level))))
 
 level-report: level-report-ste_tile level-report-ste_trk
+
+# ------------------------------------------------------------------------------
+# Timing views against flat timing at the ports
+# ------------------------------------------------------------------------------
+
+# A level's timing views of the slow and the fast corner, each the one cell
+# of a wrapper, are timed at the level's ports beside its routed netlist and
+# extracted wires (the top's with the tile's netlist and wires in every
+# copy), with the level's own constraints without port drivers or clock
+# uncertainty, and the same slew at every input (and load at every output,
+# where VIEW_PORTS_LOAD gives one). The table gives, port by
+# port, the view's setup and clock-to-output max at SS and its hold and
+# clock-to-output min at FF less the flat figure. A port or clock that one
+# side lacks, an unparsed line or a difference over the limit fails.
+#
+# Seen to fail: a tile view file without the line of rd_data[17] (missing
+# port), with a line of text put in (unparsed line), and the tile's views
+# written without their wires (largest difference -147.4 ps at rdreq_addr[24]
+# on clk_core at SS, over the limit).
+VIEW_PORTS_SLEW  ?= 30
+VIEW_PORTS_LOAD  ?=
+VIEW_PORTS_LIMIT ?= 5
+VIEW_PORTS       := $(BUILD)/view_ports/slew_$(VIEW_PORTS_SLEW)$(if $(VIEW_PORTS_LOAD),_load_$(VIEW_PORTS_LOAD))
+
+VIEW_PORTS_NAMES_ste_tile  :=
+VIEW_PORTS_MACROS_ste_tile := $(ste_tile_MACROS)
+VIEW_PORTS_FLAT_ste_tile   :=
+
+VIEW_PORTS_NAMES_ste_trk  := axi_* beam_* ring_*
+VIEW_PORTS_MACROS_ste_trk := $(ste_trk_MACROS) $(ste_tile_MACROS)
+VIEW_PORTS_FLAT_ste_trk   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
+                             FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF)
+VIEW_PORTS_INPUTS_ste_trk := $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+
+# $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
+define view_ports_session
+$(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
+    $(if $(filter flat,$(2)),$(BUILD)/$(1)/final.spef $(VIEW_PORTS_INPUTS_$(1)),$(BUILD)/$(1)/views/$(1)_$(3).lib $(BUILD)/$(1)/views/$(1).lef),view_ports) \
+    $(call stamp,$($(1)_SDC) scripts/port_timing.tcl flow/common/corners.tcl)
+	mkdir -p $(VIEW_PORTS)/$(1)/logs
+	LEVEL=$(1) STAGE=view_ports RESULTS=$(VIEW_PORTS)/$(1) SIGNOFF_MODE=func SDC_FOR_VIEWS=1 \
+	PORT_MODEL=$(2) PORT_CORNER=$(3) PORT_OUT=$$@ PORT_SLEW=$(VIEW_PORTS_SLEW) PORT_LOAD=$(VIEW_PORTS_LOAD) \
+	$(if $(VIEW_PORTS_NAMES_$(1)),PORT_NAMES="$(VIEW_PORTS_NAMES_$(1))") \
+	PORT_NETLIST=$(BUILD)/$(1)/final.v PORT_SPEF=$(BUILD)/$(1)/final.spef \
+	PORT_VIEW=$(BUILD)/$(1)/views/$(1)_$(3).lib \
+	$(if $(filter flat,$(2)),$(VIEW_PORTS_FLAT_$(1))) \
+	SDC_FILES="$($(1)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS)))" \
+	MACRO_LEFS="$(call macro_lefs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS))) \
+	  $(if $(filter view,$(2)),$(BUILD)/$(1)/views/$(1).lef)" \
+	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
+endef
+
+$(foreach level,ste_tile ste_trk,$(foreach model,flat view,$(foreach corner,slow fast, \
+  $(eval $(call view_ports_session,$(level),$(model),$(corner))))))
+
+# $(1) level: the table of both corners
+define view_ports_level
+view-ports-$(1): $(foreach model,flat view,$(foreach corner,slow fast,$(VIEW_PORTS)/$(1)/$(model)_$(corner).txt)) \
+    $(call stamp,scripts/port_compare.py)
+	@python3 scripts/port_compare.py --folder $(VIEW_PORTS)/$(1) --limit $(VIEW_PORTS_LIMIT) \
+	  > $(VIEW_PORTS)/$(1)/compare.rpt; status=$$$$?; cat $(VIEW_PORTS)/$(1)/compare.rpt; exit $$$$status
+
+.PHONY: view-ports-$(1)
+endef
+
+$(foreach level,ste_tile ste_trk,$(eval $(call view_ports_level,$(level))))
+
+view-ports: view-ports-ste_tile view-ports-ste_trk
