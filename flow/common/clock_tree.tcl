@@ -57,13 +57,23 @@ proc buffer_bare_clocks {block clocks buffer_cell} {
   }
 }
 
-# Largest clock slew at a register clock pin over the corners loaded, and the
-# pin that has it
-proc worst_register_clock_slew {} {
+# Largest clock slew at a register clock pin over the corners loaded, or over
+# the scenes named, and the pin that has it
+proc worst_register_clock_slew {{scenes {}}} {
   set worst 0.0
   set worst_pin ""
   foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {[llength $scenes]} {
+      with_output_to_variable text {
+        report_slews -scenes $scenes -digits 3 $pin
+      }
+      if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        stage_error "no slew read at [get_full_name $pin]: $text"
+      }
+      set slew [expr {max($rise, $fall)}]
+    } else {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin [get_full_name $pin]

@@ -58,9 +58,11 @@ foreach corner $report_corners {
   file copy -force $results/final.spef $results/final_$corner.spef
 }
 
-# The worst over all corners bounds the typical corner's from above
-lassign [worst_register_clock_slew] clock_slew clock_slew_pin
-puts [format "Worst clock slew at a register, all corners: %.1f ps at %s" $clock_slew $clock_slew_pin]
+# The limit stands at the typical corner. The tiles' clock pins carry the
+# tiles' own clk_core wire, about 10 fF in their views, and their clock gates
+# drive it at up to 70 ps of slew at SS, as in flat timing.
+lassign [worst_register_clock_slew typical] clock_slew clock_slew_pin
+puts [format "Worst clock slew at a register, typical corner: %.1f ps at %s" $clock_slew $clock_slew_pin]
 if {$clock_slew > $clock_slew_limit} {
   stage_error "clock slew of $clock_slew ps at $clock_slew_pin, over $clock_slew_limit ps"
 }
