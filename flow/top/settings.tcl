@@ -172,10 +172,9 @@ set table_clock_limit   40
 # Hold repair aims this far past the hold checks, in ps
 set hold_margin         6
 # Hold uncertainty at the tiles' clock pins in the routed repair, in ps: the
-# clock's 8 and 32 more. The tiles' views read hold at their inputs up to
-# 25 ps better than flat timing of the top with the tiles' netlists and
-# wires, and with 25 more flat timing still missed by 2.5 ps.
-set tile_hold_uncertainty 40
+# clock's own 8, since the tiles' views carry their extracted wires and read
+# hold at the tile's inputs within 1 ps of flat timing
+set tile_hold_uncertainty 8
 # Ports that case analysis holds in every mode, whose nets still switch
 set held_ports          {scan_en scan_mode}
 # Delay cell ahead of a reset pin whose removal check misses
