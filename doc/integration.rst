@@ -220,3 +220,36 @@ UPF                 Power intent of the block (VDD, VDD_TRK, clamps)
 
 The SRAM macros have abstract layouts and a timing model for a single corner,
 so every figure that rests on them is an estimate.
+
+8. Timing views against flat timing
+===================================
+
+The timing views of both levels are written from their routed databases with
+the extracted wires of the final stage, one corner in each session. ``make
+view-ports-ste_tile`` and ``make view-ports-ste_trk`` time each view as the
+one cell of a wrapper beside flat timing of the level's routed netlist and
+wires, with the level's constraints and 30 ps of slew at every input. They
+compare setup and clock-to-output max at SS and hold and clock-to-output min
+at FF, port by port. The largest differences, view less flat, are listed in
+the next table. They come from top run 14 of the run records, at commit
+405aa89.
+
+========== ============================ ========= ========================================
+Level      Ports compared               Largest   Where
+========== ============================ ========= ========================================
+ste_tile   every port, 524 with clocks  -0.4 ps   rdreq_kernel, clock-to-output min at FF
+ste_trk    AXI, beam and ring, 1,695    -3.8 ps   ring_capture, setup at SS
+========== ============================ ========= ========================================
+
+The block's view reads the setup of its AXI and ring inputs short of flat
+timing by an amount that grows with the input slew. At ``axi_rdata[0]`` it is
+1.1 ps at 20 ps of slew, 2.6 ps at 30 ps and 3.9 ps at 40 ps, and at the ring
+inputs up to 4.7 ps at 40 ps. With no slew the two agree. These inputs have
+long wires to their first buffer on the spine (22 fF at ``axi_rdata[0]``),
+while the beam inputs stay within 0.9 ps. Hold at FF agrees within 1.4 ps at
+every compared port. The chip's timing with the block's view should keep
+5 ps of setup margin at the AXI and ring inputs.
+
+Inside the block, the top's own timing with the tile's views lies within
+3.3 ps of flat timing at the tile edges, as the specification gives in its
+section on clocks and resets.

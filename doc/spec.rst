@@ -553,6 +553,16 @@ from its clock gate in the spine, which the power sequencer controls. The top's
 tree is balanced to the tiles' inner insertion delay. ``clk_ring`` is a small
 tree to the ring registers and the tiles' ring pins.
 
+The tiles' timing views carry the tiles' extracted wires, and the top is
+timed, balanced and repaired with them and the specified uncertainties alone.
+At the tile edges the top's timing with the views lies within 3.3 ps of flat
+timing across the hierarchy (top run 14 of the run records, commit 405aa89).
+The difference stays, because a view holds the tile's clock wire as one
+capacitance at its clock pin (10.4 fF), where flat timing also sees the
+wire's resistance. The tile's clock gate is therefore about 3.6 ps slower
+with the view at FF, so hold into a tile reads up to 3.2 ps worse than in
+flat timing and hold out of a tile up to 2.2 ps better.
+
 Every register bank with an enable is clock-gated through the clock gate
 wrapper, whose test enable is driven by ``scan_en``. Logic uses synchronous
 reset from the synchronized reset, because ASAP7's scan flops have no

@@ -62,8 +62,12 @@ views.
 11  11_final        M8 and M9 nets by current      +30.6   0       +267.0    +17.7     +7.5      0 and 0          0    215,097   Top to GDS, section 2
 12  11_final        M7 over tiles at 5.4 um        +56.0   0       +279.1    +7.2      +2.1      not read         0    not read  Top to GDS, section 5
 13  11_final        M7 at 2.7 um, M8 and M9 2 um   +68.6   0       +271.7    +21.6     +7.8      1 and 0          0    215,022   Top to GDS, section 5
+14  11_final        tile views with wires, 8 ps    +57.0   0       +178.8    +13.4     +9.5      0 and 0          0    215,043   Hold at the tile edges
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
-runs 10 and 11. The sign-off drop check ran on runs 12 and 13.
+runs 10 and 11. The sign-off drop check ran on runs 12 and 13. Run 14 was
+rebuilt from the floorplan with the tile's views timed on their extracted
+wires and the specified 8 ps of hold uncertainty at the tiles, and flat
+timing across the hierarchy passes in every mode.
