@@ -1,5 +1,5 @@
 # ==============================================================================
-# hierarchy.mk : flat timing and level reports across both levels
+# hierarchy.mk : flat timing, level reports and views against flat
 # ==============================================================================
 
 .PHONY: timing-flat level-report view-ports
@@ -180,9 +180,9 @@ level-report: level-report-ste_tile level-report-ste_trk
 # extracted wires (the top's with the tile's netlist and wires in every
 # copy), with the level's own constraints without port drivers or clock
 # uncertainty, and the same slew at every input (and load at every output,
-# where VIEW_PORTS_LOAD gives one). The table gives, port by
-# port, the view's setup and clock-to-output max at SS and its hold and
-# clock-to-output min at FF less the flat figure. A port or clock that one
+# where VIEW_PORTS_LOAD gives one). The table gives, port by port, the
+# view's setup and clock-to-output max at SS and its hold and clock-to-output
+# min at FF less the flat figure. A port or clock that one
 # side lacks, an unparsed line or a difference over the limit fails.
 #
 # Seen to fail: a tile view file without the line of rd_data[17] (missing
