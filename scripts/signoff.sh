@@ -48,6 +48,8 @@ step xprop_top make THREADS="$THREADS" xprop-ste_trk
 step clamp_top make THREADS="$THREADS" clamp-ste_trk
 step upf_top make THREADS="$THREADS" upf-ste_trk
 step flat_timing make THREADS="$THREADS" timing-flat
+step view_ports_tile make THREADS="$THREADS" view-ports-ste_tile
+step view_ports_top make THREADS="$THREADS" view-ports-ste_trk
 step level_report make THREADS="$THREADS" level-report
 
 # M4.S.2 markers of both runs at the kit SRAM pins
