@@ -164,3 +164,22 @@ $(BUILD)/ste_trk/views/ste_trk.sdc: $(ste_trk_SDC)
 views-ste_trk: $(TOP_HANDOFF)
 
 .PHONY: gds-ste_trk
+
+# ------------------------------------------------------------------------------
+# Drop map of a sign-off run
+# ------------------------------------------------------------------------------
+
+# One panel a supply net, from the ir and layout folders of the run named by
+# DROP_RUN, with the bump feed points of DROP_SOURCES, for example
+#   make drop-map-ste_trk DROP_RUN=build/signoff/ir_1 DROP_PNG=doc/pictures/NAME.png
+DROP_RUN     ?= $(BUILD)/signoff/ste_trk
+DROP_SOURCES ?= flow/top/power_sources.toml
+DROP_PNG     ?= $(DROP_RUN)/ir/drop_map.png
+DROP_LABEL   ?= $(DROP_RUN)
+
+drop-map-ste_trk:
+	klayout -zz -r scripts/drop_map.py -rd ir=$(DROP_RUN)/ir -rd sources=$(DROP_SOURCES) \
+	  -rd def=$(DROP_RUN)/layout/final.def -rd png=$(DROP_PNG) -rd label="$(DROP_LABEL)" \
+	  -rd lefs="$(ste_trk_EXTRA_LEFS) $(call macro_lefs,$(ste_trk_MACROS))"
+
+.PHONY: drop-map-ste_trk
