@@ -79,10 +79,12 @@ add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ------------------------------------------------------------------------------
 
 # M7 straps over each tile join its M6 supply pins to its own M8 straps,
-# which the spine grid's M9 straps of the same nets cross
+# which the spine grid's M9 straps of the same nets cross. VDD_TRK takes the
+# M7 strap nearest the tile's centre line, since its bumps give it one bump
+# on that line against two of VSS.
 define_pdn_grid -name tiles -macro -cells ste_tile -halo $tile_grid_halo -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid tiles -layer M7 -width $tile_strap_width -pitch $tile_strap_pitch \
-  -spacing [expr {$tile_strap_pitch / 2 - $tile_strap_width}] -offset $tile_strap_offset -nets {VDD_TRK VSS}
+  -spacing [expr {$tile_strap_pitch / 2 - $tile_strap_width}] -offset $tile_strap_offset -nets {VSS VDD_TRK}
 add_pdn_stripe -grid tiles -layer M8 -width $top_strap_width \
   -pitch [expr {2 * ($top_strap_width + $top_strap_spacing)}] \
   -spacing $top_strap_spacing -offset $top_strap_offset -nets {VDD_TRK VSS}
@@ -126,10 +128,9 @@ foreach net {VDD VDD_TRK VSS} {
 # Bumps
 # ------------------------------------------------------------------------------
 
-# Bump rows and columns are centred on the die's middle line and on the
-# spine, so that two rows fall in the spine (VDD and VSS) and three over each
-# tile row (VDD_TRK and VSS), the nets alternating in both directions. Each
-# bump feeds every M9 strap of its net under its pad at a few points.
+# Each tile has its own array of bumps, centred on the tile, and the spine
+# two rows along its middle line, the nets alternating in both directions.
+# Each bump feeds every M9 strap of its net under its pad at a few points.
 lassign [dict get $geometry die] die_left die_bottom die_right die_top
 lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
 
@@ -156,42 +157,68 @@ proc m9_straps {net} {
   return $straps
 }
 
-set bump_columns [bump_lines [expr {($die_left + $die_right) / 2}] $die_left $die_right]
-set bump_rows [bump_lines [expr {($spine_bottom + $spine_top) / 2}] $die_bottom $die_top]
+# Tile bumps: rows and columns in bump pitches from the tile's centre
+set bump_places {}
+dict for {tile inst} [tile_instances $block] {
+  set box [$inst getBBox]
+  set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach column $tile_bump_columns i [lsearch -all $tile_bump_columns *] {
+    foreach row $tile_bump_rows j [lsearch -all $tile_bump_rows *] {
+      set net [lindex $tile_bump_nets [expr {($i + $j) % 2}]]
+      lappend bump_places [list $net [expr {$centre_x + $column * $bump_pitch}] [expr {$centre_y + $row * $bump_pitch}]]
+    }
+  }
+}
+
+# Spine bumps
+set middle_x [expr {($die_left + $die_right) / 2}]
+set middle_y [expr {($spine_bottom + $spine_top) / 2}]
+set bump_columns [bump_lines $middle_x $die_left $die_right]
+foreach x $bump_columns i [lsearch -all $bump_columns *] {
+  foreach row $spine_bump_rows j [lsearch -all $spine_bump_rows *] {
+    set net [lindex $spine_bump_nets [expr {($i + $j) % 2}]]
+    lappend bump_places [list $net $x [expr {$middle_y + $row * $bump_pitch}]]
+  }
+}
+
+# No two bumps closer than the pitch
+foreach first $bump_places {
+  foreach second $bump_places {
+    lassign $first net1 x1 y1
+    lassign $second net2 x2 y2
+    set distance [expr {hypot($x1 - $x2, $y1 - $y2)}]
+    if {$distance > 0 && $distance < $bump_pitch - 1e-3} {
+      stage_error "bumps at $x1 $y1 and $x2 $y2 stand [format %.1f $distance] um apart"
+    }
+  }
+}
 
 set straps [dict create VDD [m9_straps VDD] VDD_TRK [m9_straps VDD_TRK] VSS [m9_straps VSS]]
 set sources [dict create VDD {} VDD_TRK {} VSS {}]
 set bumps {}
 set half_pad [expr {$bump_pad_size / 2}]
-foreach x $bump_columns column [lsearch -all $bump_columns *] {
-  foreach y $bump_rows row [lsearch -all $bump_rows *] {
-    if {($column + $row) % 2} {
-      set net VSS
-    } elseif {$y > $spine_bottom && $y < $spine_top} {
-      set net VDD
-    } else {
-      set net VDD_TRK
+foreach place $bump_places {
+  lassign $place net x y
+  set points 0
+  foreach strap [dict get $straps $net] {
+    lassign $strap x1 y1 x2 y2
+    set strap_x [expr {($x1 + $x2) / 2}]
+    if {abs($strap_x - $x) > $half_pad} {
+      continue
     }
-    set points 0
-    foreach strap [dict get $straps $net] {
-      lassign $strap x1 y1 x2 y2
-      set strap_x [expr {($x1 + $x2) / 2}]
-      if {abs($strap_x - $x) > $half_pad} {
-        continue
-      }
-      foreach step $bump_feed_steps {
-        set point_y [expr {$y + $step}]
-        if {$point_y >= $y1 && $point_y <= $y2} {
-          dict lappend sources $net [list $strap_x $point_y]
-          incr points
-        }
+    foreach step $bump_feed_steps {
+      set point_y [expr {$y + $step}]
+      if {$point_y >= $y1 && $point_y <= $y2} {
+        dict lappend sources $net [list $strap_x $point_y]
+        incr points
       }
     }
-    if {!$points} {
-      stage_error "the $net bump at $x $y has no $net strap under its pad"
-    }
-    lappend bumps [list $net $x $y $points]
   }
+  if {!$points} {
+    stage_error "the $net bump at $x $y has no $net strap under its pad"
+  }
+  lappend bumps [list $net $x $y $points]
 }
 
 # Feed points for the sign-off configuration, as a TOML fragment

@@ -96,8 +96,10 @@ set top_strap_nets      {VSS VDD_TRK VSS VDD_TRK VDD}
 # AXI pins over tiles 1 and 2 take the tracks between them. A tile's current
 # runs along its 0.288 um M6 supply pins to the nearest M7 strap of the net:
 # at a 10.8 um pitch up to 7.5 um of M6 cost 13 to 18 mV of the top's drop.
-# At 2.7 um no point of a pin is more than 1.4 um from a strap of its net,
-# and the tile's centre line lies midway between a VDD_TRK and a VSS strap.
+# At 2.7 um no point of a pin is more than 1.4 um from a strap of its net.
+# Strap centres stand at the offset plus multiples of half the pitch, VSS
+# first, so the tile's centre line lies 0.40 um from a VDD_TRK strap and
+# 0.95 um from a VSS strap.
 set tile_strap_width    0.544
 set tile_strap_pitch    2.7
 set tile_strap_offset   0.673
@@ -116,6 +118,18 @@ set m8_m9_cut_pitch     0.114
 set bump_pitch         50.0
 set bump_pad_size      16.0
 set bump_feed_steps    {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
+# Each tile has its own 3 x 3 bumps, in pitches from its centre, so that
+# every tile sees the same bumps. The drop check draws a tile's current at
+# the middle of each of its M6 supply pins, and the middle column stands
+# over that line. VDD_TRK takes the centre and the corners, VSS the four
+# between. Neighbouring tiles' bumps stand 71.5 um apart across a channel.
+set tile_bump_columns  {-1 0 1}
+set tile_bump_rows     {-1 0 1}
+set tile_bump_nets     {VDD_TRK VSS}
+# Two rows about the spine's middle line, in columns centred on the die,
+# VSS first; each position table pair has a VDD and a VSS bump over it
+set spine_bump_rows    {-0.5 0.5}
+set spine_bump_nets    {VSS VDD}
 
 # ------------------------------------------------------------------------------
 # Scan
