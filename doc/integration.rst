@@ -76,8 +76,10 @@ before the tiles' outputs become unknown. The ``clk_core`` clamps take about 6
 ns and the ``clk_ring`` clamps at most about 66 ns. ``pwr_req`` is forced to 1
 while ``scan_mode`` is 1, so VDD_TRK stays on through scan test.
 
-Bumps stand on a 50 um pitch. VDD_TRK and VSS bumps are placed over the tiles,
-and VDD and VSS bumps over the spine. M8 and M9 carry power only.
+Bumps stand on a 50 um pitch. Each tile has a 3 x 3 array of VDD_TRK and VSS
+bumps centred on it, and the spine two rows of VDD and VSS bumps, as the
+specification gives in its section on the power grid and IR drop. M8 and M9
+carry power only.
 
 3. Clocks and resets
 ====================

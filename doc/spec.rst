@@ -611,11 +611,27 @@ the regulator that ``pwr_req`` controls.
 --------------------------
 
 Bumps stand on a 50 um pitch, VDD_TRK and VSS over the tiles and VDD and VSS
-over the spine. The limit is a static drop of 3% per rail at 1.25 times the
-peak workload. Static drop is linear in current, so at the peak workload
-itself the limit is 3% / 1.25 = 2.4%, or 16.8 mV. The drops of the two levels
-add, so the limit is split as 0.5% (3.5 mV) inside the tile and 1.9%
-(13.3 mV) at the top.
+over the spine. Each tile has its own 3 x 3 array of bumps centred on the
+tile, so that every tile sees the same bumps and the middle column stands over
+the centre line of the tile's M6 supply pins. VDD_TRK takes the centre and the
+four corners of each array and VSS the four bumps between them. The arrays of
+neighbouring tiles stand 71.5 um apart across a channel. The spine has two
+rows of bumps, 25 um either side of its middle line, in columns centred on the
+die, VDD and VSS alternating, so that each pair of position tables has one
+bump of each over it. The next table gives the bumps of each net.
+
+========= ================ ============ ======
+Net       Over the tiles   Over spine   Total
+========= ================ ============ ======
+VDD_TRK   40 (5 a tile)    0            40
+VSS       32 (4 a tile)    14           46
+VDD       0                14           14
+========= ================ ============ ======
+
+The limit is a static drop of 3% per rail at 1.25 times the peak workload.
+Static drop is linear in current, so at the peak workload itself the limit
+is 3% / 1.25 = 2.4%, or 16.8 mV. The drops of the two levels add, so the
+limit is split as 0.5% (3.5 mV) inside the tile and 1.9% (13.3 mV) at the top.
 
 The peak workload is every tile in coarse search with all banks reading each
 cycle, the AXI reads at full rate and the beam bus toggling at 50%. The macro
@@ -637,7 +653,11 @@ the top meets 1.9% only with wide, dense M8 and M9 straps, source points over
 each bump's pad footprint, and M7 straps kept over tiles 1 and 2 between the
 AXI wires. The tiles draw about 590 mW of the top's 630 mW, so the M8 and M9
 straps repeat in the order VSS, VDD_TRK, VSS, VDD_TRK, VDD, which gives the
-tile rails two straps in five.
+tile rails two straps in five. The drop analysis draws each tile's current at
+the middle of each M6 supply pin, which puts the whole of it on the tile's
+centre line. Over each tile the M7 straps alternate VSS and VDD_TRK every
+1.35 um, and the strap nearest that line (0.40 um from it) is VDD_TRK's,
+since the bump array gives VDD_TRK one bump on the line against two of VSS.
 
 8.3 Workload window
 -------------------
