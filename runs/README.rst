@@ -62,8 +62,10 @@ views.
 11  11_final        M8 and M9 nets by current      +30.6   0       +267.0    +17.7     +7.5      0 and 0          0    215,097   Top to GDS, section 2
 12  11_final        M7 over tiles at 5.4 um        +56.0   0       +279.1    +7.2      +2.1      not read         0    not read  Top to GDS, section 5
 13  11_final        M7 at 2.7 um, M8 and M9 2 um   +68.6   0       +271.7    +21.6     +7.8      1 and 0          0    215,022   Top to GDS, section 5
+14  11_final        bumps centred on each tile     +69.8   0       +256.3    +11.7     +6.9      0 and 0          0    215,204   Static IR drop at the top, section 3
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
-runs 10 and 11. The sign-off drop check ran on runs 12 and 13.
+runs 10 and 11. The sign-off drop check ran on runs 12, 13 and 14. Run 14 was
+built with 4 threads, the others with 8.
