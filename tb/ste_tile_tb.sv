@@ -1,6 +1,26 @@
 // ============================================================================
 // ste_tile_tb.sv : self-checking testbench of the tracking tile
 // ============================================================================
+
+// Bank macro reads of the current clk_core edge
+package ste_tile_bank_reads;
+  int reading = 0;
+endpackage
+
+// Bound to the bank macro model by module name, so that it sees the same pins
+// in the RTL, in netlists and in mutants
+module ste_tile_bank_monitor (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      ste_tile_bank_reads::reading++;
+    end
+  end
+endmodule
+
 module ste_tile_tb;
 
   timeunit 1ns;
@@ -102,6 +122,12 @@ module ste_tile_tb;
     .scan_mode     (scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
+  );
+
+  bind fakeram_256x64 ste_tile_bank_monitor u_read_monitor (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
   );
 
   // ==========================================================================
@@ -277,6 +303,57 @@ module ste_tile_tb;
   end
 
   // ==========================================================================
+  // Activity record for the power window
+  // ==========================================================================
+
+  // Per clk_core edge: time, banks that read, and a read beat at the port
+  realtime         edge_time [$];
+  byte unsigned    edge_bank_reads [$];
+  bit              edge_read_beat [$];
+
+  always @(negedge clk_core) begin
+    if (test_name == "workload") begin
+      edge_time.push_back($realtime - core_period_ns / 2.0);
+      edge_bank_reads.push_back(8'(ste_tile_bank_reads::reading));
+      edge_read_beat.push_back(rd_valid === 1'b1);
+    end
+    ste_tile_bank_reads::reading = 0;
+  end
+
+  // Bank read share and port beat rate over the edges of a window
+  task automatic report_window_activity(input realtime from_time, input realtime to_time);
+    int unsigned edges;
+    int unsigned all_banks;
+    int unsigned bank_reads;
+    int unsigned beats;
+    edges      = 0;
+    all_banks  = 0;
+    bank_reads = 0;
+    beats      = 0;
+    foreach (edge_time[index]) begin
+      if (edge_time[index] > from_time && edge_time[index] <= to_time) begin
+        edges++;
+        bank_reads += edge_bank_reads[index];
+        if (edge_bank_reads[index] == 8) begin
+          all_banks++;
+        end
+        if (edge_read_beat[index]) begin
+          beats++;
+        end
+      end
+    end
+    if (edges == 0) begin
+      fail("no clk_core edge recorded in the search window");
+      return;
+    end
+    $display("window of %0d edges: all eight banks read at %0d, %0d bank reads, %0d read beats", edges,
+             all_banks, bank_reads, beats);
+    $display("FIGURE search_all_banks_read_pct %0.2f", 100.0 * all_banks / edges);
+    $display("FIGURE search_bank_reads_pct %0.2f", 100.0 * bank_reads / (8.0 * edges));
+    $display("FIGURE search_read_beats_per_cycle %0.4f", 1.0 * beats / edges);
+  endtask
+
+  // ==========================================================================
   // Run settings
   // ==========================================================================
 
@@ -354,6 +431,10 @@ module ste_tile_tb;
   int unsigned     result_cycles [$];
   int unsigned     result_node_cycles [$];
 
+  // Configuration of the previous edge and the edge at which it last changed
+  logic [86:0]     config_before = '0;
+  int unsigned     config_change_cycle = '0;
+
   // Protocol state of the previous edge
   bit              core_reset_before = '0;
   bit              rdreq_waiting = '0;
@@ -406,6 +487,10 @@ module ste_tile_tb;
     if (offered_case < 0) begin
       fail("node transfer without an offered node");
       return;
+    end
+    if (cycle < config_change_cycle + 5) begin
+      fail($sformatf("case %0d: node transferred %0d edges after a configuration change, at least 5 needed",
+                     offered_case, cycle - config_change_cycle));
     end
     node_case           = offered_case;
     offered_case        = -1;
@@ -624,8 +709,32 @@ module ste_tile_tb;
     end
   endtask
 
+  // The bench's own inputs keep the conditions that the interface sets: the
+  // configuration holds through every node, scan stays off, and read data
+  // comes only for requested beats
+  task automatic check_inputs();
+    logic [86:0] config_now;
+    config_now = {cfg_cur_base, cfg_prev_base, cfg_size_r, cfg_size_a, cfg_size_e};
+    if (config_now !== config_before) begin
+      if (node_busy && rst_core_n === 1'b1) begin
+        fail($sformatf("case %0d: configuration changed while the node runs", node_case));
+      end
+      config_change_cycle = cycle;
+    end
+    config_before = config_now;
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) begin
+      fail($sformatf("scan_en %b and scan_mode %b in a functional run", scan_en, scan_mode));
+    end
+    if (rd_valid === 1'b1 && rst_core_n === 1'b1 &&
+        (!node_busy || kernel_beats_sent > KERNEL_BEATS || region_beats_sent > LOAD_BEATS - KERNEL_BEATS)) begin
+      fail($sformatf("read beat outside a load (kernel %0d, region %0d beats sent)", kernel_beats_sent,
+                     region_beats_sent));
+    end
+  endtask
+
   always @(posedge clk_core) begin
     cycle++;
+    check_inputs();
 
     // Outputs are 0 from the first edge that samples the reset
     if (core_reset_before) begin
@@ -889,6 +998,7 @@ module ste_tile_tb;
     // every lane of the array busy with no load beside it
     $display("FIGURE search_from_ns %0d", $rtoi(search_from_time));
     $display("FIGURE search_to_ns %0d", $rtoi(search_to_time));
+    report_window_activity(search_from_time, search_to_time);
     if (search_to_time - search_from_time < 1000.0 * core_period_ns) begin
       fail($sformatf("search window of %0.0f ns, under 1,000 cycles", search_to_time - search_from_time));
     end
