@@ -1,6 +1,26 @@
 // ============================================================================
 // ste_trk_tb.sv : self-checking testbench of the tracking domain
 // ============================================================================
+
+// Bank macro reads of the current clk_core edge, over all tiles
+package trk_bank_reads;
+  int reading = 0;
+endpackage
+
+// Bound to the bank macro model by module name, so that it sees the same pins
+// in the RTL, in netlists and in mutants
+module trk_bank_monitor (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      trk_bank_reads::reading++;
+    end
+  end
+endmodule
+
 module ste_trk_tb;
 
   `include "trk_map.svh"
@@ -268,6 +288,35 @@ module ste_trk_tb;
     .beam_out_side  (beam_out_side)
   );
 
+  bind fakeram_256x64 trk_bank_monitor u_read_monitor (
+    .clk   (clk),
+    .ce_in (ce_in),
+    .we_in (we_in)
+  );
+
+  // ==========================================================================
+  // Activity record for the power window
+  // ==========================================================================
+
+  // Per clk_core edge of the workload run: time, bank reads of all tiles, an
+  // AXI read beat, and the beam bus bits that changed
+  realtime         edge_time [$];
+  shortint         edge_bank_reads [$];
+  bit              edge_read_beat [$];
+  shortint         edge_beam_toggles [$];
+  logic [527:0]    beam_before;
+
+  always @(negedge clk_core) begin
+    if (test_name == "workload") begin
+      edge_time.push_back($realtime - core_period / 2.0);
+      edge_bank_reads.push_back(16'(trk_bank_reads::reading));
+      edge_read_beat.push_back(axi_rvalid === 1'b1 && axi_rready === 1'b1);
+      edge_beam_toggles.push_back(16'($countones({beam_out_side, beam_out_valid, beam_out_data} ^ beam_before)));
+      beam_before = {beam_out_side, beam_out_valid, beam_out_data};
+    end
+    trk_bank_reads::reading = 0;
+  end
+
   // ==========================================================================
   // Model vectors
   // ==========================================================================
@@ -349,6 +398,10 @@ module ste_trk_tb;
     end
     if (status[CMD_ABORT:CMD_START] !== 3'b000) begin
       fail("a command bit reads back as 1");
+    end
+    // The clk_core clamps open only while the tiles run with their clocks
+    if (scan_mode === 1'b0 && status[CLAMPED] === 1'b0 && status[TILE_READY] !== 1'b1) begin
+      fail("clamps read open while tile_ready is 0");
     end
     if (status[SEED_BASE+26:NODE_COUNT] !== control[SEED_BASE+26:NODE_COUNT]) begin
       fail($sformatf("configuration reads back %h, written %h", status[SEED_BASE+26:NODE_COUNT],
@@ -774,6 +827,46 @@ module ste_trk_tb;
     if (peak_to - peak_from < 1000.0 * core_period) begin
       fail($sformatf("power window of %0.0f ns, under 1,000 cycles", peak_to - peak_from));
     end
+    report_window_activity(peak_from, peak_to);
+  endtask
+
+  // Bank read share, AXI read beat rate and beam bus toggle rate over the
+  // clk_core edges of the power window
+  task automatic report_window_activity(input realtime from_time, input realtime to_time);
+    int     edges;
+    int     all_banks;
+    longint bank_reads;
+    int     beats;
+    longint toggles;
+
+    edges      = 0;
+    all_banks  = 0;
+    bank_reads = 0;
+    beats      = 0;
+    toggles    = 0;
+    foreach (edge_time[index]) begin
+      if (edge_time[index] > from_time && edge_time[index] <= to_time) begin
+        edges = edges + 1;
+        bank_reads = bank_reads + edge_bank_reads[index];
+        if (edge_bank_reads[index] == 64) begin
+          all_banks = all_banks + 1;
+        end
+        if (edge_read_beat[index]) begin
+          beats = beats + 1;
+        end
+        toggles = toggles + edge_beam_toggles[index];
+      end
+    end
+    if (edges == 0) begin
+      fail("no clk_core edge recorded in the power window");
+      return;
+    end
+    note($sformatf("power window of %0d edges: all 64 banks read at %0d, %0d bank reads, %0d read beats, %0d beam bit changes",
+                   edges, all_banks, bank_reads, beats, toggles));
+    $display("FIGURE peak_all_banks_read_pct %0.2f", 100.0 * all_banks / edges);
+    $display("FIGURE peak_bank_reads_pct %0.2f", 100.0 * bank_reads / (64.0 * edges));
+    $display("FIGURE peak_read_beats_per_cycle %0.4f", 1.0 * beats / edges);
+    $display("FIGURE peak_beam_toggle_pct %0.2f", 100.0 * toggles / (528.0 * edges));
   endtask
 
   task automatic test_workload();
@@ -1071,6 +1164,67 @@ module ste_trk_tb;
     expect_seed_load_done();
     run_volume(1, 4);
     note($sformatf("first transfer checked %0d cycles after the release", cycles_since(release_time)));
+
+    reset_core_idle();
+  endtask
+
+  // Core reset alone with no traffic, and a seed load command at the first
+  // clk_ring edge after the reset ends; the command must be taken
+  task automatic reset_core_idle();
+    logic [511:0] value;
+    realtime      reset_end;
+    int           wait_cycles;
+
+    set_field(NODE_COUNT, 11, TRK_NODES);
+    set_field(SEED_BASE, 27, TRK_SEED_BASE);
+    u_loads.node_count = TRK_NODES;
+    u_loads.seed_base  = TRK_SEED_BASE;
+    value = '0;
+    value[TOP_BITS-1:0] = control | command(CMD_SEED);
+    value[TOP_BITS-1:PWR_GOOD] = status[TOP_BITS-1:PWR_GOOD];
+    u_ring.prepare(ring_length, value);
+
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    core_cycles(20);
+    expect_reset_values();
+    @(posedge clk_core);
+    #(core_period * 0.4);
+    rst_core_n = 1'b1;
+
+    // Reset ends at the second edge; the update goes at the next ring edge
+    @(posedge clk_core);
+    @(posedge clk_core);
+    reset_end = $realtime;
+    u_loads.start_seed_load();
+    #0.01;
+    u_ring.update_now();
+    ring_length = TOP_BITS;
+    note($sformatf("seed load command at the ring edge %0.2f ns after the core reset ended", u_ring.update_time - reset_end));
+    if (u_ring.update_time - reset_end > ring_period) begin
+      fail("the seed load update was not at the first ring edge after the core reset ended");
+    end
+
+    // The command reaches the core within 4 ring cycles and the seeds are read
+    wait_cycles = 0;
+    while (u_loads.read_requests == 0 && wait_cycles < 200) begin
+      @(posedge clk_core);
+      wait_cycles = wait_cycles + 1;
+    end
+    if (u_loads.read_requests == 0) begin
+      fail("seed load given at the first ring edge after the core reset was not taken");
+    end
+    ring_cycles(8);
+    wait_status(BUSY, 1'b0, "busy during the seed load after the core reset", 20);
+    u_loads.stop();
+    if (u_loads.seed_beats != (TRK_NODES + 3) / 4) begin
+      fail($sformatf("seed load after the core reset read %0d beats, expected %0d", u_loads.seed_beats,
+                     (TRK_NODES + 3) / 4));
+    end
+    expect_seed_load_done();
+    wait_status(TILE_READY, 1'b1, "tile_ready after the idle core reset", 10);
+    run_volume(1, 4);
   endtask
 
   task automatic test_reset_ring();
@@ -1161,14 +1315,83 @@ module ste_trk_tb;
     ring_read();
     note($sformatf("VDD_TRK off for %0d cycles with a ring of %0d bits", cycles_since(off_time), ring_length));
 
-    // Power-up and a new volume on the same seeds
-    power_up();
+    // Power-up and a new volume on the same seeds, started at the first
+    // command after the clamps release
     expect_bit(PARITY, 1'b0, "parity after the aborted volume");
-    run_volume(1, 4);
+    power_up_and_start(4);
     if (ring_length != RING_BITS) begin
       fail("tile segments not back in the ring after power-up");
     end
     check_tile_segments();
+  endtask
+
+  // Power-up with the start command given again about every 4 ring cycles
+  // from the update that clears iso_req, so that the volume starts at the
+  // first command that reaches the core after the clamps release
+  localparam int START_BOUND = 120;
+
+  task automatic power_up_and_start(input int count);
+    logic [511:0] value;
+    realtime      iso_clear;
+    realtime      first_load;
+    int           updates;
+    int           worst_cycles;
+    int           volume_cycles;
+
+    control[ISO_REQ] = 1'b1;
+    control[PWR_REQ] = 1'b1;
+    ring_write('0);
+    ring_read();
+    expect_bit(PWR_REQ, 1'b1, "pwr_req after an armed power request");
+    wait_status(PWR_GOOD, 1'b1, "pwr_good", 40);
+    expect_bit(CLAMPED, 1'b1, "clamped before isolation is cleared");
+
+    configure(count, TRK_VOLUME0_BASE, TRK_VOLUME1_BASE, TRK_RESULT1_BASE);
+    for (int node = 0; node < node_span(count); node++) begin
+      u_loads.seed_entry[node] = table_word[node % TRK_NODES][64 * parity +: 64];
+      u_memory.write_entry(32 * TRK_RESULT1_BASE + 8 * node, {48'hDEAD_BEEF_0BAD, 16'(node)});
+    end
+    u_loads.start_volume();
+    control[ISO_REQ] = 1'b0;
+    value = '0;
+    value[TOP_BITS-1:0] = control | command(CMD_START);
+    value[TOP_BITS-1:PWR_GOOD] = status[TOP_BITS-1:PWR_GOOD];
+    u_ring.prepare(ring_length, value);
+    u_ring.commit();
+    iso_clear  = u_ring.update_time;
+    start_time = iso_clear;
+    updates    = 1;
+    while (u_loads.loads == 0 && updates < 40) begin
+      ring_cycles(3);
+      u_ring.commit();
+      updates = updates + 1;
+    end
+    if (u_loads.loads == 0) begin
+      fail($sformatf("no load after %0d start commands from the update that cleared iso_req", updates));
+    end
+    first_load = -1.0;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (u_loads.tile_loads[tile] > 0 && (first_load < 0.0 || u_loads.tile_first[tile] < first_load)) begin
+        first_load = u_loads.tile_first[tile];
+      end
+    end
+    note($sformatf("first read request %0d cycles after the update that cleared iso_req, %0d start commands",
+                   int'((first_load - iso_clear) / core_period), updates));
+    if (first_load - iso_clear > START_BOUND * core_period + 5.0 * ring_period) begin
+      fail($sformatf("first read request %0d cycles after iso_req was cleared, bound %0d cycles and 5 ring cycles",
+                     int'((first_load - iso_clear) / core_period), START_BOUND));
+    end
+
+    // The later updates readmitted the tile segments. One more start while
+    // the volume runs is refused and leaves it running.
+    ring_length = RING_BITS;
+    ring_cycles(4);
+    u_ring.commit();
+    ring_cycles(8);
+    ring_read();
+    expect_bit(BUSY, 1'b1, "busy after a start during the volume");
+    expect_bit(REFUSED, 1'b1, "refused after a start during the volume");
+    finish_volume(1, count, worst_cycles, volume_cycles);
   endtask
 
   task automatic test_glitch();
@@ -1388,6 +1611,126 @@ module ste_trk_tb;
       note($sformatf("volume %0d of %0d lost seeds: %0d cycles, %0d wrong entries", volume, count,
                      int'((u_loads.last_response - start_time) / core_period), wrong));
     end
+
+    run_every_tile();
+  endtask
+
+  // Every tile tracks every dispatched seed of the vectors, 33 nodes a tile,
+  // so that each tile's result path sees every case and its nodes_done
+  // counts past 32. Nodes are dispatched to the tiles in turn, so node n,
+  // the (n div 8)th node of tile n mod 8, takes the seed of dispatched
+  // vector node (n mod 8 + n div 8) mod 12.
+  localparam logic [26:0] TILES_SEED_BASE   = 27'h0043400;
+  localparam logic [26:0] TILES_RESULT_BASE = 27'h0043500;
+  localparam int          TILES_NODES       = 264;
+
+  function automatic logic seed_dispatched(input logic [63:0] entry);
+    return !entry[48] && entry[15:0] < 32 * TRK_SIZE_R && entry[31:16] < 32 * TRK_SIZE_A
+           && entry[47:32] < 32 * TRK_SIZE_E;
+  endfunction
+
+  task automatic run_every_tile();
+    int          vector_nodes [TRK_NODES];
+    int          vector_count;
+    int          vector_of [TILES_NODES];
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [63:0] stored;
+    logic [TRK_NODES-1:0] tracked [8];
+    int          tile;
+    int          wait_cycles;
+    int          worst_cycles;
+    int          split_requests;
+    int          wrong;
+
+    vector_count = 0;
+    for (int node = 0; node < TRK_NODES; node++) begin
+      if (seed_dispatched(seed_beats[node / 4][64 * (node % 4) +: 64])) begin
+        vector_nodes[vector_count] = node;
+        vector_count = vector_count + 1;
+      end
+    end
+    for (int node = 0; node < TILES_NODES; node++) begin
+      vector_of[node] = vector_nodes[(node % 8 + node / 8) % vector_count];
+      entry = seed_beats[vector_of[node] / 4][64 * (vector_of[node] % 4) +: 64];
+      u_memory.write_entry(32 * TILES_SEED_BASE + 8 * node, entry);
+    end
+    seed_load_from(TILES_NODES, TILES_SEED_BASE);
+    expect_bit(SEEDS_VALID, 1'b1, "seeds_valid after the seeds of every tile");
+    parity = 0;
+
+    configure(TILES_NODES, TRK_VOLUME0_BASE, TRK_VOLUME1_BASE, TILES_RESULT_BASE);
+    for (int node = 0; node < TILES_NODES + 4; node++) begin
+      u_loads.seed_entry[node] = (node < TILES_NODES)
+                               ? seed_beats[vector_of[node] / 4][64 * (vector_of[node] % 4) +: 64] : 64'd0;
+      u_memory.write_entry(32 * TILES_RESULT_BASE + 8 * node, {48'hDEAD_BEEF_0BAD, 16'(node)});
+    end
+    u_loads.start_volume();
+    ring_write(command(CMD_START));
+    start_time = u_ring.update_time;
+    ring_read();
+    expect_bit(REFUSED, 1'b0, "refused after the start of every tile");
+    expect_bit(BUSY, 1'b1, "busy after the start of every tile");
+
+    wait_cycles = 0;
+    while (u_loads.responses < TILES_NODES && wait_cycles < 300000) begin
+      @(posedge clk_core);
+      wait_cycles = wait_cycles + 1;
+    end
+    wait_volume_end(TILES_NODES);
+    u_loads.finish_volume(worst_cycles, split_requests);
+    u_loads.stop();
+    expect_bit(ABORTED, 1'b0, "aborted after the volume of every tile");
+    expect_bit(PARITY, 1'b1, "parity after the volume of every tile");
+    if (field(NODES_DONE, 11) != TILES_NODES) begin
+      fail($sformatf("nodes_done reads %0d, expected %0d", field(NODES_DONE, 11), TILES_NODES));
+    end
+
+    wrong = 0;
+    for (int index = 0; index < 8; index++) begin
+      tracked[index] = '0;
+    end
+    for (int node = 0; node < TILES_NODES + 4; node++) begin
+      stored = u_memory.read_entry(32 * TILES_RESULT_BASE + 8 * node);
+      if (node >= TILES_NODES) begin
+        expected = {48'hDEAD_BEEF_0BAD, 16'(node)};
+      end else begin
+        expected = results1[vector_of[node]];
+        tile = u_loads.load_tile[node];
+        if (tile >= 0) begin
+          tracked[tile][vector_of[node]] = 1'b1;
+        end
+        if (u_loads.result_entry[node] !== expected) begin
+          wrong = wrong + 1;
+        end
+      end
+      if (stored !== expected) begin
+        wrong = wrong + 1;
+        if (wrong <= 4) begin
+          fail($sformatf("node %0d of tile %0d, vector node %0d: result %h, expected %h", node,
+                         u_loads.load_tile[node], vector_of[node], stored, expected));
+        end
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("%0d wrong results in the volume of every tile", wrong));
+    end
+
+    // Every tile saw every dispatched vector node and more than 32 nodes
+    for (int index = 0; index < 8; index++) begin
+      for (int vector = 0; vector < vector_count; vector++) begin
+        if (!tracked[index][vector_nodes[vector]]) begin
+          fail($sformatf("tile %0d tracked no node with the seed of vector node %0d", index, vector_nodes[vector]));
+        end
+      end
+      if (u_loads.tile_loads[index] <= 32) begin
+        fail($sformatf("tile %0d took %0d nodes, so nodes_done never passed 32", index, u_loads.tile_loads[index]));
+      end
+    end
+    check_tile_segments();
+    note($sformatf("volume of every tile: %0d nodes in %0d cycles, worst node %0d cycles, tile 4 took %0d nodes",
+                   TILES_NODES, int'((u_loads.last_response - start_time) / core_period), worst_cycles,
+                   u_loads.tile_loads[4]));
   endtask
 
   // pwr_req follows the register in functional mode and is 1 in scan mode
@@ -1514,6 +1857,7 @@ module ste_trk_tb;
       "scan_power": time_limit = 60000.0;
       "seeds":      time_limit = 120000.0;
       "jitter":     time_limit = 160000.0;
+      "table_words": time_limit = 340000.0;
       default:      time_limit = 80000.0;
     endcase
     // Ring accesses take most of a run at the true ring period (power runs)

@@ -79,6 +79,16 @@ module trk_ring_driver (
     accesses = accesses + 1;
   endtask
 
+  // Update at the very next rising edge, for an update timed to a clk_core
+  // edge; the caller keeps clear of a rising edge of clk_ring
+  task automatic update_now();
+    ring_update = 1'b1;
+    @(posedge clk_ring);
+    update_time = $realtime;
+    idle();
+    accesses = accesses + 1;
+  endtask
+
   // Capture and shift without update. A random marker shifted in first shows
   // the ring length, which is expected_length or else alternate_length.
   task automatic read(input int expected_length, input int alternate_length);
