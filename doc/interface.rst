@@ -773,51 +773,123 @@ at the first edge that samples ``rst_ring_n`` high.
 11. Meeting requests
 ====================
 
-Where two requests can meet on one address or resource, the outcome is given
-in the next table.
+Where two requests can meet on one address or resource, the outcome, or that
+the order is free, is given in the next table. The last column names the
+testbench run that checks the case, as bench and run (``ste_trk``, the block's
+testbench, and ``ste_tile``, the tile's own), or says that no run reaches it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 52 24
 
    * - Case
      - Outcome
-   * - Dispatch read and result write on one table macro
-     - Arbitrated. The order is free, because within a volume a result write
-       touches only its own node's word, after that node's dispatch read, and
-       rewrites the table v half with the value read.
-   * - Seed load and a dispatch read or result write
-     - Cannot meet. A seed load is refused while busy is 1, and a start is
-       refused during a seed load.
+     - Checked by
+   * - Loader writes and search reads on a region bank or a kernel macro
+     - Cannot meet. The search starts only after the last beat of the load
+       has been written, and the next load starts only after the result has
+       been transferred.
+     - ``ste_tile`` jitter and edges, with the kernel beats after the region
+       beats
+   * - Kernel and region beats on a tile's read data port
+     - One beat per cycle. The two streams may interleave in any way, and each
+       beat is placed by ``rd_kernel`` and its own stream's count (7.3).
+     - ``ste_tile`` jitter (random interleave), ``ste_trk`` jitter
    * - Two tiles on the read channel
      - One load at a time, in the order of the first requests (6.1). Read data
        of different tiles may interleave.
+     - ``ste_trk`` jitter, whose last volume queues the tiles out of tile
+       number order
+   * - First requests of two tiles in one cycle
+     - The lower tile number is served first. No run reaches this case,
+       because the dispatcher hands out at most one node every 3 cycles and a
+       tile's first request follows its node transfer by a fixed number of
+       cycles, so first requests are at least 3 cycles apart.
+     - Every volume run checks that loads start in dispatch order
    * - Kernel and region beats of one tile
      - Different IDs. Their relative order is free, and each stream arrives in
        order (7.3).
+     - ``ste_trk`` jitter (beats of all IDs interleaved)
    * - Seed beats and tile 0 region beats (both ID 0)
      - Cannot meet, as in 6.2.
+     - ``ste_trk`` seeds
+   * - A read and a result write of one address
+     - The order is free. The manager keeps no order between its read and
+       write channels, so the result area must not overlap the volumes or the
+       seed area that the running volume reads. A seed load from the result
+       area of an earlier volume reads every result, because busy clears only
+       after the last write response.
+     - No run overlaps the areas
    * - Result writes of several nodes
-     - Any order. Each goes to its own address.
+     - Any order. Each goes to its own address, at most 8 are outstanding,
+       and every node is written exactly once.
+     - Every volume run (the memory model and the traffic checker)
+   * - Results of several tiles waiting for the result writer
+     - The lowest tile number first. A tile result goes before the write-back
+       of a seed that is not dispatched. Each result writes its table word
+       before its AXI write, and the node is done at the write response.
+     - ``ste_trk`` workload and table_words check every result and table
+       word; the order among waiting tiles is not checked
+   * - Dispatch read, result write and seed load write on the position tables
+     - One access per cycle over the four macros. A seed load write goes
+       first, then a result write, then a dispatch read, which waits. The
+       order between a dispatch read and a result write is free, because
+       within a volume a node's word is read once at its dispatch and written
+       once when the node is done, after that read, and the write rewrites
+       the table v half with the value read. A seed load runs only while no
+       volume runs.
+     - ``ste_trk`` workload (model table words), table_words (every word of
+       both tables)
+   * - Seed load and a dispatch read or result write
+     - Cannot meet. A seed load is refused while busy is 1, and a start is
+       refused during a seed load.
+     - ``ste_trk`` seeds
    * - Ring update while a volume runs
      - iso_req, pwr_req and the commands act at once. The configuration changes
        only the ring copy and takes effect at the next accepted command.
+     - ``ste_trk`` abort (commands during volumes); no run changes the
+       configuration during a volume
+   * - Configuration update within 4 ``clk_ring`` cycles after a command
+     - The command may take the configuration of either update, because the
+       core copies the configuration when it takes the command (8.4).
+     - No run; the bench keeps commands further apart
+   * - Start in the update that sets or clears iso_req
+     - Refused. A set iso_req reaches the core no later than the command, and
+       after a clear the tiles need 16 cycles of reset before they run.
+     - ``ste_trk`` power (starts from the update that clears iso_req)
    * - Start while busy
      - Refused and refused set. The running volume or seed load continues.
+     - ``ste_trk`` power
    * - Start before seeds, or after a core reset
      - Refused until a seed load completes without error.
+     - ``ste_trk`` seeds, reset_core, errors
    * - Seed load while busy
      - Refused.
+     - No run
    * - Abort while idle
      - Ignored.
+     - No run
    * - Abort taken in the cycle in which the last node becomes done
      - The abort prevails. aborted is set and parity does not flip.
+     - ``ste_trk`` abort
    * - Several commands in one update
      - The first of abort, seed load and start is taken.
+     - No run
+   * - Command reaching the core while it is in reset
+     - Dropped. A command given at the first ``clk_ring`` edge after the core
+       reset ends is taken (8.4).
+     - ``ste_trk`` reset_core
    * - Update writing iso_req = 0 at the edge of a power fault
      - iso_req is set.
+     - No run times an update to that edge
    * - Update writing iso_req = 0 while power_fault is 1
      - iso_req and power_fault clear only if the update writes power_fault
        back as 1. Otherwise both stay set.
+     - ``ste_trk`` glitch
    * - Power request before pwr_good was seen low
      - Not accepted, and pwr_req reads 0.
+     - ``ste_trk`` reset_ring
+   * - Result transfer and the next node at one tile
+     - ``node_ready`` rises at the edge after the result transfer, and the top
+       offers the next node only after it has taken the result (7.4).
+     - ``ste_tile`` workload, ``ste_trk`` every volume run
