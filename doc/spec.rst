@@ -744,6 +744,102 @@ checks that the volume ends within the bound of 5.2. The specification's
 target is node_cycles at most 6,500. The tile has a testbench of its own for
 its sign-off.
 
+11.1 Test plan
+--------------
+
+Each case of the next table is covered by one run of a testbench, named as
+bench and run: ``ste_trk`` is the block's testbench and ``ste_tile`` the
+tile's own. Every run checks the results against the model, the AXI and tile
+port protocols and the reset values of the outputs, besides the outcome named
+in the table. A reset "ends" at the edge that the interface document defines
+in its section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Case
+     - Run
+     - Outcome checked
+   * - Cold volume, 16 nodes, 150 cycles of read latency
+     - ``ste_trk`` workload
+     - Results, table words, node_cycles at most 6,500, the volume bound, the
+       power window figures
+   * - Jittered latency, interleaved read data, queued loads
+     - ``ste_trk`` jitter
+     - Results, load order, tiles queued out of tile number order
+   * - Seed load, two volumes, table 0 read back
+     - ``ste_trk`` seeds
+     - Start refused before the seeds, both tables, read-back through lost
+       entries
+   * - Every tile on every seed
+     - ``ste_trk`` table_words
+     - 264 nodes, 33 a tile, every tile tracks every dispatched seed,
+       nodes_done of each tile past 32
+   * - Read and write errors
+     - ``ste_trk`` errors
+     - Error flags, seeds_valid, start refused after a failed seed load
+   * - Abort
+     - ``ste_trk`` abort
+     - Abort over the last node and in a load, transactions drained, volume
+       run again
+   * - rst_core_n alone in mid-traffic
+     - ``ste_trk`` reset_core
+     - Handshake outputs low from the assertion, ring kept, core status
+       cleared, start refused
+   * - rst_core_n alone, no traffic
+     - ``ste_trk`` reset_core
+     - Reset values, seeds reloaded, volume run
+   * - Access at the first edge after rst_core_n ends
+     - ``ste_trk`` reset_core
+     - RREADY and BREADY high at that edge, a seed load given at the first
+       ``clk_ring`` edge after it taken
+   * - rst_ring_n alone in mid-traffic
+     - ``ste_trk`` reset_ring
+     - pwr_req cleared at the first ring edge, volume aborted and drained,
+       ring fields at reset values
+   * - Access at the first edge after rst_ring_n ends
+     - ``ste_trk`` reset_ring
+     - Shift and update before the end do nothing, a power request at the
+       first edge is refused until pwr_good was seen low
+   * - Power-down in mid-traffic
+     - ``ste_trk`` power
+     - Clamps, tile_ready, abort drained, ring bypassed with VDD_TRK off
+   * - Power-up, access right after the clamps release
+     - ``ste_trk`` power
+     - Start given from the update that clears iso_req, first read request
+       within one command interval of the release, start while busy refused,
+       volume correct, tile segments back in the ring
+   * - pwr_good dip
+     - ``ste_trk`` glitch
+     - iso_req and power_fault kept, restart through the power-up sequence
+   * - Scan mode
+     - ``ste_trk`` scan_power
+     - pwr_req held at 1 in scan mode
+   * - Tile rst_core_n alone in the load, in the search and with the result
+       offered
+     - ``ste_tile`` reset
+     - Outputs at reset values, counters cleared, the node offered again is
+       tracked
+   * - Access at the first edge after the tile's rst_core_n ends
+     - ``ste_tile`` reset
+     - A node offered from the first cycle is taken at the second edge, as
+       the clamps open
+   * - Tile rst_ring_n alone in mid-shift while the core searches
+     - ``ste_tile`` reset
+     - Shift stage cleared, controls in reset do nothing, the search goes on
+   * - Access at the first edge after the tile's rst_ring_n ends
+     - ``ste_tile`` reset
+     - A capture at that edge reads the running node's state
+
+The clamps of a tile open in the cycle after its core reset is released, so
+the tile run that offers a node from the first cycle after the reset covers
+the access at the first cycle after the clamps release. At the block, a start
+can be taken no earlier than that cycle, because it needs the tiles to run,
+and a command reaches the core through its synchronizer, so the power run
+gives the start again about every 4 ``clk_ring`` cycles and checks that the
+first load follows within one such interval.
+
 12. RTL freeze
 ==============
 
