@@ -749,9 +749,9 @@ its sign-off.
 
 Each case of the next table is covered by one run of a testbench, named as
 bench and run: ``ste_trk`` is the block's testbench and ``ste_tile`` the
-tile's own. Every run checks the results against the model, the AXI and tile
-port protocols and the reset values of the outputs, besides the outcome named
-in the table. A reset "ends" at the edge that the interface document defines
+tile's own. Besides the outcome named in the table, every run checks its
+results against the model and the protocol and reset values of every port
+that its bench drives or watches. A reset "ends" at the edge that the interface document defines
 in its section 1.
 
 .. list-table::
