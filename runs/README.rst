@@ -67,3 +67,15 @@ views.
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
 runs 10 and 11. The sign-off drop check ran on runs 12 and 13.
+
+The last table lists the runs of the testbenches alone, with the checks that
+each ran and its result.
+
+==  ========  ==============  ==========================================  ====================
+#   Level     Checks          Result                                      Record
+==  ========  ==============  ==========================================  ====================
+1   ste_tile  bench, mutants  pass, mutants 26 of 30 and 17 of 20         Verification closure
+2   ste_trk   bench, mutants  pass, mutants 26 of 30 and 19 of 20         Verification closure
+3   ste_tile  coverage        pass, lines 100%, branches 100%, 22 s       Verification closure
+4   ste_trk   coverage        pass, lines 99.4%, branches 99.3%, 80 s     Verification closure
+==  ========  ==============  ==========================================  ====================
