@@ -807,9 +807,10 @@ in its section 1.
      - Clamps, tile_ready, abort drained, ring bypassed with VDD_TRK off
    * - Power-up, access right after the clamps release
      - ``ste_trk`` power
-     - Start given from the update that clears iso_req, first read request
-       within one command interval of the release, start while busy refused,
-       volume correct, tile segments back in the ring
+     - Start given from the update that clears iso_req and again every 4
+       ``clk_ring`` cycles, first read request within 120 cycles and 5
+       ``clk_ring`` cycles of that update, start while busy refused, volume
+       correct, tile segments back in the ring
    * - pwr_good dip
      - ``ste_trk`` glitch
      - iso_req and power_fault kept, restart through the power-up sequence
@@ -837,8 +838,9 @@ the tile run that offers a node from the first cycle after the reset covers
 the access at the first cycle after the clamps release. At the block, a start
 can be taken no earlier than that cycle, because it needs the tiles to run,
 and a command reaches the core through its synchronizer, so the power run
-gives the start again about every 4 ``clk_ring`` cycles and checks that the
-first load follows within one such interval.
+gives the start again about every 4 ``clk_ring`` cycles. The bound of 120
+cycles holds the 16 reset cycles, the synchronizers, one command interval and
+the fixed path from an accepted start to the first read request.
 
 12. RTL freeze
 ==============
