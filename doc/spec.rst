@@ -838,9 +838,10 @@ the tile run that offers a node from the first cycle after the reset covers
 the access at the first cycle after the clamps release. At the block, a start
 can be taken no earlier than that cycle, because it needs the tiles to run,
 and a command reaches the core through its synchronizer, so the power run
-gives the start again about every 4 ``clk_ring`` cycles. The bound of 120
-cycles holds the 16 reset cycles, the synchronizers, one command interval and
-the fixed path from an accepted start to the first read request.
+gives the start again about every 4 ``clk_ring`` cycles. Of the bound, the
+120 cycles hold the 16 reset cycles, the synchronizers and the fixed path from
+an accepted start to the first read request, and the 5 ``clk_ring`` cycles
+hold one command interval.
 
 12. RTL freeze
 ==============
