@@ -177,3 +177,34 @@ upf-ste_trk: $(CHECKS)/ste_trk/rtl.json
 	@python3 scripts/upf_check.py --upf $(UPF_FILE) --netlist $(UPF_NETLIST) --def $(UPF_DEF) --top ste_trk \
 	  --rtl $(CHECKS)/ste_trk/rtl.json --functional scan_mode=0 --functional scan_en=0 --examples $(UPF_EXAMPLES) \
 	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS))
+
+# ------------------------------------------------------------------------------
+# Bank read rates over the workload run's power window
+# ------------------------------------------------------------------------------
+
+# The workload run of each level's testbench, with a trace of bank macro reads
+# bound into the macro model. The bench itself reads only ports, so the trace
+# stays out of it and out of sign-off. Seen to fail on a log without the
+# window figures and on a trace with an unparsed line.
+RATES_BENCH_ste_tile := tb/ste_tile_tb.sv
+RATES_BENCH_ste_trk  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ste_trk.json"))["bench"]["files"]))')
+RATES_ARGS_ste_tile  := +test=workload
+RATES_ARGS_ste_trk   := +test=workload +ring_period_ns=20
+RATES_WINDOW_ste_tile := --banks 8 --from-figure search_from_ns --to-figure search_to_ns --prefix search
+RATES_WINDOW_ste_trk  := --banks 64 --from-figure peak_from_ns --to-figure peak_to_ns --prefix peak
+
+define rates_check
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call simulate,-D BENCH_TOP=$(1)_tb $(CELL_MODELS) $($(1)_RTL) $(wildcard rtl/models/*.sv) $(RATES_BENCH_$(1)) tb/measure/bank_reads.sv,$(1)_tb,tests/cases,$(RATES_ARGS_$(1)) +bank_trace=$(CHECKS)/$(1)/bank_reads.txt,,$(CHECKS)/$(1)/rates.log); \
+	  status=$$?; if [ $$status -ne 0 ]; then tail -20 $(CHECKS)/$(1)/rates.log; echo "RATES FAIL $(1): workload run"; exit 1; fi
+	@python3 scripts/bank_rates.py --log $(CHECKS)/$(1)/rates.log --trace $(CHECKS)/$(1)/bank_reads.txt $(RATES_WINDOW_$(1))
+	@grep -h "^FIGURE" $(CHECKS)/$(1)/rates.log
+endef
+
+rates-ste_tile: $(MODEL_COPIES)
+	$(call rates_check,ste_tile)
+
+rates-ste_trk: $(MODEL_COPIES)
+	$(call rates_check,ste_trk)
+
+.PHONY: rates-ste_tile rates-ste_trk

@@ -240,9 +240,11 @@ ste_trk   control  16 of 20              19 of 20
 6. Power window figures
 =======================
 
-The workload runs print the activity of their power windows, counted at the
-bank macro pins by a monitor bound to the bank model by module name, and at
-the AXI and beam ports. The next table gives the figures. The top's window is
+The workload runs print the activity of their power windows at the AXI and
+beam ports. The bank reads are counted by ``make rates-ste_tile`` and ``make
+rates-ste_trk``, which run the same workload with a trace bound to the bank
+macro model and read it over the window that the run prints. The next table
+gives the figures. The top's window is
 from the run at the 4.3 ns ring clock, and the run at the signed-off 20 ns
 gave the same figures but a beam toggle rate of 50.03%.
 
@@ -259,18 +261,19 @@ Beam bus toggle rate                   no beam bus      50.00%
 
 A tile's eight banks always read together, in the 4 fill cycles of each group,
 so its share of all-bank cycles equals its share of bank reads. The tiles are
-staggered, and their fill cycles did not line up in any cycle of the window. The peak workload of the
-specification's section 8.2 (all banks reading in every cycle, AXI reads at
+staggered, and their fill cycles did not line up in any cycle of the window. The peak workload of
+the specification's section 8.2 (all banks reading in every cycle, AXI reads at
 one beat per cycle) is therefore not what either window measures: the banks read in about
 a third of the cycles, and the read channel runs at full rate only while the
 last tile loads, 576 of the 2,314 cycles. The power and IR checks take every
 macro at its estimate for an access in every cycle, so the macro part of
 their figures stays above the measured rate.
 
-The bank monitor is the only part of either bench bound into the design. It
-reads only the clock, enable and write pins of the bank macro model, which
-stand the same in the RTL, the netlists and the mutants, and it changes no
-check's verdict.
+The benches read only the ports of the design. The trace of bank reads is
+bound into the bank macro model in a file of its own (``tb/measure``), which
+only the rates targets compile, and which reads the clock, enable and write
+pins of the model. Its script fails on a log without the window figures and
+on a trace line that it cannot parse, and was seen to do both.
 
 7. Coverage
 ===========
@@ -312,6 +315,4 @@ The top's four branches not reached are the same as in the whole run at
   are three of the four branches that the top's coverage does not reach.
 - The bank read share and the AXI read rate of the power windows are well
   below the peak workload of the specification's section 8.2, as section 6
-  gives. The
-  specification's section 8.3 still says that every bank works in each cycle
-  of the tile's window.
+  gives.

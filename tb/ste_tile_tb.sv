@@ -2,25 +2,6 @@
 // ste_tile_tb.sv : self-checking testbench of the tracking tile
 // ============================================================================
 
-// Bank macro reads of the current clk_core edge
-package ste_tile_bank_reads;
-  int reading = 0;
-endpackage
-
-// Bound to the bank macro model by module name, so that it sees the same pins
-// in the RTL, in netlists and in mutants
-module ste_tile_bank_monitor (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-  always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b0) begin
-      ste_tile_bank_reads::reading++;
-    end
-  end
-endmodule
-
 module ste_tile_tb;
 
   timeunit 1ns;
@@ -122,12 +103,6 @@ module ste_tile_tb;
     .scan_mode     (scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
-  );
-
-  bind fakeram_256x64 ste_tile_bank_monitor u_read_monitor (
-    .clk   (clk),
-    .ce_in (ce_in),
-    .we_in (we_in)
   );
 
   // ==========================================================================
@@ -306,37 +281,26 @@ module ste_tile_tb;
   // Activity record for the power window
   // ==========================================================================
 
-  // Per clk_core edge: time, banks that read, and a read beat at the port
+  // Per clk_core edge: time and a read beat at the port
   realtime         edge_time [$];
-  byte unsigned    edge_bank_reads [$];
   bit              edge_read_beat [$];
 
   always @(negedge clk_core) begin
     if (test_name == "workload") begin
       edge_time.push_back($realtime - core_period_ns / 2.0);
-      edge_bank_reads.push_back(8'(ste_tile_bank_reads::reading));
       edge_read_beat.push_back(rd_valid === 1'b1);
     end
-    ste_tile_bank_reads::reading = 0;
   end
 
-  // Bank read share and port beat rate over the edges of a window
+  // Port beat rate over the edges of a window
   task automatic report_window_activity(input realtime from_time, input realtime to_time);
     int unsigned edges;
-    int unsigned all_banks;
-    int unsigned bank_reads;
     int unsigned beats;
     edges      = 0;
-    all_banks  = 0;
-    bank_reads = 0;
     beats      = 0;
     foreach (edge_time[index]) begin
       if (edge_time[index] > from_time && edge_time[index] <= to_time) begin
         edges++;
-        bank_reads += edge_bank_reads[index];
-        if (edge_bank_reads[index] == 8) begin
-          all_banks++;
-        end
         if (edge_read_beat[index]) begin
           beats++;
         end
@@ -346,10 +310,7 @@ module ste_tile_tb;
       fail("no clk_core edge recorded in the search window");
       return;
     end
-    $display("window of %0d edges: all eight banks read at %0d, %0d bank reads, %0d read beats", edges,
-             all_banks, bank_reads, beats);
-    $display("FIGURE search_all_banks_read_pct %0.2f", 100.0 * all_banks / edges);
-    $display("FIGURE search_bank_reads_pct %0.2f", 100.0 * bank_reads / (8.0 * edges));
+    $display("window of %0d edges: %0d read beats", edges, beats);
     $display("FIGURE search_read_beats_per_cycle %0.4f", 1.0 * beats / edges);
   endtask
 

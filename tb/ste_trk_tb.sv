@@ -2,25 +2,6 @@
 // ste_trk_tb.sv : self-checking testbench of the tracking domain
 // ============================================================================
 
-// Bank macro reads of the current clk_core edge, over all tiles
-package trk_bank_reads;
-  int reading = 0;
-endpackage
-
-// Bound to the bank macro model by module name, so that it sees the same pins
-// in the RTL, in netlists and in mutants
-module trk_bank_monitor (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-  always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b0) begin
-      trk_bank_reads::reading++;
-    end
-  end
-endmodule
-
 module ste_trk_tb;
 
   `include "trk_map.svh"
@@ -288,20 +269,13 @@ module ste_trk_tb;
     .beam_out_side  (beam_out_side)
   );
 
-  bind fakeram_256x64 trk_bank_monitor u_read_monitor (
-    .clk   (clk),
-    .ce_in (ce_in),
-    .we_in (we_in)
-  );
-
   // ==========================================================================
   // Activity record for the power window
   // ==========================================================================
 
-  // Per clk_core edge of the workload run: time, bank reads of all tiles, an
-  // AXI read beat, and the beam bus bits that changed
+  // Per clk_core edge of the workload run: time, an AXI read beat, and the
+  // beam bus bits that changed
   realtime         edge_time [$];
-  shortint         edge_bank_reads [$];
   bit              edge_read_beat [$];
   shortint         edge_beam_toggles [$];
   logic [527:0]    beam_before;
@@ -309,12 +283,10 @@ module ste_trk_tb;
   always @(negedge clk_core) begin
     if (test_name == "workload") begin
       edge_time.push_back($realtime - core_period / 2.0);
-      edge_bank_reads.push_back(16'(trk_bank_reads::reading));
       edge_read_beat.push_back(axi_rvalid === 1'b1 && axi_rready === 1'b1);
       edge_beam_toggles.push_back(16'($countones({beam_out_side, beam_out_valid, beam_out_data} ^ beam_before)));
       beam_before = {beam_out_side, beam_out_valid, beam_out_data};
     end
-    trk_bank_reads::reading = 0;
   end
 
   // ==========================================================================
@@ -830,27 +802,19 @@ module ste_trk_tb;
     report_window_activity(peak_from, peak_to);
   endtask
 
-  // Bank read share, AXI read beat rate and beam bus toggle rate over the
-  // clk_core edges of the power window
+  // AXI read beat rate and beam bus toggle rate over the clk_core edges of
+  // the power window
   task automatic report_window_activity(input realtime from_time, input realtime to_time);
     int     edges;
-    int     all_banks;
-    longint bank_reads;
     int     beats;
     longint toggles;
 
     edges      = 0;
-    all_banks  = 0;
-    bank_reads = 0;
     beats      = 0;
     toggles    = 0;
     foreach (edge_time[index]) begin
       if (edge_time[index] > from_time && edge_time[index] <= to_time) begin
         edges = edges + 1;
-        bank_reads = bank_reads + edge_bank_reads[index];
-        if (edge_bank_reads[index] == 64) begin
-          all_banks = all_banks + 1;
-        end
         if (edge_read_beat[index]) begin
           beats = beats + 1;
         end
@@ -861,10 +825,7 @@ module ste_trk_tb;
       fail("no clk_core edge recorded in the power window");
       return;
     end
-    note($sformatf("power window of %0d edges: all 64 banks read at %0d, %0d bank reads, %0d read beats, %0d beam bit changes",
-                   edges, all_banks, bank_reads, beats, toggles));
-    $display("FIGURE peak_all_banks_read_pct %0.2f", 100.0 * all_banks / edges);
-    $display("FIGURE peak_bank_reads_pct %0.2f", 100.0 * bank_reads / (64.0 * edges));
+    note($sformatf("power window of %0d edges: %0d read beats, %0d beam bit changes", edges, beats, toggles));
     $display("FIGURE peak_read_beats_per_cycle %0.4f", 1.0 * beats / edges);
     $display("FIGURE peak_beam_toggle_pct %0.2f", 100.0 * toggles / (528.0 * edges));
   endtask
