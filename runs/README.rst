@@ -83,3 +83,15 @@ Record                    Sign-off runs read             Result
 DRC at the kit SRAM pins  tile run 1, top run 3          18 and 772 M4.S.2 markers, every one between a
                                                          kit SRAM pin and its own supply bar (24 nm)
 ========================  =============================  =================================================
+
+The last table lists the runs of the testbenches alone, with the checks that
+each ran and its result.
+
+==  ========  ==============  ==========================================  ====================
+#   Level     Checks          Result                                      Record
+==  ========  ==============  ==========================================  ====================
+1   ste_tile  bench, mutants  pass, mutants 26 of 30 and 17 of 20         Verification closure
+2   ste_trk   bench, mutants  pass, mutants 26 of 30 and 19 of 20         Verification closure
+3   ste_tile  coverage        pass, lines 100%, branches 100%, 22 s       Verification closure
+4   ste_trk   coverage        pass, lines 99.4%, branches 99.3%, 80 s     Verification closure
+==  ========  ==============  ==========================================  ====================
