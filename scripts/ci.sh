@@ -31,9 +31,9 @@ step() {
 # Reference model
 step model_self_test python3 model/test_model.py
 
-# Lock, design and benches of both levels, mutants of the tile
-step signoff_tile_function signoff run signoff/ste_tile.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_tile
-step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_top
+# Lock, design, benches, mutants and coverage of both levels
+step signoff_tile_function signoff run signoff/ste_tile.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile
+step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
 # Tile flow through global placement, its equivalence and floorplan checks
 step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile

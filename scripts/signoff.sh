@@ -51,6 +51,8 @@ step flat_timing make THREADS="$THREADS" timing-flat
 step view_ports_tile make THREADS="$THREADS" view-ports-ste_tile
 step view_ports_top make THREADS="$THREADS" view-ports-ste_trk
 step level_report make THREADS="$THREADS" level-report
+step rates_tile make rates-ste_tile
+step rates_top make rates-ste_trk
 
 # M4.S.2 markers of both runs at the kit SRAM pins
 step drc_pins_tile make drc-pins-ste_tile
