@@ -679,15 +679,38 @@ macros are already counted at their peak estimates.
 
 In the tile the window is the second node's search, from its last read beat
 (``search_from_ns``) to its result (``search_to_ns``), 5,608 cycles in the
-tile workload run. Every lane of the SAD array and every region bank works in
-each cycle of it, and no load runs beside it. The first node is left out
-because its load starts from reset with the array idle.
+tile workload run. The search controller and the SAD array work through all
+of it, and no load runs beside it. The eight banks read together in the fill
+cycles of each candidate group, 31.72% of the window's cycles. The first node
+is left out because its load starts from reset with the array idle.
 
 At the top the window runs from the first read request of the last tile's
 first load (``peak_from_ns``) to the first result write of a tracked node
 (``peak_to_ns``), 2,314 cycles in the top workload run. Seven tiles search
 while the eighth loads at the full AXI read rate, and then all eight search.
 Each tile counts at the power of its own level's window.
+
+The windows fall short of the peak workload of 8.2 in two ways, as the
+measured rates in the next table show. The tiles' banks read in about a third
+of the cycles, since a search reads them only to fill its candidate groups,
+and the tiles' fill cycles are staggered. The AXI reads run at full rate only
+while the last tile loads, 576 of the window's 2,314 cycles. The power and IR
+analyses count every macro at its estimate for an access in every cycle, so
+the macro power, 202 of about 630 mW, stays at the peak. The logic power is
+that of the busiest stretch that the design produces.
+
+=================================== =============== ===============
+Rate in the window                  Tile            Top
+=================================== =============== ===============
+Cycles with every bank reading      31.72%          0% (all 64)
+Bank reads, share of bank-cycles    31.72%          28.49%
+AXI read beats per cycle            0, no load      0.3146
+Beam bus bits changing per cycle    no beam bus     50.04%
+=================================== =============== ===============
+
+The bank rates come from ``make rates-ste_tile`` and ``make rates-ste_trk``,
+which trace the bank macro reads of the workload run, and the AXI and beam
+rates from the workload runs themselves (commit 92cc982).
 
 9. Scan
 =======
