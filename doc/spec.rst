@@ -695,9 +695,11 @@ measured rates in the next table show. The tiles' banks read in about a third
 of the cycles, since a search reads them only to fill its candidate groups,
 and the tiles' fill cycles are staggered. The AXI reads run at full rate only
 while the last tile loads, 576 of the window's 2,314 cycles. The power and IR
-analyses count every macro at its estimate for an access in every cycle, so
-the macro power, 202 of about 630 mW, stays at the peak. The logic power is
-that of the busiest stretch that the design produces.
+analyses count every bank and kernel macro at its estimate for an access in
+every cycle (33 mW a tile, 264 mW in all, above the 202 mW of the table in
+8.2), so the macro power stays at or above the peak. The position tables count
+by their activity. The logic power is that of the busiest stretch that the
+design produces.
 
 =================================== =============== ===============
 Rate in the window                  Tile            Top
