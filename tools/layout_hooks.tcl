@@ -29,3 +29,10 @@ proc build_clock_trees_on_nets {nets max_skew max_sink_slew} {
 proc leave_out_noise_cures {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Routing layers for the named nets, which global and detailed routing keep
+# to and which the estimates of their wires then take; buffers that repairs
+# put on these nets hand the range on to the nets behind them
+proc route_nets_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
