@@ -31,8 +31,11 @@ top_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
 # The outline follows the tile's abstract
 $(BUILD)/ste_trk/1_floorplan.odb: $(call top_stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_EXTRA_LIBS))
 
-# Placement takes a repair setting from the hooks
-$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl)
+# Placement takes a repair setting from the hooks, and the planned repeaters
+# and the clock model before the tree from scripts of its own
+$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/repair.tcl \
+  flow/top/corners.tcl flow/top/spine_repeaters.tcl)
+$(BUILD)/ste_trk/6_detail_place.odb: $(call top_stamp,flow/top/corners.tcl flow/top/spine_repeaters.tcl)
 
 # ------------------------------------------------------------------------------
 # Placed timing of every mode, the bump feed points and the picture

@@ -7,6 +7,9 @@ source flow/top/settings.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/top/repair.tcl
+source flow/top/corners.tcl
+source flow/top/spine_repeaters.tcl
 
 source tools/layout_hooks.tcl
 
@@ -14,6 +17,7 @@ load_stage
 
 set block [ord::get_db_block]
 leave_out_noise_cures
+model_tile_clock_latency
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_max_fanout $max_fanout [current_design]
 
@@ -25,11 +29,26 @@ dict for {chain length} $lengths {
   puts "Scan chain $chain ([lindex $scan_chain_clocks $chain]): $length flops"
 }
 
-# Placement again with the chains. Every port that switches gets a buffer
-# at its pin, then buffer trees for scan_en and every net over the fan-out,
-# slew or capacitance limits. No row stands over a tile, so none of these
-# buffers can land there.
-global_placement -density $place_density -timing_driven -incremental
+# Long nets on the upper layers
+set long_nets [nets_longer_than $block $long_net_length]
+route_nets_on_layers $long_nets $long_net_layers
+puts "Long nets: [llength $long_nets] of $long_net_length um or more on $long_net_layers"
+
+# Placement again with the chains, weighted by timing. Its own buffering is
+# taken back: kept, it added about 13,000 cells while the unbuffered spine
+# wires stood 1.6 ns short.
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
+
+# Repeaters along the spine for the beam bus and the nets to every tile
+set geometry [floorplan_geometry]
+set spans [spine_free_spans $block $geometry]
+puts "Beam bus: [plan_beam_repeaters $block $spans $beam_repeaters $spine_repeater] repeaters"
+puts "Nets to every tile: [plan_broadcast_repeaters $block $geometry $spans $tile_repeater $repeater_span] repeaters"
+release_repeaters $block
+
+# Every port that switches gets a buffer at its pin, then buffer trees for
+# scan_en and every net over the fan-out, slew or capacitance limits. No row
+# stands over a tile, so none of these buffers can land there.
 buffer_ports
 
 # buffer_ports leaves out the outputs that a clamp gate drives, since repair

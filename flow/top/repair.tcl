@@ -96,3 +96,23 @@ proc read_shift_constraints {clock_layer} {
 proc add_tile_hold_uncertainty {uncertainty} {
   set_clock_uncertainty -hold $uncertainty [get_pins u_tile*/clk_core]
 }
+
+# Signal nets whose pins span at least this many um, half the perimeter of
+# their bounding box
+proc nets_longer_than {block length} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
+    lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
+    if {[llength $boxes] < 2} continue
+    set xs [lmap box $boxes {$box xCenter}]
+    set ys [lmap box $boxes {$box yCenter}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[microns $span] >= $length} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}

@@ -140,6 +140,21 @@ set port_buffer         BUFx3_ASAP7_75t_SL
 set max_fanout          24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin        20
+# Nets at least this long after the first placement, in um, are routed on
+# the upper layers, and their estimates take those layers' values
+set long_net_length     50.0
+set long_net_layers     M4-M7
+# Planned repeaters along the spine: the beam bus between its registers and
+# every net to all eight tiles
+set spine_repeater      BUFx12f_ASAP7_75t_L
+set tile_repeater       BUFx16f_ASAP7_75t_L
+set spine_inverter      INVx13_ASAP7_75t_L
+set beam_inverter       INVx4_ASAP7_75t_L
+set beam_repeaters      3
+# Loads of a planned net within this many um of its driver stay on it, and
+# no planned span is longer than this many um along the spine
+set driver_reach        40.0
+set repeater_span       180.0
 
 # ------------------------------------------------------------------------------
 # Clock trees and timing repair
