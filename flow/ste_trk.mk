@@ -31,11 +31,9 @@ top_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
 # The outline follows the tile's abstract
 $(BUILD)/ste_trk/1_floorplan.odb: $(call top_stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_EXTRA_LIBS))
 
-# Placement takes a repair setting from the hooks, and the planned repeaters
-# and the clock model before the tree from scripts of its own
-$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/repair.tcl \
-  flow/top/corners.tcl flow/top/spine_repeaters.tcl)
-$(BUILD)/ste_trk/6_detail_place.odb: $(call top_stamp,flow/top/corners.tcl flow/top/spine_repeaters.tcl)
+# Placement takes a repair setting from the hooks and its planned repeaters
+# from a script of its own
+$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl)
 
 # ------------------------------------------------------------------------------
 # Placed timing of every mode, the bump feed points and the picture
@@ -53,6 +51,19 @@ $(BUILD)/ste_trk/reports/timing_%.rpt: $(call top_stamp,$(BUILD)/ste_trk/6_detai
 
 timing-ste_trk: $(foreach mode,$(TOP_MODES),$(BUILD)/ste_trk/reports/timing_$(mode).rpt)
 	@grep -h "^mode\|^wns\|^tns" $^
+
+# Cells added after synthesis at each stage, by cause, one session a stage
+GROWTH_STAGES := 5_global_place 6_detail_place 7_clock_tree 8_global_route 10_eco 11_final
+
+$(BUILD)/ste_trk/reports/cell_growth_%.rpt: $(call top_stamp,$(BUILD)/ste_trk/%.odb scripts/cell_growth.tcl $(BUILD)/ste_trk/1_synth.v)
+	GROWTH_DB=$(BUILD)/ste_trk/$*.odb GROWTH_SYNTH=$(BUILD)/ste_trk/1_synth.v GROWTH_REPORT=$@ \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	$(call layout_stage,scripts/cell_growth.tcl,$(BUILD)/ste_trk/logs/cell_growth_$*.log)
+
+growth-ste_trk: $(foreach stage,$(GROWTH_STAGES),$(BUILD)/ste_trk/reports/cell_growth_$(stage).rpt)
+	@tail -qn 1 $^
+
+.PHONY: growth-ste_trk
 
 # The grid stage writes the feed points; the copy beside it is committed
 flow/top/power_sources.toml: $(BUILD)/ste_trk/3_power_grid.odb
@@ -80,7 +91,7 @@ ste_trk_ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route 10_eco 11_fin
 ste_trk_VIEWS_STAGE  := 11_final
 
 TILE_CORNER_LIBS := $(foreach corner,slow typical fast,$(TILE_VIEWS)/ste_tile_$(corner).lib)
-TOP_ROUTE_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_trunk.tcl $(ste_trk_SDC) \
+TOP_ROUTE_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl $(ste_trk_SDC) \
                     $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl $(ste_trk_EXTRA_LEFS) $(TILE_CORNER_LIBS)
 
 # Stage $(1) of the top after stage $(2)

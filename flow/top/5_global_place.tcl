@@ -7,8 +7,6 @@ source flow/top/settings.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
-source flow/top/repair.tcl
-source flow/top/corners.tcl
 source flow/top/spine_repeaters.tcl
 
 source tools/layout_hooks.tcl
@@ -17,27 +15,22 @@ load_stage
 
 set block [ord::get_db_block]
 leave_out_noise_cures
-model_tile_clock_latency
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_max_fanout $max_fanout [current_design]
 
-# First placement sets the flop positions that the chains follow
+# First placement, then placement again weighted by timing. Its own
+# buffering is taken back: kept, it added about 13,000 cells while the
+# unbuffered spine wires stood 1.6 ns short.
 global_placement -density $place_density
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 
+# Chains by the flops' final places: stitched between the two placements,
+# 356 of their hops came out 50 um long or more and took about 1,300
+# buffers
 set lengths [stitch_scan_chains $block $scan_chain_clocks $scan_chain_limit]
 dict for {chain length} $lengths {
   puts "Scan chain $chain ([lindex $scan_chain_clocks $chain]): $length flops"
 }
-
-# Long nets on the upper layers
-set long_nets [nets_longer_than $block $long_net_length]
-route_nets_on_layers $long_nets $long_net_layers
-puts "Long nets: [llength $long_nets] of $long_net_length um or more on $long_net_layers"
-
-# Placement again with the chains, weighted by timing. Its own buffering is
-# taken back: kept, it added about 13,000 cells while the unbuffered spine
-# wires stood 1.6 ns short.
-global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 
 # Repeaters along the spine for the beam bus and the nets to every tile
 set geometry [floorplan_geometry]
@@ -50,6 +43,17 @@ release_repeaters $block
 # scan_en and every net over the fan-out, slew or capacitance limits. No row
 # stands over a tile, so none of these buffers can land there.
 buffer_ports
+
+# Beam inputs meet their registers within a few um, and the hold check there
+# wants 50 to 60 ps of data delay against the 5% derates on either side of
+# a 290 to 470 ps clock latency. Their port buffers are delay cells, which
+# repair keeps.
+foreach bterm [$block getBTerms] {
+  if {![string match beam_in_* [$bterm getName]]} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer swapMaster [[ord::get_db] findMaster $beam_input_buffer]
+  $buffer setDoNotTouch 1
+}
 
 # buffer_ports leaves out the outputs that a clamp gate drives, since repair
 # may not change that gate. Each gets the same buffer at its pin by hand,

@@ -6,13 +6,10 @@ source flow/common/stage.tcl
 source flow/top/settings.tcl
 source flow/common/floorplan.tcl
 source flow/common/checks.tcl
-source flow/top/corners.tcl
-source flow/top/spine_repeaters.tcl
 
 load_stage
 
 set block [ord::get_db_block]
-model_tile_clock_latency
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 
 # Legal placement first, so that the repairs see the wires that the fences
@@ -38,8 +35,7 @@ foreach net {VDD VDD_TRK VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-# Timing at the slow corner with estimated wires and ideal clocks, the
-# tiles' tree delay taken as the spine's latency
+# Timing at the slow corner with estimated wires and ideal clocks
 estimate_parasitics -placement
 write_report $reports/6_detail_place_timing.rpt {
   report_wns

@@ -145,7 +145,7 @@ repair_design
 repair_design_with_held_ports $held_ports $clock_wire_layer
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 join_fences $block
 detailed_placement
 
@@ -178,7 +178,7 @@ write_report $reports/7_clock_tree_timing.rpt {
 # read on top of others keep the shift mode's port delays.
 read_shift_constraints $clock_wire_layer
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 repair_removal $hold_margin $removal_delay_cell 3
 join_fences $block
 detailed_placement

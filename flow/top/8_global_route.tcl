@@ -36,7 +36,7 @@ repair_design
 repair_design_with_held_ports $held_ports $clock_wire_layer
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_under_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 join_fences $block
 detailed_placement
 

@@ -97,22 +97,13 @@ proc add_tile_hold_uncertainty {uncertainty} {
   set_clock_uncertainty -hold $uncertainty [get_pins u_tile*/clk_core]
 }
 
-# Signal nets whose pins span at least this many um, half the perimeter of
-# their bounding box
-proc nets_longer_than {block length} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set boxes [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}]
-    lappend boxes {*}[lmap bterm [$net getBTerms] {$bterm getBBox}]
-    if {[llength $boxes] < 2} continue
-    set xs [lmap box $boxes {$box xCenter}]
-    set ys [lmap box $boxes {$box yCenter}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[microns $span] >= $length} {
-      lappend nets [$net getName]
-    }
-  }
-  return $nets
+# Hold repair of the ends under the margin, with the kit's delay cells
+# (HB1xp67 to HB4xp67) among its choices. The platform's list of cells kept
+# out of use bars them with its other weak cells; one delay cell stands for
+# two to four of the smallest buffers. They are barred again afterwards.
+proc repair_hold_with_delay_cells {margin} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_hold_under_margin $margin
+  set_dont_use $delay_cells
 }

@@ -137,17 +137,14 @@ set place_density       0.55
 # Buffer of the ports that repair may not buffer, the cell that buffer_ports
 # takes for the others
 set port_buffer         BUFx3_ASAP7_75t_SL
+set beam_input_buffer   HB4xp67_ASAP7_75t_R
 set max_fanout          24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin        20
-# Nets at least this long after the first placement, in um, are routed on
-# the upper layers, and their estimates take those layers' values
-set long_net_length     50.0
-set long_net_layers     M4-M7
 # Planned repeaters along the spine: the beam bus between its registers and
 # every net to all eight tiles
 set spine_repeater      BUFx12f_ASAP7_75t_L
-set tile_repeater       BUFx16f_ASAP7_75t_L
+set tile_repeater       BUFx12f_ASAP7_75t_L
 set spine_inverter      INVx13_ASAP7_75t_L
 set beam_inverter       INVx4_ASAP7_75t_L
 set beam_repeaters      3
@@ -184,8 +181,10 @@ set tile_balance_tolerance 15
 # Position table clock pins stay within this many ps of the registers' mean
 set table_clock_pin     clk
 set table_clock_limit   40
-# Hold repair aims this far past the hold checks, in ps
+# Hold repair aims this far past the hold checks, in ps, and may use the
+# kit's delay cells
 set hold_margin         6
+set hold_delay_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold uncertainty at the tiles' clock pins in the routed repair, in ps: the
 # clock's 8 and 32 more. The tiles' views read hold at their inputs up to
 # 25 ps better than flat timing of the top with the tiles' netlists and

@@ -1,31 +1,6 @@
 # ==============================================================================
-# spine_repeaters.tcl : planned repeaters and placement clock model
+# spine_repeaters.tcl : planned repeaters along the spine
 # ==============================================================================
-
-# ------------------------------------------------------------------------------
-# Clock latency before the tree
-# ------------------------------------------------------------------------------
-
-# The tile's view counts its own clock tree into every arc at its clock pin,
-# so with ideal clocks a tile's registers see the clock that much later than
-# the spine's. The tree will balance the two, and until then every register
-# of the spine takes the tiles' tree delay as ideal latency, the tile pins
-# none.
-proc model_tile_clock_latency {} {
-  if {![info exists ::env(TILE_VIEWS)]} {
-    foreach lib $::env(MACRO_LIBS) {
-      if {[string match */ste_tile_slow.lib $lib]} {
-        set ::env(TILE_VIEWS) [file dirname $lib]
-      }
-    }
-  }
-  foreach {clock pin} {clk_core clk_core clk_ring clk_ring} {
-    set delay [tile_clock_tree_delay slow $pin 0.0]
-    set_clock_latency $delay [get_clocks $clock]
-    set_clock_latency 0 [get_pins u_tile*/$pin]
-    puts [format "Ideal latency of %s: %.1f ps at the spine's registers, 0 at the tile pins" $clock $delay]
-  }
-}
 
 # ------------------------------------------------------------------------------
 # Places for repeaters
@@ -85,12 +60,14 @@ proc plant_repeater {name cell loads x y} {
   return $db_inst
 }
 
+# Repairs keep the planned repeaters and their nets as they are
 proc hold_planned_nets {insts} {
   foreach inst $insts {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        [$iterm getNet] setDoNotTouch 1
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        $net setDoNotTouch 1
       }
     }
   }
@@ -169,12 +146,16 @@ proc plan_beam_repeaters {block spans count cell} {
 # ------------------------------------------------------------------------------
 
 # A net that reaches the same pin of all eight tiles gets one repeater for
-# each half of the spine, which drives the four tile pins of that half from
-# the middle of its two columns' pins, and the other loads of that half
-# beyond the driver's reach. The driver keeps its near loads and drives the
-# two repeaters, through more repeaters where one lies farther than a span.
+# each tile column, at the column's pin on the spine's middle band, which
+# drives the pins of the north and the south tile straight above and below
+# it. The inner columns' repeaters drive the outer ones, and the net's own
+# driver the inner ones, through more repeaters where one lies farther than
+# a span. Other loads beyond the driver's reach go to the repeater of their
+# stretch of the spine.
 proc plan_broadcast_repeaters {block geometry spans cell span} {
   lassign [dict get $geometry spine] left bottom right top
+  set columns [dict get $geometry columns]
+  set pitch [dict get $geometry column_pitch]
   set centre [expr {($left + $right) / 2}]
   set middle_bottom [expr {$bottom + $::clamp_band_depth + 1.0}]
   set middle_height [expr {$top - $bottom - 2 * $::clamp_band_depth - 2.0}]
@@ -189,25 +170,33 @@ proc plan_broadcast_repeaters {block geometry spans cell span} {
     # Nets from ports get their port buffer and a tree from repair
     set driver [output_iterm $net]
     if {$driver eq "NULL"} continue
-    set halves {west {} east {}}
+    set loads {0 {} 1 {} 2 {} 3 {}}
     set others {}
+    set tiles 0
     foreach iterm [$net getITerms] {
       if {$iterm eq $driver} continue
       if {[regexp {^u_tile([0-7])$} [[$iterm getInst] getName] -> tile]} {
-        dict lappend halves [expr {$tile % 4 < 2 ? "west" : "east"}] $iterm
+        dict lappend loads [expr {$tile % 4}] $iterm
+        incr tiles
       } else {
         lappend others $iterm
       }
     }
-    if {[llength [dict get $halves west]] != 4 || [llength [dict get $halves east]] != 4} continue
+    if {$tiles != 8} continue
 
     strengthen_driver [$driver getInst]
     set driver_x [pin_x $driver]
     set driver_y [pin_y $driver]
+    set pin_xs [lmap column {0 1 2 3} {pin_x [lindex [dict get $loads $column] 0]}]
     foreach iterm $others {
-      if {abs([pin_x $iterm] - $driver_x) > $::driver_reach} {
-        dict lappend halves [expr {[pin_x $iterm] < $centre ? "west" : "east"}] $iterm
+      set x [pin_x $iterm]
+      if {abs($x - $driver_x) <= $::driver_reach} continue
+      if {$x < $centre} {
+        set column [expr {$x < ([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2 ? 0 : 1}]
+      } else {
+        set column [expr {$x > ([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2 ? 3 : 2}]
       }
+      dict lappend loads $column $iterm
     }
 
     # Rows of the middle band in turn, so that the repeaters of one bus
@@ -216,12 +205,15 @@ proc plan_broadcast_repeaters {block geometry spans cell span} {
     incr index
     set name [string map {[ _ ] {}} [$mterm getName]]
     set tree {}
-    dict for {half iterms} $halves {
-      set xs [lmap iterm [lrange $iterms 0 3] {pin_x $iterm}]
-      set x [free_x $spans [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
-      set repeater [plant_repeater tile_repeater_${name}_$half $cell [lmap iterm $iterms {pin_name $iterm}] $x $y]
+    foreach {outer inner} {0 1 3 2} {
+      set repeater [plant_repeater tile_repeater_${name}_$outer $cell \
+        [lmap iterm [dict get $loads $outer] {pin_name $iterm}] [free_x $spans [lindex $pin_xs $outer]] $y]
       lappend tree $repeater
-      incr planted
+      set x [free_x $spans [lindex $pin_xs $inner]]
+      set repeater [plant_repeater tile_repeater_${name}_$inner $cell \
+        [concat [lmap iterm [dict get $loads $inner] {pin_name $iterm}] [list [$repeater getName]/A]] $x $y]
+      lappend tree $repeater
+      incr planted 2
 
       # Repeaters on the way from a far driver
       set steps [expr {int(ceil(abs($x - $driver_x) / $span))}]
@@ -229,9 +221,9 @@ proc plan_broadcast_repeaters {block geometry spans cell span} {
         set share [expr {double($step) / $steps}]
         set way_x [free_x $spans [expr {$x + $share * ($driver_x - $x)}]]
         set way_y [expr {$y + $share * ($driver_y - $y)}]
-        lappend tree [plant_repeater tile_repeater_${name}_${half}_$step $cell \
+        set repeater [plant_repeater tile_repeater_${name}_${inner}_$step $cell \
           [list [$repeater getName]/A] $way_x $way_y]
-        set repeater [lindex $tree end]
+        lappend tree $repeater
         incr planted
       }
     }
