@@ -31,9 +31,10 @@ top_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
 # The outline follows the tile's abstract
 $(BUILD)/ste_trk/1_floorplan.odb: $(call top_stamp,$(ste_trk_EXTRA_LEFS) $(ste_trk_EXTRA_LIBS))
 
-# Placement takes a repair setting from the hooks and its planned repeaters
-# from a script of its own
-$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl)
+# Placement takes a repair setting from the hooks, and its planned repeaters
+# and scan chains from scripts of its own
+$(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl \
+  flow/top/scan_chains.tcl)
 
 # ------------------------------------------------------------------------------
 # Placed timing of every mode, the bump feed points and the picture

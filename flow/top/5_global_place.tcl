@@ -8,6 +8,7 @@ source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
 source flow/top/spine_repeaters.tcl
+source flow/top/scan_chains.tcl
 
 source tools/layout_hooks.tcl
 
@@ -24,10 +25,8 @@ set_max_fanout $max_fanout [current_design]
 global_placement -density $place_density
 global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 
-# Chains by the flops' final places: stitched between the two placements,
-# 356 of their hops came out 50 um long or more and took about 1,300
-# buffers
-set lengths [stitch_scan_chains $block $scan_chain_clocks $scan_chain_limit]
+# Chains by the flops' final places, in narrow columns
+set lengths [stitch_scan_columns $block $scan_chain_clocks $scan_chain_limit $scan_column_width]
 dict for {chain length} $lengths {
   puts "Scan chain $chain ([lindex $scan_chain_clocks $chain]): $length flops"
 }

@@ -126,6 +126,8 @@ set scan_chain_limit    800
 set scan_skip_pattern   *sync_stage*
 # Chains 0 to 6 hold the clk_core registers and chain 7 the clk_ring ones
 set scan_chain_clocks   {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring}
+# Width of the columns that each chain runs up and down, in um
+set scan_column_width   8.0
 
 # ------------------------------------------------------------------------------
 # Placement
