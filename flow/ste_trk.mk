@@ -92,7 +92,8 @@ ste_trk_ROUTE_STAGES := 7_clock_tree 8_global_route 9_detail_route 10_eco 11_fin
 ste_trk_VIEWS_STAGE  := 11_final
 
 TILE_CORNER_LIBS := $(foreach corner,slow typical fast,$(TILE_VIEWS)/ste_tile_$(corner).lib)
-TOP_ROUTE_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl $(ste_trk_SDC) \
+TOP_ROUTE_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl \
+                    flow/top/spine_repeaters.tcl $(ste_trk_SDC) \
                     $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl $(ste_trk_EXTRA_LEFS) $(TILE_CORNER_LIBS)
 
 # Stage $(1) of the top after stage $(2)

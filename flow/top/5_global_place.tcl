@@ -25,6 +25,10 @@ set_max_fanout $max_fanout [current_design]
 global_placement -density $place_density
 global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 
+# Beam registers at the height of their pins
+set geometry [floorplan_geometry]
+puts "Beam registers: [align_beam_registers $block $geometry] moved to their pins' height"
+
 # Chains by the flops' final places, in narrow columns
 set lengths [stitch_scan_columns $block $scan_chain_clocks $scan_chain_limit $scan_column_width]
 dict for {chain length} $lengths {
@@ -32,9 +36,8 @@ dict for {chain length} $lengths {
 }
 
 # Repeaters along the spine for the beam bus and the nets to every tile
-set geometry [floorplan_geometry]
 set spans [spine_free_spans $block $geometry]
-puts "Beam bus: [plan_beam_repeaters $block $spans $beam_repeaters $spine_repeater] repeaters"
+puts "Beam bus: [plan_beam_repeaters $block $spans $spine_repeater] repeaters"
 puts "Nets to every tile: [plan_broadcast_repeaters $block $geometry $spans $tile_repeater $repeater_span] repeaters"
 release_repeaters $block
 

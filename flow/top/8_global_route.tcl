@@ -10,6 +10,7 @@ source flow/common/corners.tcl
 source flow/top/corners.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/repair.tcl
+source flow/top/spine_repeaters.tcl
 source tools/layout_hooks.tcl
 
 load_top_stage_at_corners $timing_corners $clock_wire_layer
@@ -31,6 +32,7 @@ global_route -congestion_report_file $reports/8_congestion.rpt -congestion_itera
 estimate_parasitics -global_routing
 set ::global_routed 1
 report_corner_slacks $timing_corners
+release_slow_planned_nets $block $planned_slew_release
 
 repair_design
 repair_design_with_held_ports $held_ports $clock_wire_layer
@@ -48,6 +50,7 @@ check_placement -verbose
 global_connect
 check_supplies $block
 check_over_tiles $block [tile_instances $block]
+release_planned_nets $block
 
 # ------------------------------------------------------------------------------
 # Report

@@ -5,8 +5,7 @@
 # Order of one chain: up and down columns of about the given width in um,
 # west to east, an even number of them, so that both ends lie at the spine's
 # south edge. The stock order climbs each half of a strip by height alone,
-# which across the ring chain's strip (the whole spine) made hops of up to
-# 300 um.
+# which made hops of up to 274 um.
 proc column_chain_order {flops width} {
   set placed [lsort -integer -index 0 [lmap inst $flops {list {*}[centre $inst] $inst}]]
   set left [lindex $placed 0 0]

@@ -145,15 +145,22 @@ set max_fanout          24
 set setup_margin        20
 # Planned repeaters along the spine: the beam bus between its registers and
 # every net to all eight tiles
-set spine_repeater      BUFx12f_ASAP7_75t_L
-set tile_repeater       BUFx12f_ASAP7_75t_L
+set spine_repeater      BUFx16f_ASAP7_75t_L
+set tile_repeater       BUFx16f_ASAP7_75t_L
 set spine_inverter      INVx13_ASAP7_75t_L
-set beam_inverter       INVx4_ASAP7_75t_L
-set beam_repeaters      3
+set beam_inverter       INVx8_ASAP7_75t_L
+set planned_net_layers  M3-M7
 # Loads of a planned net within this many um of its driver stay on it, and
 # no planned span is longer than this many um along the spine
 set driver_reach        40.0
 set repeater_span       180.0
+# Repeaters beside a position table pair keep this far, in um, from the
+# strip along the pair's pins; at 1 um a run left two scan port wires on one
+# M7 track over tile 7, beside the eastern pair
+set stop_clearance      4.0
+# Planned nets stay held from repair up to global routing, where those with
+# a pin over this slew, in ps, 75% of the kit's 320 ps limit, are released
+set planned_slew_release 240
 
 # ------------------------------------------------------------------------------
 # Clock trees and timing repair

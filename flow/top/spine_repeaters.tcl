@@ -48,6 +48,26 @@ proc free_x {spans x} {
   return $best
 }
 
+# The x nearest to the wanted one that lies in a free span, on the side of
+# a taken span toward the given x where the wanted one falls inside it
+proc free_x_toward {spans x toward} {
+  foreach span $spans {
+    lassign $span low high
+    if {$x >= $low && $x <= $high} {
+      return $x
+    }
+  }
+  set best ""
+  foreach span $spans {
+    lassign $span low high
+    set edge [expr {$toward > $x ? $low + 1.0 : $high - 1.0}]
+    if {($toward > $x) == ($edge > $x) && ($best eq "" || abs($edge - $x) < abs($best - $x))} {
+      set best $edge
+    }
+  }
+  return $best
+}
+
 # A repeater of the given cell ahead of the load pins, at x and y in um. It
 # keeps its place during the second global placement, and it and its nets
 # stay as planned through every repair: left to repair, these nets got
@@ -60,17 +80,23 @@ proc plant_repeater {name cell loads x y} {
   return $db_inst
 }
 
-# Repairs keep the planned repeaters and their nets as they are
+# Repairs keep the planned repeaters and their nets as they are, and the
+# nets keep off M2. Global routes put many of them on M2 and M3 at first,
+# and 800 of their pins then saw over 272 ps of slew; held to M4 to M7 as
+# well, they left 95,000 router violations.
 proc hold_planned_nets {insts} {
+  set nets {}
   foreach inst $insts {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         $net setDoNotTouch 1
+        lappend nets [$net getName]
       }
     }
   }
+  route_nets_on_layers [lsort -unique $nets] $::planned_net_layers
 }
 
 proc pin_x {iterm} {
@@ -98,11 +124,79 @@ proc pin_name {iterm} {
 # Beam bus between its registers
 # ------------------------------------------------------------------------------
 
+# Each beam register moves within its strip to the height of its port, so
+# that the port buffer reaches it over a few um. Placed by timing alone,
+# they stood up to 70 um from their pins, and repair put buffers between.
+proc align_beam_registers {block geometry} {
+  lassign [dict get $geometry spine] left bottom right top
+  set low [expr {$bottom + $::clamp_band_depth}]
+  set high [expr {$top - $::clamp_band_depth - 0.3}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set register ""
+    set net [$bterm getNet]
+    if {[string match beam_in_* [$bterm getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          set register [$iterm getInst]
+        }
+      }
+    } elseif {[string match beam_out_* [$bterm getName]]} {
+      for {set step 0} {$step < 4 && $register eq ""} {incr step} {
+        set driver [output_iterm $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+          set register $inst
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+    } else {
+      continue
+    }
+    if {$register eq ""} {
+      stage_error "no beam register at port [$bterm getName]"
+    }
+    set y [expr {min(max([microns [[$bterm getBBox] yCenter]], $low), $high)}]
+    $register setLocation [lindex [$register getLocation] 0] [dbu $y]
+    incr moved
+  }
+  return $moved
+}
+
+# Places in x that a planned wire takes repeaters at: either side of each
+# position table pair, a little clear of its pin strip, and midway along
+# each span between the pairs. A span that crosses a pair then stays short: across
+# a pair only M5 to M7 remain, and wires that crossed one in a long span took
+# detours and up to 340 ps of slew on extracted wires.
+proc spine_stops {spans} {
+  set stops {}
+  set last [expr {[llength $spans] - 1}]
+  for {set index 0} {$index <= $last} {incr index} {
+    lassign [lindex $spans $index] low high
+    if {$index > 0} {
+      lappend stops [expr {$low + $::stop_clearance}]
+    }
+    if {$index > 0 && $index < $last} {
+      lappend stops [expr {($low + $high) / 2}]
+    }
+    if {$index < $last} {
+      lappend stops [expr {$high - $::stop_clearance}]
+    }
+  }
+  return $stops
+}
+
 # Each bit runs from its first register at the west end to its second at
-# the east end, about 650 um. Its driver moves next to the first register
-# and drives a chain of evenly spaced repeaters along the bit's line.
-proc plan_beam_repeaters {block spans count cell} {
+# the east end, about 640 um. Its driver moves next to the first register
+# and drives a chain of repeaters at the spine's stops along the bit's line.
+proc plan_beam_repeaters {block spans cell} {
   set planted 0
+  set stops [spine_stops $spans]
   foreach inst [$block getInsts] {
     if {![string match {u_beam_pipeline.east_stage*} [$inst getName]]} continue
     set sink [$inst findITerm D]
@@ -129,11 +223,11 @@ proc plan_beam_repeaters {block spans count cell} {
     set y1 [pin_y $sink]
     regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> bit
     set chain {}
-    for {set index 1} {$index <= $count} {incr index} {
-      set share [expr {double($index) / ($count + 1)}]
-      set x [free_x $spans [expr {$x0 + $share * ($x1 - $x0)}]]
-      set y [expr {$y0 + $share * ($y1 - $y0)}]
-      lappend chain [plant_repeater beam_repeater_${bit}_$index $cell [list [pin_name $sink]] $x $y]
+    set index 0
+    foreach x $stops {
+      if {$x <= $x0 || $x >= $x1} continue
+      set y [expr {$y0 + ($x - $x0) / ($x1 - $x0) * ($y1 - $y0)}]
+      lappend chain [plant_repeater beam_repeater_${bit}_[incr index] $cell [list [pin_name $sink]] $x $y]
       incr planted
     }
     hold_planned_nets $chain
@@ -148,10 +242,12 @@ proc plan_beam_repeaters {block spans count cell} {
 # A net that reaches the same pin of all eight tiles gets one repeater for
 # each tile column, at the column's pin on the spine's middle band, which
 # drives the pins of the north and the south tile straight above and below
-# it. The inner columns' repeaters drive the outer ones, and the net's own
-# driver the inner ones, through more repeaters where one lies farther than
-# a span. Other loads beyond the driver's reach go to the repeater of their
-# stretch of the spine.
+# it. An inner column's repeater also drives one midway to the outer column,
+# moved to the inner side of a position table pair where midway falls on
+# one, and that one the outer column's repeater. The net's own driver drives
+# the inner columns' repeaters, through
+# more repeaters where one lies farther than a span. Other loads beyond the
+# driver's reach go to the repeater of their stretch of the spine.
 proc plan_broadcast_repeaters {block geometry spans cell span} {
   lassign [dict get $geometry spine] left bottom right top
   set columns [dict get $geometry columns]
@@ -210,10 +306,13 @@ proc plan_broadcast_repeaters {block geometry spans cell span} {
         [lmap iterm [dict get $loads $outer] {pin_name $iterm}] [free_x $spans [lindex $pin_xs $outer]] $y]
       lappend tree $repeater
       set x [free_x $spans [lindex $pin_xs $inner]]
+      set near [free_x_toward $spans [expr {([lindex $pin_xs $outer] + [lindex $pin_xs $inner]) / 2}] $x]
+      set repeater [plant_repeater tile_repeater_${name}_${outer}_near $cell [list [$repeater getName]/A] $near $y]
+      lappend tree $repeater
       set repeater [plant_repeater tile_repeater_${name}_$inner $cell \
         [concat [lmap iterm [dict get $loads $inner] {pin_name $iterm}] [list [$repeater getName]/A]] $x $y]
       lappend tree $repeater
-      incr planted 2
+      incr planted 3
 
       # Repeaters on the way from a far driver
       set steps [expr {int(ceil(abs($x - $driver_x) / $span))}]
@@ -258,4 +357,55 @@ proc release_repeaters {block} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# ------------------------------------------------------------------------------
+# Planned nets on routed wires
+# ------------------------------------------------------------------------------
+
+# Planned nets where a pin's slew on the global routes exceeds the given
+# value, in ps, are released to repair with their driver: a detour can make
+# a span longer than planned. The others stay held.
+proc release_slow_planned_nets {block threshold} {
+  set released {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $threshold} {
+        dict set released [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $released {
+    $net setDoNotTouch 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setDoNotTouch 0
+    }
+  }
+  puts "Planned nets released to repair: [dict size $released]"
+}
+
+# After the global routes and their repair, the planned repeaters, their
+# drivers and their nets go back to the repairs on extracted wires, which
+# mend the few pins that extraction puts over the slew limit
+proc release_planned_nets {block} {
+  set released 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(beam|tile)_repeater_} [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+      $net setDoNotTouch 0
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        [$driver getInst] setDoNotTouch 0
+      }
+      incr released
+    }
+  }
+  puts "Planned nets released: $released"
 }
