@@ -11,6 +11,7 @@ source flow/common/clock_tree.tcl
 source flow/top/corners.tcl
 source flow/top/clock_trunk.tcl
 source flow/top/repair.tcl
+source flow/top/spine_repeaters.tcl
 source tools/layout_hooks.tcl
 
 load_top_stage_at_corners $timing_corners
@@ -65,10 +66,14 @@ set root [clock_buffer clk_core_root $trunk_root_buffer $core_net $channel_middl
 [$block findGroup clock_root] addInst $root
 set trunk_net [[$root findITerm Y] getNet]
 
+# A branch buffer whose place falls on a position table pair stands on the
+# pair's side toward the root: on the far side the root's wire to it passed
+# 320 ps of slew at SS
+set spans [spine_free_spans $block $geometry]
 set west [clock_buffer clk_core_west $trunk_buffer $trunk_net \
-  [expr {([dict get $pin_x 0] + [dict get $pin_x 1]) / 2}] $spine_middle]
+  [free_x_toward $spans [expr {([dict get $pin_x 0] + [dict get $pin_x 1]) / 2}] $channel_middle] $spine_middle]
 set east [clock_buffer clk_core_east $trunk_buffer $trunk_net \
-  [expr {([dict get $pin_x 2] + [dict get $pin_x 3]) / 2}] $spine_middle]
+  [free_x_toward $spans [expr {([dict get $pin_x 2] + [dict get $pin_x 3]) / 2}] $channel_middle] $spine_middle]
 set registers [clock_buffer clk_core_registers $register_root_buffer $trunk_net $channel_middle $spine_middle]
 
 set taps {}
