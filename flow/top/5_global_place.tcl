@@ -7,6 +7,8 @@ source flow/top/settings.tcl
 source flow/common/floorplan.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/top/spine_repeaters.tcl
+source flow/top/scan_chains.tcl
 
 source tools/layout_hooks.tcl
 
@@ -17,20 +19,43 @@ leave_out_noise_cures
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
 set_max_fanout $max_fanout [current_design]
 
-# First placement sets the flop positions that the chains follow
+# First placement, then placement again weighted by timing. Its own
+# buffering is taken back: kept, it added about 13,000 cells while the
+# unbuffered spine wires stood 1.6 ns short.
 global_placement -density $place_density
+global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
 
-set lengths [stitch_scan_chains $block $scan_chain_clocks $scan_chain_limit]
+# Beam registers at the height of their pins
+set geometry [floorplan_geometry]
+puts "Beam registers: [align_beam_registers $block $geometry] moved to their pins' height"
+
+# Chains by the flops' final places, in narrow columns
+set lengths [stitch_scan_columns $block $scan_chain_clocks $scan_chain_limit $scan_column_width]
 dict for {chain length} $lengths {
   puts "Scan chain $chain ([lindex $scan_chain_clocks $chain]): $length flops"
 }
 
-# Placement again with the chains. Every port that switches gets a buffer
-# at its pin, then buffer trees for scan_en and every net over the fan-out,
-# slew or capacitance limits. No row stands over a tile, so none of these
-# buffers can land there.
-global_placement -density $place_density -timing_driven -incremental
+# Repeaters along the spine for the beam bus and the nets to every tile
+set spans [spine_free_spans $block $geometry]
+puts "Beam bus: [plan_beam_repeaters $block $spans $spine_repeater] repeaters"
+puts "Nets to every tile: [plan_broadcast_repeaters $block $geometry $spans $tile_repeater $repeater_span] repeaters"
+release_repeaters $block
+
+# Every port that switches gets a buffer at its pin, then buffer trees for
+# scan_en and every net over the fan-out, slew or capacitance limits. No row
+# stands over a tile, so none of these buffers can land there.
 buffer_ports
+
+# Beam inputs meet their registers within a few um, and the hold check there
+# wants 50 to 60 ps of data delay against the 5% derates on either side of
+# a 290 to 470 ps clock latency. Their port buffers are delay cells, which
+# repair keeps.
+foreach bterm [$block getBTerms] {
+  if {![string match beam_in_* [$bterm getName]]} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer swapMaster [[ord::get_db] findMaster $beam_input_buffer]
+  $buffer setDoNotTouch 1
+}
 
 # buffer_ports leaves out the outputs that a clamp gate drives, since repair
 # may not change that gate. Each gets the same buffer at its pin by hand,

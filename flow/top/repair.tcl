@@ -96,3 +96,14 @@ proc read_shift_constraints {clock_layer} {
 proc add_tile_hold_uncertainty {uncertainty} {
   set_clock_uncertainty -hold $uncertainty [get_pins u_tile*/clk_core]
 }
+
+# Hold repair of the ends under the margin, with the kit's delay cells
+# (HB1xp67 to HB4xp67) among its choices. The platform's list of cells kept
+# out of use bars them with its other weak cells; one delay cell stands for
+# two to four of the smallest buffers. They are barred again afterwards.
+proc repair_hold_with_delay_cells {margin} {
+  set delay_cells [get_lib_cells $::hold_delay_cells]
+  unset_dont_use $delay_cells
+  repair_hold_under_margin $margin
+  set_dont_use $delay_cells
+}

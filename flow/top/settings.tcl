@@ -140,6 +140,8 @@ set scan_chain_limit    800
 set scan_skip_pattern   *sync_stage*
 # Chains 0 to 6 hold the clk_core registers and chain 7 the clk_ring ones
 set scan_chain_clocks   {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_ring}
+# Width of the columns that each chain runs up and down, in um
+set scan_column_width   8.0
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -151,9 +153,28 @@ set place_density       0.55
 # Buffer of the ports that repair may not buffer, the cell that buffer_ports
 # takes for the others
 set port_buffer         BUFx3_ASAP7_75t_SL
+set beam_input_buffer   HB4xp67_ASAP7_75t_R
 set max_fanout          24
 # Setup repair at placement aims this far past the clock, in ps
 set setup_margin        20
+# Planned repeaters along the spine: the beam bus between its registers and
+# every net to all eight tiles
+set spine_repeater      BUFx16f_ASAP7_75t_L
+set tile_repeater       BUFx16f_ASAP7_75t_L
+set spine_inverter      INVx13_ASAP7_75t_L
+set beam_inverter       INVx8_ASAP7_75t_L
+set planned_net_layers  M3-M7
+# Loads of a planned net within this many um of its driver stay on it, and
+# no planned span is longer than this many um along the spine
+set driver_reach        40.0
+set repeater_span       180.0
+# Repeaters beside a position table pair keep this far, in um, from the
+# strip along the pair's pins; at 1 um a run left two scan port wires on one
+# M7 track over tile 7, beside the eastern pair
+set stop_clearance      4.0
+# Planned nets stay held from repair up to global routing, where those with
+# a pin over this slew, in ps, 75% of the kit's 320 ps limit, are released
+set planned_slew_release 240
 
 # ------------------------------------------------------------------------------
 # Clock trees and timing repair
@@ -183,8 +204,10 @@ set tile_balance_tolerance 15
 # Position table clock pins stay within this many ps of the registers' mean
 set table_clock_pin     clk
 set table_clock_limit   40
-# Hold repair aims this far past the hold checks, in ps
+# Hold repair aims this far past the hold checks, in ps, and may use the
+# kit's delay cells
 set hold_margin         6
+set hold_delay_cells    {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 # Hold uncertainty at the tiles' clock pins in the routed repair, in ps: the
 # clock's own 8, since the tiles' views carry their extracted wires and read
 # hold at the tile's inputs within 1 ps of flat timing
