@@ -50,7 +50,10 @@ report_corner_slacks $timing_corners
 for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_margin]} {incr round} {
   puts "ECO round $round"
   global_route -start_incremental
-  repair_design
+  # Sign-off extracts its own wires and read a planned repeater's input 21 ps
+  # over the slew limit where this stage read it just under, so repair keeps
+  # a margin
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_design_with_held_ports $held_ports $clock_wire_layer
   repair_timing -setup -setup_margin $setup_margin
   repair_hold_under_margin $hold_margin

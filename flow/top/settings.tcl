@@ -235,6 +235,7 @@ set congestion_rounds   50
 set route_passes        16
 set reroute_rounds      2
 set eco_rounds          2
+set eco_slew_margin     10
 
 # ------------------------------------------------------------------------------
 # Finish
