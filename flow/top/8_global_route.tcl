@@ -46,6 +46,16 @@ detailed_placement
 # incremental route would carry
 global_route -congestion_report_file $reports/8_congestion_repaired.rpt -congestion_iterations $congestion_rounds -verbose
 
+# Hold once more on the new routes, which moved a few ends back under the
+# margin (scan_in[79] into tile 5 to -29 ps at FF), with the cells it adds
+# routed incrementally
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_hold_with_delay_cells $hold_margin
+join_fences $block
+detailed_placement
+global_route -end_incremental
+
 check_placement -verbose
 global_connect
 check_supplies $block
