@@ -62,8 +62,22 @@ views.
 11  11_final        M8 and M9 nets by current      +30.6   0       +267.0    +17.7     +7.5      0 and 0          0    215,097   Top to GDS, section 2
 12  11_final        M7 over tiles at 5.4 um        +56.0   0       +279.1    +7.2      +2.1      not read         0    not read  Top to GDS, section 5
 13  11_final        M7 at 2.7 um, M8 and M9 2 um   +68.6   0       +271.7    +21.6     +7.8      1 and 0          0    215,022   Top to GDS, section 5
+14  11_final        planned spine repeaters        +77.2   0       +274.3    +15.2     +6.6      not read         0    not read  Cell growth, section 6
+15  9_detail_route  planned nets on M4 to M7       -       -       -         -         -         not read         95k  not read  Cell growth, section 6
+16  11_final        planned nets on any layer      +83.7   0       +282.7    +14.6     +6.5      not read         0    not read  Cell growth, section 6
+17  11_final        beam registers at their pins   +118.7  0       +301.9    +8.3      +2.7      not read         0    not read  Cell growth, section 6
+18  11_final        planned nets on M3 to M7       +121.8  0       +230.5    +9.9      +6.1      not read         0    not read  Cell growth, section 6
+19  11_final        trunk branch off the tables    +81.3   0       +253.0    +11.8     +6.4      not read         0    not read  Cell growth, section 6
+20  11_final        planned nets released 240 ps   +94.0   0       +270.6    +11.8     +6.4      not read         0    not read  Cell growth, section 6
+21  11_final        BUFx16f repeaters              +48.9   0       +263.4    -1.7      +6.0      not read         0    not read  Cell growth, section 6
+22  9_detail_route  repeaters beside the tables    -       -       -         -         -         not read         1    not read  Cell growth, section 6
+23  11_final        4 um clear of the pairs        +82.7   0       +166.5    +14.7     +4.9      3 and 2          0    215,485   Cell growth, section 6
+24  11_final        hold after second route        +89.3   0       +257.5    +11.4     +4.7      3 and 2          0    215,484   Cell growth, section 6
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
 The checks between layouts ran on runs 9, 10 and 11, and the drop estimate on
-runs 10 and 11. The sign-off drop check ran on runs 12 and 13.
+runs 10 and 11. The sign-off drop check ran on runs 12 and 13. Runs 15 and 22
+stopped in the repair stage on the shorts that detailed routing left. Sign-off's
+slack and electrical checks ran on runs 16 and 18 to 24; runs 23 and 24 pass
+them, and run 24 is the committed flow.
