@@ -64,6 +64,17 @@ views.
 13  11_final        M7 at 2.7 um, M8 and M9 2 um   +68.6   0       +271.7    +21.6     +7.8      1 and 0          0    215,022   Top to GDS, section 5
 14  11_final        tile views with wires, 8 ps    +57.0   0       +178.8    +13.4     +9.5      0 and 0          0    215,043   Hold at the tile edges
 15  11_final        bumps centred on each tile     +69.8   0       +256.3    +11.7     +6.9      0 and 0          0    215,204   Static IR drop at the top, section 3
+16  11_final        planned spine repeaters        +77.2   0       +274.3    +15.2     +6.6      not read         0    not read  Cell growth, section 6
+17  9_detail_route  planned nets on M4 to M7       -       -       -         -         -         not read         95k  not read  Cell growth, section 6
+18  11_final        planned nets on any layer      +83.7   0       +282.7    +14.6     +6.5      not read         0    not read  Cell growth, section 6
+19  11_final        beam registers at their pins   +118.7  0       +301.9    +8.3      +2.7      not read         0    not read  Cell growth, section 6
+20  11_final        planned nets on M3 to M7       +121.8  0       +230.5    +9.9      +6.1      not read         0    not read  Cell growth, section 6
+21  11_final        trunk branch off the tables    +81.3   0       +253.0    +11.8     +6.4      not read         0    not read  Cell growth, section 6
+22  11_final        planned nets released 240 ps   +94.0   0       +270.6    +11.8     +6.4      not read         0    not read  Cell growth, section 6
+23  11_final        BUFx16f repeaters              +48.9   0       +263.4    -1.7      +6.0      not read         0    not read  Cell growth, section 6
+24  9_detail_route  repeaters beside the tables    -       -       -         -         -         not read         1    not read  Cell growth, section 6
+25  11_final        4 um clear of the pairs        +82.7   0       +166.5    +14.7     +4.9      3 and 2          0    215,485   Cell growth, section 6
+26  11_final        hold after second route        +89.3   0       +257.5    +11.4     +4.7      3 and 2          0    215,484   Cell growth, section 6
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
@@ -73,7 +84,12 @@ rebuilt from the floorplan with the tile's views timed on their extracted
 wires and the specified 8 ps of hold uncertainty at the tiles, and flat
 timing across the hierarchy passes in every mode. Run 15 was built with 4
 threads, the others with 8. Runs 14 and 15 were made side by side from run
-13, each with one change.
+13, each with one change. Runs 16 to 26 are runs A to K of the record of
+the cell growth, made from run 13 with the earlier views. Runs 17 and 24
+stopped in the repair stage on the shorts that detailed routing left.
+Sign-off's slack and electrical checks ran on runs 18 and 20 to 26; runs 25
+and 26 pass them. Run 27 joins the changes of runs 14, 15 and 26 at the
+merged commit, with 10% of slew margin in the repair on extracted wires.
 
 The record below reads the markers of sign-off runs and changed no layout.
 
