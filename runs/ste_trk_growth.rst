@@ -17,7 +17,7 @@ cells that stay.
 
 Every run took the tile's routed views of that commit and the synthesized top,
 and ran the top's layout stages with 4 threads. The last run is commit
-4e0ef3f::
+e959061::
 
     make BUILD=build THREADS=4 route-ste_trk growth-ste_trk timing-ste_trk
     signoff run signoff/ste_trk.toml -j 4 --only slack,electrical --out build/signoff/growth_8
@@ -212,7 +212,7 @@ The table gives the standard cells after each stage, before and after the
 changes.
 
 ==============  ===========  ===========
-Stage           856ee70      4e0ef3f
+Stage           856ee70      e959061
 ==============  ===========  ===========
 Synthesis       17,597       17,597
 Global place    35,576       28,839
@@ -239,7 +239,7 @@ hierarchy between registers. The trk_off mode reads the same as func at every
 corner in sign-off.
 
 ============================  ================  ================
-Report                        856ee70           4e0ef3f
+Report                        856ee70           e959061
 ============================  ================  ================
 Detail place, func, SS        +45.5 / +30.9     +101.2 / +58.5
 Detail place, every mode      not read          WNS 0 in each
@@ -344,7 +344,7 @@ eastern pair. Run H's final report read -1.7 ps of hold at SS on an AXI input,
 where sign-off read +11.7 ps. Run J's global route stage ended at -29.4 ps of
 hold at FF on ``scan_in[79]`` into tile 5, after its second route; run K
 repairs hold once more on that route. Runs A to I were made from working
-states between the commits, J at 6c20976 and K at 4e0ef3f.
+states between the commits, J at a3c5603 and K at e959061.
 
 7. Not checked
 ==============
