@@ -6,6 +6,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
+# RECORD=1 writes the runs' figures into runs/signoff.csv
+RECORD_FLAG=()
+if [[ "${RECORD:-0}" == 1 ]]; then
+  RECORD_FLAG=(--record)
+fi
 LOGS=build/signoff_steps
 mkdir -p "$LOGS"
 passed=0
@@ -37,8 +42,8 @@ step top_views make THREADS="$THREADS" handoff-ste_trk
 step top_equivalence make THREADS="$THREADS" equivalence-ste_trk
 
 # Whole sign-off of each level, one at a time
-step signoff_tile signoff run signoff/ste_tile.toml -j "$THREADS" --out build/signoff/ste_tile
-step signoff_top signoff run signoff/ste_trk.toml -j "$THREADS" --out build/signoff/ste_trk
+step signoff_tile signoff run signoff/ste_tile.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_tile
+step signoff_top signoff run signoff/ste_trk.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk
 
 # Own checks on the routed netlists
 step scan_tile make THREADS="$THREADS" scan-ste_tile
