@@ -107,6 +107,21 @@ bumps centred on it, and the spine two rows of VDD and VSS bumps, as the
 specification gives in its section on the power grid and IR drop. M8 and M9
 carry power only.
 
+The block's supply pins and bumps are given in the next table. The pins are
+the straps of each net in the block's LEF, and the bumps stand over the M9
+straps of their net. The grid stage writes each bump's centre and its feed
+points to ``build/ste_trk/reports/bumps.rpt`` and
+``flow/top/power_sources.toml``, which the chip's bump plan must match.
+
+=========== ============================ ====== ==========================================
+Net         Pin layers in the LEF        Bumps  Bump centres
+=========== ============================ ====== ==========================================
+VDD_TRK     M7, M8, M9                   40     Over the tiles, 5 of each 3 x 3 array
+VSS         M1 to M3, M5 to M9           46     4 of each tile's array, 14 over the spine
+VDD         M1 to M3, M5 to M9           14     Over the spine, two rows 25 um either
+                                                side of its middle line
+=========== ============================ ====== ==========================================
+
 3.1 Clamps
 ----------
 
