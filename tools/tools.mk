@@ -37,7 +37,8 @@ endef
 
 # Equivalence of netlist $(2) of level $(1) with its RTL, with the synthesis
 # stages in $(3) as hints. The checker refuses paths through links and inputs
-# in its working folder, so it works in the real path with inputs one below.
+# in its working folder, so it works in the real path with inputs one below,
+# and reads the views of hardened blocks by their real paths.
 define prove_equivalence
 	rm -rf $(realpath $(3))/equivalence
 	mkdir -p $(realpath $(3))/equivalence/inputs
@@ -48,7 +49,7 @@ define prove_equivalence
 	  > $(realpath $(3))/equivalence/reference.log 2>&1 || (tail -20 $(realpath $(3))/equivalence/reference.log; exit 1)
 	python3 tools/drop_port.py scan_out < $(2) > $(realpath $(3))/equivalence/inputs/netlist.v
 	cp -r $(3)/stages $(realpath $(3))/equivalence/inputs/stages
-	LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" TOP=$(1) \
+	LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $(realpath $($(1)_EXTRA_LIBS))" TOP=$(1) \
 	  tools/equivalence_job.sh > $(realpath $(3))/equivalence/job.yaml
 	cd $(realpath $(3))/equivalence && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
 	  status=$$?; tail -3 equivalence.log; exit $$status
