@@ -14,7 +14,10 @@ import sys
 
 import netlist_logic
 
-SEARCH_DEPTH = 12
+# Cells between one scan flop and the next that the trace looks through. The
+# top's repair on extracted wires puts more than 12 buffers and inverters
+# between a position table flop's output and the next scan input.
+SEARCH_DEPTH = 32
 
 
 def parse_arguments():
