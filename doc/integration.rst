@@ -197,15 +197,15 @@ The port budgets count the block's own clock insertion delay inside the block.
 The chip's clock tree must therefore reach the block's clock pins earlier than
 the chip's own registers by that insertion delay, which the next table gives
 as the earliest and latest arrival at a register clock pin of the routed
-block, derates included (``make level-report`` at commit 856ee70).
+block, derates included (``make level-report`` in the closing ``make signoff`` run at commit 0dff7e5).
 
 =========== =============== =============== ===============
 Clock       Corner          Earliest (ps)   Latest (ps)
 =========== =============== =============== ===============
-clk_core    SS              257.4           469.5
-clk_core    FF              167.3           294.8
-clk_ring    SS              273.9           399.5
-clk_ring    FF              158.7           236.8
+clk_core    SS              253.2           528.6
+clk_core    FF              165.3           329.5
+clk_ring    SS              299.3           450.2
+clk_ring    FF              172.9           263.1
 =========== =============== =============== ===============
 
 5. Software sequences
@@ -356,14 +356,15 @@ one cell of a wrapper beside flat timing of the level's routed netlist and
 wires, with the level's constraints and 30 ps of slew at every input. They
 compare setup and clock-to-output max at SS and hold and clock-to-output min
 at FF, port by port. The largest differences, view less flat, are listed in
-the next table. They come from top run 14 of the run records, at commit
-405aa89.
+the next table. The tile's figure comes from top run 14 of the run records, at
+commit 405aa89, and the block's from the closing ``make signoff`` run at
+commit 0dff7e5 (the tile is the same in both).
 
 ========== ============================ ========= ========================================
 Level      Ports compared               Largest   Where
 ========== ============================ ========= ========================================
 ste_tile   every port, 524 with clocks  -0.4 ps   rdreq_kernel, clock-to-output min at FF
-ste_trk    AXI, beam and ring, 1,695    -3.8 ps   ring_capture, setup at SS
+ste_trk    AXI, beam and ring, 1,695    -3.5 ps   ring_shift, setup at SS
 ========== ============================ ========= ========================================
 
 The block's view reads the setup of its AXI and ring inputs short of flat

@@ -714,6 +714,36 @@ The bank rates come from ``make rates-ste_tile`` and ``make rates-ste_trk``,
 which trace the bank macro reads of the workload run, and the AXI and beam
 rates from the workload runs themselves (commit 92cc982).
 
+8.4 IR and clamp results
+------------------------
+
+The drops of each rail in the tile and in the top, their sum and that sum at
+1.25 times the peak workload are given in the next table, from the whole
+sign-off runs of the closing ``make signoff`` run at commit 0dff7e5 (tile run
+4 and top run 5 of the sign-off run records). The tile's VDD pin is the top's
+VDD_TRK, and VDD has no drop inside a tile. The sum adds each level's worst
+point, wherever it lies, so it bounds the drop at any one point from above.
+All figures are estimates, since the macro power is the estimate of 8.2.
+
+=========== ============ ============ ============ ================ ========
+Rail        Tile         Top          Sum          Sum at 1.25 x    Limit
+=========== ============ ============ ============ ================ ========
+VDD         none         1.604%       1.604%       2.005%           3%
+VDD_TRK     0.428%       1.305%       1.733%       2.166%           3%
+VSS         0.455%       1.490%       1.945%       2.431%           3%
+=========== ============ ============ ============ ================ ========
+
+At the top the worst VDD and VSS points are the position tables' own supply
+pins (11.2 mV at table 3 on VDD, 10.4 mV at table 1 on VSS), and the worst
+VDD_TRK point is tile 4 (9.14 mV). Each level also meets its own share: the
+tile 0.5% and the top 1.9%.
+
+The clamp simulation runs on the final top netlist, after its ECO, with every
+tile output unknown while VDD_TRK is off, from four start states of the top's
+flip-flops. No top flip-flop or block output becomes unknown, and the ring
+reads back through the bypassed tile segments (``make clamp-ste_trk``, passed
+in the same closing run).
+
 9. Scan
 =======
 

@@ -75,6 +75,7 @@ views.
 24  9_detail_route  repeaters beside the tables    -       -       -         -         -         not read         1    not read  Cell growth, section 6
 25  11_final        4 um clear of the pairs        +82.7   0       +166.5    +14.7     +4.9      3 and 2          0    215,485   Cell growth, section 6
 26  11_final        hold after second route        +89.3   0       +257.5    +11.4     +4.7      3 and 2          0    215,484   Cell growth, section 6
+27  11_final        merged, ECO slew margin 10%    +75.5   0       +269.4    +18.0     +7.0      10 and 1         0    215,517   Sign-off runs, section 6
 ==  ==============  =============================  ======  ======  ========  ========  ========  ===============  ===  ========  =======================
 
 Runs 4 and 5 stopped at their first global route, so they have no timing.
@@ -89,7 +90,8 @@ the cell growth, made from run 13 with the earlier views. Runs 17 and 24
 stopped in the repair stage on the shorts that detailed routing left.
 Sign-off's slack and electrical checks ran on runs 18 and 20 to 26; runs 25
 and 26 pass them. Run 27 joins the changes of runs 14, 15 and 26 at the
-merged commit, with 10% of slew margin in the repair on extracted wires.
+merged commit, with 10% of slew margin in the repair on extracted wires; its
+figures are those of the clean build of the closing run at commit 0dff7e5.
 
 The record below reads the markers of sign-off runs and changed no layout.
 

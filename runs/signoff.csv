@@ -1,6 +1,7 @@
 name,figure,value
 ste_tile,bench_node_cycles,6356
 ste_tile,bench_search_from_ns,7286
+ste_tile,bench_search_read_beats_per_cycle,0
 ste_tile,bench_search_to_ns,12894
 ste_tile,cell_area_um2,4514.43
 ste_tile,core_area_um2,24863
@@ -17,20 +18,22 @@ ste_tile,timed_endpoints,27988
 ste_tile,wire_length_um,302585
 ste_trk,bench_max_outstanding_reads,64
 ste_trk,bench_node_cycles,6346
+ste_trk,bench_peak_beam_toggle_pct,50.01
 ste_trk,bench_peak_from_ns,15282
+ste_trk,bench_peak_read_beats_per_cycle,0.3146
 ste_trk,bench_peak_to_ns,17596
 ste_trk,bench_tile_node_cycles,6373
 ste_trk,bench_volume_cycles,14489
-ste_trk,cell_area_um2,4851.32
+ste_trk,cell_area_um2,5343.67
 ste_trk,core_area_um2,63544.2
 ste_trk,die_area_um2,288959
 ste_trk,excepted_endpoints,6512
 ste_trk,exceptions,16
-ste_trk,hold_slack_ns,0.007293
+ste_trk,hold_slack_ns,0.006567
 ste_trk,max_delays_ns,1
 ste_trk,period_ns,1
-ste_trk,power_mw,632.26
-ste_trk,setup_slack_ns,0.098657
-ste_trk,synth_cells,17597
+ste_trk,power_mw,634.895
+ste_trk,setup_slack_ns,0.091383
+ste_trk,synth_cells,17607
 ste_trk,timed_endpoints,45048
-ste_trk,wire_length_um,1.54424e+06
+ste_trk,wire_length_um,1.43426e+06

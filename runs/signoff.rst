@@ -22,6 +22,8 @@ tile, func, trk_off and shift at the top).
                          levels open
 3    ste_trk   856ee70   ir (VDD_TRK 2.01%); drc (M4.S.2) and        FAIL on ir, which the pending
                          levels open                                 file did not yet list
+4    ste_tile  0dff7e5   drc (M4.S.2)                                OPEN, the item pending
+5    ste_trk   0dff7e5   drc (M4.S.2); levels open                   OPEN, the item pending
 ===  ========  ========  ==========================================  ==============================
 
 2. Tile, run 1
@@ -136,3 +138,69 @@ The frozen outline of each level (tile 159.84 um square, 25,549 um2; top
 which stops on any other die, and by the floorplan check, which passes on the
 placed tile (``PASS outline 159.84 x 159.84 um (25549 um2)``). The tile's
 floorplan stage was seen to stop with a frozen outline of 159.84 x 157.68 um.
+
+6. Closing run of make signoff
+==============================
+
+``RECORD=1 THREADS=8 make signoff`` ran once from a clean clone of commit
+0dff7e5, with an empty build folder that was a real folder, not a link. It
+took 76 minutes. It built both levels to GDS and their hand-off views, ran
+the whole sign-off of each with ``--record`` (runs 4 and 5 above) and then
+the project's own checks. Both levels read SIGNOFF OPEN, each on the M4.S.2
+markers at the kit SRAM pins alone, which ``signoff/pending`` lists as a fault
+of the kit's abstract. The lines below are from its log::
+
+    PASS  signoff_tile  (565 s)
+    PASS  signoff_top  (2923 s)
+    signoff_tile: SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc; ...
+    signoff_top: SIGNOFF OPEN ste_trk (not signed off): 26 passed; open: drc, levels; ...
+    failed steps: top_equivalence scan_top
+    signoff: 20 passed, 2 failed
+
+    open   drc    rule/M4.S.2: 18 of 'Min. horizontal spacing between M4 : 40nm' ... (tile)
+    open   drc    rule/M4.S.2: 772 of 'Min. horizontal spacing between M4 : 40nm' ... (top)
+    open   levels ste_tile: build/signoff/ste_tile/report.json says OPEN
+
+Two of the project's own steps failed, each on a fault of the project's own
+scripts, not of the design:
+
+- ``top_equivalence`` stopped before any proof, because the tile's timing
+  view was passed by a relative path to a checker that runs in its own folder
+  (``library-unusable ... ste_tile_slow.lib: No such file``). Commit 766a845
+  passes the real path. ``make equivalence-ste_trk`` in the same build folder
+  then proved the placed top equal to the RTL (``EQUIVALENT``).
+- ``scan_top`` stopped in the chain trace: ``chain 0 is cut after 620 flops,
+  at net u_position_tables._0211_`` and 15 flops on no chain. The repair on
+  extracted wires had put more than 12 buffers and inverters, the trace's
+  search depth, between a position table flop and the next scan input. Commit
+  b9b7465 raises the depth to 32. ``make scan-ste_trk`` in the same build
+  folder then traced and shifted all 104 chains (``SCAN PASS ste_trk: 104
+  chains (96 through blocks), 5063 flops of its own, 61 to 636 flops a
+  chain``).
+
+Neither fix changes the layout, the netlists or any input of the sign-off
+runs. The two steps were rerun on the same build, not in a new clean run.
+
+The figures of the two whole runs are given in the next table.
+
+==============================  ======================  ======================
+Figure                          ste_tile                ste_trk
+==============================  ======================  ======================
+Setup at SS, worst mode         +61.3 ps                +91.4 ps
+Hold at FF, worst mode          +5.8 ps                 +6.6 ps
+Clock skew                      20.5 ps                 27.0 ps
+Power over the workload window  74.0 mW                 634.9 mW
+Static IR drop, worst rail      0.455% (VSS)            1.604% (VDD)
+Mutants, all and control        26 of 30, 17 of 20      26 of 30, 19 of 20
+Cells at synthesis, placed      22,374, 27,692          17,607, 30,479
+Die                             159.84 x 159.84 um      684.72 x 422.01 um
+==============================  ======================  ======================
+
+The own checks of the run pass as follows: flat timing across the hierarchy
+(setup +47.9 ps at SS and hold +6.5 ps at FF between registers, every mode),
+the views against flat timing (largest difference -0.4 ps at the tile, -3.5 ps
+at the block, at ``ring_shift`` on ``clk_ring`` at SS), the clamp simulation
+of the final top netlist, the power intent against it, the four-state reset
+runs, the tile's scan shift, the level reports (SLVT 2.9% of the tile's cells
+and 10.6% of the top's), the bank read rates and the SRAM pin marker checks
+(18 and 772 markers, each in a pin-to-bar gap of its own macro).
