@@ -16,71 +16,89 @@ The picture shows the routed top: eight tiles in two rows of four, the south
 row mirrored, with the spine between them, the AXI wires coming down over
 tiles 1 and 2 and the position tables at the channels.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. Both levels are routed to GDS with their
-hand-off views, and each has a whole sign-off run on record
-([runs/signoff.rst](runs/signoff.rst)).
+Release 1.0 of the tracking domain holds the design, the layout scripts and
+the hand-off views built from commit 0dff7e5, at which the closing run of
+`make signoff` was made, and is tagged `v1.0`. The commits after 0dff7e5 fix
+two of the project's own check scripts (766a845, b9b7465), which changes no
+layout, netlist or sign-off input, and add the documents of that run. The
+RTL is frozen at commit fa690c7 (specification, section 12).
 
-- `ste_tile`: SIGNOFF OPEN, only on the items in `signoff/pending` (a locked
-  clock entry that names the top's trk_off mode, and M4 spacing at the kit
-  SRAM's own pins).
-- `ste_trk`: its recorded whole run (run 3 at 856ee70) passes 26 checks and
-  fails one, the static IR drop on VDD_TRK at the tiles (2.01% against 1.9%),
-  now a pending row. Also pending: M4 spacing at the kit SRAM pins. The top
-  stays open while the tile is open.
+The design is **not signed off**. Both levels read SIGNOFF OPEN in that run,
+each on one pending item alone: M4 spacing (rule M4.S.2) at the kit SRAMs'
+own pins, which the sign-off command does not leave out of its stock set
+(`signoff/pending`). Every other check of both levels passes, in the func,
+trk_off and shift modes.
 
-The RTL is frozen at commit fa690c7 (specification, section 12). The figures
-below come from commits fa034d9 (tile layout) and 856ee70 (top layout), as
-each run names.
+## Targets and results
 
-The table below gives the specification's targets against the measured
-figures.
+Every figure below comes from one run of `make signoff` from a clean
+checkout of commit 0dff7e5, with an empty build folder and 8 threads
+([runs/signoff.rst](runs/signoff.rst), section 6), unless the row
+names another run. Figures on SRAM paths, power and IR drop are estimates,
+since the kit's SRAM views are typical only and the macro power is the
+specification's estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Cycles per node, load included | at most 6,500 | 6,346 (top bench), 6,356 (tile bench) | `signoff run --only bench`, both levels |
-| All cells at synthesis | about 222,000 | 196,418 (8 x 22,374 + 17,597) | top sign-off run 3, all_levels_cells |
-| Tile cells at synthesis | about 26,000 | 22,374 at 64 lanes | tile sign-off run 1 |
-| Top cells | about 14,000 at synthesis, 19,000 routed | 17,597 at synthesis, 40,144 routed | top sign-off run 3 |
-| Tile outline and utilization | near square, 53% | 159.84 x 159.84 um, 53.7% routed | `make level-report` |
-| Die outline | 1.6:1 to 1.9:1 | 684.72 x 422.01 um (0.289 mm2), 1.62:1 | top sign-off run 3 |
-| Channels | at most 12 um | 11.66 um | `make place-ste_trk` |
-| Setup at SS, every mode | met at 1.0 GHz | tile +61.3 ps, top +98.7 ps | tile run 1, top run 3 |
-| Hold, every corner and mode | met | tile +5.8 ps, top +7.3 ps | tile run 1, top run 3 |
-| Flat timing, top with 8 tiles | met at SS and FF, every mode | setup +47.9 ps, hold +4.5 ps | `make timing-flat` at 856ee70 |
-| Clock skew | | tile 20.5 ps, top 28.1 ps (insertion 419 ps) | tile run 1, top run 3 |
-| Power at the peak workload | | tile 74.0 mW, top 632.3 mW | tile run 1, top run 3 |
-| Tile static IR drop | at most 0.5% | 0.455% | tile run 1 |
-| Top static IR drop | at most 1.9% | VDD_TRK 2.01% (**failing**), VSS 1.80%, VDD 1.51% | top run 3 |
-| SLVT share | at most 25% per level | tile 2.9%, top 21.4% of cells | `make level-report` |
-| Scan chains | at most 800 flops | tile 573, top 636 | `make scan-ste_tile scan-ste_trk` |
-| Mutants | 26 of 30, 14 of 20 | tile 26 and 17, top 26 and 16 | tile run 1, top run 3 |
-| Coverage | 90% lines and branches | both levels pass | tile run 1, top run 3 |
-| Clamp simulation | no unknown top flop or output | passes on the routed top netlist | `make clamp-ste_trk` |
-| Power intent against netlist | every tile output clamped | 888 of 888 clamp gates | `make upf-ste_trk` |
+| Sign-off verdict | SIGNOFF PASS at both levels | OPEN at both, on M4.S.2 at the kit SRAM pins alone | closing run |
+| Cycles per node, load included | at most 6,500 | 6,346 (top bench), 6,356 (tile bench) | closing run, bench |
+| Cells at synthesis | about 222,000 | 196,599 (8 x 22,374 + 17,607) | closing run |
+| Top cells, routed | about 19,000 planned | 30,479 placed, 1.73 x synthesis, by cause in the cell growth record | closing run |
+| Tile outline, utilization | near square, 53% | 159.84 x 159.84 um (25,549 um2, goal at most 25,549), 53.7% | closing run |
+| Die outline | 1.6:1 to 1.9:1, frozen | 684.72 x 422.01 um (288,959 um2, goal at most 288,960), 1.62:1 | closing run |
+| Channels | at most 12 um | 11.66 um | floorplan stage |
+| Setup at SS, every mode | met at 1.0 GHz | tile +61.3 ps, top +91.4 ps | closing run |
+| Hold at SS and FF, every mode | met | tile +5.8 ps, top +6.6 ps | closing run |
+| Flat timing, top with 8 tiles | met at SS and FF, every mode | setup +47.9 ps, hold +6.5 ps | closing run, `make timing-flat` |
+| Views against flat timing at the ports | | tile -0.4 ps, block -3.5 ps | closing run, `make view-ports` |
+| Clock skew | | tile 20.5 ps, top 27.0 ps | closing run |
+| Power over the workload window | | tile 74.0 mW, top 634.9 mW (estimate) | closing run |
+| Static IR drop, tile | at most 0.5% | 0.455% (VSS), 0.428% (VDD) | closing run |
+| Static IR drop, top | at most 1.9% | VDD 1.604%, VSS 1.490%, VDD_TRK 1.305% | closing run |
+| Sum of both levels at 1.25 x peak | at most 3% a rail | VDD 2.01%, VDD_TRK 2.17%, VSS 2.43% | specification, section 8.4 |
+| SLVT share | at most 25% per level | tile 2.9%, top 10.6% of cells | closing run, `make level-report` |
+| Scan chains | at most 800 flops | tile 12 chains up to 573, top 104 up to 636 | closing run, `make scan-ste_tile scan-ste_trk` |
+| Mutants, all and control | 85% and 70% | tile 26 of 30 and 17 of 20, top 26 of 30 and 19 of 20 | closing run |
+| Coverage | lines and branches | tile 100% and 100%, top 99.4% and 99.3% | closing run |
+| Clamp simulation | no unknown top flop or output | passes on the final top netlist | closing run, `make clamp-ste_trk` |
+| Power intent against netlist | every tile output clamped | passes, 2 domains, 16 strategies | closing run, `make upf-ste_trk` |
+| CI | about 20 minutes | 14 passed, 0 failed, 20 min 4 s | clean clone of 0dff7e5, 4 threads |
 
 ## Open items
 
-- Top IR drop on VDD_TRK at the tiles, 2.01% against the top's 1.9% share.
-  Most of what is left lies on the tiles' M8 straps, already at M8's greatest
-  width; the next step is the bump map.
-- M4 spacing at the kit SRAMs' pins, whose LEF puts some signal pins 24 nm
-  from a supply bar of the same macro (`signoff/pending`, both levels, as a
-  fault of the kit's abstract). Every marker of both runs lies in such a gap,
-  which `make drc-pins-ste_tile drc-pins-ste_trk` checks
+- **M4.S.2 at the kit SRAM pins** (both levels, pending with `tool:`). The
+  kit's fakeram_256x64 and fakeram_256x128 LEFs draw signal pins 24 nm from a
+  supply bar of the same macro, against 40 nm, so every block that places
+  them carries the markers: 18 in the tile's checked windows, 772 in the
+  top's. No wire, via, strap or fill of this design lies in a gap. The
+  project's own check `make drc-pins-ste_tile drc-pins-ste_trk` stands in
+  and passes: every marker lies in such a gap and none elsewhere
   ([runs/drc_sram_pins.rst](runs/drc_sram_pins.rst)).
-- The locked tile limits name the trk_off mode for the tile's clocks, which
-  the tile does not have; the limit misstates the requirements and the item
-  is pending.
-- The routed top has 40,144 cells against about 19,000 planned. Most of the
-  extra cells are buffers that timing-driven global placement added at the
-  top level while its slack was still far off.
-- The core reset's asynchronous assertion is listed as a crossing of scheme
-  other, which the sign-off command does not verify.
-- The top testbench cannot show the ordering rule for two first requests in
-  one cycle, since the dispatcher's stagger keeps them apart; four top
-  mutants survive (runs/signoff.rst).
+- **Top cell growth**: 30,479 placed cells against 17,607 at synthesis
+  (1.73 times, aim 1.5). Planned repeaters on the 640 um beam bus and the
+  nets to every tile (5,011) and the repair of long spine and table nets
+  (2,978) account for most of it; planning the latter by script was not done
+  ([runs/ste_trk_growth.rst](runs/ste_trk_growth.rst)).
+- **Workload windows below the peak workload**: the banks read in 31.72% of
+  the tile window's cycles and the AXI reads run at 0.31 beats per cycle over
+  the top window. The macros are counted at every cycle, so the drop figures
+  stay estimates of the peak (specification, section 8.3).
+- **Verification**: 11 surviving mutants change nothing at the ports; each is
+  argued, and five have a bench check that their condition never occurs.
+  Several meeting cases (two first requests in one cycle, commands in one
+  update, a read and a write of one address) are reached by no run
+  ([runs/verification_closure.rst](runs/verification_closure.rst)).
+- **Thin hold**: the top's hold at FF is +6.6 ps and the tile's +5.8 ps. The
+  block's views read setup at the AXI and ring inputs up to 3.5 ps short of
+  flat timing, and the integration notes ask for 5 ps of margin there.
+- The core reset's asynchronous assertion is a crossing of scheme other,
+  which the sign-off command does not verify.
+- In the closing run two own steps failed on faults of their scripts (a
+  relative path in the equivalence job, a short search depth in the scan
+  trace); both were fixed and rerun on the same build, not in a new clean run
+  ([runs/signoff.rst](runs/signoff.rst), section 6).
 
 ## Use
 
@@ -88,13 +106,31 @@ The test command is
 
     make ci
 
-It runs the reference model's self-test, the lock, design, bench and mutant
-checks of both levels, the tile flow through global placement with its
-equivalence and floorplan checks, the four-state reset checks, the tile's
-scan shift, the tile's views, the top's synthesis and the early sign-off of
-both levels. `make signoff` takes both levels to GDS, runs the whole sign-off
-of each and the project's own checks on the routed netlists; it runs outside
-CI. The build folder `build/` may be a link to a cache folder.
+It runs the reference model's self-test, the lock, design, bench, mutant and
+coverage checks of both levels, the tile flow through global placement with
+its equivalence and floorplan checks, the four-state reset checks, the tile's
+scan shift, the tile's views, the top's synthesis and floorplan, and the early
+sign-off of both levels. In a clean clone with 4 threads and an empty HOME it took 20 minutes 4 seconds at commit 0dff7e5 (14 passed, 0 failed).
+
+`make signoff` takes both levels to GDS and their hand-off views, runs the
+whole sign-off of each and the project's own checks on the routed netlists
+(scan shift, four-state resets, clamps, power intent, flat timing, the views
+against flat timing, level reports, bank read rates and the SRAM pin markers);
+it runs outside CI, and `RECORD=1` records the runs' figures. `make
+handoff-ste_tile handoff-ste_trk` builds the views alone:
+
+| View | Files in `build/LEVEL/views/` | Make target |
+|---|---|---|
+| GDS | `LEVEL.gds` | `gds-LEVEL` |
+| LEF | `LEVEL.lef` | `views-LEVEL` |
+| Liberty | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `views-LEVEL` |
+| Netlist | `LEVEL.v` | `route-LEVEL` |
+| SPEF | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | `route-LEVEL` |
+| SDC | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `ste_trk_trk_off.sdc` | `handoff-LEVEL` |
+| UPF | `LEVEL.upf` | `handoff-LEVEL` |
+
+The build folder `build/` may be a link to a cache folder, except for `make
+equivalence-ste_trk`, which needs a real folder.
 
 The project needs these tools:
 
@@ -110,11 +146,11 @@ The project needs these tools:
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | RTL of the tile, the top, the wrappers and the macro models |
-| `upf/` | power intent of the two domains |
+| `upf/` | power intent of the tile and of the block |
 | `model/`, `tests/cases/` | reference model, vector generator and generated vectors |
 | `tb/` | testbenches of both levels and of the project's own checks |
 | `constraints/` | constraints of both levels by mode |
-| `flow/` | layout scripts by level and stage, make settings |
+| `flow/` | layout scripts by level and stage, hand-off views, make settings |
 | `tools/` | everything that names a tool |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations, locked limits, open items |
