@@ -10,10 +10,13 @@ SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 THREADS     ?= 4
 
+# Top module of level $(1): LEVEL_TOP where a level is a variant of another
+level_top = $(or $($(1)_TOP),$(1))
+
 # Synthesis of level $(1), reports into $(2), netlist $(3)
 define synthesize
 	mkdir -p $(2) $(dir $(3))
-	SYNTH_TOP="$(1)" \
+	SYNTH_TOP="$(call level_top,$(1))" \
 	SYNTH_OUT="$(2)" \
 	SYNTH_NETLIST="$(3)" \
 	SYNTH_RTL="$($(1)_RTL)" \
@@ -42,14 +45,14 @@ endef
 define prove_equivalence
 	rm -rf $(realpath $(3))/equivalence
 	mkdir -p $(realpath $(3))/equivalence/inputs
-	$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS),--lib $(lib)) \
+	$(SYNTHESIS) ref --top $(call level_top,$(1)) $(foreach lib,$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS),--lib $(lib)) \
 	  $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(realpath $(3))/equivalence/inputs/findings.txt \
 	  -o $(realpath $(3))/equivalence/inputs/reference.v $($(1)_RTL) \
 	  > $(realpath $(3))/equivalence/reference.log 2>&1 || (tail -20 $(realpath $(3))/equivalence/reference.log; exit 1)
 	python3 tools/drop_port.py scan_out < $(2) > $(realpath $(3))/equivalence/inputs/netlist.v
 	cp -r $(3)/stages $(realpath $(3))/equivalence/inputs/stages
-	LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $(realpath $($(1)_EXTRA_LIBS))" TOP=$(1) \
+	LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $(realpath $($(1)_EXTRA_LIBS))" TOP=$(call level_top,$(1)) \
 	  tools/equivalence_job.sh > $(realpath $(3))/equivalence/job.yaml
 	cd $(realpath $(3))/equivalence && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
 	  status=$$?; tail -3 equivalence.log; exit $$status
