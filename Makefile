@@ -34,6 +34,7 @@ include tools/tools.mk
 include flow/common/platform.mk
 include flow/ste_tile.mk
 -include flow/ste_trk.mk
+-include flow/ste_trk_eco.mk
 -include flow/checks.mk
 -include flow/hierarchy.mk
 
