@@ -59,3 +59,43 @@ $(BUILD)/ste_trk_eco/1_synth.v: $(ECO_TREE)/applied $(call eco_stamp,$(ste_trk_S
 synth-ste_trk_eco: $(BUILD)/ste_trk_eco/1_synth.v
 
 .PHONY: synth-ste_trk_eco
+
+# ------------------------------------------------------------------------------
+# Patch of the routed top
+# ------------------------------------------------------------------------------
+
+# The frozen flow's routed, repaired top is the start, and its final stage
+# fills, checks and writes the ECO's database as it does the top's
+ECO_START     := $(BUILD)/ste_trk/11_final.odb
+ECO_LIBERTY   := $(foreach lib,$(SLOW_CELL_LIBS),$(if $(findstring _RVT_,$(lib)),--liberty $(lib))) \
+                 $(foreach lib,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS),--liberty $(lib))
+ECO_INPUTS    := $(TOP_ROUTE_INPUTS) flow/top/11_final.tcl
+
+$(BUILD)/ste_trk_eco/patch.json: $(call eco_stamp,$(BUILD)/ste_trk_eco/1_synth.v $(BUILD)/ste_trk/final.v \
+    scripts/eco_patch.py scripts/netlist_logic.py)
+	mkdir -p $(BUILD)/ste_trk_eco/reports
+	python3 scripts/eco_patch.py --patched $(BUILD)/ste_trk_eco/1_synth.v --routed $(BUILD)/ste_trk/final.v \
+	  --top ste_trk $(ECO_LIBERTY) --hold scan_en --hold scan_mode --patterns 16384 \
+	  --output $@ --tcl $(BUILD)/ste_trk_eco/patch.tcl > $(BUILD)/ste_trk_eco/reports/patch.log || { tail -5 $(BUILD)/ste_trk_eco/reports/patch.log; exit 1; }
+	grep -v "^  " $(BUILD)/ste_trk_eco/reports/patch.log
+
+# $(1) stage, $(2) script, $(3) inputs beyond the scripts
+define eco_stage
+$(BUILD)/ste_trk_eco/$(1).odb: $(call eco_stamp,$(2) $(ECO_INPUTS) $(3))
+	mkdir -p $(BUILD)/ste_trk_eco/logs $(BUILD)/ste_trk_eco/reports
+	LEVEL=ste_trk_eco STAGE=$(1) PREVIOUS=$(4) START_DB=$(ECO_START) ECO_PATCH=$(BUILD)/ste_trk_eco/patch.tcl \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	TILE_VIEWS=$(TILE_VIEWS) \
+	RESULTS=$(BUILD)/ste_trk_eco \
+	$$(call layout_stage,$(2),$(BUILD)/ste_trk_eco/logs/$(1).log)
+endef
+
+$(eval $(call eco_stage,1_patch,flow/eco/1_patch.tcl,$(ECO_START) $(BUILD)/ste_trk_eco/patch.json,))
+$(eval $(call eco_stage,2_final,flow/top/11_final.tcl,$(BUILD)/ste_trk_eco/1_patch.odb,1_patch))
+
+patch-ste_trk_eco: $(BUILD)/ste_trk_eco/patch.json
+eco-ste_trk_eco: $(BUILD)/ste_trk_eco/2_final.odb
+
+.PHONY: patch-ste_trk_eco eco-ste_trk_eco
