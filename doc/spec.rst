@@ -303,6 +303,14 @@ carries the three positions, lost = 0, the read error flag of the load, the
 three flat and three edge flags and bits 18 to 11 of the best sum after
 refinement. The bit layout is given in the interface document, section 5.
 
+The tile's result never has lost set. From release 1.1 (change 1) the top sets
+lost in the result of every dispatched node whose tile result has any of
+edge_r, edge_a or edge_e set, and keeps the other fields as the tile gave
+them (4.2). A saturated position is the volume's boundary, not a tracked
+position. In release 1.0 such a node is written with lost clear and is
+searched again around that boundary in the next volume. From release 1.1 its
+result is written as lost, and the node drops out of every later volume.
+
 4. Top
 ======
 
@@ -315,7 +323,8 @@ The units of the top are listed in the next table.
 Unit                Function
 =================== =============================================================
 Dispatcher          Nodes 0 to N - 1 in order, one record per tile, start
-                    stagger, lost nodes written without a tile
+                    stagger (offer spacing from release 1.1), lost nodes
+                    written without a tile
 Position tables     Four 256x128 macros, both tables in every word
 AXI manager         Tile reads, seed load and result writes on one AXI4 port
 Register ring       Top segment, tile bypass, command and status crossings
@@ -334,17 +343,37 @@ written to the table and to memory at once. Any other node goes to the lowest
 free tile, and the dispatcher keeps one record per tile (node number and seed
 entry) until the tile's result arrives.
 
-At volume start the k-th tile receives its first node no earlier than 576k
+In release 1.0 the k-th tile receives its first node no earlier than 576k
 cycles after the start was accepted. One load takes 576 beats, so the tiles'
 loads follow each other on the read channel without queueing. Every node takes
 the same number of cycles, so the tiles stay staggered for the rest of the
 volume.
+
+From release 1.1 (change 1) a node is offered to a tile no earlier than 576
+cycles after the previous node was taken, in every part of the volume. The
+start-stagger counter keeps this spacing. It is loaded with 575 when a node is
+taken and counts down to zero, where the next offer may go. It is zero at the
+start of a volume, so the first node is offered at once. Lost seeds are
+written back while it counts. The per-tile start stagger of release 1.0 is
+gone. With every seed dispatchable the tiles still take their first nodes
+about 576 cycles apart. After a run of lost seeds, release 1.0 can hand out
+nodes a few cycles apart, and release 1.1 never closer than 576 cycles.
+Section 5.5 gives the reason.
 
 When a result arrives, the dispatcher writes the whole table word of that node
 (new entry in table 1 - v, seed entry from the record in table v) and passes
 the entry to the AXI manager. Dispatch reads and result writes on one macro
 are arbitrated in any order, because a result write never changes the entry
 that a later dispatch reads.
+
+From release 1.1 (change 1) the dispatcher sets lost in the new entry of every
+dispatched node whose tile result has any of edge_r, edge_a or edge_e set. The
+positions, the flat and edge flags, read_error and best_sum stay as the tile
+gave them. That entry goes with lost set into table 1 - v and into the result
+write. In the next volume the node is therefore not dispatched, and its result
+is its seed entry with lost set, as for any lost seed, until seeds are loaded
+again. A user of release 1.0 sees the same entry with lost clear and the node
+tracked again from the volume's boundary.
 
 4.3 AXI manager
 ---------------
@@ -466,6 +495,32 @@ than the nominal latency. The integration notes require the memory system to
 accept 64 outstanding reads. With 48, the first bursts of a load carry only
 128 beats, so the channel idles for about 24 cycles in every load and the
 first nodes of a volume queue behind each other (design review, case T1).
+
+5.5 Offer spacing
+-----------------
+
+Release 1.0 staggers the loads from the volume start alone. A seed that is not
+dispatched is written back without a tile, and each such write-back costs the
+dispatcher about 19 cycles, because at most 8 writes are outstanding and each
+waits 150 cycles for its response. The next node is offered only after the
+write-back, while the start stagger runs on. After a run of about 30 lost
+nodes at least two tiles are free and eligible, and they take the next nodes a
+few cycles apart. The manager serves one load at a time, so the second load
+waits about 576 cycles behind the first on the read channel, and that node
+takes about 6,900 cycles (node_cycles) against the budget of 6,500. With 300
+lost nodes at the start of a volume all eight tiles take nodes together, and
+the last of them takes about 10,400 cycles (design review, case E1). Such
+runs are rare in release 1.0, where only seeds outside the volume or loaded
+as lost are not dispatched. From release 1.1 they are common, because a node
+that reaches the volume edge is lost and never returns.
+
+The offer spacing of release 1.1 (4.2) keeps every load alone on the read
+channel in every part of the volume, so each node takes the cycles of 5.1
+however many lost seeds come before it. The spacing costs nothing in steady
+state, where eight loads take 4,608 of a node's 6,346 cycles, so each tile
+becomes free again well after the spacing of the other seven has run out.
+A run of up to about 30 lost seeds between two dispatched nodes is written
+back within the spacing and costs no time either.
 
 6. Floorplan
 ============
