@@ -991,3 +991,82 @@ the last commit that changed it. The first full pass of both levels to GDS and
 their whole sign-off runs called for no RTL change. A later change to the RTL
 needs a reason from a report, a review case or a failing test, named in its
 commit.
+
+13. Change 1 as an ECO
+======================
+
+Release 1.1 is release 1.0 with change 1, which writes the result of an edge
+node as lost (3.5, 4.2) and spaces the offers in the whole volume (4.2, 5.5).
+The change is made as an ECO of the routed top. The RTL of release 1.0 (12),
+its constraints and its layout scripts stay as they are, so make still
+rebuilds the 1.0 database. Where this specification names release 1.0, it
+describes that RTL and that database.
+
+13.1 Patches
+------------
+
+The RTL, model, vector and testbench changes are patches in ``eco/``, which
+make applies in name order to a copy of the tree in the build folder. The RTL
+patch changes the dispatcher alone. The lost bit of its writer entry takes the
+OR of the three edge bits on the tile-result branch, and the start-stagger
+counter takes the next state of 4.2. Synthesis of the patched tree gives the
+reference netlist of the ECO level and the gates that the ECO adds.
+
+13.2 ECO level
+--------------
+
+The ECO is a level of its own, ``ste_trk_eco``, with its own sign-off
+configuration. Its limits are those of ``ste_trk``, and it is signed off in
+the same modes. Its figures are given in the next table.
+
+=================== ============================================================
+Item                Value
+=================== ============================================================
+Level               ``ste_trk_eco``
+Start               Routed and repaired top database of the 1.0 flow
+Kept                Pins, pin order, outline, placement of every start cell,
+                    and the clock tree unless a register is added
+Changed             Logic of the writer entry's lost bit and of the
+                    start-stagger counter, the gates added for it, the nets
+                    that they touch
+Not touched         The tiles, their layout and their views
+Equivalence         Final netlist against the resynthesized patched RTL
+Modes               func, trk_off, shift, as ``ste_trk``
+Own targets         cells_added, cells_removed, cells_moved (0), nets_rerouted,
+                    set from the patch before the run
+=================== ============================================================
+
+The kept items are the ``[frozen]`` kinds of the level's sign-off
+configuration (pins, pin_order, outline, placement and clock_tree), each with
+its reason. Its start is the routed top of the 1.0 flow, so the sign-off
+compares the ECO's layout with that database.
+
+13.3 ECO stage
+--------------
+
+The ECO stage is a script on the routed top. It finds the registers that the
+change feeds by query and adds the gates of the patched logic. The gates are
+placed legally in the spine next to those registers, and no placed cell
+moves. The changed nets are routed incrementally. Extraction, timing repair
+limited to what the change touched, fill and the GDS merge then follow as in
+the 1.0 flow. Any register that the change adds is a scan flop stitched into
+the nearest top chain, and every chain still shifts.
+
+13.4 Verification of the change
+-------------------------------
+
+The ECO's bench is the patched testbench on the patched RTL, with mutants and
+coverage as at ``ste_trk``. In the normal two-volume run it checks that every
+node whose tile result carries an edge flag is written with lost set, in
+memory and in the table word, keeps the tile's positions, flags and best sum,
+and is not dispatched in the next volume. The cases include an edge flag on
+one axis and on all three, an edge flag with a read error, a seed that is
+already lost, an edge node in the last dispatch of a volume whose N is not a
+multiple of 8, and an abort and a core reset while such a result waits to be
+written. The vectors keep at least eight dispatchable nodes in the second
+volume, nodes 0 to 3 among them, so that the runs that rely on second-volume
+loads keep their purpose. A workload case with 40 lost seeds at the volume
+start and 40 in mid-volume checks that node_cycles stays within 6,500 and
+that no load waits behind another. The case is also run on the 1.0 RTL, where
+it must fail. The mutant check runs on the patched bench before any layout
+work.
