@@ -281,6 +281,18 @@ the seed entry itself with lost set, written by the top without a tile. Only
 the three positions of a dispatched seed reach the tile (``node_seed``), so
 the tile's result carries its own flags and best sum.
 
+From release 1.1 (change 1) the top also sets lost in the result of every
+dispatched node whose tile result has any of edge_r, edge_a or edge_e set.
+The positions, the flat and edge flags, read_error and best_sum stay as the
+tile gave them. That entry is the result write of the node and its new entry
+in table 1 - v (5.3). In the next volume the node is therefore not
+dispatched, and its result is its seed entry with lost set, so every later
+result of the node repeats the position at which it reached the edge, until
+seeds are loaded again. In release 1.0 such a result has lost clear, and the
+next volume searches around the saturated position again. From release 1.1
+a node that reaches the edge therefore has lost set, with the edge flags of
+the tile's result, in the result of that volume and in every later one.
+
 5.2 Tile result
 ---------------
 
@@ -289,6 +301,11 @@ read_error when any beat of the node's load (kernel or region) arrived with
 ``rd_err``, and it still completes the node with the data as received. The
 positions, flat and edge flags and best sum follow the numerics of the
 specification.
+
+The tile and its result are the same in releases 1.0 and 1.1. From release
+1.1 the result written to memory and to the table differs from ``res_entry``
+in lost alone, for a node with an edge flag set (5.1). In release 1.0 they
+are equal for every dispatched node.
 
 5.3 Position table word
 -----------------------
@@ -403,6 +420,14 @@ transferred at a rising edge at which ``node_valid`` and ``node_ready`` are
 high, and the tile lowers ``node_ready`` until its result has been
 transferred. The top offers a tile at most one node at a time and sends the
 next only after the previous result.
+
+From release 1.1 (change 1) the top raises ``node_valid`` at any tile no
+earlier than 576 cycles after the edge that transferred the previous node to
+any tile, in every part of the volume. The first node of a volume is offered
+at once. Release 1.0 spaces only the first node of each tile, tile k's no
+earlier than 576k cycles after the start, so after a run of lost seeds two
+tiles can take nodes a few cycles apart. The specification gives the reason
+in its section on performance.
 
 From the seed and the configured sizes the tile derives a block centre per
 axis, and from it the search region in the current volume and the kernel in
@@ -802,9 +827,10 @@ testbench, and ``ste_tile``, the tile's own), or says that no run reaches it.
        number order
    * - First requests of two tiles in one cycle
      - The lower tile number is served first. No run reaches this case,
-       because the dispatcher hands out at most one node every 3 cycles and a
-       tile's first request follows its node transfer by a fixed number of
-       cycles, so first requests are at least 3 cycles apart.
+       because the dispatcher hands out at most one node every 3 cycles
+       (every 576 cycles from release 1.1, 7.1) and a tile's first request
+       follows its node transfer by a fixed number of cycles, so first
+       requests are at least 3 cycles apart.
      - Every volume run checks that loads start in dispatch order
    * - Kernel and region beats of one tile
      - Different IDs. Their relative order is free, and each stream arrives in
