@@ -389,3 +389,21 @@ derated by 10% for that reason. The macro power in the power and IR analyses
 is the specification's estimate of 3.0 mW for each 256x64 and 4.5 mW for each
 64x256 or 256x128 macro accessed every cycle, so every power and IR drop
 figure is an estimate as well. Nothing in this note rests on silicon.
+
+11. Release 1.1
+===============
+
+Release 1.1 contains change 1, made as an ECO of the routed block. The ports,
+the pins of the views, the supply pins and bumps, the power sequence, the
+clamps, the ring and the AXI transactions are those of release 1.0, so a chip
+that integrates release 1.0 takes release 1.1 without change. Two things
+differ at the system level. A node whose new position reaches the volume
+edge on any axis is written with lost set and drops out of every later
+volume, keeping its last position, until software loads seeds again. Fewer
+nodes are then dispatched from volume to volume, and the downstream
+processing should end a trajectory where lost is first set. The tiles also
+take their nodes at least 576 cycles apart in the whole volume, so the read
+channel carries one load at a time even after a run of lost nodes. The read
+traffic of a volume is otherwise the same, and the requirements of the memory
+system in section 2 still hold. The interface document gives the rules in its
+sections on the entries and on node dispatch.
