@@ -12,7 +12,8 @@ review worked concrete cases through the design and kept only faults that it
 could show. Rows R1 to R18 come from the first review and rows S1 to S5 from
 the second. Where the second review's changes altered a first-review fix, the
 row says so. The architecture as the specification then changed it was
-reviewed once more, and section 2 keeps that review.
+reviewed once more, and section 2 keeps that review. Section 3 keeps the
+review of change 1, which release 1.1 contains.
 
 1. Findings
 ===========
@@ -471,3 +472,55 @@ The cases tried on each change that held are listed in the next table.
 
 The volume bound of the specification (5.2) has no row of its own here,
 because it fails in T1 and T2.
+
+3. Review of change 1
+=====================
+
+Change 1 writes the result of a node that reaches the volume edge as lost and
+spaces the offers to the tiles in the whole volume, as an ECO of the routed
+top. It was reviewed in one round, before the patch, by a reviewer who had no
+part in it and had the requirements, the specification of release 1.0 and the
+change. Cases were worked through normal volumes, abort, core reset, read
+errors, power-down and power-up, parity, N not a multiple of 8, seeds already
+lost, the offer spacing and the ECO procedure. The findings are listed in the
+next table. A run marked "to be run" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - 33 lost nodes at the start of a volume, for example a ring of nodes
+       that reached the elevation edge in an earlier volume. Each write-back
+       takes about 19 cycles (8 writes outstanding, 150 cycles of response),
+       so the node after them is offered about 600 cycles late. The start
+       stagger counts from the volume start only, so tiles 0 and 1 are both
+       free and take nodes 33 and 34 a few cycles apart. The manager serves
+       tile 0's 576 beats first, and tile 1's node takes about 6,900 cycles.
+       With 300 lost nodes first, tile 7's takes about 10,400. Release 1.0
+       has the same weakness for runs of lost seeds, and the change makes such
+       runs common, because lost nodes never return.
+     - serious
+     - A node is offered no earlier than 576 cycles after the previous node
+       was taken, in the whole volume, by a new next state of the
+       start-stagger counter. No register is added.
+     - Lost-run workload case of the ECO bench, 40 lost seeds at the volume
+       start and 40 in mid-volume, node_cycles within 6,500 and no load
+       waiting behind another, also run on the 1.0 RTL, where it must fail
+       (to be run)
+   * - E2
+     - Regenerated vectors make the edge nodes 2 and 3 of volume 1 lost, so a
+       4-node second volume dispatches node 0 alone. The slow-memory part of
+       the jitter run, the abort rerun and the second volume of the seeds run
+       lose their loads. The top's mutant score stands at 26 of 30, the bar
+       itself, so one mutant that only those loads caught fails the mutant
+       check at the ECO level.
+     - serious
+     - The vectors keep at least eight dispatchable nodes in the second
+       volume, nodes 0 to 3 among them.
+     - Mutant check on the patched bench, before any layout work (to be run)
