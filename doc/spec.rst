@@ -1017,7 +1017,7 @@ reference netlist of the ECO level and the gates that the ECO adds.
 
 The ECO is a level of its own, ``ste_trk_eco``, with its own sign-off
 configuration. Its limits are those of ``ste_trk``, and it is signed off in
-the same modes. Its figures are given in the next table.
+the same modes. Its settings are given in the next table.
 
 =================== ============================================================
 Item                Value
