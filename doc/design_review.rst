@@ -480,10 +480,13 @@ Change 1 writes the result of a node that reaches the volume edge as lost and
 spaces the offers to the tiles in the whole volume, as an ECO of the routed
 top. It was reviewed in one round, before the patch, by a reviewer who had no
 part in it and had the requirements, the specification of release 1.0 and the
-change. Cases were worked through normal volumes, abort, core reset, read
-errors, power-down and power-up, parity, N not a multiple of 8, seeds already
-lost, the offer spacing and the ECO procedure. The findings are listed in the
-next table. A run marked "to be run" does not exist yet.
+change. The cases were worked by hand from the specification and the 1.0 RTL,
+cycle by cycle where it mattered, so no figure below comes from a simulation.
+They covered normal volumes, abort, core reset, read errors, power-down and
+power-up, parity, N not a multiple of 8, seeds already lost, the offer spacing
+and the ECO procedure. The findings are listed in the next table. A run marked
+"to be run" does not exist yet. The others exist at release 1.0 and run again
+on the ECO level.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +505,10 @@ next table. A run marked "to be run" does not exist yet.
        stagger counts from the volume start only, so tiles 0 and 1 are both
        free and take nodes 33 and 34 a few cycles apart. The manager serves
        tile 0's 576 beats first, and tile 1's node takes about 6,900 cycles.
-       With 300 lost nodes first, tile 7's takes about 10,400. Release 1.0
+       With 300 lost nodes first, tile 7's takes about 10,400. A shorter run
+       already overlaps two loads in part, because tile 1 may start 576
+       cycles after the volume start however late tile 0 took its node. From
+       about 10 lost nodes at the start node_cycles exceeds 6,500. Release 1.0
        has the same weakness for runs of lost seeds, and the change makes such
        runs common, because lost nodes never return.
      - serious
@@ -510,9 +516,9 @@ next table. A run marked "to be run" does not exist yet.
        was taken, in the whole volume, by a new next state of the
        start-stagger counter. No register is added.
      - Lost-run workload case of the ECO bench, 40 lost seeds at the volume
-       start and 40 in mid-volume, node_cycles within 6,500 and no load
-       waiting behind another, also run on the 1.0 RTL, where it must fail
-       (to be run)
+       start and a run in mid-volume as E4 sets it, node_cycles within 6,500
+       and no load waiting behind another, also run on the 1.0 RTL, where it
+       must fail (to be run)
    * - E2
      - Regenerated vectors make the edge nodes 2 and 3 of volume 1 lost, so a
        4-node second volume dispatches node 0 alone. The slow-memory part of
@@ -522,5 +528,121 @@ next table. A run marked "to be run" does not exist yet.
        check at the ECO level.
      - serious
      - The vectors keep at least eight dispatchable nodes in the second
-       volume, nodes 0 to 3 among them.
+       volume, nodes 0 to 3 among them. Node 1 is lost in every volume of the
+       1.0 vectors, so another node takes the lost-seed case. A 16-node
+       volume with four seeds not dispatched then has room for four edge
+       nodes, one for each axis alone and one for all three, which is also
+       the least that catches a mutant dropping one input of the OR. The
+       other edge cases (low and high edge of each axis, edge flag with a read
+       error) go to other runs or to a volume with more nodes.
      - Mutant check on the patched bench, before any layout work (to be run)
+   * - E3
+     - The rule of 576 cycles after the previous take says nothing of the
+       first node of a volume, which has no previous take. If every offer
+       waits for 576 counted cycles, node 0 goes out about 576 cycles after
+       the start. The power run then misses its bound, which wants the first
+       read request within 120 cycles and 5 ``clk_ring`` cycles (about 220
+       cycles) of the update that clears iso_req. A volume of 16 dispatched
+       nodes that ends at about 16,950 cycles ends at about 17,530, beyond the
+       bound of 17,232.
+     - medium
+     - The start-stagger counter is zero at an accepted start, so the first
+       node of a volume is offered at once and each later node no earlier
+       than 576 cycles after the previous take in the same volume. Written
+       into the specification (4.2, 5.2) and the interface document (7.1),
+       and the volume bound is derived from that rule.
+     - power run of the ECO bench, and the volume of E5 (to be run)
+   * - E4
+     - The lost-run workload case may pass on the 1.0 RTL. The bench memory
+       answers writes after 2 cycles by default, so a lost write-back costs
+       about 5 cycles rather than 19, and 40 lost seeds at the start take
+       about 200 cycles, which misses 6,500 by only about 46. A run of 40
+       placed right after the eighth tracked node is written back while all
+       eight tiles are in their first node, so no tiles bunch up. A spacing
+       counted from the volume start alone would then pass the whole case.
+     - medium
+     - The case runs at 150 cycles of write response latency, the figure of
+       the volume bound. Its mid-volume run follows a node taken at a tile's
+       finish (the ninth tracked node or a later one) and holds at least 61
+       lost seeds, so that it lasts more than 2 x 576 cycles and covers two
+       tile finishes. The mid-volume run is also run alone in a volume of its
+       own, which must fail on the 1.0 RTL.
+     - Lost-run workload case of the ECO bench, and its mid-volume volume on
+       the 1.0 RTL (to be run)
+   * - E5
+     - No check sees an offer that comes too late. node_cycles counts from
+       the first read request, so it never includes the wait before a take,
+       and only the volume bound does. The workload volume dispatches 12 of
+       its 16 nodes and ends about 2,700 cycles inside its bound, and in the
+       lost-run case every lost node adds about 812 cycles to the bound. A
+       first offer 576 cycles late (E3), or a spacing counted from the result
+       instead of the take, passes every run.
+     - medium
+     - A volume in which all 16 nodes are dispatched is added to the workload
+       run. Its bound leaves about 280 cycles, so both faults miss it. A
+       latest offer time at the node ports was not taken, because it would
+       count from the seed's table read, which no port shows.
+     - Workload run of the ECO bench, volume of 16 dispatched nodes against
+       the bound of the specification (5.2) (to be run)
+   * - E6
+     - An added ``clk_core`` flop stitched into "the nearest top chain" can
+       land in chain 7, which holds every ``clk_ring`` flop and runs along
+       the whole spine past the dispatcher. The chain would then mix two
+       clock domains, which the specification (9) rules out.
+     - minor
+     - An added flop goes into the ``clk_core`` chain (0 to 6) whose strip
+       holds it. Those chains hold 61 to 636 flops, so there is room. The
+       patch adds no register, so the rule stands for later changes.
+     - Scan shift simulation through all 104 chains of the ECO's final
+       netlist (to be run)
+   * - E7
+     - The ``[frozen]`` placement kind allows no start cell to be removed,
+       yet cells_removed is one of the ECO's targets and no except list was
+       planned. The patch leaves the per-tile stagger register, its compare
+       and its decode without function. Removing them fails placement and,
+       for the flops, the clock tree's sinks. Keeping them breaks the rule
+       that every cell serves the function and leaves registers that the
+       equivalence proof cannot match. The plan's list of changed logic also
+       left out the spacing logic.
+     - medium
+     - The cells without function are removed, listed under the except list
+       of ``[frozen]`` with their reason, and counted in cells_removed, and
+       the scan chain that held a removed flop is closed over it. If the
+       counter's flops sit behind a clock gate, only the gate's enable
+       changes and the flops keep their gate. The specification (13.2) names
+       the spacing logic among the changes.
+     - frozen and equiv checks of the ECO level's sign-off run, scan shift
+       simulation of its final netlist (to be run)
+   * - E8
+     - The spacing is seen at the tile node ports, yet only the entry
+       sections of the interface document were to change. Its meeting table
+       still said that the dispatcher hands out a node at most every 3
+       cycles, the specification (4.2) said that the tiles stay staggered
+       for the whole volume, which lost runs break, and the interface document
+       defined lost as a node that is not tracked, while a 1.1 result with
+       lost set carries a new position, the tile's flags and its best sum.
+     - minor
+     - Written into the interface document (5.1, 7.1, the meeting table)
+       and the specification (4.2), each with what a user of release 1.0
+       sees differently.
+     - none needed
+
+The cases that held are these. The OR into the lost bit acts on the
+tile-result branch only and reaches both the table word (table 1 - v, under
+either parity) and the result write, while the table v half still rewrites
+the seed that was read. One edge flag, all three, and an edge flag with
+read_error are written as lost with every other field kept, and lost and
+outside seeds are unchanged. N not a multiple of 8, the last dispatch of a
+volume and the end of a volume are unaffected. After an abort while an edge
+result waits, table v is unchanged and the rerun writes the same entry. After
+a core reset a seed load is needed, as in release 1.0, and with the tiles
+powered down or coming up results are taken only with the clamps open. Under
+the spacing a run of L lost seeds delays the waiting tiles by its own length,
+about 19L cycles, while it adds about 812L cycles to the bound, so the volume
+bound holds once E3 is settled. In steady state eight loads take 4,608
+cycles of a tile's period of about 6,381, and at 150 cycles of read latency
+one load's last beat and the next load's first beat come in consecutive
+cycles, so the loads do not overlap but have no margin. The slow-memory part
+of the jitter run still queues its loads, because each of them takes about
+4,000 cycles there. No port changes, so the pins, the pin order and the
+outline can be kept.
