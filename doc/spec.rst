@@ -347,13 +347,15 @@ In release 1.0 the k-th tile receives its first node no earlier than 576k
 cycles after the start was accepted. One load takes 576 beats, so the tiles'
 loads follow each other on the read channel without queueing. Every node takes
 the same number of cycles, so the tiles stay staggered for the rest of the
-volume.
+volume while every seed is dispatched. A run of lost seeds breaks the stagger
+(5.5).
 
 From release 1.1 (change 1) a node is offered to a tile no earlier than 576
 cycles after the previous node was taken, in every part of the volume. The
 start-stagger counter keeps this spacing. It is loaded with 575 when a node is
-taken and counts down to zero, where the next offer may go. It is zero at the
-start of a volume, so the first node is offered at once. Lost seeds are
+taken and counts down to zero, where the next offer may go. It is cleared when
+a start is accepted, so the first node of a volume is offered at once and the
+spacing counts only from takes in the same volume. Lost seeds are
 written back while it counts. The per-tile start stagger of release 1.0 is
 gone. With every seed dispatchable the tiles still take their first nodes
 about 576 cycles apart. After a run of lost seeds, release 1.0 can hand out
@@ -474,6 +476,17 @@ within::
 
 which is 17,232 cycles for 16 nodes and 836,232 cycles (0.84 ms) for 1,024
 nodes at 1.0 GHz.
+
+From release 1.1 the first node is offered at once and every later node no
+earlier than 576 cycles after the previous take (4.2). With every seed
+dispatchable the k-th tile again starts about 576k cycles after the start,
+because a tile's period of about 6,381 cycles is longer than the 8 x 576 =
+4,608 cycles of spacing, and the bound stays as given. A run of L lost seeds
+delays the tiles that wait behind it by its own length, about 19L cycles,
+while it adds about 6,500 / 8 = 812 cycles a node to the bound, so the bound
+holds with lost seeds as well. A volume of 16 dispatched nodes ends about
+280 cycles inside the bound, so a first offer that waited 576 cycles would
+miss it (design review, case E3).
 
 5.3 AXI read bandwidth
 ----------------------
@@ -1024,11 +1037,14 @@ Item                Value
 =================== ============================================================
 Level               ``ste_trk_eco``
 Start               Routed and repaired top database of the 1.0 flow
-Kept                Pins, pin order, outline, placement of every start cell,
-                    and the clock tree unless a register is added
-Changed             Logic of the writer entry's lost bit and of the
-                    start-stagger counter, the gates added for it, the nets
-                    that they touch
+Kept                Pins, pin order, outline, placement of every start cell
+                    but the removed ones, and the clock tree unless a
+                    register is added
+Changed             Logic of the writer entry's lost bit, the next state of
+                    the start-stagger counter and the offer condition, the
+                    gates added for them, the nets that they touch
+Removed             Cells that the patch leaves without function, such as
+                    the per-tile stagger register and its decode
 Not touched         The tiles, their layout and their views
 Equivalence         Final netlist against the resynthesized patched RTL
 Modes               func, trk_off, shift, as ``ste_trk``
@@ -1039,7 +1055,11 @@ Own targets         cells_added, cells_removed, cells_moved (0), nets_rerouted,
 The kept items are the ``[frozen]`` kinds of the level's sign-off
 configuration (pins, pin_order, outline, placement and clock_tree), each with
 its reason. Its start is the routed top of the 1.0 flow, so the sign-off
-compares the ECO's layout with that database.
+compares the ECO's layout with that database. The removed cells are listed
+under its except list with their reason and counted in cells_removed, because
+placement allows no start cell to be removed and a removed flop is also a
+sink of the clock tree. Keeping them would leave cells without function and
+registers that the equivalence proof cannot match (design review, case E7).
 
 13.3 ECO stage
 --------------
@@ -1049,8 +1069,13 @@ change feeds by query and adds the gates of the patched logic. The gates are
 placed legally in the spine next to those registers, and no placed cell
 moves. The changed nets are routed incrementally. Extraction, timing repair
 limited to what the change touched, fill and the GDS merge then follow as in
-the 1.0 flow. Any register that the change adds is a scan flop stitched into
-the nearest top chain, and every chain still shifts.
+the 1.0 flow. The scan chain that held a removed flop is closed over it. If
+the start-stagger counter sits behind a clock gate, only the gate's enable
+changes and the counter keeps its gate, so the clock tree keeps its sinks.
+The patch adds no register. A later change that adds one makes it a scan flop
+in the ``clk_core`` chain (0 to 6) whose strip holds it, never in chain 7,
+which holds the ``clk_ring`` flops (design review, case E6). Every chain
+still shifts.
 
 13.4 Verification of the change
 -------------------------------
@@ -1065,8 +1090,17 @@ already lost, an edge node in the last dispatch of a volume whose N is not a
 multiple of 8, and an abort and a core reset while such a result waits to be
 written. The vectors keep at least eight dispatchable nodes in the second
 volume, nodes 0 to 3 among them, so that the runs that rely on second-volume
-loads keep their purpose. A workload case with 40 lost seeds at the volume
-start and 40 in mid-volume checks that node_cycles stays within 6,500 and
-that no load waits behind another. The case is also run on the 1.0 RTL, where
-it must fail. The mutant check runs on the patched bench before any layout
+loads keep their purpose.
+
+A workload case at 150 cycles of write response latency, with 40 lost seeds
+at the volume start and a run of lost seeds in mid-volume, checks that
+node_cycles stays within 6,500 and that no load waits behind another. The
+mid-volume run follows a node taken at a tile's finish (the ninth tracked
+node or a later one) and holds at least 61 lost seeds, so that it covers two
+tile finishes. The case is also run on the 1.0 RTL, where it must fail, and
+the mid-volume run fails there alone in a volume of its own (design review,
+case E4). node_cycles never counts the wait before a take, so the workload
+run also has a volume in which all 16 nodes are dispatched, whose end must
+fall within the bound of 5.2 with about 280 cycles to spare (design review,
+case E5). The mutant check runs on the patched bench before any layout
 work.
