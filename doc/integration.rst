@@ -406,4 +406,6 @@ take their nodes at least 576 cycles apart in the whole volume, so the read
 channel carries one load at a time even after a run of lost nodes. The read
 traffic of a volume is otherwise the same, and the requirements of the memory
 system in section 2 still hold. The interface document gives the rules in its
-sections on the entries and on node dispatch.
+sections on the entries and on node dispatch. The hand-off views of release
+1.1 are those of the level ``ste_trk_eco``, built as section 8 gives with
+that level's name.

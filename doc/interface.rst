@@ -264,7 +264,9 @@ Bits     Field        Meaning
 15..0    pos_r        Range position, unsigned 11.5
 31..16   pos_a        Azimuth position, unsigned 11.5
 47..32   pos_e        Elevation position, unsigned 11.5
-48       lost         The node is not tracked
+48       lost         The node is not tracked. From release 1.1 also set on
+                      the result in which the node reached the volume edge
+                      (below)
 49       read_error   A beat of this node's load came with a nonzero RRESP
 50       flat_r       Range fit had a zero or negative denominator
 51       flat_a       Azimuth fit had a zero or negative denominator

@@ -1100,7 +1100,7 @@ node or a later one) and holds at least 61 lost seeds, so that it covers two
 tile finishes. The case is also run on the 1.0 RTL, where it must fail, and
 the mid-volume run fails there alone in a volume of its own (design review,
 case E4). node_cycles never counts the wait before a take, so the workload
-run also has a volume in which all 16 nodes are dispatched, whose end must
-fall within the bound of 5.2 with about 280 cycles to spare (design review,
-case E5). The mutant check runs on the patched bench before any layout
+run also has a volume in which all 16 nodes are dispatched. The bound of 5.2
+leaves such a volume only about 280 cycles, so a late first offer or a
+spacing counted from the wrong event misses it (design review, case E5). The mutant check runs on the patched bench before any layout
 work.
