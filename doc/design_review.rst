@@ -561,12 +561,13 @@ on the ECO level.
        eight tiles are in their first node, so no tiles bunch up. A spacing
        counted from the volume start alone would then pass the whole case.
      - medium
-     - The case runs at 150 cycles of write response latency, the figure of
-       the volume bound. Its mid-volume run follows a node taken at a tile's
-       finish (the ninth tracked node or a later one) and holds at least 61
-       lost seeds, so that it lasts more than 2 x 576 cycles and covers two
-       tile finishes. The mid-volume run is also run alone in a volume of its
-       own, which must fail on the 1.0 RTL.
+     - The case runs with write responses at least as slow as the 150
+       cycles of the volume bound, so that a lost write-back costs at least
+       19 cycles. Its mid-volume run follows a node taken at a tile's finish
+       (the ninth tracked node or a later one) and lasts more than 2 x 576
+       cycles, so that it covers two tile finishes, which at 150 cycles takes
+       at least 61 lost seeds. The mid-volume run is also run alone in a
+       volume of its own, which must fail on the 1.0 RTL.
      - Lost-run workload case of the ECO bench, and its mid-volume volume on
        the 1.0 RTL (to be run)
    * - E5

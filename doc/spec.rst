@@ -1092,12 +1092,13 @@ written. The vectors keep at least eight dispatchable nodes in the second
 volume, nodes 0 to 3 among them, so that the runs that rely on second-volume
 loads keep their purpose.
 
-A workload case at 150 cycles of write response latency, with 40 lost seeds
-at the volume start and a run of lost seeds in mid-volume, checks that
-node_cycles stays within 6,500 and that no load waits behind another. The
+A workload case with 40 lost seeds at the volume start and a run of lost
+seeds in mid-volume checks that node_cycles stays within 6,500 and that no
+load waits behind another. Its write responses are at least as slow as the
+150 cycles of 5.2, so that a lost write-back costs at least 19 cycles. The
 mid-volume run follows a node taken at a tile's finish (the ninth tracked
-node or a later one) and holds at least 61 lost seeds, so that it covers two
-tile finishes. The case is also run on the 1.0 RTL, where it must fail, and
+node or a later one) and lasts more than 2 x 576 cycles, so that it covers
+two tile finishes. The case is also run on the 1.0 RTL, where it must fail, and
 the mid-volume run fails there alone in a volume of its own (design review,
 case E4). node_cycles never counts the wait before a take, so the workload
 run also has a volume in which all 16 nodes are dispatched. The bound of 5.2
