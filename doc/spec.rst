@@ -516,9 +516,12 @@ Release 1.0 staggers the loads from the volume start alone. A seed that is not
 dispatched is written back without a tile, and each such write-back costs the
 dispatcher about 19 cycles, because at most 8 writes are outstanding and each
 waits 150 cycles for its response. The next node is offered only after the
-write-back, while the start stagger runs on. After a run of about 30 lost
-nodes at least two tiles are free and eligible, and they take the next nodes a
-few cycles apart. The manager serves one load at a time, so the second load
+write-back, while the start stagger runs on. Tile k becomes eligible 576k
+cycles after the start however late tile k - 1 took its node, so the load of
+tile k overlaps the one before it by that delay. From about 10 lost nodes at
+the start of a volume node_cycles exceeds 6,500. After a run of about 30 lost
+nodes at least two tiles are free and eligible, and they take the next nodes
+a few cycles apart. The manager serves one load at a time, so the second load
 waits about 576 cycles behind the first on the read channel, and that node
 takes about 6,900 cycles (node_cycles) against the budget of 6,500. With 300
 lost nodes at the start of a volume all eight tiles take nodes together, and
