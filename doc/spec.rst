@@ -303,6 +303,14 @@ carries the three positions, lost = 0, the read error flag of the load, the
 three flat and three edge flags and bits 18 to 11 of the best sum after
 refinement. The bit layout is given in the interface document, section 5.
 
+The tile's result never has lost set. From release 1.1 (change 1) the top sets
+lost in the result of every dispatched node whose tile result has any of
+edge_r, edge_a or edge_e set, and keeps the other fields as the tile gave
+them (4.2). A saturated position is the volume's boundary, not a tracked
+position. In release 1.0 such a node is written with lost clear and is
+searched again around that boundary in the next volume. From release 1.1 its
+result is written as lost, and the node drops out of every later volume.
+
 4. Top
 ======
 
@@ -315,7 +323,8 @@ The units of the top are listed in the next table.
 Unit                Function
 =================== =============================================================
 Dispatcher          Nodes 0 to N - 1 in order, one record per tile, start
-                    stagger, lost nodes written without a tile
+                    stagger (offer spacing from release 1.1), lost nodes
+                    written without a tile
 Position tables     Four 256x128 macros, both tables in every word
 AXI manager         Tile reads, seed load and result writes on one AXI4 port
 Register ring       Top segment, tile bypass, command and status crossings
@@ -334,17 +343,39 @@ written to the table and to memory at once. Any other node goes to the lowest
 free tile, and the dispatcher keeps one record per tile (node number and seed
 entry) until the tile's result arrives.
 
-At volume start the k-th tile receives its first node no earlier than 576k
+In release 1.0 the k-th tile receives its first node no earlier than 576k
 cycles after the start was accepted. One load takes 576 beats, so the tiles'
 loads follow each other on the read channel without queueing. Every node takes
 the same number of cycles, so the tiles stay staggered for the rest of the
-volume.
+volume while every seed is dispatched. A run of lost seeds breaks the stagger
+(5.5).
+
+From release 1.1 (change 1) a node is offered to a tile no earlier than 576
+cycles after the previous node was taken, in every part of the volume. The
+start-stagger counter keeps this spacing. It is loaded with 575 when a node is
+taken and counts down to zero, where the next offer may go. It is cleared when
+a start is accepted, so the first node of a volume is offered at once and the
+spacing counts only from takes in the same volume. Lost seeds are
+written back while it counts. The per-tile start stagger of release 1.0 is
+gone. With every seed dispatchable the tiles still take their first nodes
+about 576 cycles apart. After a run of lost seeds, release 1.0 can hand out
+nodes a few cycles apart, and release 1.1 never closer than 576 cycles.
+Section 5.5 gives the reason.
 
 When a result arrives, the dispatcher writes the whole table word of that node
 (new entry in table 1 - v, seed entry from the record in table v) and passes
 the entry to the AXI manager. Dispatch reads and result writes on one macro
 are arbitrated in any order, because a result write never changes the entry
 that a later dispatch reads.
+
+From release 1.1 (change 1) the dispatcher sets lost in the new entry of every
+dispatched node whose tile result has any of edge_r, edge_a or edge_e set. The
+positions, the flat and edge flags, read_error and best_sum stay as the tile
+gave them. That entry goes with lost set into table 1 - v and into the result
+write. In the next volume the node is therefore not dispatched, and its result
+is its seed entry with lost set, as for any lost seed, until seeds are loaded
+again. A user of release 1.0 sees the same entry with lost clear and the node
+tracked again from the volume's boundary.
 
 4.3 AXI manager
 ---------------
@@ -446,6 +477,17 @@ within::
 which is 17,232 cycles for 16 nodes and 836,232 cycles (0.84 ms) for 1,024
 nodes at 1.0 GHz.
 
+From release 1.1 the first node is offered at once and every later node no
+earlier than 576 cycles after the previous take (4.2). With every seed
+dispatchable the k-th tile again starts about 576k cycles after the start,
+because a tile's period of about 6,381 cycles is longer than the 8 x 576 =
+4,608 cycles of spacing, and the bound stays as given. A run of L lost seeds
+delays the tiles that wait behind it by its own length, about 19L cycles,
+while it adds about 6,500 / 8 = 812 cycles a node to the bound, so the bound
+holds with lost seeds as well. A volume of 16 dispatched nodes ends about
+280 cycles inside the bound, so a first offer that waited 576 cycles would
+miss it (design review, case E3).
+
 5.3 AXI read bandwidth
 ----------------------
 
@@ -466,6 +508,35 @@ than the nominal latency. The integration notes require the memory system to
 accept 64 outstanding reads. With 48, the first bursts of a load carry only
 128 beats, so the channel idles for about 24 cycles in every load and the
 first nodes of a volume queue behind each other (design review, case T1).
+
+5.5 Offer spacing
+-----------------
+
+Release 1.0 staggers the loads from the volume start alone. A seed that is not
+dispatched is written back without a tile, and each such write-back costs the
+dispatcher about 19 cycles, because at most 8 writes are outstanding and each
+waits 150 cycles for its response. The next node is offered only after the
+write-back, while the start stagger runs on. Tile k becomes eligible 576k
+cycles after the start however late tile k - 1 took its node, so the load of
+tile k overlaps the one before it by that delay. From about 10 lost nodes at
+the start of a volume node_cycles exceeds 6,500. After a run of about 30 lost
+nodes at least two tiles are free and eligible, and they take the next nodes
+a few cycles apart. The manager serves one load at a time, so the second load
+waits about 576 cycles behind the first on the read channel, and that node
+takes about 6,900 cycles (node_cycles) against the budget of 6,500. With 300
+lost nodes at the start of a volume all eight tiles take nodes together, and
+the last of them takes about 10,400 cycles (design review, case E1). Such
+runs are rare in release 1.0, where only seeds outside the volume or loaded
+as lost are not dispatched. From release 1.1 they are common, because a node
+that reaches the volume edge is lost and never returns.
+
+The offer spacing of release 1.1 (4.2) keeps every load alone on the read
+channel in every part of the volume, so each node takes the cycles of 5.1
+however many lost seeds come before it. The spacing costs nothing in steady
+state, where eight loads take 4,608 of a node's 6,346 cycles, so each tile
+becomes free again well after the spacing of the other seven has run out.
+A run of up to about 30 lost seeds between two dispatched nodes is written
+back within the spacing and costs no time either.
 
 6. Floorplan
 ============
@@ -936,3 +1007,104 @@ the last commit that changed it. The first full pass of both levels to GDS and
 their whole sign-off runs called for no RTL change. A later change to the RTL
 needs a reason from a report, a review case or a failing test, named in its
 commit.
+
+13. Change 1 as an ECO
+======================
+
+Release 1.1 is release 1.0 with change 1, which writes the result of an edge
+node as lost (3.5, 4.2) and spaces the offers in the whole volume (4.2, 5.5).
+The change is made as an ECO of the routed top. The RTL of release 1.0 (12),
+its constraints and its layout scripts stay as they are, so make still
+rebuilds the 1.0 database. Where this specification names release 1.0, it
+describes that RTL and that database.
+
+13.1 Patches
+------------
+
+The RTL, model, vector and testbench changes are patches in ``eco/``, which
+make applies in name order to a copy of the tree in the build folder. The RTL
+patch changes the dispatcher alone. The lost bit of its writer entry takes the
+OR of the three edge bits on the tile-result branch, and the start-stagger
+counter takes the next state of 4.2. Synthesis of the patched tree gives the
+reference netlist of the ECO level and the gates that the ECO adds.
+
+13.2 ECO level
+--------------
+
+The ECO is a level of its own, ``ste_trk_eco``, with its own sign-off
+configuration. Its limits are those of ``ste_trk``, and it is signed off in
+the same modes. Its settings are given in the next table.
+
+=================== ============================================================
+Item                Value
+=================== ============================================================
+Level               ``ste_trk_eco``
+Start               Routed and repaired top database of the 1.0 flow
+Kept                Pins, pin order, outline, placement of every start cell
+                    but the removed ones, and the clock tree unless a
+                    register is added
+Changed             Logic of the writer entry's lost bit, the next state of
+                    the start-stagger counter and the offer condition, the
+                    gates added for them, the nets that they touch
+Removed             Cells that the patch leaves without function, such as
+                    the per-tile stagger register and its decode
+Not touched         The tiles, their layout and their views
+Equivalence         Final netlist against the resynthesized patched RTL
+Modes               func, trk_off, shift, as ``ste_trk``
+Own targets         cells_added, cells_removed, cells_moved (0), nets_rerouted,
+                    set from the patch before the run
+=================== ============================================================
+
+The kept items are the ``[frozen]`` kinds of the level's sign-off
+configuration (pins, pin_order, outline, placement and clock_tree), each with
+its reason. Its start is the routed top of the 1.0 flow, so the sign-off
+compares the ECO's layout with that database. The removed cells are listed
+under its except list with their reason and counted in cells_removed, because
+placement allows no start cell to be removed and a removed flop is also a
+sink of the clock tree. Keeping them would leave cells without function and
+registers that the equivalence proof cannot match (design review, case E7).
+
+13.3 ECO stage
+--------------
+
+The ECO stage is a script on the routed top. It finds the registers that the
+change feeds by query and adds the gates of the patched logic. The gates are
+placed legally in the spine next to those registers, and no placed cell
+moves. The changed nets are routed incrementally. Extraction, timing repair
+limited to what the change touched, fill and the GDS merge then follow as in
+the 1.0 flow. The scan chain that held a removed flop is closed over it. If
+the start-stagger counter sits behind a clock gate, only the gate's enable
+changes and the counter keeps its gate, so the clock tree keeps its sinks.
+The patch adds no register. A later change that adds one makes it a scan flop
+in the ``clk_core`` chain (0 to 6) whose strip holds it, never in chain 7,
+which holds the ``clk_ring`` flops (design review, case E6). Every chain
+still shifts.
+
+13.4 Verification of the change
+-------------------------------
+
+The ECO's bench is the patched testbench on the patched RTL, with mutants and
+coverage as at ``ste_trk``. In the normal two-volume run it checks that every
+node whose tile result carries an edge flag is written with lost set, in
+memory and in the table word, keeps the tile's positions, flags and best sum,
+and is not dispatched in the next volume. The cases include an edge flag on
+one axis and on all three, an edge flag with a read error, a seed that is
+already lost, an edge node in the last dispatch of a volume whose N is not a
+multiple of 8, and an abort and a core reset while such a result waits to be
+written. The vectors keep at least eight dispatchable nodes in the second
+volume, nodes 0 to 3 among them, so that the runs that rely on second-volume
+loads keep their purpose.
+
+A workload case with 40 lost seeds at the volume start and a run of lost
+seeds in mid-volume checks that node_cycles stays within 6,500 and that no
+load waits behind another. Its write responses are at least as slow as the
+150 cycles of 5.2, so that a lost write-back costs at least 19 cycles. The
+mid-volume run follows a node taken at a tile's finish (the ninth tracked
+node or a later one) and lasts more than 2 x 576 cycles, so that it covers
+two tile finishes. The case is also run on the 1.0 RTL, where it must fail, and
+the mid-volume run fails there alone in a volume of its own (design review,
+case E4). node_cycles never counts the wait before a take, so the workload
+run also has a volume in which all 16 nodes are dispatched. The bound of 5.2
+leaves such a volume only about 280 cycles, so a late first offer or a
+spacing counted from the wrong event misses it (design review, case E5). The mutant check runs on the patched bench before any layout
+work.
