@@ -99,3 +99,69 @@ patch-ste_trk_eco: $(BUILD)/ste_trk_eco/patch.json
 eco-ste_trk_eco: $(BUILD)/ste_trk_eco/2_final.odb
 
 .PHONY: patch-ste_trk_eco eco-ste_trk_eco
+
+# ------------------------------------------------------------------------------
+# Removed cells, GDS, views and pictures of the ECO level
+# ------------------------------------------------------------------------------
+
+# The cells that the patch removes stand in the sign-off configuration's
+# [frozen] exceptions. The list is committed and must equal the one that the
+# patch writes, so that a rebuild that removes other cells stops here.
+ECO_REMOVED := signoff/ste_trk_eco_removed.toml
+
+check-removed-ste_trk_eco: $(BUILD)/ste_trk_eco/patch.json
+	python3 scripts/eco_patch.py --removed-list $(BUILD)/ste_trk_eco/patch.json > $(BUILD)/ste_trk_eco/removed.toml
+	@cmp -s $(BUILD)/ste_trk_eco/removed.toml $(ECO_REMOVED) || \
+	  { echo "the cells that the patch removes differ from $(ECO_REMOVED):"; \
+	    diff $(ECO_REMOVED) $(BUILD)/ste_trk_eco/removed.toml | head -10; exit 1; }
+	@echo "removed cells as listed: $$(grep -c '^  "' $(ECO_REMOVED))"
+
+$(BUILD)/ste_trk_eco/final.gds: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb $(TILE_GDS) flow/common/merge_gds.py)
+	klayout -zz -r flow/common/merge_gds.py \
+	  -rd def=$(BUILD)/ste_trk_eco/final.def -rd gds=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(ste_trk_MACROS)) $(abspath $(ste_trk_EXTRA_LEFS))" \
+	  -rd cell_gds="$(CELL_GDS) $(abspath $(TILE_GDS))" -rd black_boxes="$(ste_trk_MACROS)" \
+	  > $(BUILD)/ste_trk_eco/logs/gds.log 2>&1 || (tail -20 $(BUILD)/ste_trk_eco/logs/gds.log; exit 1)
+	tail -1 $(BUILD)/ste_trk_eco/logs/gds.log
+
+gds-ste_trk_eco: check-removed-ste_trk_eco $(BUILD)/ste_trk_eco/final.gds
+
+# Views carry the top module's name, ste_trk, as the block that they stand for
+ECO_VIEWS := $(BUILD)/ste_trk_eco/views
+
+define eco_view
+$(ECO_VIEWS)/ste_trk_$(1).lib: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb flow/common/write_views.tcl $(TILE_VIEWS)/ste_tile_$(1).lib)
+	mkdir -p $(BUILD)/ste_trk_eco/logs $(ECO_VIEWS)
+	LEVEL=ste_trk STAGE=views PREVIOUS=2_final VIEW=$(1) SDC_FOR_VIEWS=1 \
+	CORNER_CELL_LIBS="$($(2)_CELL_LIBS)" \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(TILE_VIEWS)/ste_tile_$(1).lib" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	RESULTS=$(BUILD)/ste_trk_eco \
+	$$(call layout_stage,flow/common/write_views.tcl,$(BUILD)/ste_trk_eco/logs/views_$(1).log)
+endef
+$(foreach corner,slow typical fast,$(eval $(call eco_view,$(corner),$(shell echo $(corner) | tr a-z A-Z))))
+
+$(ECO_VIEWS)/ste_trk.lef: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb flow/common/write_views.tcl)
+	mkdir -p $(BUILD)/ste_trk_eco/logs $(ECO_VIEWS)
+	LEVEL=ste_trk STAGE=views PREVIOUS=2_final VIEW=abstract SDC_FOR_VIEWS=1 \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	RESULTS=$(BUILD)/ste_trk_eco \
+	$(call layout_stage,flow/common/write_views.tcl,$(BUILD)/ste_trk_eco/logs/views_abstract.log)
+
+views-ste_trk_eco: $(ECO_VIEWS)/ste_trk.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/ste_trk_$(corner).lib)
+
+# Routed picture, and the spine around the patch with the new cells marked
+doc/pictures/ste_trk_eco.png: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb flow/common/routed_picture.tcl)
+	PICTURE_DEF=$(BUILD)/ste_trk_eco/final.def PICTURE_PNG=$@ \
+	  MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/routed_picture.tcl > $(BUILD)/ste_trk_eco/logs/picture.log 2>&1
+
+doc/pictures/ste_trk_eco_patch.png: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb flow/eco/patch_picture.tcl)
+	PICTURE_DEF=$(BUILD)/ste_trk_eco/final.def PICTURE_PNG=$@ PICTURE_START_DEF=$(BUILD)/ste_trk/final.def \
+	  MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco/patch_picture.tcl > $(BUILD)/ste_trk_eco/logs/patch_picture.log 2>&1
+
+.PHONY: check-removed-ste_trk_eco gds-ste_trk_eco views-ste_trk_eco

@@ -1,10 +1,59 @@
 # ==============================================================================
 # ste_trk_eco.toml : sign-off configuration of change 1, an ECO of the top
 # ==============================================================================
-include = ["signoff/ste_trk_eco.limits.toml", "flow/top/power_sources.toml", "signoff/ste_trk_common.toml"]
+include = ["signoff/ste_trk_eco.limits.toml", "flow/top/power_sources.toml", "signoff/ste_trk_common.toml",
+           "signoff/ste_trk_eco_removed.toml"]
 design  = "designs/ste_trk_eco.json"
 
 [files]
 synth = "build/ste_trk_eco/1_synth.v"
 def   = "build/ste_trk_eco/final.def"
 gds   = "build/ste_trk_eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen design
+# ------------------------------------------------------------------------------
+
+# The routed top of the frozen flow is the start. Kept:
+#   pins, pin_order  the change adds, removes and moves no port
+#   outline          die and core as frozen at RTL freeze
+#   placement        no start cell moves; the patch removes only the cells in
+#                    signoff/ste_trk_eco_removed.toml
+#   clock_tree       no register is added; the three flops of stagger_tile
+#                    leave their leaf nets, which keep every other sink
+[frozen]
+start  = "build/ste_trk/final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch drops the per-tile start stagger, whose register stagger_tile and decode have no load in the patched RTL, and the gates whose every load went to a patched cone; the list of removed cells is written from the patch and checked against it by make"
+
+# ------------------------------------------------------------------------------
+# Targets of the ECO, set from the patch (build/ste_trk_eco/patch.json)
+# ------------------------------------------------------------------------------
+
+# The patch copies 155 gates of the patched synthesis; its repair may add as
+# many again, as buffers and sized copies on the changed paths alone
+[[goal]]
+figure = "cells_added"
+max    = 310
+
+# The 171 cells that the patch sweeps: stagger_tile's flops, its decode, the
+# old cones of the 71 rebuilt register inputs and their repair buffers
+[[goal]]
+figure = "cells_removed"
+max    = 171
+
+# Every start cell is locked while the new cells are legalised
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# Repair holds every start cell, so none changes its size
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The patch and its repair change the pins of 530 nets; the router rips up
+# and routes again their neighbours in the same windows, up to twice as many
+[[goal]]
+figure = "nets_rerouted"
+max    = 1600

@@ -13,10 +13,13 @@ source flow/common/corners.tcl
 source flow/common/routing.tcl
 source flow/top/corners.tcl
 source flow/top/clock_trunk.tcl
+source flow/top/repair.tcl
+source tools/layout_hooks.tcl
 
 read_top_corner_views $timing_corners
 read_db $::env(START_DB)
 read_constraints_on_tree $clock_wire_layer
+add_tile_hold_uncertainty $tile_hold_uncertainty
 
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_layer_min-$routing_layer_max
@@ -153,13 +156,19 @@ proc neighbour_centre {inst placed} {
 }
 
 set placed [dict create]
-set statuses [dict create]
+set start_cells [dict create]
+set patch_cells [dict create]
+foreach inst $added {
+  dict set patch_cells [$inst getName] 1
+}
 foreach inst [$block getInsts] {
+  if {[dict exists $patch_cells [$inst getName]]} {
+    continue
+  }
+  dict set start_cells [$inst getName] 1
   if {[$inst isPlaced]} {
     set box [$inst getBBox]
     dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
   }
 }
 set waiting $added
@@ -182,23 +191,88 @@ if {[llength $waiting]} {
   stage_error "[llength $waiting] new cells have no placed neighbour"
 }
 
-# Legal placement moves only the new cells, within 20 um of their start
+# Cells that the patch or its repair added
+proc new_cells {block start_cells} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Legal placement moves only the new cells, within 20 um of their start;
+# every start cell is locked meanwhile
 set eco_displacement 20
-detailed_placement -max_displacement $eco_displacement
+proc legalise_new_cells {block start_cells displacement} {
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst isPlaced]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $displacement
+  check_placement -verbose
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+
+legalise_new_cells $block $start_cells $eco_displacement
 set moved_far {}
 foreach inst $added {
   lassign [dict get $placed [$inst getName]] x y
   set box [$inst getBBox]
-  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-  lappend moved_far [list $distance [$inst getName]]
+  lappend moved_far [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}] [$inst getName]]
 }
 set moved_far [lsort -integer -index 0 -decreasing $moved_far]
 puts [format "Largest legalisation move: %.2f um (%s)" [expr {[lindex $moved_far 0 0] / 1000.0}] [lindex $moved_far 0 1]]
-check_placement -verbose
 
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
+# ------------------------------------------------------------------------------
+# Repair of the changed paths
+# ------------------------------------------------------------------------------
+
+# Repair may size and buffer only the new cells and the nets that the patch
+# touched; every other cell and net is held
+proc hold_start_design {block start_cells touched} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![string match eco_net_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
 }
+
+proc release_start_design {block} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+}
+
+hold_start_design $block $start_cells $touched
+estimate_parasitics -placement
+report_corner_slacks $timing_corners
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $setup_margin
+report_corner_slacks $timing_corners
+release_start_design $block
+legalise_new_cells $block $start_cells $eco_displacement
+foreach inst [new_cells $block $start_cells] {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+puts "Cells added with the repair: [llength [new_cells $block $start_cells]]"
+
 global_connect
 check_supplies $block
 
@@ -236,7 +310,60 @@ if {$violations} {
 # ------------------------------------------------------------------------------
 
 extract_wires $results/1_patch.spef
+set ::extracted 1
 report_corner_slacks $timing_corners
+
+# Rounds on extracted wires while a path through a new cell misses setup or
+# hold; the start design's own paths are as the frozen flow left them
+proc new_output_pins {block start_cells} {
+  return [get_pins -of_objects [get_cells [lmap inst [new_cells $block $start_cells] {$inst getName}]] \
+    -filter "direction == output"]
+}
+
+proc patch_round_needed {corners margin pins} {
+  foreach corner $corners {
+    foreach {type limit} [list max 0 min $margin] {
+      set paths [find_timing_paths -through $pins -path_delay $type -sort_by_slack -group_path_count 1 -scenes $corner]
+      if {[llength $paths] && [get_property [lindex $paths 0] slack] < $limit} {
+        puts "Patch path at $corner misses its $type limit by [expr {$limit - [get_property [lindex $paths 0] slack]}] ps"
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+for {set round 1} {$round <= $eco_rounds && [patch_round_needed $timing_corners $hold_margin [new_output_pins $block $start_cells]]} {incr round} {
+  puts "Patch repair round $round"
+  global_route -start_incremental
+  hold_start_design $block $start_cells $touched
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold_under_margin $hold_margin
+  release_start_design $block
+  legalise_new_cells $block $start_cells $eco_displacement
+  global_route -end_incremental
+  detailed_route \
+    -bottom_routing_layer $routing_layer_min \
+    -top_routing_layer $routing_layer_max \
+    -droute_end_iter $route_passes \
+    -output_drc $reports/1_patch_round_drc.rpt
+  set violations [count_route_violations $reports/1_patch_round_drc.rpt]
+  puts "Router violations left: $violations"
+  if {$violations} {
+    stage_error "$violations router violations after repair round $round"
+  }
+  extract_wires $results/1_patch_round.spef
+  report_corner_slacks $timing_corners
+}
+set added [new_cells $block $start_cells]
+puts "New cells in the end: [llength $added]"
+set channel [open $reports/1_patch_cells.txt w]
+foreach inst $added {
+  set box [$inst getBBox]
+  puts $channel [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+close $channel
 set new_pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]] -filter "direction == output"]
 write_report $reports/1_patch_timing.rpt {
   foreach corner $timing_corners {
