@@ -13,7 +13,7 @@
                       "build/eco/tree/tb/trk_regulator.sv", "build/eco/tree/tb/trk_beam_checker.sv", "build/eco/tree/tb/ste_trk_tb.sv"],
             "inc": ["build/eco/tree/tests/cases"], "data": ["build/eco/tree/tests/cases"], "timescale": "1ns/1ps", "seconds": 16,
             "plusargs": ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
-                         "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words",
+                         "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
                          "+test=scan_power"]},
   "spec": "doc/spec.rst",
   "model": "build/eco/tree/model/ste_model.py",

@@ -27,7 +27,15 @@ $(ECO_TREE)/applied: $(call eco_stamp,$(ECO_PATCHES) $(ECO_SOURCES))
 
 eco-tree: $(ECO_TREE)/applied
 
-.PHONY: eco-tree
+# The patched vectors are generated, so the patched model must pass its
+# self-test and write them again exactly
+eco-vectors: $(ECO_TREE)/applied
+	python3 $(ECO_TREE)/model/test_model.py
+	rm -rf $(BUILD)/eco/vectors
+	python3 $(ECO_TREE)/model/gen_vectors.py --out $(BUILD)/eco/vectors
+	diff -r -q $(BUILD)/eco/vectors $(ECO_TREE)/tests/cases
+
+.PHONY: eco-tree eco-vectors
 
 # ------------------------------------------------------------------------------
 # Level settings
