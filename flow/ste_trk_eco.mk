@@ -86,6 +86,8 @@ $(BUILD)/ste_trk_eco/patch.json: $(call eco_stamp,$(BUILD)/ste_trk_eco/1_synth.v
 	  --top ste_trk $(ECO_LIBERTY) --hold scan_en --hold scan_mode --patterns 16384 \
 	  --output $@ --tcl $(BUILD)/ste_trk_eco/patch.tcl > $(BUILD)/ste_trk_eco/reports/patch.log || { tail -5 $(BUILD)/ste_trk_eco/reports/patch.log; exit 1; }
 	grep -v "^  " $(BUILD)/ste_trk_eco/reports/patch.log
+	python3 -c "import json, sys; print('\\n'.join(json.load(open(sys.argv[1]))['points_rebuilt']))" $@ \
+	  > $(BUILD)/ste_trk_eco/points.txt
 
 # $(1) stage, $(2) script, $(3) inputs beyond the scripts
 define eco_stage
@@ -173,3 +175,33 @@ doc/pictures/ste_trk_eco_patch.png: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_fina
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco/patch_picture.tcl > $(BUILD)/ste_trk_eco/logs/patch_picture.log 2>&1
 
 .PHONY: check-removed-ste_trk_eco gds-ste_trk_eco views-ste_trk_eco
+
+# ------------------------------------------------------------------------------
+# Changed paths before and after the patch
+# ------------------------------------------------------------------------------
+
+# Worst setup (SS) and hold (FF) slack at the register inputs that the patch
+# rebuilt, on the frozen top and on the ECO level, in each mode
+ECO_MODES := func trk_off shift
+
+# $(1) level, $(2) database stage, $(3) mode
+define changed_paths
+$(BUILD)/ste_trk_eco/reports/changed_$(1)_$(3).txt: $(call eco_stamp,$(BUILD)/$(1)/$(2).odb $(BUILD)/ste_trk_eco/patch.json \
+    scripts/changed_paths.tcl)
+	mkdir -p $(BUILD)/ste_trk_eco/logs $(BUILD)/ste_trk_eco/reports
+	LEVEL=$(1) STAGE=paths RESULTS=$(BUILD)/$(1) SIGNOFF_MODE=$(3) \
+	PATHS_DB=$(BUILD)/$(1)/$(2).odb PATHS_SPEF=$(BUILD)/$(1)/final.spef PATHS_POINTS=$(BUILD)/ste_trk_eco/points.txt \
+	SDC_FILES="$(ste_trk_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
+	TILE_VIEWS=$(TILE_VIEWS) \
+	$$(call layout_stage,scripts/changed_paths.tcl,$(BUILD)/ste_trk_eco/logs/changed_$(1)_$(3).log)
+	grep "^CHANGED PATHS" $(BUILD)/ste_trk_eco/logs/changed_$(1)_$(3).log > $$@
+endef
+$(foreach mode,$(ECO_MODES),$(eval $(call changed_paths,ste_trk,11_final,$(mode))))
+$(foreach mode,$(ECO_MODES),$(eval $(call changed_paths,ste_trk_eco,2_final,$(mode))))
+
+changed-paths-ste_trk_eco: $(foreach level,ste_trk ste_trk_eco,$(foreach mode,$(ECO_MODES),$(BUILD)/ste_trk_eco/reports/changed_$(level)_$(mode).txt))
+	@for file in $^; do echo "$$(basename $$file .txt): $$(sed 's/^CHANGED PATHS //' $$file)"; done
+
+.PHONY: changed-paths-ste_trk_eco
