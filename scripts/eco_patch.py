@@ -26,6 +26,7 @@ import sys
 import netlist_logic
 
 BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
+PROVED_SUPPORT = 16
 
 
 class PatchError(Exception):
@@ -165,6 +166,90 @@ class Simulator:
             flips &= bits.getrandbits(self.width)
         return (bits.getrandbits(self.width) & uniform) | (high & (self.mask ^ flips)) | (low & flips)
 
+    def leaf_key(self, net):
+        driver = self.netlist.drivers.get(net)
+        if driver is None:
+            return ("undriven", net)
+        if driver[0] == "constant":
+            return None
+        if driver[0] == "port":
+            return ("port", driver[1])
+        if driver[1] in self.leaves:
+            instance, cell = self.leaves[driver[1]]
+            if cell.sequential:
+                return ("register", register_name(driver[1]), driver[2] in ("Q", "IQ"))
+            return ("macro", driver[1], driver[2])
+        return None
+
+    def support(self, net, limit):
+        """Leaves that a net depends on through gates, or None past limit."""
+        if not hasattr(self, "supports"):
+            self.supports = {}
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None or driver[0] != "pin" or driver[1] not in self.gates:
+                key = self.leaf_key(current)
+                self.supports[current] = frozenset() if key is None else frozenset([key])
+                stack.pop()
+                continue
+            instance, cell, _ = self.gates[driver[1]]
+            inputs = [instance.pins[pin] for pin in cell.inputs() if pin in instance.pins]
+            waiting = [item for item in inputs if item not in self.supports]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            found = frozenset()
+            for item in inputs:
+                if self.supports[item] is None:
+                    found = None
+                    break
+                found = found | self.supports[item]
+                if len(found) > limit:
+                    found = None
+                    break
+            self.supports[current] = found
+            stack.pop()
+        return self.supports[net]
+
+    def evaluate(self, net, leaf_values, mask, memo):
+        """Value of a net from values of its support's leaves."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None or driver[0] != "pin" or driver[1] not in self.gates:
+                if driver and driver[0] == "constant":
+                    memo[current] = mask if driver[1] else 0
+                else:
+                    key = self.leaf_key(current)
+                    if key[0] == "register":
+                        base = leaf_values[("register", key[1], True)]
+                        memo[current] = base if key[2] else mask ^ base
+                    else:
+                        memo[current] = leaf_values[key]
+                stack.pop()
+                continue
+            instance, cell, _ = self.gates[driver[1]]
+            pins = [pin for pin in cell.inputs() if pin in instance.pins]
+            waiting = [instance.pins[pin] for pin in pins if instance.pins[pin] not in memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {pin: memo[instance.pins[pin]] for pin in pins}
+            memo[current] = self.function(cell, driver[2])(inputs) & mask
+            stack.pop()
+        return memo[net]
+
     def run(self, values, forced=None):
         forced = forced or {}
         for net, value in forced.items():
@@ -217,6 +302,9 @@ class Patch:
         self.disconnections = []
         self.rebuilt = []
         self.built = {}
+        self.built_exact = {}
+        self.exact = set()
+        self.proved = 0
         self.count = 0
         self.trusted = max(1, width // 64)
         self.removed_registers = []
@@ -232,7 +320,7 @@ class Patch:
             driver = self.routed.netlist.drivers.get(net)
             if driver is None or net in self.tainted:
                 continue
-            self.by_value.setdefault(value, net)
+            self.by_value.setdefault(value, []).append(net)
 
     def taint(self):
         """Nets that a removed register reaches through gates."""
@@ -272,13 +360,14 @@ class Patch:
 
     # Rectification
 
-    def build(self, patched_net):
+    def build(self, patched_net, exact=False):
         """Routed net with a patched net's function. Registers, ports and
         macro pins are joined by name. A gate's output is taken from a routed
         net of the same values only where the values change often enough to
         tell functions apart; otherwise the patched gate is copied."""
-        if patched_net in self.built:
-            return self.built[patched_net]
+        memo = self.built_exact if exact else self.built
+        if patched_net in memo:
+            return memo[patched_net]
         driver = self.patched.netlist.drivers.get(patched_net)
         if driver is None:
             raise PatchError(f"patched net {patched_net} has no driver")
@@ -292,18 +381,46 @@ class Patch:
         else:
             value = self.patched_values.get(patched_net, 0)
             ones = bin(value).count("1")
-            if min(ones, self.width - ones) >= self.trusted and value in self.by_value:
-                net = self.by_value[value]
-            else:
+            if not exact and min(ones, self.width - ones) >= self.trusted:
+                net = self.proved_match(patched_net, self.by_value.get(value, []))
+            if net is None:
                 instance, cell, _ = self.patched.gates[driver[1]]
-                pins = {pin: self.build(instance.pins[pin]) for pin in sorted(cell.inputs()) if pin in instance.pins}
+                pins = {pin: self.build(instance.pins[pin], exact)
+                        for pin in sorted(cell.inputs()) if pin in instance.pins}
                 self.count += 1
                 net = f"eco_net_{self.count}"
                 pins[driver[2]] = net
                 self.cells.append({"name": f"eco_cell_{self.count}", "master": instance.cell,
                                    "pins": pins, "source": driver[1]})
-        self.built[patched_net] = net
+        memo[patched_net] = net
         return net
+
+    def proved_match(self, patched_net, candidates):
+        """A routed net proved equal to a patched net over every value of
+        their common support, which must hold at most PROVED_SUPPORT leaves."""
+        patched_support = self.patched.support(patched_net, PROVED_SUPPORT)
+        if not patched_support:
+            return None
+        for candidate in candidates:
+            if self.routed.support(candidate, PROVED_SUPPORT) != patched_support:
+                continue
+            keys = sorted({(key[0], key[1], True) if key[0] == "register" else key for key in patched_support},
+                          key=str)
+            width = 1 << len(keys)
+            mask = (1 << width) - 1
+            leaf_values = {}
+            for index, key in enumerate(keys):
+                period = 1 << index
+                block = ((1 << period) - 1) << period
+                pattern = 0
+                for start in range(0, width, 2 * period):
+                    pattern |= block << start
+                leaf_values[key] = pattern & mask
+            if self.patched.evaluate(patched_net, leaf_values, mask, {}) == \
+                    self.routed.evaluate(candidate, leaf_values, mask, {}):
+                self.proved += 1
+                return candidate
+        return None
 
     def tie(self, value):
         self.count += 1
@@ -343,7 +460,7 @@ class Patch:
         for key in sorted(direct):
             instance, pin = self.routed.sink_pins[key]
             first = len(self.cells)
-            net = self.build(patched_sinks[key])
+            net = self.build(patched_sinks[key], exact="*" in self.exact or key[0] in self.exact)
             for cell in self.cells[first:]:
                 self.add_to_netlist(cell)
             self.reconnect(instance, pin, net)
@@ -521,6 +638,9 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="input port held at 0, such as scan_en")
     parser.add_argument("--patterns", type=int, default=1024)
+    parser.add_argument("--exact", action="append", default=[],
+                        help="register whose patched cone is copied down to registers, ports and macro pins, "
+                             "with no net taken by its values")
     parser.add_argument("--output", required=True, help="the patch as JSON")
     parser.add_argument("--tcl", required=True, help="the patch as a Tcl dictionary, for the layout")
     arguments = parser.parse_args()
@@ -530,6 +650,7 @@ def main():
         routed = netlist_logic.Netlist(arguments.routed, arguments.top, library)
         patched = netlist_logic.Netlist(arguments.patched, arguments.top, library)
         patch = Patch(routed, patched, arguments.patterns, 1, set(arguments.hold))
+        patch.exact = set(arguments.exact)
         routed_registers = {register_name(name) for name, (_, cell) in patch.routed.leaves.items() if cell.sequential}
         patched_registers = {register_name(name) for name, (_, cell) in patch.patched.leaves.items() if cell.sequential}
         added = patched_registers - routed_registers
@@ -581,6 +702,7 @@ def main():
     print(f"points given their patched cone: {len(patch.rebuilt)}")
     for point in patch.rebuilt:
         print(f"  {point}")
+    print(f"routed nets taken, each proved over its support: {patch.proved}")
     print(f"cells added: {len(patch.cells)}")
     print(f"cells removed: {len(removed)}")
     print(f"scan inputs reconnected: {len(restitched)}")
