@@ -41,18 +41,25 @@ endef
 # Equivalence of netlist $(2) of level $(1) with its RTL, with the synthesis
 # stages in $(3) as hints. The checker refuses paths through links and inputs
 # in its working folder, so it works in the real path with inputs one below,
-# and reads the views of hardened blocks by their real paths.
+# and reads every Liberty file by its real path. A folder that does not exist
+# has no real path: the step stops rather than work from the root.
+equivalence_libs = $(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)
+
 define prove_equivalence
+	$(if $(realpath $(3)),,$(error equivalence of $(1): no folder $(3)))
+	$(if $(realpath $(2)),,$(error equivalence of $(1): no netlist $(2)))
+	$(if $(filter $(words $(call equivalence_libs,$(1))),$(words $(realpath $(call equivalence_libs,$(1))))),,\
+	  $(error equivalence of $(1): missing Liberty files $(filter-out $(abspath $(realpath $(call equivalence_libs,$(1)))),$(abspath $(call equivalence_libs,$(1))))))
 	rm -rf $(realpath $(3))/equivalence
 	mkdir -p $(realpath $(3))/equivalence/inputs
-	$(SYNTHESIS) ref --top $(call level_top,$(1)) $(foreach lib,$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS),--lib $(lib)) \
+	$(SYNTHESIS) ref --top $(call level_top,$(1)) $(foreach lib,$(call equivalence_libs,$(1)),--lib $(lib)) \
 	  $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(realpath $(3))/equivalence/inputs/findings.txt \
 	  -o $(realpath $(3))/equivalence/inputs/reference.v $($(1)_RTL) \
 	  > $(realpath $(3))/equivalence/reference.log 2>&1 || (tail -20 $(realpath $(3))/equivalence/reference.log; exit 1)
 	python3 tools/drop_port.py scan_out < $(2) > $(realpath $(3))/equivalence/inputs/netlist.v
-	cp -r $(3)/stages $(realpath $(3))/equivalence/inputs/stages
-	LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$($(1)_MACROS)) $(realpath $($(1)_EXTRA_LIBS))" TOP=$(call level_top,$(1)) \
+	cp -rL $(3)/stages $(realpath $(3))/equivalence/inputs/stages
+	LIBS="$(realpath $(call equivalence_libs,$(1)))" TOP=$(call level_top,$(1)) \
 	  tools/equivalence_job.sh > $(realpath $(3))/equivalence/job.yaml
 	cd $(realpath $(3))/equivalence && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; \
 	  status=$$?; tail -3 equivalence.log; exit $$status
