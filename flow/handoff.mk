@@ -2,8 +2,14 @@
 # handoff.mk : hand-off views of each level beside its LEF and Liberty
 # ==============================================================================
 
-ste_tile_MODES := func shift
-ste_trk_MODES  := func trk_off shift
+ste_tile_MODES    := func shift
+ste_trk_MODES     := func trk_off shift
+ste_trk_eco_MODES := $(ste_trk_MODES)
+
+# The ECO stage leaves a SPEF of each corner, the other levels one for all.
+# The ECO level keeps the top's power intent.
+ste_trk_eco_HANDOFF_SPEF := final_CORNER.spef
+ste_trk_eco_UPF          := upf/ste_trk.upf
 
 # Constraints of level $(1) in mode $(2)
 define mode_sdc_rule
@@ -31,9 +37,9 @@ $(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
 # the same parasitics
 $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.spef $$@
+	cp $(BUILD)/$(1)/$(subst CORNER,$$*,$(or $($(1)_HANDOFF_SPEF),final.spef)) $$@
 
-$(BUILD)/$(1)/views/$(1).upf: upf/$(1).upf
+$(BUILD)/$(1)/views/$(1).upf: $(or $($(1)_UPF),upf/$(1).upf)
 	mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -47,7 +53,7 @@ handoff-$(1): views-$(1) $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).v
 .PHONY: handoff-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(LEVELS) ste_trk_eco,$(eval $(call handoff_rules,$(level))))
 
 handoff: handoff-ste_tile handoff-ste_trk
 

@@ -59,3 +59,20 @@ $(BUILD)/ste_trk_eco/1_synth.v: $(ECO_TREE)/applied $(call eco_stamp,$(ste_trk_S
 synth-ste_trk_eco: $(BUILD)/ste_trk_eco/1_synth.v
 
 .PHONY: synth-ste_trk_eco
+
+# ==============================================================================
+# Hand-off, own checks and equivalence of the ECO level
+# ==============================================================================
+# The rules of the hand-off views and of the own checks stand with those of
+# the other levels (handoff.mk, checks.mk, hierarchy.mk) and read these.
+
+# Database of the ECO stage's last step, which the views are written from
+ste_trk_eco_VIEWS_STAGE ?= 3_final
+
+# Equivalence of the ECO's final netlist with the patched RTL, as a check of
+# its own while working; the sign-off run's equivalence is the one that
+# counts. Fill, decap and tap cells have no outputs and drop out.
+equivalence-ste_trk_eco: $(ECO_TREE)/applied $(BUILD)/ste_trk_eco/1_synth.v
+	$(call prove_equivalence,ste_trk_eco,$(BUILD)/ste_trk_eco/final.v,$(BUILD)/synth/ste_trk_eco)
+
+.PHONY: equivalence-ste_trk_eco
