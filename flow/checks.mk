@@ -6,10 +6,13 @@ include tools/simulation.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk \
-        drc-pins-ste_tile drc-pins-ste_trk
+.PHONY: checks checks-ste_trk_eco scan-ste_tile scan-ste_trk scan-ste_trk_eco \
+        xprop-ste_tile xprop-ste_trk xprop-ste_trk_eco clamp-ste_trk clamp-ste_trk_eco upf-ste_trk upf-ste_trk_eco \
+        drc-pins-ste_tile drc-pins-ste_trk drc-pins-ste_trk_eco
 
 checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
+
+checks-ste_trk_eco: scan-ste_trk_eco xprop-ste_trk_eco xprop-netlist-ste_trk_eco clamp-ste_trk_eco upf-ste_trk_eco
 
 # ------------------------------------------------------------------------------
 # Cell views and models
@@ -44,6 +47,8 @@ require = test -f $(2) || { echo "$(1): no $(2)"; exit 1; }
 # Sign-off checks read each level's routed netlist, and fail when it is
 # missing. CHECK_STAGE=placed reads the last placement stage instead, for runs
 # that build no route (continuous integration). Any other value stops make.
+# The ECO level's checks read its own final netlist, whose top module is the
+# top's, with the top's benches.
 # Seen to fail: scan-ste_trk and clamp-ste_trk with the top unrouted (no
 # final.v), CHECK_STAGE=routed, and scan-ste_tile on a copy of the routed
 # tile with one scan input tied low (chain trace, 2 faults).
@@ -64,20 +69,21 @@ check_netlist = $(strip \
 # fill, decap and tap cells, which have no pins: the trace passes over them,
 # and the kit's empty models (renamed for each flavour) stand for them in the
 # simulation.
-SCAN_NETLIST_ste_tile ?= $(call check_netlist,ste_tile)
-SCAN_NETLIST_ste_trk  ?= $(call check_netlist,ste_trk)
-SCAN_BENCH            := tb/checks/scan_shift_check.sv
+SCAN_NETLIST_ste_tile    ?= $(call check_netlist,ste_tile)
+SCAN_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
+SCAN_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+SCAN_BENCH               := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
 # options, $(4) more simulation files, $(5) more plusargs
 define scan_check
 	@$(call require,SCAN FAIL $(1),$(SCAN_NETLIST_$(1)))
 	@mkdir -p $(CHECKS)/$(1)
-	@python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST_$(1)) --top $(1) $(call check_libs,$(2)) $(3) \
+	@python3 scripts/scan_chains.py --netlist $(SCAN_NETLIST_$(1)) --top $(call level_top,$(1)) $(call check_libs,$(2)) $(3) \
 	  --table $(CHECKS)/$(1)/chains.txt --hex $(CHECKS)/$(1)/chains.hex > $(CHECKS)/$(1)/scan_trace.log; \
 	  status=$$?; grep -v PASS $(CHECKS)/$(1)/scan_trace.log; \
 	  if [ $$status -ne 0 ]; then echo "SCAN FAIL $(1): chain trace"; exit 1; fi
-	@$(call simulate,$(CELL_MODELS) $(SCAN_NETLIST_$(1)) $(4) $(SCAN_BENCH) tb/checks/$(1)_scan_tb.sv,$(1)_scan_tb,,+chains=$(CHECKS)/$(1)/chains.hex $(5),,$(CHECKS)/$(1)/scan_shift.log); \
+	@$(call simulate,$(CELL_MODELS) $(SCAN_NETLIST_$(1)) $(4) $(SCAN_BENCH) tb/checks/$(call level_top,$(1))_scan_tb.sv,$(call level_top,$(1))_scan_tb,,+chains=$(CHECKS)/$(1)/chains.hex $(5),,$(CHECKS)/$(1)/scan_shift.log); \
 	  status=$$?; grep -v "PASS\|^compared" $(CHECKS)/$(1)/scan_shift.log | head -20; \
 	  trace=$$(grep -h "SCAN TRACE PASS" $(CHECKS)/$(1)/scan_trace.log | sed 's/.*: //'); \
 	  shift=$$(grep -h "SCAN SHIFT PASS" $(CHECKS)/$(1)/scan_shift.log | sed 's/.*: //'); \
@@ -89,33 +95,70 @@ endef
 scan-ste_tile: $(MODEL_COPIES)
 	$(call scan_check,ste_tile,$(call macro_libs,$(ste_tile_MACROS)),,,)
 
-scan-ste_trk: scan-ste_tile $(MODEL_COPIES)
-	$(call scan_check,ste_trk,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS),\
+# The top and its ECO level: a stand-in tile holds the traced tile's chains
+define top_scan_rule
+scan-$(1): scan-ste_tile $(MODEL_COPIES)
+	$$(call scan_check,$(1),$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS),\
 	  --block ste_tile=$(CHECKS)/ste_tile/chains.txt,tb/checks/ste_tile_scan_stub.sv,\
 	  +tile_chains=$(CHECKS)/ste_tile/chains.hex)
+endef
+
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call top_scan_rule,$(level))))
 
 # ------------------------------------------------------------------------------
-# Control outputs known after reset, in the RTL
+# Control outputs known after reset, in the RTL and the final netlists
 # ------------------------------------------------------------------------------
 
-XPROP_RTL_ste_tile ?= $(ste_tile_RTL)
-XPROP_RTL_ste_trk  ?= $(ste_trk_RTL)
-XPROP_BENCH_FILES_ste_tile :=
-XPROP_BENCH_FILES_ste_trk  := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
+# The ECO level's RTL is the patched copy, which make eco-tree writes
+XPROP_RTL_ste_tile     ?= $(ste_tile_RTL)
+XPROP_RTL_ste_trk      ?= $(ste_trk_RTL)
+XPROP_RTL_ste_trk_eco  ?= $(ste_trk_eco_RTL)
+XPROP_BENCH_FILES_ste_tile    :=
+XPROP_BENCH_FILES_ste_trk     := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
+XPROP_BENCH_FILES_ste_trk_eco := $(XPROP_BENCH_FILES_ste_trk)
 
+# $(1) level, $(2) design files, $(3) log, $(4) what they are
 define xprop_check
-	@mkdir -p $(CHECKS)/$(1)
-	@$(call simulate,$(CELL_MODELS) $(XPROP_RTL_$(1)) $(XPROP_BENCH_FILES_$(1)) tb/checks/$(1)_xprop_tb.sv,$(1)_xprop_tb,,,,$(CHECKS)/$(1)/xprop.log); \
-	  status=$$?; grep -v "PASS" $(CHECKS)/$(1)/xprop.log | grep -v "warning" | head -20; \
-	  if [ $$status -eq 0 ] && grep -q "XPROP PASS" $(CHECKS)/$(1)/xprop.log; then \
-	    grep -h "XPROP PASS" $(CHECKS)/$(1)/xprop.log; else echo "XPROP FAIL $(1): see $(CHECKS)/$(1)/xprop.log"; exit 1; fi
+	@mkdir -p $(dir $(3))
+	@$(call simulate,$(CELL_MODELS) $(2) $(XPROP_BENCH_FILES_$(1)) tb/checks/$(call level_top,$(1))_xprop_tb.sv,$(call level_top,$(1))_xprop_tb,,,,$(3)); \
+	  status=$$?; grep -v "PASS" $(3) | grep -v "warning" | head -20; \
+	  if [ $$status -eq 0 ] && grep -q "XPROP PASS" $(3); then \
+	    echo "XPROP PASS $(1) $(4): $$(grep -h "XPROP PASS" $(3) | sed 's/.*: //')"; \
+	  else echo "XPROP FAIL $(1) $(4): see $(3)"; exit 1; fi
 endef
 
 xprop-ste_tile: $(MODEL_COPIES)
-	$(call xprop_check,ste_tile)
+	$(call xprop_check,ste_tile,$(XPROP_RTL_ste_tile),$(CHECKS)/ste_tile/xprop.log,RTL)
 
 xprop-ste_trk: $(MODEL_COPIES)
-	$(call xprop_check,ste_trk)
+	$(call xprop_check,ste_trk,$(XPROP_RTL_ste_trk),$(CHECKS)/ste_trk/xprop.log,RTL)
+
+# The same bench on the final netlists: the top's, with the routed tile's
+# netlist in every copy and the SRAM models. The registers start unknown, as
+# in the RTL run. Only the scan outputs are left out.
+# Seen to fail: the routed top with its scan outputs judged (151,416 cycles
+# with an unknown control, all on scan_out), and each level's netlist missing.
+XPROP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
+XPROP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+XPROP_TILE_NETLIST        ?= $(call check_netlist,ste_tile)
+
+define xprop_netlist_rule
+xprop-netlist-$(1): $(MODEL_COPIES)
+	@$$(call require,XPROP FAIL $(1),$(XPROP_NETLIST_$(1)))
+	@$$(call require,XPROP FAIL $(1),$(XPROP_TILE_NETLIST))
+	$$(call xprop_check,$(1),$(XPROP_NETLIST_$(1)) $(XPROP_TILE_NETLIST) tb/checks/ste_trk_xprop_netlist.sv,\
+	  $(CHECKS)/$(1)/xprop_netlist.log,netlist $(XPROP_NETLIST_$(1)))
+
+.PHONY: xprop-netlist-$(1)
+endef
+
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call xprop_netlist_rule,$(level))))
+
+# The patched files are listed only once the copy exists, so a missing copy
+# fails here instead of simulating an empty file list
+xprop-ste_trk_eco: $(MODEL_COPIES) $(ECO_TREE)/applied
+	@$(call require,XPROP FAIL ste_trk_eco,$(or $(firstword $(XPROP_RTL_ste_trk_eco)),$(ECO_TREE)/rtl))
+	$(call xprop_check,ste_trk_eco,$(XPROP_RTL_ste_trk_eco),$(CHECKS)/ste_trk_eco/xprop.log,patched RTL)
 
 # ------------------------------------------------------------------------------
 # Clamps of the top netlist with every tile output unknown
@@ -125,59 +168,72 @@ xprop-ste_trk: $(MODEL_COPIES)
 # random seeds) and its macros hold random words, so the unpowered tiles are
 # the only unknown source. From an unknown start the registers without reset
 # would stay unknown whatever the clamps do.
-CLAMP_NETLIST ?= $(call check_netlist,ste_trk)
+CLAMP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
+CLAMP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
 CLAMP_STARTS  ?= zeros ones 1 2
 CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
                  tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
 
-clamp-ste_trk: $(MODEL_COPIES)
-	@$(call require,CLAMP FAIL ste_trk,$(CLAMP_NETLIST))
-	@mkdir -p $(CHECKS)/ste_trk/clamp
-	@python3 scripts/flop_probes.py --netlist $(CLAMP_NETLIST) --top ste_trk \
-	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)) \
-	  --macro fakeram_256x128=memory,rd_out --output $(CHECKS)/ste_trk/clamp/flop_probes.svh \
-	  > $(CHECKS)/ste_trk/clamp/probes.log || { cat $(CHECKS)/ste_trk/clamp/probes.log; exit 1; }
+# $(1) level: the top or its ECO level
+define clamp_rule
+clamp-$(1): $(MODEL_COPIES)
+	@$$(call require,CLAMP FAIL $(1),$(CLAMP_NETLIST_$(1)))
+	@mkdir -p $(CHECKS)/$(1)/clamp
+	@python3 scripts/flop_probes.py --netlist $(CLAMP_NETLIST_$(1)) --top $(call level_top,$(1)) \
+	  $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)) \
+	  --macro fakeram_256x128=memory,rd_out --output $(CHECKS)/$(1)/clamp/flop_probes.svh \
+	  > $(CHECKS)/$(1)/clamp/probes.log || { cat $(CHECKS)/$(1)/clamp/probes.log; exit 1; }
 	@failed=0; \
 	for state in $(CLAMP_STARTS); do \
-	  log=$(CHECKS)/ste_trk/clamp/start_$$state.log; \
-	  $(call simulate,$(CELL_MODELS) $(CLAMP_NETLIST) $(CLAMP_FILES),ste_trk_clamp_tb,$(CHECKS)/ste_trk/clamp,,$$state,$$log); \
-	  status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q "CLAMP PASS" $$log; then \
-	    echo "start $$state: $$(grep -h 'CLAMP PASS' $$log | sed 's/.*: //')"; \
+	  log=$(CHECKS)/$(1)/clamp/start_$$$$state.log; \
+	  $$(call simulate,$(CELL_MODELS) $(CLAMP_NETLIST_$(1)) $(CLAMP_FILES),ste_trk_clamp_tb,$(CHECKS)/$(1)/clamp,,$$$$state,$$$$log); \
+	  status=$$$$?; \
+	  if [ $$$$status -eq 0 ] && grep -q "CLAMP PASS" $$$$log; then \
+	    echo "start $$$$state: $$$$(grep -h 'CLAMP PASS' $$$$log | sed 's/.*: //')"; \
 	  else \
-	    failed=$$((failed + 1)); \
-	    echo "start $$state: $$(grep -h 'CLAMP FAIL' $$log | sed 's/.*: //' | head -1)"; \
-	    { grep -m1 "flip-flops unknown" $$log; grep "^unknown flop" $$log | awk '!seen[$$0]++' | head -3; \
-	      grep -m1 "unknown block output" $$log; grep "^status\|read back\|error" $$log | head -4; } | sed 's/^/  /'; \
+	    failed=$$$$((failed + 1)); \
+	    echo "start $$$$state: $$$$(grep -h 'CLAMP FAIL' $$$$log | sed 's/.*: //' | head -1)"; \
+	    { grep -m1 "flip-flops unknown" $$$$log; grep "^unknown flop" $$$$log | awk '!seen[$$$$0]++' | head -3; \
+	      grep -m1 "unknown block output" $$$$log; grep "^status\|read back\|error" $$$$log | head -4; } | sed 's/^/  /'; \
 	  fi; \
 	done; \
-	if [ $$failed -eq 0 ]; then echo "CLAMP PASS ste_trk: $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST)"; \
-	else echo "CLAMP FAIL ste_trk: $$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST)"; exit 1; fi
+	if [ $$$$failed -eq 0 ]; then echo "CLAMP PASS $(1): $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST_$(1))"; \
+	else echo "CLAMP FAIL $(1): $$$$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST_$(1))"; exit 1; fi
+endef
+
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call clamp_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Power intent against the netlist and layout
 # ------------------------------------------------------------------------------
 
-UPF_FILE    ?= upf/ste_trk.upf
-UPF_NETLIST ?= $(call check_netlist,ste_trk)
-UPF_DEF     ?= $(basename $(UPF_NETLIST)).def
+UPF_FILE     ?= upf/ste_trk.upf
 UPF_EXAMPLES ?= 3
+UPF_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
+UPF_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+UPF_DEF_ste_trk         ?= $(basename $(UPF_NETLIST_ste_trk)).def
+UPF_DEF_ste_trk_eco     ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
 
 # The isolation signals name RTL ports, which the flat netlist has lost: the
 # elaborated RTL leads each one to its register. The tile stays a black box,
-# and the clock gate cell is read from its Liberty view.
-$(CHECKS)/ste_trk/rtl.json: $(ste_trk_RTL)
-	@mkdir -p $(@D)
-	@yosys -q -l $(CHECKS)/ste_trk/rtl.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
-	  read_slang --top ste_trk --blackboxed-module ste_tile $(ste_trk_RTL) $(wildcard rtl/models/*.sv); \
-	  hierarchy -top ste_trk; proc; flatten; opt_clean; write_json $@"
+# and the clock gate cell is read from its Liberty view. The ECO level's RTL
+# is the patched copy.
+define upf_rule
+$(CHECKS)/$(1)/rtl.json: $(if $(filter ste_trk_eco,$(1)),$(ECO_TREE)/applied,$($(1)_RTL))
+	@mkdir -p $$(@D)
+	@yosys -q -l $(CHECKS)/$(1)/rtl.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
+	  read_slang --top $(call level_top,$(1)) --blackboxed-module ste_tile $$($(1)_RTL) $(wildcard rtl/models/*.sv); \
+	  hierarchy -top $(call level_top,$(1)); proc; flatten; opt_clean; write_json $$@"
 
-upf-ste_trk: $(CHECKS)/ste_trk/rtl.json
-	@$(call require,UPF FAIL ste_trk,$(UPF_NETLIST))
-	@$(call require,UPF FAIL ste_trk,$(UPF_DEF))
-	@python3 scripts/upf_check.py --upf $(UPF_FILE) --netlist $(UPF_NETLIST) --def $(UPF_DEF) --top ste_trk \
-	  --rtl $(CHECKS)/ste_trk/rtl.json --functional scan_mode=0 --functional scan_en=0 --examples $(UPF_EXAMPLES) \
-	  $(call check_libs,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS))
+upf-$(1): $(CHECKS)/$(1)/rtl.json
+	@$$(call require,UPF FAIL $(1),$(UPF_NETLIST_$(1)))
+	@$$(call require,UPF FAIL $(1),$(UPF_DEF_$(1)))
+	@python3 scripts/upf_check.py --upf $(UPF_FILE) --netlist $(UPF_NETLIST_$(1)) --def $(UPF_DEF_$(1)) \
+	  --top $(call level_top,$(1)) --rtl $(CHECKS)/$(1)/rtl.json --functional scan_mode=0 --functional scan_en=0 \
+	  --examples $(UPF_EXAMPLES) $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS))
+endef
+
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call upf_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # DRC markers at the kit SRAM pins
@@ -191,24 +247,43 @@ upf-ste_trk: $(CHECKS)/ste_trk/rtl.json
 # rule. Seen to fail on copies of the tile's run folder: one marker moved by
 # 0.1 um, a line cut short, one marker line removed, no report.json, and
 # the top's GDS given for the tile's.
-PYTHON_EXE       ?= python3
-DRC_RUN_ste_tile ?= $(BUILD)/signoff/ste_tile
-DRC_RUN_ste_trk  ?= $(BUILD)/signoff/ste_trk
-DRC_GDS_ste_tile ?=
-DRC_GDS_ste_trk  ?=
-DRC_PINS_LEFS    := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
+#
+# The ECO level's sign-off run samples windows as the top's does, so it may
+# miss the changed nets: four runs of its DRC alone with other seeds
+# (signoff run --only drc --seed N into DRC_SEED_RUN) are held to the same
+# check, each by drc-pins-ste_trk_eco-seedN.
+PYTHON_EXE           ?= python3
+DRC_RUN_ste_tile     ?= $(BUILD)/signoff/ste_tile
+DRC_RUN_ste_trk      ?= $(BUILD)/signoff/ste_trk
+DRC_RUN_ste_trk_eco  ?= $(BUILD)/signoff/ste_trk_eco
+DRC_GDS_ste_tile     ?=
+DRC_GDS_ste_trk      ?=
+DRC_GDS_ste_trk_eco  ?=
+DRC_SEEDS            := 1 2 3 4
+DRC_SEED_RUN          = $(BUILD)/signoff/ste_trk_eco_drc_seed$(1)
+DRC_PINS_LEFS        := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
 
-# $(1) level
+# $(1) level, $(2) run folder
 define drc_pins_check
-	@$(PYTHON_EXE) scripts/sram_pin_gaps.py --config signoff/$(1).toml --run $(DRC_RUN_$(1)) \
+	@$(PYTHON_EXE) scripts/sram_pin_gaps.py --config signoff/$(1).toml --run $(2) \
 	  $(if $(DRC_GDS_$(1)),--gds $(DRC_GDS_$(1))) $(DRC_PINS_LEFS)
 endef
 
 drc-pins-ste_tile:
-	$(call drc_pins_check,ste_tile)
+	$(call drc_pins_check,ste_tile,$(DRC_RUN_ste_tile))
 
 drc-pins-ste_trk:
-	$(call drc_pins_check,ste_trk)
+	$(call drc_pins_check,ste_trk,$(DRC_RUN_ste_trk))
+
+drc-pins-ste_trk_eco:
+	$(call drc_pins_check,ste_trk_eco,$(DRC_RUN_ste_trk_eco))
+
+$(foreach seed,$(DRC_SEEDS),$(eval drc-pins-ste_trk_eco-seed$(seed): ; \
+  $$(call drc_pins_check,ste_trk_eco,$(call DRC_SEED_RUN,$(seed)))))
+
+drc-pins-ste_trk_eco-seeds: $(foreach seed,$(DRC_SEEDS),drc-pins-ste_trk_eco-seed$(seed))
+
+.PHONY: drc-pins-ste_trk_eco-seeds $(foreach seed,$(DRC_SEEDS),drc-pins-ste_trk_eco-seed$(seed))
 
 # Bank read rates over the workload run's power window
 # ------------------------------------------------------------------------------
