@@ -2,7 +2,7 @@
 # hierarchy.mk : flat timing, level reports and views against flat
 # ==============================================================================
 
-.PHONY: timing-flat level-report view-ports
+.PHONY: timing-flat timing-flat-ste_trk_eco level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -38,18 +38,32 @@ $(eval $(call read_stamp_rule,view_ports))
 # database, as an estimate only, with ideal clocks at both levels unless
 # FLAT_CLOCKS=propagated is given for a stage after the top's tree.
 #
+# FLAT_LEVEL=ste_trk_eco (make timing-flat-ste_trk_eco) reads the ECO
+# level's final netlist and SPEF in place of the top's, with the same tiles
+# and constraints, into a folder of its own; it has no earlier stage.
+#
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
 # parasitics); the top's constraints without the beam input delays (528
 # unconstrained endpoints); and a clock 60 ps faster (setup slack -50.6 ps).
+FLAT_LEVEL   ?= ste_trk
 FLAT_STAGE   ?= final
 FLAT_MODES   ?= func trk_off shift
 FLAT_CORNERS := slow fast
-FLAT         := $(BUILD)/flat/$(FLAT_STAGE)
+FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL)_)$(FLAT_STAGE)
+
+ifeq ($(filter ste_trk ste_trk_eco,$(FLAT_LEVEL)),)
+$(error FLAT_LEVEL is '$(FLAT_LEVEL)', not ste_trk or ste_trk_eco)
+endif
+ifneq ($(FLAT_LEVEL)$(FLAT_STAGE),ste_trk_ecofinal)
+ifeq ($(FLAT_LEVEL),ste_trk_eco)
+$(error FLAT_LEVEL=ste_trk_eco reads the final netlist alone, not FLAT_STAGE=$(FLAT_STAGE))
+endif
+endif
 
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST ?= $(BUILD)/ste_trk/final.v
-FLAT_TOP_SPEF    ?= $(BUILD)/ste_trk/final.spef
+FLAT_TOP_NETLIST ?= $(BUILD)/$(FLAT_LEVEL)/final.v
+FLAT_TOP_SPEF    ?= $(BUILD)/$(FLAT_LEVEL)/final.spef
 FLAT_TOP_INPUTS  := $(call read_stamp,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),flat)
 FLAT_CLOCKS      ?= propagated
 else
@@ -97,8 +111,11 @@ FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(
 # by mode; any negative slack at either corner, or a report without its
 # figures, fails
 timing-flat: $(FLAT_REPORTS)
-	@python3 scripts/flat_summary.py --stage $(FLAT_STAGE) --clocks $(FLAT_CLOCKS) \
+	@python3 scripts/flat_summary.py --level $(FLAT_LEVEL) --stage $(FLAT_STAGE) --clocks $(FLAT_CLOCKS) \
 	  --modes "$(FLAT_MODES)" --folder $(FLAT) | tee $(FLAT)/summary.rpt; exit $${PIPESTATUS[0]}
+
+timing-flat-ste_trk_eco:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_eco FLAT_STAGE=final
 
 # ------------------------------------------------------------------------------
 # Level reports
@@ -134,6 +151,12 @@ REPORT_SPEF_ste_trk :=
 endif
 REPORT_VIEWS_ste_trk := $(TILE_VIEWS)/ste_tile_CORNER.lib
 
+# The ECO level has its final database alone
+REPORT_DB_ste_trk_eco    ?= $(BUILD)/ste_trk_eco/$(ste_trk_eco_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_eco   ?= $(BUILD)/ste_trk_eco/final.def
+REPORT_SPEF_ste_trk_eco  ?= $(BUILD)/ste_trk_eco/final.spef
+REPORT_VIEWS_ste_trk_eco := $(REPORT_VIEWS_ste_trk)
+
 REPORT_UTILIZATION_ste_tile := 53
 
 # $(1) level: the session's figures, then the verdicts of the whole report
@@ -167,7 +190,7 @@ level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)
 .PHONY: level-report-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk,$(eval $(call level_report,$(level))))
+$(foreach level,ste_tile ste_trk ste_trk_eco,$(eval $(call level_report,$(level))))
 
 level-report: level-report-ste_tile level-report-ste_trk
 
@@ -204,13 +227,18 @@ VIEW_PORTS_FLAT_ste_trk   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
                              FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF)
 VIEW_PORTS_INPUTS_ste_trk := $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
 
+VIEW_PORTS_NAMES_ste_trk_eco  := $(VIEW_PORTS_NAMES_ste_trk)
+VIEW_PORTS_MACROS_ste_trk_eco := $(VIEW_PORTS_MACROS_ste_trk)
+VIEW_PORTS_FLAT_ste_trk_eco   := $(VIEW_PORTS_FLAT_ste_trk)
+VIEW_PORTS_INPUTS_ste_trk_eco := $(VIEW_PORTS_INPUTS_ste_trk)
+
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session
 $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
     $(if $(filter flat,$(2)),$(BUILD)/$(1)/final.spef $(VIEW_PORTS_INPUTS_$(1)),$(BUILD)/$(1)/views/$(1)_$(3).lib $(BUILD)/$(1)/views/$(1).lef),view_ports) \
     $(call stamp,$($(1)_SDC) scripts/port_timing.tcl flow/common/corners.tcl)
 	mkdir -p $(VIEW_PORTS)/$(1)/logs
-	LEVEL=$(1) STAGE=view_ports RESULTS=$(VIEW_PORTS)/$(1) SIGNOFF_MODE=func SDC_FOR_VIEWS=1 \
+	LEVEL=$(call level_top,$(1)) STAGE=view_ports RESULTS=$(VIEW_PORTS)/$(1) SIGNOFF_MODE=func SDC_FOR_VIEWS=1 \
 	PORT_MODEL=$(2) PORT_CORNER=$(3) PORT_OUT=$$@ PORT_SLEW=$(VIEW_PORTS_SLEW) PORT_LOAD=$(VIEW_PORTS_LOAD) \
 	$(if $(VIEW_PORTS_NAMES_$(1)),PORT_NAMES="$(VIEW_PORTS_NAMES_$(1))") \
 	PORT_NETLIST=$(BUILD)/$(1)/final.v PORT_SPEF=$(BUILD)/$(1)/final.spef \
@@ -223,7 +251,7 @@ $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
 	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 
-$(foreach level,ste_tile ste_trk,$(foreach model,flat view,$(foreach corner,slow fast, \
+$(foreach level,ste_tile ste_trk ste_trk_eco,$(foreach model,flat view,$(foreach corner,slow fast, \
   $(eval $(call view_ports_session,$(level),$(model),$(corner))))))
 
 # $(1) level: the table of both corners
@@ -236,6 +264,6 @@ view-ports-$(1): $(foreach model,flat view,$(foreach corner,slow fast,$(VIEW_POR
 .PHONY: view-ports-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk,$(eval $(call view_ports_level,$(level))))
+$(foreach level,ste_tile ste_trk ste_trk_eco,$(eval $(call view_ports_level,$(level))))
 
 view-ports: view-ports-ste_tile view-ports-ste_trk

@@ -39,6 +39,7 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="ste_trk", help="level whose top netlist is read")
     parser.add_argument("--stage", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--modes", required=True, help="modes, separated by spaces")
@@ -73,7 +74,7 @@ def main():
     if not modes:
         failures.append("no modes given")
 
-    print(f"Flat timing of ste_trk with 8 x ste_tile, top stage {arguments.stage}, clocks {arguments.clocks}")
+    print(f"Flat timing of {arguments.level} with 8 x ste_tile, top stage {arguments.stage}, clocks {arguments.clocks}")
     print()
     print("Between registers, judged; port paths, reported only:")
     print(f"{'mode':<9} {'setup SS':>9} {'hold FF':>9} {'setup FF':>9} {'hold SS':>9}"

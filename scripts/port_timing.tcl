@@ -73,8 +73,19 @@ if {$model eq "flat"} {
   }
   read_parasitics
 } elseif {$model eq "view"} {
-  # The view stands as the one cell of a wrapper with the level's ports
+  # The view stands as the one cell of a wrapper with the level's ports. The
+  # cell takes its name from the view, since a variant level's view may name
+  # the variant rather than the module.
   read_liberty -corner $corner $::env(PORT_VIEW)
+  set channel [open $::env(PORT_VIEW)]
+  set view_cell ""
+  while {$view_cell eq "" && [gets $channel line] >= 0} {
+    regexp {^\s*cell\s*\(\s*"?([^")[:space:]]+)"?\s*\)} $line match view_cell
+  }
+  close $channel
+  if {$view_cell eq ""} {
+    stage_error "no cell in $::env(PORT_VIEW)"
+  }
   set wrapper $::env(RESULTS)/${level}_wrapper.v
   set channel [open $wrapper w]
   puts $channel "module ${level}_wrapper ([join [lmap port $ports {lindex $port 2}] ", "]);"
@@ -82,7 +93,7 @@ if {$model eq "flat"} {
     lassign $port direction range name
     puts $channel "  $direction $range $name;"
   }
-  puts $channel "  $level u_view ([join [lmap port $ports {format ".%s(%s)" [lindex $port 2] [lindex $port 2]}] ", "]);"
+  puts $channel "  $view_cell u_view ([join [lmap port $ports {format ".%s(%s)" [lindex $port 2] [lindex $port 2]}] ", "]);"
   puts $channel "endmodule"
   close $channel
   read_verilog $wrapper
