@@ -209,9 +209,10 @@ level-report: level-report-ste_tile level-report-ste_trk
 # side lacks, an unparsed line or a difference over the limit fails.
 #
 # Seen to fail: a tile view file without the line of rd_data[17] (missing
-# port), with a line of text put in (unparsed line), and the tile's views
+# port), with a line of text put in (unparsed line), the tile's views
 # written without their wires (largest difference -147.4 ps at rdreq_addr[24]
-# on clk_core at SS, over the limit).
+# on clk_core at SS, over the limit), and the ECO level's views taken from an
+# earlier routed top than its netlist (-180.2 ps at beam_in_data[84]).
 VIEW_PORTS_SLEW  ?= 30
 VIEW_PORTS_LOAD  ?=
 VIEW_PORTS_LIMIT ?= 5
