@@ -35,6 +35,11 @@ step model_self_test python3 model/test_model.py
 step signoff_tile_function signoff run signoff/ste_tile.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile
 step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
+# ECO level: the patched tree, then lock, design, bench and mutants of its
+# configuration
+step eco_tree make THREADS="$THREADS" eco-tree
+step signoff_eco_function signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_eco
+
 # Tile flow through global placement, its equivalence and floorplan checks
 step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile
 step tile_equivalence make THREADS="$THREADS" equivalence-ste_tile
@@ -53,6 +58,11 @@ step tile_views make THREADS="$THREADS" views-ste_tile
 step top_synthesis make THREADS="$THREADS" synth-ste_trk
 step top_floorplan make THREADS="$THREADS" 1_floorplan-ste_trk
 step top_early signoff run signoff/ste_trk.toml -j "$THREADS" --early build/ste_trk/1_synth.v --out build/signoff/ci_top_early
+
+# Early sign-off of the ECO level on its synthesized netlist, since CI does
+# not route the top that the ECO stage patches
+step eco_synthesis make THREADS="$THREADS" synth-ste_trk_eco
+step eco_early signoff run signoff/ste_trk_eco.toml -j "$THREADS" --early build/ste_trk_eco/1_synth.v --out build/signoff/ci_eco_early
 
 if ((failed)); then
   echo "failed steps: ${failures[*]}"

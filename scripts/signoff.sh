@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# signoff.sh : both levels to GDS, sign-off runs and own checks
+# signoff.sh : every level to GDS, sign-off runs and own checks
 # ==============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -41,15 +41,32 @@ step top_gds make THREADS="$THREADS" gds-ste_trk
 step top_views make THREADS="$THREADS" handoff-ste_trk
 step top_equivalence make THREADS="$THREADS" equivalence-ste_trk
 
+# ECO level: the patched tree, its synthesis, the ECO stage on the routed top
+# to GDS, and its hand-off views
+step eco_tree make THREADS="$THREADS" eco-tree
+step eco_synthesis make THREADS="$THREADS" synth-ste_trk_eco
+step eco_gds make THREADS="$THREADS" gds-ste_trk_eco
+step eco_views make THREADS="$THREADS" handoff-ste_trk_eco
+
 # Whole sign-off of each level, one at a time
 step signoff_tile signoff run signoff/ste_tile.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_tile
 step signoff_top signoff run signoff/ste_trk.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk
+step signoff_eco signoff run signoff/ste_trk_eco.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk_eco
 
-# Own checks on the routed netlists
+# The ECO level's DRC alone on four more samples of windows, since the
+# whole run's sample may miss the changed nets
+for seed in 1 2 3 4; do
+  step "signoff_eco_drc_seed$seed" signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only drc --seed "$seed" \
+    --out "build/signoff/ste_trk_eco_drc_seed$seed"
+done
+
+# Own checks on the routed netlists; the four-state reset runs on the RTL
+# and on the top's final netlist
 step scan_tile make THREADS="$THREADS" scan-ste_tile
 step scan_top make THREADS="$THREADS" scan-ste_trk
 step xprop_tile make THREADS="$THREADS" xprop-ste_tile
 step xprop_top make THREADS="$THREADS" xprop-ste_trk
+step xprop_netlist_top make THREADS="$THREADS" xprop-netlist-ste_trk
 step clamp_top make THREADS="$THREADS" clamp-ste_trk
 step upf_top make THREADS="$THREADS" upf-ste_trk
 step flat_timing make THREADS="$THREADS" timing-flat
@@ -59,11 +76,25 @@ step level_report make THREADS="$THREADS" level-report
 step rates_tile make rates-ste_tile
 step rates_top make rates-ste_trk
 
-# M4.S.2 markers of both runs at the kit SRAM pins
+# Own checks on the ECO level's final netlist
+step scan_eco make THREADS="$THREADS" scan-ste_trk_eco
+step xprop_eco make THREADS="$THREADS" xprop-ste_trk_eco
+step xprop_netlist_eco make THREADS="$THREADS" xprop-netlist-ste_trk_eco
+step clamp_eco make THREADS="$THREADS" clamp-ste_trk_eco
+step upf_eco make THREADS="$THREADS" upf-ste_trk_eco
+step flat_timing_eco make THREADS="$THREADS" timing-flat-ste_trk_eco
+step view_ports_eco make THREADS="$THREADS" view-ports-ste_trk_eco
+step level_report_eco make THREADS="$THREADS" level-report-ste_trk_eco
+
+# M4.S.2 markers of every run at the kit SRAM pins
 step drc_pins_tile make drc-pins-ste_tile
 step drc_pins_top make drc-pins-ste_trk
+step drc_pins_eco make drc-pins-ste_trk_eco
+for seed in 1 2 3 4; do
+  step "drc_pins_eco_seed$seed" make "drc-pins-ste_trk_eco-seed$seed"
+done
 
-for name in signoff_tile signoff_top; do
+for name in signoff_tile signoff_top signoff_eco; do
   verdict=$(grep -h "^SIGNOFF" "$LOGS/$name.log" 2>/dev/null | tail -1)
   echo "$name: ${verdict:-no verdict}"
 done
