@@ -107,17 +107,23 @@ The test command is
     make ci
 
 It runs the reference model's self-test, the lock, design, bench, mutant and
-coverage checks of both levels, the tile flow through global placement with
-its equivalence and floorplan checks, the four-state reset checks, the tile's
+coverage checks of both levels, the patched tree of the ECO level
+`ste_trk_eco` with the lock, design, bench and mutant checks of its
+configuration, the tile flow through global placement with its equivalence
+and floorplan checks, the four-state reset checks, the tile's
 scan shift, the tile's views, the top's synthesis and floorplan, and the early
-sign-off of both levels. In a clean clone with 4 threads and an empty HOME it took 20 minutes 4 seconds at commit 0dff7e5 (14 passed, 0 failed).
+sign-off of every level (the ECO level on its synthesized netlist). In a clean clone with 4 threads and an empty HOME it took 20 minutes 4 seconds at commit 0dff7e5 (14 passed, 0 failed).
 
-`make signoff` takes both levels to GDS and their hand-off views, runs the
-whole sign-off of each and the project's own checks on the routed netlists
+`make signoff` takes the tile, the frozen top and the ECO level `ste_trk_eco`
+to GDS and their hand-off views, runs the whole sign-off of each level, four
+more DRC runs of the ECO level with other seeds, and the project's own checks
 (scan shift, four-state resets, clamps, power intent, flat timing, the views
-against flat timing, level reports, bank read rates and the SRAM pin markers);
-it runs outside CI, and `RECORD=1` records the runs' figures. `make
-handoff-ste_tile handoff-ste_trk` builds the views alone:
+against flat timing, level reports, bank read rates and the SRAM pin markers).
+The checks read each level's final netlist, except for the bank read rates,
+which come from the RTL's workload run, and the four-state reset check, which
+runs on the RTL (the patched RTL at the ECO level) and once more on the final
+netlists of the top and the ECO level, with the routed tile in every copy. It runs outside CI, and `RECORD=1` records the runs' figures. `make
+handoff-ste_tile handoff-ste_trk handoff-ste_trk_eco` builds the views alone:
 
 | View | Files in `build/LEVEL/views/` | Make target |
 |---|---|---|
@@ -126,11 +132,14 @@ handoff-ste_tile handoff-ste_trk` builds the views alone:
 | Liberty | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` | `views-LEVEL` |
 | Netlist | `LEVEL.v` | `route-LEVEL` |
 | SPEF | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` | `route-LEVEL` |
-| SDC | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `ste_trk_trk_off.sdc` | `handoff-LEVEL` |
+| SDC | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_trk_off.sdc` (not the tile) | `handoff-LEVEL` |
 | UPF | `LEVEL.upf` | `handoff-LEVEL` |
 
-The build folder `build/` may be a link to a cache folder, except for `make
-equivalence-ste_trk`, which needs a real folder.
+The build folder `build/` may be a link to a cache folder. The equivalence
+steps resolve it themselves (`tools/README.rst`), and `make
+equivalence-ste_trk_eco` proves the ECO level's final netlist equal to the
+patched RTL while working; the sign-off run's own equivalence is the one that
+counts.
 
 The project needs these tools:
 
