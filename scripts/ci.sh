@@ -35,10 +35,10 @@ step model_self_test python3 model/test_model.py
 step signoff_tile_function signoff run signoff/ste_tile.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile
 step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_top
 
-# ECO level: the patched tree, then lock, design, bench and mutants of its
-# configuration
+# ECO level: the patched tree, then lock, design, bench, mutants and coverage
+# of its configuration
 step eco_tree make THREADS="$THREADS" eco-tree
-step signoff_eco_function signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_eco
+step signoff_eco_function signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco
 
 # Tile flow through global placement, its equivalence and floorplan checks
 step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile

@@ -108,8 +108,8 @@ The test command is
 
 It runs the reference model's self-test, the lock, design, bench, mutant and
 coverage checks of both levels, the patched tree of the ECO level
-`ste_trk_eco` with the lock, design, bench and mutant checks of its
-configuration, the tile flow through global placement with its equivalence
+`ste_trk_eco` with the lock, design, bench, mutant and coverage checks of
+its configuration, the tile flow through global placement with its equivalence
 and floorplan checks, the four-state reset checks, the tile's
 scan shift, the tile's views, the top's synthesis and floorplan, and the early
 sign-off of every level (the ECO level on its synthesized netlist). In a clean clone with 4 threads and an empty HOME it took 20 minutes 4 seconds at commit 0dff7e5 (14 passed, 0 failed).
