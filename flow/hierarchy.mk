@@ -55,8 +55,8 @@ FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL
 ifeq ($(filter ste_trk ste_trk_eco,$(FLAT_LEVEL)),)
 $(error FLAT_LEVEL is '$(FLAT_LEVEL)', not ste_trk or ste_trk_eco)
 endif
-ifneq ($(FLAT_LEVEL)$(FLAT_STAGE),ste_trk_ecofinal)
 ifeq ($(FLAT_LEVEL),ste_trk_eco)
+ifneq ($(FLAT_STAGE),final)
 $(error FLAT_LEVEL=ste_trk_eco reads the final netlist alone, not FLAT_STAGE=$(FLAT_STAGE))
 endif
 endif
