@@ -6,16 +6,15 @@ ste_tile_MODES    := func shift
 ste_trk_MODES     := func trk_off shift
 ste_trk_eco_MODES := $(ste_trk_MODES)
 
-# The ECO stage leaves a SPEF of each corner, the other levels one for all.
-# The ECO level keeps the top's power intent.
-ste_trk_eco_HANDOFF_SPEF := final_CORNER.spef
-ste_trk_eco_UPF          := upf/ste_trk.upf
+# Every file of a level's hand-off carries the name of the block that it
+# stands for, its top module: the ECO level's are named ste_trk, as its LEF
+# and Liberty views are, and it keeps the top's power intent.
 
 # Constraints of level $(1) in mode $(2)
 define mode_sdc_rule
-$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb $($(1)_SDC) flow/handoff/mode_sdc.tcl)
+$(BUILD)/$(1)/views/$(call level_top,$(1))_$(2).sdc: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb $($(1)_SDC) flow/handoff/mode_sdc.tcl)
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/views
-	LEVEL=$(1) STAGE=views PREVIOUS=$($(1)_VIEWS_STAGE) SIGNOFF_MODE=$(2) \
+	LEVEL=$(call level_top,$(1)) STAGE=views PREVIOUS=$($(1)_VIEWS_STAGE) SIGNOFF_MODE=$(2) \
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
 	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
@@ -23,37 +22,37 @@ $(BUILD)/$(1)/views/$(1)_$(2).sdc: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE
 	$$(call layout_stage,flow/handoff/mode_sdc.tcl,$(BUILD)/$(1)/logs/sdc_$(2).log)
 endef
 
-# $(1) level
+# $(1) level, $(2) its top module
 define handoff_rules
-$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
+$(BUILD)/$(1)/views/$(2).gds: $(BUILD)/$(1)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
+$(BUILD)/$(1)/views/$(2).v: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
 	mkdir -p $$(@D)
 	cp $(BUILD)/$(1)/final.v $$@
 
 # The kit has one set of extraction rules, so the three corners' files hold
 # the same parasitics
-$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
+$(BUILD)/$(1)/views/$(2)_%.spef: $(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/$(subst CORNER,$$*,$(or $($(1)_HANDOFF_SPEF),final.spef)) $$@
+	cp $(BUILD)/$(1)/final.spef $$@
 
-$(BUILD)/$(1)/views/$(1).upf: $(or $($(1)_UPF),upf/$(1).upf)
+$(BUILD)/$(1)/views/$(2).upf: upf/$(2).upf
 	mkdir -p $$(@D)
 	cp $$< $$@
 
 $(foreach mode,$($(1)_MODES),$(eval $(call mode_sdc_rule,$(1),$(mode))))
 
-handoff-$(1): views-$(1) $(BUILD)/$(1)/views/$(1).gds $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).upf \
-    $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-    $(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+handoff-$(1): views-$(1) $(BUILD)/$(1)/views/$(2).gds $(BUILD)/$(1)/views/$(2).v $(BUILD)/$(1)/views/$(2).upf \
+    $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(2)_$(corner).spef) \
+    $(foreach mode,$($(1)_MODES),$(BUILD)/$(1)/views/$(2)_$(mode).sdc)
 	ls -l $(BUILD)/$(1)/views
 
 .PHONY: handoff-$(1)
 endef
 
-$(foreach level,$(LEVELS) ste_trk_eco,$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(LEVELS) ste_trk_eco,$(eval $(call handoff_rules,$(level),$(call level_top,$(level)))))
 
 handoff: handoff-ste_tile handoff-ste_trk
 

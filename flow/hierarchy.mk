@@ -236,19 +236,19 @@ VIEW_PORTS_INPUTS_ste_trk_eco := $(VIEW_PORTS_INPUTS_ste_trk)
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session
 $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
-    $(if $(filter flat,$(2)),$(BUILD)/$(1)/final.spef $(VIEW_PORTS_INPUTS_$(1)),$(BUILD)/$(1)/views/$(1)_$(3).lib $(BUILD)/$(1)/views/$(1).lef),view_ports) \
+    $(if $(filter flat,$(2)),$(BUILD)/$(1)/final.spef $(VIEW_PORTS_INPUTS_$(1)),$(BUILD)/$(1)/views/$(call level_top,$(1))_$(3).lib $(BUILD)/$(1)/views/$(call level_top,$(1)).lef),view_ports) \
     $(call stamp,$($(1)_SDC) scripts/port_timing.tcl flow/common/corners.tcl)
 	mkdir -p $(VIEW_PORTS)/$(1)/logs
 	LEVEL=$(call level_top,$(1)) STAGE=view_ports RESULTS=$(VIEW_PORTS)/$(1) SIGNOFF_MODE=func SDC_FOR_VIEWS=1 \
 	PORT_MODEL=$(2) PORT_CORNER=$(3) PORT_OUT=$$@ PORT_SLEW=$(VIEW_PORTS_SLEW) PORT_LOAD=$(VIEW_PORTS_LOAD) \
 	$(if $(VIEW_PORTS_NAMES_$(1)),PORT_NAMES="$(VIEW_PORTS_NAMES_$(1))") \
 	PORT_NETLIST=$(BUILD)/$(1)/final.v PORT_SPEF=$(BUILD)/$(1)/final.spef \
-	PORT_VIEW=$(BUILD)/$(1)/views/$(1)_$(3).lib \
+	PORT_VIEW=$(BUILD)/$(1)/views/$(call level_top,$(1))_$(3).lib \
 	$(if $(filter flat,$(2)),$(VIEW_PORTS_FLAT_$(1))) \
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS)))" \
 	MACRO_LEFS="$(call macro_lefs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS))) \
-	  $(if $(filter view,$(2)),$(BUILD)/$(1)/views/$(1).lef)" \
+	  $(if $(filter view,$(2)),$(BUILD)/$(1)/views/$(call level_top,$(1)).lef)" \
 	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 

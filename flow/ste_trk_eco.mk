@@ -67,7 +67,7 @@ synth-ste_trk_eco: $(BUILD)/ste_trk_eco/1_synth.v
 # the other levels (handoff.mk, checks.mk, hierarchy.mk) and read these.
 
 # Database of the ECO stage's last step, which the views are written from
-ste_trk_eco_VIEWS_STAGE ?= 3_final
+ste_trk_eco_VIEWS_STAGE ?= 2_final
 
 # Equivalence of the ECO's final netlist with the patched RTL, as a check of
 # its own while working; the sign-off run's equivalence is the one that

@@ -135,6 +135,9 @@ handoff-ste_tile handoff-ste_trk handoff-ste_trk_eco` builds the views alone:
 | SDC | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_trk_off.sdc` (not the tile) | `handoff-LEVEL` |
 | UPF | `LEVEL.upf` | `handoff-LEVEL` |
 
+The ECO level's files in `build/ste_trk_eco/views/` carry the name of the
+block that they stand for, `ste_trk`, like its LEF and Liberty views.
+
 The build folder `build/` may be a link to a cache folder. The equivalence
 steps resolve it themselves (`tools/README.rst`), and `make
 equivalence-ste_trk_eco` proves the ECO level's final netlist equal to the
