@@ -54,8 +54,10 @@ step signoff_top signoff run signoff/ste_trk.toml -j "$THREADS" "${RECORD_FLAG[@
 step signoff_eco signoff run signoff/ste_trk_eco.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk_eco
 
 # The ECO level's DRC alone on four more samples of windows, since the
-# whole run's sample may miss the changed nets
-for seed in 1 2 3 4; do
+# whole run's sample may miss the changed nets. Each takes about 40 minutes
+# at 8 threads; ECO_DRC_SEEDS="" leaves them out, to be run beside.
+ECO_DRC_SEEDS="${ECO_DRC_SEEDS-1 2 3 4}"
+for seed in $ECO_DRC_SEEDS; do
   step "signoff_eco_drc_seed$seed" signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only drc --seed "$seed" \
     --out "build/signoff/ste_trk_eco_drc_seed$seed"
 done
@@ -90,7 +92,7 @@ step level_report_eco make THREADS="$THREADS" level-report-ste_trk_eco
 step drc_pins_tile make drc-pins-ste_tile
 step drc_pins_top make drc-pins-ste_trk
 step drc_pins_eco make drc-pins-ste_trk_eco
-for seed in 1 2 3 4; do
+for seed in $ECO_DRC_SEEDS; do
   step "drc_pins_eco_seed$seed" make "drc-pins-ste_trk_eco-seed$seed"
 done
 

@@ -30,11 +30,12 @@ reason = "the patch drops the per-tile start stagger, whose register stagger_til
 # Targets of the ECO, set from the patch (build/ste_trk_eco/patch.json)
 # ------------------------------------------------------------------------------
 
-# The patch copies 155 gates of the patched synthesis; its repair may add as
-# many again, as buffers and sized copies on the changed paths alone
+# The patch copies 163 gates of the patched synthesis and puts one delay cell
+# at a position table pin; its repair may add as many again, as buffers and
+# sized copies on the changed paths alone
 [[goal]]
 figure = "cells_added"
-max    = 310
+max    = 327
 
 # The 171 cells that the patch sweeps: stagger_tile's flops, its decode, the
 # old cones of the 71 rebuilt register inputs and their repair buffers
@@ -52,7 +53,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The patch and its repair change the pins of 530 nets; the router rips up
+# The patch and its repair change the pins of 520 nets; the router rips up
 # and routes again their neighbours in the same windows, up to twice as many
 [[goal]]
 figure = "nets_rerouted"

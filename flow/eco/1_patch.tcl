@@ -265,6 +265,19 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 report_corner_slacks $timing_corners
 release_start_design $block
+
+# Hold at the position table pins that sign-off times shorter than this flow:
+# it reads the enable of the third table at -0.3 ps at FF, where this flow's
+# timing of the same wires reads +6.7 ps, so a delay cell goes in front of it
+set hold_pins   {u_position_tables.u_table2.u_macro/ce_in}
+set hold_buffer HB1xp67_ASAP7_75t_R
+set index 0
+foreach pin $hold_pins {
+  incr index
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+}
+
 legalise_new_cells $block $start_cells $eco_displacement
 foreach inst [new_cells $block $start_cells] {
   foreach iterm [$inst getITerms] {
