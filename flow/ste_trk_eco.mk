@@ -172,7 +172,8 @@ doc/pictures/ste_trk_eco.png: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb 
 doc/pictures/ste_trk_eco_patch.png: $(call eco_stamp,$(BUILD)/ste_trk_eco/2_final.odb flow/eco/patch_picture.tcl)
 	PICTURE_DEF=$(BUILD)/ste_trk_eco/final.def PICTURE_PNG=$@ PICTURE_START_DEF=$(BUILD)/ste_trk/final.def \
 	  MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/eco/patch_picture.tcl > $(BUILD)/ste_trk_eco/logs/patch_picture.log 2>&1
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads $(THREADS) flow/eco/patch_picture.tcl \
+	  > $(BUILD)/ste_trk_eco/logs/patch_picture.log 2>&1
 
 .PHONY: check-removed-ste_trk_eco gds-ste_trk_eco views-ste_trk_eco
 

@@ -2,7 +2,8 @@
 # patch_picture.tcl : the spine around the patch, new cells marked
 # ==============================================================================
 # Reads PICTURE_DEF and the ECO stage's list of new cells beside it, and
-# writes PICTURE_PNG of the area that holds them, with a margin.
+# writes PICTURE_PNG of the 90 x 50 um around their median, cells only. It
+# needs the graphical session (openroad -gui) for the selection.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -21,12 +22,11 @@ foreach line [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-set margin 6.0
-set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-               [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set x [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]]
+set y [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]
+set area [list [expr {$x - 45}] [expr {$y - 25}] [expr {$x + 45}] [expr {$y + 25}]]
 save_image -area $area -width 900 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+  -display_option {Nets/* false} \
   -display_option {Instances/Physical/* false} \
   -display_option {{Misc/Scale bar} true} \
   $::env(PICTURE_PNG)
