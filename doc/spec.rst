@@ -1067,18 +1067,35 @@ registers that the equivalence proof cannot match (design review, case E7).
 13.3 ECO stage
 --------------
 
-The ECO stage is a script on the routed top. It finds the registers that the
-change feeds by query and adds the gates of the patched logic. The gates are
-placed legally in the spine next to those registers, and no placed cell
-moves. The changed nets are routed incrementally. Extraction, timing repair
-limited to what the change touched, fill and the GDS merge then follow as in
-the 1.0 flow. The scan chain that held a removed flop is closed over it. If
-the start-stagger counter sits behind a clock gate, only the gate's enable
-changes and the counter keeps its gate, so the clock tree keeps its sinks.
-The patch adds no register. A later change that adds one makes it a scan flop
-in the ``clk_core`` chain (0 to 6) whose strip holds it, never in chain 7,
-which holds the ``clk_ring`` flops (design review, case E6). Every chain
-still shifts.
+The ECO stage is a script on the routed top. No tool computes a functional
+patch, so the project's patch script finds it. It simulates the routed
+netlist and the synthesized netlist of the patched RTL on the same random
+values of their registers, ports and macro outputs, with each bus drawn
+uniform, nearly all zeros or nearly all ones so that counts at zero and full
+masks occur. A register or macro input whose next value differs is a changed
+point, and so is one that still reads a register that the patched RTL drops.
+Each changed point is connected to a copy of its patched cone. The copy stops
+at the routed netlist's registers, ports and macro pins, and at a routed net
+that has the same support of at most 16 leaves as the patched net and agrees
+with it on every value of that support. A match on random values alone is
+never taken, because such a match once took a net for the start-stagger count
+that differs in rare states. What then has no load is removed, and a removed
+flop's scan input joins its scan output's loads, so the chain is closed over
+it. A second simulation on new values must find every point equal. The
+sign-off's equivalence check is the proof.
+
+The new gates are placed in the spine at the mean position of the cells that
+they connect to, and legal placement moves only them, with every start cell
+locked. Timing repair may size and buffer only the new cells and the nets
+that the patch touched. The touched nets are routed again. The stage also
+puts a delay cell in front of the enable of the third position table, where
+sign-off reads the hold of the 1.0 layout at -0.3 ps at FF while the flow's
+own timing reads +6.7 ps. Fill, the final checks and extraction follow in the
+1.0 flow's own final stage, and the GDS merge as at ``ste_trk``. The patch
+adds no register. A later change that adds one makes it a scan flop in the
+``clk_core`` chain (0 to 6) whose strip holds it, never in chain 7, which
+holds the ``clk_ring`` flops (design review, case E6). Every chain still
+shifts.
 
 13.4 Verification of the change
 -------------------------------
