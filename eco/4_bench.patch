@@ -26,7 +26,7 @@
      parity = 1 - parity;
  
      if (count == TRK_NODES) begin
-@@ -644,6 +651,89 @@
+@@ -644,6 +651,100 @@
                     volume, count, volume_cycles, worst_cycles, split_requests, u_memory.max_outstanding));
    endtask
  
@@ -89,13 +89,19 @@
 +  endtask
 +
 +  // Loads start in node order, and each at least STAGGER cycles after the
-+  // one before, as the offers do
-+  task automatic check_load_spacing(input int count, output int closest);
++  // one before, as the offers do. The first loads, which find every tile
++  // free, follow at that spacing: the volume time puts the last tile's start
++  // 7 x 576 cycles after the first, which leaves a few cycles for each offer.
++  localparam int OFFER_SLACK = 4;
++
++  task automatic check_load_spacing(input int count, input int free_loads, output int closest);
 +    int previous;
 +    int spacing;
++    int loads;
 +
 +    previous = -1;
 +    closest  = -1;
++    loads    = 0;
 +    for (int node = 0; node < count; node++) begin
 +      if (u_loads.started[node]) begin
 +        if (previous >= 0) begin
@@ -107,8 +113,13 @@
 +            fail($sformatf("node %0d load starts %0d cycles after the load of node %0d, offers are %0d apart", node,
 +                           spacing, previous, STAGGER));
 +          end
++          if (loads < free_loads && spacing > STAGGER + OFFER_SLACK) begin
++            fail($sformatf("node %0d load starts %0d cycles after the load of node %0d with a tile free", node,
++                           spacing, previous));
++          end
 +        end
 +        previous = node;
++        loads = loads + 1;
 +      end
 +    end
 +  endtask
@@ -116,7 +127,7 @@
    task automatic run_volume(input int volume, input int count);
      int worst_cycles;
      int volume_cycles;
-@@ -835,10 +925,12 @@
+@@ -835,10 +936,12 @@
      int volume_cycles;
      int bound;
      int tile_cycles;
@@ -125,11 +136,11 @@
      bring_up(TRK_NODES);
      start_volume(1, TRK_NODES);
      finish_volume(1, TRK_NODES, worst_cycles, volume_cycles);
-+    check_load_spacing(TRK_NODES, spacing);
++    check_load_spacing(TRK_NODES, 8, spacing);
      check_tile_segments();
  
      for (int tile = 0; tile < 8; tile++) begin
-@@ -955,6 +1047,10 @@
+@@ -955,6 +1058,10 @@
      expect_seed_load_done();
      run_volume(1, TRK_NODES);
      run_volume(2, TRK_NODES);
@@ -140,7 +151,7 @@
  
      configure(TRK_NODES, TRK_VOLUME1_BASE, TRK_VOLUME2_BASE, TRK_RESULT1_BASE);
      set_field(SIZE_R, 11, 32);
-@@ -999,39 +1095,74 @@
+@@ -999,39 +1106,77 @@
      note($sformatf("table 0 read back: %0d nodes as lost entries, %0d through their load addresses", count, TRK_NODES - count));
    endtask
  
@@ -191,6 +202,9 @@
 +    u_ring.commit();
 +    ring_cycles(8);
 +    core_cycles(40);
++    ring_read();
++    expect_bit(ABORTED, 1'b1, "aborted with a result write address held");
++    expect_bit(BUSY, 1'b1, "busy with a result write address held");
 +    if (axi_awvalid !== 1'b1) begin
 +      fail("the held result write address was withdrawn after the abort");
 +    end
@@ -228,7 +242,7 @@
      start_volume(2, TRK_NODES);
      wait_traffic(24);
      ring_write(command(CMD_ABORT));
-@@ -1040,7 +1171,7 @@
+@@ -1040,7 +1185,7 @@
      expect_bit(PARITY, 1'b1, "parity after an abort in a load");
      u_memory.write_latency_min = 2;
      u_memory.write_latency_max = 2;
@@ -237,7 +251,7 @@
    endtask
  
    task automatic test_reset_core();
-@@ -1127,6 +1258,41 @@
+@@ -1127,6 +1272,41 @@
      note($sformatf("first transfer checked %0d cycles after the release", cycles_since(release_time)));
  
      reset_core_idle();
@@ -279,7 +293,7 @@
    endtask
  
    // Core reset alone with no traffic, and a seed load command at the first
-@@ -1493,6 +1659,9 @@
+@@ -1493,6 +1673,9 @@
      if (!u_loads.read_error[0] || !u_loads.read_error[4]) begin
        fail("nodes 0 and 4 did not read their error beats");
      end
@@ -289,7 +303,7 @@
      for (int tile = 0; tile < 8; tile++) begin
        if (u_loads.tile_errors[tile] == 0) begin
          fail($sformatf("tile %0d read no error beat", tile));
-@@ -1694,6 +1863,128 @@
+@@ -1694,6 +1877,128 @@
                     u_loads.tile_loads[4]));
    endtask
  
@@ -369,7 +383,7 @@
 +    end
 +    wait_volume_end(LOST_NODES);
 +    u_loads.finish_volume(worst_cycles, split_requests);
-+    check_load_spacing(LOST_NODES, spacing);
++    check_load_spacing(LOST_NODES, 8, spacing);
 +    u_loads.stop();
 +    expect_bit(ABORTED, 1'b0, "aborted after the lost runs");
 +    expect_bit(PARITY, 1'b1, "parity after the lost runs");
@@ -418,7 +432,7 @@
    // pwr_req follows the register in functional mode and is 1 in scan mode
    task automatic expect_pwr_req(input logic value, input string when);
      #1;
-@@ -1742,6 +2033,8 @@
+@@ -1742,6 +2047,8 @@
    initial begin
      errors        = 0;
      messages      = 0;
@@ -427,7 +441,7 @@
      ports_checked = 1'b0;
      port_failed   = '0;
      port_failures = 0;
-@@ -1756,19 +2049,21 @@
+@@ -1756,19 +2063,21 @@
      ring_length   = TOP_BITS;
      parity        = 0;
  
@@ -458,7 +472,7 @@
      u_loads.period = core_period;
      note($sformatf("clk_core %0.2f ns, clk_ring %0.2f ns", core_period, ring_period));
  
-@@ -1783,6 +2078,7 @@
+@@ -1783,6 +2092,7 @@
        "errors":     test_errors();
        "abort":      test_abort();
        "table_words": test_table_words();
@@ -466,7 +480,7 @@
        "scan_power": test_scan_power();
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -1817,6 +2113,7 @@
+@@ -1817,6 +2127,7 @@
      case (test_name)
        "scan_power": time_limit = 60000.0;
        "seeds":      time_limit = 120000.0;
