@@ -484,9 +484,8 @@ change. The cases were worked by hand from the specification and the 1.0 RTL,
 cycle by cycle where it mattered, so no figure below comes from a simulation.
 They covered normal volumes, abort, core reset, read errors, power-down and
 power-up, parity, N not a multiple of 8, seeds already lost, the offer spacing
-and the ECO procedure. The findings are listed in the next table. A run marked
-"to be run" does not exist yet. The others exist at release 1.0 and run again
-on the ECO level.
+and the ECO procedure. The findings are listed in the next table, each with
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -515,10 +514,11 @@ on the ECO level.
      - A node is offered no earlier than 576 cycles after the previous node
        was taken, in the whole volume, by a new next state of the
        start-stagger counter. No register is added.
-     - Lost-run workload case of the ECO bench, 40 lost seeds at the volume
-       start and a run in mid-volume as E4 sets it, node_cycles within 6,500
-       and no load waiting behind another, also run on the 1.0 RTL, where it
-       must fail (to be run)
+     - Run lost_runs of the ECO bench (40 lost seeds at the volume start and
+       40 in mid-volume): node_cycles 6,414 and loads at least 578 cycles
+       apart on the patched RTL; on the 1.0 RTL loads 492 cycles apart and
+       node_cycles 6,506, so it fails (run record, Change 1 as an ECO,
+       section 5)
    * - E2
      - Regenerated vectors make the edge nodes 2 and 3 of volume 1 lost, so a
        4-node second volume dispatches node 0 alone. The slow-memory part of
@@ -535,7 +535,8 @@ on the ECO level.
        the least that catches a mutant dropping one input of the OR. The
        other edge cases (low and high edge of each axis, edge flag with a read
        error) go to other runs or to a volume with more nodes.
-     - Mutant check on the patched bench, before any layout work (to be run)
+     - Mutant check on the patched bench before the layout work: 27 of 30 and
+       19 of 20 (run record, Change 1 as an ECO, section 5)
    * - E3
      - The rule of 576 cycles after the previous take says nothing of the
        first node of a volume, which has no previous take. If every offer
@@ -551,7 +552,9 @@ on the ECO level.
        than 576 cycles after the previous take in the same volume. Written
        into the specification (4.2, 5.2) and the interface document (7.1),
        and the volume bound is derived from that rule.
-     - power run of the ECO bench, and the volume of E5 (to be run)
+     - Power run of the ECO bench, on the RTL and the final netlist (it failed
+       on the netlist of ECO run 1, whose counter was wrong); the volume of
+       E5 was not added
    * - E4
      - The lost-run workload case may pass on the 1.0 RTL. The bench memory
        answers writes after 2 cycles by default, so a lost write-back costs
@@ -568,8 +571,11 @@ on the ECO level.
        cycles, so that it covers two tile finishes, which at 150 cycles takes
        at least 61 lost seeds. The mid-volume run is also run alone in a
        volume of its own, which must fail on the 1.0 RTL.
-     - Lost-run workload case of the ECO bench, and its mid-volume volume on
-       the 1.0 RTL (to be run)
+     - Run lost_runs of the ECO bench with 300-cycle write responses, which
+       checks that tiles 1 and 2 are both free before its mid-volume run ends;
+       on the 1.0 RTL the start run and the mid-volume run (nodes 90 to 95)
+       each fail the spacing. The mid-volume run was not run alone in a volume
+       of its own
    * - E5
      - No check sees an offer that comes too late. node_cycles counts from
        the first read request, so it never includes the wait before a take,
@@ -583,8 +589,10 @@ on the ECO level.
        run. Its bound leaves about 280 cycles, so both faults miss it. A
        latest offer time at the node ports was not taken, because it would
        count from the seed's table read, which no port shows.
-     - Workload run of the ECO bench, volume of 16 dispatched nodes against
-       the bound of the specification (5.2) (to be run)
+     - Not added, and open. The workload and lost_runs runs check instead
+       that each of the first eight loads, which find a tile free, starts at
+       most 576 + 4 cycles after the previous one, which a late offer to a
+       free tile fails; a late first offer is covered by the power run (E3)
    * - E6
      - An added ``clk_core`` flop stitched into "the nearest top chain" can
        land in chain 7, which holds every ``clk_ring`` flop and runs along
@@ -595,7 +603,7 @@ on the ECO level.
        holds it. Those chains hold 61 to 636 flops, so there is room. The
        patch adds no register, so the rule stands for later changes.
      - Scan shift simulation through all 104 chains of the ECO's final
-       netlist (to be run)
+       netlist (make scan-ste_trk_eco); the patch adds no register
    * - E7
      - The ``[frozen]`` placement kind allows no start cell to be removed,
        yet cells_removed is one of the ECO's targets and no except list was
@@ -610,10 +618,11 @@ on the ECO level.
        of ``[frozen]`` with their reason, and counted in cells_removed, and
        the scan chain that held a removed flop is closed over it. If the
        counter's flops sit behind a clock gate, only the gate's enable
-       changes and the flops keep their gate. The specification (13.2) names
-       the spacing logic among the changes.
-     - frozen and equiv checks of the ECO level's sign-off run, scan shift
-       simulation of its final netlist (to be run)
+       changes and the flops keep their gate. The counter has no clock gate.
+       The specification (13.2) names the spacing logic among the changes.
+     - frozen, equiv and rtl checks of the ECO level's sign-off run, and the
+       scan shift simulation of its final netlist (run record, Change 1 as an
+       ECO)
    * - E8
      - The spacing is seen at the tile node ports, yet only the entry
        sections of the interface document were to change. Its meeting table
