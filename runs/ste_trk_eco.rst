@@ -1,0 +1,134 @@
+.. ============================================================================
+.. ste_trk_eco.rst : change 1 as an ECO of the routed top
+.. ============================================================================
+
+=======================
+Change 1 as an ECO
+=======================
+
+1. Patch
+========
+
+Change 1 (specification, section 13) changes the dispatcher alone. The lost
+bit of its writer entry takes the OR of the three edge bits on the
+tile-result branch, and the start-stagger counter becomes the offer spacing,
+loaded with 575 when a node is taken and counted down to zero, where the next
+offer may go. The per-tile stagger register ``stagger_tile`` and its decode
+have no function left. The RTL patch is ``eco/1_rtl.patch``.
+
+The patch script (``scripts/eco_patch.py``, run by ``make
+patch-ste_trk_eco``) simulated the routed netlist of the frozen top against
+the synthesized netlist of the patched RTL on 16,384 patterns and found 63
+changed register inputs: the 48 bits of ``node_seed``, whose enable is the
+offer, ``offer_pulse``, the three bits of ``offer_tile``, the ten bits of
+``stagger_count`` and bit 48 of ``writer_entry``. The eight inputs of
+``node_valid`` matched, but still read ``stagger_tile`` through masked logic,
+so they were rebuilt too. Its report reads::
+
+    changed points: 63
+    removed registers: 3
+    points given their patched cone: 71
+    routed nets taken, each proved over its support: 139
+    cells added: 163
+    cells removed: 171
+    scan inputs reconnected: 3
+    ECO PATCH PASS
+
+The 171 removed cells are the three flops of ``stagger_tile``, 152 gates of
+the old cones and 16 cells that the 1.0 layout's repair had put on them
+(buffers, inverters and remapped gates). The flops' scan inputs were
+joined to their scan outputs' loads, which closes chain 0 over them.
+
+2. Runs
+=======
+
+Each run started from the routed top of the frozen flow (``build/ste_trk``,
+``11_final``) at the layout of commit 0dff7e5, rebuilt unchanged in this
+build. The figures come from the ECO stage's log and from sign-off runs with
+``--only`` of the checks named.
+
+===  =======  ==========================================  ========================================
+#    Commit   Change                                      Result
+===  =======  ==========================================  ========================================
+1    4e7a794  cones copied down to nets of equal values   equiv and rtl fail on the ten bits of
+                                                          ``stagger_count``; gatesim fails the
+                                                          power run; hold -0.08 ps at FF
+2    1779685  matches only where proved over the support  not judged alone (run 3 adds one cell)
+3    9389154  delay cell at the third table's enable      frozen, equiv, rtl, slack, gatesim pass;
+                                                          setup +74.6 ps, hold +8.6 ps
+===  =======  ==========================================  ========================================
+
+Run 1 took a routed net for a patched net wherever their values agreed on
+every pattern. Sign-off's equivalence found the counter wrong::
+
+    fail registers: 10 of 5126 registers' next states differ from the synthesised netlist:
+         u_dispatcher.stagger_count[0], ...
+
+and the gate-level power run read its first read request 158 cycles after the
+isolation request was cleared, against 120. A net of the counter's cone had
+the values of a patched net on all 16,384 patterns but differed in states that
+they did not reach. From run 2 on, a routed net stands for a patched net only
+if both have the same support of at most 16 leaves and agree on every value
+of it (139 nets), and the rest of each cone is copied. Run 2 added 163 gates
+against 155.
+
+In run 1 sign-off also read -0.08 ps of hold at FF from
+``u_position_tables.macro_select[2]`` to the enable of the third table, on a
+path that the patch does not touch. A run of ``--only slack`` on the frozen
+top read it at -0.3 ps, where the 1.0 closing run had read +6.6 ps as the
+worst hold, so the reading belongs to sign-off 1.6d and not to the patch. The
+flow's own timing of the same database reads +6.7 ps there. Run 3 puts a
+delay cell (HB1xp67) in front of the enable, and the hold reads +8.6 ps.
+
+3. Layout of run 3
+==================
+
+The new gates were placed at the mean position of the cells they connect to,
+and legal placement moved only them, by at most 5.67 um. With every start cell
+and every untouched net held, the repair of the changed paths added buffers
+and sized copies. The stage's figures are given in the next table.
+
+==============================================  ==============
+Item                                            Run 3
+==============================================  ==============
+Patch gates                                     163
+Delay cell at the table enable                  1
+Cells added by the repair                       122
+Cells added in all (sign-off, cells_added)      286
+Cells removed (cells_removed)                   171
+Start cells moved or resized                    0 and 0
+Nets whose pins changed, routed again           520
+Nets rerouted (sign-off, nets_rerouted)         1,268
+Router violations after detailed routing        0
+==============================================  ==============
+
+The router rips up and routes again neighbours of the changed nets in the
+same windows, so sign-off counts more rerouted nets than the stage changed.
+The picture ``doc/pictures/ste_trk_eco_patch.png`` shows 90 x 50 um of the
+spine with the new cells marked.
+
+The worst slack at the 71 rebuilt register inputs, from ``make
+changed-paths-ste_trk_eco`` on the frozen top and on run 3 (the flow's
+timing with the tiles' views and the final extracted wires), is given in the
+next table.
+
+=======  ==================  ==================  =================  =================
+Mode     Setup SS, frozen    Setup SS, ECO       Hold FF, frozen    Hold FF, ECO
+=======  ==================  ==================  =================  =================
+func     +220.8 ps           +108.8 ps           +38.8 ps           +39.7 ps
+trk_off  +220.8 ps           +108.0 ps           +38.8 ps           +39.7 ps
+shift    +334.0 ps           +291.3 ps           +38.8 ps           +39.7 ps
+=======  ==================  ==================  =================  =================
+
+The changed paths lose 112 ps of setup slack, since the spacing adds a
+ten-bit compare in front of the offer, and stay 35 ps above the worst path of
+the block.
+
+4. Not checked here
+===================
+
+The stage's second simulation and sign-off's equivalence check the function;
+the whole sign-off runs of the ECO level are recorded in the sign-off runs
+record. The patch script finds changed points by simulation, so a register
+whose next state differs only in states that the patterns do not reach is not
+rebuilt; sign-off's equiv and rtl checks then fail on it, as in run 1.
