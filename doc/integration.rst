@@ -407,5 +407,8 @@ channel carries one load at a time even after a run of lost nodes. The read
 traffic of a volume is otherwise the same, and the requirements of the memory
 system in section 2 still hold. The interface document gives the rules in its
 sections on the entries and on node dispatch. The hand-off views of release
-1.1 are those of the level ``ste_trk_eco``, built as section 8 gives with
-that level's name.
+1.1 are those of the level ``ste_trk_eco``, built as section 8 gives by
+``make handoff-ste_trk_eco`` into ``build/ste_trk_eco/views``, where every
+file carries the block's own name, ``ste_trk``. The ECO keeps the clock tree
+and every port's cells, so the clock insertion and port budgets of sections
+4 and 9 hold for release 1.1 as well.
