@@ -124,7 +124,62 @@ The changed paths lose 112 ps of setup slack, since the spacing adds a
 ten-bit compare in front of the offer, and stay 35 ps above the worst path of
 the block.
 
-4. Not checked here
+4. Bench of the change
+======================
+
+The patched bench (``eco/4_bench.patch``) ran on the patched RTL with ``signoff
+run signoff/ste_trk_eco.toml --only lock,design,bench,mutants`` at commit
+0d659f9, before the layout work, and passed every one of its 12 runs. The
+normal workload gives ``FIGURE node_cycles 6342`` (6,346 at release 1.0) and
+a volume of 14,495 cycles against the bound of 17,232. The mutant check read
+27 of 30 in all and 19 of 20 in the control logic. The four survivors lie in
+tile logic of release 1.0, as the next list gives, and none shows at a port.
+
+- 8: a bit of tile 1's node_cycles counter stuck, where the bench checks the
+  figure only for being non-zero.
+- 15: tile 0's clock enable stuck on, while the tile is held in reset and
+  clamped whenever its gate would close.
+- 29: a value in the reset branch alone of tile 5's kernel request register,
+  which is overwritten before any request is taken.
+- 96: the update condition of tile 2's best azimuth stuck true, where outside
+  valid cycles no sum is lower than the best.
+
+One drawn mutant hit the new logic (the reset term of the spacing counter)
+and was proved equivalent. Of four mutants of the new logic made by hand in a
+copy of the dispatcher, dropping edge_r or edge_e from the OR and turning it
+into an AND failed the workload run, and a spacing of 640 cycles failed only
+the check that the first eight loads start at most 580 cycles apart.
+
+The run lost_runs (40 lost seeds at the volume start, 9 tracked nodes, 40
+lost seeds, 7 tracked nodes, write responses of 300 cycles) gives the figures
+of the next table on both RTLs.
+
+================================  ===============  ===============
+Figure                            RTL of 1.0       Patched RTL
+================================  ===============  ===============
+node_cycles                       6,506 (fail)     6,414
+Closest start of two loads        492 (fail)       578 cycles
+Cycles of the 96-node volume      19,321           19,333
+================================  ===============  ===============
+
+On the 1.0 RTL the run fails both at the volume start and in mid-volume, as
+these lines of its log show::
+
+    CHECK FAIL lost_runs: node 41 load starts 492 cycles after the load of node 40, offers are 576 apart
+    CHECK FAIL lost_runs: node 90 load starts 492 cycles after the load of node 89, offers are 576 apart
+    CHECK FAIL lost_runs: lost runs node 44: result 0720030505f007ff, expected 0721030505f007ff
+    FIGURE lost_runs_node_cycles 6506
+    CHECK FAIL lost_runs: node_cycles 6506 above the budget of 6500
+
+The change's estimate of about 6,900 cycles for release 1.0 counts the wait of
+the second load behind the first, which node_cycles does not, since it
+starts at a load's first read request. The spacing check is the one that
+catches release 1.0. The bench sees the loads' first read requests, not the
+offers, so a spacing one or two cycles short of 576 would still pass, and
+the volume with all 16 nodes dispatched that the design review asks for
+(case E5) was not added.
+
+5. Not checked here
 ===================
 
 The stage's second simulation and sign-off's equivalence check the function;
