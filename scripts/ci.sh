@@ -28,6 +28,10 @@ step() {
   fi
 }
 
+# The ECO level's layout is not built here, so its configuration names the
+# stub that lists no removed cell
+ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
+
 # Reference model
 step model_self_test python3 model/test_model.py
 
@@ -38,7 +42,8 @@ step signoff_top_function signoff run signoff/ste_trk.toml -j "$THREADS" --only 
 # ECO level: the patched tree, then lock, design, bench, mutants and coverage
 # of its configuration
 step eco_tree make THREADS="$THREADS" eco-tree
-step signoff_eco_function signoff run signoff/ste_trk_eco.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco
+step signoff_eco_function signoff run signoff/ste_trk_eco.toml -j "$THREADS" -D "$ECO_UNBUILT" \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_eco
 
 # Tile flow through global placement, its equivalence and floorplan checks
 step tile_global_place make THREADS="$THREADS" 4_global_place-ste_tile
@@ -62,7 +67,8 @@ step top_early signoff run signoff/ste_trk.toml -j "$THREADS" --early build/ste_
 # Early sign-off of the ECO level on its synthesized netlist, since CI does
 # not route the top that the ECO stage patches
 step eco_synthesis make THREADS="$THREADS" synth-ste_trk_eco
-step eco_early signoff run signoff/ste_trk_eco.toml -j "$THREADS" --early build/ste_trk_eco/1_synth.v --out build/signoff/ci_eco_early
+step eco_early signoff run signoff/ste_trk_eco.toml -j "$THREADS" -D "$ECO_UNBUILT" \
+  --early build/ste_trk_eco/1_synth.v --out build/signoff/ci_eco_early
 
 if ((failed)); then
   echo "failed steps: ${failures[*]}"

@@ -293,8 +293,13 @@ check_supplies $block
 # Routing of the touched nets
 # ------------------------------------------------------------------------------
 
+# Repair may have removed a touched net, so each is found again by name
 set rerouted {}
 dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
