@@ -1089,8 +1089,8 @@ they connect to, and legal placement moves only them, with every start cell
 locked. Timing repair may size and buffer only the new cells and the nets
 that the patch touched. The touched nets are routed again. The stage also
 puts a delay cell in front of the enable of the third position table, where
-sign-off reads the hold of the 1.0 layout at -0.3 ps at FF while the flow's
-own timing reads +6.7 ps. Fill, the final checks and extraction follow in the
+sign-off read -0.3 ps of hold at FF on a working build of the frozen top
+while the flow's own timing read +6.7 ps, as margin at a thin macro enable. Fill, the final checks and extraction follow in the
 1.0 flow's own final stage, and the GDS merge as at ``ste_trk``. The patch
 adds no register. A later change that adds one makes it a scan flop in the
 ``clk_core`` chain (0 to 6) whose strip holds it, never in chain 7, which

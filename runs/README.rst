@@ -94,7 +94,9 @@ merged commit, with 10% of slew margin in the repair on extracted wires; its
 figures are those of the clean build of the closing run at commit 0dff7e5.
 
 The next table lists the runs of the ECO level ``ste_trk_eco`` of change 1,
-each on the routed top of run 27, with the sign-off checks that judged it.
+with the sign-off checks that judged each. Runs 1 to 3 started from a working
+build of the routed top made at another thread count, run 4 from the clean
+build of the closing run of release 1.1, which equals run 27.
 Its WNS and hold are sign-off's, at SS and FF in the worst mode.
 
 ==  ========  ===================================  ======  ===  ======  ===========  ===  ========  =================================
@@ -103,12 +105,14 @@ Its WNS and hold are sign-off's, at SS and FF in the worst mode.
 1   2_final   cones copied to nets of equal values -       -    -0.08   incremental  0    not read  Change 1 as an ECO, section 2
 2   2_final   matches proved over their support    -       -    -       incremental  0    not read  Change 1 as an ECO, section 2
 3   2_final   delay cell at the third table        +74.6   0    +8.6    incremental  0    not read  Change 1 as an ECO, section 3
+4   2_final   run 3 on the clean frozen top        +87.4   0    +6.6    incremental  0    not read  Change 1 as an ECO, section 5
 ==  ========  ===================================  ======  ===  ======  ===========  ===  ========  =================================
 
 Run 1 failed equivalence on the ten bits of the start-stagger counter, and
 its setup figure was not kept, since its sign-off run was stopped once that
 failure showed. Run 2 was built but not judged alone. Run 3 passed the frozen, equiv, rtl,
-slack and gatesim checks, and its whole run is in the sign-off runs record.
+slack and gatesim checks. Run 4 is the layout of release 1.1, whose whole
+run is run 8 of the sign-off runs record.
 The ECO stage routes the changed nets incrementally, so no overflow figure
 is read, and DRC is the router's count after its detailed routing.
 

@@ -37,3 +37,26 @@ ste_trk,setup_slack_ns,0.091383
 ste_trk,synth_cells,17607
 ste_trk,timed_endpoints,45048
 ste_trk,wire_length_um,1.43426e+06
+ste_trk_eco,bench_lost_runs_load_spacing,578
+ste_trk_eco,bench_lost_runs_node_cycles,6414
+ste_trk_eco,bench_max_outstanding_reads,64
+ste_trk_eco,bench_node_cycles,6342
+ste_trk_eco,bench_peak_beam_toggle_pct,50.01
+ste_trk_eco,bench_peak_from_ns,15300
+ste_trk_eco,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_eco,bench_peak_to_ns,17596
+ste_trk_eco,bench_tile_node_cycles,6369
+ste_trk_eco,bench_volume_cycles,14495
+ste_trk_eco,cell_area_um2,5351.6
+ste_trk_eco,core_area_um2,63544.2
+ste_trk_eco,die_area_um2,288959
+ste_trk_eco,excepted_endpoints,6482
+ste_trk_eco,exceptions,16
+ste_trk_eco,hold_slack_ns,0.006562
+ste_trk_eco,max_delays_ns,1
+ste_trk_eco,period_ns,1
+ste_trk_eco,power_mw,634.896
+ste_trk_eco,setup_slack_ns,0.087376
+ste_trk_eco,synth_cells,17541
+ste_trk_eco,timed_endpoints,45030
+ste_trk_eco,wire_length_um,1.44319e+06

@@ -24,6 +24,10 @@ tile, func, trk_off and shift at the top).
                          levels open                                 file did not yet list
 4    ste_tile  0dff7e5   drc (M4.S.2)                                OPEN, the item pending
 5    ste_trk   0dff7e5   drc (M4.S.2); levels open                   OPEN, the item pending
+6    ste_tile  b74bbe2   drc (M4.S.2)                                OPEN, the item pending
+7    ste_trk   b74bbe2   slack (a pending row with nothing under     FAIL on the stale row alone
+                         it); drc (M4.S.2) and levels open
+8    ste_trk_eco b74bbe2 drc (M4.S.2); levels open                   OPEN, the item pending
 ===  ========  ========  ==========================================  ==============================
 
 2. Tile, run 1
@@ -204,3 +208,54 @@ of the final top netlist, the power intent against it, the four-state reset
 runs, the tile's scan shift, the level reports (SLVT 2.9% of the tile's cells
 and 10.6% of the top's), the bank read rates and the SRAM pin marker checks
 (18 and 772 markers, each in a pin-to-bar gap of its own macro).
+
+7. Closing run of release 1.1
+=============================
+
+``RECORD=1 THREADS=8 ECO_DRC_SEEDS="" make signoff`` ran once from a clean
+clone of commit b74bbe2 with an empty, real build folder, and took 136
+minutes. It built the tile, the frozen top and the ECO level ``ste_trk_eco``
+to GDS with their hand-off views, ran the whole sign-off of each with
+``--record`` (runs 6 to 8 above) and the project's own checks, 37 steps in
+all. The seeded DRC runs were left out of it and run beside it (record of the
+ECO, section 5). The lines below are from its log::
+
+    PASS  signoff_tile  (746 s)
+    FAIL  signoff_top  (3408 s)
+    PASS  signoff_eco  (2476 s)
+    signoff_tile: SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc; ...
+    signoff_top: SIGNOFF FAIL ste_trk (not signed off): 25 passed; failed: slack; open: drc, levels; ...
+    signoff_eco: SIGNOFF OPEN ste_trk_eco (not signed off): 27 passed; open: drc, levels; ...
+    signoff: 36 passed, 1 failed
+
+    fail pending/hold/*/FF: nothing fails under the pending row ste_trk:slack:hold/*/FF: remove the row
+
+The frozen top failed on a pending row alone. The row had been written for a
+hold of -0.3 ps that sign-off read on a working build of the top routed at
+another thread count, and the clean build, which equals the layout of
+release 1.0, has no such miss. The row was removed after the run, and a run
+of ``--only slack`` on the same build then passed, as given in the README.
+The figures of the three whole runs are given in the next table.
+
+==============================  ==================  ==================  ==================
+Figure                          ste_tile            ste_trk             ste_trk_eco
+==============================  ==================  ==================  ==================
+Setup at SS, worst mode         +61.3 ps            +91.4 ps            +87.4 ps
+Hold at FF, worst mode          +5.8 ps             +6.6 ps             +6.6 ps
+Clock skew                      20.5 ps             27.0 ps             27.0 ps
+Power over the workload window  74.0 mW             634.9 mW            634.9 mW
+Static IR drop, worst rail      0.455% (VSS)        1.604% (VDD)        1.604% (VDD)
+Mutants, all and control        26 of 30, 17 of 20  26 of 30, 19 of 20  27 of 30, 19 of 20
+M4.S.2 markers at kit SRAM pins 18                  772                 772
+Cells added, removed, moved     -                   -                   292, 168, 0
+==============================  ==================  ==================  ==================
+
+Every own step passed: the scan shift of the tile, the top and the ECO level
+(104 chains, 5,060 flops of its own at the ECO level against 5,063), the
+four-state reset runs on the RTL and on the final netlists of the top and the
+ECO level, the clamp simulation and the power intent on both final top
+netlists, flat timing (top +47.9 ps, ECO +29.3 ps of setup at SS, hold +6.5
+ps at FF at both), the views against flat timing (largest difference -3.5 ps
+at ``ring_shift`` at both), the level reports (SLVT 10.6% at both), the bank
+read rates, the equivalence of the tile and the top, and the SRAM pin marker
+checks of the three runs.

@@ -179,7 +179,66 @@ offers, so a spacing one or two cycles short of 576 would still pass, and
 the volume with all 16 nodes dispatched that the design review asks for
 (case E5) was not added.
 
-5. Not checked here
+5. Release layout
+=================
+
+Runs 1 to 3 were made on a working build whose frozen top had been routed at
+another thread count (its final stage read +70.6 ps of setup at SS, against
++75.5 ps for run 27 of the top). The closing run of ``make signoff`` for
+release 1.1, from a clean clone of commit b74bbe2 at 8 threads, rebuilt the
+frozen top as run 27 (a second clean build gave the same final DEF, byte for
+byte) and the ECO on it. On that top the patch script found the same 63
+changed and 71 rebuilt points, took 148 routed nets by proof, copied 167 gates
+and removed 168 cells. The sign-off run of the ECO level read the figures of
+the next table.
+
+==============================================  ==============
+Item                                            Release layout
+==============================================  ==============
+Patch gates, delay cell, repair cells           167, 1, 124
+Cells added, removed (cells_added, removed)     292, 168
+Start cells moved or resized                    0 and 0
+Nets rerouted (nets_rerouted)                   1,420
+Setup at SS, worst mode                         +87.4 ps
+Hold at FF, worst mode                          +6.6 ps
+Flat timing, setup SS and hold FF               +29.3 ps, +6.5 ps
+Verdict                                         OPEN on drc (M4.S.2) and levels
+==============================================  ==============
+
+The worst slack at the rebuilt register inputs on that build is given in the
+next table.
+
+=======  ==================  ==================  =================  =================
+Mode     Setup SS, frozen    Setup SS, ECO       Hold FF, frozen    Hold FF, ECO
+=======  ==================  ==================  =================  =================
+func     +252.1 ps           +29.3 ps            +44.7 ps           +40.1 ps
+trk_off  +252.1 ps           +29.3 ps            +44.7 ps           +40.1 ps
+shift    +329.6 ps           +219.0 ps           +44.7 ps           +40.1 ps
+=======  ==================  ==================  =================  =================
+
+The worst changed path runs from the pending-result flags through the
+selection of the tile result's edge bits to ``writer_entry[48]``, copied
+from the synthesized netlist and sized by the limited repair alone. It is the
+block's worst register path in flat timing (+29.3 ps at SS), where release
+1.0 read +47.9 ps.
+
+The hold of -0.3 ps at the third position table's enable, which led to the
+delay cell of run 3, was read on the working build only. The clean frozen
+top reads +6.6 ps as its worst hold, as in the closing run of release 1.0, so
+the pending row added for it had nothing under it, and the closing run's
+sign-off of ``ste_trk`` failed on that row alone (``nothing fails under the
+pending row ste_trk:slack:hold/*/FF: remove the row``). The row was removed
+after the run. The delay cell stays, as margin at a thin macro enable.
+
+The ECO level's DRC ran on four more samples of windows. Seeds 1 and 2 ran on
+the working build (914 and 964 M4.S.2 markers) and on a clean build of
+b74bbe2 whose ECO's final DEF equals the closing run's (922 and 996). Every
+marker of these runs lies in a gap between a kit SRAM pin and its own supply
+bar (``make drc-pins-ste_trk_eco-seedN``), and no other rule fails. Seeds 3
+and 4 were started on the clean build and stopped after about 100 of their
+594 windows, for lack of time, so they give no result.
+
+6. Not checked here
 ===================
 
 The stage's second simulation and sign-off's equivalence check the function;

@@ -267,8 +267,9 @@ report_corner_slacks $timing_corners
 release_start_design $block
 
 # Hold at the position table pins that sign-off times shorter than this flow:
-# it reads the enable of the third table at -0.3 ps at FF, where this flow's
-# timing of the same wires reads +6.7 ps, so a delay cell goes in front of it
+# on a working build of the frozen top it read the enable of the third table
+# at -0.3 ps at FF, where this flow read +6.7 ps, so a delay cell goes in
+# front of it
 set hold_pins   {u_position_tables.u_table2.u_macro/ce_in}
 set hold_buffer HB1xp67_ASAP7_75t_R
 set index 0
