@@ -35,10 +35,12 @@ include flow/common/platform.mk
 include flow/ste_tile.mk
 -include flow/ste_trk.mk
 -include flow/ste_trk_eco.mk
+-include flow/ste_tile_lp.mk
+-include flow/ste_trk_lp.mk
 -include flow/checks.mk
 -include flow/hierarchy.mk
 
-LEVELS := ste_tile ste_trk
+LEVELS := ste_tile ste_trk ste_tile_lp
 
 .PHONY: all synth cells tile top
 .DELETE_ON_ERROR:
@@ -53,10 +55,10 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS SLOW_CELL_LIBS DONT_USE_CELLS TAP_CELL TH
 
 # $(1) level, $(2) stage, $(3) stage before it (empty for the first)
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(call stamp,$($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl $($(1)_SDC) \
+$(BUILD)/$(1)/$(2).odb: $(call stamp,$($(1)_FLOW_DIR)/$(2).tcl $($(1)_FLOW_DIR)/settings.tcl $($(1)_VARIANT_SETTINGS) $($(1)_SDC) \
     $(if $(3),$(BUILD)/$(1)/$(3).odb,$(BUILD)/$(1)/1_synth.v) $(wildcard flow/common/*.tcl))
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) STAGE=$(2) PREVIOUS=$(3) \
+	LEVEL=$(call level_top,$(1)) STAGE=$(2) PREVIOUS=$(3) TILE_VARIANT_SETTINGS=$($(1)_VARIANT_SETTINGS) \
 	NETLIST=$(BUILD)/$(1)/1_synth.v \
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
@@ -68,7 +70,7 @@ endef
 # View $(2) of level $(1), with the cell libraries $(3) of its corner
 define write_view
 	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/views
-	LEVEL=$(1) STAGE=views PREVIOUS=$($(1)_VIEWS_STAGE) VIEW=$(2) SDC_FOR_VIEWS=1 \
+	LEVEL=$(call level_top,$(1)) STAGE=views PREVIOUS=$($(1)_VIEWS_STAGE) VIEW=$(2) SDC_FOR_VIEWS=1 \
 	$(if $(3),CORNER_CELL_LIBS="$(3)") \
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
@@ -91,7 +93,7 @@ previous = $(lastword $(call ahead,$(1),$(2)))
 define level_rules
 $(BUILD)/$(1)/1_synth.v: $(call stamp,$($(1)_RTL) $($(1)_SDC) tools/synth.tcl scripts/cell_mix.py)
 	$$(call synthesize,$(1),$(BUILD)/synth/$(1),$$@)
-	python3 scripts/cell_mix.py --netlist $$@ --top $(1) --budget $($(1)_CELLS) \
+	python3 scripts/cell_mix.py --netlist $$@ --top $(call level_top,$(1)) --budget $($(1)_CELLS) \
 	  > $(BUILD)/synth/$(1)/cell_mix.txt || (cat $(BUILD)/synth/$(1)/cell_mix.txt; exit 1)
 	cat $(BUILD)/synth/$(1)/cell_mix.txt
 
@@ -107,7 +109,7 @@ equivalence-$(1): $(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).odb
 
 # Floorplan, scan and layer checks of the placed level against its settings
 check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
-	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
+	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl TILE_VARIANT_SETTINGS=$($(1)_VARIANT_SETTINGS) CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
 	  MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.rpt; \
 	  status=$$$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(1)/reports/floorplan_check.rpt; exit $$$$status
@@ -119,14 +121,16 @@ early-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def
 
 # Views for the level above: LEF abstract and a timing view of each corner,
-# from the constraints without their port drivers, which the level above has
-$(BUILD)/$(1)/views/$(1).lef: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
+# from the constraints without their port drivers, which the level above has.
+# They carry the name of the level's top module, the block that they stand for.
+$(BUILD)/$(1)/views/$(call level_top,$(1)).lef: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
 	$$(call write_view,$(1),abstract,)
 
-$(BUILD)/$(1)/views/$(1)_%.lib: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
+$(BUILD)/$(1)/views/$(call level_top,$(1))_%.lib: $(call stamp,$(BUILD)/$(1)/$($(1)_VIEWS_STAGE).odb flow/common/write_views.tcl)
 	$$(call write_view,$(1),$$*,$$($$(call upper,$$*)_CELL_LIBS))
 
-views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+views-$(1): $(BUILD)/$(1)/views/$(call level_top,$(1)).lef \
+    $(foreach corner,slow typical fast,$(BUILD)/$(1)/views/$(call level_top,$(1))_$(corner).lib)
 
 # Picture of the placed level
 picture-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb

@@ -34,24 +34,24 @@ export FAST_CELL_LIBS TYPICAL_CELL_LIBS
 # defined after this file is read, too late for the prerequisites below
 tile_stamp = $(foreach file,$(1),$(BUILD)/stamps/$(file).sum)
 
-# Stage $(1) of the tile after stage $(2)
+# Stage $(1) of tile level $(3) after stage $(2)
 define tile_route_stage
-$(BUILD)/ste_tile/$(1).odb: $(call tile_stamp,flow/tile/$(1).tcl flow/tile/settings.tcl $(ste_tile_SDC) \
-    $(BUILD)/ste_tile/$(2).odb $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl)
-	mkdir -p $(BUILD)/ste_tile/logs $(BUILD)/ste_tile/reports
-	LEVEL=ste_tile STAGE=$(1) PREVIOUS=$(2) \
-	SDC_FILES="$(ste_tile_SDC)" \
-	MACRO_LIBS="$(call macro_libs,$(ste_tile_MACROS))" \
-	MACRO_LEFS="$(call macro_lefs,$(ste_tile_MACROS))" \
-	RESULTS=$(BUILD)/ste_tile \
-	$$(call layout_stage,flow/tile/$(1).tcl,$(BUILD)/ste_tile/logs/$(1).log)
+$(BUILD)/$(3)/$(1).odb: $(call tile_stamp,flow/tile/$(1).tcl flow/tile/settings.tcl $($(3)_VARIANT_SETTINGS) $($(3)_SDC) \
+    $(BUILD)/$(3)/$(2).odb $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl)
+	mkdir -p $(BUILD)/$(3)/logs $(BUILD)/$(3)/reports
+	LEVEL=$(call level_top,$(3)) STAGE=$(1) PREVIOUS=$(2) TILE_VARIANT_SETTINGS=$($(3)_VARIANT_SETTINGS) \
+	SDC_FILES="$($(3)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$($(3)_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$($(3)_MACROS))" \
+	RESULTS=$(BUILD)/$(3) \
+	$$(call layout_stage,flow/tile/$(1).tcl,$(BUILD)/$(3)/logs/$(1).log)
 
-$(1)-ste_tile: $(BUILD)/ste_tile/$(1).odb
-.PHONY: $(1)-ste_tile
+$(1)-$(3): $(BUILD)/$(3)/$(1).odb
+.PHONY: $(1)-$(3)
 endef
 
 tile_route_previous := $(lastword $(ste_tile_STAGES)) $(ste_tile_ROUTE_STAGES)
-$(foreach index,1 2 3 4 5,$(eval $(call tile_route_stage,$(word $(index),$(ste_tile_ROUTE_STAGES)),$(word $(index),$(tile_route_previous)))))
+$(foreach index,1 2 3 4 5,$(eval $(call tile_route_stage,$(word $(index),$(ste_tile_ROUTE_STAGES)),$(word $(index),$(tile_route_previous)),ste_tile)))
 
 route-ste_tile: $(BUILD)/ste_tile/10_final.odb
 

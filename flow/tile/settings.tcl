@@ -152,3 +152,13 @@ set filler_cells       {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_7
                         FILLERxp5_ASAP7_75t_*}
 # Clock slew at the registers, in ps, of the specification's typical corner
 set clock_slew_limit   60
+
+# ------------------------------------------------------------------------------
+# Variant
+# ------------------------------------------------------------------------------
+
+# A variant of the tile (the low-power tile of change 2) changes some of the
+# values above in a file of its own, which make names
+if {[info exists ::env(TILE_VARIANT_SETTINGS)] && $::env(TILE_VARIANT_SETTINGS) ne ""} {
+  source $::env(TILE_VARIANT_SETTINGS)
+}
