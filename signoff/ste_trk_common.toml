@@ -1,8 +1,9 @@
 # ==============================================================================
 # ste_trk_common.toml : modes, macros, ports and crossings of the top
 # ==============================================================================
-# Shared by the block level and its ECO level, which have the same ports,
-# macros and clocks.
+# Shared by the block level, its ECO level and the block with the low-power
+# tiles, which have the same ports, SRAMs and clocks. Each names its own tile
+# views, since an included entry cannot be replaced.
 
 # Modes
 [[mode]]
@@ -40,11 +41,6 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name  = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-[[macro]]
-name = "ste_tile"
-lef  = "build/ste_tile/views/ste_tile.lef"
-gds  = "build/ste_tile/final.gds"
-lib  = { slow = "build/ste_tile/views/ste_tile_slow.lib", typical = "build/ste_tile/views/ste_tile_typical.lib", fast = "build/ste_tile/views/ste_tile_fast.lib" }
 
 
 # Ports that the interface fixes

@@ -65,3 +65,10 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 1600
+
+# The tile of release 1.0, hardened by its own flow
+[[macro]]
+name = "ste_tile"
+lef  = "build/ste_tile/views/ste_tile.lef"
+gds  = "build/ste_tile/final.gds"
+lib  = { slow = "build/ste_tile/views/ste_tile_slow.lib", typical = "build/ste_tile/views/ste_tile_typical.lib", fast = "build/ste_tile/views/ste_tile_fast.lib" }

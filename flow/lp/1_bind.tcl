@@ -1,0 +1,72 @@
+# ==============================================================================
+# 1_bind.tcl : release 1.1's routed block timed with the low-power tiles
+# ==============================================================================
+# The low-power tile has release 1.0's abstract, so the routed block keeps
+# every cell and wire, and the tiles' new timing views are read in place of
+# the old. Each mode is timed at both corners on the start's extracted wires;
+# a miss stops the stage, since no repair is written until one is needed.
+
+source flow/common/stage.tcl
+source flow/top/settings.tcl
+source flow/common/checks.tcl
+source flow/common/corners.tcl
+source flow/top/corners.tcl
+source flow/top/repair.tcl
+source tools/layout_hooks.tcl
+
+read_top_corner_views $timing_corners
+read_db $::env(START_DB)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Tile instances
+# ------------------------------------------------------------------------------
+
+set tiles 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ste_tile"} {
+    incr tiles
+  }
+}
+if {$tiles != 8} {
+  stage_error "the start holds $tiles tile instances, not 8"
+}
+
+# ------------------------------------------------------------------------------
+# Timing in every mode
+# ------------------------------------------------------------------------------
+
+# The start's own parasitics: its wires are unchanged
+set modes {func trk_off shift}
+set misses 0
+foreach mode $modes {
+  set ::env(SIGNOFF_MODE) $mode
+  read_constraints_on_tree $clock_wire_layer
+  foreach corner $timing_corners {
+    read_spef -corner $corner $::env(START_SPEF)
+  }
+  puts "Mode $mode"
+  report_corner_slacks $timing_corners
+  foreach corner $timing_corners {
+    foreach check {max min} {
+      set slack [sta::worst_slack -$check -scene $corner]
+      if {$slack < 0} {
+        puts [format "Miss: mode %s, %s, %s slack %.1f" $mode $corner $check $slack]
+        report_checks -path_delay $check -scenes $corner -fields {slew cap fanout} -digits 1
+        incr misses
+      }
+    }
+  }
+  write_report $reports/1_bind_timing_$mode.rpt {
+    report_corner_slacks $timing_corners
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
+    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
+  }
+}
+set ::env(SIGNOFF_MODE) func
+if {$misses} {
+  stage_error "$misses corner checks miss with the low-power tiles' views"
+}
+
+save_stage
