@@ -1126,3 +1126,111 @@ after the previous one. A volume in which all 16 nodes are dispatched, which
 the design review asks for against the bound of 5.2 (case E5), was not added.
 The mutant check runs on the patched bench before any layout
 work.
+
+14. Change 2, the low-power tile
+================================
+
+Release 1.2 is release 1.1 with change 2, which lowers the tile's logic and
+clock power and brings the new tile into the routed block of release 1.1 as a
+pin-compatible refresh of the hard macro. The tile's RTL of release 1.0, its
+constraints and its layout scripts stay as they are, so make still rebuilds
+release 1.0's tile and release 1.1's block.
+
+14.1 Patches
+------------
+
+The tile's RTL change is a patch in ``eco/lp/``, which make applies to a copy
+of release 1.1's patched tree. The patch changes the two SRAM wrappers and
+the two places that instantiate them. Nothing else in the tile, and nothing
+in the top, changes.
+
+14.2 Gated groups
+-----------------
+
+Each SRAM of the tile gets its own clock gate, the project's clock-gate
+wrapper around the kit's ICG cell, whose enable is the SRAM's own chip enable
+and whose test enable is ``scan_en``. The groups are given in the next table.
+
+====================== ======== ================================================
+Group                  Count    Enable
+====================== ======== ================================================
+Region banks           8        ``load_write[bank] | read_enable_q[bank]``
+Kernel SRAMs           2        ``load_write[macro] | read_enable_q[macro]``
+====================== ======== ================================================
+
+In a cycle with its chip enable low an SRAM neither writes nor changes its
+read data, so a clock edge that the gate stops would have changed nothing.
+The read data of the last access stays at the SRAM's outputs as before, and
+the line buffer and the kernel hold register, which are loaded only in the
+cycle after a read, see the same values. The SRAMs have no reset. The enable
+terms come from registers that clear on the tile's synchronous reset, so
+during a core reset, a ring reset, the tile reset of the power sequencer and
+an abort the enables stay low exactly as the chip enables do, and no access
+is lost or added. In scan shift the test enable runs every SRAM clock, and in
+capture the gate follows the chip enable as in functional operation.
+
+14.3 Clock structure
+--------------------
+
+Every SRAM's clock pin is driven by its own gate, and the gate's clock input
+is a leaf of the tile's ``clk_core`` tree. The tree builder balances the
+gated SRAM clocks with the registers, and the clock-tree stage holds every
+SRAM clock pin to the registers' mean arrival at each corner, as in release
+1.0. The ten gates join the eight that release 1.0 already has. The SRAMs'
+input hold buffers, the line buffer's and operand register's gates and the
+rest of the tree are built by the same flow.
+
+14.4 Ports and views
+--------------------
+
+A user of the tile sees no change. Every port has the cycle behaviour of
+release 1.0's tile, which a lockstep run of both tiles' RTL on the tile
+testbench's runs checks in every cycle. The new tile has release 1.0's
+abstract, pins and outline, and its views are held to release 1.0's before
+the block reads them: at FF no input-port register sees the clock later and
+no output-port register earlier, at SS every port register is within 10 ps,
+and the ``clk_core`` and ``clk_ring`` pin capacitance is within 1 fF.
+
+14.5 Power
+----------
+
+The kit's SRAM Liberty models draw their clock pin's internal energy on every
+clock edge, whether or not the chip enable is set. In release 1.1's tile
+window these SRAMs' own power is 28.6 mW of the 41.0 mW that the power run
+reads for the tile's instances, and the banks' chip enables are high in
+31.72% of the window's cycles (8.3). The gates stop the SRAM clocks in the
+other cycles. The specification's macro estimates of 8.2 (33.0 mW a tile) are
+added by the power analysis whatever the SRAMs do, and do not change. The
+saving therefore rests on the kit's SRAM model and is an estimate; an SRAM
+compiler's macro may already draw little power in a cycle without its chip
+enable.
+
+14.6 Levels
+-----------
+
+Change 2 adds two levels with their own sign-off configurations, given in the
+next table.
+
+=================== ============================================================
+Item                Value
+=================== ============================================================
+Tile level          ``ste_tile_lp``, top module ``ste_tile``, limits of
+                    ``ste_tile`` with the logic power goal and the search
+                    window
+Tile layout         The tile's own flow on the patched tree, with the same
+                    floorplan, pins, pin order, outline and M6 supply pins;
+                    the variant settings widen the kernel SRAMs' pin strip
+                    by one row and lower the vertical layers' global route
+                    adjustment to 0.05
+Tile kept           Pins, pin order and outline of release 1.0's routed tile
+Block level         ``ste_trk_lp``, limits of ``ste_trk`` with the power goal
+                    and the peak window
+Block layout        Release 1.1's final block database, timed in every mode
+                    at both corners with the new tile's views; the new tile's
+                    abstract must equal release 1.0's, and the GDS is merged
+                    with the new tile's GDS
+Block kept          Pins, pin order, outline, placement and clock tree of
+                    release 1.1
+Modes               func and shift at the tile, func, trk_off and shift at
+                    the block
+=================== ============================================================
