@@ -73,3 +73,19 @@ doc/pictures/ste_tile_lp.png: $(call lp_stamp,$(BUILD)/ste_tile_lp/10_final.odb 
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/routed_picture.tcl > $(BUILD)/ste_tile_lp/logs/picture.log 2>&1
 
 .PHONY: route-ste_tile_lp gds-ste_tile_lp
+
+# ------------------------------------------------------------------------------
+# Logic and clock power
+# ------------------------------------------------------------------------------
+
+# The goal of change 2 on the tile's power less the macro estimates, from the
+# level's sign-off run: sign-off's own macro figure also holds the SRAMs'
+# Liberty power, which the change lowers, so its goal cannot see the change.
+# Release 1.1's tile fails this check at 41.04 mW.
+LOGIC_POWER_MAX_MW := 36.9
+
+logic-power-ste_tile_lp:
+	python3 scripts/logic_power.py --run $(BUILD)/signoff/ste_tile_lp --config signoff/ste_tile_lp.toml \
+	  --max-mw $(LOGIC_POWER_MAX_MW)
+
+.PHONY: logic-power-ste_tile_lp

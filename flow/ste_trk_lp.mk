@@ -55,21 +55,24 @@ LP_BLOCK_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_tru
                    $(ste_trk_lp_EXTRA_LEFS) $(LP_TILE_LIBS)
 
 # $(1) stage, $(2) script, $(3) inputs beyond the scripts, $(4) stage before
+# $(5) the modes, one session each; the last one's session saves the stage
 define lp_block_stage
 $(BUILD)/ste_trk_lp/$(1).odb: $(call lp_block_stamp,$(2) $(LP_BLOCK_INPUTS) $(3))
 	mkdir -p $(BUILD)/ste_trk_lp/logs $(BUILD)/ste_trk_lp/reports
 	cmp $(TILE_VIEWS)/ste_tile.lef $(LP_TILE_VIEWS)/ste_tile.lef
+	$(foreach mode,$(5),
 	LEVEL=ste_trk STAGE=$(1) PREVIOUS=$(4) START_DB=$(LP_BLOCK_START) START_SPEF=$(BUILD)/ste_trk_eco/final.spef \
+	SIGNOFF_MODE=$(mode) SAVE_STAGE=$(if $(filter $(mode),$(lastword $(5))),1,0) \
 	SDC_FILES="$(ste_trk_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_lp_EXTRA_LEFS)" \
 	TILE_VIEWS=$(LP_TILE_VIEWS) \
 	RESULTS=$(BUILD)/ste_trk_lp \
-	$$(call layout_stage,$(2),$(BUILD)/ste_trk_lp/logs/$(1).log)
+	$$(call layout_stage,$(2),$(BUILD)/ste_trk_lp/logs/$(1)_$(mode).log))
 endef
 
-$(eval $(call lp_block_stage,1_bind,flow/lp/1_bind.tcl,$(LP_BLOCK_START) $(BUILD)/ste_trk_eco/final.spef $(TILE_VIEWS)/ste_tile.lef,))
-$(eval $(call lp_block_stage,2_final,flow/top/11_final.tcl,$(BUILD)/ste_trk_lp/1_bind.odb,1_bind))
+$(eval $(call lp_block_stage,1_bind,flow/lp/1_bind.tcl,$(LP_BLOCK_START) $(BUILD)/ste_trk_eco/final.spef $(TILE_VIEWS)/ste_tile.lef,,shift trk_off func))
+$(eval $(call lp_block_stage,2_final,flow/top/11_final.tcl,$(BUILD)/ste_trk_lp/1_bind.odb,1_bind,func))
 
 bind-ste_trk_lp: $(BUILD)/ste_trk_lp/2_final.odb
 

@@ -34,39 +34,40 @@ if {$tiles != 8} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing in every mode
+# Timing of one mode
 # ------------------------------------------------------------------------------
 
-# The start's own parasitics: its wires are unchanged
-set modes {func trk_off shift}
-set misses 0
-foreach mode $modes {
-  set ::env(SIGNOFF_MODE) $mode
-  read_constraints_on_tree $clock_wire_layer
-  foreach corner $timing_corners {
-    read_spef -corner $corner $::env(START_SPEF)
-  }
-  puts "Mode $mode"
-  report_corner_slacks $timing_corners
-  foreach corner $timing_corners {
-    foreach check {max min} {
-      set slack [sta::worst_slack -$check -scene $corner]
-      if {$slack < 0} {
-        puts [format "Miss: mode %s, %s, %s slack %.1f" $mode $corner $check $slack]
-        report_checks -path_delay $check -scenes $corner -fields {slew cap fanout} -digits 1
-        incr misses
-      }
-    }
-  }
-  write_report $reports/1_bind_timing_$mode.rpt {
-    report_corner_slacks $timing_corners
-    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
-    report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
-  }
-}
-set ::env(SIGNOFF_MODE) func
-if {$misses} {
-  stage_error "$misses corner checks miss with the low-power tiles' views"
+# One mode a session, as sign-off times them: constraints read again in one
+# session mix the modes' exceptions. The start's own parasitics serve, since
+# its wires are unchanged. The session of the last mode saves the database.
+set mode $::env(SIGNOFF_MODE)
+read_constraints_on_tree $clock_wire_layer
+foreach corner $timing_corners {
+  read_spef -corner $corner $::env(START_SPEF)
 }
 
-save_stage
+puts "Mode $mode"
+write_report $reports/1_bind_timing_$mode.rpt {
+  report_corner_slacks $timing_corners
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -format short
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format short
+}
+
+set misses 0
+foreach corner $timing_corners {
+  foreach check {max min} {
+    set slack [sta::worst_slack -$check -scene $corner]
+    if {$slack < 0} {
+      puts [format "Miss: mode %s, %s, %s slack %.1f" $mode $corner $check $slack]
+      report_checks -path_delay $check -scenes $corner -fields {slew cap fanout} -digits 1
+      incr misses
+    }
+  }
+}
+if {$misses} {
+  stage_error "$misses corner checks of mode $mode miss with the low-power tiles' views"
+}
+
+if {[info exists ::env(SAVE_STAGE)] && $::env(SAVE_STAGE)} {
+  save_stage
+}
