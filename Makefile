@@ -38,6 +38,7 @@ include flow/ste_tile.mk
 -include flow/ste_tile_lp.mk
 -include flow/ste_trk_lp.mk
 -include flow/checks.mk
+-include flow/power.mk
 -include flow/hierarchy.mk
 
 LEVELS := ste_tile ste_trk ste_tile_lp

@@ -1,0 +1,43 @@
+# ==============================================================================
+# power.mk : power breakdown and SRAM clock-gate shares
+# ==============================================================================
+
+.PHONY: breakdown-ste_tile breakdown-ste_tile_lp breakdown-ste_trk_eco gate-shares-ste_tile_lp
+
+# Runs are read from the build named by POWER_BUILD, which can be the clean
+# build of an earlier release, and the gates' run before from POWER_OLD_BUILD
+POWER_BUILD     ?= $(BUILD)
+POWER_OLD_BUILD ?= $(POWER_BUILD)
+POWER_REPORTS   := $(BUILD)/power
+
+# The flavours share their pin directions, so the RVT views serve them all
+power_libs = $(foreach lib,$(filter %_RVT_TT_nldm_211120.lib.gz %_RVT_TT_nldm_220122.lib.gz %_RVT_TT_nldm_220123.lib,$(TYPICAL_CELL_LIBS)) $(1),--liberty $(lib))
+
+# $(1) level, $(2) tile or block, $(3) top module, $(4) more options
+define power_breakdown
+	@mkdir -p $(POWER_REPORTS)
+	set -o pipefail; python3 scripts/power_breakdown.py --level $(2) --top $(3) \
+	  --run $(POWER_BUILD)/signoff/$(1) --netlist $(POWER_BUILD)/$(1)/final.v \
+	  --clock clk_core --clock clk_ring --rst $(POWER_REPORTS)/$(1).rst $(4) \
+	  | tee $(POWER_REPORTS)/$(1).txt
+endef
+
+breakdown-ste_tile:
+	$(call power_breakdown,ste_tile,tile,ste_tile,$(call power_libs,$(call macro_libs,$(ste_tile_MACROS))) \
+	  --estimates-from signoff/ste_tile.toml)
+
+breakdown-ste_tile_lp:
+	$(call power_breakdown,ste_tile_lp,tile,ste_tile,$(call power_libs,$(call macro_libs,$(ste_tile_MACROS))) \
+	  --estimates-from signoff/ste_tile_lp.toml)
+
+# Each tile counts at its own level's sign-off power
+breakdown-ste_trk_eco:
+	$(call power_breakdown,ste_trk_eco,block,ste_trk,$(call power_libs,$(call macro_libs,$(ste_trk_MACROS)) \
+	  $(POWER_BUILD)/ste_tile/views/ste_tile_slow.lib) \
+	  --estimate-report ste_tile=$(POWER_BUILD)/signoff/ste_tile/report.json)
+
+gate-shares-ste_tile_lp:
+	@mkdir -p $(POWER_REPORTS)
+	set -o pipefail; python3 scripts/gate_shares.py --new $(POWER_BUILD)/signoff/ste_tile_lp --old $(POWER_OLD_BUILD)/signoff/ste_tile \
+	  $(foreach lib,$(call macro_libs,$(ste_tile_MACROS)),--liberty $(lib)) \
+	  | tee $(POWER_REPORTS)/gate_shares.txt
