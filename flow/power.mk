@@ -40,4 +40,4 @@ gate-shares-ste_tile_lp:
 	@mkdir -p $(POWER_REPORTS)
 	set -o pipefail; python3 scripts/gate_shares.py --new $(POWER_BUILD)/signoff/ste_tile_lp --old $(POWER_OLD_BUILD)/signoff/ste_tile \
 	  $(foreach lib,$(call macro_libs,$(ste_tile_MACROS)),--liberty $(lib)) \
-	  | tee $(POWER_REPORTS)/gate_shares.txt
+	  --rst $(POWER_REPORTS)/gate_shares.rst | tee $(POWER_REPORTS)/gate_shares.txt

@@ -22,7 +22,7 @@ import os
 import re
 import sys
 
-from power_breakdown import BreakdownError, liberty_clock_energy, read_activity, read_instances
+from power_breakdown import BreakdownError, liberty_clock_energy, read_activity, read_instances, rst_table, text_table
 
 DEFAULT_PATTERN = r"\.u_(bank|kernel)\.u_gate\.u_icg$"
 GATE_SUFFIX = ".u_gate.u_icg"
@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--gate", action="append", default=[], help="gate instance (default: every match of --pattern)")
     parser.add_argument("--pattern", default=DEFAULT_PATTERN, help="regular expression for gate instances")
     parser.add_argument("--liberty", action="append", default=[], help="the macros' Liberty views, for the clock pin energy")
+    parser.add_argument("--rst", help="write the table in reStructuredText here too")
     arguments = parser.parse_args()
     try:
         run(arguments)
@@ -109,18 +110,16 @@ def run(arguments):
         predicted_saving = clock_pin * predicted
         saving = before["total"] - after["total"] - gate_power["total"]
         totals = [totals[0] + saving, totals[1] + predicted_saving, totals[2] + gate_power["total"]]
-        rows.append([gate, f"{100 * closed:.1f}", f"{100 * predicted:.1f}", f"{gate_power['total'] * 1e6:.2f}",
+        rows.append([gate, f"{100 * closed:.2f}", f"{100 * predicted:.2f}", f"{gate_power['total'] * 1e6:.2f}",
                      f"{saving * 1e3:.3f}", f"{predicted_saving * 1e3:.3f}",
                      f"{(saving - predicted_saving) * 1e3:+.3f}"])
     rows.append(["total", "", "", f"{totals[2] * 1e6:.2f}", f"{totals[0] * 1e3:.3f}", f"{totals[1] * 1e3:.3f}",
                  f"{(totals[0] - totals[1]) * 1e3:+.3f}"])
 
-    widths = [max(len(row[index]) for row in [header] + rows) for index in range(len(header))]
-    for number, row in enumerate([header] + rows):
-        print("  ".join(value.ljust(widths[index]) if index == 0 else value.rjust(widths[index])
-                        for index, value in enumerate(row)))
-        if number == 0:
-            print("  ".join("-" * width for width in widths))
+    print(text_table(header, rows))
+    if arguments.rst:
+        with open(arguments.rst, "w") as output:
+            output.write(rst_table(header, rows) + "\n")
     print(f"{len(gates)} gates")
     print("GATE SHARES PASS")
 

@@ -88,6 +88,8 @@ def read_instances(path):
     with open(path) as table:
         reader = csv.reader(table, delimiter="\t")
         header = next(reader, None)
+        if header is None:
+            raise BreakdownError(f"{path} is empty")
         if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
             raise BreakdownError(f"{path}: unexpected header {header}")
         for number, row in enumerate(reader, 2):
@@ -331,8 +333,6 @@ def rst_table(headers, rows):
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(str(value).ljust(widths[index]) for index, value in enumerate(headers)).rstrip(), rule]
     for row in rows:
-        if row[0] == "total":
-            lines.append(rule)
         lines.append("  ".join(str(value).ljust(widths[index]) for index, value in enumerate(row)).rstrip())
     lines.append(rule)
     return "\n".join(lines)
