@@ -216,6 +216,39 @@ Every gate is closed within 0.01% of the predicted share, and the ten gates
 together save 19.124 mW, net of their own 12.4 uW, against 19.148 mW
 predicted.
 
+The same run broken down by ``make breakdown-ste_tile_lp`` is set beside
+release 1.1 in the next table, in mW. The SRAMs' Liberty power falls by
+19.136 mW. Every other line moves by less than 0.1 mW, as the whole tile was
+placed and routed again, and together they rise by 0.078 mW.
+
+====================================  ===========  ==============  =======
+Line                                  Release 1.1  Low-power tile  Change
+====================================  ===========  ==============  =======
+loader                                0.443        0.443           0.000
+gather, line buffer and region banks  3.901        3.974           +0.073
+kernel store                          0.764        0.734           -0.030
+SAD array                             3.224        3.253           +0.029
+compare                               0.667        0.668           +0.001
+fit                                   0.273        0.272           -0.001
+search control                        0.103        0.115           +0.012
+ring segment                          0.006        0.006           0.000
+ports and configuration               0.860        0.890           +0.030
+clock network                         2.151        2.119           -0.032
+buffers on SRAM inputs                0.017        0.014           -0.003
+SRAM macros (Liberty)                 28.635       9.499           -19.136
+macro estimates                       33.000       33.000          0.000
+total                                 74.045       54.987          -19.058
+====================================  ===========  ==============  =======
+
+Note that the locked goal's figure ``logic_power_mw`` is ``power_mw`` less
+``macro_power_mw``, and ``macro_power_mw`` holds the SRAMs' Liberty power as
+well as the estimates. The figure therefore reads 12.410 mW on release 1.1
+and 12.488 mW on the low-power tile, against the limit of 36.9 mW, and does
+not see the SRAM gates. The power less the estimates alone, which the goal's
+41.0 mW refers to, is 41.045 mW on release 1.1 and 21.987 mW on the
+low-power tile. The run's verdict was FAIL on ``drc`` (M4.S.2) and on
+``record``, which has no row for the level yet.
+
 1.7 Checks of the scripts
 -------------------------
 

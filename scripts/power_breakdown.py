@@ -180,15 +180,17 @@ def output_pin(netlist, instance):
 
 
 def trace_clock(netlist, clock_ports):
-    """Cells of the clock network, and the registers behind a clock gate."""
+    """Cells of the clock network, the registers behind a clock gate, and
+    the clock port of every register and macro."""
     network = set()
     gated = set()
-    pending = [(port, False) for port in clock_ports]
+    roots = {}
+    pending = [(port, False, port) for port in clock_ports]
     for port in clock_ports:
         if port not in netlist.ports:
             raise BreakdownError(f"no clock port {port} in the netlist")
     while pending:
-        net, behind_gate = pending.pop()
+        net, behind_gate, root = pending.pop()
         for name, pin in netlist.loads.get(net, []):
             instance = netlist.instances[name]
             if CLOCK_PASS_CELL.match(instance.cell) and STANDARD_CELL.search(instance.cell):
@@ -198,10 +200,12 @@ def trace_clock(netlist, clock_ports):
                     continue
                 network.add(name)
                 pending.append((instance.pins[output_pin(netlist, instance)],
-                                behind_gate or bool(ICG_CELL.match(instance.cell))))
-            elif behind_gate:
-                gated.add(name)
-    return network, gated
+                                behind_gate or bool(ICG_CELL.match(instance.cell)), root))
+            else:
+                roots[name] = root
+                if behind_gate:
+                    gated.add(name)
+    return network, gated, roots
 
 
 def trace_sram_inputs(netlist, srams, clock_pins):
@@ -405,7 +409,7 @@ def run(arguments):
             fixed_mw[cell] = float(json.load(report_file)["figures"]["power_mw"])
 
     # Tracing
-    clock_network, gated = trace_clock(netlist, arguments.clock)
+    clock_network, gated, roots = trace_clock(netlist, arguments.clock)
     srams = sorted(name for name, (cell, _) in power.items() if cell.startswith(arguments.sram))
     sram_buffers = trace_sram_inputs(netlist, srams, {"clk", "CLK"}) - clock_network
     classifier = Classifier(netlist, units, top_unit)
@@ -513,7 +517,7 @@ def run(arguments):
     if buffer_rows:
         sections.append(("Buffers on SRAM inputs by name", ["Name", "Cells", "Total mW"], buffer_rows))
     cones = trace_sram_cones(netlist, srams, {"clk", "CLK"}, clock_network)
-    sections += levers(arguments, netlist, power, activity, members, gated, srams, by_unit, cones)
+    sections += levers(arguments, netlist, power, activity, members, gated, roots, srams, by_unit, cones)
 
     for title, headers, rows in sections:
         print(title)
@@ -532,7 +536,7 @@ def run(arguments):
 # Levers
 # ------------------------------------------------------------------------------
 
-def levers(arguments, netlist, power, activity, members, gated, srams, by_unit, cones):
+def levers(arguments, netlist, power, activity, members, gated, roots, srams, by_unit, cones):
     sections = []
 
     def rate(pin):
@@ -540,23 +544,27 @@ def levers(arguments, netlist, power, activity, members, gated, srams, by_unit, 
             raise BreakdownError(f"no activity for {pin}")
         return activity[pin]
 
-    # SRAM clock gating: the clock pin's energy in every cycle with ce low
+    # SRAM clock gating: the clock pin's energy in every edge beyond those
+    # of the cycles with ce set, none where the clock is already gated
     rows = []
     saved_total = 0.0
     for name in srams:
         cell = power[name][0]
+        if name not in roots:
+            raise BreakdownError(f"{name}: clock pin not reached from any --clock port")
         energy = liberty_clock_energy(arguments.liberty, cell, "clk") * 1e-12
         clock_rate, _ = rate(f"{name}.clk")
+        port_rate, _ = rate(roots[name])
         _, enable_high = rate(f"{name}.ce_in")
         clock_power = energy * clock_rate
         if clock_power > power[name][1]["internal"] * (1 + 1e-6):
             raise BreakdownError(f"{name}: clock pin power {clock_power} W above its internal power")
-        saved = clock_power * (1.0 - enable_high)
+        saved = energy * max(0.0, clock_rate - enable_high * port_rate)
         saved_total += saved
         rows.append([name, cell, mw(power[name][1]["total"]), mw(clock_power), f"{100 * enable_high:.1f}", mw(saved)])
     if rows:
         rows.append(["total", "", mw(sum(power[name][1]["total"] for name in srams)), "", "", mw(saved_total)])
-        sections.append(("SRAM clock gating: clock pin power in cycles with ce low",
+        sections.append(("SRAM clock gating: clock pin power in the cycles with ce low",
                          ["Macro", "Cell", "Total mW", "Clock pin mW", "ce high %", "Saving mW"], rows))
 
     # Ungated flops: the clock pin's own energy, taken from flops whose data
