@@ -246,7 +246,8 @@ well as the estimates. The figure therefore reads 12.410 mW on release 1.1
 and 12.488 mW on the low-power tile, against the limit of 36.9 mW, and does
 not see the SRAM gates. The power less the estimates alone, which the goal's
 41.0 mW refers to, is 41.045 mW on release 1.1 and 21.987 mW on the
-low-power tile. The run's verdict was FAIL on ``drc`` (M4.S.2) and on
+low-power tile, and the project's own check of it (``make
+logic-power-ste_tile_lp``) passes on this run at 21.99 mW. The run's verdict was FAIL on ``drc`` (M4.S.2) and on
 ``record``, which has no row for the level yet.
 
 1.7 Checks of the scripts
@@ -266,7 +267,7 @@ gate), on a bank gate that does not exist, and on a copy of the run whose
 activity file was cut after 60,000 lines or within a line::
 
     GATE SHARES FAIL: no gate matches \.u_(bank|kernel)\.u_gate\.u_icg$ in the run in .../signoff/ste_tile
-    GATE SHARES FAIL: u_gather.g_bank[9].u_bank.u_gate.u_icg not found in the run in .../signoff/ste_tile
+    GATE SHARES FAIL: u_gather.g_bank[9].u_bank.u_gate.u_icg not found in the run in .../signoff/ste_tile_lp
     GATE SHARES FAIL: .../activity/activity.tcl: no setter block at the end, the file is cut short
     GATE SHARES FAIL: .../activity/activity.tcl line 51621 unparsed: 'set "::so::'
 
