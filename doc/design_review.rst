@@ -13,7 +13,7 @@ could show. Rows R1 to R18 come from the first review and rows S1 to S5 from
 the second. Where the second review's changes altered a first-review fix, the
 row says so. The architecture as the specification then changed it was
 reviewed once more, and section 2 keeps that review. Section 3 keeps the
-review of change 1, which release 1.1 contains.
+review of change 1, which release 1.1 contains, and section 4 that of change 2.
 
 1. Findings
 ===========
@@ -656,3 +656,216 @@ cycles, so the loads do not overlap but have no margin. The slow-memory part
 of the jitter run still queues its loads, because each of them takes about
 4,000 cycles there. No port changes, so the pins, the pin order and the
 outline can be kept.
+
+4. Review of change 2
+=====================
+
+Change 2 gates the clock of each region bank and kernel SRAM of the tile with
+that SRAM's chip enable, through the clock-gate wrapper with scan_en as its
+test enable, and binds the new tile's views into the routed block of release
+1.1. It was reviewed in one round by a reviewer who had no part in it. The
+review read the change as a patch before its sign-off: the SRAM patch applied
+to release 1.1's tree, the tile level's flow settings and its sign-off
+configuration at commit e7eff83, beside the specification and release 1.1's
+RTL. The cases were worked by hand from the RTL, cycle by cycle where it
+mattered.
+
+The figures come from three sources. Release 1.1's tile figures are those of
+the closing sign-off run at b74bbe2 (the tile's report, its per-instance
+power and its activity). The new tile's figures come from the change's own
+tile build at e7eff83 (the clock tree stage log, the views and the routed
+netlist). Block timing with the new tile comes from a scratch static timing
+run of release 1.1's routed block (its sign-off database and FF and SS
+parasitics at b74bbe2, with the block's constraints), once with each build's
+tile view. That run is not kept in the project. Power figures of the gated
+tile are arithmetic on release 1.1's run and are estimates. The findings are
+listed in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A first aim of 10% of the tile's whole 74.0 mW, mainly by new clock
+       enables. Release 1.0 already gates 3,842 of the tile's 6,398 flops,
+       and a holding flop's clock costs 1 to 2 fJ a cycle, so gating every
+       other flop for the whole window saves at most about 5 mW. The 33.0 mW
+       of macro estimates cannot move.
+     - serious
+     - The aim is put on logic and clock power, the tile's power less the
+       macro estimates, at most 36.9 mW (10% below 41.0 mW), and a breakdown
+       of release 1.1's power run by unit and kind comes first. C7 and C8
+       show that the locked goal measures another figure and that 28.64 mW
+       of the 41.0 mW is the SRAMs' own Liberty power, so the breakdown lists
+       that power as a unit of its own.
+     - Power breakdown of release 1.1's tile, and the closing logic power
+       figure of the new tile's power run (C7)
+   * - C2
+     - A gate that delays fit_done by one cycle passes every locked bench
+       run. Results are checked by value, node_cycles stays under 6,500 and
+       the block spaces its offers 576 cycles apart. The power window ends at
+       the result, so a tile 100 cycles slower reads about 0.7 mW lower with
+       no energy saved.
+     - serious
+     - Locked goals hold the windows to release 1.1's (5,608 ns in the tile,
+       2,296 ns in the block), and the new tile is compared with release
+       1.0's. For this patch a proof with the gates taken as enables cannot
+       close, because the gated pins are the clock pins of black-box macros,
+       so the lockstep run is the comparison. It does see the patch: an SRAM
+       gate enabled by the read enable alone drops every loader write, and
+       the node's result then differs at res_entry.
+     - Window goals of both levels. Both tiles' RTL in lockstep on the tile
+       bench's runs, every output compared in every cycle
+   * - C3
+     - The tile's macro entry (LEF, Liberty, GDS, report) sits in the include
+       that both top configurations share, and an include cannot be
+       overridden, so ste_trk_lp would link release 1.0's tile at 74.0 mW and
+       read about 635 mW.
+     - medium
+     - The configuration of ste_trk_lp binds the new tile's LEF, Liberty, GDS
+       and sign-off report itself and does not take the common include. The
+       new views keep the cell name ste_tile, so the report must be named,
+       since a lookup under the cell name would find the passing run of
+       release 1.1's tile. The block's RTL takes the tile from the patched
+       tree only, since the level check wants the tile run's RTL.
+     - Block configuration of ste_trk_lp binding the new tile's views and
+       report, and the level check of its sign-off run
+   * - C4
+     - A new tile whose input-port registers see the clock 7 to 10 ps later
+       at FF stays inside a 10 ps window but breaks top-to-tile hold, which
+       was repaired to about 6 ps (scan_in[79] into tile 5 was -29.4 ps
+       before repair). About 3 fF more on the tile's clock pin (10.4 fF now)
+       takes the top's tile clock gate past the 60 ps slew limit, and the
+       frozen tree cannot resize it.
+     - medium
+     - At FF no input-port register sees the clock later and no output-port
+       register earlier than in release 1.0's tile, at SS every port register
+       is within 10 ps, and each clock pin's capacitance is within 1 fF. A
+       project script checks the views before they are bound. The change's
+       own views fail the first two rules (C9). Their clock pins hold
+       (clk_core 10.45 fF against 10.41 fF at SS, clk_ring 7.25 fF against
+       6.32 fF).
+     - View check script on the new tile's views
+   * - C5
+     - A per-gate assertion in a bench file cannot reach inside the design,
+       an assertion in the RTL cannot know the window, and sign-off already
+       proves a forced-on enable mutant harmless. The tile's mutants stand at
+       26 of 30, the bar, with the benches locked.
+     - medium
+     - Each gate's closed share is read from the power run's per-instance
+       figures by a project script. An SRAM gate's share shows in its SRAM's
+       row, whose internal power was 2.69 mW in release 1.1, not in the
+       gate's own row. Survivors are answered by new runs in new bench files.
+     - Closed share of each gate from the power run's per-instance figures,
+       and survivors answered by new runs in new files
+   * - C6
+     - CI is at 30 min 49 s against an aim of 20, and the new levels add a
+       tile function run, a flow to global placement, equivalence, views,
+       early runs and a second block function run, about 45 to 50 minutes
+       in all.
+     - medium
+     - CI is restructured to come back near 20 minutes with the new levels
+       in it. The change adds ste_tile_lp to the Makefile's levels but no
+       step to CI, so the patched tile is not yet tested on landing.
+     - CI restructured, timed in a clean clone
+   * - C7
+     - The locked goal logic_power_mw is power_mw less macro_power_mw, and
+       sign-off's macro_power_mw holds the ten SRAMs' own Liberty power as
+       well as the 33.0 mW of estimates. In release 1.1's tile run
+       macro_power_mw is 61.64 mW (28.64 mW of SRAM Liberty power and
+       33.0 mW of estimates) and power_mw is 74.04 mW, so logic_power_mw is
+       12.41 mW. Release 1.1's tile already meets the 36.9 mW goal with
+       24.5 mW to spare. The patch's whole saving falls in macro_power_mw and
+       leaves the figure near 12.4 mW, and a tile with 20 mW more logic
+       power would pass as well.
+     - serious
+     - Not fixed in the change. The goal must hold power_mw less the 33.0 mW
+       of estimates to 36.9 mW, that is power_mw to at most 69.9 mW. The
+       limits are locked, so until they are renewed the documents give
+       power_mw beside logic_power_mw and do not count the goal as met.
+     - Tile power run: power_mw, macro_power_mw and the SRAM rows of the
+       per-instance figures (release 1.1: 74.04 mW, 61.64 mW and 2.86 mW
+       for each SRAM)
+   * - C8
+     - The patch saves none of the tile's own logic and clock power. It saves
+       clock-pin energy of the kit's SRAM model, whose Liberty charges
+       1.345 pJ on each clock edge whatever ce_in is, the same for the
+       256x64 and the 64x256 macro. Sign-off adds that energy to the
+       specification's estimates, which already count an access in every
+       cycle. The banks are enabled in 31.72% and the kernel SRAMs in 17.15%
+       of the window's cycles (release 1.1's activity), so the ten SRAMs'
+       internal power falls from 26.92 mW to about 7.75 mW. The tile then
+       reads about 54.9 mW and the block about 481 mW against its goal of
+       602 mW, all of the gain from the model. The aim of change 2 counts
+       those 28.64 mW as logic and clock power that can move.
+     - medium
+     - The breakdown lists the SRAMs' Liberty power apart from logic and
+       clock. Every figure of the gated SRAMs is marked as an estimate that
+       rests on the kit's abstract SRAM model, and the aim states whether it
+       counts that power. Without it the patch gains nothing toward the aim,
+       since the tile's logic and clock power without the SRAMs stays at
+       about 12.4 mW, and the other levers of the change are still needed.
+     - Power breakdown (C1) with the SRAM rows apart, and the tile and block
+       power runs
+   * - C9
+     - The change's own views break the view rules. In the build at e7eff83
+       the tile's clk_core insertion (the views' clock tree path, rising) is
+       2.4 to 12.3 ps later at FF and 9.7 to 14.5 ps later at SS than in
+       release 1.1's views, 19.7 ps at SS on the falling edge. The hold
+       requirement at rst_core_n of tile 0 rises by 12.5 ps at FF. With the
+       new fast view the routed block's worst hold into a tile falls from
+       +29.3 ps to +16.3 ps (u_tile0/rst_core_n), and with the slow view the
+       worst setup through a tile port from 188.9 ps to 172.8 ps. The block
+       would still meet timing, but the view check must refuse these views.
+       The tree was rebuilt with a gate level added on the ten SRAM branches
+       and came out later as a whole.
+     - medium
+     - Not fixed in the change. The tile's flow must hold the port
+       registers' arrival to release 1.0's, for example by clocking each
+       SRAM gate from a tap early enough that its SRAM pin keeps its former
+       arrival, and the views are checked again before they are bound.
+     - View check script (C4) on the new build, and the block's timing of
+       ste_trk_lp at SS and FF in every mode
+   * - C10
+     - The new tile has 2,860 hold cells against 2,659 in release 1.1's
+       routed netlist, 201 more, where the change's method expected fewer
+       hold buffers on the macro inputs. At FF its SRAM clock pins arrive 1.4
+       to 14.9 ps later against the registers' mean than before (mean
+       +16.2 ps against +9.5 ps), which hold at the SRAM inputs has to make
+       up. Where the added cells sit was not traced.
+     - minor
+     - As for C9, the SRAM gates are clocked early enough that the SRAM pins
+       keep their arrival. The tile's run record gives the hold cell count
+       beside release 1.1's.
+     - Routed cell counts in the tile's run record, and the macro clock
+       arrival check of the clock tree stage
+
+The cases that held are these. A cycle without ce gives the SRAM no clock
+edge, and the SRAM model neither writes nor changes its read data in such a
+cycle, so the read data held after a cycle without ce is what release 1.1
+holds. Every write is a cycle with ce set, so it gets its edge. The loader
+writes only before the search, because the search starts after all 576 beats
+and the specification removed kernel prefetch, so no write meets a fill read.
+A beat with a read error is written like any other, and its flag stays in
+the loader. A core reset alone, the abort reset and the power sequencer's
+tile reset all reach the tile as rst_core_n. beat_valid clears at the first
+edge and read_enable_q and loading at the second, since the tile registers
+its reset once, so the last access is a read that release 1.1 makes too, and
+the SRAMs hold after it. A ring reset alone reaches these terms only through
+the abort that it causes. At power-up the enables are unknown until the first
+reset edge, so the SRAMs may be clocked with an unknown ce, as they were with
+the ungated clock of release 1.0, and every node reloads them before use.
+The enable is read_enable_q or a decode of the loader's registers (loading,
+beat_valid, beat_kernel and the beat counts), all clocked by clk_core, so it
+changes only while the gate's latch is closed and settles before the latch
+opens. The new tile's flow met setup at SS with 59.8 ps and hold at FF with 6.3 ps
+in its final report. In scan shift scan_en opens every SRAM gate, so the SRAMs
+are clocked as in release 1.0, and in capture the gate follows ce. The
+wrappers add no flop, so the chains are unchanged. The cycle behaviour of
+every port is unchanged, so the windows hold, and the lower power can only
+lower the IR drop.
