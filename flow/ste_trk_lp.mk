@@ -133,3 +133,25 @@ equivalence-ste_trk_lp: $(LP_TREE)/applied $(BUILD)/ste_trk_lp/1_synth.v
 	$(call prove_equivalence,ste_trk_lp,$(BUILD)/ste_trk_lp/final.v,$(BUILD)/synth/ste_trk_lp)
 
 .PHONY: equivalence-ste_trk_lp
+
+# ------------------------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------------------------
+
+# The refresh changes no cell and no wire of release 1.1's block, so its final
+# DEF, netlist and parasitics must equal release 1.1's byte for byte. Sign-off
+# refuses a frozen start that equals the final layout, and this comparison
+# stands in for its frozen check. Seen to fail against release 1.0's top.
+FROZEN_START_ste_trk_lp ?= $(BUILD)/ste_trk_eco
+
+frozen-ste_trk_lp:
+	@for file in final.def final.v final.spef; do \
+	  test -f $(BUILD)/ste_trk_lp/$$file || { echo "FROZEN FAIL ste_trk_lp: no $$file"; exit 1; }; \
+	  test -f $(FROZEN_START_ste_trk_lp)/$$file || { echo "FROZEN FAIL ste_trk_lp: no start $$file"; exit 1; }; \
+	  cmp -s $(FROZEN_START_ste_trk_lp)/$$file $(BUILD)/ste_trk_lp/$$file || \
+	    { echo "FROZEN FAIL ste_trk_lp: $$file differs from $(FROZEN_START_ste_trk_lp)/$$file"; exit 1; }; \
+	  echo "$$file equals $(FROZEN_START_ste_trk_lp)/$$file"; \
+	done
+	@echo "FROZEN PASS ste_trk_lp: layout, netlist and parasitics of release 1.1 kept"
+
+.PHONY: frozen-ste_trk_lp

@@ -33,15 +33,6 @@ start  = "build/ste_trk_eco/final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "a pin-compatible refresh of the tile macro: the new tile has release 1.0's abstract, so the block keeps every cell and wire of release 1.1 and reads the new tile's timing views and GDS"
 
-# The new views needed no repair, so nothing is added, moved or rerouted
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# The new views need no repair, so the block adds, moves and reroutes nothing
+# and has no goals of its own on those counts. Its final DEF equals the start
+# byte for byte (make frozen-ste_trk_lp).
