@@ -39,6 +39,7 @@ include flow/ste_tile.mk
 -include flow/ste_trk_lp.mk
 -include flow/checks.mk
 -include flow/hierarchy.mk
+-include flow/view_check.mk
 
 LEVELS := ste_tile ste_trk ste_tile_lp
 
