@@ -29,9 +29,9 @@ compared as well. The check runs as follows::
     make view-check-ste_tile_lp THREADS=2    # the low-power tile
 
 Both ran at commit b2728fb. The low-power tile's files came from the build
-of main at e7eff83 (10_final.odb sha1 98c5b7d). Release
-1.0's tile is the routed tile of release 1.1's build. Each report stands in
-build/checks/view_check/LEVEL.rpt.
+of main at e7eff83 (10_final.odb sha1 98c5b7d). Release 1.0's tile is that of
+the clean build of release 1.1 at b74bbe2, whose database, SPEF and views it
+matches byte for byte. Each report stands in build/checks/view_check/LEVEL.rpt.
 
 2. Release 1.0's tile against itself
 =====================================
