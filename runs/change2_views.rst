@@ -28,10 +28,11 @@ compared as well. The check runs as follows::
     make view-check-ste_tile THREADS=2       # release 1.0's tile against itself
     make view-check-ste_tile_lp THREADS=2    # the low-power tile
 
-Both ran at commit b2728fb. The low-power tile is main's routed build
-with the tile settings of e92f94d (10_final.odb sha1 98c5b7d). Release 1.0's tile is that of
-the clean build of release 1.1 at b74bbe2, whose database, SPEF and views it
-matches byte for byte. Each report stands in build/checks/view_check/LEVEL.rpt.
+Both ran at commit b2728fb. The low-power tile is main's routed build with the
+tile settings of e92f94d (10_final.odb sha1 98c5b7d). Release 1.0's tile is
+that of the clean build of release 1.1 at b74bbe2, whose database, SPEF and
+views it matches byte for byte. Each report stands in
+build/checks/view_check/LEVEL.rpt.
 
 2. Release 1.0's tile against itself
 =====================================
