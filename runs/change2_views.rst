@@ -46,8 +46,9 @@ held at 0 in the func mode, and res_entry[48] is tied low.
 3. Low-power tile
 =================
 
-The low-power tile fails with 1,037 faults. Its clock tree, rebuilt around
-the new gates, reaches most port registers later than release 1.0's tree.
+The low-power tile fails with 1,037 faults. Its clock tree, built anew by the
+tile's flow with the new gates in it, reaches most port registers later than
+release 1.0's tree.
 The worst difference of each class (new less release 1.0, in ps) is listed
 below with the number of registers that break the rule.
 
@@ -60,12 +61,13 @@ SS      input   629        +26.98       +28.40      u_loader.beat_data[134] (rd_
 SS      output  107        +23.02       +23.95      u_loader.beat_data[136] (scan_out[9])   +-10   38
 ======  ======  =========  ===========  ==========  ======================================  =====  =======
 
-The median at FF is +4.56 ps at the input-port registers and +2.41 ps at the
-output-port registers, and at SS +11.18 ps and +8.48 ps. A later clock at an
+The median late difference at FF is +4.56 ps at the input-port registers and
++2.41 ps at the output-port registers, and at SS +11.18 ps and +8.48 ps. A later clock at an
 input-port register takes the same time off the top's hold into the tile,
 whose worst in release 1.1 is +6.6 ps at FF (Sign-off runs, section 7).
 Later clocks at the output-port registers help that hold but are over the
 window at SS.
+
 These lines are taken from the report (release 1.0's early and late arrival,
 the low-power tile's, and the differences)::
 
