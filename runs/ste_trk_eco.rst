@@ -235,8 +235,23 @@ the working build (914 and 964 M4.S.2 markers) and on a clean build of
 b74bbe2 whose ECO's final DEF equals the closing run's (922 and 996). Every
 marker of these runs lies in a gap between a kit SRAM pin and its own supply
 bar (``make drc-pins-ste_trk_eco-seedN``), and no other rule fails. Seeds 3
-and 4 were started on the clean build and stopped after about 100 of their
-594 windows, for lack of time, so they give no result.
+and 4 were first stopped after about 100 of their 594 windows. They were then
+run to the end on the release layout, the clean build of b74bbe2 whose ECO
+final DEF equals the closing run's (``signoff run signoff/ste_trk_eco.toml
+-j 3 --only drc --seed N``, sign-off 1.6d, 594 of 2,967 windows each, about
+40 minutes each). They read 638 and 854 M4.S.2 markers, and the SRAM pin gap
+check passes on both (``make drc-pins-ste_trk_eco-seed3`` and ``-seed4`` in
+that clone). No other rule fails in them.
+
+============  ==========  ========  ======================================
+Seed          Layout      M4.S.2    SRAM pin gap check
+============  ==========  ========  ======================================
+run's sample  release     772       pass
+1             release     922       pass
+2             release     996       pass
+3             release     638       pass
+4             release     854       pass
+============  ==========  ========  ======================================
 
 6. Not checked here
 ===================
