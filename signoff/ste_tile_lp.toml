@@ -88,3 +88,17 @@ workload = "test=workload"
 from_ns  = "search_from_ns"
 to_ns    = "search_to_ns"
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.5 }
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The tile bench's runs again with release 1.0's tile bound beside the new
+# one, every output compared at every edge: the tile bench checks results by
+# value and would not see one that comes a cycle late. make lp-tree writes
+# the renamed copy of release 1.0's tile.
+[[extra_bench]]
+top      = "ste_tile_tb"
+files    = ["tb/ste_tile_tb.sv", "tb/lp/ste_tile_lockstep.sv", "build/lp/reference/rel10_ste_tile.sv"]
+plusargs = ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors", "+test=backpressure",
+            "+test=reset", "+test=ring", "+test=jitter +seed=7", "+test=errors +seed=3"]
