@@ -98,7 +98,9 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.5 }
 # value and would not see one that comes a cycle late. make lp-tree writes
 # the renamed copy of release 1.0's tile.
 [[extra_bench]]
-top      = "ste_tile_tb"
-files    = ["tb/ste_tile_tb.sv", "tb/lp/ste_tile_lockstep.sv", "build/lp/reference/rel10_ste_tile.sv"]
-plusargs = ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors", "+test=backpressure",
-            "+test=reset", "+test=ring", "+test=jitter +seed=7", "+test=errors +seed=3"]
+top       = "ste_tile_tb"
+files     = ["tb/ste_tile_tb.sv", "tb/lp/ste_tile_lockstep.sv", "build/lp/reference/rel10_ste_tile.sv"]
+inc       = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors", "+test=backpressure",
+             "+test=reset", "+test=ring", "+test=jitter +seed=7", "+test=errors +seed=3"]

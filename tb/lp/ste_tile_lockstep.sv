@@ -1,9 +1,7 @@
 // ============================================================================
 // ste_tile_lockstep.sv : release 1.0 tile in lockstep with ste_tile
 // ============================================================================
-module ste_tile_lockstep #(
-  parameter int LANES = 64
-) (
+module ste_tile_lockstep (
   input  logic          clk_core,
   input  logic          clk_ring,
   input  logic          rst_core_n,
@@ -55,9 +53,9 @@ module ste_tile_lockstep #(
   logic          reference_ring_out;
   logic [11:0]   reference_scan_out;
 
-  rel10_ste_tile #(
-    .LANES (LANES)
-  ) u_reference (
+  // The default of 64 lanes, as the tile bench and the block build it. The
+  // mutant check binds into a flattened tile that has no parameter to pass.
+  rel10_ste_tile u_reference (
     .clk_core      (clk_core),
     .clk_ring      (clk_ring),
     .rst_core_n    (rst_core_n),
@@ -169,4 +167,4 @@ module ste_tile_lockstep #(
 
 endmodule
 
-bind ste_tile ste_tile_lockstep #(.LANES(LANES)) u_lockstep (.*);
+bind ste_tile ste_tile_lockstep u_lockstep (.*);
