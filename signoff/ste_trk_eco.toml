@@ -65,3 +65,21 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 1600
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The block bench's runs again with the offer spacing checked at the
+# dispatcher's node ports: the bench itself sees a load's first read request,
+# so an offer one or two cycles early would pass it
+[[extra_bench]]
+top       = "ste_trk_tb"
+files     = ["build/eco/tree/tb/trk_axi_memory.sv", "build/eco/tree/tb/trk_load_checker.sv", "build/eco/tree/tb/trk_ring_driver.sv",
+             "build/eco/tree/tb/trk_regulator.sv", "build/eco/tree/tb/trk_beam_checker.sv", "build/eco/tree/tb/ste_trk_tb.sv",
+             "tb/eco/trk_offer_spacing.sv"]
+inc       = ["build/eco/tree/tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
+             "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
+             "+test=scan_power"]
