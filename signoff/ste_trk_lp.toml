@@ -36,3 +36,20 @@ reason = "a pin-compatible refresh of the tile macro: the new tile has release 1
 # The new views need no repair, so the block adds, moves and reroutes nothing
 # and has no goals of its own on those counts. Its final DEF equals the start
 # byte for byte (make frozen-ste_trk_lp).
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The block bench's runs again with the offer spacing checked at the
+# dispatcher's node ports, as at ste_trk_eco
+[[extra_bench]]
+top       = "ste_trk_tb"
+files     = ["build/lp/tree/tb/trk_axi_memory.sv", "build/lp/tree/tb/trk_load_checker.sv", "build/lp/tree/tb/trk_ring_driver.sv",
+             "build/lp/tree/tb/trk_regulator.sv", "build/lp/tree/tb/trk_beam_checker.sv", "build/lp/tree/tb/ste_trk_tb.sv",
+             "tb/eco/trk_offer_spacing.sv"]
+inc       = ["build/lp/tree/tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
+             "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
+             "+test=scan_power"]
