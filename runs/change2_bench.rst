@@ -170,8 +170,8 @@ removed_cells=signoff/ste_trk_eco_unbuilt.toml --out
 build/signoff/ste_trk_eco_mutants`` at the same commit, with the offer
 spacing bench counted, read 27 of 30 over all modules and 19 of 20 in the
 control logic, as the change 1 record gives for the patched bench alone. The
-draw holds no mutant of the spacing counter's load or compare, so the new
-check caught none that the bench missed. The survivors are the four of that
+draw holds one mutant of the spacing counter, its reset term, which was
+proved equivalent, so the new check caught none that the bench missed. The survivors are the four of that
 record (8, 15, 29 and 96), in tile logic of release 1.0.
 
 4. Mutant survivors of the low-power tile
