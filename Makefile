@@ -40,6 +40,7 @@ include flow/ste_tile.mk
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/hierarchy.mk
+-include flow/view_check.mk
 
 LEVELS := ste_tile ste_trk ste_tile_lp
 
