@@ -6,13 +6,19 @@ include tools/simulation.mk
 
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks checks-ste_trk_eco scan-ste_tile scan-ste_trk scan-ste_trk_eco \
-        xprop-ste_tile xprop-ste_trk xprop-ste_trk_eco clamp-ste_trk clamp-ste_trk_eco upf-ste_trk upf-ste_trk_eco \
-        drc-pins-ste_tile drc-pins-ste_trk drc-pins-ste_trk_eco
+.PHONY: checks checks-ste_trk_eco checks-ste_tile_lp checks-ste_trk_lp \
+        scan-ste_tile scan-ste_trk scan-ste_trk_eco scan-ste_tile_lp scan-ste_trk_lp \
+        xprop-ste_tile xprop-ste_trk xprop-ste_trk_eco xprop-ste_tile_lp xprop-ste_trk_lp \
+        clamp-ste_trk clamp-ste_trk_eco clamp-ste_trk_lp upf-ste_trk upf-ste_trk_eco upf-ste_trk_lp \
+        drc-pins-ste_tile drc-pins-ste_trk drc-pins-ste_trk_eco drc-pins-ste_tile_lp drc-pins-ste_trk_lp
 
 checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
 
 checks-ste_trk_eco: scan-ste_trk_eco xprop-ste_trk_eco xprop-netlist-ste_trk_eco clamp-ste_trk_eco upf-ste_trk_eco
+
+checks-ste_tile_lp: scan-ste_tile_lp xprop-ste_tile_lp xprop-netlist-ste_tile_lp
+
+checks-ste_trk_lp: scan-ste_trk_lp xprop-ste_trk_lp xprop-netlist-ste_trk_lp clamp-ste_trk_lp upf-ste_trk_lp
 
 # ------------------------------------------------------------------------------
 # Cell views and models
@@ -48,7 +54,9 @@ require = test -f $(2) || { echo "$(1): no $(2)"; exit 1; }
 # missing. CHECK_STAGE=placed reads the last placement stage instead, for runs
 # that build no route (continuous integration). Any other value stops make.
 # The ECO level's checks read its own final netlist, whose top module is the
-# top's, with the top's benches.
+# top's, with the top's benches. The low-power levels do the same with the
+# tile's and the top's benches, and the block's checks take the low-power
+# tile's netlist and chains in place of release 1.0's.
 # Seen to fail: scan-ste_trk and clamp-ste_trk with the top unrouted (no
 # final.v), CHECK_STAGE=routed, and scan-ste_tile on a copy of the routed
 # tile with one scan input tied low (chain trace, 2 faults).
@@ -72,6 +80,8 @@ check_netlist = $(strip \
 SCAN_NETLIST_ste_tile    ?= $(call check_netlist,ste_tile)
 SCAN_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
 SCAN_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+SCAN_NETLIST_ste_tile_lp ?= $(call check_netlist,ste_tile_lp)
+SCAN_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
 SCAN_BENCH               := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
@@ -95,27 +105,37 @@ endef
 scan-ste_tile: $(MODEL_COPIES)
 	$(call scan_check,ste_tile,$(call macro_libs,$(ste_tile_MACROS)),,,)
 
-# The top and its ECO level: a stand-in tile holds the traced tile's chains
+scan-ste_tile_lp: $(MODEL_COPIES)
+	$(call scan_check,ste_tile_lp,$(call macro_libs,$(ste_tile_lp_MACROS)),,,)
+
+# The top and its ECO and low-power levels: a stand-in tile holds the chains
+# of the tile level $(2) as traced
 define top_scan_rule
-scan-$(1): scan-ste_tile $(MODEL_COPIES)
+scan-$(1): scan-$(2) $(MODEL_COPIES)
 	$$(call scan_check,$(1),$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS),\
-	  --block ste_tile=$(CHECKS)/ste_tile/chains.txt,tb/checks/ste_tile_scan_stub.sv,\
-	  +tile_chains=$(CHECKS)/ste_tile/chains.hex)
+	  --block ste_tile=$(CHECKS)/$(2)/chains.txt,tb/checks/ste_tile_scan_stub.sv,\
+	  +tile_chains=$(CHECKS)/$(2)/chains.hex)
 endef
 
-$(foreach level,ste_trk ste_trk_eco,$(eval $(call top_scan_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call top_scan_rule,$(level),ste_tile)))
+$(eval $(call top_scan_rule,ste_trk_lp,ste_tile_lp))
 
 # ------------------------------------------------------------------------------
 # Control outputs known after reset, in the RTL and the final netlists
 # ------------------------------------------------------------------------------
 
-# The ECO level's RTL is the patched copy, which make eco-tree writes
+# The ECO level's RTL is the patched copy, which make eco-tree writes, and
+# the low-power levels' is the copy of make lp-tree
 XPROP_RTL_ste_tile     ?= $(ste_tile_RTL)
 XPROP_RTL_ste_trk      ?= $(ste_trk_RTL)
 XPROP_RTL_ste_trk_eco  ?= $(ste_trk_eco_RTL)
+XPROP_RTL_ste_tile_lp  ?= $(ste_tile_lp_RTL)
+XPROP_RTL_ste_trk_lp   ?= $(ste_trk_lp_RTL)
 XPROP_BENCH_FILES_ste_tile    :=
 XPROP_BENCH_FILES_ste_trk     := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
 XPROP_BENCH_FILES_ste_trk_eco := $(XPROP_BENCH_FILES_ste_trk)
+XPROP_BENCH_FILES_ste_tile_lp := $(XPROP_BENCH_FILES_ste_tile)
+XPROP_BENCH_FILES_ste_trk_lp  := $(XPROP_BENCH_FILES_ste_trk)
 
 # $(1) level, $(2) design files, $(3) log, $(4) what they are
 define xprop_check
@@ -135,30 +155,58 @@ xprop-ste_trk: $(MODEL_COPIES)
 
 # The same bench on the final netlists: the top's, with the routed tile's
 # netlist in every copy and the SRAM models. The registers start unknown, as
-# in the RTL run. Only the scan outputs are left out.
+# in the RTL run. Only the scan outputs are left out. The low-power block
+# takes the low-power tile's netlist; the low-power tile's own run has the
+# tile bench on its netlist alone.
 # Seen to fail: the routed top with its scan outputs judged (151,416 cycles
 # with an unknown control, all on scan_out), and each level's netlist missing.
 XPROP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
 XPROP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+XPROP_NETLIST_ste_tile_lp ?= $(call check_netlist,ste_tile_lp)
+XPROP_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
 XPROP_TILE_NETLIST        ?= $(call check_netlist,ste_tile)
+XPROP_LP_TILE_NETLIST     ?= $(call check_netlist,ste_tile_lp)
 
+# $(1) level, $(2) tile netlist in every copy
 define xprop_netlist_rule
 xprop-netlist-$(1): $(MODEL_COPIES)
 	@$$(call require,XPROP FAIL $(1),$(XPROP_NETLIST_$(1)))
-	@$$(call require,XPROP FAIL $(1),$(XPROP_TILE_NETLIST))
-	$$(call xprop_check,$(1),$(XPROP_NETLIST_$(1)) $(XPROP_TILE_NETLIST) tb/checks/ste_trk_xprop_netlist.sv,\
+	@$$(call require,XPROP FAIL $(1),$(2))
+	$$(call xprop_check,$(1),$(XPROP_NETLIST_$(1)) $(2) tb/checks/ste_trk_xprop_netlist.sv,\
 	  $(CHECKS)/$(1)/xprop_netlist.log,netlist $(XPROP_NETLIST_$(1)))
 
 .PHONY: xprop-netlist-$(1)
 endef
 
-$(foreach level,ste_trk ste_trk_eco,$(eval $(call xprop_netlist_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco,$(eval $(call xprop_netlist_rule,$(level),$(XPROP_TILE_NETLIST))))
+$(eval $(call xprop_netlist_rule,ste_trk_lp,$(XPROP_LP_TILE_NETLIST)))
+
+# The tile's bench on the low-power tile's netlist alone, with a time limit,
+# since an unknown node_ready would hold the bench's wait forever.
+# Seen to fail: the netlist with its scan outputs judged (8,735 cycles with
+# an unknown control, all on scan_out), a copy with the reset input's buffer
+# tied high (node_ready, rdreq_valid and res_valid unknown from 81 ns, no end
+# within 100 us), and the netlist missing.
+xprop-netlist-ste_tile_lp: $(MODEL_COPIES)
+	@$(call require,XPROP FAIL ste_tile_lp,$(XPROP_NETLIST_ste_tile_lp))
+	$(call xprop_check,ste_tile_lp,$(XPROP_NETLIST_ste_tile_lp) tb/checks/ste_tile_xprop_netlist.sv,\
+	  $(CHECKS)/ste_tile_lp/xprop_netlist.log,netlist $(XPROP_NETLIST_ste_tile_lp))
+
+.PHONY: xprop-netlist-ste_tile_lp
 
 # The patched files are listed only once the copy exists, so a missing copy
 # fails here instead of simulating an empty file list
 xprop-ste_trk_eco: $(MODEL_COPIES) $(ECO_TREE)/applied
 	@$(call require,XPROP FAIL ste_trk_eco,$(or $(firstword $(XPROP_RTL_ste_trk_eco)),$(ECO_TREE)/rtl))
 	$(call xprop_check,ste_trk_eco,$(XPROP_RTL_ste_trk_eco),$(CHECKS)/ste_trk_eco/xprop.log,patched RTL)
+
+define lp_xprop_rule
+xprop-$(1): $(MODEL_COPIES) $(LP_TREE)/applied
+	@$$(call require,XPROP FAIL $(1),$$(or $$(firstword $$(XPROP_RTL_$(1))),$(LP_TREE)/rtl))
+	$$(call xprop_check,$(1),$$(XPROP_RTL_$(1)),$(CHECKS)/$(1)/xprop.log,patched RTL)
+endef
+
+$(foreach level,ste_tile_lp ste_trk_lp,$(eval $(call lp_xprop_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Clamps of the top netlist with every tile output unknown
@@ -170,11 +218,12 @@ xprop-ste_trk_eco: $(MODEL_COPIES) $(ECO_TREE)/applied
 # would stay unknown whatever the clamps do.
 CLAMP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
 CLAMP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+CLAMP_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
 CLAMP_STARTS  ?= zeros ones 1 2
 CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
                  tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
 
-# $(1) level: the top or its ECO level
+# $(1) level: the top, its ECO level or the low-power block
 define clamp_rule
 clamp-$(1): $(MODEL_COPIES)
 	@$$(call require,CLAMP FAIL $(1),$(CLAMP_NETLIST_$(1)))
@@ -201,7 +250,7 @@ clamp-$(1): $(MODEL_COPIES)
 	else echo "CLAMP FAIL $(1): $$$$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST_$(1))"; exit 1; fi
 endef
 
-$(foreach level,ste_trk ste_trk_eco,$(eval $(call clamp_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp,$(eval $(call clamp_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Power intent against the netlist and layout
@@ -211,15 +260,19 @@ UPF_FILE     ?= upf/ste_trk.upf
 UPF_EXAMPLES ?= 3
 UPF_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
 UPF_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
+UPF_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
 UPF_DEF_ste_trk         ?= $(basename $(UPF_NETLIST_ste_trk)).def
 UPF_DEF_ste_trk_eco     ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
+UPF_DEF_ste_trk_lp      ?= $(basename $(UPF_NETLIST_ste_trk_lp)).def
+UPF_TREE_ste_trk_eco    := $(ECO_TREE)/applied
+UPF_TREE_ste_trk_lp     := $(LP_TREE)/applied
 
 # The isolation signals name RTL ports, which the flat netlist has lost: the
 # elaborated RTL leads each one to its register. The tile stays a black box,
-# and the clock gate cell is read from its Liberty view. The ECO level's RTL
-# is the patched copy.
+# and the clock gate cell is read from its Liberty view. The RTL of the ECO
+# and low-power levels is their patched copy.
 define upf_rule
-$(CHECKS)/$(1)/rtl.json: $(if $(filter ste_trk_eco,$(1)),$(ECO_TREE)/applied,$($(1)_RTL))
+$(CHECKS)/$(1)/rtl.json: $(or $(UPF_TREE_$(1)),$($(1)_RTL))
 	@mkdir -p $$(@D)
 	@yosys -q -l $(CHECKS)/$(1)/rtl.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
 	  read_slang --top $(call level_top,$(1)) --blackboxed-module ste_tile $$($(1)_RTL) $(wildcard rtl/models/*.sv); \
@@ -233,7 +286,7 @@ upf-$(1): $(CHECKS)/$(1)/rtl.json
 	  --examples $(UPF_EXAMPLES) $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS))
 endef
 
-$(foreach level,ste_trk ste_trk_eco,$(eval $(call upf_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp,$(eval $(call upf_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # DRC markers at the kit SRAM pins
@@ -251,16 +304,23 @@ $(foreach level,ste_trk ste_trk_eco,$(eval $(call upf_rule,$(level))))
 # The ECO level's sign-off run samples windows as the top's does, so it may
 # miss the changed nets: four runs of its DRC alone with other seeds
 # (signoff run --only drc --seed N into DRC_SEED_RUN) are held to the same
-# check, each by drc-pins-ste_trk_eco-seedN.
+# check, each by drc-pins-ste_trk_eco-seedN. The low-power tile has four such
+# runs too (build/signoff/ste_tile_lp_drc_seedN, drc-pins-ste_tile_lp-seedN).
 PYTHON_EXE           ?= python3
 DRC_RUN_ste_tile     ?= $(BUILD)/signoff/ste_tile
 DRC_RUN_ste_trk      ?= $(BUILD)/signoff/ste_trk
 DRC_RUN_ste_trk_eco  ?= $(BUILD)/signoff/ste_trk_eco
+DRC_RUN_ste_tile_lp  ?= $(BUILD)/signoff/ste_tile_lp
+DRC_RUN_ste_trk_lp   ?= $(BUILD)/signoff/ste_trk_lp
 DRC_GDS_ste_tile     ?=
 DRC_GDS_ste_trk      ?=
 DRC_GDS_ste_trk_eco  ?=
+DRC_GDS_ste_tile_lp  ?=
+DRC_GDS_ste_trk_lp   ?=
 DRC_SEEDS            := 1 2 3 4
-DRC_SEED_RUN          = $(BUILD)/signoff/ste_trk_eco_drc_seed$(1)
+drc_seed_run          = $(BUILD)/signoff/$(1)_drc_seed$(2)
+DRC_SEED_RUN          = $(call drc_seed_run,ste_trk_eco,$(1))
+DRC_SEED_LEVELS      := ste_trk_eco ste_tile_lp
 DRC_PINS_LEFS        := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
 
 # $(1) level, $(2) run folder
@@ -278,12 +338,23 @@ drc-pins-ste_trk:
 drc-pins-ste_trk_eco:
 	$(call drc_pins_check,ste_trk_eco,$(DRC_RUN_ste_trk_eco))
 
-$(foreach seed,$(DRC_SEEDS),$(eval drc-pins-ste_trk_eco-seed$(seed): ; \
-  $$(call drc_pins_check,ste_trk_eco,$(call DRC_SEED_RUN,$(seed)))))
+drc-pins-ste_tile_lp:
+	$(call drc_pins_check,ste_tile_lp,$(DRC_RUN_ste_tile_lp))
 
-drc-pins-ste_trk_eco-seeds: $(foreach seed,$(DRC_SEEDS),drc-pins-ste_trk_eco-seed$(seed))
+drc-pins-ste_trk_lp:
+	$(call drc_pins_check,ste_trk_lp,$(DRC_RUN_ste_trk_lp))
 
-.PHONY: drc-pins-ste_trk_eco-seeds $(foreach seed,$(DRC_SEEDS),drc-pins-ste_trk_eco-seed$(seed))
+# $(1) level with seeded DRC runs
+define drc_seed_rules
+$(foreach seed,$(DRC_SEEDS),$(eval drc-pins-$(1)-seed$(seed): ; \
+  $$(call drc_pins_check,$(1),$(call drc_seed_run,$(1),$(seed)))))
+
+drc-pins-$(1)-seeds: $(foreach seed,$(DRC_SEEDS),drc-pins-$(1)-seed$(seed))
+
+.PHONY: drc-pins-$(1)-seeds $(foreach seed,$(DRC_SEEDS),drc-pins-$(1)-seed$(seed))
+endef
+
+$(foreach level,$(DRC_SEED_LEVELS),$(eval $(call drc_seed_rules,$(level))))
 
 # Bank read rates over the workload run's power window
 # ------------------------------------------------------------------------------
