@@ -2,7 +2,7 @@
 # hierarchy.mk : flat timing, level reports and views against flat
 # ==============================================================================
 
-.PHONY: timing-flat timing-flat-ste_trk_eco level-report view-ports
+.PHONY: timing-flat timing-flat-ste_trk_eco timing-flat-ste_trk_lp level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -41,6 +41,9 @@ $(eval $(call read_stamp_rule,view_ports))
 # FLAT_LEVEL=ste_trk_eco (make timing-flat-ste_trk_eco) reads the ECO
 # level's final netlist and SPEF in place of the top's, with the same tiles
 # and constraints, into a folder of its own; it has no earlier stage.
+# FLAT_LEVEL=ste_trk_lp (make timing-flat-ste_trk_lp) does the same with the
+# low-power block, whose eight copies take the low-power tile's final
+# netlist and SPEF.
 #
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
@@ -52,12 +55,12 @@ FLAT_MODES   ?= func trk_off shift
 FLAT_CORNERS := slow fast
 FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL)_)$(FLAT_STAGE)
 
-ifeq ($(filter ste_trk ste_trk_eco,$(FLAT_LEVEL)),)
-$(error FLAT_LEVEL is '$(FLAT_LEVEL)', not ste_trk or ste_trk_eco)
+ifeq ($(filter ste_trk ste_trk_eco ste_trk_lp,$(FLAT_LEVEL)),)
+$(error FLAT_LEVEL is '$(FLAT_LEVEL)', not ste_trk, ste_trk_eco or ste_trk_lp)
 endif
-ifeq ($(FLAT_LEVEL),ste_trk_eco)
+ifneq ($(filter ste_trk_eco ste_trk_lp,$(FLAT_LEVEL)),)
 ifneq ($(FLAT_STAGE),final)
-$(error FLAT_LEVEL=ste_trk_eco reads the final netlist alone, not FLAT_STAGE=$(FLAT_STAGE))
+$(error FLAT_LEVEL=$(FLAT_LEVEL) reads the final netlist alone, not FLAT_STAGE=$(FLAT_STAGE))
 endif
 endif
 
@@ -72,8 +75,9 @@ FLAT_TOP_SPEF    ?= $(FLAT)/ste_trk.spef
 FLAT_TOP_INPUTS  := $(FLAT_TOP_SPEF)
 FLAT_CLOCKS      ?= ideal
 endif
-FLAT_TILE_NETLIST ?= $(BUILD)/ste_tile/final.v
-FLAT_TILE_SPEF    ?= $(BUILD)/ste_tile/final.spef
+FLAT_TILE_LEVEL   := $(if $(filter ste_trk_lp,$(FLAT_LEVEL)),ste_tile_lp,ste_tile)
+FLAT_TILE_NETLIST ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
+FLAT_TILE_SPEF    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.spef
 
 # Netlist and estimated SPEF of an unrouted top, from one reading of its database
 $(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat) $(call stamp,scripts/placed_parasitics.tcl)
@@ -117,6 +121,9 @@ timing-flat: $(FLAT_REPORTS)
 timing-flat-ste_trk_eco:
 	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_eco FLAT_STAGE=final
 
+timing-flat-ste_trk_lp:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_lp FLAT_STAGE=final
+
 # ------------------------------------------------------------------------------
 # Level reports
 # ------------------------------------------------------------------------------
@@ -157,7 +164,20 @@ REPORT_DEF_ste_trk_eco   ?= $(BUILD)/ste_trk_eco/final.def
 REPORT_SPEF_ste_trk_eco  ?= $(BUILD)/ste_trk_eco/final.spef
 REPORT_VIEWS_ste_trk_eco := $(REPORT_VIEWS_ste_trk)
 
-REPORT_UTILIZATION_ste_tile := 53
+# The low-power tile as the tile; the low-power block has its final database
+# alone, with the low-power tile's views
+REPORT_DB_ste_tile_lp    ?= $(BUILD)/ste_tile_lp/$(lastword $(ste_tile_ROUTE_STAGES)).odb
+REPORT_DEF_ste_tile_lp   ?= $(BUILD)/ste_tile_lp/final.def
+REPORT_SPEF_ste_tile_lp  ?= $(BUILD)/ste_tile_lp/final.spef
+REPORT_VIEWS_ste_tile_lp :=
+
+REPORT_DB_ste_trk_lp    ?= $(BUILD)/ste_trk_lp/$(ste_trk_lp_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_lp   ?= $(BUILD)/ste_trk_lp/final.def
+REPORT_SPEF_ste_trk_lp  ?= $(BUILD)/ste_trk_lp/final.spef
+REPORT_VIEWS_ste_trk_lp := $(LP_TILE_VIEWS)/ste_tile_CORNER.lib
+
+REPORT_UTILIZATION_ste_tile    := 53
+REPORT_UTILIZATION_ste_tile_lp := $(REPORT_UTILIZATION_ste_tile)
 
 # $(1) level: the session's figures, then the verdicts of the whole report
 define level_report
@@ -190,7 +210,7 @@ level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)
 .PHONY: level-report-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco,$(eval $(call level_report,$(level))))
+$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(eval $(call level_report,$(level))))
 
 level-report: level-report-ste_tile level-report-ste_trk
 
@@ -233,6 +253,19 @@ VIEW_PORTS_MACROS_ste_trk_eco := $(VIEW_PORTS_MACROS_ste_trk)
 VIEW_PORTS_FLAT_ste_trk_eco   := $(VIEW_PORTS_FLAT_ste_trk)
 VIEW_PORTS_INPUTS_ste_trk_eco := $(VIEW_PORTS_INPUTS_ste_trk)
 
+# The low-power block against the low-power tile's netlist and wires
+VIEW_PORTS_NAMES_ste_tile_lp  := $(VIEW_PORTS_NAMES_ste_tile)
+VIEW_PORTS_MACROS_ste_tile_lp := $(ste_tile_lp_MACROS)
+VIEW_PORTS_FLAT_ste_tile_lp   :=
+
+VIEW_PORTS_LP_TILE_NETLIST    ?= $(BUILD)/ste_tile_lp/final.v
+VIEW_PORTS_LP_TILE_SPEF       ?= $(BUILD)/ste_tile_lp/final.spef
+VIEW_PORTS_NAMES_ste_trk_lp   := $(VIEW_PORTS_NAMES_ste_trk)
+VIEW_PORTS_MACROS_ste_trk_lp  := $(ste_trk_lp_MACROS) $(ste_tile_lp_MACROS)
+VIEW_PORTS_FLAT_ste_trk_lp    := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
+                                 FLAT_BLOCK_NETLIST=$(VIEW_PORTS_LP_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_LP_TILE_SPEF)
+VIEW_PORTS_INPUTS_ste_trk_lp  := $(VIEW_PORTS_LP_TILE_NETLIST) $(VIEW_PORTS_LP_TILE_SPEF)
+
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session
 $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
@@ -252,7 +285,7 @@ $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
 	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco,$(foreach model,flat view,$(foreach corner,slow fast, \
+$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(foreach model,flat view,$(foreach corner,slow fast, \
   $(eval $(call view_ports_session,$(level),$(model),$(corner))))))
 
 # $(1) level: the table of both corners
@@ -265,6 +298,6 @@ view-ports-$(1): $(foreach model,flat view,$(foreach corner,slow fast,$(VIEW_POR
 .PHONY: view-ports-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco,$(eval $(call view_ports_level,$(level))))
+$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(eval $(call view_ports_level,$(level))))
 
 view-ports: view-ports-ste_tile view-ports-ste_trk
