@@ -65,8 +65,10 @@ step eco_views make THREADS="$THREADS" handoff-ste_trk_eco
 
 # Change 2: the low-power tile on the patched tree to GDS, its views, their
 # check before binding, its sign-off and four seeded DRC runs, then the block
-# of release 1.1 bound to the new tile to GDS and views. The tile's seeds take
-# a few minutes each; TILE_LP_DRC_SEEDS="" leaves them out.
+# of release 1.1 bound to the new tile to GDS, views and its sign-off, beside
+# the ECO level's (a top-level sign-off beside two top-level DRC runs was seen
+# at about 25 GB of the 48). The tile's
+# seeds take a few minutes each; TILE_LP_DRC_SEEDS="" leaves them out.
 TILE_LP_DRC_SEEDS="${TILE_LP_DRC_SEEDS-1 2 3 4}"
 lp_lane() {
   step lp_tree make THREADS="$LP_THREADS" lp-tree
@@ -81,6 +83,7 @@ lp_lane() {
   done
   step lp_block_gds make THREADS="$LP_THREADS" gds-ste_trk_lp
   step lp_block_views make THREADS="$LP_THREADS" handoff-ste_trk_lp
+  step signoff_lp_block signoff run signoff/ste_trk_lp.toml -j "$LP_THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk_lp
 }
 
 if ((LP_BESIDE)); then
@@ -109,9 +112,6 @@ else
   lp_lane
 fi
 
-# The low-power block's sign-off after the others, since only one top-level
-# run at a time fits the memory
-step signoff_lp_block signoff run signoff/ste_trk_lp.toml -j "$THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk_lp
 
 # Own checks on the routed netlists; the four-state reset runs on the RTL
 # and on the top's final netlist
