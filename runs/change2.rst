@@ -274,9 +274,111 @@ activity file was cut after 60,000 lines or within a line::
 2. Low-power tile
 =================
 
-No run of ``ste_tile_lp`` is recorded here yet.
+The tile's own flow ran on the patched tree with release 1.0's settings
+first. The runs of the tile are given in the next table, with the flow's own
+figures at global route and the final stage (setup at SS, hold at FF).
+
+==  =====================================  ===============  ======  =====  =========================
+#   Settings                               Global route     Setup   Hold   Result
+==  =====================================  ===============  ======  =====  =========================
+1   release 1.0's tile settings            3 edges over     -       -      stopped at global route
+2   kernel SRAM pin strip 6.48 um          1 edge over      -       -      stopped at global route
+3   and vertical adjustment 0.05           no overflow      +59.8   +6.3   routed, views written
+==  =====================================  ===============  ======  =====  =========================
+
+Run 1 stopped on two or three gcell edges a track over their adjusted
+capacity (25 of 24) beside the lower pin corner of the east kernel SRAM,
+where its 256 read data wires turn south, the corner that release 1.0's
+settings already name. The gated SRAM clocks had moved the placement. Run 2
+gave the kernel SRAMs one more row of free strip along their pins, which
+cleared the horizontal edges, and run 3 lowered the vertical layers'
+adjustment from 0.1 to 0.05 (``flow/tile/settings_lp.tcl``). The tile went
+from synthesis to views in about three minutes at 8 threads.
+
+The whole sign-off run of run 3 (commit e92f94d's layout, sign-off 1.6d,
+``signoff run signoff/ste_tile_lp.toml -j 6``) read FAIL on ``drc`` and
+``record`` alone. ``drc`` found 24 M4.S.2 markers in its 52 windows, every one
+in a kit SRAM pin gap (``make drc-pins-ste_tile_lp``), and the level had no
+row in the record yet. Its figures against release 1.1's tile are given in
+the next table.
+
+============================  ===========  ==============
+Figure                        Release 1.1  Low-power tile
+============================  ===========  ==============
+Power                         74.04 mW     54.99 mW
+Power less macro estimates    41.04 mW     21.99 mW
+logic_power_mw (goal)         12.41 mW     12.49 mW
+Search window                 5,608 ns     5,608 ns
+node_cycles (tile bench)      6,356        6,356
+Setup at SS                   +61.3 ps     +60.0 ps
+Hold at FF                    +5.8 ps      +6.0 ps
+Cells at synthesis            22,374       22,232
+Mutants                       pass         pass
+============================  ===========  ==============
+
+2.1 Views against release 1.0's tile
+------------------------------------
+
+The view check (``make view-check-ste_tile_lp``) fails on run 3. Every port
+register sees the clock later, at FF by up to +12.50 ps at an input-port
+register (``nodes_done_gray[9]``, port ``res_ready``), at SS by up to
++28.40 ps, and nine output-port registers see it up to 2.97 ps earlier at
+FF. The clock pin capacitance of ``clk_core`` is within 0.17 fF, and that of
+``clk_ring`` is 0.94 fF higher, with one end of its fast view's fall range
+1.008 fF higher. The cause is the tree. The tree builder balanced every
+register towards the SRAMs that now sit behind a gate, the farthest of them
+at the tile's north corners, so the registers' mean arrival rose by 6.3 ps at
+FF and 13.2 ps at SS.
+
+A second attempt (branch ``attempt/sram-gate-tree``, commit 72e7512, not
+merged) placed each SRAM gate beside its SRAM's clock pin with a buffer
+behind it, built the registers' tree without the gates, and fed the gates
+from a tree of their own at the clock port. The registers' mean came back to
+release 1.0's, but the rule still failed register by register (FF input
++8.91 ps, output -0.60 ps, SS +14.36 ps, 643 faults against 1,037), the
+``clk_core`` pin capacitance rose by 1.29 fF over the 1 fF limit, and about
+300 more hold buffers were added. The tile of run 3 is therefore the one that
+is bound, and the view rule stays open. The rebuilt tree scatters each
+register by about 9 ps at FF and 15 ps at SS, so a rule of no later at all
+needs the port registers steered onto earlier or later nets, which was not
+tried. At the block the new views read hold of +6.6 ps at FF (section 3), as
+release 1.1 does, so the later tile clock costs no hold there.
 
 3. Low-power block
 ==================
 
-No run of ``ste_trk_lp`` is recorded here yet.
+The block level reads release 1.1's final database with the new tile's views
+(``flow/lp/1_bind.tcl``), one mode a session. A first try timed the three
+modes in one session and read -5,955 ps in shift on the core reset's
+recovery, since the functional max delay stayed in force after the shift
+constraints were read; each mode now has its own session. The new tile's
+abstract equals release 1.0's byte for byte, and the block's final DEF,
+netlist and parasitics equal release 1.1's (``make frozen-ste_trk_lp``).
+
+The first whole sign-off run of the block (commit 8ddf2d9, sign-off 1.6d,
+``signoff run signoff/ste_trk_lp.toml -j 7``, 51 minutes beside other runs)
+read FAIL on ``frozen``, ``drc``, ``levels``, ``goals`` and ``record``.
+``frozen`` refused a start equal to the final layout ("frozen.start is the
+final layout itself"), which a pending row now gives with ``tool:``. ``drc``
+found 772 M4.S.2 markers in 594 windows, the kit SRAM pin gaps of release
+1.1. ``levels`` failed since the tile's run had failed, and ``goals`` on
+three goals on added, moved and rerouted cells, which have no figure when no
+frozen comparison runs and which were then removed, since the block changes
+nothing. Its figures against release 1.1 are given in the next table.
+
+============================  ===========  ==============
+Figure                        Release 1.1  Low-power block
+============================  ===========  ==============
+Power                         634.9 mW     482.4 mW
+Peak window                   2,296 ns     2,296 ns
+node_cycles                   6,342        6,342
+tile_node_cycles              6,369        6,369
+Setup at SS                   +87.4 ps     +87.4 ps
+Hold at FF                    +6.6 ps      +6.6 ps
+Static IR drop, VDD           1.604%       1.604%
+============================  ===========  ==============
+
+4. Release run
+==============
+
+The closing run of release 1.2 is recorded in the sign-off runs record.
