@@ -869,3 +869,18 @@ are clocked as in release 1.0, and in capture the gate follows ce. The
 wrappers add no flop, so the chains are unchanged. The cycle behaviour of
 every port is unchanged, so the windows hold, and the lower power can only
 lower the IR drop.
+
+The fixes stand as follows after the change's runs (the change 2 run record).
+C2's lockstep run is an extra bench of the tile's sign-off configuration and
+fails all ten runs on a tile whose fit_done comes one cycle late. C3's block
+configuration names the new tile's report. C5's closed shares match the
+prediction within 0.01% for every gate. C6's CI runs three lanes side by
+side and took 10 minutes 15 seconds in a clean clone. For C7 a project check
+(make logic-power-ste_tile_lp) holds power_mw less the macro estimates to
+36.9 mW, and fails on release 1.1's tile at 41.04 mW; the locked goal is left
+as it is and is not counted as met. C9 is not fixed: the view check fails on
+the bound tile, and a second attempt on the tree, with the SRAM gates fed by
+a tree of their own, brought the registers' mean back but still failed the
+rule register by register and raised the clk_core pin capacitance by 1.29 fF,
+so it was not taken. The block reads the same hold as release 1.1 with the
+new views. C10 stands as found.
