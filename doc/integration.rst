@@ -412,3 +412,25 @@ sections on the entries and on node dispatch. The hand-off views of release
 file carries the block's own name, ``ste_trk``. The ECO keeps the clock tree
 and every port's cells, so the clock insertion and port budgets of sections
 4 and 9 hold for release 1.1 as well.
+
+12. Release 1.2
+===============
+
+Release 1.2 contains change 2, a low-power tile bound into the routed block
+of release 1.1. The tile's ports, its abstract, the block's layout, netlist
+and parasitics, the power sequence, the clamps and the AXI transactions are
+those of release 1.1, so a chip that integrates release 1.1 takes release 1.2
+without change, with the new GDS and timing views. The tile now stops each
+SRAM's clock in a cycle without its chip enable, which lowers the block's
+power over the workload window from 634.9 mW to about 482 mW by the kit's
+SRAM model. That figure is an estimate, since it rests on the clock-pin
+energy that the kit's SRAM views charge on every edge, and a compiled SRAM
+may save less. The static drop stays within its share. The hand-off views of
+release 1.2 are those of the level ``ste_trk_lp``, built by ``make
+handoff-ste_trk_lp`` into ``build/ste_trk_lp/views``, and the tile's by
+``make handoff-ste_tile_lp`` into ``build/ste_tile_lp/views``, every file
+named after its block (``ste_trk``, ``ste_tile``). The tile's clock reaches
+its port registers up to 12.5 ps later at FF and 28.4 ps later at SS than in
+release 1.0's tile, which the block's hold and setup absorb (hold +6.6 ps at
+FF, as in release 1.1); a top that times the tile by other budgets than this
+block's should take the new views' arcs, not release 1.0's.
