@@ -1123,7 +1123,12 @@ fail the spacing (design review, case E4). node_cycles never counts the wait
 before a take, so the workload and lost_runs runs also check that each of
 the first eight loads, which find a tile free, starts at most 576 + 4 cycles
 after the previous one. A volume in which all 16 nodes are dispatched, which
-the design review asks for against the bound of 5.2 (case E5), was not added.
+the design review asks for against the bound of 5.2 (case E5), was not added,
+because the locked testbench reads its vectors from one fixed folder and the
+vector generator writes one fixed set. An extra bench of the ECO level binds a
+check into the dispatcher that holds every offer (``node_valid`` raised) to at
+least 576 cycles after the previous take, restarting at each volume start,
+abort and core reset, so a spacing one or two cycles short fails too.
 The mutant check runs on the patched bench before any layout
 work.
 
