@@ -116,6 +116,25 @@ run is run 8 of the sign-off runs record.
 The ECO stage routes the changed nets incrementally, so no overflow figure
 is read, and DRC is the router's count after its detailed routing.
 
+The next table lists the runs of change 2: the low-power tile ``ste_tile_lp``
+and the block ``ste_trk_lp`` with the new tiles. Setup and hold are the flow's
+final report for the tile and sign-off's for the block, at SS and FF; the
+record is the change 2 record.
+
+==  ===========  ========  =====================================  ======  =====  =============  ===  ========  ===========================
+#   Level        Stage     Change                                 WNS     Hold   Overflow       DRC  Power mW  Record
+==  ===========  ========  =====================================  ======  =====  =============  ===  ========  ===========================
+1   ste_tile_lp  7_groute  SRAM clock gates, tile settings        -       -      3 edges        -    -         section 2
+2   ste_tile_lp  7_groute  kernel SRAM pin strip 6.48 um          -       -      1 edge         -    -         section 2
+3   ste_tile_lp  10_final  vertical adjustment 0.05               +60.0   +6.0   0              0    54.99     section 2
+4   ste_tile_lp  10_final  SRAM gates on a tree of their own      +99.6   +6.5   0              0    not read  section 2.1, not taken
+5   ste_trk_lp   2_final   release 1.1's block, run 3's views     +87.4   +6.6   none, kept     0    482.4     section 3
+==  ===========  ========  =====================================  ======  =====  =============  ===  ========  ===========================
+
+Run 3's sign-off read 24 M4.S.2 markers at the kit SRAM pins, and run 5's
+772, as release 1.1; the DRC column counts the router's markers. Run 4 is
+on branch ``attempt/sram-gate-tree`` and its figures are the flow's own.
+
 The record below reads the markers of sign-off runs and changed no layout.
 
 ========================  =============================  =================================================
