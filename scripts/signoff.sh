@@ -83,6 +83,7 @@ lp_lane() {
   done
   step lp_block_gds make THREADS="$LP_THREADS" gds-ste_trk_lp
   step lp_block_views make THREADS="$LP_THREADS" handoff-ste_trk_lp
+  step lp_block_synthesis make THREADS="$LP_THREADS" synth-ste_trk_lp
   step signoff_lp_block signoff run signoff/ste_trk_lp.toml -j "$LP_THREADS" "${RECORD_FLAG[@]}" --out build/signoff/ste_trk_lp
 }
 
