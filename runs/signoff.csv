@@ -16,6 +16,25 @@ ste_tile,setup_slack_ns,0.061273
 ste_tile,synth_cells,22374
 ste_tile,timed_endpoints,27988
 ste_tile,wire_length_um,302585
+ste_tile_lp,bench_node_cycles,6356
+ste_tile_lp,bench_search_from_ns,7286
+ste_tile_lp,bench_search_read_beats_per_cycle,0
+ste_tile_lp,bench_search_to_ns,12894
+ste_tile_lp,cell_area_um2,4546.61
+ste_tile_lp,core_area_um2,24863
+ste_tile_lp,die_area_um2,25548.8
+ste_tile_lp,excepted_endpoints,128
+ste_tile_lp,exceptions,6
+ste_tile_lp,hold_slack_ns,0.006013
+ste_tile_lp,logic_power_mw,12.4884
+ste_tile_lp,max_delays_ns,1
+ste_tile_lp,period_ns,1
+ste_tile_lp,power_mw,54.9871
+ste_tile_lp,search_window_ns,5608
+ste_tile_lp,setup_slack_ns,0.059956
+ste_tile_lp,synth_cells,22232
+ste_tile_lp,timed_endpoints,28008
+ste_tile_lp,wire_length_um,312457
 ste_trk,bench_max_outstanding_reads,64
 ste_trk,bench_node_cycles,6346
 ste_trk,bench_peak_beam_toggle_pct,50.01
@@ -60,3 +79,27 @@ ste_trk_eco,setup_slack_ns,0.087376
 ste_trk_eco,synth_cells,17541
 ste_trk_eco,timed_endpoints,45030
 ste_trk_eco,wire_length_um,1.44319e+06
+ste_trk_lp,bench_lost_runs_load_spacing,578
+ste_trk_lp,bench_lost_runs_node_cycles,6414
+ste_trk_lp,bench_max_outstanding_reads,64
+ste_trk_lp,bench_node_cycles,6342
+ste_trk_lp,bench_peak_beam_toggle_pct,50.01
+ste_trk_lp,bench_peak_from_ns,15300
+ste_trk_lp,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_lp,bench_peak_to_ns,17596
+ste_trk_lp,bench_tile_node_cycles,6369
+ste_trk_lp,bench_volume_cycles,14495
+ste_trk_lp,cell_area_um2,5351.6
+ste_trk_lp,core_area_um2,63544.2
+ste_trk_lp,die_area_um2,288959
+ste_trk_lp,excepted_endpoints,6482
+ste_trk_lp,exceptions,16
+ste_trk_lp,hold_slack_ns,0.006562
+ste_trk_lp,max_delays_ns,1
+ste_trk_lp,peak_window_ns,2296
+ste_trk_lp,period_ns,1
+ste_trk_lp,power_mw,482.433
+ste_trk_lp,setup_slack_ns,0.087376
+ste_trk_lp,synth_cells,17461
+ste_trk_lp,timed_endpoints,45030
+ste_trk_lp,wire_length_um,1.44319e+06

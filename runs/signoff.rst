@@ -259,3 +259,64 @@ ps at FF at both), the views against flat timing (largest difference -3.5 ps
 at ``ring_shift`` at both), the level reports (SLVT 10.6% at both), the bank
 read rates, the equivalence of the tile and the top, and the SRAM pin marker
 checks of the three runs.
+
+8. Closing run of release 1.2
+=============================
+
+``RECORD=1 THREADS=8 LP_THREADS=7 ECO_DRC_SEEDS="" make signoff`` ran once
+from a clean clone of commit 3c0d74e with an empty, real build folder, and
+took 143 minutes. It built release 1.0's tile and top, the ECO level, the
+low-power tile and the low-power block to GDS with their hand-off views, ran
+the whole sign-off of each of the five levels with ``--record``, four seeded
+DRC runs of the low-power tile and the project's own checks, 69 steps in all,
+change 2's levels in a lane of 7 threads beside the others. Release 1.0's
+tile and top and the ECO level came out equal to the closing run of release
+1.1 (their final DEFs compare equal), and the low-power tile equal to its
+working build. The lines below are from its log::
+
+    PASS  signoff_tile  (639 s)
+    PASS  signoff_tile_lp  (719 s)
+    PASS  signoff_top  (3013 s)
+    FAIL  signoff_lp_block  (3272 s)
+    FAIL  tile_lp_view_check
+    signoff_tile: SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc; ...
+    signoff_top: SIGNOFF OPEN ste_trk (not signed off): 26 passed; open: drc, levels; ...
+    signoff_eco: SIGNOFF OPEN ste_trk_eco (not signed off): 27 passed; open: drc, levels; ...
+    signoff_tile_lp: SIGNOFF OPEN ste_tile_lp (not signed off): 27 passed; open: drc; ...
+    signoff_lp_block: SIGNOFF FAIL ste_trk_lp (not signed off): 23 passed; failed: gatesim, size, equiv; open: frozen, drc, levels; ...
+    signoff: 67 passed, 2 failed
+
+    error run: files.synth: there is no file build/ste_trk_lp/1_synth.v
+
+The block's run failed on a fault of the script: its lane built the block's
+GDS and views but not the synthesis of its RTL, which the size, equivalence
+and gate simulation checks read. The script was mended (commit 33a8d60). On
+the same build, ``make synth-ste_trk_lp`` and then ``signoff run
+signoff/ste_trk_lp.toml -j 7 --record`` ran again with the configuration
+unchanged, and gave ``SIGNOFF OPEN ste_trk_lp (not signed off): 26 passed;
+open: frozen, drc, levels`` (57 minutes, beside the end of the own checks). The view check failed as the change 2 record gives (1,037
+faults). Every other step passed, the SRAM pin gap check on every run's
+markers among them. The figures of the whole runs are given in the next
+table.
+
+==============================  ==================  ==================  ==================  ==================  ==================
+Figure                          ste_tile            ste_trk             ste_trk_eco         ste_tile_lp         ste_trk_lp
+==============================  ==================  ==================  ==================  ==================  ==================
+Setup at SS, worst mode         +61.3 ps            +91.4 ps            +87.4 ps            +60.0 ps            +87.4 ps
+Hold at FF, worst mode          +5.8 ps             +6.6 ps             +6.6 ps             +6.0 ps             +6.6 ps
+Clock skew                      20.5 ps             27.0 ps             27.0 ps             27.5 ps             27.0 ps
+Power over the workload window  74.0 mW             634.9 mW            634.9 mW            55.0 mW             482.4 mW
+Static IR drop, worst rail      0.455%              1.604% (VDD)        1.604% (VDD)        0.429%              1.604% (VDD)
+Mutants, all and control        26 of 30, 17 of 20  26 of 30, 19 of 20  27 of 30, 19 of 20  27 of 30, 17 of 20  28 of 30, 19 of 20
+M4.S.2 markers at kit SRAM pins 18                  772                 772                 24                  772
+==============================  ==================  ==================  ==================  ==================  ==================
+
+The low-power tile's seeded DRC runs read 16, 32, 76 and no M4.S.2
+markers in 52 windows each, all in kit SRAM pin gaps. Its own checks passed:
+scan shift through 12 chains, the four-state reset runs on its RTL and final
+netlist, the views against its own timing and its level report. The block's
+own checks passed on its final netlist with the low-power tile in every copy:
+scan shift through 104 chains, the four-state reset runs, the clamp
+simulation, the power intent, flat timing (setup +29.3 ps at SS, hold
++6.5 ps at FF, shift +219.0 ps), the views against flat timing and the level
+report.
