@@ -107,8 +107,8 @@ example::
 At commit 195135e, after ``make lp-tree``, ``signoff run
 signoff/ste_tile_lp.toml -j 3 --only lock,design,bench --out
 build/signoff/ste_tile_lp_function`` read PASS for design and bench (14 of
-14 items each). Lock reads N/A from a worktree, which has no
-``../shared/lock``. The bench check runs the design's own bench alone, not
+14 items each). Lock read N/A there, as it does in any checkout without the
+locked copies beside it. The bench check runs the design's own bench alone, not
 the ``[[extra_bench]]`` entries. The lockstep runs pass in the coverage and
 mutant checks of ``signoff run signoff/ste_tile_lp.toml -j 3 --only
 mutants,coverage --out build/signoff/ste_tile_lp_mutants``, with no
