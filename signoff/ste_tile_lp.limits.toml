@@ -43,11 +43,13 @@ max = 6500
 figure = "die_area_um2"
 max = 25549
 
-# Change 2: logic and clock power (all but the macro estimates) at least 10% below the
-# 41.0 mW of release 1.1's tile, over a window no longer than release 1.1's 5,608 ns
+# Change 2: the tile's power less the specification's macro estimates (8 x 3.0 mW + 2 x 4.5 mW,
+# added whatever the SRAMs do) at least 10% below the 41.0 mW of release 1.1's tile, over a
+# window no longer than release 1.1's 5,608 ns. The command's macro_power_mw also holds the
+# SRAMs' Liberty power, so the estimates are subtracted as a constant.
 [[goal]]
-figure = "logic_power_mw"
-value = "power_mw - macro_power_mw"
+figure = "power_less_estimates_mw"
+value = "power_mw - 33.0"
 max = 36.9
 
 [[goal]]
