@@ -308,6 +308,7 @@ class Patch:
         self.count = 0
         self.trusted = max(1, width // 64)
         self.removed_registers = []
+        self.prefix = "eco"
 
     # Values
 
@@ -388,9 +389,9 @@ class Patch:
                 pins = {pin: self.build(instance.pins[pin], exact)
                         for pin in sorted(cell.inputs()) if pin in instance.pins}
                 self.count += 1
-                net = f"eco_net_{self.count}"
+                net = f"{self.prefix}_net_{self.count}"
                 pins[driver[2]] = net
-                self.cells.append({"name": f"eco_cell_{self.count}", "master": instance.cell,
+                self.cells.append({"name": f"{self.prefix}_cell_{self.count}", "master": instance.cell,
                                    "pins": pins, "source": driver[1]})
         memo[patched_net] = net
         return net
@@ -424,9 +425,9 @@ class Patch:
 
     def tie(self, value):
         self.count += 1
-        net = f"eco_net_{self.count}"
+        net = f"{self.prefix}_net_{self.count}"
         master, pin = ("TIEHIx1_ASAP7_75t_R", "H") if value else ("TIELOx1_ASAP7_75t_R", "L")
-        self.cells.append({"name": f"eco_cell_{self.count}", "master": master, "pins": {pin: net}, "source": None})
+        self.cells.append({"name": f"{self.prefix}_cell_{self.count}", "master": master, "pins": {pin: net}, "source": None})
         return net
 
     def routed_port(self, port):
@@ -581,7 +582,7 @@ def sweep(patch):
     kept = [register for register in patch.removed_registers if register not in dead]
     if kept:
         raise PatchError(f"registers {kept} keep loads")
-    idle = [name for name in removed if name.startswith("eco_cell_")]
+    idle = [name for name in removed if name.startswith(f"{patch.prefix}_cell_")]
     if idle:
         raise PatchError(f"new cells without loads: {idle}")
     return removed, restitched
@@ -641,6 +642,8 @@ def main():
     parser.add_argument("--exact", action="append", default=[],
                         help="register whose patched cone is copied down to registers, ports and macro pins, "
                              "with no net taken by its values")
+    parser.add_argument("--prefix", default="eco",
+                        help="prefix of the new cells' and nets' names, which the routed netlist must not use")
     parser.add_argument("--output", required=True, help="the patch as JSON")
     parser.add_argument("--tcl", required=True, help="the patch as a Tcl dictionary, for the layout")
     arguments = parser.parse_args()
@@ -651,6 +654,10 @@ def main():
         patched = netlist_logic.Netlist(arguments.patched, arguments.top, library)
         patch = Patch(routed, patched, arguments.patterns, 1, set(arguments.hold))
         patch.exact = set(arguments.exact)
+        patch.prefix = arguments.prefix
+        taken = [net for net in routed.drivers if net.startswith(f"{arguments.prefix}_")]
+        if taken:
+            raise PatchError(f"the routed netlist already has nets named {arguments.prefix}_*, such as {taken[0]}")
         routed_registers = {register_name(name) for name, (_, cell) in patch.routed.leaves.items() if cell.sequential}
         patched_registers = {register_name(name) for name, (_, cell) in patch.patched.leaves.items() if cell.sequential}
         added = patched_registers - routed_registers
@@ -675,7 +682,7 @@ def main():
         return 1
 
     def named(net):
-        return net if net.startswith("eco_net_") or net.startswith("1'b") else database_name(net)
+        return net if net.startswith(f"{arguments.prefix}_net_") or net.startswith("1'b") else database_name(net)
 
     result = {
         "changed_points": first_changed,
