@@ -42,6 +42,7 @@ include flow/ste_tile.mk
 -include flow/power.mk
 -include flow/hierarchy.mk
 -include flow/view_check.mk
+-include flow/spare_checks.mk
 
 LEVELS := ste_tile ste_trk ste_tile_lp
 
