@@ -4,6 +4,9 @@
 # ==============================================================================
 """Counts the cells of a flat netlist or a DEF, by unit and by threshold flavour,
 or with --level the cells of several levels and their copies against the plan.
+Spare cells and their tie cells (instances spare_*) are counted apart, and no
+figure held against the plan includes them; the SLVT share includes them, as
+they are cells of the level.
 
 Exits 1 when the SLVT share of the standard cells is above the limit, and when
 no cell at all was read (a check that reads nothing fails).
@@ -19,6 +22,7 @@ FLAVOURS = (("_SL", "SLVT"), ("_SRAM", "SRAM"), ("_L", "LVT"), ("_R", "RVT"))
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 STATEMENT_START = re.compile(r"^\s*(\\?\S+)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
+SPARE_KIND = re.compile(r"^spare_c\d+_([a-z][a-z0-9]*?)(?:_\d+)?$")
 
 
 def flavour(cell):
@@ -69,8 +73,18 @@ def read_def(path):
     return cells
 
 
+def is_spare(instance):
+    return instance.lstrip("\\").startswith("spare_")
+
+
 def standard_cells(cells):
-    return [cell for cell in cells if not cell[0].startswith(PHYSICAL) and flavour(cell[0]) != "macro"]
+    return [cell for cell in cells if not cell[0].startswith(PHYSICAL) and flavour(cell[0]) != "macro"
+            and not is_spare(cell[1])]
+
+
+def spare_kind(instance):
+    match = SPARE_KIND.match(instance.lstrip("\\"))
+    return match.group(1) if match else "(unnamed kind)"
 
 
 def report_total(levels, budget):
@@ -110,6 +124,7 @@ def main():
     logic = [cell for cell in cells if not cell[0].startswith(PHYSICAL)]
     macros = [cell for cell in logic if flavour(cell[0]) == "macro"]
     standard = standard_cells(cells)
+    spares = [cell for cell in logic if is_spare(cell[1])]
     if not standard:
         print("no standard cells read", file=sys.stderr)
         return 1
@@ -117,12 +132,14 @@ def main():
     by_flavour = collections.Counter(flavour(cell) for cell, _ in standard)
     by_unit = collections.Counter(unit(instance) for _, instance in standard)
     flops = sum(1 for cell, _ in standard if cell.startswith(("DFF", "SDF")))
-    slvt_share = by_flavour["SLVT"] / len(standard)
+    spare_slvt = sum(1 for cell, _ in spares if flavour(cell) == "SLVT")
+    slvt_share = (by_flavour["SLVT"] + spare_slvt) / (len(standard) + len(spares))
 
     print(f"standard cells   {len(standard):8d}")
     print(f"flip-flops       {flops:8d}")
     print(f"macros           {len(macros):8d}")
     print(f"taps and fill    {len(physical):8d}")
+    print(f"spare cells      {len(spares):8d}   (instances spare_*, tie cells included, apart from the above)")
     if arguments.budget:
         share = len(standard) / arguments.budget
         print(f"planned          {arguments.budget:8d}   ({share:.0%} of plan)")
@@ -134,9 +151,17 @@ def main():
     print("Unit                                     cells")
     for name, count in sorted(by_unit.items(), key=lambda item: -item[1]):
         print(f"{name:<40} {count:6d}")
+    if spares:
+        print()
+        print("Spare kind                               cells")
+        for name, count in sorted(collections.Counter(spare_kind(instance) for _, instance in spares).items()):
+            print(f"{name:<40} {count:6d}")
+        spare_flavours = collections.Counter(flavour(cell) for cell, _ in spares)
+        print("by flavour: " + ", ".join(f"{name} {count}" for name, count in sorted(spare_flavours.items())))
     print()
     verdict = "PASS" if slvt_share <= SLVT_LIMIT else "FAIL"
-    print(f"SLVT share {slvt_share:.1%} against {SLVT_LIMIT:.0%}: {verdict}")
+    included = " (spare cells included)" if spares else ""
+    print(f"SLVT share {slvt_share:.1%}{included} against {SLVT_LIMIT:.0%}: {verdict}")
     return 0 if verdict == "PASS" else 1
 
 

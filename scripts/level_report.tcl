@@ -47,14 +47,18 @@ proc um2 {box} {
 }
 
 # Cells, taps and macros over the core, as the floorplan sizes it; fill and
-# decap cells (spacers) stay out
-set area [dict create logic 0.0 slvt 0.0 tap 0.0 macro 0.0 spacer 0.0]
-set counts [dict create logic 0 slvt 0 tap 0 macro 0 spacer 0]
+# decap cells (spacers) stay out. Spare cells and their tie cells (instances
+# spare_*) are counted apart and left out of the utilization that is held to
+# the floorplan, which was sized from the design's cells alone.
+set area [dict create logic 0.0 slvt 0.0 tap 0.0 macro 0.0 spacer 0.0 spare 0.0]
+set counts [dict create logic 0 slvt 0 tap 0 macro 0 spacer 0 spare 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[$master getType] eq "CORE_SPACER"} {
     set kind spacer
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
@@ -75,6 +79,7 @@ if {![dict get $counts logic]} {
 set core_area [um2 [$block getCoreArea]]
 set used [expr {[dict get $area logic] + [dict get $area tap] + [dict get $area macro]}]
 set utilization [expr {100.0 * $used / $core_area}]
+set spared_utilization [expr {100.0 * ($used + [dict get $area spare]) / $core_area}]
 set slvt_area_share [expr {100.0 * [dict get $area slvt] / [dict get $area logic]}]
 
 # ------------------------------------------------------------------------------
@@ -119,11 +124,13 @@ write_report $report {
   puts "parasitics       [expr {$spef eq "" ? "none (no clock tree yet)" : $spef}]"
   puts ""
   puts [format "core area        %12.1f um2" $core_area]
-  foreach kind {logic tap macro spacer} {
+  foreach kind {logic tap macro spacer spare} {
     puts [format "%-16s %12.1f um2  %7d instances" "$kind area" [dict get $area $kind] [dict get $counts $kind]]
   }
-  puts "                 (macros are SRAMs and hardened blocks, spacers fill and decap cells)"
-  puts [format "utilization      %12.1f %%  (logic, taps and macros over the core)" $utilization]
+  puts "                 (macros are SRAMs and hardened blocks, spacers fill and decap cells,"
+  puts "                 spares the spare cells and their tie cells)"
+  puts [format "utilization      %12.1f %%  (logic, taps and macros over the core, spares left out)" $utilization]
+  puts [format "with spares      %12.1f %%" $spared_utilization]
   puts [format "slvt area        %12.1f um2  %7d cells  %.1f %% of logic area" \
     [dict get $area slvt] [dict get $counts slvt] $slvt_area_share]
   puts ""
