@@ -2,7 +2,8 @@
 # hierarchy.mk : flat timing, level reports and views against flat
 # ==============================================================================
 
-.PHONY: timing-flat timing-flat-ste_trk_eco timing-flat-ste_trk_lp level-report view-ports
+.PHONY: timing-flat timing-flat-ste_trk_eco timing-flat-ste_trk_lp timing-flat-ste_trk_spare \
+        timing-flat-ste_trk_metal level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -43,7 +44,8 @@ $(eval $(call read_stamp_rule,view_ports))
 # and constraints, into a folder of its own; it has no earlier stage.
 # FLAT_LEVEL=ste_trk_lp (make timing-flat-ste_trk_lp) does the same with the
 # low-power block, whose eight copies take the low-power tile's final
-# netlist and SPEF.
+# netlist and SPEF. FLAT_LEVEL=ste_trk_spare and ste_trk_metal take the
+# spare tile's in every copy.
 #
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
@@ -55,10 +57,12 @@ FLAT_MODES   ?= func trk_off shift
 FLAT_CORNERS := slow fast
 FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL)_)$(FLAT_STAGE)
 
-ifeq ($(filter ste_trk ste_trk_eco ste_trk_lp,$(FLAT_LEVEL)),)
-$(error FLAT_LEVEL is '$(FLAT_LEVEL)', not ste_trk, ste_trk_eco or ste_trk_lp)
+FLAT_FINAL_LEVELS := ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal
+
+ifeq ($(filter ste_trk $(FLAT_FINAL_LEVELS),$(FLAT_LEVEL)),)
+$(error FLAT_LEVEL is '$(FLAT_LEVEL)', not one of ste_trk $(FLAT_FINAL_LEVELS))
 endif
-ifneq ($(filter ste_trk_eco ste_trk_lp,$(FLAT_LEVEL)),)
+ifneq ($(filter $(FLAT_FINAL_LEVELS),$(FLAT_LEVEL)),)
 ifneq ($(FLAT_STAGE),final)
 $(error FLAT_LEVEL=$(FLAT_LEVEL) reads the final netlist alone, not FLAT_STAGE=$(FLAT_STAGE))
 endif
@@ -75,7 +79,10 @@ FLAT_TOP_SPEF    ?= $(FLAT)/ste_trk.spef
 FLAT_TOP_INPUTS  := $(FLAT_TOP_SPEF)
 FLAT_CLOCKS      ?= ideal
 endif
-FLAT_TILE_LEVEL   := $(if $(filter ste_trk_lp,$(FLAT_LEVEL)),ste_tile_lp,ste_tile)
+FLAT_TILE_ste_trk_lp    := ste_tile_lp
+FLAT_TILE_ste_trk_spare := ste_tile_spare
+FLAT_TILE_ste_trk_metal := ste_tile_spare
+FLAT_TILE_LEVEL   := $(or $(FLAT_TILE_$(FLAT_LEVEL)),ste_tile)
 FLAT_TILE_NETLIST ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
 FLAT_TILE_SPEF    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.spef
 
@@ -124,6 +131,12 @@ timing-flat-ste_trk_eco:
 timing-flat-ste_trk_lp:
 	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_lp FLAT_STAGE=final
 
+timing-flat-ste_trk_spare:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_spare FLAT_STAGE=final
+
+timing-flat-ste_trk_metal:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_metal FLAT_STAGE=final
+
 # ------------------------------------------------------------------------------
 # Level reports
 # ------------------------------------------------------------------------------
@@ -134,7 +147,8 @@ timing-flat-ste_trk_lp:
 # fails while it is missing; an earlier stage (6_detail_place) has no clock
 # tree, so its clocks are ideal and only its area is reported. The utilization must lie within the
 # placed check's 3 points of the floorplan's 53% (tile only), and SLVT within
-# 25% of the cells at each level.
+# 25% of the cells at each level. Spare cells are counted apart, and the
+# utilization held to the floorplan leaves them out.
 #
 # Seen to fail: a tile DEF with two thirds of its RVT cells renamed to SLVT
 # (63.3%), REPORT_UTILIZATION_ste_tile=60 (53.7% read), and the default
@@ -176,8 +190,26 @@ REPORT_DEF_ste_trk_lp   ?= $(BUILD)/ste_trk_lp/final.def
 REPORT_SPEF_ste_trk_lp  ?= $(BUILD)/ste_trk_lp/final.spef
 REPORT_VIEWS_ste_trk_lp := $(LP_TILE_VIEWS)/ste_tile_CORNER.lib
 
-REPORT_UTILIZATION_ste_tile    := 53
-REPORT_UTILIZATION_ste_tile_lp := $(REPORT_UTILIZATION_ste_tile)
+# The spare levels have their final databases alone, the spare tile's views
+# bound at both blocks
+REPORT_DB_ste_tile_spare    ?= $(BUILD)/ste_tile_spare/$(ste_tile_spare_VIEWS_STAGE).odb
+REPORT_DEF_ste_tile_spare   ?= $(BUILD)/ste_tile_spare/final.def
+REPORT_SPEF_ste_tile_spare  ?= $(BUILD)/ste_tile_spare/final.spef
+REPORT_VIEWS_ste_tile_spare :=
+
+REPORT_DB_ste_trk_spare    ?= $(BUILD)/ste_trk_spare/$(ste_trk_spare_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_spare   ?= $(BUILD)/ste_trk_spare/final.def
+REPORT_SPEF_ste_trk_spare  ?= $(BUILD)/ste_trk_spare/final.spef
+REPORT_VIEWS_ste_trk_spare := $(BUILD)/ste_tile_spare/views/ste_tile_CORNER.lib
+
+REPORT_DB_ste_trk_metal    ?= $(BUILD)/ste_trk_metal/$(ste_trk_metal_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_metal   ?= $(BUILD)/ste_trk_metal/final.def
+REPORT_SPEF_ste_trk_metal  ?= $(BUILD)/ste_trk_metal/final.spef
+REPORT_VIEWS_ste_trk_metal := $(REPORT_VIEWS_ste_trk_spare)
+
+REPORT_UTILIZATION_ste_tile       := 53
+REPORT_UTILIZATION_ste_tile_lp    := $(REPORT_UTILIZATION_ste_tile)
+REPORT_UTILIZATION_ste_tile_spare := $(REPORT_UTILIZATION_ste_tile)
 
 # $(1) level: the session's figures, then the verdicts of the whole report
 define level_report
@@ -210,7 +242,9 @@ level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)
 .PHONY: level-report-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(eval $(call level_report,$(level))))
+REPORT_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+
+$(foreach level,$(REPORT_LEVELS),$(eval $(call level_report,$(level))))
 
 level-report: level-report-ste_tile level-report-ste_trk
 
@@ -266,6 +300,26 @@ VIEW_PORTS_FLAT_ste_trk_lp    := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
                                  FLAT_BLOCK_NETLIST=$(VIEW_PORTS_LP_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_LP_TILE_SPEF)
 VIEW_PORTS_INPUTS_ste_trk_lp  := $(VIEW_PORTS_LP_TILE_NETLIST) $(VIEW_PORTS_LP_TILE_SPEF)
 
+# The spare and metal-only blocks against the spare tile's netlist and wires
+VIEW_PORTS_NAMES_ste_tile_spare  := $(VIEW_PORTS_NAMES_ste_tile)
+VIEW_PORTS_MACROS_ste_tile_spare := $(ste_tile_spare_MACROS)
+VIEW_PORTS_FLAT_ste_tile_spare   :=
+
+VIEW_PORTS_SPARE_TILE_NETLIST ?= $(BUILD)/ste_tile_spare/final.v
+VIEW_PORTS_SPARE_TILE_SPEF    ?= $(BUILD)/ste_tile_spare/final.spef
+
+define view_ports_spare_block
+VIEW_PORTS_NAMES_$(1)  := $(VIEW_PORTS_NAMES_ste_trk)
+VIEW_PORTS_MACROS_$(1) := $($(1)_MACROS) $(ste_tile_spare_MACROS)
+VIEW_PORTS_FLAT_$(1)   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
+                          FLAT_BLOCK_NETLIST=$(VIEW_PORTS_SPARE_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_SPARE_TILE_SPEF)
+VIEW_PORTS_INPUTS_$(1) := $(VIEW_PORTS_SPARE_TILE_NETLIST) $(VIEW_PORTS_SPARE_TILE_SPEF)
+endef
+
+$(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call view_ports_spare_block,$(level))))
+
+VIEW_PORTS_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session
 $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
@@ -285,7 +339,7 @@ $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
 	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(foreach model,flat view,$(foreach corner,slow fast, \
+$(foreach level,$(VIEW_PORTS_LEVELS),$(foreach model,flat view,$(foreach corner,slow fast, \
   $(eval $(call view_ports_session,$(level),$(model),$(corner))))))
 
 # $(1) level: the table of both corners
@@ -298,6 +352,6 @@ view-ports-$(1): $(foreach model,flat view,$(foreach corner,slow fast,$(VIEW_POR
 .PHONY: view-ports-$(1)
 endef
 
-$(foreach level,ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp,$(eval $(call view_ports_level,$(level))))
+$(foreach level,$(VIEW_PORTS_LEVELS),$(eval $(call view_ports_level,$(level))))
 
 view-ports: view-ports-ste_tile view-ports-ste_trk
