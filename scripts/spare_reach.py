@@ -7,8 +7,8 @@ the cell LEFs, and gives for every register the distance to the nearest free
 spare cell: the Manhattan distance between the two cells' centres. Exits 1 on
 a register farther than the bound, on an input of an unused spare that is not
 on its cluster's tie net, on an unused spare whose output drives a net, on a
-spare that the list and the layout place differently, and on anything that
-it cannot read.
+spare flop, on a spare that the list and the layout place differently, and
+on anything that it cannot read.
 
 At a metal-only level the spares that the patch uses are exempt, and the gates
 that the change left without function, their inputs tied to a cluster's tie
@@ -275,6 +275,9 @@ class Reach:
                 self.ties[(int(tie.group(1)), tie.group(2))] = component
             elif cell:
                 self.spares[name] = (int(cell.group(1)), cell.group(2))
+                if REGISTER_MASTER.match(component.master):
+                    self.fault("registers", f"spare {name} is a register ({component.master}), which no"
+                                            f" cluster may hold")
             else:
                 self.fault("names", f"{name} is no spare or tie cell name")
 
