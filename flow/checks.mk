@@ -107,15 +107,15 @@ check_netlist = $(strip \
 # fill, decap and tap cells, which have no pins: the trace passes over them,
 # and the kit's empty models (renamed for each flavour) stand for them in the
 # simulation.
-SCAN_NETLIST_ste_tile    ?= $(call check_netlist,ste_tile)
-SCAN_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
-SCAN_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
-SCAN_NETLIST_ste_tile_lp ?= $(call check_netlist,ste_tile_lp)
-SCAN_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
+SCAN_NETLIST_ste_tile       ?= $(call check_netlist,ste_tile)
+SCAN_NETLIST_ste_trk        ?= $(call check_netlist,ste_trk)
+SCAN_NETLIST_ste_trk_eco    ?= $(call check_netlist,ste_trk_eco)
+SCAN_NETLIST_ste_tile_lp    ?= $(call check_netlist,ste_tile_lp)
+SCAN_NETLIST_ste_trk_lp     ?= $(call check_netlist,ste_trk_lp)
 SCAN_NETLIST_ste_tile_spare ?= $(call check_netlist,ste_tile_spare)
 SCAN_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 SCAN_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
-SCAN_BENCH               := tb/checks/scan_shift_check.sv
+SCAN_BENCH                  := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
 # options, $(4) more simulation files, $(5) more plusargs
@@ -207,16 +207,16 @@ xprop-ste_trk: $(MODEL_COPIES)
 # tile bench on its netlist alone.
 # Seen to fail: the routed top with its scan outputs judged (151,416 cycles
 # with an unknown control, all on scan_out), and each level's netlist missing.
-XPROP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
-XPROP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
-XPROP_NETLIST_ste_tile_lp ?= $(call check_netlist,ste_tile_lp)
-XPROP_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
+XPROP_NETLIST_ste_trk        ?= $(call check_netlist,ste_trk)
+XPROP_NETLIST_ste_trk_eco    ?= $(call check_netlist,ste_trk_eco)
+XPROP_NETLIST_ste_tile_lp    ?= $(call check_netlist,ste_tile_lp)
+XPROP_NETLIST_ste_trk_lp     ?= $(call check_netlist,ste_trk_lp)
 XPROP_NETLIST_ste_tile_spare ?= $(call check_netlist,ste_tile_spare)
 XPROP_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 XPROP_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
-XPROP_TILE_NETLIST        ?= $(call check_netlist,ste_tile)
-XPROP_LP_TILE_NETLIST     ?= $(call check_netlist,ste_tile_lp)
-XPROP_SPARE_TILE_NETLIST  ?= $(call check_netlist,ste_tile_spare)
+XPROP_TILE_NETLIST           ?= $(call check_netlist,ste_tile)
+XPROP_LP_TILE_NETLIST        ?= $(call check_netlist,ste_tile_lp)
+XPROP_SPARE_TILE_NETLIST     ?= $(call check_netlist,ste_tile_spare)
 
 # $(1) level, $(2) tile netlist in every copy
 define xprop_netlist_rule
@@ -277,9 +277,9 @@ xprop-ste_trk_metal: $(MODEL_COPIES) $(METAL_TREE_APPLIED)
 # random seeds) and its macros hold random words, so the unpowered tiles are
 # the only unknown source. From an unknown start the registers without reset
 # would stay unknown whatever the clamps do.
-CLAMP_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
-CLAMP_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
-CLAMP_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
+CLAMP_NETLIST_ste_trk       ?= $(call check_netlist,ste_trk)
+CLAMP_NETLIST_ste_trk_eco   ?= $(call check_netlist,ste_trk_eco)
+CLAMP_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 CLAMP_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 CLAMP_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
 CLAMP_STARTS  ?= zeros ones 1 2
@@ -323,21 +323,21 @@ $(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal,$(eva
 
 UPF_FILE     ?= upf/ste_trk.upf
 UPF_EXAMPLES ?= 3
-UPF_NETLIST_ste_trk     ?= $(call check_netlist,ste_trk)
-UPF_NETLIST_ste_trk_eco ?= $(call check_netlist,ste_trk_eco)
-UPF_NETLIST_ste_trk_lp  ?= $(call check_netlist,ste_trk_lp)
+UPF_NETLIST_ste_trk       ?= $(call check_netlist,ste_trk)
+UPF_NETLIST_ste_trk_eco   ?= $(call check_netlist,ste_trk_eco)
+UPF_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 UPF_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 UPF_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
-UPF_DEF_ste_trk         ?= $(basename $(UPF_NETLIST_ste_trk)).def
-UPF_DEF_ste_trk_eco     ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
-UPF_DEF_ste_trk_lp      ?= $(basename $(UPF_NETLIST_ste_trk_lp)).def
-UPF_DEF_ste_trk_spare   ?= $(basename $(UPF_NETLIST_ste_trk_spare)).def
-UPF_DEF_ste_trk_metal   ?= $(basename $(UPF_NETLIST_ste_trk_metal)).def
-UPF_TREE_ste_trk_eco    := $(ECO_TREE)/applied
-UPF_TREE_ste_trk_lp     := $(LP_TREE)/applied
-UPF_TREE_ste_trk_spare  := $(LP_TREE)/applied
-UPF_TREE_ste_trk_metal  := $(METAL_TREE_APPLIED)
-UPF_RTL_ste_trk_spare   ?= $(ste_trk_lp_RTL)
+UPF_DEF_ste_trk           ?= $(basename $(UPF_NETLIST_ste_trk)).def
+UPF_DEF_ste_trk_eco       ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
+UPF_DEF_ste_trk_lp        ?= $(basename $(UPF_NETLIST_ste_trk_lp)).def
+UPF_DEF_ste_trk_spare     ?= $(basename $(UPF_NETLIST_ste_trk_spare)).def
+UPF_DEF_ste_trk_metal     ?= $(basename $(UPF_NETLIST_ste_trk_metal)).def
+UPF_TREE_ste_trk_eco      := $(ECO_TREE)/applied
+UPF_TREE_ste_trk_lp       := $(LP_TREE)/applied
+UPF_TREE_ste_trk_spare    := $(LP_TREE)/applied
+UPF_TREE_ste_trk_metal    := $(METAL_TREE_APPLIED)
+UPF_RTL_ste_trk_spare     ?= $(ste_trk_lp_RTL)
 
 # The isolation signals name RTL ports, which the flat netlist has lost: the
 # elaborated RTL leads each one to its register. The tile stays a black box,
@@ -380,28 +380,28 @@ $(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal,$(eva
 # (signoff run --only drc --seed N into DRC_SEED_RUN) are held to the same
 # check, each by drc-pins-ste_trk_eco-seedN. The low-power tile has four such
 # runs too (build/signoff/ste_tile_lp_drc_seedN, drc-pins-ste_tile_lp-seedN).
-PYTHON_EXE           ?= python3
-DRC_RUN_ste_tile     ?= $(BUILD)/signoff/ste_tile
-DRC_RUN_ste_trk      ?= $(BUILD)/signoff/ste_trk
-DRC_RUN_ste_trk_eco  ?= $(BUILD)/signoff/ste_trk_eco
-DRC_RUN_ste_tile_lp  ?= $(BUILD)/signoff/ste_tile_lp
-DRC_RUN_ste_trk_lp   ?= $(BUILD)/signoff/ste_trk_lp
+PYTHON_EXE             ?= python3
+DRC_RUN_ste_tile       ?= $(BUILD)/signoff/ste_tile
+DRC_RUN_ste_trk        ?= $(BUILD)/signoff/ste_trk
+DRC_RUN_ste_trk_eco    ?= $(BUILD)/signoff/ste_trk_eco
+DRC_RUN_ste_tile_lp    ?= $(BUILD)/signoff/ste_tile_lp
+DRC_RUN_ste_trk_lp     ?= $(BUILD)/signoff/ste_trk_lp
 DRC_RUN_ste_tile_spare ?= $(BUILD)/signoff/ste_tile_spare
 DRC_RUN_ste_trk_spare  ?= $(BUILD)/signoff/ste_trk_spare
 DRC_RUN_ste_trk_metal  ?= $(BUILD)/signoff/ste_trk_metal
-DRC_GDS_ste_tile     ?=
-DRC_GDS_ste_trk      ?=
-DRC_GDS_ste_trk_eco  ?=
-DRC_GDS_ste_tile_lp  ?=
-DRC_GDS_ste_trk_lp   ?=
+DRC_GDS_ste_tile       ?=
+DRC_GDS_ste_trk        ?=
+DRC_GDS_ste_trk_eco    ?=
+DRC_GDS_ste_tile_lp    ?=
+DRC_GDS_ste_trk_lp     ?=
 DRC_GDS_ste_tile_spare ?=
 DRC_GDS_ste_trk_spare  ?=
 DRC_GDS_ste_trk_metal  ?=
-DRC_SEEDS            := 1 2 3 4
-drc_seed_run          = $(BUILD)/signoff/$(1)_drc_seed$(2)
-DRC_SEED_RUN          = $(call drc_seed_run,ste_trk_eco,$(1))
-DRC_SEED_LEVELS      := ste_trk_eco ste_tile_lp
-DRC_PINS_LEFS        := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
+DRC_SEEDS              := 1 2 3 4
+drc_seed_run            = $(BUILD)/signoff/$(1)_drc_seed$(2)
+DRC_SEED_RUN            = $(call drc_seed_run,ste_trk_eco,$(1))
+DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp
+DRC_PINS_LEFS          := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
 
 # $(1) level, $(2) run folder
 define drc_pins_check
