@@ -112,7 +112,8 @@ reach-selftest: $(addprefix reach-selftest-,$(REACH_LEVELS))
 # cells. Their sites are not legalized, which the check does not judge.
 # On a 4 by 4 grid it passes (farthest register 44.4 um from a spare), and
 # it was seen to fail without cluster 00 (40 registers beyond 60 um, the
-# farthest at 67.5 um) and with spare_c00_aoi21_0/A1 cut from its tie net.
+# farthest at 67.5 um) and with spare_c00_aoi21_0/A1 cut from its tie net
+# (make reach-planted at 7e382b6).
 REACH_PLANTED      := $(REACH)/planted
 REACH_PLANTED_GRID ?= 4
 
