@@ -784,13 +784,16 @@ listed in the next table.
        leaves the figure near 12.4 mW, and a tile with 20 mW more logic
        power would pass as well.
      - serious
-     - Not fixed in the change. The goal must hold power_mw less the 33.0 mW
-       of estimates to 36.9 mW, that is power_mw to at most 69.9 mW. The
-       limits are locked, so until they are renewed the documents give
-       power_mw beside logic_power_mw and do not count the goal as met.
+     - Not fixed in change 2. The goal must hold power_mw less the 33.0 mW
+       of estimates to 36.9 mW, that is power_mw to at most 69.9 mW. Release
+       1.2 gave power_mw beside logic_power_mw and did not count the goal as
+       met. From release 1.3 the limits hold that figure as
+       power_less_estimates_mw (power_mw - 33.0, at most 36.9 mW): release
+       1.1's tile reads 41.04 mW and fails it, release 1.2's reads 21.99 mW.
      - Tile power run: power_mw, macro_power_mw and the SRAM rows of the
        per-instance figures (release 1.1: 74.04 mW, 61.64 mW and 2.86 mW
-       for each SRAM)
+       for each SRAM); from release 1.3 the goal power_less_estimates_mw of
+       the low-power tile's sign-off run
    * - C8
      - The patch saves none of the tile's own logic and clock power. It saves
        clock-pin energy of the kit's SRAM model, whose Liberty charges
@@ -877,8 +880,9 @@ configuration names the new tile's report. C5's closed shares match the
 prediction within 0.01% for every gate. C6's CI runs three lanes side by
 side and took 10 minutes 15 seconds in a clean clone. For C7 a project check
 (make logic-power-ste_tile_lp) holds power_mw less the macro estimates to
-36.9 mW, and fails on release 1.1's tile at 41.04 mW; the locked goal is left
-as it is and is not counted as met. C9 is not fixed: the view check fails on
+36.9 mW, and fails on release 1.1's tile at 41.04 mW; the locked goal was left
+as it was and not counted as met in release 1.2. Release 1.3's limits replace
+it with power_less_estimates_mw, the same figure as the project check. C9 is not fixed: the view check fails on
 the bound tile, and a second attempt on the tree, with the SRAM gates fed by
 a tree of their own, brought the registers' mean back but still failed the
 rule register by register and raised the clk_core pin capacitance by 1.29 fF,
