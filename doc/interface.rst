@@ -401,6 +401,19 @@ BRESP on a result write  write_error status bit set, the node still counts
                          as done
 ======================== ======================================================
 
+From release 1.3 (change 3) read_error and write_error hold every error since
+the last accepted seed load. An accepted seed load and a core reset clear
+them, and an accepted start keeps them, so software can read them once for
+each seed load. In release 1.2 an accepted start clears them as well.
+
+An error response cannot arrive in the cycle in which a start or a seed load
+is accepted. A command is accepted only while busy is 0, and busy clears only
+after the last response of the volume, seed load or abort (8.4, 9.4). A volume
+is done at its last write response, which comes after every read of its
+nodes, because a tile gives its result only after its whole load. If a
+response arrived in that cycle all the same, a start would keep its error and
+a seed load would clear it.
+
 6.5 AXI and reset
 -----------------
 
@@ -588,8 +601,10 @@ Bits      Field            Acc   Reset   Meaning
 165       parity           R     0       Table that the next volume reads
 166       aborted          R     0       The last volume or seed load was aborted
 167       refused          R     0       The last start or seed load was refused
-168       read_error       R     0       A read came with a nonzero RRESP
-169       write_error      R     0       A result write came with a nonzero BRESP
+168       read_error       R     0       A read came with a nonzero RRESP since the last
+                                         seed load (from release 1.3)
+169       write_error      R     0       A result write came with a nonzero BRESP since
+                                         the last seed load (from release 1.3)
 180..170  nodes_done       R     0       Nodes done in the current volume
 ========= ================ ===== ======= ===================================================
 
@@ -642,9 +657,11 @@ Start is accepted when all of the following hold, and refused otherwise:
 * each size is a multiple of its step and within the limits of section 3.
 
 Seed load is accepted when busy is 0 and node_count is 1 to 1024. An accepted
-start or seed load clears aborted, refused, read_error, write_error and
-nodes_done and sets busy. A refused command sets refused and changes nothing
-else. Abort acts only while busy is 1 and is otherwise ignored.
+start or seed load clears aborted, refused and nodes_done and sets busy. An
+accepted seed load also clears read_error and write_error. From release 1.3
+(change 3) an accepted start keeps them (6.4), where release 1.2 clears them.
+A refused command sets refused and changes nothing else. Abort acts only while
+busy is 1 and is otherwise ignored.
 
 A volume ends when all N nodes are done. A node is done when its table word has
 been written and its write response received. busy then clears and parity
@@ -663,6 +680,10 @@ the capture through synchronizers. A change is seen by a capture at most 3
 ``clk_ring`` cycles later. nodes_done crosses as a Gray code, so a capture
 taken while it steps by one returns its old or its new value. Its clear at an
 accepted start or seed load is settled 3 ``clk_ring`` cycles later.
+
+From release 1.3 (change 3) read_error and write_error are cleared only by an
+accepted seed load or a core reset (6.4), so a capture shows whether any error
+came since the seeds were loaded.
 
 9. Power sequencing and clamps
 ==============================
