@@ -6,7 +6,7 @@
        refused     <= 1'b0;
 -      read_error  <= 1'b0;
 -      write_error <= 1'b0;
-+      // A start keeps the error flags, and only a seed load clears them
++      // A start keeps the error flags and a seed load clears them
 +      read_error  <= (read_error | beat_error) & ~seed_accept;
 +      write_error <= (write_error | write_response_error) & ~seed_accept;
        nodes_done  <= 11'd0;
