@@ -277,7 +277,9 @@ Each new volume is tracked against the previous one. The sequence is:
 #. Wait until busy reads 0. nodes_done counts up to node_count meanwhile.
 #. Check aborted, read_error and write_error. The results are in memory at
    result_base, and parity has flipped, so the next volume starts from these
-   results.
+   results. From release 1.3 read_error and write_error hold every error
+   since the last seed load, so a set flag may come from an earlier volume,
+   and each node's result entry marks its own read error.
 
 The next start may follow at once with new base addresses. If a volume is
 aborted, parity stays as it was, and the same volume can be started again from
