@@ -37,6 +37,8 @@ include flow/ste_tile.mk
 -include flow/ste_trk_eco.mk
 -include flow/ste_tile_lp.mk
 -include flow/ste_trk_lp.mk
+-include flow/ste_tile_spare.mk
+-include flow/ste_trk_spare.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
 -include flow/power.mk
