@@ -37,11 +37,15 @@ include flow/ste_tile.mk
 -include flow/ste_trk_eco.mk
 -include flow/ste_tile_lp.mk
 -include flow/ste_trk_lp.mk
+-include flow/ste_tile_spare.mk
+-include flow/ste_trk_spare.mk
+-include flow/ste_trk_metal.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
 -include flow/power.mk
 -include flow/hierarchy.mk
 -include flow/view_check.mk
+-include flow/spare_checks.mk
 
 LEVELS := ste_tile ste_trk ste_tile_lp
 
