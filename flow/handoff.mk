@@ -53,7 +53,7 @@ handoff-$(1): views-$(1) $(BUILD)/$(1)/views/$(2).gds $(BUILD)/$(1)/views/$(2).v
 .PHONY: handoff-$(1)
 endef
 
-$(foreach level,$(LEVELS) ste_trk_eco ste_trk_lp ste_tile_spare,$(eval $(call handoff_rules,$(level),$(call level_top,$(level)))))
+$(foreach level,$(LEVELS) ste_trk_eco ste_trk_lp ste_tile_spare ste_trk_metal,$(eval $(call handoff_rules,$(level),$(call level_top,$(level)))))
 
 handoff: handoff-ste_tile handoff-ste_trk
 
