@@ -76,7 +76,7 @@ $(SPARE_TILE_VIEWS)/ste_tile_%.lib: $(call spare_stamp,$(BUILD)/ste_tile_spare/2
 views-ste_tile_spare: $(SPARE_TILE_VIEWS)/ste_tile.lef $(foreach corner,slow typical fast,$(SPARE_TILE_VIEWS)/ste_tile_$(corner).lib)
 
 doc/pictures/ste_tile_spare.png: $(call spare_stamp,$(BUILD)/ste_tile_spare/2_final.odb flow/spare/picture.tcl)
-	PICTURE_DEF=$(BUILD)/ste_tile_spare/final.def PICTURE_PNG=$@ PICTURE_WIDTH=480 \
+	PICTURE_DEF=$(BUILD)/ste_tile_spare/final.def PICTURE_PNG=$@ PICTURE_RING=1.0 PICTURE_WIDTH=480 \
 	  MACRO_LEFS="$(call macro_lefs,$(ste_tile_MACROS))" \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/spare/picture.tcl > $(BUILD)/ste_tile_spare/logs/picture.log 2>&1
 

@@ -63,10 +63,9 @@ lassign [free_site_reach $registers [widest_kind $spare_kinds]] site_reach site_
 set free_area [free_row_area]
 set pitch [expr {sqrt(double($::row_area) / $clusters)}]
 set bound [expr {ceil([in_microns [expr {$site_reach + $pitch}]])}]
-set aim [expr {$pitch - [ord::microns_to_dbu $cover_margin]}]
+set aim [expr {$pitch - [ord::microns_to_dbu [dict get $cover_margin $level]]}]
 
-set allotted [allot_clusters $registers $clusters]
-lassign [cluster_centres $registers $allotted $aim $pitch] centres centre_reach
+lassign [cluster_centres $registers $clusters $aim $pitch] centres centre_reach allotted covering
 puts [format "Cluster centres: farthest register %.2f um from its nearest centre, aim %.2f um" \
   [in_microns $centre_reach] [in_microns $aim]]
 
@@ -106,14 +105,18 @@ if {$violations} {
 
 set placed [spare_logic_cells $spares]
 lassign [spare_reach $registers $placed] reach mean_reach reach_name
+if {[in_microns $reach] > $bound} {
+  stage_error "[in_microns $reach] um from $reach_name to the nearest spare, over the bound of $bound um"
+}
 write_spare_table $reports/spares.csv $spares
 
 write_report $reports/1_spares.rpt {
   puts [format "Standard cells            %8d" $standard_cells]
   puts [format "Clusters                  %8d  of %d spare cells and 2 tie cells" $clusters $cluster_size]
   puts [format "Spare cells               %8d" [llength $placed]]
+  puts [format "  covering every register  %6d" $covering]
   dict for {unit count} $allotted {
-    puts [format "  %-22s  %6d  clusters for %d registers" $unit $count [llength [dict get $registers $unit]]]
+    puts [format "  %-22s  %6d  for %d registers" $unit $count [llength [dict get $registers $unit]]]
   }
   puts [format "Row area outside strips   %8.1f um2" [in_microns [in_microns $::row_area]]]
   puts [format "Free row area             %8.1f um2" [in_microns [in_microns $free_area]]]

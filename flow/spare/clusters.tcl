@@ -52,9 +52,9 @@ proc registers_by_unit {block master_patterns units} {
   return $ordered
 }
 
-# Clusters of each unit in proportion to its registers: at least one each,
-# whole parts of the shares first, then the largest remainders
-proc allot_clusters {registers total} {
+# Clusters of each unit in proportion to its registers: at least the least
+# count each, whole parts of the shares first, then the largest remainders
+proc allot_clusters {registers total least} {
   set sum 0
   dict for {unit list} $registers {
     incr sum [llength $list]
@@ -64,7 +64,7 @@ proc allot_clusters {registers total} {
   set given 0
   dict for {unit list} $registers {
     set share [expr {double($total) * [llength $list] / $sum}]
-    set whole [expr {max(1, int($share))}]
+    set whole [expr {max($least, int($share))}]
     dict set allotted $unit $whole
     incr given $whole
     lappend remainders [list $unit [expr {$share - $whole}]]
@@ -80,7 +80,7 @@ proc allot_clusters {registers total} {
     if {$given <= $total} {
       break
     }
-    if {[dict get $allotted [lindex $item 0]] > 1} {
+    if {[dict get $allotted [lindex $item 0]] > max(1, $least)} {
       dict incr allotted [lindex $item 0] -1
       incr given -1
     }
@@ -206,24 +206,148 @@ proc cover_centres {points centres aim rounds growth} {
   return [list $best_centres $best]
 }
 
-# Centres: each unit's clusters by k-means over its own registers, then
-# all of them spread over every register until each is within the aim.
-# Returns the centres, numbered from the south-west in bands one pitch high,
-# and the farthest distance from a register to its nearest centre.
-proc cluster_centres {registers allotted aim pitch} {
+# Minimax centres in turn: each centre moves to the middle of the points
+# nearest it, in the Manhattan sense, which shortens the farthest distance.
+# Returns the best centres and their farthest distance.
+proc minimax_centres {points centres rounds} {
+  set best $centres
+  set best_distance [farthest_distance $points $centres]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set count [llength $centres]
+    set bounds [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set index [lindex [nearest_centre $x $y $centres] 0]
+      set u [expr {$x + $y}]
+      set v [expr {$x - $y}]
+      set box [lindex $bounds $index]
+      if {$box eq {}} {
+        set box [list $u $u $v $v]
+      } else {
+        lassign $box u1 u2 v1 v2
+        set box [list [expr {min($u1, $u)}] [expr {max($u2, $u)}] [expr {min($v1, $v)}] [expr {max($v2, $v)}]]
+      }
+      lset bounds $index $box
+    }
+    set moved {}
+    foreach centre $centres box $bounds {
+      if {$box eq {}} {
+        lappend moved $centre
+        continue
+      }
+      lassign $box u1 u2 v1 v2
+      set u [expr {($u1 + $u2) / 2.0}]
+      set v [expr {($v1 + $v2) / 2.0}]
+      lappend moved [list [expr {($u + $v) / 2}] [expr {($u - $v) / 2}]]
+    }
+    set centres $moved
+    set distance [farthest_distance $points $centres]
+    if {$distance < $best_distance} {
+      set best $centres
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# The fewest centres that put every point within the aim: farthest points
+# taken in turn from the point nearest the mean, each set then moved to its
+# minimax centres. Returns {} where the limit does not reach the aim.
+proc covering_centres {points aim limit rounds} {
+  set mean_x 0.0
+  set mean_y 0.0
+  foreach point $points {
+    set mean_x [expr {$mean_x + [lindex $point 0]}]
+    set mean_y [expr {$mean_y + [lindex $point 1]}]
+  }
+  set first [lindex $points [lindex [nearest_centre [expr {$mean_x / [llength $points]}] [expr {$mean_y / [llength $points]}] $points] 0]]
+  set centres [list $first]
+  set distances [lmap point $points {
+    expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}
+  }]
+  while {1} {
+    set farthest [tcl::mathfunc::max {*}$distances]
+    if {$farthest <= $aim} {
+      return $centres
+    }
+    # No set of this size comes within the aim while the farthest point is
+    # more than twice the aim out, so only then are the centres moved
+    if {$farthest <= 2 * $aim} {
+      lassign [minimax_centres $points $centres $rounds] moved moved_distance
+      if {$moved_distance <= $aim} {
+        return $moved
+      }
+    }
+    if {[llength $centres] >= $limit} {
+      return {}
+    }
+    set next [lindex $points [lsearch -exact -real $distances $farthest]]
+    lappend centres $next
+    set distances [lmap point $points distance $distances {
+      expr {min($distance, abs([lindex $point 0] - [lindex $next 0]) + abs([lindex $point 1] - [lindex $next 1]))}
+    }]
+  }
+}
+
+# k-means in which the first held centres stay where they are
+proc kmeans_with_held {points centres held rounds} {
+  set weights [lrepeat [llength $points] 1.0]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved [move_centres $points $weights $centres]
+    set centres [concat [lrange $centres 0 [expr {$held - 1}]] [lrange $moved $held end]]
+  }
+  return $centres
+}
+
+# Each unit's clusters by k-means over its own registers
+proc unit_centres {registers allotted} {
   set centres {}
+  dict for {unit list} $registers {
+    if {[dict get $allotted $unit] > 0} {
+      set points [lmap register $list {lrange $register 1 2}]
+      set centres [concat $centres [kmeans_centres $points [dict get $allotted $unit] $::spread_rounds]]
+    }
+  }
+  return $centres
+}
+
+proc all_points {registers} {
   set points {}
   dict for {unit list} $registers {
-    set unit_points [lmap register $list {lrange $register 1 2}]
-    set points [concat $points $unit_points]
-    set centres [concat $centres [kmeans_centres $unit_points [dict get $allotted $unit] $::spread_rounds]]
+    set points [concat $points [lmap register $list {lrange $register 1 2}]]
   }
-  lassign [cover_centres $points $centres $aim $::cover_rounds $::cover_growth] centres farthest
+  return $points
+}
+
+# Centres of the clusters: those allotted to the units by their registers,
+# spread over every register until each is within the aim. Where that spread
+# cannot reach the aim, the fewest centres that do are placed first and the
+# rest are allotted to the units and follow their registers. Returns the
+# centres, numbered from the south-west in bands one pitch high, the
+# farthest distance from a register to its nearest centre, the clusters of
+# each unit that follow the registers, and the count of covering ones.
+proc cluster_centres {registers total aim pitch} {
+  set points [all_points $registers]
+  set allotted [allot_clusters $registers $total 1]
+  lassign [cover_centres $points [unit_centres $registers $allotted] $aim $::cover_rounds $::cover_growth] \
+    centres farthest
+  set covering 0
+  if {$farthest > $aim} {
+    set cover [covering_centres $points $aim $total $::minimax_rounds]
+    if {$cover eq {}} {
+      stage_error "$total clusters cannot put every register within [in_microns $aim] um of one"
+    }
+    set covering [llength $cover]
+    set allotted [allot_clusters $registers [expr {$total - $covering}] 0]
+    set centres [kmeans_with_held $points [concat $cover [unit_centres $registers $allotted]] $covering $::spread_rounds]
+    set farthest [farthest_distance $points $centres]
+  }
+
   set keyed [lmap centre $centres {
     list [expr {int([lindex $centre 1] / $pitch)}] [lindex $centre 0] $centre
   }]
   set centres [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
-  return [list $centres $farthest]
+  return [list $centres $farthest $allotted $covering]
 }
 
 # ------------------------------------------------------------------------------

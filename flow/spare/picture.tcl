@@ -24,10 +24,11 @@ if {[dict size $clusters] == 0} {
   exit 1
 }
 
-# Ring of 1 um about each cluster's cells, 2.5 um out
+# Ring of PICTURE_RING um about each cluster's cells, two and a half times
+# as far out, so that it shows at the picture's scale
 set layer [[ord::get_db_tech] findLayer Pad]
-set margin [ord::microns_to_dbu 2.5]
-set width [ord::microns_to_dbu 1.0]
+set width [ord::microns_to_dbu $::env(PICTURE_RING)]
+set margin [expr {round(2.5 * $width)}]
 dict for {cluster boxes} $clusters {
   set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
   set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]

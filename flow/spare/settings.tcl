@@ -49,9 +49,14 @@ set register_masters   {DFF* SDF* DHL* DLL* ASYNC_DFF*}
 set spread_rounds      30
 set cover_rounds       80
 set cover_growth       1.5
+# Rounds of minimax moves of each covering set, where the spread above
+# cannot bring every register within the aim
+set minimax_rounds     10
 # The aim lies this far inside the cluster pitch, for the cells of a cluster
-# spread around its centre and for the free site that each one lands on
-set cover_margin       3.0
+# spread around its centre and for the free site that each one lands on. At
+# the top the position tables and their pin strips cross the whole spine,
+# and a centre beside them once left its cells 7.5 um away.
+set cover_margin       [dict create ste_tile 3.0 ste_trk 6.0]
 
 # Units of each level by instance name, first match: the tile's clusters are
 # allotted to them in proportion to their registers. The kernel store's
