@@ -6,6 +6,7 @@ ste_tile_MODES       := func shift
 ste_trk_MODES        := func trk_off shift
 ste_trk_eco_MODES    := $(ste_trk_MODES)
 ste_tile_spare_MODES := $(ste_tile_MODES)
+ste_trk_spare_MODES  := $(ste_trk_MODES)
 
 # Every file of a level's hand-off carries the name of the block that it
 # stands for, its top module: the ECO level's are named ste_trk, as its LEF
@@ -53,7 +54,7 @@ handoff-$(1): views-$(1) $(BUILD)/$(1)/views/$(2).gds $(BUILD)/$(1)/views/$(2).v
 .PHONY: handoff-$(1)
 endef
 
-$(foreach level,$(LEVELS) ste_trk_eco ste_trk_lp ste_tile_spare,$(eval $(call handoff_rules,$(level),$(call level_top,$(level)))))
+$(foreach level,$(LEVELS) ste_trk_eco ste_trk_lp ste_tile_spare ste_trk_spare,$(eval $(call handoff_rules,$(level),$(call level_top,$(level)))))
 
 handoff: handoff-ste_tile handoff-ste_trk
 
