@@ -85,6 +85,26 @@ proc touch {net} {
   }
 }
 
+# The spare stage leaves its cells and tie nets dont_touch, which would
+# refuse every connection. The hold is lifted from each instance and net that
+# the patch names for the edit and its routing, and put back after them.
+set held {}
+proc release {object} {
+  if {$object ne "NULL" && [$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend ::held $object
+  }
+}
+
+foreach item [concat [dict get $patch disconnections] [dict get $patch connections]] {
+  set iterm [find_iterm [dict get $item instance] [dict get $item pin]]
+  release [$iterm getInst]
+  release [$iterm getNet]
+  if {[dict exists $item net]} {
+    release [[ord::get_db_block] findNet [dict get $item net]]
+  }
+}
+
 foreach item [dict get $patch disconnections] {
   set iterm [find_iterm [dict get $item instance] [dict get $item pin]]
   touch [$iterm getNet]
@@ -105,6 +125,7 @@ set emptied 0
 dict for {name net} $touched {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     dict unset touched $name
+    $net setDoNotTouch 0
     odb::dbNet_destroy $net
     incr emptied
   }
@@ -168,6 +189,10 @@ if {$violations} {
 
 if {[cell_snapshot $block] ne $start_cells} {
   stage_error "routing changed cells of the start"
+}
+
+foreach object $held {
+  $object setDoNotTouch 1
 }
 
 # ------------------------------------------------------------------------------
