@@ -279,3 +279,15 @@ equivalence-ste_trk_metal: $(METAL_TREE)/applied $(BUILD)/ste_trk_metal/1_synth.
 	$(call prove_equivalence,ste_trk_metal,$(BUILD)/ste_trk_metal/final.v,$(BUILD)/synth/ste_trk_metal)
 
 .PHONY: equivalence-ste_trk_metal
+
+# Routed picture, and the dispatcher around the patch with the spares used,
+# the gates freed and the patch's nets marked
+doc/pictures/ste_trk_metal_patch.png: $(call metal_stamp,$(BUILD)/ste_trk_metal/2_final.odb flow/metal/patch_picture.tcl)
+	PICTURE_DEF=$(BUILD)/ste_trk_metal/final.def PICTURE_PNG=$@ METAL_PATCH=$(BUILD)/ste_trk_metal/patch.tcl \
+	  MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_metal_EXTRA_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash -threads $(THREADS) flow/metal/patch_picture.tcl \
+	  > $(BUILD)/ste_trk_metal/logs/patch_picture.log 2>&1
+
+picture-ste_trk_metal: doc/pictures/ste_trk_metal_patch.png
+
+.PHONY: picture-ste_trk_metal
