@@ -634,6 +634,8 @@ def main():
     try:
         with open(arguments.patch) as patch_file:
             patch = json.load(patch_file)
+        if not patch["points_rebuilt"]:
+            raise MapError("the patch rebuilds no point, so the patched netlist is not reached")
         if patch["removed_registers"]:
             raise MapError(f"the patch removes registers {patch['removed_registers'][:4]}, "
                            "which must keep their clock and scan connections")
