@@ -60,8 +60,7 @@
       "+test=abort",
       "+test=table_words",
       "+test=lost_runs",
-      "+test=scan_power",
-      "+test=error_hold"
+      "+test=scan_power"
     ]
   },
   "spec": "doc/spec.rst",

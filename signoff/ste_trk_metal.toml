@@ -43,7 +43,8 @@ reason = "a metal-only change: read_error and write_error hold from one seed loa
 # ------------------------------------------------------------------------------
 
 # The block bench's runs again with the offer spacing checked at the
-# dispatcher's node ports, as at ste_trk_lp, and the error flags held
+# dispatcher's node ports, as at ste_trk_lp. Sign-off takes at most twelve
+# runs a bench, so the hold of the error flags runs inside the errors run.
 [[extra_bench]]
 top       = "ste_trk_tb"
 files     = ["build/metal/tree/tb/trk_axi_memory.sv", "build/metal/tree/tb/trk_load_checker.sv", "build/metal/tree/tb/trk_ring_driver.sv",
@@ -53,4 +54,4 @@ inc       = ["build/metal/tree/tests/cases"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
              "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
-             "+test=scan_power", "+test=error_hold"]
+             "+test=scan_power"]

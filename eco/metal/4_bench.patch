@@ -288,7 +288,20 @@
    // 1,024 lost seeds pass through every word of both tables and count
    // nodes_done through all its bits. The seed base leaves 13 beats to the
    // 4 KB boundary, so 16-beat seed bursts split there. A third volume stops
-@@ -2094,6 +2375,7 @@
+@@ -2089,11 +2370,19 @@
+       "reset_ring": test_reset_ring();
+       "power":      test_power();
+       "glitch":     test_glitch();
+-      "errors":     test_errors();
++      // The sign-off bench takes at most twelve runs, so the errors run
++      // goes on to the hold of the error flags
++      "errors":     begin
++        test_errors();
++        u_memory.clear_errors();
++        u_loads.error_count = 0;
++        test_error_hold();
++      end
+       "abort":      test_abort();
        "table_words": test_table_words();
        "lost_runs":  test_lost_runs();
        "scan_power": test_scan_power();
@@ -296,10 +309,11 @@
        default:      fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2130,6 +2412,7 @@
+@@ -2130,6 +2419,8 @@
        "reset_core": time_limit = 120000.0;
        "jitter":     time_limit = 160000.0;
        "table_words": time_limit = 340000.0;
++      "errors":     time_limit = 240000.0;
 +      "error_hold": time_limit = 160000.0;
        default:      time_limit = 80000.0;
      endcase
