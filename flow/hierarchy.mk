@@ -31,26 +31,35 @@ $(eval $(call read_stamp_rule,view_ports))
 # ------------------------------------------------------------------------------
 
 # The top's netlist with the routed tile's netlist in each of its eight
-# copies, every copy annotated with the tile's SPEF, timed by the top's
+# copies, every copy annotated with the tile's wires, timed by the top's
 # constraints in every mode, at the slow and the fast corner, one session
 # each. FLAT_STAGE names the top's stage: final reads its routed netlist and
-# SPEF with propagated clocks, and fails while they are missing. An earlier
-# stage (6_detail_place) takes a netlist and estimated wires written from its
-# database, as an estimate only, with ideal clocks at both levels unless
-# FLAT_CLOCKS=propagated is given for a stage after the top's tree.
+# the wires that its sign-off run extracted, with propagated clocks, and
+# fails while either is missing. An earlier stage (6_detail_place) takes a
+# netlist and estimated wires written from its database, as an estimate
+# only, with ideal clocks at both levels unless FLAT_CLOCKS=propagated is
+# given for a stage after the top's tree.
+#
+# The wires of both levels are those of each level's sign-off run
+# (FLAT_TOP_PARASITICS and FLAT_TILE_PARASITICS, SS.spef at the slow corner
+# and FF.spef at the fast one), not the final stages' own final.spef. That
+# extraction reads a median of 10% more capacitance on the top's nets and
+# 13% more on the tile's, and put the block's worst path 58 ps short of its
+# sign-off run on a path that lies wholly in the top.
 #
 # FLAT_LEVEL=ste_trk_eco (make timing-flat-ste_trk_eco) reads the ECO
-# level's final netlist and SPEF in place of the top's, with the same tiles
+# level's final netlist and wires in place of the top's, with the same tiles
 # and constraints, into a folder of its own; it has no earlier stage.
 # FLAT_LEVEL=ste_trk_lp (make timing-flat-ste_trk_lp) does the same with the
 # low-power block, whose eight copies take the low-power tile's final
-# netlist and SPEF. FLAT_LEVEL=ste_trk_spare and ste_trk_metal take the
+# netlist and wires. FLAT_LEVEL=ste_trk_spare and ste_trk_metal take the
 # spare tile's in every copy.
 #
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
 # parasitics); the top's constraints without the beam input delays (528
-# unconstrained endpoints); and a clock 60 ps faster (setup slack -50.6 ps).
+# unconstrained endpoints); a clock 60 ps faster (setup slack -50.6 ps); and
+# a top whose sign-off run has not extracted its wires (missing input).
 FLAT_LEVEL   ?= ste_trk
 FLAT_STAGE   ?= final
 FLAT_MODES   ?= func trk_off shift
@@ -68,23 +77,29 @@ $(error FLAT_LEVEL=$(FLAT_LEVEL) reads the final netlist alone, not FLAT_STAGE=$
 endif
 endif
 
+# Sign-off's parasitics file of each corner
+FLAT_SPEF_slow := SS.spef
+FLAT_SPEF_fast := FF.spef
+
 ifeq ($(FLAT_STAGE),final)
-FLAT_TOP_NETLIST ?= $(BUILD)/$(FLAT_LEVEL)/final.v
-FLAT_TOP_SPEF    ?= $(BUILD)/$(FLAT_LEVEL)/final.spef
-FLAT_TOP_INPUTS  := $(call read_stamp,$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF),flat)
-FLAT_CLOCKS      ?= propagated
+FLAT_TOP_NETLIST    ?= $(BUILD)/$(FLAT_LEVEL)/final.v
+FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/$(FLAT_LEVEL)/parasitics
+flat_top_spef        = $(FLAT_TOP_PARASITICS)/$(FLAT_SPEF_$(1))
+flat_top_inputs      = $(call read_stamp,$(FLAT_TOP_NETLIST) $(call flat_top_spef,$(1)),flat)
+FLAT_CLOCKS         ?= propagated
 else
-FLAT_TOP_NETLIST ?= $(FLAT)/ste_trk.v
-FLAT_TOP_SPEF    ?= $(FLAT)/ste_trk.spef
-FLAT_TOP_INPUTS  := $(FLAT_TOP_SPEF)
-FLAT_CLOCKS      ?= ideal
+FLAT_TOP_NETLIST    ?= $(FLAT)/ste_trk.v
+flat_top_spef        = $(FLAT)/ste_trk.spef
+flat_top_inputs      = $(FLAT)/ste_trk.spef
+FLAT_CLOCKS         ?= ideal
 endif
 FLAT_TILE_ste_trk_lp    := ste_tile_lp
 FLAT_TILE_ste_trk_spare := ste_tile_spare
 FLAT_TILE_ste_trk_metal := ste_tile_spare
-FLAT_TILE_LEVEL   := $(or $(FLAT_TILE_$(FLAT_LEVEL)),ste_tile)
-FLAT_TILE_NETLIST ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
-FLAT_TILE_SPEF    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.spef
+FLAT_TILE_LEVEL      := $(or $(FLAT_TILE_$(FLAT_LEVEL)),ste_tile)
+FLAT_TILE_NETLIST    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
+FLAT_TILE_PARASITICS ?= $(BUILD)/signoff/$(FLAT_TILE_LEVEL)/parasitics
+flat_tile_spef        = $(FLAT_TILE_PARASITICS)/$(FLAT_SPEF_$(1))
 
 # Netlist and estimated SPEF of an unrouted top, from one reading of its database
 $(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat) $(call stamp,scripts/placed_parasitics.tcl)
@@ -100,14 +115,14 @@ $(FLAT)/ste_trk.v: $(FLAT)/ste_trk.spef
 
 # One session: the report $(FLAT)/MODE_CORNER.rpt
 define flat_session
-$(FLAT)/$(1)_$(2).rpt: $(FLAT_TOP_INPUTS) $(call read_stamp,$(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF),flat) \
+$(FLAT)/$(1)_$(2).rpt: $(call flat_top_inputs,$(2)) $(call read_stamp,$(FLAT_TILE_NETLIST) $(call flat_tile_spef,$(2)),flat) \
     $(call stamp,$(ste_trk_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
 	mkdir -p $(FLAT)/logs
 	LEVEL=ste_trk STAGE=flat RESULTS=$(FLAT) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$$@ \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(ste_tile_MACROS)" \
-	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(call flat_tile_spef,$(2)) \
 	SDC_FILES="$(ste_trk_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
@@ -276,11 +291,14 @@ VIEW_PORTS_NAMES_ste_tile  :=
 VIEW_PORTS_MACROS_ste_tile := $(ste_tile_MACROS)
 VIEW_PORTS_FLAT_ste_tile   :=
 
+# The views carry the final stage's own extraction, so they are held to
+# flat timing on those same wires and not on sign-off's
+VIEW_PORTS_TILE_SPEF      ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.spef
 VIEW_PORTS_NAMES_ste_trk  := axi_* beam_* ring_*
 VIEW_PORTS_MACROS_ste_trk := $(ste_trk_MACROS) $(ste_tile_MACROS)
 VIEW_PORTS_FLAT_ste_trk   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
-                             FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(FLAT_TILE_SPEF)
-VIEW_PORTS_INPUTS_ste_trk := $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)
+                             FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_TILE_SPEF)
+VIEW_PORTS_INPUTS_ste_trk := $(FLAT_TILE_NETLIST) $(VIEW_PORTS_TILE_SPEF)
 
 VIEW_PORTS_NAMES_ste_trk_eco  := $(VIEW_PORTS_NAMES_ste_trk)
 VIEW_PORTS_MACROS_ste_trk_eco := $(VIEW_PORTS_MACROS_ste_trk)

@@ -17,6 +17,7 @@ CORNERS = ("slow", "fast")
 FIELDS = ("setup_slack", "hold_slack", "port_setup", "port_hold", "setup_tns", "hold_tns", "pulse_width",
           "verdict")
 FIGURE = re.compile(r"^(\w+)\s+(\S+)(?:\s+(\S+) from (\S+))?\s*$")
+WIRES = re.compile(r"^(top|block)\s+(?:\d+ x )?\S+ (\S+)\s*$")
 
 
 def read_report(path):
@@ -24,12 +25,16 @@ def read_report(path):
     for line in path.read_text().splitlines():
         if not line.strip():
             break
+        wires = WIRES.match(line)
+        if wires:
+            figures[f"{wires.group(1)}_wires"] = wires.group(2)
+            continue
         match = FIGURE.match(line)
         if match and match.group(1) in FIELDS:
             figures[match.group(1)] = match.group(2)
             if match.group(3):
                 figures[match.group(1) + "_end"] = match.group(3)
-    missing = [field for field in FIELDS if field not in figures]
+    missing = [field for field in FIELDS + ("top_wires", "block_wires") if field not in figures]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
     for field in ("setup_slack", "hold_slack", "port_setup", "port_hold", "setup_tns", "hold_tns"):
@@ -92,6 +97,13 @@ def main():
             print(f"  {mode:<9} setup  {reports['slow']['setup_slack_end']}")
         if "fast" in reports:
             print(f"  {mode:<9} hold   {reports['fast']['hold_slack_end']}")
+    print()
+    print("Wires read, by corner:")
+    for corner in CORNERS:
+        read = {(reports[corner]["top_wires"], reports[corner]["block_wires"])
+                for _, reports in rows if corner in reports}
+        for top, block in sorted(read):
+            print(f"  {corner:<5} top {top}, tile {block}")
     print()
     print("Slack in ps. Paths: MODE_CORNER.rpt in the same folder. Port budgets count from the")
     print("mean clock arrival over the tiles' registers too, so port paths are judged by each")
