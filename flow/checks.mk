@@ -400,7 +400,7 @@ DRC_GDS_ste_trk_metal  ?=
 DRC_SEEDS              := 1 2 3 4
 drc_seed_run            = $(BUILD)/signoff/$(1)_drc_seed$(2)
 DRC_SEED_RUN            = $(call drc_seed_run,ste_trk_eco,$(1))
-DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp
+DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp ste_tile_spare ste_trk_spare ste_trk_metal
 DRC_PINS_LEFS          := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
 
 # $(1) level, $(2) run folder

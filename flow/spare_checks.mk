@@ -11,12 +11,11 @@ REACH_LEFS := $(foreach lef,$(CELL_LEFS),--lef $(lef))
 # Bounds
 # ------------------------------------------------------------------------------
 
-# The specification derives each level's bound from the free sites outside
-# fences and tables: the distance from any register to the nearest site that
-# a cluster may take, plus the cluster pitch. Until that derivation stands,
-# 60 um is taken at both levels.
-REACH_BOUND_ste_tile_spare := 60
-REACH_BOUND_ste_trk_spare  := 60
+# Specification 15.3: the farthest distance from a register to a free site
+# that a cluster may take, plus the cluster pitch, rounded up (tile 7.88 +
+# 20.93 um, block 5.18 + 40.37 um)
+REACH_BOUND_ste_tile_spare := 29
+REACH_BOUND_ste_trk_spare  := 46
 REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 
 # ------------------------------------------------------------------------------
