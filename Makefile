@@ -176,12 +176,21 @@ ci:
 	scripts/ci.sh
 
 # ------------------------------------------------------------------------------
-# Sign-off of both levels
+# Sign-off of every level
 # ------------------------------------------------------------------------------
 
-# Both levels to GDS and views, the whole sign-off run of each and the own
-# checks on the routed netlists; outside CI, as it takes about an hour
-signoff:
-	scripts/signoff.sh
+# Every level to GDS and views, the whole sign-off run of each and the own
+# checks on the routed netlists, side by side within 15 threads; outside CI.
+# RECORD=1 writes the runs' figures into runs/signoff.csv.
+SIGNOFF_THREADS    ?= 15
 
-.PHONY: ci signoff
+# The own checks' run-time cell models, made once before checks run side by side
+check-models: $(MODEL_COPIES)
+TILE_LP_DRC_SEEDS  ?=
+ECO_DRC_SEEDS      ?=
+
+signoff:
+	python3 scripts/signoff_steps.py --threads $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	  --tile-lp-seeds "$(TILE_LP_DRC_SEEDS)" --eco-seeds "$(ECO_DRC_SEEDS)"
+
+.PHONY: ci signoff check-models
