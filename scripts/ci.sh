@@ -50,17 +50,20 @@ ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Block with eight low-power tiles, the longest step
-block_lp_lane() {
-  step signoff_block_lp_function signoff run signoff/ste_trk_lp.toml -j "$BLOCK_THREADS" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_block_lp
+# The metal-only level's function on the block bench, the longest step
+metal_lane() {
+  step signoff_metal_function signoff run signoff/ste_trk_metal.toml -j "$BLOCK_THREADS" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_metal
 }
 
-# Low-power tile, then the block's synthesis and early run on its views
+# Low-power tile's flow to global placement, its views and the spare tile's,
+# then the blocks' synthesis and early runs on them. The spare block starts
+# from a routed block that CI does not build, so its early run reads the
+# synthesized netlist of its start, and the metal-only level's its own.
 tile_lp_lane() {
   local threads=$TILE_THREADS
-  step signoff_tile_lp_function signoff run signoff/ste_tile_lp.toml -j "$threads" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_lp
+  step signoff_tile_lp_design signoff run signoff/ste_tile_lp.toml -j "$threads" \
+    --only lock,design --out build/signoff/ci_tile_lp
   step tile_lp_global_place make THREADS="$threads" 4_global_place-ste_tile_lp
   step tile_lp_equivalence make THREADS="$threads" equivalence-ste_tile_lp
   step tile_lp_floorplan_check make THREADS="$threads" check-ste_tile_lp
@@ -70,11 +73,24 @@ tile_lp_lane() {
   step block_lp_synthesis make THREADS="$threads" synth-ste_trk_lp
   step block_lp_early signoff run signoff/ste_trk_lp.toml -j "$threads" \
     --early build/ste_trk_lp/1_synth.v --out build/signoff/ci_block_lp_early
+  step signoff_tile_spare_design signoff run signoff/ste_tile_spare.toml -j "$threads" \
+    --only lock,design --out build/signoff/ci_tile_spare
+  step tile_spare_early signoff run signoff/ste_tile_spare.toml -j "$threads" \
+    --early build/ste_tile_lp/1_synth.v --out build/signoff/ci_tile_spare_early
+  step tile_spare_views make THREADS="$threads" views-ste_tile_spare
+  step signoff_block_spare_design signoff run signoff/ste_trk_spare.toml -j "$threads" \
+    --only lock,design --out build/signoff/ci_block_spare
+  step block_spare_early signoff run signoff/ste_trk_spare.toml -j "$threads" \
+    --early build/ste_trk_lp/1_synth.v --out build/signoff/ci_block_spare_early
+  step metal_synthesis make THREADS="$threads" synth-ste_trk_metal
+  step metal_early signoff run signoff/ste_trk_metal.toml -j "$threads" \
+    --early build/ste_trk_metal/1_synth.v --out build/signoff/ci_metal_early
 }
 
-# Frozen levels of releases 1.0 and 1.1: lock and design, flows and early
+# Frozen levels of releases 1.0 to 1.2: lock and design, flows and early
 # runs. The checked sources stand in for their bench, mutant and coverage
-# runs. The top's floorplan stage stops on any change of the frozen outline.
+# runs, and for the spare levels', whose function is release 1.2's. The
+# top's floorplan stage stops on any change of the frozen outline.
 frozen_lane() {
   local threads=$FROZEN_THREADS
   step signoff_tile_design signoff run signoff/ste_tile.toml -j "$threads" \
@@ -83,6 +99,8 @@ frozen_lane() {
     --only lock,design --out build/signoff/ci_top
   step signoff_eco_design signoff run signoff/ste_trk_eco.toml -j "$threads" -D "$ECO_UNBUILT" \
     --only lock,design --out build/signoff/ci_eco
+  step signoff_block_lp_design signoff run signoff/ste_trk_lp.toml -j "$threads" \
+    --only lock,design --out build/signoff/ci_block_lp
   step tile_global_place make THREADS="$threads" 4_global_place-ste_tile
   step tile_equivalence make THREADS="$threads" equivalence-ste_tile
   step tile_floorplan_check make THREADS="$threads" check-ste_tile
@@ -105,11 +123,12 @@ frozen_lane() {
 # Steps before the lanes
 # ------------------------------------------------------------------------------
 
-# Reference model, then the patched trees of releases 1.1 and 2, which every
+# Reference model, then the patched trees of releases 1.1 to 1.3, which every
 # lane reads and none may build again while the others run
 step model_self_test python3 model/test_model.py
 step eco_tree make THREADS="$FROZEN_THREADS" eco-tree
 step lp_tree make THREADS="$FROZEN_THREADS" lp-tree
+step metal_tree make THREADS="$FROZEN_THREADS" metal-tree
 
 # The frozen levels' RTL, benches, vectors, patches, constraints and
 # configurations against their recorded checksums
@@ -119,7 +138,7 @@ step frozen_sources python3 scripts/frozen_sources.py --check
 # Lanes side by side
 # ------------------------------------------------------------------------------
 
-lane block_lp block_lp_lane &
+lane metal metal_lane &
 lane tile_lp tile_lp_lane &
 lane frozen frozen_lane &
 wait
@@ -143,7 +162,7 @@ for result in $(ls -tr "$RESULTS" | grep -v '^lane\.'); do
     failures+=("$result")
   fi
 done
-for name in block_lp tile_lp frozen; do
+for name in metal tile_lp frozen; do
   if [ ! -f "$RESULTS/lane.$name" ]; then
     failed=$((failed + 1))
     failures+=("lane_$name")

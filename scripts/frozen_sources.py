@@ -24,12 +24,21 @@ LEVELS = {
     "ste_tile": {},
     "ste_trk": {},
     "ste_trk_eco": {"removed_cells": "signoff/ste_trk_eco_unbuilt.toml"},
+    "ste_tile_lp": {},
+    "ste_trk_lp": {},
+    "ste_tile_spare": {},
+    "ste_trk_spare": {},
 }
 
 # Files that the configuration reaches only through make: the ECO level's
-# tree is the release 1.0 tree with these patches applied
+# tree is the release 1.0 tree with these patches applied, and release 1.2's
+# tree, which the low-power and spare levels read, that tree with change 2's
 PATCHES = {
     "ste_trk_eco": ["eco/[0-9]_*.patch"],
+    "ste_tile_lp": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
+    "ste_trk_lp": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
+    "ste_tile_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
+    "ste_trk_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
 }
 
 VARIABLE = re.compile(r"\$(\w+)")
@@ -166,7 +175,7 @@ def write(problems):
     ]
     for level in LEVELS:
         for path in level_files(level, problems):
-            lines.append(f"{level:<12} {checksum(path)}  {path}")
+            lines.append(f"{level:<14} {checksum(path)}  {path}")
     if problems:
         return
     with open(LIST, "w") as handle:
@@ -197,7 +206,7 @@ def check(problems):
                 changed += 1
             elif path not in current:
                 problems.append(f"{level}: {path} is listed but no longer read")
-        print(f"{level:<12} {len(listed)} files listed, {len(current)} read, {changed} changed")
+        print(f"{level:<14} {len(listed)} files listed, {len(current)} read, {changed} changed")
 
 
 def main():
