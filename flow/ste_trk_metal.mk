@@ -81,6 +81,10 @@ synth-ste_trk_metal: $(BUILD)/ste_trk_metal/1_synth.v
 METAL_START    := $(BUILD)/ste_trk_spare
 METAL_START_DB := $(METAL_START)/$(ste_trk_spare_VIEWS_STAGE).odb
 METAL_SPARES   := $(METAL_START)/reports/spares.csv
+
+# The start's netlist, DEF and spare list come with its final database, so
+# that a parallel build waits for it
+$(METAL_START)/final.v $(METAL_START)/final.def $(METAL_SPARES): $(METAL_START_DB) ;
 METAL_LIBERTY  := $(foreach lib,$(SLOW_CELL_LIBS),$(if $(findstring _RVT_,$(lib)),--liberty $(lib))) \
                   $(foreach lib,$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_metal_EXTRA_LIBS),--liberty $(lib))
 
