@@ -1239,3 +1239,190 @@ Block kept          Pins, pin order, outline, placement and clock tree of
 Modes               func and shift at the tile, func, trk_off and shift at
                     the block
 =================== ============================================================
+
+15. Change 3, spare cells and a metal-only change
+=================================================
+
+Release 1.3 is release 1.2 with change 3. The routed tile and the routed
+block receive spare cells in their free sites, and these base layers are the
+ones a chip tapes out. One function change is then made on them with metal
+and via layers alone, as a fix after tape-out would be made: read_error and
+write_error (top segment bits 168 and 169) are cleared by an accepted seed
+load and by a core reset, and no longer by an accepted start, so that they
+hold every error since the seeds were loaded (interface 6.4, 8.4, 8.5). No
+port, pin, view, clamp, power sequence, AXI transaction, result entry or
+cycle count changes. The RTL, scripts and layouts of releases 1.0 to 1.2 stay
+as they are, and make still rebuilds them.
+
+15.1 Spare cells
+----------------
+
+A level receives spare logic cells numbering 1% of its standard cells, with
+taps, fill and tie cells left out of that count, in clusters of ten. Each
+cluster holds the cells in the next table and its own TIEHIx1 and TIELOx1.
+The kinds follow change 1's patch of the top, which was mostly AND-OR gates
+(90 AO and AND cells of its 167) and about half as many OR-AND gates, with
+inverters. NAND2, AOI21 and AOI22 rebuild the first group and NOR2 and OAI21
+the second, in about that ratio, with the inverters. The repair stages' own
+cells were BUFx2, INVx1 or INVx2 nine times in ten. Every spare is RVT and of
+the smallest drive that the patch used, as 92% of the tile's cells and 65% of
+the top's are, so a spare has the delay that the repairs were judged with.
+
+============ ==================== ===== ==========
+Kind         Cell                 Count Inputs to
+============ ==================== ===== ==========
+inv          INVx1_ASAP7_75t_R    1     TIELO
+inv          INVx2_ASAP7_75t_R    1     TIELO
+buf          BUFx2_ASAP7_75t_R    1     TIEHI
+nand2        NAND2x1_ASAP7_75t_R  2     TIELO
+nor2         NOR2x1_ASAP7_75t_R   1     TIEHI
+aoi21        AOI21x1_ASAP7_75t_R  1     TIELO
+aoi22        AOI22x1_ASAP7_75t_R  1     TIELO
+oai21        OAI21x1_ASAP7_75t_R  1     TIEHI
+xor2         XOR2x2_ASAP7_75t_R   1     TIELO
+============ ==================== ===== ==========
+
+Every input of a spare is tied, so its output is a constant, and every
+output is left open. NAND, AOI, INV and XOR inputs are tied low and NOR, OAI
+and BUF inputs high, so that each series stack is held off and both tie
+cells of a cluster serve. There is no spare flip-flop: a flop with its clock
+tied off would be an unclocked endpoint, and one on the clock tree would add
+clock load and a sink outside the scan chains. A fix that needs a register
+must be made with new base layers. Cluster k's cells are named
+``spare_cKK_KIND_I``, its tie cells ``spare_cKK_tiehi`` and
+``spare_cKK_tielo`` and its tie nets ``spare_cKK_hi`` and ``spare_cKK_lo``.
+The prefix ``spare_`` is the only exception of the spare levels' frozen
+netlist check. The level reports count the spares apart from the design's
+cells, and no figure compared with the cell estimates of section 10.3
+includes them.
+
+The counts of the two levels are given in the next table.
+
+=============== ================ ======== ============ ==========
+Level           Standard cells   Clusters Spare cells  Tie cells
+=============== ================ ======== ============ ==========
+ste_tile_spare  28,031           28       280          56
+ste_trk_spare   30,518           31       310          62
+=============== ================ ======== ============ ==========
+
+15.2 Placement
+--------------
+
+A scripted stage on the routed database finds the registers and the free
+sites by query and places the clusters into sites that fill held. No placed
+cell moves or changes its master, and the stage stops if one does. The fill
+is removed before the clusters are placed, the tie nets are routed by an
+incremental global and detailed route, and the level's own final stage fills,
+checks and writes the layout. The GDS is merged as for the level.
+
+In the tile, the clusters are allotted to its units in proportion to their
+registers (gather, kernel store and SAD array 20, compare and fit 3, loader
+2, search, ring segment and ports 1 each), spread by a weighted k-means
+over each unit's registers, and drawn out until every register is within
+the aim of 15.3. The sites along the SRAM pin strips, which hold the SRAM
+inputs' hold buffers, are not used. The spares are on the tile's supply,
+VDD_TRK at the block.
+
+At the top the clusters stand in the always-on spine alone, on VDD, and none
+stands over a tile. The channels have no rows but the clock-root rows, which
+are kept for the root buffers, and the position tables and their keep-outs
+are left out. About 3,000 of the 5,118 registers crowd the spine between
+x = 300 and 390 um and the rest thin out along 670 um, so a spread by
+register density alone left registers 48 to 56 um from a cluster. 26 clusters
+are therefore placed to cover every register and 5 follow the density. The
+beam pipeline's strips at the west and east edges hold a fifth of the top's
+registers: a cluster cell that stands in one of the exclusive fences (the
+beam strips and the clamp bands) joins that fence's group, 36 cells in each
+beam strip and 18 in four clamp bands.
+
+15.3 Reach
+----------
+
+The reach of a register is the Manhattan distance from its centre to the
+centre of the nearest free spare cell. Each level's bound is the sum of two
+figures of its routed layout: D, the farthest distance from any register to
+a free site wide enough for the widest spare that a cluster may take, and P,
+the cluster pitch, the square root of the row area outside keep-outs divided
+by the number of clusters. A spread of clusters at pitch P leaves no point
+farther than P from a cluster. The figures are given in the next table.
+
+=============== ========= ======================== ====== ================
+Level           D (um)    P (um)                   Bound  Farthest
+=============== ========= ======================== ====== ================
+ste_tile_spare  7.88      20.93 (12,265 um2 / 28)  29 um  16.5 um
+ste_trk_spare   5.18      40.37 (50,534 um2 / 31)  46 um  33.6 um
+=============== ========= ======================== ====== ================
+
+At the top, D counts the sites inside the beam strips and clamp bands, since
+a cluster may join those groups. Counted outside every fence, D would be
+23.65 um (the beam pipeline's west stage) and the bound 65 um. A project
+check (``make reach-LEVEL``) reads the final DEF and the list of spares and
+fails on a register farther than the bound, on a spare input that is not on
+its cluster's tie net, on an unused spare whose output drives a net, and on a
+spare flip-flop. At ``ste_trk_metal`` the spares that the patch uses are
+exempt, and the gates that the change leaves without function, with their
+inputs tied, count as spares of their tie net's cluster.
+
+15.4 Metal-only change
+----------------------
+
+The function change is a set of patches in ``eco/metal/`` (the dispatcher's
+status flags, the reference model and the block bench), which make applies
+in name order to a copy of release 1.2's patched tree. The generated vectors
+do not change. The synthesized patched RTL is the reference of the level's
+equivalence proof.
+
+The change is made on ``ste_trk_spare``'s final database. Change 1's patch
+finder compares the resynthesized patched RTL with the routed netlist and
+gives the changed points and the gates of the patched cone. A mapping step
+then rebuilds each gate from the spare kinds with the fewest cells, assigns
+each cell to the nearest free spare, takes constants from the clusters' tie
+nets, and keeps a gate that the change leaves without function in its place
+with its inputs tied to a cluster's tie net. The patch holds connections
+alone. The stage stops before routing if any instance would differ from the
+start in master, place, orientation or status, or if the patch needs a cell
+that no spare offers, such as a register. The touched nets are routed again
+on M2 to M7, the fill is kept as it stands, and timing must close with the
+spares' own sizes.
+
+15.5 A later metal-only fix
+---------------------------
+
+A later fix is made in the same way on the level's final database: the
+patched RTL as patches, its synthesis, the finder, the mapping onto the free
+spares, and a stage that rewires and reroutes alone. The spares that a fix
+uses keep their names, so the frozen check reads connections only. Each
+cluster offers two inverters, a buffer, two NAND2, a NOR2, an AOI21, an
+AOI22, an OAI21 and an XOR2 within the bound of 15.3 of every register. A
+fix that needs a register, more gates than the nearest clusters hold, or a
+cell beyond the spare kinds needs new base layers.
+
+15.6 Levels
+-----------
+
+Change 3 adds three levels with their own sign-off configurations, given in
+the next table.
+
+=================== ============================================================
+Item                Value
+=================== ============================================================
+Spare tile          ``ste_tile_spare``, top module ``ste_tile``, limits of
+                    ``ste_tile_lp``, and no start cell moved or resized
+Spare tile start    ``ste_tile_lp``'s final layout; kept: pins, pin order,
+                    outline, placement, clock tree and netlist, with the
+                    ``spare_*`` instances excepted; its abstract must equal
+                    ``ste_tile_lp``'s
+Spare block         ``ste_trk_spare``, limits of ``ste_trk_lp``, and no start
+                    cell moved or resized; binds the spare tile's views, GDS
+                    and sign-off report
+Spare block start   ``ste_trk_lp``'s final layout, with the same kept kinds
+Metal-only level    ``ste_trk_metal``, limits of ``ste_trk_lp``, and no cell
+                    added, removed, resized or moved; binds the spare tile
+Metal-only start    ``ste_trk_spare``'s final layout; kept: base layers (every
+                    cell, spare and fill in its place), pins, pin order,
+                    outline, clock tree and the layers M8 and M9. M1 is not
+                    kept, because every pin connection adds or removes a V1
+                    via on an M1 pin, and M2 carries the followpin rails
+Modes               func and shift at the tile, func, trk_off and shift at
+                    the blocks
+=================== ============================================================
