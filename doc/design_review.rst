@@ -888,3 +888,130 @@ a tree of their own, brought the registers' mean back but still failed the
 rule register by register and raised the clk_core pin capacitance by 1.29 fF,
 so it was not taken. The block reads the same hold as release 1.1 with the
 new views. C10 stands as found.
+
+5. Review of change 3
+=====================
+
+Change 3 places spare cells in the routed tile and block and then clears
+read_error and write_error only at an accepted seed load or a core reset,
+with metal and via layers alone on the spare block. It was reviewed in one
+round by a reviewer who had no part in it, from the plan of the change with
+release 1.2's RTL, layouts and sign-off configurations. The review's five
+findings come first in the next table (S1 to S5). Four more were found by
+the change's own runs (S6 to S9) and are listed with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The metal-only level kept M1 among its frozen layers. The frozen
+       check records a via on every layer that it joins, ASAP7 pins are on
+       M1 and the top routes from M2, so using a spare adds a V1 via on its
+       M1 output pin and a gate left without function loses one. Keeping
+       every supply layer would also take in M2's followpin rails. No
+       change could pass.
+     - serious
+     - The level keeps layers M8 and M9 alone, with base_layers, which
+       already holds every cell, spare and fill in its place.
+     - The metal-only level's frozen check (base_layers, pins, pin order,
+       outline, clock tree, M8 and M9)
+   * - S2
+     - Change 1's patch script copies each gate of the patched cone as a new
+       cell of any kit master, makes new tie cells for constants and sweeps
+       cells left without a load, so the stage would read cells_added and
+       cells_removed above the locked 0 and fail base_layers.
+     - serious
+     - A mapping step of the metal-only stage rebuilds each gate from the
+       spare kinds on the nearest free spare, takes constants from the
+       clusters' tie nets and ties freed gates in place. The stage stops
+       before routing if any instance differs from the start.
+     - Frozen check and the locked goals at 0; make spare-map-refusal (a
+       patch with a register stops the mapping) and make
+       metal-stage-refusal (the finder's own patch stops the stage)
+   * - S3
+     - The top's clusters were allotted by the registers of the dispatcher,
+       AXI manager, ring, sequencer and clamps, in "spine and channels".
+       The beam pipeline's 1,056 flops sit in exclusive fences at the west
+       and east edges, the clamp bands and clock-root rows are fences too,
+       and the channels have no other rows, so a first-stage beam register
+       is at least 23 um from any site that a spare may take and the reach
+       check fails on every build.
+     - serious
+     - Clusters cover every register of the top, beam strips included; a
+       cluster cell inside a beam strip or clamp band joins the fence's
+       group, and the clock-root rows stay free. The bound is derived from
+       the free sites that a cluster may take (specification 15.3).
+     - make reach-ste_trk_spare (5,118 registers within 33.6 um, bound
+       46 um) and its self-test
+   * - S4
+     - The spare levels excepted fill from placement and tie nets from the
+       netlist check. Placement ignores cells without signal pins and the
+       netlist check lists instances and output ports, so both exceptions
+       match nothing, and the frozen check fails on an exception that
+       matches nothing.
+     - medium
+     - Only the added ``spare_*`` instances are excepted, and the clusters'
+       tie cells carry the prefix too.
+     - The spare levels' frozen checks (netlist: 336 and 372 changes
+       excepted)
+   * - S5
+     - The reach check failed on an untied spare input and was to run on
+       every new level. At the metal-only level the used spares keep their
+       names, since a rename counts as a removal and an addition, and
+       their inputs carry functional nets, so the check would fail on every
+       build.
+     - medium
+     - At ste_trk_metal the spares that the patch lists as used are exempt,
+       and the gates left without function, with their inputs tied, count
+       as spares.
+     - make reach-ste_trk_metal (4 used, 2 freed)
+   * - S6
+     - Sign-off takes at most twelve runs a bench, and the block bench has
+       twelve, so a thirteenth run for the new clear rule fails the design
+       check.
+     - medium
+     - The hold of the error flags runs at the end of the errors run, which
+       makes the same checks (change 3 bench record).
+     - The errors run, which fails on release 1.2's RTL
+   * - S7
+     - At change 1's 16,384 patterns the patch finder finds no changed
+       point, because the flags differ from release 1.2's only at an
+       accepted start with a flag or an error set, and passes with an empty
+       patch.
+     - serious
+     - The metal-only level runs the finder with 131,072 patterns, at which
+       it finds both points, and the mapping stops on a patch that rebuilds
+       no point. Sign-off's equivalence check is the proof.
+     - The level's equiv check against the synthesized patched RTL
+   * - S8
+     - Release 1.2's block already holds the ``eco_net_*`` nets of change 1,
+       on which the finder's new names collided, and 54 points came out
+       wrong.
+     - medium
+     - The finder takes a name prefix; change 1 keeps ``eco`` and its patch
+       rebuilds byte for byte, and change 3 uses its own.
+     - Release 1.1's level rebuilt identically in the closing run
+   * - S9
+     - Flat timing read the final stages' own extraction, whose nets carry
+       a median 10% more capacitance at the top and 13% in the tile than
+       sign-off's extraction of the same layout, and read the block's worst
+       register path 58 ps below sign-off's.
+     - medium
+     - Flat timing reads each level's sign-off extraction; the path then
+       reads within 2.7 ps of sign-off's (flat timing record).
+     - make timing-flat-* on every block level
+
+The review worked the new clear rule through seed load, start, volumes,
+errors, abort, refused commands, core reset, ring reset, trk_off and scan
+shift, and found it to hold, with seeds_valid set at the end of a clean seed
+load, since the load's own acceptance clears read_error. It also found the
+spare counts, the tile's utilization (+0.1%), tied inputs and open outputs,
+equivalence, scan and crossings with no spare flop, SLVT, power and IR, the
+locked metal-only goals against base_layers, the timing of the flags' short
+cones and the CI time to hold.

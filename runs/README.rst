@@ -100,9 +100,9 @@ build of the closing run of release 1.1, which equals run 27.
 Its WNS and hold are sign-off's, at SS and FF in the worst mode.
 
 ==  ========  ===================================  ======  ===  ======  ===========  ===  ========  =================================
-#   Stage     Change                               SS WNS  TNS  FF hold Overflow     DRC  Area um2  Record
+#   Stage     Change                               SS WNS  TNS  Hold    Overflow     DRC  Area um2  Record
 ==  ========  ===================================  ======  ===  ======  ===========  ===  ========  =================================
-1   2_final   cones copied to nets of equal values -       -    -0.08   incremental  0    not read  Change 1 as an ECO, section 2
+1   2_final   cones copied to nets of equal value  -       -    -0.08   incremental  0    not read  Change 1 as an ECO, section 2
 2   2_final   matches proved over their support    -       -    -       incremental  0    not read  Change 1 as an ECO, section 2
 3   2_final   delay cell at the third table        +74.6   0    +8.6    incremental  0    not read  Change 1 as an ECO, section 3
 4   2_final   run 3 on the clean frozen top        +87.4   0    +6.6    incremental  0    not read  Change 1 as an ECO, section 5
@@ -135,6 +135,32 @@ Run 3's sign-off read 24 M4.S.2 markers at the kit SRAM pins, and run 5's
 772, as release 1.1; the DRC column counts the router's markers. Run 4 is
 on branch ``attempt/sram-gate-tree`` and its figures are the flow's own.
 
+The next table lists the runs of change 3: the spare tile ``ste_tile_spare``,
+the spare block ``ste_trk_spare`` and the metal-only level ``ste_trk_metal``.
+Setup and hold are sign-off's at SS and FF in the worst mode, and reach is
+the farthest register from a free spare against the level's bound. The
+records are the change 3 record ("Change 3, spare cells") and the metal-only
+record ("Change 3 as a metal change").
+
+==  ==============  =======  ========================================  ======  =====  ================  ===  ===================
+#   Level           Stage    Change                                    WNS     Hold   Reach             DRC  Record
+==  ==============  =======  ========================================  ======  =====  ================  ===  ===================
+1   ste_tile_spare  2_final  28 clusters by unit in the tile's fill    +59.9   +6.0   16.5 of 29 um     0    spare cells, 1-4
+2   ste_trk_spare   1_spare  31 clusters spread by register density    -       -      48 to 56 um, aim  -    spare cells, 2
+                                                                                      34 um; not taken
+3   ste_trk_spare   1_spare  26 covering clusters, 5 by density,       -       -      44.2 of 46 um     -    spare cells, 2
+                             3 um margin; not taken
+4   ste_trk_spare   2_final  6 um margin                               +87.4   +6.6   33.6 of 46 um     0    spare cells, 1-4
+5   ste_trk_metal   patch    finder at 16,384 patterns                 -       -      -                 -    metal change, 1
+                             (empty patch, not taken)
+6   ste_trk_metal   patch    finder at 65,536 patterns (its own        -       -      -                 -    metal change, 1
+                             check fails, not taken)
+7   ste_trk_metal   2_final  finder at 131,072, 4 spares, 2 freed      +87.5   +6.6   33.6 of 46 um     0    metal change, 2-4
+==  ==============  =======  ========================================  ======  =====  ================  ===  ===================
+
+The DRC column counts the router's markers. Sign-off reads the kit SRAM pin
+markers (M4.S.2) of the start layouts at every level.
+
 The record below reads the markers of sign-off runs and changed no layout.
 
 ========================  =============================  =================================================
@@ -147,11 +173,16 @@ DRC at the kit SRAM pins  tile run 1, top run 3          18 and 772 M4.S.2 marke
 The last table lists the runs of the testbenches alone, with the checks that
 each ran and its result.
 
-==  ========  ==============  ==========================================  ====================
-#   Level     Checks          Result                                      Record
-==  ========  ==============  ==========================================  ====================
-1   ste_tile  bench, mutants  pass, mutants 26 of 30 and 17 of 20         Verification closure
-2   ste_trk   bench, mutants  pass, mutants 26 of 30 and 19 of 20         Verification closure
-3   ste_tile  coverage        pass, lines 100%, branches 100%, 22 s       Verification closure
-4   ste_trk   coverage        pass, lines 99.4%, branches 99.3%, 80 s     Verification closure
-==  ========  ==============  ==========================================  ====================
+==  =============  ==============  ==========================================  ====================
+#   Level          Checks          Result                                      Record
+==  =============  ==============  ==========================================  ====================
+1   ste_tile       bench, mutants  pass, mutants 26 of 30 and 17 of 20         Verification closure
+2   ste_trk        bench, mutants  pass, mutants 26 of 30 and 19 of 20         Verification closure
+3   ste_tile       coverage        pass, lines 100%, branches 100%, 22 s       Verification closure
+4   ste_trk        coverage        pass, lines 99.4%, branches 99.3%, 80 s     Verification closure
+5   ste_trk        patched bench   errors run fails on release 1.2's RTL       Bench checks of
+                   on 1.2's RTL    (read_error after the next start reads 0)   change 3
+6   ste_trk_metal  bench,          pass 16 of 16; mutants 28 of 30 and 19 of   Bench checks of
+                   mutants,        20; lines 99.4%, branches 99.3%             change 3
+                   coverage
+==  =============  ==============  ==========================================  ====================
