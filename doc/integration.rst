@@ -436,3 +436,38 @@ its port registers up to 12.5 ps later at FF and 28.4 ps later at SS than in
 release 1.0's tile, which the block's hold and setup absorb (hold +6.6 ps at
 FF, as in release 1.1); a top that times the tile by other budgets than this
 block's should take the new views' arcs, not release 1.0's.
+
+13. Release 1.3
+===============
+
+Release 1.3 contains change 3. The tile and the block carry spare cells in
+their routed layouts, and the block's read_error and write_error status bits
+are cleared by an accepted seed load and by a core reset alone, so that they
+hold every error since the seeds were loaded (interface 6.4, 8.4, 8.5). An
+accepted start no longer clears them. Software that read the flags after each
+volume (5.4) sees an error of an earlier volume of the same seed load as
+well; each node's result entry still marks its own read error. The ports,
+pins, abstracts, clamps, power sequence, AXI transactions, result entries and
+cycle counts are those of release 1.2, so a chip that integrates release 1.2
+takes release 1.3 with the new GDS and timing views.
+
+The spare tile's abstract equals release 1.0's and release 1.2's byte for
+byte. The hand-off views of release 1.3 are those of the metal-only level
+``ste_trk_metal``, built by ``make handoff-ste_trk_metal`` into
+``build/ste_trk_metal/views``, and the tile's by ``make
+handoff-ste_tile_spare`` into ``build/ste_tile_spare/views``, every file named
+after its block (``ste_trk``, ``ste_tile``). The spare block ``ste_trk_spare``
+is the base layers that the metal-only level keeps: every cell, spare and
+fill cell of ``ste_trk_metal`` stands where it stands in ``ste_trk_spare``.
+
+A later fix with metal and via layers alone is made as change 3 was
+(specification 15.4 and 15.5): the new RTL as patches, its synthesis, the
+patch finder, the mapping onto the free spares of the nearest clusters, and a
+stage that rewires and reroutes on M2 to M7 with every cell in its place. Each
+cluster offers two inverters, a buffer, two NAND2, a NOR2, an AOI21, an AOI22,
+an OAI21 and an XOR2, all RVT, and every register of the tile lies within
+29 um and every register of the top within 46 um of a free spare. Change 3
+used four spares of clusters 08 and 18 at the top and none in the tile. A fix
+that needs a register, or more gates than the clusters near its cone hold,
+needs new base layers. A chip team that takes the GDS must keep the spare
+cells and their tie cells, whose outputs are open by design.
