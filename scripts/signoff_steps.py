@@ -58,25 +58,27 @@ def steps(record, tile_lp_seeds, eco_seeds):
     step("lp_tree", make("lp-tree", 1), ["eco_tree"], threads=1)
     step("metal_tree", make("metal-tree", 1), ["lp_tree"], threads=1)
 
-    # Layout, first along the chain that the metal-only level ends
+    # Layout, first along the chain that the metal-only level ends. A level
+    # waits for the views of the level that it starts from, so that no two
+    # steps make the same file.
     step("tile_gds", make("gds-ste_tile"))
     step("tile_views", make("handoff-ste_tile"), ["tile_gds"])
     step("top_gds", make("gds-ste_trk"), ["tile_views"])
     step("top_views", make("handoff-ste_trk"), ["top_gds"])
     step("eco_synthesis", make("synth-ste_trk_eco"), ["eco_tree", "tile_views"])
-    step("eco_gds", make("gds-ste_trk_eco"), ["eco_synthesis", "top_gds"])
+    step("eco_gds", make("gds-ste_trk_eco"), ["eco_synthesis", "top_views"])
     step("eco_views", make("handoff-ste_trk_eco"), ["eco_gds"])
     step("tile_lp_gds", make("gds-ste_tile_lp"), ["lp_tree"])
     step("tile_lp_views", make("handoff-ste_tile_lp"), ["tile_lp_gds"])
-    step("lp_block_gds", make("gds-ste_trk_lp"), ["eco_gds", "tile_lp_views", "tile_views"])
+    step("lp_block_gds", make("gds-ste_trk_lp"), ["eco_views", "tile_lp_views", "tile_views"])
     step("lp_block_views", make("handoff-ste_trk_lp"), ["lp_block_gds"])
     step("lp_block_synthesis", make("synth-ste_trk_lp"), ["lp_tree", "tile_lp_views"])
-    step("tile_spare_gds", make("gds-ste_tile_spare"), ["tile_lp_gds"])
+    step("tile_spare_gds", make("gds-ste_tile_spare"), ["tile_lp_views"])
     step("tile_spare_views", make("handoff-ste_tile_spare"), ["tile_spare_gds"])
-    step("spare_block_gds", make("gds-ste_trk_spare"), ["lp_block_gds", "tile_spare_views"])
+    step("spare_block_gds", make("gds-ste_trk_spare"), ["lp_block_views", "tile_spare_views"])
     step("spare_block_views", make("handoff-ste_trk_spare"), ["spare_block_gds"])
     step("metal_synthesis", make("synth-ste_trk_metal"), ["metal_tree", "tile_spare_views"])
-    step("metal_gds", make("gds-ste_trk_metal"), ["spare_block_gds", "metal_synthesis"])
+    step("metal_gds", make("gds-ste_trk_metal"), ["spare_block_views", "metal_synthesis"])
     step("metal_views", make("handoff-ste_trk_metal"), ["metal_gds"])
 
     # Equivalence of the tiles' flows, and the low-power tile's views against
@@ -131,9 +133,13 @@ def steps(record, tile_lp_seeds, eco_seeds):
     }
     tiles = ["tile", "tile_lp", "tile_spare"]
     blocks = ["top", "eco", "lp_block", "spare_block", "metal"]
+    # A block's scan check runs its tile's again first, so the block's waits
+    # for every other check that runs the same tile's
+    scan_before = {"top": ["scan_tile"], "eco": ["scan_tile", "scan_top"], "lp_block": ["scan_tile_lp"],
+                   "spare_block": ["scan_tile_spare"], "metal": ["scan_tile_spare", "scan_spare_block"]}
     for short in tiles + blocks:
         level, needs = levels[short]
-        check(f"scan_{short}", f"scan-{level}", needs)
+        check(f"scan_{short}", f"scan-{level}", needs + scan_before.get(short, []))
         check(f"xprop_{short}", f"xprop-{level}", ["lp_tree", "metal_tree"])
         if short != "tile":
             check(f"xprop_netlist_{short}", f"xprop-netlist-{level}", needs)
@@ -155,7 +161,7 @@ def steps(record, tile_lp_seeds, eco_seeds):
     for short, level in (("tile_spare", "ste_tile_spare"), ("spare_block", "ste_trk_spare"), ("metal", "ste_trk_metal")):
         check(f"drc_pins_{short}_seed1", f"drc-pins-{level}-seed1", [f"signoff_{short}_drc_seed1"])
         check(f"reach_{short}", f"reach-{level}", levels[short][1])
-    check("reach_selftest", "reach-selftest", ["tile_spare_views"])
+        check(f"reach_selftest_{short}", f"reach-selftest-{level}", levels[short][1])
     return table
 
 
