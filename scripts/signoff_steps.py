@@ -20,12 +20,12 @@ import time
 
 BUILD = 6        # layout stages, views, synthesis
 TILE = 4         # a tile's sign-off run
-TOP = 5          # a block's sign-off run or DRC run
+TOP = 6          # a block's sign-off run or DRC run
 CHECK = 2        # own checks
 
-# A block's sign-off or DRC run was seen at 10 to 15 GB, so at most three run
-# at once on 48 GB
-HEAVY_AT_ONCE = 3
+# Two block-level sign-off runs beside a tile's were seen at 39 GB of the 48,
+# so at most two block-level runs go at once
+HEAVY_AT_ONCE = 2
 
 
 def make(target, threads=BUILD):
