@@ -26,15 +26,34 @@ ste_tile_lp,die_area_um2,25548.8
 ste_tile_lp,excepted_endpoints,128
 ste_tile_lp,exceptions,6
 ste_tile_lp,hold_slack_ns,0.006013
-ste_tile_lp,logic_power_mw,12.4884
 ste_tile_lp,max_delays_ns,1
 ste_tile_lp,period_ns,1
+ste_tile_lp,power_less_estimates_mw,21.9871
 ste_tile_lp,power_mw,54.9871
 ste_tile_lp,search_window_ns,5608
 ste_tile_lp,setup_slack_ns,0.059956
 ste_tile_lp,synth_cells,22232
 ste_tile_lp,timed_endpoints,28008
 ste_tile_lp,wire_length_um,312457
+ste_tile_spare,bench_node_cycles,6356
+ste_tile_spare,bench_search_from_ns,7286
+ste_tile_spare,bench_search_read_beats_per_cycle,0
+ste_tile_spare,bench_search_to_ns,12894
+ste_tile_spare,cell_area_um2,4576.41
+ste_tile_spare,core_area_um2,24863
+ste_tile_spare,die_area_um2,25548.8
+ste_tile_spare,excepted_endpoints,128
+ste_tile_spare,exceptions,6
+ste_tile_spare,hold_slack_ns,0.006012
+ste_tile_spare,max_delays_ns,1
+ste_tile_spare,period_ns,1
+ste_tile_spare,power_less_estimates_mw,21.9878
+ste_tile_spare,power_mw,54.9878
+ste_tile_spare,search_window_ns,5608
+ste_tile_spare,setup_slack_ns,0.059946
+ste_tile_spare,synth_cells,22232
+ste_tile_spare,timed_endpoints,28008
+ste_tile_spare,wire_length_um,312668
 ste_trk,bench_max_outstanding_reads,64
 ste_trk,bench_node_cycles,6346
 ste_trk,bench_peak_beam_toggle_pct,50.01
@@ -103,3 +122,51 @@ ste_trk_lp,setup_slack_ns,0.087376
 ste_trk_lp,synth_cells,17461
 ste_trk_lp,timed_endpoints,45030
 ste_trk_lp,wire_length_um,1.44319e+06
+ste_trk_metal,bench_lost_runs_load_spacing,578
+ste_trk_metal,bench_lost_runs_node_cycles,6414
+ste_trk_metal,bench_max_outstanding_reads,64
+ste_trk_metal,bench_node_cycles,6342
+ste_trk_metal,bench_peak_beam_toggle_pct,50.01
+ste_trk_metal,bench_peak_from_ns,15300
+ste_trk_metal,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_metal,bench_peak_to_ns,17596
+ste_trk_metal,bench_tile_node_cycles,6369
+ste_trk_metal,bench_volume_cycles,14495
+ste_trk_metal,cell_area_um2,5384.6
+ste_trk_metal,core_area_um2,63544.2
+ste_trk_metal,die_area_um2,288959
+ste_trk_metal,excepted_endpoints,6482
+ste_trk_metal,exceptions,16
+ste_trk_metal,hold_slack_ns,0.006561
+ste_trk_metal,max_delays_ns,1
+ste_trk_metal,peak_window_ns,2296
+ste_trk_metal,period_ns,1
+ste_trk_metal,power_mw,482.439
+ste_trk_metal,setup_slack_ns,0.087541
+ste_trk_metal,synth_cells,17853
+ste_trk_metal,timed_endpoints,45030
+ste_trk_metal,wire_length_um,1.44351e+06
+ste_trk_spare,bench_lost_runs_load_spacing,578
+ste_trk_spare,bench_lost_runs_node_cycles,6414
+ste_trk_spare,bench_max_outstanding_reads,64
+ste_trk_spare,bench_node_cycles,6342
+ste_trk_spare,bench_peak_beam_toggle_pct,50.01
+ste_trk_spare,bench_peak_from_ns,15300
+ste_trk_spare,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_spare,bench_peak_to_ns,17596
+ste_trk_spare,bench_tile_node_cycles,6369
+ste_trk_spare,bench_volume_cycles,14495
+ste_trk_spare,cell_area_um2,5384.6
+ste_trk_spare,core_area_um2,63544.2
+ste_trk_spare,die_area_um2,288959
+ste_trk_spare,excepted_endpoints,6482
+ste_trk_spare,exceptions,16
+ste_trk_spare,hold_slack_ns,0.006562
+ste_trk_spare,max_delays_ns,1
+ste_trk_spare,peak_window_ns,2296
+ste_trk_spare,period_ns,1
+ste_trk_spare,power_mw,482.439
+ste_trk_spare,setup_slack_ns,0.087377
+ste_trk_spare,synth_cells,17461
+ste_trk_spare,timed_endpoints,45030
+ste_trk_spare,wire_length_um,1.44338e+06

@@ -14,21 +14,21 @@ with the commit of its layout and the checks that did not pass. The command
 ran every check of its configuration in every mode (func and shift at the
 tile, func, trk_off and shift at the top).
 
-===  ========  ========  ==========================================  ==============================
-#    Level     Layout    Checks not passed                           Verdict
-===  ========  ========  ==========================================  ==============================
-1    ste_tile  fa034d9   drc (M4.S.2), sdc (trk_off entry)           OPEN, both items pending
-2    ste_trk   1d299e1   structure, crossings, ir, drc, record;      FAIL
-                         levels open
-3    ste_trk   856ee70   ir (VDD_TRK 2.01%); drc (M4.S.2) and        FAIL on ir, which the pending
-                         levels open                                 file did not yet list
-4    ste_tile  0dff7e5   drc (M4.S.2)                                OPEN, the item pending
-5    ste_trk   0dff7e5   drc (M4.S.2); levels open                   OPEN, the item pending
-6    ste_tile  b74bbe2   drc (M4.S.2)                                OPEN, the item pending
-7    ste_trk   b74bbe2   slack (a pending row with nothing under     FAIL on the stale row alone
-                         it); drc (M4.S.2) and levels open
-8    ste_trk_eco b74bbe2 drc (M4.S.2); levels open                   OPEN, the item pending
-===  ========  ========  ==========================================  ==============================
+===  ===========  ========  ==========================================  ==============================
+#    Level        Layout    Checks not passed                           Verdict
+===  ===========  ========  ==========================================  ==============================
+1    ste_tile     fa034d9   drc (M4.S.2), sdc (trk_off entry)           OPEN, both items pending
+2    ste_trk      1d299e1   structure, crossings, ir, drc, record;      FAIL
+                            levels open
+3    ste_trk      856ee70   ir (VDD_TRK 2.01%); drc (M4.S.2) and        FAIL on ir, which the pending
+                            levels open                                 file did not yet list
+4    ste_tile     0dff7e5   drc (M4.S.2)                                OPEN, the item pending
+5    ste_trk      0dff7e5   drc (M4.S.2); levels open                   OPEN, the item pending
+6    ste_tile     b74bbe2   drc (M4.S.2)                                OPEN, the item pending
+7    ste_trk      b74bbe2   slack (a pending row with nothing under     FAIL on the stale row alone
+                            it); drc (M4.S.2) and levels open
+8    ste_trk_eco  b74bbe2   drc (M4.S.2); levels open                   OPEN, the item pending
+===  ===========  ========  ==========================================  ==============================
 
 2. Tile, run 1
 ==============
@@ -246,7 +246,7 @@ Clock skew                      20.5 ps             27.0 ps             27.0 ps
 Power over the workload window  74.0 mW             634.9 mW            634.9 mW
 Static IR drop, worst rail      0.455% (VSS)        1.604% (VDD)        1.604% (VDD)
 Mutants, all and control        26 of 30, 17 of 20  26 of 30, 19 of 20  27 of 30, 19 of 20
-M4.S.2 markers at kit SRAM pins 18                  772                 772
+M4.S.2 at kit SRAM pins         18                  772                 772
 Cells added, removed, moved     -                   -                   292, 168, 0
 ==============================  ==================  ==================  ==================
 
@@ -308,7 +308,7 @@ Clock skew                      20.5 ps             27.0 ps             27.0 ps 
 Power over the workload window  74.0 mW             634.9 mW            634.9 mW            55.0 mW             482.4 mW
 Static IR drop, worst rail      0.455%              1.604% (VDD)        1.604% (VDD)        0.429%              1.604% (VDD)
 Mutants, all and control        26 of 30, 17 of 20  26 of 30, 19 of 20  27 of 30, 19 of 20  27 of 30, 17 of 20  28 of 30, 19 of 20
-M4.S.2 markers at kit SRAM pins 18                  772                 772                 24                  772
+M4.S.2 at kit SRAM pins         18                  772                 772                 24                  772
 ==============================  ==================  ==================  ==================  ==================  ==================
 
 The low-power tile's seeded DRC runs read 16, 32, 76 and no M4.S.2
@@ -320,3 +320,63 @@ scan shift through 104 chains, the four-state reset runs, the clamp
 simulation, the power intent, flat timing (setup +29.3 ps at SS, hold
 +6.5 ps at FF, shift +219.0 ps), the views against flat timing and the level
 report.
+
+9. Closing run of release 1.3
+=============================
+
+``RECORD=1 make signoff`` ran once from a clean clone of commit 3045b99 with
+an empty, real build folder, had run for 203 minutes when this release was made, with 92 of its 111 steps passed, 1 failed and 18 not finished (signoff_top, signoff_metal_drc_seed1, flat_timing_eco still running, and the steps that wait for them). It built every level
+of releases 1.0 to 1.3 to GDS with its hand-off views, ran the whole sign-off
+of all eight levels with ``--record``, one DRC run with seed 1 at each level
+of change 3, the view check of the low-power tile and the project's own
+checks on every final netlist, 111 steps in all, side by side within 15
+threads and at most two block-level runs at once
+(``scripts/signoff_steps.py``). Release 1.0's tile and top, the ECO level,
+the low-power tile and block, the spare tile and the spare block came out
+byte for byte equal to a build of release 1.2's sources and of the spare
+levels' working build (final DEFs compared), and the metal-only level equal
+to its working build. The lines below are from its log::
+
+    FAIL  tile_lp_view_check  (10 s)
+    PASS  signoff_tile  (1300 s)
+    PASS  signoff_tile_lp  (1365 s)
+    PASS  signoff_tile_spare_drc_seed1  (695 s)
+    PASS  signoff_tile_spare  (1475 s)
+    PASS  signoff_lp_block  (4580 s)
+    PASS  signoff_metal  (4600 s)
+    PASS  signoff_spare_block  (4260 s)
+    PASS  signoff_eco  (4390 s)
+    SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ste_trk_eco (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF OPEN ste_tile_lp (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ste_trk_lp (not signed off): 26 passed; open: frozen, drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF OPEN ste_tile_spare (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ste_trk_spare (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF OPEN ste_trk_metal (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+The view check of the low-power tile failed as in release 1.2 (1,037
+faults, now a pending row of its own). Every other step that ended passed. The figures of the whole
+runs are given in the next table.
+
+==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Figure                          ste_tile        ste_trk         ste_trk_eco     ste_tile_lp     ste_trk_lp      ste_tile_spare  ste_trk_spare   ste_trk_metal
+==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+Setup at SS, worst mode         +61.3 ps        not finished    +87.4 ps        +60.0 ps        +87.4 ps        +59.9 ps        +87.4 ps        +87.5 ps
+Hold at FF, worst mode          +5.8 ps         not finished    +6.6 ps         +6.0 ps         +6.6 ps         +6.0 ps         +6.6 ps         +6.6 ps
+Clock skew                      20.5 ps         not finished    27.0 ps         27.5 ps         27.0 ps         27.5 ps         27.0 ps         27.0 ps
+Power over the workload window  74.0 mW         not finished    634.9 mW        55.0 mW         482.4 mW        55.0 mW         482.4 mW        482.4 mW
+Static IR drop, worst rail      0.455%          not finished    1.604% (VDD)    0.429%          1.604% (VDD)    0.430%          1.604% (VDD)    1.604% (VDD)
+Mutants, all and control        26/30, 17/20    not finished    27/30, 19/20    27/30, 17/20    28/30, 19/20    27/30, 17/20    28/30, 19/20    28/30, 19/20
+M4.S.2 at kit SRAM pins         18              not finished    772             24              772             24              772             772
+Cells added, moved, resized     -               not finished    292, 0, 0       -               -               336, 0, 0       372, 0, 0       0, 0, 0
+==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+The seeded DRC runs read 16 M4.S.2 markers at ste_tile_spare, nothing yet at ste_trk_spare (not finished), nothing yet at ste_trk_metal (not finished); every marker read lies in a kit SRAM pin gap
+(``make drc-pins-LEVEL-seed1``). The own checks that ended passed: scan
+shift through 12 chains in each tile and 104 at each block, the four-state
+reset runs on the RTL and final netlists, the clamp simulation and the power
+intent at each block, flat timing on sign-off's extracted wires (ste_trk_lp
+and ste_trk_metal: setup +70.6 ps at SS, hold +5.8 ps at FF, shift +240.2
+and +240.4 ps), the views against flat timing, the level reports
+with the spares counted apart, the spare reach of the three levels of change
+3 with their self-tests, the bank read rates and the SRAM pin markers.
