@@ -325,7 +325,7 @@ report.
 =============================
 
 ``RECORD=1 make signoff`` ran once from a clean clone of commit 3045b99 with
-an empty, real build folder, had run for 203 minutes when this release was made, with 92 of its 111 steps passed, 1 failed and 18 not finished (signoff_top, signoff_metal_drc_seed1, flat_timing_eco still running, and the steps that wait for them). It built every level
+an empty, real build folder, had run for 266 minutes when this release was made, with 108 of its 111 steps passed, 1 failed and 2 not finished (signoff_spare_block_drc_seed1 still running, and the steps that wait for them). It built every level
 of releases 1.0 to 1.3 to GDS with its hand-off views, ran the whole sign-off
 of all eight levels with ``--record``, one DRC run with seed 1 at each level
 of change 3, the view check of the low-power tile and the project's own
@@ -346,7 +346,10 @@ to its working build. The lines below are from its log::
     PASS  signoff_metal  (4600 s)
     PASS  signoff_spare_block  (4260 s)
     PASS  signoff_eco  (4390 s)
+    PASS  signoff_metal_drc_seed1  (3390 s)
+    PASS  signoff_top  (4715 s)
     SIGNOFF OPEN ste_tile (not signed off): 26 passed; open: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ste_trk (not signed off): 26 passed; open: drc, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF OPEN ste_trk_eco (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
     SIGNOFF OPEN ste_tile_lp (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN ste_trk_lp (not signed off): 26 passed; open: frozen, drc, levels; not applicable: lock, antenna, rebuilt, faults, record
@@ -355,23 +358,25 @@ to its working build. The lines below are from its log::
     SIGNOFF OPEN ste_trk_metal (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
 
 The view check of the low-power tile failed as in release 1.2 (1,037
-faults, now a pending row of its own). Every other step that ended passed. The figures of the whole
+faults, now a pending row of its own). Each block-level DRC run took about
+76 minutes beside another block-level run, so the spare block's seeded DRC
+run, the last step, was still running when the release was made. Every other step that ended passed. The figures of the whole
 runs are given in the next table.
 
 ==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 Figure                          ste_tile        ste_trk         ste_trk_eco     ste_tile_lp     ste_trk_lp      ste_tile_spare  ste_trk_spare   ste_trk_metal
 ==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
-Setup at SS, worst mode         +61.3 ps        not finished    +87.4 ps        +60.0 ps        +87.4 ps        +59.9 ps        +87.4 ps        +87.5 ps
-Hold at FF, worst mode          +5.8 ps         not finished    +6.6 ps         +6.0 ps         +6.6 ps         +6.0 ps         +6.6 ps         +6.6 ps
-Clock skew                      20.5 ps         not finished    27.0 ps         27.5 ps         27.0 ps         27.5 ps         27.0 ps         27.0 ps
-Power over the workload window  74.0 mW         not finished    634.9 mW        55.0 mW         482.4 mW        55.0 mW         482.4 mW        482.4 mW
-Static IR drop, worst rail      0.455%          not finished    1.604% (VDD)    0.429%          1.604% (VDD)    0.430%          1.604% (VDD)    1.604% (VDD)
-Mutants, all and control        26/30, 17/20    not finished    27/30, 19/20    27/30, 17/20    28/30, 19/20    27/30, 17/20    28/30, 19/20    28/30, 19/20
-M4.S.2 at kit SRAM pins         18              not finished    772             24              772             24              772             772
-Cells added, moved, resized     -               not finished    292, 0, 0       -               -               336, 0, 0       372, 0, 0       0, 0, 0
+Setup at SS, worst mode         +61.3 ps        +91.4 ps        +87.4 ps        +60.0 ps        +87.4 ps        +59.9 ps        +87.4 ps        +87.5 ps
+Hold at FF, worst mode          +5.8 ps         +6.6 ps         +6.6 ps         +6.0 ps         +6.6 ps         +6.0 ps         +6.6 ps         +6.6 ps
+Clock skew                      20.5 ps         27.0 ps         27.0 ps         27.5 ps         27.0 ps         27.5 ps         27.0 ps         27.0 ps
+Power over the workload window  74.0 mW         634.9 mW        634.9 mW        55.0 mW         482.4 mW        55.0 mW         482.4 mW        482.4 mW
+Static IR drop, worst rail      0.455%          1.604% (VDD)    1.604% (VDD)    0.429%          1.604% (VDD)    0.430%          1.604% (VDD)    1.604% (VDD)
+Mutants, all and control        26/30, 17/20    26/30, 19/20    27/30, 19/20    27/30, 17/20    28/30, 19/20    27/30, 17/20    28/30, 19/20    28/30, 19/20
+M4.S.2 at kit SRAM pins         18              772             772             24              772             24              772             772
+Cells added, moved, resized     -               -               292, 0, 0       -               -               336, 0, 0       372, 0, 0       0, 0, 0
 ==============================  ==============  ==============  ==============  ==============  ==============  ==============  ==============  ==============
 
-The seeded DRC runs read 16 M4.S.2 markers at ste_tile_spare, nothing yet at ste_trk_spare (not finished), nothing yet at ste_trk_metal (not finished); every marker read lies in a kit SRAM pin gap
+The seeded DRC runs read 16 M4.S.2 markers at ste_tile_spare, nothing yet at ste_trk_spare (not finished), 922 M4.S.2 markers at ste_trk_metal; every marker read lies in a kit SRAM pin gap
 (``make drc-pins-LEVEL-seed1``). The own checks that ended passed: scan
 shift through 12 chains in each tile and 104 at each block, the four-state
 reset runs on the RTL and final netlists, the clamp simulation and the power
