@@ -10,6 +10,11 @@ SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
 THREADS     ?= 4
 
+# Layout and netlists depend on the thread count, so every step that writes a
+# level's layout, netlist or views runs at this count whatever THREADS says.
+# Release 1.3's closing run built every level at 6.
+override LAYOUT_THREADS := 6
+
 # Top module of level $(1): LEVEL_TOP where a level is a variant of another
 level_top = $(or $($(1)_TOP),$(1))
 
@@ -27,13 +32,19 @@ define synthesize
 	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" \
 	SYNTH_MACRO_LIBS="$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
-	SYNTH_THREADS="$(THREADS)" \
+	SYNTH_THREADS="$(LAYOUT_THREADS)" \
 	$(SYNTHESIS) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -30 $(2)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(2)/synth.log
 endef
 
-# One layout stage: script $(1), log $(2)
+# One layout stage or view: script $(1), log $(2), at the fixed count
 define layout_stage
+	THREADS=$(LAYOUT_THREADS) $(LAYOUT) -exit -no_init -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+	tools/check_layout_log.sh $(2)
+endef
+
+# One check or report on a layout: script $(1), log $(2), at THREADS
+define layout_check
 	$(LAYOUT) -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 	tools/check_layout_log.sh $(2)
 endef
