@@ -109,7 +109,7 @@ $(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat)
 	SDC_FILES="$(ste_trk_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
-	$(call layout_stage,scripts/placed_parasitics.tcl,$(FLAT)/logs/parasitics.log)
+	$(call layout_check,scripts/placed_parasitics.tcl,$(FLAT)/logs/parasitics.log)
 
 $(FLAT)/ste_trk.v: $(FLAT)/ste_trk.spef
 
@@ -126,7 +126,7 @@ $(FLAT)/$(1)_$(2).rpt: $(call flat_top_inputs,$(2)) $(call read_stamp,$(FLAT_TIL
 	SDC_FILES="$(ste_trk_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
-	$$(call layout_stage,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
+	$$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
 endef
 
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
@@ -238,7 +238,7 @@ $(REPORT)/$(1)_clocks.txt: $(call read_stamp,$(REPORT_DB_$(1)) $(REPORT_SPEF_$(1
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
-	$$(call layout_stage,scripts/level_report.tcl,$(REPORT)/logs/$(1).log)
+	$$(call layout_check,scripts/level_report.tcl,$(REPORT)/logs/$(1).log)
 
 level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)),report)
 	@python3 scripts/cell_mix.py --def $(REPORT_DEF_$(1)) > $(REPORT)/$(1)_cell_mix.txt; \
@@ -354,7 +354,7 @@ $(VIEW_PORTS)/$(1)/$(2)_$(3).txt: $(call read_stamp,$(BUILD)/$(1)/final.v \
 	MACRO_LIBS="$(call macro_libs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS)))" \
 	MACRO_LEFS="$(call macro_lefs,$(if $(filter flat,$(2)),$(VIEW_PORTS_MACROS_$(1)),$($(1)_MACROS))) \
 	  $(if $(filter view,$(2)),$(BUILD)/$(1)/views/$(call level_top,$(1)).lef)" \
-	$$(call layout_stage,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
+	$$(call layout_check,scripts/port_timing.tcl,$(VIEW_PORTS)/$(1)/logs/$(2)_$(3).log)
 endef
 
 $(foreach level,$(VIEW_PORTS_LEVELS),$(foreach model,flat view,$(foreach corner,slow fast, \

@@ -48,7 +48,7 @@ $(BUILD)/ste_trk/reports/timing_%.rpt: $(call top_stamp,$(BUILD)/ste_trk/6_detai
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LIBS)" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
 	RESULTS=$(BUILD)/ste_trk \
-	$(call layout_stage,flow/top/report_timing.tcl,$(BUILD)/ste_trk/logs/timing_$*.log)
+	$(call layout_check,flow/top/report_timing.tcl,$(BUILD)/ste_trk/logs/timing_$*.log)
 
 timing-ste_trk: $(foreach mode,$(TOP_MODES),$(BUILD)/ste_trk/reports/timing_$(mode).rpt)
 	@grep -h "^mode\|^wns\|^tns" $^
@@ -59,7 +59,7 @@ GROWTH_STAGES := 5_global_place 6_detail_place 7_clock_tree 8_global_route 10_ec
 $(BUILD)/ste_trk/reports/cell_growth_%.rpt: $(call top_stamp,$(BUILD)/ste_trk/%.odb scripts/cell_growth.tcl $(BUILD)/ste_trk/1_synth.v)
 	GROWTH_DB=$(BUILD)/ste_trk/$*.odb GROWTH_SYNTH=$(BUILD)/ste_trk/1_synth.v GROWTH_REPORT=$@ \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
-	$(call layout_stage,scripts/cell_growth.tcl,$(BUILD)/ste_trk/logs/cell_growth_$*.log)
+	$(call layout_check,scripts/cell_growth.tcl,$(BUILD)/ste_trk/logs/cell_growth_$*.log)
 
 growth-ste_trk: $(foreach stage,$(GROWTH_STAGES),$(BUILD)/ste_trk/reports/cell_growth_$(stage).rpt)
 	@tail -qn 1 $^

@@ -187,7 +187,7 @@ $(BUILD)/ste_trk_eco/reports/changed_$(1)_$(3).txt: $(call eco_stamp,$(BUILD)/$(
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_EXTRA_LEFS)" \
 	TILE_VIEWS=$(TILE_VIEWS) \
-	$$(call layout_stage,scripts/changed_paths.tcl,$(BUILD)/ste_trk_eco/logs/changed_$(1)_$(3).log)
+	$$(call layout_check,scripts/changed_paths.tcl,$(BUILD)/ste_trk_eco/logs/changed_$(1)_$(3).log)
 	grep "^CHANGED PATHS" $(BUILD)/ste_trk_eco/logs/changed_$(1)_$(3).log > $$@
 endef
 $(foreach mode,$(ECO_MODES),$(eval $(call changed_paths,ste_trk,11_final,$(mode))))

@@ -242,7 +242,7 @@ $(BUILD)/ste_trk_metal/reports/changed_$(1)_$(4).txt: $(call metal_stamp,$(2) $(
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_metal_EXTRA_LEFS)" \
 	TILE_VIEWS=$(METAL_TILE_VIEWS) \
-	$$(call layout_stage,scripts/changed_paths.tcl,$(BUILD)/ste_trk_metal/logs/changed_$(1)_$(4).log)
+	$$(call layout_check,scripts/changed_paths.tcl,$(BUILD)/ste_trk_metal/logs/changed_$(1)_$(4).log)
 	grep "^CHANGED PATHS" $(BUILD)/ste_trk_metal/logs/changed_$(1)_$(4).log > $$@
 endef
 $(foreach mode,$(ste_trk_metal_MODES),$(eval $(call metal_paths,ste_trk_spare,$(METAL_START_DB),$(METAL_START)/final.spef,$(mode))))
@@ -263,7 +263,7 @@ $(BUILD)/ste_trk_metal/reports/spare_slack_$(1).txt: $(call metal_stamp,$(BUILD)
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_metal_EXTRA_LEFS)" \
 	TILE_VIEWS=$(METAL_TILE_VIEWS) \
-	$$(call layout_stage,scripts/spare_slack.tcl,$(BUILD)/ste_trk_metal/logs/spare_slack_$(1).log)
+	$$(call layout_check,scripts/spare_slack.tcl,$(BUILD)/ste_trk_metal/logs/spare_slack_$(1).log)
 	grep "^SPARE " $(BUILD)/ste_trk_metal/logs/spare_slack_$(1).log | sed 's/^SPARE //' > $$@
 endef
 $(foreach mode,$(ste_trk_metal_MODES),$(eval $(call spare_slack,$(mode))))

@@ -42,7 +42,7 @@ $(VIEW_CHECK)/$(1)/$(2).txt: $(call view_check_inputs,$(BUILD)/$(1)/$($(1)_VIEWS
 	SDC_FILES="$($(1)_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$($(1)_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS))" \
-	$$(call layout_stage,scripts/port_register_clocks.tcl,$(VIEW_CHECK)/$(1)/logs/$(2).log)
+	$$(call layout_check,scripts/port_register_clocks.tcl,$(VIEW_CHECK)/$(1)/logs/$(2).log)
 endef
 
 $(foreach level,ste_tile ste_tile_lp,$(foreach corner,$(VIEW_CHECK_CORNERS), \
