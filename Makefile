@@ -194,3 +194,26 @@ signoff:
 	  --tile-lp-seeds "$(TILE_LP_DRC_SEEDS)" --eco-seeds "$(ECO_DRC_SEEDS)"
 
 .PHONY: ci signoff check-models
+
+# ------------------------------------------------------------------------------
+# Checksums of the earlier levels
+# ------------------------------------------------------------------------------
+
+# The earlier levels' final DEF and netlist in a build must equal those of the
+# closing run that wrote signoff/level_checksums.txt; make checksums-write
+# lists them again from CHECKSUM_BUILD. Seen to fail on a copy of the tile's
+# final.def with one filler moved, and on a build without the files:
+#   make checksums-ste_tile BUILD=/tmp/changed_build
+#   LEVEL CHECKSUMS FAIL: 1 of 2 files of ste_tile equal in /tmp/changed_build
+CHECKSUM_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+CHECKSUM_BUILD  ?= $(BUILD)
+
+checksums-compare:
+	python3 scripts/level_checksums.py --build $(BUILD) --check
+
+$(foreach level,$(CHECKSUM_LEVELS),$(eval checksums-$(level): ; python3 scripts/level_checksums.py --build $$(BUILD) --check $(level)))
+
+checksums-write:
+	python3 scripts/level_checksums.py --build $(CHECKSUM_BUILD) --write
+
+.PHONY: checksums-compare checksums-write $(addprefix checksums-,$(CHECKSUM_LEVELS))
