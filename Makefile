@@ -179,10 +179,16 @@ ci:
 # Sign-off of every level
 # ------------------------------------------------------------------------------
 
-# Every level to GDS and views, the whole sign-off run of each and the own
-# checks on the routed netlists, side by side within 15 threads; outside CI.
-# RECORD=1 writes the runs' figures into runs/signoff.csv.
+# Steps side by side within 15 threads, outside CI (scripts/signoff_steps.py,
+# whose --list prints the steps and a plan). make signoff takes every level
+# to GDS and views, compares the earlier levels with the checksum list, and
+# runs the whole sign-off and the own checks of the levels that a chip takes
+# today: ste_tile_spare, ste_trk_metal, ste_tile_1100 and ste_trk_1100.
+# make signoff-earlier does the same for the six earlier levels, and make
+# signoff-seeds the seeded DRC runs. RECORD=1 writes the runs' figures into
+# runs/signoff.csv.
 SIGNOFF_THREADS    ?= 15
+SIGNOFF_STEPS       = python3 scripts/signoff_steps.py --threads $(SIGNOFF_THREADS)
 
 # The own checks' run-time cell models, made once before checks run side by side
 check-models: $(MODEL_COPIES)
@@ -190,10 +196,15 @@ TILE_LP_DRC_SEEDS  ?=
 ECO_DRC_SEEDS      ?=
 
 signoff:
-	python3 scripts/signoff_steps.py --threads $(SIGNOFF_THREADS) $(if $(filter 1,$(RECORD)),--record) \
-	  --tile-lp-seeds "$(TILE_LP_DRC_SEEDS)" --eco-seeds "$(ECO_DRC_SEEDS)"
+	$(SIGNOFF_STEPS) --set signoff $(if $(filter 1,$(RECORD)),--record)
 
-.PHONY: ci signoff check-models
+signoff-earlier:
+	$(SIGNOFF_STEPS) --set earlier $(if $(filter 1,$(RECORD)),--record)
+
+signoff-seeds:
+	$(SIGNOFF_STEPS) --set seeds --tile-lp-seeds "$(TILE_LP_DRC_SEEDS)" --eco-seeds "$(ECO_DRC_SEEDS)"
+
+.PHONY: ci signoff signoff-earlier signoff-seeds check-models
 
 # ------------------------------------------------------------------------------
 # Checksums of the earlier levels
