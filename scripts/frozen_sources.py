@@ -28,6 +28,7 @@ LEVELS = {
     "ste_trk_lp": {},
     "ste_tile_spare": {},
     "ste_trk_spare": {},
+    "ste_trk_metal": {},
 }
 
 # Files that the configuration reaches only through make: the ECO level's
@@ -39,6 +40,7 @@ PATCHES = {
     "ste_trk_lp": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
     "ste_tile_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
     "ste_trk_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
+    "ste_trk_metal": ["eco/[0-9]_*.patch", "eco/lp/*.patch", "eco/metal/*.patch"],
 }
 
 VARIABLE = re.compile(r"\$(\w+)")
