@@ -5,10 +5,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Threads of the three lanes that run side by side, 15 in all
-BLOCK_THREADS="${BLOCK_THREADS:-8}"
-TILE_THREADS="${TILE_THREADS:-4}"
-FROZEN_THREADS="${FROZEN_THREADS:-3}"
+# Threads of the three lanes that run side by side, 15 in all. Make fixes
+# the layout steps at 6 threads, whatever THREADS says.
+FUNCTION_THREADS="${FUNCTION_THREADS:-7}"
+LAYOUT_THREADS=6
+EARLY_THREADS="${EARLY_THREADS:-2}"
 
 LOGS=build/ci
 RESULTS=$LOGS/results
@@ -25,7 +26,9 @@ step() {
   local verdict=PASS
   "$@" > "$LOGS/$name.log" 2>&1 || verdict=FAIL
   local seconds=$((SECONDS - started))
-  echo "$verdict $seconds ${LANE:-serial}" > "$RESULTS/$name"
+  # renamed into place, so that a lane waiting for it never reads it half written
+  echo "$verdict $seconds ${LANE:-serial}" > "$RESULTS/.$name"
+  mv "$RESULTS/.$name" "$RESULTS/$name"
   if [ "$verdict" = PASS ]; then
     echo "PASS  $name  ($seconds s)"
   else
@@ -42,6 +45,26 @@ lane() {
   touch "$RESULTS/lane.$LANE"
 }
 
+# A step that reads what a step of the layout lane writes: it waits for that
+# step's verdict and is not run, and fails, unless it passed
+after() {
+  local needed=$1
+  local name=$2
+  until [ -f "$RESULTS/$needed" ] || [ -f "$RESULTS/lane.layout" ]; do
+    sleep 5
+  done
+  local verdict=
+  [ -f "$RESULTS/$needed" ] && read -r verdict _ < "$RESULTS/$needed"
+  if [ "$verdict" != PASS ]; then
+    echo "not run: $needed ${verdict:-gave no verdict}" > "$LOGS/$name.log"
+    echo "FAIL 0 ${LANE:-serial}" > "$RESULTS/$name"
+    echo "FAIL  $name  (not run: $needed ${verdict:-gave no verdict})"
+    return
+  fi
+  shift
+  step "$@"
+}
+
 # The ECO level's layout is not built here, so its configuration names the
 # stub that lists no removed cell
 ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
@@ -50,73 +73,64 @@ ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
 # Lanes
 # ------------------------------------------------------------------------------
 
-# The metal-only level's function on the block bench, the longest step
-metal_lane() {
-  step signoff_metal_function signoff run signoff/ste_trk_metal.toml -j "$BLOCK_THREADS" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_metal
+# Function of the 1.1 GHz grade, whose sources change in this release: the
+# tile's, then the block's, the longest step
+function_lane() {
+  local threads=$FUNCTION_THREADS
+  step signoff_tile_1100_function signoff run signoff/ste_tile_1100.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_1100
+  step signoff_trk_1100_function signoff run signoff/ste_trk_1100.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_trk_1100
 }
 
-# Low-power tile's flow to global placement, its views and the spare tile's,
-# then the blocks' synthesis and early runs on them. The spare block starts
-# from a routed block that CI does not build, so its early run reads the
-# synthesized netlist of its start, and the metal-only level's its own.
-tile_lp_lane() {
-  local threads=$TILE_THREADS
-  step signoff_tile_lp_design signoff run signoff/ste_tile_lp.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_tile_lp
-  step tile_lp_global_place make THREADS="$threads" 4_global_place-ste_tile_lp
-  step tile_lp_equivalence make THREADS="$threads" equivalence-ste_tile_lp
-  step tile_lp_floorplan_check make THREADS="$threads" check-ste_tile_lp
-  step tile_lp_early signoff run signoff/ste_tile_lp.toml -j "$threads" \
-    --early build/ste_tile_lp/5_detail_place.def --out build/signoff/ci_tile_lp_early
+# The grade tile's flow to placement with its equivalence and floorplan and
+# scan check, its views and the grade block's synthesis; then the views and
+# syntheses that the other levels' early runs read, and the early runs of the
+# last three. The earlier levels' flows are not run: their sources are those
+# of the frozen sources check.
+layout_lane() {
+  local threads=$LAYOUT_THREADS
+  step tile_1100_global_place make THREADS="$threads" 4_global_place-ste_tile_1100
+  step tile_1100_equivalence make THREADS="$threads" equivalence-ste_tile_1100
+  step tile_1100_floorplan_check make THREADS="$threads" check-ste_tile_1100
+  step tile_1100_views make THREADS="$threads" views-ste_tile_1100
+  step trk_1100_synthesis make THREADS="$threads" synth-ste_trk_1100
+  step tile_views make THREADS="$threads" views-ste_tile
+  step top_synthesis make THREADS="$threads" synth-ste_trk
+  step eco_synthesis make THREADS="$threads" synth-ste_trk_eco
   step tile_lp_views make THREADS="$threads" views-ste_tile_lp
   step block_lp_synthesis make THREADS="$threads" synth-ste_trk_lp
+  step tile_spare_views make THREADS="$threads" views-ste_tile_spare
+  step metal_synthesis make THREADS="$threads" synth-ste_trk_metal
   step block_lp_early signoff run signoff/ste_trk_lp.toml -j "$threads" \
     --early build/ste_trk_lp/1_synth.v --out build/signoff/ci_block_lp_early
-  step signoff_tile_spare_design signoff run signoff/ste_tile_spare.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_tile_spare
-  step tile_spare_early signoff run signoff/ste_tile_spare.toml -j "$threads" \
-    --early build/ste_tile_lp/1_synth.v --out build/signoff/ci_tile_spare_early
-  step tile_spare_views make THREADS="$threads" views-ste_tile_spare
-  step signoff_block_spare_design signoff run signoff/ste_trk_spare.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_block_spare
   step block_spare_early signoff run signoff/ste_trk_spare.toml -j "$threads" \
     --early build/ste_trk_lp/1_synth.v --out build/signoff/ci_block_spare_early
-  step metal_synthesis make THREADS="$threads" synth-ste_trk_metal
   step metal_early signoff run signoff/ste_trk_metal.toml -j "$threads" \
     --early build/ste_trk_metal/1_synth.v --out build/signoff/ci_metal_early
 }
 
-# Frozen levels of releases 1.0 to 1.2: lock and design, flows and early
-# runs. The checked sources stand in for their bench, mutant and coverage
-# runs, and for the spare levels', whose function is release 1.2's. The
-# top's floorplan stage stops on any change of the frozen outline.
-frozen_lane() {
-  local threads=$FROZEN_THREADS
-  step signoff_tile_design signoff run signoff/ste_tile.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_tile
-  step signoff_top_design signoff run signoff/ste_trk.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_top
-  step signoff_eco_design signoff run signoff/ste_trk_eco.toml -j "$threads" -D "$ECO_UNBUILT" \
-    --only lock,design --out build/signoff/ci_eco
-  step signoff_block_lp_design signoff run signoff/ste_trk_lp.toml -j "$threads" \
-    --only lock,design --out build/signoff/ci_block_lp
-  step tile_global_place make THREADS="$threads" 4_global_place-ste_tile
-  step tile_equivalence make THREADS="$threads" equivalence-ste_tile
-  step tile_floorplan_check make THREADS="$threads" check-ste_tile
-  step xprop_tile make THREADS="$threads" xprop-ste_tile
-  step xprop_top make THREADS="$threads" xprop-ste_trk
-  step tile_scan_shift make THREADS="$threads" CHECK_STAGE=placed scan-ste_tile
-  step tile_early signoff run signoff/ste_tile.toml -j "$threads" \
+# Early runs of the other levels as the layout lane writes their inputs: a
+# tile's on its placed DEF, a block's on its synthesized netlist. The spare
+# levels start from routed layouts that CI does not build, so the spare
+# tile's run reads the low-power tile's netlist, and the spare block's the
+# low-power block's.
+early_lane() {
+  local threads=$EARLY_THREADS
+  after tile_1100_floorplan_check tile_1100_early signoff run signoff/ste_tile_1100.toml -j "$threads" \
+    --early build/ste_tile_1100/5_detail_place.def --out build/signoff/ci_tile_1100_early
+  after trk_1100_synthesis trk_1100_early signoff run signoff/ste_trk_1100.toml -j "$threads" \
+    --early build/ste_trk_1100/1_synth.v --out build/signoff/ci_trk_1100_early
+  after tile_views tile_early signoff run signoff/ste_tile.toml -j "$threads" \
     --early build/ste_tile/5_detail_place.def --out build/signoff/ci_tile_early
-  step tile_views make THREADS="$threads" views-ste_tile
-  step top_synthesis make THREADS="$threads" synth-ste_trk
-  step top_floorplan make THREADS="$threads" 1_floorplan-ste_trk
-  step top_early signoff run signoff/ste_trk.toml -j "$threads" \
+  after top_synthesis top_early signoff run signoff/ste_trk.toml -j "$threads" \
     --early build/ste_trk/1_synth.v --out build/signoff/ci_top_early
-  step eco_synthesis make THREADS="$threads" synth-ste_trk_eco
-  step eco_early signoff run signoff/ste_trk_eco.toml -j "$threads" -D "$ECO_UNBUILT" \
+  after eco_synthesis eco_early signoff run signoff/ste_trk_eco.toml -j "$threads" -D "$ECO_UNBUILT" \
     --early build/ste_trk_eco/1_synth.v --out build/signoff/ci_eco_early
+  after tile_lp_views tile_lp_early signoff run signoff/ste_tile_lp.toml -j "$threads" \
+    --early build/ste_tile_lp/5_detail_place.def --out build/signoff/ci_tile_lp_early
+  after tile_lp_views tile_spare_early signoff run signoff/ste_tile_spare.toml -j "$threads" \
+    --early build/ste_tile_lp/1_synth.v --out build/signoff/ci_tile_spare_early
 }
 
 # ------------------------------------------------------------------------------
@@ -126,21 +140,22 @@ frozen_lane() {
 # Reference model, then the patched trees of releases 1.1 to 1.3, which every
 # lane reads and none may build again while the others run
 step model_self_test python3 model/test_model.py
-step eco_tree make THREADS="$FROZEN_THREADS" eco-tree
-step lp_tree make THREADS="$FROZEN_THREADS" lp-tree
-step metal_tree make THREADS="$FROZEN_THREADS" metal-tree
+step eco_tree make THREADS=1 eco-tree
+step lp_tree make THREADS=1 lp-tree
+step metal_tree make THREADS=1 metal-tree
 
-# The frozen levels' RTL, benches, vectors, patches, constraints and
-# configurations against their recorded checksums
+# The 1.0 GHz levels' RTL, benches, vectors, patches, constraints and
+# configurations against their recorded checksums, in place of their bench,
+# mutant and coverage runs
 step frozen_sources python3 scripts/frozen_sources.py --check
 
 # ------------------------------------------------------------------------------
 # Lanes side by side
 # ------------------------------------------------------------------------------
 
-lane metal metal_lane &
-lane tile_lp tile_lp_lane &
-lane frozen frozen_lane &
+lane function function_lane &
+lane layout layout_lane &
+lane early early_lane &
 wait
 
 # ------------------------------------------------------------------------------
@@ -162,7 +177,7 @@ for result in $(ls -tr "$RESULTS" | grep -v '^lane\.'); do
     failures+=("$result")
   fi
 done
-for name in metal tile_lp frozen; do
+for name in function layout early; do
   if [ ! -f "$RESULTS/lane.$name" ]; then
     failed=$((failed + 1))
     failures+=("lane_$name")
