@@ -40,6 +40,8 @@ include flow/ste_tile.mk
 -include flow/ste_tile_spare.mk
 -include flow/ste_trk_spare.mk
 -include flow/ste_trk_metal.mk
+-include flow/ste_tile_1100.mk
+-include flow/ste_trk_1100.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
 -include flow/power.mk
@@ -47,7 +49,7 @@ include flow/ste_tile.mk
 -include flow/view_check.mk
 -include flow/spare_checks.mk
 
-LEVELS := ste_tile ste_trk ste_tile_lp
+LEVELS := ste_tile ste_trk ste_tile_lp ste_tile_1100 ste_trk_1100
 
 .PHONY: all synth cells tile top
 .DELETE_ON_ERROR:
