@@ -1426,3 +1426,274 @@ Metal-only start    ``ste_trk_spare``'s final layout; kept: base layers (every
 Modes               func and shift at the tile, func, trk_off and shift at
                     the blocks
 =================== ============================================================
+
+16. Change 4, the 1.1 GHz grade
+===============================
+
+Change 4 adds a second speed grade of the tracking domain, for a chip that
+runs ``clk_core`` at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C. The grade has the
+function of release 1.3 exactly, with changes 1, 2 and 3, and is a new layout
+of both levels from that RTL rather than an ECO. The worst register path of
+release 1.3, inside the tile and in flat timing across the block, does not
+meet 909 ps ("Flat timing against the block's sign-off", section 6), so
+neither routed level can be kept. The 1.0 GHz grade of release 1.3 stays as
+it is, and make still rebuilds it byte for byte.
+
+Nothing else of this specification is eased for the grade. The setup and
+hold uncertainties, the 5% OCV, ``clk_ring`` at 50 MHz, scan shift at
+100 MHz, the Vt mix, the IR limit and its shares, the layers, the clamp and
+four-state results and the budget of 6,500 cycles per node hold as for
+release 1.3.
+
+16.1 What a chip sees
+---------------------
+
+A chip can take either grade in the same place. What it sees of the 1.1 GHz
+grade, against release 1.3, is listed in the next table.
+
+=================================== ===========================================
+Item                                1.1 GHz grade
+=================================== ===========================================
+Ports, pin shapes, pin order        The same at both levels
+Outline of tile and block           The same
+Bumps, power domains, UPF           The same
+Tile positions, macros              The same
+Registers and protocols             As the interface document gives them
+Function and cycle counts           Those of release 1.3
+Layout, netlist, parasitics, GDS    New
+Timing views                        New, for a ``clk_core`` period of 909 ps
+=================================== ===========================================
+
+The cycle counts do not change, so the times of the domain shorten by the
+ratio of the periods. The figures of section 5 are given at both periods in
+the next table.
+
+=========================================== ============ ============
+Figure                                      1.0 GHz      1.1 GHz
+=========================================== ============ ============
+Node budget, 6,500 cycles                   6.50 us      5.91 us
+Volume bound, 1,024 nodes, 836,232 cycles   0.84 ms      0.76 ms
+AXI read traffic, 73% of the channel (5.3)  23.3 GB/s    25.6 GB/s
+AXI read channel, 32 bytes a cycle          32 GB/s      35.2 GB/s
+=========================================== ============ ============
+
+16.2 Source and levels
+----------------------
+
+The RTL of the grade is release 1.3's patched tree, the frozen RTL with the
+patches of changes 1, 2 and 3 applied to a copy in the build folder,
+synthesized for 909 ps. No RTL change is planned. A path that the layout
+cannot close may change the RTL only with the report that shows it, as a
+patch of its own for the grade that keeps every cycle count, port behaviour
+and result. The benches of release 1.3 are locked for the grade, so they
+judge such a patch unchanged.
+
+The grade adds two levels with their own sign-off configurations, given in
+the next table.
+
+=============== ============================== ============ ===========================
+Level           Built from                     Modes        Notes
+=============== ============================== ============ ===========================
+ste_tile_1100   Patched tree, tile             func, shift  Spare cells as in 15.1 to
+                                                            15.3. Pins, pin order and
+                                                            outline of
+                                                            ``ste_tile_spare``
+ste_trk_1100    Patched tree, top, with the    func,        Spare cells as in 15.1 to
+                views of ``ste_tile_1100``     trk_off,     15.3. Pins, pin order and
+                                               shift        outline of
+                                                            ``ste_trk_metal``
+=============== ============================== ============ ===========================
+
+Both levels keep the top modules ``ste_tile`` and ``ste_trk``, and the clock
+names, port prefixes and supply nets of the 1.0 GHz grade. The ``[frozen]``
+table of each level starts from the final layout of the release 1.3 level in
+the table and keeps pins, pin_order and outline, which checks that a chip can
+take either grade in the same place. The block's configuration binds the LEF,
+Liberty, GDS and sign-off report of ``ste_tile_1100`` itself, as for change 2
+(design review, case C3).
+
+16.3 Timing budgets
+-------------------
+
+The timing budgets of the grade are derived in the next table from the
+909 ps ``clk_core`` period and the 30 ps setup uncertainty, beside those of
+10.1.
+
+=============================================== ========== ==========
+Budget                                          1.0 GHz    1.1 GHz
+=============================================== ========== ==========
+``clk_core`` period                             1,000 ps   909 ps
+Tile-to-top path, period less uncertainty       970 ps     879 ps
+Outside each tile ``clk_core`` port (tile SDC)  600 ps     509 ps
+Tile, port to register                          400 ps     400 ps
+Top, register, wires and clamp gate             570 ps     479 ps
+Outside each tile ``clk_ring`` port             600 ps     600 ps
+AXI, outside                                    450 ps     450 ps
+AXI, pin to first register                      520 ps     429 ps
+Beam bus, outside each end                      400 ps     400 ps
+Beam bus, end segment                           570 ps     479 ps
+Beam bus, middle segment                        970 ps     879 ps
+Ring and power pins, outside on ``clk_ring``    9 ns       9 ns
+Crossings, set_max_delay                        1,000 ps   909 ps
+Scan shift clock                                100 MHz    100 MHz
+=============================================== ========== ==========
+
+A path between a tile register and a top register has the period less the
+setup uncertainty, 879 ps, and passes the clamp gate on the top's side. The
+tile keeps the 400 ps from each port to its register that it has at 1.0 GHz,
+so its constraints put 909 - 400 = 509 ps outside every ``clk_core`` port,
+and the top has 879 - 400 = 479 ps for its register, its wires and the clamp
+gate. The tile then checks each port path against 909 - 509 - 30 = 370 ps,
+as at 1.0 GHz (1,000 - 600 - 30), and the whole 91 ps that the period loses
+falls on the top's side of the path. The ``clk_ring`` ports of the tile keep
+600 ps outside on the 20 ns period.
+
+The delays outside the block's AXI and beam ports are the chip's and do not
+change. The AXI ports leave 909 - 450 - 30 = 429 ps from the pin to the first
+register in the spine. The beam bus keeps 400 ps outside each end, so each
+end segment has 909 - 400 - 30 = 479 ps of wire and buffers and the middle
+segment between the two registers 909 - 30 = 879 ps. The crossings between
+``clk_core`` and ``clk_ring``, and the asynchronous inputs ``rst_core_n``,
+``rst_ring_n`` and ``pwr_good`` of the block, are bounded by set_max_delay at
+909 ps, one ``clk_core`` period. The ring and power pins and the scan shift
+do not depend on the ``clk_core`` period.
+
+16.4 Threshold voltage mix
+--------------------------
+
+The grade keeps the rule of 10.2. Synthesis and repair use LVT cells first
+and SLVT cells only on paths that still miss. SLVT cells may be at most 25%
+of the cells at each level, and the project's own script counts the share in
+each level's final layout.
+
+16.5 IR drop
+------------
+
+The limit and its split are those of 8.2, 2.4% (16.8 mV) at the peak
+workload itself, shared as 0.5% (3.5 mV) inside the tile and 1.9% (13.3 mV)
+at the top. The peak workload is that of 8.2 with ``clk_core`` at 1.1 GHz.
+The macro estimates of 8.2 are powers for an access in every cycle at
+1.0 GHz, which is 3.0 pJ and 4.5 pJ an access, so they scale with the
+frequency to 3.3 mW per 256x64 macro and 4.95 mW per 64x256 or 256x128 macro
+accessed every cycle. The macro power at the peak workload is given in the
+next table.
+
+========================== ===== =============== ============= =============
+Macros                     Count Access rate     1.0 GHz (mW)  1.1 GHz (mW)
+========================== ===== =============== ============= =============
+Region banks               64    every cycle     192           211.2
+Kernel macros              16    2 of 14 cycles  10.3          11.3
+Position tables            4     rare            below 1       below 1.1
+========================== ===== =============== ============= =============
+
+The power and IR analyses of both levels count every bank and kernel macro
+at its scaled estimate for an access in every cycle, 36.3 mW a tile
+(8 x 3.3 + 2 x 4.95) and 290.4 mW for the eight tiles, so the macro power
+stays at or above the peak, as in 8.3. Every drop figure of the grade is
+therefore an estimate.
+
+16.6 Power
+----------
+
+The grade spends the saving of change 2 and stays within release 1.2's
+supply budget. Its power budgets over the workload window at 909 ps are
+derived in the next table.
+
+=========== ============ =====================================================
+Level       Budget       Derivation
+=========== ============ =====================================================
+Block       602 mW       The block budget of change 2
+Tile        68.6 mW      602 x 54.99 / 482.4, the tiles' share of the block
+                         as release 1.2 divides it
+=========== ============ =====================================================
+
+Release 1.2's block reads 482.4 mW over its window, in which each tile counts
+at 54.99 mW ("Change 2: the low-power tile", sections 2 and 3). Both budgets
+include the scaled macro estimates of 16.5.
+
+16.7 Workload windows
+---------------------
+
+The power runs count over the windows of 8.3 with the cycles that change 2
+holds (5,608 in the tile and 2,296 in the block). At 909 ps these cycles last
+as the next table shows.
+
+=============== ======= ============= ============= ============
+Window          Cycles  1.0 GHz (ns)  909 ps (ns)   Bound (ns)
+=============== ======= ============= ============= ============
+Tile search     5,608   5,608         5,097.7       5,098
+Block peak      2,296   2,296         2,087.1       2,088
+=============== ======= ============= ============= ============
+
+The benches print each end of a window in whole ns, so a window of length L
+can read any whole number below L + 1, and each bound is the length rounded
+up to the next whole ns. The benches make the clock with a delay of half the
+period, 454.5 ps at 909 ps. The grade's design and sign-off configurations
+therefore set the bench time precision to 100 fs (1ns/100fs), at which the
+half period is exact, and the locked benches stay unchanged. At a precision
+of 1 ps the simulator rounds the half period to 455 ps, and the windows would
+read 5,103.3 and 2,089.4 ns (design review, case G1). The power runs pass
+``+period_ns=0.909``.
+
+16.8 Implementation
+-------------------
+
+The tile keeps release 1.3's floorplan, pin placement and bank placement
+unless a report calls for a move that keeps the pins. Both levels run release
+1.3's stage scripts with the period and the budgets taken from the grade's
+constraints and, in the tile, its variant settings, so that the 1.0 GHz
+levels still rebuild byte for byte. The spare stage of change 3 runs on each
+routed layout of the grade with the rules of 15.1 to 15.3: 1% of the standard
+cells in clusters of ten, and a reach bound derived from the level's own free
+sites and cluster pitch.
+
+The tile's grid is the first risk of the grade. Its drop rises with the
+current at 1.1 GHz, before any SLVT leakage is added, so the tile gets an IR
+run from its first placement. The figures of both levels are given in the run
+record of the grade.
+
+16.9 Verification
+-----------------
+
+The locked benches of release 1.3 run unchanged on the grade's RTL and final
+netlists, at the period and time precision of 16.7. Equivalence proves each
+level's final netlist against the synthesis of the patched tree. The
+project's own checks of release 1.3 run on both levels: the scan shift
+through every chain, the four-state reset checks, the clamp simulation, the
+power intent check, flat timing at 909 ps on sign-off's extraction, the views
+against flat timing, the level report, the SLVT share, the spare reach and
+the SRAM pin gaps.
+
+16.10 Sign-off
+--------------
+
+``make signoff`` builds every level of every release to GDS and views, since
+each later level starts from an earlier one. It runs the whole sign-off and
+the own checks of the four levels that a chip can take, and compares the six
+earlier levels with the layouts of this release, as the next table shows.
+
+=============================== ========== ==================================
+Level                           Release    In ``make signoff``
+=============================== ========== ==================================
+ste_tile_spare, ste_trk_metal   1.3        Whole sign-off and own checks
+ste_tile_1100, ste_trk_1100     1.1 GHz    Whole sign-off and own checks
+                                grade
+ste_tile, ste_trk               1.0        Built to GDS and views, final DEF
+                                           and netlist against the checksum
+                                           list
+ste_trk_eco                     1.1        The same
+ste_tile_lp, ste_trk_lp         1.2        The same
+ste_trk_spare                   1.3        The same
+=============================== ========== ==================================
+
+``ste_trk_spare`` is the base layers of ``ste_trk_metal``, whose sign-off
+covers the whole final layout. The whole sign-off of the six earlier levels
+has a make target of its own and the seeded repeats of DRC another, and the
+release tags still give each release's own run. Layouts depend on the thread
+count, so every level's layout steps run at 6 threads, fixed in make whatever
+else runs beside them. A committed generator writes the checksum list of each
+earlier level's final DEF and netlist from the closing run of this release,
+and ``make signoff`` fails when a rebuilt file differs from it. The grade is
+signed off when one such run gives SIGNOFF PASS at ``ste_tile_1100`` and
+``ste_trk_1100`` and their own checks pass. Its results are given in the run
+record of the grade.
