@@ -13,7 +13,8 @@ could show. Rows R1 to R18 come from the first review and rows S1 to S5 from
 the second. Where the second review's changes altered a first-review fix, the
 row says so. The architecture as the specification then changed it was
 reviewed once more, and section 2 keeps that review. Section 3 keeps the
-review of change 1, which release 1.1 contains, and section 4 that of change 2.
+review of change 1, which release 1.1 contains, section 4 that of change 2,
+section 5 that of change 3 and section 6 that of change 4, the 1.1 GHz grade.
 
 1. Findings
 ===========
@@ -1015,3 +1016,88 @@ spare counts, the tile's utilization (+0.1%), tied inputs and open outputs,
 equivalence, scan and crossings with no spare flop, SLVT, power and IR, the
 locked metal-only goals against base_layers, the timing of the flags' short
 cones and the CI time to hold.
+
+6. Review of change 4
+=====================
+
+Change 4 adds a 1.1 GHz speed grade of the tile and the block, a new layout
+of both levels from release 1.3's patched tree with ``clk_core`` at 909 ps
+(specification 16). The plan of the change was reviewed in one round by a
+reviewer who had no part in it. The review's three findings are listed in the
+next table. Faults that the grade's own runs find are added below them, with
+the run that found each. Where a figure of a run is still to come, the
+coverage cell points to the run record of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The window goals could never pass. Sign-off runs each bench with
+       ``+period_ns=0.909``, the benches make the clock with a delay of half
+       the period, and at a time precision of 1 ps the simulator rounds
+       454.5 ps to 455 ps. The simulated period is then 910 ps, so the
+       tile's window reads 5,608 x 0.910 = 5,103.3 ns against 5,098.1 ns and
+       the block's 2,296 x 0.910 = 2,089.4 ns against 2,087.5 ns. Even at
+       909 ps the benches print each end of the window in whole ns, so the
+       block's 2,087.06 ns reads 2,088 in about one start phase in sixteen.
+     - high
+     - The grade's design and sign-off configurations set the bench time
+       precision to 100 fs (1ns/100fs), at which the half period is exactly
+       454.5 ps, and the locked benches stay unchanged. The goals are
+       bounded in whole ns, 5,098 ns in the tile and 2,088 ns in the block
+       (specification 16.7), and the limits were corrected before they were
+       locked.
+     - The power runs of ``ste_tile_1100`` and ``ste_trk_1100`` read
+       windows within 5,098 and 2,088 ns. Window and simulated period: run
+       record of the grade
+   * - G2
+     - make signoff was to sign off four of the ten levels and show that the
+       other six rebuilt equal to checksums recorded at their release, but
+       no such list exists, since the committed list holds source checksums
+       only. Layouts depend on the thread count: a rebuild of the top at 4
+       threads placed spine cells differently and moved VDD by 0.15 mV, and
+       a build at another thread count read -0.3 ps of hold. With two more
+       flows in the same 15 threads the split changes, and byte-equal
+       rebuilds are not assured. Six whole block-level runs of about 75
+       minutes, two at a time, would also take at least 225 minutes before
+       any build.
+     - medium
+     - Every level's layout steps run at a thread count fixed in make (6). A
+       committed generator writes the checksum list of each earlier level's
+       final DEF and netlist from the closing run of this release, and make
+       signoff compares the rebuilt files with it. The earlier levels' whole
+       sign-off has a target of its own and the seeded DRC repeats another
+       (specification 16.10). Running all ten levels in every make signoff
+       was not taken, because it leaves no room in a working session for a
+       repeat after a fault.
+     - make signoff's comparison with the checksum list, and its failure on
+       a changed file: run record of the grade
+   * - G3
+     - The plan read the tile's +59.9 ps as its worst register path and the
+       shortfall at 909 ps as 31 ps. That figure is the ``res_ready`` input
+       under the tile's 600 ps outside budget. Flat timing reads the same
+       path at +252.4 ps, and the tile's worst register path is +70.8 ps,
+       about 20 ps short at 909 ps.
+     - low
+     - The plan was corrected. The tile's port budgets are derived again for
+       the grade (specification 16.3), 509 ps outside each ``clk_core`` port,
+       so the port paths are judged against the new split.
+     - Port and register paths of both levels in the run record of the grade
+
+The review found the following to hold. The AXI ports leave
+909 - 450 - 30 = 429 ps from the pin to the first register, with about 50 ps
+for 165 um of unbuffered M7 over a tile. The beam segments have 479 ps at the
+ends and 879 ps in the middle. The SRAM read path (clock pin +17.6 ps and
+218 ps clock to output with its derate) leaves about 620 ps of the 879 ps, and
+the SRAM address setup holds with its hold buffers. The ring crossings, the
+clamps and scan shift do not depend on the period. Power comes to about
+60.5 mW a tile against 68.6 mW and about 531 mW at the block against 602 mW.
+IR at 1.1 GHz comes to about 0.473% in the tile against 0.5%, and at the top
+to 1.764% on VDD, 1.626% on VSS and 1.066% on VDD_TRK against 1.9%. All these
+figures are the review's estimates, made before any layout of the grade.
