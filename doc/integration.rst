@@ -471,3 +471,100 @@ used four spares of clusters 08 and 18 at the top and none in the tile. A fix
 that needs a register, or more gates than the clusters near its cone hold,
 needs new base layers. A chip team that takes the GDS must keep the spare
 cells and their tie cells, whose outputs are open by design.
+
+14. The 1.1 GHz grade
+=====================
+
+The tracking domain comes in two speed grades, which a chip takes in the same
+place. The 1.1 GHz grade (change 4) has the function, registers, AXI
+transactions, power sequence, clamps and cycle counts of release 1.3, and the
+same ports, pins, pin order, outline, bumps, UPF and power sources at both
+levels. It is a new layout of both levels, so its GDS, netlist, parasitics
+and timing views are its own. A chip changes grade by swapping the views and
+GDS of one level pair for those of the other, as the next table gives.
+
+=========== ================ ================ ================
+Grade       clk_core period  Tile level       Block level
+=========== ================ ================ ================
+1.0 GHz     1,000 ps         ste_tile_spare   ste_trk_metal
+1.1 GHz     909 ps           ste_tile_1100    ste_trk_1100
+=========== ================ ================ ================
+
+``make handoff-LEVEL`` builds each level's views into
+``build/LEVEL/views``, as section 8 gives, and every file carries the name of
+its block (``ste_tile``, ``ste_trk``). A pair is taken whole. The block of
+each grade is timed and signed off with its own grade's tile views bound,
+and its GDS holds that tile's layout. The tile's views serve only a chip that
+places the tile alone. The abstracts of the two grades have the same outline,
+pin shapes and pin order, which each level's sign-off compares with the
+1.0 GHz level of the table.
+
+14.1 Views
+----------
+
+The views of each level are listed in the next table, where CORNER is slow,
+typical or fast. Both grades give the same files under the same names, each
+with its own contents.
+
+================ ==================================== ===============================
+View             Block                                Tile
+================ ==================================== ===============================
+LEF abstract     ste_trk.lef                          ste_tile.lef
+Timing views     ste_trk_CORNER.lib                   ste_tile_CORNER.lib
+Netlist          ste_trk.v                            ste_tile.v
+Parasitics       ste_trk_CORNER.spef                  ste_tile_CORNER.spef
+Constraints      ste_trk_func.sdc,                    ste_tile_func.sdc,
+                 ste_trk_trk_off.sdc,                 ste_tile_shift.sdc
+                 ste_trk_shift.sdc
+Power intent     ste_trk.upf                          ste_tile.upf
+GDS              ste_trk.gds, the tiles merged        ste_tile.gds
+================ ==================================== ===============================
+
+The constraints of each grade carry its own ``clk_core`` period, and a chip
+must read those of the grade that it takes. The UPF is the same file in both
+grades. The three parasitics files of a level hold the same parasitics, as
+in section 8.
+
+14.2 Clocks and port budgets
+----------------------------
+
+A chip must hold the ``clk_core`` period of its grade, or a longer one, at
+SS, 0.63 V, 100 C, as the next table gives. Each grade is signed off at its
+own period, with 30 ps of setup and 8 ps of hold uncertainty, and the
+1.0 GHz grade must never run ``clk_core`` at a period below 1,000 ps.
+
+=========== ================== ============ ============
+Grade       clk_core period    clk_ring     Scan shift
+=========== ================== ============ ============
+1.0 GHz     1,000 ps or more   20 ns        100 MHz
+1.1 GHz     909 ps or more     20 ns        100 MHz
+=========== ================== ============ ============
+
+The delays outside the block's ports are those of section 4.1 in both
+grades: 450 ps at the AXI ports, 400 ps at the beam ports, 9 ns at the ring,
+power and reset pins and 30% of the shift period at the scan pins. The clock
+insertion figures of section 4.1 do not apply to the 1.1 GHz block, which has
+its own clock tree. Its earliest and latest arrivals at a register clock pin
+are given by its level report in the run record of the grade. The chip's
+clock tree must take the figures of the grade that it holds.
+
+14.3 Memory system and power
+----------------------------
+
+The requirements of section 2 are counted in ``clk_core`` cycles and hold for
+both grades. At 909 ps the nominal 150 cycles of read latency are 136.4 ns,
+and the 192 cycles that keep the read channel at full rate are 174.5 ns. A
+memory system with 150 ns of latency gives 165 cycles at 1.1 GHz, within
+that bound. The read channel then carries about 25.6 GB/s of its 35.2 GB/s,
+and a volume of 1,024 nodes ends within about 0.76 ms (specification 16.1).
+
+Both rails stay at 0.7 V, with the bumps and the regulator requirements of
+section 3. The ``clk_core`` clamps engage in fewer ns at 909 ps, and the ring
+clamps run on ``clk_ring``, so 100 ns after a pwr_good fall still covers
+both. The block of the 1.1 GHz grade is held to at most 602 mW over the
+workload window, release 1.2's budget, and its static drop to the same
+shares, so a chip that supplies 602 mW to the block serves either grade. The
+grade's macro power estimates are those of section 10 scaled with the
+frequency, 3.3 mW for each 256x64 and 4.95 mW for each 64x256 or 256x128
+macro accessed every cycle, so its power and drop figures are estimates as
+well.
