@@ -161,47 +161,43 @@ The test command is
     make ci
 
 It runs the reference model's self-test, builds the patched trees of the
-three changes, and checks the sources of the frozen levels of releases 1.0
-to 1.2 and of the spare levels against their recorded checksums. Then three
-lanes run side by side at 8, 4 and 3 threads (15 in all). The first runs the
-lock, design, bench, mutant and coverage checks of the metal-only level
-`ste_trk_metal`, whose bench holds change 3's run. The second runs the
-low-power tile's flow through global placement with equivalence, floorplan
-check and early sign-off, the views of the low-power and spare tiles, the
-lock and design checks and early sign-off of the spare levels, and the
-synthesis and early sign-off of the blocks. The third runs the lock and
-design checks of the frozen levels, the tile flow with its checks, the
-four-state reset checks, the tile's scan shift and views, the top's
-synthesis and floorplan, and the early sign-off of the tile, the top and the
-ECO level. In a clean clone of commit 3045b99, whose sources
-this release keeps (the later commits add documents and recorded figures),
-with an empty HOME it passed all 38 steps in 33 minutes 31 seconds, the
-metal-only lane being the longest. That run went at the lowest priority
-beside the closing `make signoff`, at a load of about 13 on 15 cores, so the
-figure is an upper bound; CI was not timed alone on this release.
+three changes, and checks the sources of the 1.0 GHz levels of releases 1.0
+to 1.3 against their recorded checksums. Then three lanes run side by side
+at 7, 6 and 2 threads (15 in all). The first runs the lock, design, bench,
+mutant and coverage checks of the 1.1 GHz grade, `ste_tile_1100` and then
+`ste_trk_1100`. The second runs the grade tile's flow through placement with
+equivalence and the floorplan and scan check, its views and the grade
+block's synthesis, then the views and syntheses that the other levels' early
+runs read. The early sign-off of every level runs as its input is written,
+on a tile's placed DEF or a block's synthesized netlist; a step whose input
+failed is not run and fails. The new lanes have not been timed alone yet.
 
-The frozen levels and the spare levels keep their lock and design checks,
-flows or early runs in CI, but their bench, mutant and coverage runs are not
-repeated there: the spare levels' function is release 1.2's. Instead,
-`scripts/frozen_sources.py --check` compares the files those runs read (RTL,
-benches, vectors, the patches of changes 1 and 2, constraints and the
-sign-off configurations with their includes) with the checksums recorded in
-`signoff/frozen_sources.txt`. It fails on any change, so a change to those
-files needs the full runs of `make signoff` and a new list written with
-`--write`.
+The 1.0 GHz levels keep their early runs in CI, but their flows and their
+lock, design, bench, mutant and coverage runs are not repeated there.
+Instead, `scripts/frozen_sources.py --check` compares the files those runs
+read (RTL, benches, vectors, the patches of changes 1 to 3, constraints and
+the sign-off configurations with their includes) with the checksums recorded
+in `signoff/frozen_sources.txt`. It fails on any change, so a change to those
+files needs the full runs of `make signoff-earlier` or `make signoff` and a
+new list written with `--write`.
 
-`make signoff` takes every level of releases 1.0 to 1.3 to GDS and its
-hand-off views, runs the whole sign-off of all eight levels, one more DRC run
-with another seed at each level of change 3, the view check of the
-low-power tile against release 1.0's, and the project's own checks on every
-final netlist (scan shift, four-state resets, clamps, power intent, flat
+`make signoff` takes every level of every release to GDS and its
+hand-off views, compares the final DEF and netlist of each 1.0 GHz level with
+`signoff/level_checksums.txt` (`make checksums-compare`), and runs the whole
+sign-off and the project's own checks of the levels that a chip takes today:
+`ste_tile_spare`, `ste_trk_metal`, `ste_tile_1100` and `ste_trk_1100`. The
+own checks are scan shift, four-state resets, clamps, power intent, flat
 timing on sign-off's extracted wires, the views against flat timing, level
-reports with the spares counted apart, spare reach with its self-test, bank
-read rates and the SRAM pin markers). Its steps run side by side within 15
-threads, with at most two block-level sign-off or DRC runs at once, and a
-step whose input failed is not run and counts as failed
-(`scripts/signoff_steps.py`). It runs outside CI, and `RECORD=1` records the
-runs' figures. `make handoff-LEVEL` builds the views of one level:
+reports with the spares counted apart, spare reach with its self-test, the
+SLVT share and the SRAM pin markers. `make signoff-earlier` runs the whole
+sign-off and own checks of the six earlier levels, and `make signoff-seeds`
+the seeded DRC runs with their pin marker checks. Synthesis, layout stages
+and views run at 6 threads whatever `THREADS` says, so that every level
+rebuilds byte for byte. The steps run side by side within 15 threads, with at
+most two block-level sign-off or DRC runs at once, and a step whose input
+failed is not run and counts as failed (`scripts/signoff_steps.py`, whose
+`--list` prints the steps and a plan from their estimates). They run outside
+CI, and `RECORD=1` records the runs' figures. `make handoff-LEVEL` builds the views of one level:
 
 | View | Files in `build/LEVEL/views/` | Make target |
 |---|---|---|
