@@ -67,9 +67,9 @@ proc pin_side {inst} {
 
 # Soft blockage along the macro's pin side, outside its halo: global placement
 # leaves it empty, and later hold buffers on the macro inputs go there
-proc add_pin_strip {block inst halo width} {
+proc add_pin_strip {block inst halo width {below 0}} {
   set box [$inst getBBox]
-  set low [$box yMin]
+  set low [expr {[$box yMin] - [dbu $below]}]
   set high [$box yMax]
   if {[pin_side $inst] eq "west"} {
     set right [expr {[$box xMin] - [dbu $halo]}]

@@ -88,7 +88,7 @@ foreach bank $banks {
   add_pin_strip $block $bank $macro_halo $bank_pin_strip
 }
 foreach kernel $kernels {
-  add_pin_strip $block $kernel $macro_halo $kernel_pin_strip
+  add_pin_strip $block $kernel $macro_halo $kernel_pin_strip $kernel_strip_below
 }
 
 tapcell \

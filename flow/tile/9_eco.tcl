@@ -20,14 +20,32 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Case analysis holds scan_en and scan_mode, so the timer sees no slew on
+# their buffer trees, but sign-off holds those nets to the slew limit all the
+# same. Where the level asks for it, the limits are checked and repaired with
+# the held ports switching, and the constraints read again afterwards.
+proc with_held_ports_switching {body} {
+  if {!$::held_port_repair} {
+    return [uplevel 1 $body]
+  }
+  foreach port $::held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set result [uplevel 1 $body]
+  read_constraints_on_tree $::clock_wire_layer
+  return $result
+}
+
 proc eco_needed {corners hold_margin} {
   foreach corner $corners {
     if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < $hold_margin} {
       return 1
     }
   }
-  with_output_to_variable limits {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_held_ports_switching {
+    with_output_to_variable limits {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
   }
   return [regexp {VIOLATED} $limits]
 }
@@ -38,7 +56,9 @@ report_corner_slacks $timing_corners
 for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_margin]} {incr round} {
   puts "ECO round $round"
   global_route -start_incremental
-  repair_design
+  with_held_ports_switching {
+    repair_design
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold_under_margin $hold_margin
   detailed_placement

@@ -32,6 +32,8 @@ set pin_length         0.288
 set macro_halo         2.16
 set bank_pin_strip     3.24
 set kernel_pin_strip   5.4
+# Reach of the kernel SRAMs' strips below the macros' lower edge
+set kernel_strip_below 0
 
 # SRAMs turned so that their pins face the tile's centre
 set centre_facing_masters fakeram*
@@ -137,6 +139,9 @@ set congestion_rounds  50
 set route_passes       64
 # Most repair rounds on the routed tile
 set eco_rounds         2
+# Limits of the held ports' buffer trees checked and repaired on the routed
+# tile with those ports switching
+set held_port_repair   0
 
 # ------------------------------------------------------------------------------
 # Finish
