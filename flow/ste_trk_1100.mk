@@ -22,6 +22,9 @@ ste_trk_1100_VIEWS_STAGE  := 13_final
 ste_trk_1100_EQUIVALENCE_STAGE := $(ste_trk_EQUIVALENCE_STAGE)
 ste_trk_1100_MODES        := func trk_off shift
 
+# Settings of the grade that the stages from the clock tree on read
+GRADE_BLOCK_SETTINGS := flow/top/settings_1100.tcl
+
 GRADE_TILE_VIEWS := $(BUILD)/ste_tile_1100/views
 GRADE_TILE_LIBS  := $(foreach corner,slow typical fast,$(GRADE_TILE_VIEWS)/ste_tile_$(corner).lib)
 GRADE_TILE_GDS   := $(BUILD)/ste_tile_1100/final.gds
@@ -37,7 +40,7 @@ $(BUILD)/ste_trk_1100/5_global_place.odb: $(call grade_stamp,tools/layout_hooks.
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
 
-GRADE_BLOCK_INPUTS := flow/top/settings.tcl flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl \
+GRADE_BLOCK_INPUTS := flow/top/settings.tcl $(GRADE_BLOCK_SETTINGS) flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl \
                       flow/top/spine_repeaters.tcl $(ste_trk_1100_SDC) \
                       $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl $(ste_trk_1100_EXTRA_LEFS) $(GRADE_TILE_LIBS)
 
@@ -47,6 +50,7 @@ define grade_block_stage
 $(BUILD)/ste_trk_1100/$(1).odb: $(call grade_stamp,$(2) $(GRADE_BLOCK_INPUTS) $(3))
 	mkdir -p $(BUILD)/ste_trk_1100/logs $(BUILD)/ste_trk_1100/reports
 	LEVEL=ste_trk STAGE=$(1) PREVIOUS=$(4) $(if $(5),START_DB=$(5) START_SPEF=$(6) SIGNOFF_MODE=func) \
+	TOP_VARIANT_SETTINGS=$(GRADE_BLOCK_SETTINGS) \
 	SDC_FILES="$(ste_trk_1100_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS)) $(ste_trk_1100_EXTRA_LEFS)" \

@@ -73,6 +73,61 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_ma
 }
 
 # ------------------------------------------------------------------------------
+# Port wires
+# ------------------------------------------------------------------------------
+
+# A port's wire to its buffer crosses a tile on M7 and no buffer may stand on
+# it, so repair cannot mend its slew. Where the level gives a rule, each input
+# port's wire whose slew at its buffer reads over port_wire_slew is routed
+# again under it.
+proc slow_port_nets {block slew_limit} {
+  foreach port $::held_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > $slew_limit} {
+      lappend nets $net
+    }
+  }
+  read_constraints_on_tree $::clock_wire_layer
+  add_tile_hold_uncertainty $::tile_hold_uncertainty
+  return $nets
+}
+
+if {[llength $port_wire_rule]} {
+  set nets [slow_port_nets $block $port_wire_slew]
+  puts "Port wires over $port_wire_slew ps: [llength $nets]"
+  if {[llength $nets]} {
+    create_ndr -name port_wire {*}$port_wire_rule
+    global_route -start_incremental
+    foreach net $nets {
+      puts "  [$net getName] under the rule port_wire"
+      assign_ndr -ndr port_wire -net [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+
+    detailed_route \
+      -bottom_routing_layer $routing_layer_min \
+      -top_routing_layer $routing_layer_max \
+      -droute_end_iter $route_passes \
+      -output_drc $reports/10_eco_port_drc.rpt
+    puts "Router violations left: [count_route_violations $reports/10_eco_port_drc.rpt]"
+
+    extract_wires $results/10_eco_port.spef
+    report_corner_slacks $timing_corners
+    puts "Port wires over $port_wire_slew ps after: [llength [slow_port_nets $block $port_wire_slew]]"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 

@@ -225,6 +225,7 @@ proc free_spot {row x width limit left right} {
 }
 
 set clamp_gates 0
+set clamp_swaps 0
 dict for {tile inst} $tiles {
   set tile_box [$inst getBBox]
   if {$tile < 4} {
@@ -263,6 +264,16 @@ dict for {tile inst} $tiles {
     }
     set gate [lindex $loads 0]
     set master [$gate getMaster]
+
+    # Synthesis may map a clamp gate to another threshold flavour of the same
+    # AND gate where a port path is short of slack; the power intent names
+    # one cell, which has the same footprint and function
+    if {[string match "u_clamp$tile.*" [$gate getName]] && [$master getName] ne $clamp_cell
+        && [string map {_L {} _SL {} _R {}} [$master getName]] eq [string map {_R {}} $clamp_cell]} {
+      $gate swapMaster [[ord::get_db] findMaster $clamp_cell]
+      set master [$gate getMaster]
+      incr clamp_swaps
+    }
     if {![string match "u_clamp$tile.*" [$gate getName]] || [$master getName] ne $clamp_cell} {
       stage_error "u_tile$tile/$pin drives [$gate getName] ([$master getName]), not a $clamp_cell of u_clamp$tile"
     }
@@ -297,7 +308,7 @@ dict for {tile inst} $tiles {
     incr clamp_gates
   }
 }
-puts "Clamps: $clamp_gates gates placed next to their tile pins"
+puts "Clamps: $clamp_gates gates placed next to their tile pins, $clamp_swaps of them given the clamp cell"
 
 dict for {tile inst} $tiles {
   set tile_box [$inst getBBox]

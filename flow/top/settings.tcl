@@ -236,6 +236,11 @@ set route_passes        16
 set reroute_rounds      2
 set eco_rounds          2
 set eco_slew_margin     10
+# Rule of create_ndr for the wires from an input port to its buffer whose
+# slew at the buffer reads over port_wire_slew ps on the routed top; empty
+# leaves them at the default rule
+set port_wire_rule      {}
+set port_wire_slew      200
 
 # ------------------------------------------------------------------------------
 # Finish
@@ -246,6 +251,16 @@ set filler_cells        {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_
                          DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_*
                          FILLERxp5_ASAP7_75t_*}
 set clock_slew_limit    60
+
+# ------------------------------------------------------------------------------
+# Variant
+# ------------------------------------------------------------------------------
+
+# A variant of the block (the 1.1 GHz grade) changes some of the values above
+# in a file of its own, which make names
+if {[info exists ::env(TOP_VARIANT_SETTINGS)] && $::env(TOP_VARIANT_SETTINGS) ne ""} {
+  source $::env(TOP_VARIANT_SETTINGS)
+}
 
 # ------------------------------------------------------------------------------
 # Geometry from the tile's abstract
