@@ -94,3 +94,25 @@ doc/pictures/ste_tile_1100.png: $(call grade_stamp,$(BUILD)/ste_tile_1100/12_fin
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/spare/picture.tcl > $(BUILD)/ste_tile_1100/logs/picture.log 2>&1
 
 .PHONY: gds-ste_tile_1100
+
+# ------------------------------------------------------------------------------
+# Port and register paths
+# ------------------------------------------------------------------------------
+
+# Worst setup slack at SS in the functional mode of each class of path, on
+# the wires of the level's sign-off run, for the run record; PATH_LEVEL names
+# another tile level to set beside it
+PATH_LEVEL ?= ste_tile_1100
+
+paths-tile:
+	mkdir -p $(BUILD)/$(PATH_LEVEL)/logs $(BUILD)/$(PATH_LEVEL)/reports
+	LEVEL=ste_tile STAGE=paths PREVIOUS=$($(PATH_LEVEL)_VIEWS_STAGE) SIGNOFF_MODE=func \
+	SDC_FILES="$($(PATH_LEVEL)_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_tile_MACROS))" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_tile_MACROS))" \
+	PATH_SPEF=$(BUILD)/signoff/$(PATH_LEVEL)/parasitics/SS.spef PATH_REPORT=$(BUILD)/$(PATH_LEVEL)/reports/path_classes.rpt \
+	RESULTS=$(BUILD)/$(PATH_LEVEL) \
+	$(call layout_check,scripts/path_classes.tcl,$(BUILD)/$(PATH_LEVEL)/logs/path_classes.log)
+	cat $(BUILD)/$(PATH_LEVEL)/reports/path_classes.rpt
+
+.PHONY: paths-tile
