@@ -18,6 +18,11 @@ REACH_BOUND_ste_tile_spare := 29
 REACH_BOUND_ste_trk_spare  := 46
 REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 
+# The same rule on the 1.1 GHz layouts, from their spare stages' reports
+# (tile 7.45 + 20.93 um, the pitch from 12,265 um2 of rows and 28 clusters)
+REACH_BOUND_ste_tile_1100  := 29
+REACH_BOUND_ste_trk_1100   :=
+
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
@@ -33,10 +38,16 @@ REACH_DEF_ste_trk_metal     ?= $(BUILD)/ste_trk_metal/final.def
 REACH_SPARES_ste_trk_metal  ?= $(REACH_SPARES_ste_trk_spare)
 REACH_USED_ste_trk_metal    ?= $(BUILD)/ste_trk_metal/spares_used.txt
 REACH_FREED_ste_trk_metal   ?= $(BUILD)/ste_trk_metal/spares_freed.txt
+REACH_DEF_ste_tile_1100     ?= $(BUILD)/ste_tile_1100/final.def
+REACH_SPARES_ste_tile_1100  ?= $(BUILD)/ste_tile_1100/reports/spares.csv
+REACH_DEF_ste_trk_1100      ?= $(BUILD)/ste_trk_1100/final.def
+REACH_SPARES_ste_trk_1100   ?= $(BUILD)/ste_trk_1100/reports/spares.csv
 
 REACH_OUT_ste_tile_spare ?= $(REACH)/ste_tile_spare
 REACH_OUT_ste_trk_spare  ?= $(REACH)/ste_trk_spare
 REACH_OUT_ste_trk_metal  ?= $(REACH)/ste_trk_metal
+REACH_OUT_ste_tile_1100  ?= $(REACH)/ste_tile_1100
+REACH_OUT_ste_trk_1100   ?= $(REACH)/ste_trk_1100
 
 reach_inputs = $(REACH_DEF_$(1)) $(REACH_SPARES_$(1)) $(REACH_USED_$(1)) $(REACH_FREED_$(1))
 reach_lists  = $(if $(REACH_USED_$(1)),--used $(REACH_USED_$(1))) $(if $(REACH_FREED_$(1)),--freed $(REACH_FREED_$(1)))
@@ -94,9 +105,17 @@ reach-selftest-$(1):
 .PHONY: reach-$(1) reach-selftest-$(1)
 endef
 
-REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal
+# A level whose bound is not yet derived from its layout fails
+define reach_unbound_rules
+reach-$(1) reach-selftest-$(1):
+	@echo "REACH FAIL $(1): no reach bound derived from its layout"; exit 1
 
-$(foreach level,$(REACH_LEVELS),$(eval $(call reach_rules,$(level))))
+.PHONY: reach-$(1) reach-selftest-$(1)
+endef
+
+REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal ste_tile_1100 ste_trk_1100
+
+$(foreach level,$(REACH_LEVELS),$(eval $(call $(if $(REACH_BOUND_$(level)),reach_rules,reach_unbound_rules),$(level))))
 
 reach: $(addprefix reach-,$(REACH_LEVELS))
 
