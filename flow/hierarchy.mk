@@ -222,9 +222,22 @@ REPORT_DEF_ste_trk_metal   ?= $(BUILD)/ste_trk_metal/final.def
 REPORT_SPEF_ste_trk_metal  ?= $(BUILD)/ste_trk_metal/final.spef
 REPORT_VIEWS_ste_trk_metal := $(REPORT_VIEWS_ste_trk_spare)
 
+# The 1.1 GHz levels have their final databases alone, the grade tile's
+# views bound at the block
+REPORT_DB_ste_tile_1100    ?= $(BUILD)/ste_tile_1100/$(ste_tile_1100_VIEWS_STAGE).odb
+REPORT_DEF_ste_tile_1100   ?= $(BUILD)/ste_tile_1100/final.def
+REPORT_SPEF_ste_tile_1100  ?= $(BUILD)/ste_tile_1100/final.spef
+REPORT_VIEWS_ste_tile_1100 :=
+
+REPORT_DB_ste_trk_1100    ?= $(BUILD)/ste_trk_1100/$(ste_trk_1100_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_1100   ?= $(BUILD)/ste_trk_1100/final.def
+REPORT_SPEF_ste_trk_1100  ?= $(BUILD)/ste_trk_1100/final.spef
+REPORT_VIEWS_ste_trk_1100 := $(BUILD)/ste_tile_1100/views/ste_tile_CORNER.lib
+
 REPORT_UTILIZATION_ste_tile       := 53
 REPORT_UTILIZATION_ste_tile_lp    := $(REPORT_UTILIZATION_ste_tile)
 REPORT_UTILIZATION_ste_tile_spare := $(REPORT_UTILIZATION_ste_tile)
+REPORT_UTILIZATION_ste_tile_1100  := $(REPORT_UTILIZATION_ste_tile)
 
 # $(1) level: the session's figures, then the verdicts of the whole report
 define level_report
@@ -257,11 +270,48 @@ level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)
 .PHONY: level-report-$(1)
 endef
 
-REPORT_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+REPORT_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
+                 ste_tile_1100 ste_trk_1100
 
 $(foreach level,$(REPORT_LEVELS),$(eval $(call level_report,$(level))))
 
 level-report: level-report-ste_tile level-report-ste_trk
+
+# ------------------------------------------------------------------------------
+# SLVT share of the final layout
+# ------------------------------------------------------------------------------
+
+# The SLVT cells of a level's final DEF as a share of its cells, spare cells
+# included, as the cell mix counts them, against the specification's 25%.
+# The cell mix fails above 25% of its own, so SLVT_SHARE_LIMIT can make the
+# check stricter but never looser. A missing DEF, a failed count or a cell
+# mix without its SLVT share line fails.
+#
+# Seen to fail: SLVT_SHARE_LIMIT=2 on the 1.1 GHz tile (4.3% read), a copy
+# of its DEF with two thirds of its RVT cells renamed to SLVT (63.5%, with
+# SLVT_SHARE_LIMIT=99), an empty DEF (no cells read) and a missing DEF.
+SLVT_SHARE_LIMIT  ?= 25
+SLVT_SHARE_LEVELS := ste_tile_1100 ste_trk_1100
+
+# $(1) level
+define slvt_share_rule
+slvt-share-$(1): $(call read_stamp,$(REPORT_DEF_$(1)),report)
+	@python3 scripts/cell_mix.py --def $(REPORT_DEF_$(1)) > $(REPORT)/$(1)_slvt_share.txt; \
+	  status=$$$$?; \
+	  share=$$$$(sed -n 's/^SLVT share \([0-9.]*\)%.*/\1/p' $(REPORT)/$(1)_slvt_share.txt); \
+	  sed -n '/^Flavour/,/^$$$$/p' $(REPORT)/$(1)_slvt_share.txt; \
+	  if [ -z "$$$$share" ]; then \
+	    cat $(REPORT)/$(1)_slvt_share.txt; echo "SLVT SHARE FAIL $(1): no SLVT share read from $(REPORT_DEF_$(1))"; exit 1; \
+	  elif [ $$$$status -ne 0 ]; then \
+	    echo "SLVT SHARE FAIL $(1): $$$$share% of the cells of $(REPORT_DEF_$(1)), over the cell mix's own 25%"; exit 1; \
+	  elif ! awk -v share=$$$$share -v limit=$(SLVT_SHARE_LIMIT) 'BEGIN {exit !(share <= limit)}'; then \
+	    echo "SLVT SHARE FAIL $(1): $$$$share% of the cells of $(REPORT_DEF_$(1)) against $(SLVT_SHARE_LIMIT)%"; exit 1; \
+	  else echo "SLVT SHARE PASS $(1): $$$$share% of the cells of $(REPORT_DEF_$(1)) against $(SLVT_SHARE_LIMIT)%"; fi
+
+.PHONY: slvt-share-$(1)
+endef
+
+$(foreach level,$(SLVT_SHARE_LEVELS),$(eval $(call slvt_share_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Timing views against flat timing at the ports
@@ -336,7 +386,21 @@ endef
 
 $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call view_ports_spare_block,$(level))))
 
-VIEW_PORTS_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+# The 1.1 GHz levels, the block against the grade tile's netlist and wires
+VIEW_PORTS_NAMES_ste_tile_1100  := $(VIEW_PORTS_NAMES_ste_tile)
+VIEW_PORTS_MACROS_ste_tile_1100 := $(ste_tile_1100_MACROS)
+VIEW_PORTS_FLAT_ste_tile_1100   :=
+
+VIEW_PORTS_GRADE_TILE_NETLIST ?= $(BUILD)/ste_tile_1100/final.v
+VIEW_PORTS_GRADE_TILE_SPEF    ?= $(BUILD)/ste_tile_1100/final.spef
+VIEW_PORTS_NAMES_ste_trk_1100  := $(VIEW_PORTS_NAMES_ste_trk)
+VIEW_PORTS_MACROS_ste_trk_1100 := $(ste_trk_1100_MACROS) $(ste_tile_1100_MACROS)
+VIEW_PORTS_FLAT_ste_trk_1100   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
+                                  FLAT_BLOCK_NETLIST=$(VIEW_PORTS_GRADE_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_GRADE_TILE_SPEF)
+VIEW_PORTS_INPUTS_ste_trk_1100 := $(VIEW_PORTS_GRADE_TILE_NETLIST) $(VIEW_PORTS_GRADE_TILE_SPEF)
+
+VIEW_PORTS_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
+                     ste_tile_1100 ste_trk_1100
 
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session
