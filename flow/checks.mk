@@ -7,15 +7,15 @@ include tools/simulation.mk
 CHECKS := $(BUILD)/checks
 
 .PHONY: checks checks-ste_trk_eco checks-ste_tile_lp checks-ste_trk_lp \
-        checks-ste_tile_spare checks-ste_trk_spare checks-ste_trk_metal \
+        checks-ste_tile_spare checks-ste_trk_spare checks-ste_trk_metal checks-ste_tile_1100 checks-ste_trk_1100 \
         scan-ste_tile scan-ste_trk scan-ste_trk_eco scan-ste_tile_lp scan-ste_trk_lp \
-        scan-ste_tile_spare scan-ste_trk_spare scan-ste_trk_metal \
+        scan-ste_tile_spare scan-ste_trk_spare scan-ste_trk_metal scan-ste_tile_1100 scan-ste_trk_1100 \
         xprop-ste_tile xprop-ste_trk xprop-ste_trk_eco xprop-ste_tile_lp xprop-ste_trk_lp \
-        xprop-ste_tile_spare xprop-ste_trk_spare xprop-ste_trk_metal \
-        clamp-ste_trk clamp-ste_trk_eco clamp-ste_trk_lp clamp-ste_trk_spare clamp-ste_trk_metal \
-        upf-ste_trk upf-ste_trk_eco upf-ste_trk_lp upf-ste_trk_spare upf-ste_trk_metal \
+        xprop-ste_tile_spare xprop-ste_trk_spare xprop-ste_trk_metal xprop-ste_tile_1100 xprop-ste_trk_1100 \
+        clamp-ste_trk clamp-ste_trk_eco clamp-ste_trk_lp clamp-ste_trk_spare clamp-ste_trk_metal clamp-ste_trk_1100 \
+        upf-ste_trk upf-ste_trk_eco upf-ste_trk_lp upf-ste_trk_spare upf-ste_trk_metal upf-ste_trk_1100 \
         drc-pins-ste_tile drc-pins-ste_trk drc-pins-ste_trk_eco drc-pins-ste_tile_lp drc-pins-ste_trk_lp \
-        drc-pins-ste_tile_spare drc-pins-ste_trk_spare drc-pins-ste_trk_metal
+        drc-pins-ste_tile_spare drc-pins-ste_trk_spare drc-pins-ste_trk_metal drc-pins-ste_tile_1100 drc-pins-ste_trk_1100
 
 checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
 
@@ -33,8 +33,14 @@ checks-ste_trk_spare: scan-ste_trk_spare xprop-ste_trk_spare xprop-netlist-ste_t
 checks-ste_trk_metal: scan-ste_trk_metal xprop-ste_trk_metal xprop-netlist-ste_trk_metal clamp-ste_trk_metal \
                       upf-ste_trk_metal reach-ste_trk_metal
 
+checks-ste_tile_1100: scan-ste_tile_1100 xprop-ste_tile_1100 xprop-netlist-ste_tile_1100 reach-ste_tile_1100 \
+                      slvt-share-ste_tile_1100
+
+checks-ste_trk_1100: scan-ste_trk_1100 xprop-ste_trk_1100 xprop-netlist-ste_trk_1100 clamp-ste_trk_1100 \
+                     upf-ste_trk_1100 reach-ste_trk_1100 slvt-share-ste_trk_1100
+
 # ------------------------------------------------------------------------------
-# Spare and metal-only levels
+# Spare, metal-only and 1.1 GHz levels
 # ------------------------------------------------------------------------------
 
 # Their own files name their tops, macros, views and stages, which the rules
@@ -42,12 +48,14 @@ checks-ste_trk_metal: scan-ste_trk_metal xprop-ste_trk_metal xprop-netlist-ste_t
 # read, so those files must be read ahead of it. Such a check stops here when
 # its level's file was not read.
 SPARE_LEVELS       := ste_tile_spare ste_trk_spare ste_trk_metal
-LEVEL_FILE_CHECKS  := checks scan xprop xprop-netlist clamp upf level-report view-ports
+GRADE_LEVELS       := ste_tile_1100 ste_trk_1100
+LEVEL_FILE_CHECKS  := checks scan xprop xprop-netlist clamp upf level-report view-ports slvt-share
 
-$(foreach level,$(SPARE_LEVELS),$(if $(and $(filter $(addsuffix -$(level),$(LEVEL_FILE_CHECKS)),$(MAKECMDGOALS)),$(if $($(level)_TOP),,missing)), \
+$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS),$(if $(and $(filter $(addsuffix -$(level),$(LEVEL_FILE_CHECKS)),$(MAKECMDGOALS)),$(if $($(level)_TOP),,missing)), \
   $(error $(level): its level file was not read ahead of flow/checks.mk)))
 
-# The metal-only level's RTL is the copy of make metal-tree
+# The RTL of the metal-only level and of both 1.1 GHz levels is the copy of
+# make metal-tree
 METAL_TREE_APPLIED := $(BUILD)/metal/tree/applied
 
 # ------------------------------------------------------------------------------
@@ -115,6 +123,8 @@ SCAN_NETLIST_ste_trk_lp     ?= $(call check_netlist,ste_trk_lp)
 SCAN_NETLIST_ste_tile_spare ?= $(call check_netlist,ste_tile_spare)
 SCAN_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 SCAN_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
+SCAN_NETLIST_ste_tile_1100  ?= $(call check_netlist,ste_tile_1100)
+SCAN_NETLIST_ste_trk_1100   ?= $(call check_netlist,ste_trk_1100)
 SCAN_BENCH                  := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
@@ -146,6 +156,9 @@ scan-ste_tile_lp: $(MODEL_COPIES)
 scan-ste_tile_spare: $(MODEL_COPIES)
 	$(call scan_check,ste_tile_spare,$(call macro_libs,$(ste_tile_spare_MACROS)),,,)
 
+scan-ste_tile_1100: $(MODEL_COPIES)
+	$(call scan_check,ste_tile_1100,$(call macro_libs,$(ste_tile_1100_MACROS)),,,)
+
 # The top and its ECO and low-power levels: a stand-in tile holds the chains
 # of the tile level $(2) as traced
 define top_scan_rule
@@ -158,6 +171,7 @@ endef
 $(foreach level,ste_trk ste_trk_eco,$(eval $(call top_scan_rule,$(level),ste_tile)))
 $(eval $(call top_scan_rule,ste_trk_lp,ste_tile_lp))
 $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call top_scan_rule,$(level),ste_tile_spare)))
+$(eval $(call top_scan_rule,ste_trk_1100,ste_tile_1100))
 
 # ------------------------------------------------------------------------------
 # Control outputs known after reset, in the RTL and the final netlists
@@ -166,7 +180,7 @@ $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call top_scan_rule,$(level)
 # The ECO level's RTL is the patched copy, which make eco-tree writes, and
 # the low-power levels' is the copy of make lp-tree. The spare levels keep
 # the low-power levels' function, and the metal-only level's RTL is the copy
-# of make metal-tree.
+# of make metal-tree, as is that of both 1.1 GHz levels.
 XPROP_RTL_ste_tile       ?= $(ste_tile_RTL)
 XPROP_RTL_ste_trk        ?= $(ste_trk_RTL)
 XPROP_RTL_ste_trk_eco    ?= $(ste_trk_eco_RTL)
@@ -175,6 +189,8 @@ XPROP_RTL_ste_trk_lp     ?= $(ste_trk_lp_RTL)
 XPROP_RTL_ste_tile_spare ?= $(ste_tile_lp_RTL)
 XPROP_RTL_ste_trk_spare  ?= $(ste_trk_lp_RTL)
 XPROP_RTL_ste_trk_metal  ?= $(ste_trk_metal_RTL)
+XPROP_RTL_ste_tile_1100  ?= $(ste_tile_1100_RTL)
+XPROP_RTL_ste_trk_1100   ?= $(ste_trk_1100_RTL)
 XPROP_BENCH_FILES_ste_tile       :=
 XPROP_BENCH_FILES_ste_trk        := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
 XPROP_BENCH_FILES_ste_trk_eco    := $(XPROP_BENCH_FILES_ste_trk)
@@ -183,6 +199,8 @@ XPROP_BENCH_FILES_ste_trk_lp     := $(XPROP_BENCH_FILES_ste_trk)
 XPROP_BENCH_FILES_ste_tile_spare := $(XPROP_BENCH_FILES_ste_tile)
 XPROP_BENCH_FILES_ste_trk_spare  := $(XPROP_BENCH_FILES_ste_trk)
 XPROP_BENCH_FILES_ste_trk_metal  := $(XPROP_BENCH_FILES_ste_trk)
+XPROP_BENCH_FILES_ste_tile_1100  := $(XPROP_BENCH_FILES_ste_tile)
+XPROP_BENCH_FILES_ste_trk_1100   := $(XPROP_BENCH_FILES_ste_trk)
 
 # $(1) level, $(2) design files, $(3) log, $(4) what they are
 define xprop_check
@@ -214,9 +232,12 @@ XPROP_NETLIST_ste_trk_lp     ?= $(call check_netlist,ste_trk_lp)
 XPROP_NETLIST_ste_tile_spare ?= $(call check_netlist,ste_tile_spare)
 XPROP_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 XPROP_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
+XPROP_NETLIST_ste_tile_1100  ?= $(call check_netlist,ste_tile_1100)
+XPROP_NETLIST_ste_trk_1100   ?= $(call check_netlist,ste_trk_1100)
 XPROP_TILE_NETLIST           ?= $(call check_netlist,ste_tile)
 XPROP_LP_TILE_NETLIST        ?= $(call check_netlist,ste_tile_lp)
 XPROP_SPARE_TILE_NETLIST     ?= $(call check_netlist,ste_tile_spare)
+XPROP_GRADE_TILE_NETLIST     ?= $(call check_netlist,ste_tile_1100)
 
 # $(1) level, $(2) tile netlist in every copy
 define xprop_netlist_rule
@@ -232,6 +253,7 @@ endef
 $(foreach level,ste_trk ste_trk_eco,$(eval $(call xprop_netlist_rule,$(level),$(XPROP_TILE_NETLIST))))
 $(eval $(call xprop_netlist_rule,ste_trk_lp,$(XPROP_LP_TILE_NETLIST)))
 $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call xprop_netlist_rule,$(level),$(XPROP_SPARE_TILE_NETLIST))))
+$(eval $(call xprop_netlist_rule,ste_trk_1100,$(XPROP_GRADE_TILE_NETLIST)))
 
 # The tile's bench on the low-power tile's netlist alone, with a time limit,
 # since an unknown node_ready would hold the bench's wait forever. The spare
@@ -249,7 +271,7 @@ xprop-netlist-$(1): $(MODEL_COPIES)
 .PHONY: xprop-netlist-$(1)
 endef
 
-$(foreach level,ste_tile_lp ste_tile_spare,$(eval $(call tile_xprop_netlist_rule,$(level))))
+$(foreach level,ste_tile_lp ste_tile_spare ste_tile_1100,$(eval $(call tile_xprop_netlist_rule,$(level))))
 
 # The patched files are listed only once the copy exists, so a missing copy
 # fails here instead of simulating an empty file list
@@ -265,9 +287,13 @@ endef
 
 $(foreach level,ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare,$(eval $(call lp_xprop_rule,$(level))))
 
-xprop-ste_trk_metal: $(MODEL_COPIES) $(METAL_TREE_APPLIED)
-	@$(call require,XPROP FAIL ste_trk_metal,$(or $(firstword $(XPROP_RTL_ste_trk_metal)),$(dir $(METAL_TREE_APPLIED))rtl))
-	$(call xprop_check,ste_trk_metal,$(XPROP_RTL_ste_trk_metal),$(CHECKS)/ste_trk_metal/xprop.log,patched RTL)
+define metal_xprop_rule
+xprop-$(1): $(MODEL_COPIES) $(METAL_TREE_APPLIED)
+	@$$(call require,XPROP FAIL $(1),$$(or $$(firstword $$(XPROP_RTL_$(1))),$(dir $(METAL_TREE_APPLIED))rtl))
+	$$(call xprop_check,$(1),$$(XPROP_RTL_$(1)),$(CHECKS)/$(1)/xprop.log,patched RTL)
+endef
+
+$(foreach level,ste_trk_metal $(GRADE_LEVELS),$(eval $(call metal_xprop_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Clamps of the top netlist with every tile output unknown
@@ -282,13 +308,14 @@ CLAMP_NETLIST_ste_trk_eco   ?= $(call check_netlist,ste_trk_eco)
 CLAMP_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 CLAMP_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 CLAMP_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
+CLAMP_NETLIST_ste_trk_1100  ?= $(call check_netlist,ste_trk_1100)
 CLAMP_STARTS  ?= zeros ones 1 2
 CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
                  tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
 
-# $(1) level: the top, its ECO level, the low-power block or the spare and
-# metal-only blocks. Only flip-flops are probed, and a spare cell's output
-# follows its tie cell, so spares never read as unknown.
+# $(1) level: the top, its ECO level, the low-power block, the spare and
+# metal-only blocks or the 1.1 GHz block. Only flip-flops are probed, and a
+# spare cell's output follows its tie cell, so spares never read as unknown.
 define clamp_rule
 clamp-$(1): $(MODEL_COPIES)
 	@$$(call require,CLAMP FAIL $(1),$(CLAMP_NETLIST_$(1)))
@@ -315,7 +342,7 @@ clamp-$(1): $(MODEL_COPIES)
 	else echo "CLAMP FAIL $(1): $$$$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST_$(1))"; exit 1; fi
 endef
 
-$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal,$(eval $(call clamp_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100,$(eval $(call clamp_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Power intent against the netlist and layout
@@ -328,23 +355,26 @@ UPF_NETLIST_ste_trk_eco   ?= $(call check_netlist,ste_trk_eco)
 UPF_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 UPF_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 UPF_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
+UPF_NETLIST_ste_trk_1100  ?= $(call check_netlist,ste_trk_1100)
 UPF_DEF_ste_trk           ?= $(basename $(UPF_NETLIST_ste_trk)).def
 UPF_DEF_ste_trk_eco       ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
 UPF_DEF_ste_trk_lp        ?= $(basename $(UPF_NETLIST_ste_trk_lp)).def
 UPF_DEF_ste_trk_spare     ?= $(basename $(UPF_NETLIST_ste_trk_spare)).def
 UPF_DEF_ste_trk_metal     ?= $(basename $(UPF_NETLIST_ste_trk_metal)).def
+UPF_DEF_ste_trk_1100      ?= $(basename $(UPF_NETLIST_ste_trk_1100)).def
 UPF_TREE_ste_trk_eco      := $(ECO_TREE)/applied
 UPF_TREE_ste_trk_lp       := $(LP_TREE)/applied
 UPF_TREE_ste_trk_spare    := $(LP_TREE)/applied
 UPF_TREE_ste_trk_metal    := $(METAL_TREE_APPLIED)
+UPF_TREE_ste_trk_1100     := $(METAL_TREE_APPLIED)
 UPF_RTL_ste_trk_spare     ?= $(ste_trk_lp_RTL)
 
 # The isolation signals name RTL ports, which the flat netlist has lost: the
 # elaborated RTL leads each one to its register. The tile stays a black box,
 # and the clock gate cell is read from its Liberty view. The RTL of the ECO,
-# low-power and metal-only levels is their patched copy, and the spare block
-# has the low-power block's. Spare cells are on the top's supply like every
-# other cell of it, and their inputs load no tile output.
+# low-power, metal-only and 1.1 GHz levels is their patched copy, and the
+# spare block has the low-power block's. Spare cells are on the top's supply
+# like every other cell of it, and their inputs load no tile output.
 define upf_rule
 $(CHECKS)/$(1)/rtl.json: $(or $(UPF_TREE_$(1)),$($(1)_RTL))
 	@mkdir -p $$(@D)
@@ -360,7 +390,7 @@ upf-$(1): $(CHECKS)/$(1)/rtl.json
 	  --examples $(UPF_EXAMPLES) $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS))
 endef
 
-$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal,$(eval $(call upf_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100,$(eval $(call upf_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # DRC markers at the kit SRAM pins
@@ -379,7 +409,9 @@ $(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal,$(eva
 # miss the changed nets: four runs of its DRC alone with other seeds
 # (signoff run --only drc --seed N into DRC_SEED_RUN) are held to the same
 # check, each by drc-pins-ste_trk_eco-seedN. The low-power tile has four such
-# runs too (build/signoff/ste_tile_lp_drc_seedN, drc-pins-ste_tile_lp-seedN).
+# runs too (build/signoff/ste_tile_lp_drc_seedN, drc-pins-ste_tile_lp-seedN),
+# and every level of change 3 and of the 1.1 GHz grade has one
+# (build/signoff/LEVEL_drc_seed1, drc-pins-LEVEL-seed1).
 PYTHON_EXE             ?= python3
 DRC_RUN_ste_tile       ?= $(BUILD)/signoff/ste_tile
 DRC_RUN_ste_trk        ?= $(BUILD)/signoff/ste_trk
@@ -389,6 +421,8 @@ DRC_RUN_ste_trk_lp     ?= $(BUILD)/signoff/ste_trk_lp
 DRC_RUN_ste_tile_spare ?= $(BUILD)/signoff/ste_tile_spare
 DRC_RUN_ste_trk_spare  ?= $(BUILD)/signoff/ste_trk_spare
 DRC_RUN_ste_trk_metal  ?= $(BUILD)/signoff/ste_trk_metal
+DRC_RUN_ste_tile_1100  ?= $(BUILD)/signoff/ste_tile_1100
+DRC_RUN_ste_trk_1100   ?= $(BUILD)/signoff/ste_trk_1100
 DRC_GDS_ste_tile       ?=
 DRC_GDS_ste_trk        ?=
 DRC_GDS_ste_trk_eco    ?=
@@ -397,10 +431,12 @@ DRC_GDS_ste_trk_lp     ?=
 DRC_GDS_ste_tile_spare ?=
 DRC_GDS_ste_trk_spare  ?=
 DRC_GDS_ste_trk_metal  ?=
+DRC_GDS_ste_tile_1100  ?=
+DRC_GDS_ste_trk_1100   ?=
 DRC_SEEDS              := 1 2 3 4
 drc_seed_run            = $(BUILD)/signoff/$(1)_drc_seed$(2)
 DRC_SEED_RUN            = $(call drc_seed_run,ste_trk_eco,$(1))
-DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp ste_tile_spare ste_trk_spare ste_trk_metal
+DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp ste_tile_spare ste_trk_spare ste_trk_metal $(GRADE_LEVELS)
 DRC_PINS_LEFS          := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
 
 # $(1) level, $(2) run folder
@@ -424,7 +460,7 @@ drc-pins-ste_tile_lp:
 drc-pins-ste_trk_lp:
 	$(call drc_pins_check,ste_trk_lp,$(DRC_RUN_ste_trk_lp))
 
-$(foreach level,$(SPARE_LEVELS),$(eval drc-pins-$(level): ; $$(call drc_pins_check,$(level),$(DRC_RUN_$(level)))))
+$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS),$(eval drc-pins-$(level): ; $$(call drc_pins_check,$(level),$(DRC_RUN_$(level)))))
 
 # $(1) level with seeded DRC runs
 define drc_seed_rules
