@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: timing-flat timing-flat-ste_trk_eco timing-flat-ste_trk_lp timing-flat-ste_trk_spare \
-        timing-flat-ste_trk_metal level-report view-ports
+        timing-flat-ste_trk_metal timing-flat-ste_trk_1100 level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -53,7 +53,9 @@ $(eval $(call read_stamp_rule,view_ports))
 # FLAT_LEVEL=ste_trk_lp (make timing-flat-ste_trk_lp) does the same with the
 # low-power block, whose eight copies take the low-power tile's final
 # netlist and wires. FLAT_LEVEL=ste_trk_spare and ste_trk_metal take the
-# spare tile's in every copy.
+# spare tile's in every copy. FLAT_LEVEL=ste_trk_1100 takes the 1.1 GHz
+# tile's in every copy and is timed by its own constraints at 909 ps; every
+# other level keeps the top's.
 #
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
@@ -66,7 +68,7 @@ FLAT_MODES   ?= func trk_off shift
 FLAT_CORNERS := slow fast
 FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL)_)$(FLAT_STAGE)
 
-FLAT_FINAL_LEVELS := ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal
+FLAT_FINAL_LEVELS := ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100
 
 ifeq ($(filter ste_trk $(FLAT_FINAL_LEVELS),$(FLAT_LEVEL)),)
 $(error FLAT_LEVEL is '$(FLAT_LEVEL)', not one of ste_trk $(FLAT_FINAL_LEVELS))
@@ -96,10 +98,14 @@ endif
 FLAT_TILE_ste_trk_lp    := ste_tile_lp
 FLAT_TILE_ste_trk_spare := ste_tile_spare
 FLAT_TILE_ste_trk_metal := ste_tile_spare
+FLAT_TILE_ste_trk_1100  := ste_tile_1100
 FLAT_TILE_LEVEL      := $(or $(FLAT_TILE_$(FLAT_LEVEL)),ste_tile)
 FLAT_TILE_NETLIST    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
 FLAT_TILE_PARASITICS ?= $(BUILD)/signoff/$(FLAT_TILE_LEVEL)/parasitics
 flat_tile_spef        = $(FLAT_TILE_PARASITICS)/$(FLAT_SPEF_$(1))
+
+FLAT_SDC_ste_trk_1100 := $(ste_trk_1100_SDC)
+FLAT_SDC              := $(or $(FLAT_SDC_$(FLAT_LEVEL)),$(ste_trk_SDC))
 
 # Netlist and estimated SPEF of an unrouted top, from one reading of its database
 $(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat) $(call stamp,scripts/placed_parasitics.tcl)
@@ -116,14 +122,14 @@ $(FLAT)/ste_trk.v: $(FLAT)/ste_trk.spef
 # One session: the report $(FLAT)/MODE_CORNER.rpt
 define flat_session
 $(FLAT)/$(1)_$(2).rpt: $(call flat_top_inputs,$(2)) $(call read_stamp,$(FLAT_TILE_NETLIST) $(call flat_tile_spef,$(2)),flat) \
-    $(call stamp,$(ste_trk_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
+    $(call stamp,$(FLAT_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
 	mkdir -p $(FLAT)/logs
 	LEVEL=ste_trk STAGE=flat RESULTS=$(FLAT) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$$@ \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
 	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(ste_tile_MACROS)" \
 	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(call flat_tile_spef,$(2)) \
-	SDC_FILES="$(ste_trk_SDC)" \
+	SDC_FILES="$(FLAT_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
 	$$(call layout_stage,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
@@ -151,6 +157,9 @@ timing-flat-ste_trk_spare:
 
 timing-flat-ste_trk_metal:
 	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_metal FLAT_STAGE=final
+
+timing-flat-ste_trk_1100:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_1100 FLAT_STAGE=final
 
 # ------------------------------------------------------------------------------
 # Level reports
