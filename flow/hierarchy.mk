@@ -296,8 +296,8 @@ level-report: level-report-ste_tile level-report-ste_trk
 # check stricter but never looser. A missing DEF, a failed count or a cell
 # mix without its SLVT share line fails.
 #
-# Seen to fail: SLVT_SHARE_LIMIT=2 on the 1.1 GHz tile (4.3% read), a copy
-# of its DEF with two thirds of its RVT cells renamed to SLVT (63.5%, with
+# Seen to fail: SLVT_SHARE_LIMIT=1 on the 1.1 GHz tile (1.7% read), a copy
+# of its DEF with two thirds of its RVT cells renamed to SLVT (62.8%, with
 # SLVT_SHARE_LIMIT=99), an empty DEF (no cells read) and a missing DEF.
 SLVT_SHARE_LIMIT  ?= 25
 SLVT_SHARE_LEVELS := ste_tile_1100 ste_trk_1100

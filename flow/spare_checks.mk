@@ -19,7 +19,7 @@ REACH_BOUND_ste_trk_spare  := 46
 REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 
 # The same rule on the 1.1 GHz layouts, from their spare stages' reports
-# (tile 7.45 + 20.93 um, 12,265 um2 of rows over 28 clusters; block 5.72 +
+# (tile 7.61 + 20.91 um, 12,237 um2 of rows over 28 clusters; block 5.72 +
 # 41.04 um, 50,534 um2 over 30 clusters)
 REACH_BOUND_ste_tile_1100  := 29
 REACH_BOUND_ste_trk_1100   := 47
