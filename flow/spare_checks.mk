@@ -19,10 +19,10 @@ REACH_BOUND_ste_trk_spare  := 46
 REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 
 # The same rule on the 1.1 GHz layouts, from their spare stages' reports
-# (tile 7.61 + 20.91 um, 12,237 um2 of rows over 28 clusters; block 5.72 +
-# 41.04 um, 50,534 um2 over 30 clusters)
+# (tile 7.61 + 20.91 um, 12,237 um2 of rows over 28 clusters; block 5.51 +
+# 40.37 um, 50,534 um2 over 31 clusters)
 REACH_BOUND_ste_tile_1100  := 29
-REACH_BOUND_ste_trk_1100   := 47
+REACH_BOUND_ste_trk_1100   := 46
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -117,6 +117,29 @@ endef
 REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal ste_tile_1100 ste_trk_1100
 
 $(foreach level,$(REACH_LEVELS),$(eval $(call $(if $(REACH_BOUND_$(level)),reach_rules,reach_unbound_rules),$(level))))
+
+# A rebuilt layout can change its free sites and cluster count, so each
+# 1.1 GHz level's reach checks first hold the bound above to the one that its
+# spare stage derived by the same rule, and stop when they differ or the
+# stage's report has none. Seen to fail: the block rebuilt with 31 clusters
+# (46 um) against the 47 um of its first layout with 30.
+REACH_STAGE_REPORT_ste_tile_1100 ?= $(BUILD)/ste_tile_1100/reports/1_spares.rpt
+REACH_STAGE_REPORT_ste_trk_1100  ?= $(BUILD)/ste_trk_1100/reports/1_spares.rpt
+
+define reach_bound_rule
+reach-bound-$(1):
+	@derived=$$$$(sed -n 's/^Reach bound *\([0-9.]*\) um$$$$/\1/p' $(REACH_STAGE_REPORT_$(1)) 2>/dev/null); \
+	  if [ -z "$$$$derived" ]; then echo "REACH FAIL $(1): no reach bound in $(REACH_STAGE_REPORT_$(1))"; exit 1; \
+	  elif [ "$$$$derived" != "$(REACH_BOUND_$(1))" ]; then \
+	    echo "REACH FAIL $(1): the spare stage derives $$$$derived um, REACH_BOUND_$(1) is $(REACH_BOUND_$(1)) um"; exit 1; \
+	  else echo "reach bound $(1): $$$$derived um, as its spare stage derives it"; fi
+
+reach-$(1) reach-selftest-$(1): reach-bound-$(1)
+
+.PHONY: reach-bound-$(1)
+endef
+
+$(foreach level,ste_tile_1100 ste_trk_1100,$(eval $(call reach_bound_rule,$(level))))
 
 reach: $(addprefix reach-,$(REACH_LEVELS))
 
