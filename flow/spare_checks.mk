@@ -106,17 +106,9 @@ reach-selftest-$(1):
 .PHONY: reach-$(1) reach-selftest-$(1)
 endef
 
-# A level whose bound is not yet derived from its layout fails
-define reach_unbound_rules
-reach-$(1) reach-selftest-$(1):
-	@echo "REACH FAIL $(1): no reach bound derived from its layout"; exit 1
-
-.PHONY: reach-$(1) reach-selftest-$(1)
-endef
-
 REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal ste_tile_1100 ste_trk_1100
 
-$(foreach level,$(REACH_LEVELS),$(eval $(call $(if $(REACH_BOUND_$(level)),reach_rules,reach_unbound_rules),$(level))))
+$(foreach level,$(REACH_LEVELS),$(eval $(call reach_rules,$(level))))
 
 # A rebuilt layout can change its free sites and cluster count, so each
 # 1.1 GHz level's reach checks first hold the bound above to the one that its
