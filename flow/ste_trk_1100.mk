@@ -33,6 +33,13 @@ ste_trk_1100_EXTRA_LIBS := $(GRADE_TILE_VIEWS)/ste_tile_slow.lib
 
 $(BUILD)/ste_trk_1100/1_synth.v: $(METAL_TREE)/applied $(call grade_stamp,$(ste_trk_1100_EXTRA_LIBS))
 $(BUILD)/ste_trk_1100/1_floorplan.odb: $(call grade_stamp,$(ste_trk_1100_EXTRA_LEFS) $(ste_trk_1100_EXTRA_LIBS))
+# Pins, pin order and outline are those of the 1.0 GHz block, so the pins
+# that the placer would choose come from its final layout
+GRADE_PIN_START := $(BUILD)/ste_trk_metal/final.def
+
+$(BUILD)/ste_trk_1100/2_pin_place.odb: private export PIN_START_DEF := $(GRADE_PIN_START)
+$(BUILD)/ste_trk_1100/2_pin_place.odb: $(call grade_stamp,$(GRADE_PIN_START))
+
 $(BUILD)/ste_trk_1100/5_global_place.odb: $(call grade_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl \
   flow/top/scan_chains.tcl)
 

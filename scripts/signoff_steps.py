@@ -92,12 +92,15 @@ def steps(record, tile_lp_seeds, eco_seeds):
 
     # Every level to GDS and views: the grade first, since its block's run
     # ends last, then the tiles that the grade's and the metal level's runs
-    # read, then the chain of blocks to the metal level. A level waits for the views of the level that it starts from
-    # or binds, so that no two steps make the same file.
+    # read, then the chain of blocks to the metal level. A level waits for the
+    # views of the level that it starts from or binds, so that no two steps
+    # make the same file.
     step("tile_1100_gds", make("gds-ste_tile_1100"), ["metal_tree"], minutes=4)
     step("tile_1100_views", make("handoff-ste_tile_1100"), ["tile_1100_gds"])
     step("trk_1100_synthesis", make("synth-ste_trk_1100"), ["metal_tree", "tile_1100_views"], minutes=2)
-    step("trk_1100_gds", make("gds-ste_trk_1100"), ["trk_1100_synthesis", "tile_1100_views"], minutes=21)
+    # The grade block takes its pins from the metal-only level's final layout
+    step("trk_1100_gds", make("gds-ste_trk_1100"), ["trk_1100_synthesis", "tile_1100_views", "metal_views"],
+         minutes=21)
     step("trk_1100_views", make("handoff-ste_trk_1100"), ["trk_1100_gds"])
     step("tile_lp_gds", make("gds-ste_tile_lp"), ["lp_tree"], minutes=2)
     step("tile_lp_views", make("handoff-ste_tile_lp"), ["tile_lp_gds"])

@@ -145,7 +145,59 @@ for {set tile 0} {$tile < 8} {incr tile} {
 set_io_pin_constraint -pin_names $west_chains -region bottom:[channel_span $columns $tile_width 1]
 set_io_pin_constraint -pin_names $east_chains -region bottom:[channel_span $columns $tile_width 3]
 
-place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -min_distance 2 -min_distance_in_tracks
+# A level that must keep another level's pins (the 1.1 GHz grade) takes
+# every pin that the steps above left unplaced from that level's layout,
+# shape for shape, since the placer's choice follows the netlist
+proc copy_pins {block def} {
+  set tech [[$block getDataBase] getTech]
+  set units [$tech getDbUnitsPerMicron]
+  set copied 0
+  set in_pins 0
+  set stream [open $def]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units] && $def_units != $units} {
+      stage_error "$def has $def_units units a micron, not $units"
+    }
+    if {!$in_pins} {
+      continue
+    }
+    if {[regexp {^\s*- (\S+) } $line -> name]} {
+      set shapes {}
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+      lappend shapes [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$orient ne "N"} {
+        stage_error "pin $name of $def stands in orientation $orient"
+      }
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        stage_error "$def has pin $name, which this level lacks"
+      }
+      if {[llength [$bterm getBPins]]} {
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+      }
+      $bpin setPlacementStatus $status
+      incr copied
+    }
+  }
+  close $stream
+  return $copied
+}
+
+if {[info exists ::env(PIN_START_DEF)] && $::env(PIN_START_DEF) ne ""} {
+  puts "Pins copied from $::env(PIN_START_DEF): [copy_pins $block $::env(PIN_START_DEF)]"
+} else {
+  place_pins -hor_layers $side_pin_layers -ver_layers $south_pin_layers -min_distance 2 -min_distance_in_tracks
+}
 check_unplaced_pins $block
 
 save_stage
