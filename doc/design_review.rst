@@ -1024,8 +1024,8 @@ Change 4 adds a 1.1 GHz speed grade of the tile and the block, a new layout
 of both levels from release 1.3's patched tree with ``clk_core`` at 909 ps
 (specification 16). The plan of the change was reviewed in one round by a
 reviewer who had no part in it. The review's three findings are listed in the
-next table. Faults that the grade's own runs find are added below them, with
-the run that found each. Where a figure of a run is still to come, the
+next table. Faults that the grade's own runs found follow them as G4 to G9,
+with the run that found each. Where a figure of a run is still to come, the
 coverage cell points to the run record of the grade.
 
 .. list-table::
@@ -1089,6 +1089,64 @@ coverage cell points to the run record of the grade.
        the grade (specification 16.3), 509 ps outside each ``clk_core`` port,
        so the port paths are judged against the new split.
      - Port and register paths of both levels in the run record of the grade
+   * - G4
+     - Found in the grade tile's first global route: placed for 909 ps, the
+       kernel store's logic packs closer to the east kernel SRAM, and one
+       horizontal gcell edge at its lower pin corner ended a track over its
+       adjusted capacity, in three routes of four.
+     - medium
+     - The soft strip beside the kernel SRAMs' pins reaches eight rows below
+       the macros in the grade (``kernel_strip_below``), so that the wires to
+       the lowest pins turn in free rows.
+     - The grade tile's global route ends with no overflow; run record of
+       the grade, section 1.1
+   * - G5
+     - Found in the grade tile's first sign-off run: the static VDD drop read
+       0.510% against the tile's 0.5% share at 60.5 mW, at the ``rd_data``
+       port buffers that fill the bottom row and at the clock tree's final
+       buffers. Release 1.3's tile had its worst node at the same buffers.
+     - high
+     - The grade tile's M5 straps come every 2.7 um in place of 5.4 um. The
+       M6 straps and supply pins stay, and the abstract stays byte for byte
+       the 1.0 GHz tile's.
+     - The tile's IR check; run record of the grade, section 1.2
+   * - G6
+     - Found in the grade tile's first sign-off run: placement's buffer tree
+       on ``scan_en`` left 16 clock gate and scan enable pins at 405 ps of
+       slew against 320. Case analysis holds ``scan_en``, so the flow's
+       timer never saw it, and a repair on placed wires found no miss.
+     - medium
+     - The routed repair of the grade tile checks and repairs the limits
+       with the held ports switching (``held_port_repair``).
+     - The tile's electrical check; run record of the grade, section 1.3
+   * - G7
+     - Found in the grade block's first sign-off slack run: the wire from
+       ``scan_in[59]`` to its buffer in the spine crosses a tile on 175 um of
+       M7, where no buffer may stand, and read 337 ps of slew against 320.
+       The flow's own extraction read 244 ps.
+     - medium
+     - The grade block's routed repair routes every input port wire whose
+       slew at its buffer reads over 200 ps in the flow again at twice the
+       M7 width and spacing.
+     - The block's electrical check; run record of the grade, section 2.1
+   * - G8
+     - Found in the grade block's rebuilds: synthesis mapped each tile's
+       ``scan_out[10]`` clamp gate to the LVT AND2x2, which the power intent
+       does not name, and with a hold margin of 6 ps sign-off read two AXI
+       read data inputs 0.4 ps short of hold at FF.
+     - medium
+     - The floorplan gives a clamp gate of another flavour the named cell;
+       the grade block's hold repair aims 10 ps past the checks.
+     - The power intent check, and the block's slack check; run record of
+       the grade, sections 2.2 and 2.3
+   * - G9
+     - Found in the grade block's first frozen check: the top's pin step
+       leaves the beam, ring and scan pins to the pin placer, whose choice
+       follows the netlist, and 1,076 pins moved against ``ste_trk_metal``.
+     - high
+     - The grade's pin step copies every pin that the placer would choose,
+       shape for shape, from the metal-only level's final layout.
+     - The block's frozen check; run record of the grade, section 2.4
 
 The review found the following to hold. The AXI ports leave
 909 - 450 - 30 = 429 ps from the pin to the first register, with about 50 ps
