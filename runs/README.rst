@@ -161,6 +161,31 @@ record ("Change 3 as a metal change").
 The DRC column counts the router's markers. Sign-off reads the kit SRAM pin
 markers (M4.S.2) of the start layouts at every level.
 
+The next table lists the runs of change 4, the 1.1 GHz grade: the tile
+``ste_tile_1100`` and the block ``ste_trk_1100``. Setup and hold are those of
+the flow's final stage, or of sign-off where the result says so. The record
+is "Run record of the 1.1 GHz grade".
+
+==  =============  ========  ========================================  ======  =====  ==============================  ===========
+#   Level          Stage     Change                                    WNS     Hold   Result                          Record
+==  =============  ========  ========================================  ======  =====  ==============================  ===========
+1   ste_tile_1100  7_global  release 1.3's settings at 909 ps          -       -      one gcell edge a track over     grade, 1.1
+2   ste_tile_1100  12_final  M2 adjustment 0.05                        +76.4   +6.1   sign-off: drop 0.510%, 16 pins  grade, 1.2,
+                                                                                      at 405 ps of slew               1.3
+3   ste_tile_1100  12_final  M5 straps every 2.7 um                    +57.9   +6.2   drop 0.18%, slew unchanged      grade, 1.2
+4   ste_tile_1100  7_global  held ports switching in routed repair     -       -      the gcell edge over again       grade, 1.1
+5   ste_tile_1100  12_final  pin strips eight rows below the kernel    +50.7   +6.7   sign-off +63.6 / +5.4 ps,       grade, 1.1
+                             SRAMs                                                    drop 0.18%, taken
+6   ste_trk_1100   13_final  release 1.3's settings at 909 ps          +59.7   +5.4   sign-off: scan_in[59] slew      grade, 2.1
+                                                                                      337 ps
+7   ste_trk_1100   13_final  wide M7 port wires, clamp cell named      +52.6   +6.8   sign-off hold -0.4 ps at FF     grade, 2.2,
+                                                                                                                      2.3
+8   ste_trk_1100   13_final  hold margin 10 ps                         +55.6   +10.1  sign-off +81.7 / +10.1 ps;      grade, 2.3,
+                                                                                      1,076 pins moved                2.4
+9   ste_trk_1100   13_final  pins copied from ste_trk_metal            +20.7   +9.6   sign-off +5.5 / +10.1 ps, pins  grade, 2.4
+                                                                                      kept, taken
+==  =============  ========  ========================================  ======  =====  ==============================  ===========
+
 The record below reads the markers of sign-off runs and changed no layout.
 
 ========================  =============================  =================================================
