@@ -16,6 +16,24 @@ ste_tile,setup_slack_ns,0.061273
 ste_tile,synth_cells,22374
 ste_tile,timed_endpoints,27988
 ste_tile,wire_length_um,302585
+ste_tile_1100,bench_node_cycles,6356
+ste_tile_1100,bench_search_from_ns,6623
+ste_tile_1100,bench_search_read_beats_per_cycle,0
+ste_tile_1100,bench_search_to_ns,11721
+ste_tile_1100,cell_area_um2,4593.33
+ste_tile_1100,core_area_um2,24863
+ste_tile_1100,die_area_um2,25548.8
+ste_tile_1100,excepted_endpoints,128
+ste_tile_1100,exceptions,6
+ste_tile_1100,hold_slack_ns,0.005423
+ste_tile_1100,max_delays_ns,0.909
+ste_tile_1100,period_ns,0.909
+ste_tile_1100,power_mw,60.5584
+ste_tile_1100,search_window_ns,5098
+ste_tile_1100,setup_slack_ns,0.063556
+ste_tile_1100,synth_cells,22441
+ste_tile_1100,timed_endpoints,28008
+ste_tile_1100,wire_length_um,319678
 ste_tile_lp,bench_node_cycles,6356
 ste_tile_lp,bench_search_from_ns,7286
 ste_tile_lp,bench_search_read_beats_per_cycle,0
@@ -75,6 +93,30 @@ ste_trk,setup_slack_ns,0.091383
 ste_trk,synth_cells,17607
 ste_trk,timed_endpoints,45048
 ste_trk,wire_length_um,1.43426e+06
+ste_trk_1100,bench_lost_runs_load_spacing,578
+ste_trk_1100,bench_lost_runs_node_cycles,6414
+ste_trk_1100,bench_max_outstanding_reads,64
+ste_trk_1100,bench_node_cycles,6342
+ste_trk_1100,bench_peak_beam_toggle_pct,49.96
+ste_trk_1100,bench_peak_from_ns,14928
+ste_trk_1100,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_1100,bench_peak_to_ns,17015
+ste_trk_1100,bench_tile_node_cycles,6369
+ste_trk_1100,bench_volume_cycles,14494
+ste_trk_1100,cell_area_um2,5373.46
+ste_trk_1100,core_area_um2,63544.2
+ste_trk_1100,die_area_um2,288959
+ste_trk_1100,excepted_endpoints,6482
+ste_trk_1100,exceptions,16
+ste_trk_1100,hold_slack_ns,0.010104
+ste_trk_1100,max_delays_ns,0.909
+ste_trk_1100,peak_window_ns,2087
+ste_trk_1100,period_ns,0.909
+ste_trk_1100,power_mw,531.226
+ste_trk_1100,setup_slack_ns,0.005458
+ste_trk_1100,synth_cells,17562
+ste_trk_1100,timed_endpoints,45030
+ste_trk_1100,wire_length_um,1.42637e+06
 ste_trk_eco,bench_lost_runs_load_spacing,578
 ste_trk_eco,bench_lost_runs_node_cycles,6414
 ste_trk_eco,bench_max_outstanding_reads,64

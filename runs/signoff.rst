@@ -385,3 +385,48 @@ and ste_trk_metal: setup +70.6 ps at SS, hold +5.8 ps at FF, shift +240.2
 and +240.4 ps), the views against flat timing, the level reports
 with the spares counted apart, the spare reach of the three levels of change
 3 with their self-tests, the bank read rates and the SRAM pin markers.
+
+10. Closing run of release 1.4
+==============================
+
+``RECORD=1 make signoff`` ran once from a clean clone of commit b08f448 with
+an empty, real build folder and passed all of its 81 steps in 136 minutes. It
+built every level of releases 1.0 to 1.4 to GDS with its hand-off views,
+compared the final DEF and netlist of the eight 1.0 GHz levels with
+``signoff/level_checksums.txt`` (all 16 files equal to release 1.3's closing
+build), ran the whole sign-off of ``ste_tile_spare``, ``ste_trk_metal``,
+``ste_tile_1100`` and ``ste_trk_1100`` with ``--record``, and the project's
+own checks on those four levels. The checksum list was then written again
+from this run's build; only its header changed. The lines below are from its
+log::
+
+    PASS  signoff_tile_spare  (1225 s)
+    PASS  signoff_tile_1100  (1255 s)
+    PASS  signoff_metal  (5275 s)
+    PASS  signoff_trk_1100  (5150 s)
+    PASS  flat_timing_trk_1100  (205 s)
+    signoff_metal: SIGNOFF OPEN ste_trk_metal (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+    signoff_trk_1100: SIGNOFF OPEN ste_trk_1100 (not signed off): 27 passed; open: drc, levels; not applicable: lock, antenna, rebuilt, faults, record
+    signoff_tile_spare: SIGNOFF OPEN ste_tile_spare (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+    signoff_tile_1100: SIGNOFF OPEN ste_tile_1100 (not signed off): 27 passed; open: drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+    signoff: 81 passed, 0 failed, 136 min
+
+The figures of the four whole runs are given in the run record of the
+1.1 GHz grade, section 3. The 1.0 GHz levels read as in release 1.3. The six
+earlier levels were built and compared but not signed off in this run; their
+last whole runs are those of section 9 (``make signoff-earlier``).
+
+The seeded DRC run of the spare block that had not ended at release 1.3 was
+run once on its own, from a clean clone of commit 3045b99 with that
+release's closing build, at 4 threads (``signoff run
+signoff/ste_trk_spare.toml --only drc --seed 1``). It read 922 M4.S.2
+markers in 594 windows in 4,914 s, the same count as the metal-only level's
+run with seed 1, and ``make drc-pins-ste_trk_spare-seed1`` passed::
+
+    OPEN  drc          3 of 4 items passed, 4914 s
+            fail rule/M4.S.2: 922 of 'Min. horizontal spacing between M4 : 40nm' at (153.84, 251.96) in ste_trk, ... [open: tool: ...]
+    DRC PINS PASS ste_trk: every M4.S.2 marker lies between a kit SRAM pin and its own supply bar
+
+CI (``make ci``) ran alone in a clean clone of b08f448 with an empty HOME
+before the closing run and passed all 29 steps in 13 min 37 s (the longest
+step, the grade block's bench, mutant and coverage runs, took 701 s).
