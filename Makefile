@@ -42,6 +42,7 @@ include flow/ste_tile.mk
 -include flow/ste_trk_metal.mk
 -include flow/ste_tile_1100.mk
 -include flow/ste_trk_1100.mk
+-include flow/ste_tile_w256.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
 -include flow/power.mk
