@@ -50,7 +50,7 @@ include flow/ste_tile.mk
 -include flow/view_check.mk
 -include flow/spare_checks.mk
 
-LEVELS := ste_tile ste_trk ste_tile_lp ste_tile_1100 ste_trk_1100
+LEVELS := ste_tile ste_trk ste_tile_lp ste_tile_1100 ste_trk_1100 ste_tile_w256
 
 .PHONY: all synth cells tile top
 .DELETE_ON_ERROR:

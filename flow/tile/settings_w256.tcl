@@ -1,0 +1,50 @@
+# ==============================================================================
+# settings_w256.tcl : tile settings of the derivative on the 64x256 SRAM
+# ==============================================================================
+
+# Release 1.3's function: the low-power tile's settings
+source flow/tile/settings_lp.tcl
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Ten fakeram7_64x256 (15,560 um2) and about 5,600 um2 of cells and taps at
+# 53% give a core of about 40,300 um2: 94 die steps a side
+set frozen_die         {203.04 203.04}
+
+# Banks in two columns of four along the west and east edges, the kernel
+# SRAMs north of the middle between them. Every macro of the tile has 262
+# signal pins on one edge, so each bank gets the kernel SRAMs' strip.
+set bank_column_size   4
+set bank_pin_strip     6.48
+set kernel_strip_below 2.16
+# The kernel SRAMs stand this far below the core's north edge, so that the
+# band above them carries the wires between the bank columns
+set kernel_top_gap     8.64
+# Signal pins stay between the bank columns, clear of their pin strips
+set pin_column_clearance 2.16
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The 1.1 GHz tile read 0.510% of VDD drop at a 5.4 um M5 pitch along the M1
+# rails between straps; the derivative's logic draws as much, so the M5
+# straps come every 2.7 um from the start
+set m5_strap_pitch     2.7
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# As the 1.1 GHz tile with the same strap pitch
+set layer_adjustments  {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.1}
+
+# ------------------------------------------------------------------------------
+# Repair on the routed tile
+# ------------------------------------------------------------------------------
+
+# scan_en's buffer tree is checked and repaired with the port switching, as
+# at the 1.1 GHz tile
+set held_port_repair   1
