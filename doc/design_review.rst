@@ -14,7 +14,8 @@ the second. Where the second review's changes altered a first-review fix, the
 row says so. The architecture as the specification then changed it was
 reviewed once more, and section 2 keeps that review. Section 3 keeps the
 review of change 1, which release 1.1 contains, section 4 that of change 2,
-section 5 that of change 3 and section 6 that of change 4, the 1.1 GHz grade.
+section 5 that of change 3, section 6 that of change 4, the 1.1 GHz grade,
+and section 7 that of change 5, the derivative on the 64x256 SRAM.
 
 1. Findings
 ===========
@@ -1159,3 +1160,138 @@ clamps and scan shift do not depend on the period. Power comes to about
 IR at 1.1 GHz comes to about 0.473% in the tile against 0.5%, and at the top
 to 1.764% on VDD, 1.626% on VSS and 1.066% on VDD_TRK against 1.9%. All these
 figures are the review's estimates, made before any layout of the grade.
+
+7. Review of change 5
+=====================
+
+Change 5 is a derivative of the tracking domain in which every macro is a
+fakeram7_64x256: the eight region banks and the two kernel macros of each
+tile, and eight position-table macros at the top in place of four
+(specification 17). The plan of the change was reviewed in one round by a
+reviewer who had no part in it, from the requirements and the plan alone.
+The review's seven cases are listed in the next table. Its figures are
+estimates made before any synthesis or layout of the derivative, on the kit's
+typical-only SRAM model where they concern a macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The plan kept change 2's bound on logic and clock power, 36.9 mW, on
+       top of the new macro estimates of 45.0 mW a tile, so a tile could draw
+       81.9 mW. A derivative tile with 30.0 mW of logic and clock power
+       (1,536 more flops, about 3,900 more hold cells and a clock tree over
+       60% more area) meets that bound with 6.9 mW to spare. The block then
+       reads 8 x 75.0 + 42.5 = 642.5 mW against its 602 mW, and the miss
+       shows only after the tile is signed off.
+     - serious
+     - The tile is held to its share of 602 mW beside release 1.3's top of
+       42.5 mW, (602 - 42.5) / 8 = 69.9 mW. That leaves 24.9 mW of logic and
+       clock power over the estimates, 2.9 mW more than release 1.3's tile
+       (21.99 mW). The position tables count by their activity, and the
+       holding registers are clock-gated through the search window
+       (specification 17.2 and 17.7).
+     - Power check of the whole sign-off of ``ste_tile_w256`` (69.9 mW) and
+       of ``ste_trk_w256`` (602 mW), both limits in the levels' sign-off
+       limits
+   * - W2
+     - Three of the four table runs first planned could not fail on a
+       wrapper whose read-modify-write is not atomic. A dispatch read of node
+       2k + 1 between the read and the write of node 2k reads the half that
+       the write keeps, and the macro output still holds that row when the
+       write is made. A seed load writes whole rows and reads nothing. A core
+       reset between the read and the write finds nothing granted between
+       them in either wrapper. The order that does corrupt a row, a request
+       for another row of the same macro (node 2k + 16) granted between the
+       read and the write, was not among the runs.
+     - medium
+     - Each run names the faulty wrapper that it must fail on. A dispatch
+       read of node n + 16 in the cycle after node n's read fails on a
+       wrapper that grants the other row between and takes the kept half
+       from the macro output. Results or write-backs of the two nodes of one
+       row back to back fail on a wrapper that reads the second row before
+       writing the first. A core reset between the read and the write of a
+       result fails on a wrapper that still writes after the reset with
+       cleared data. A seed load followed at once by dispatch runs as well
+       and claims no fault (specification 17.8).
+     - The three table runs in new bench files, each seen to fail once on
+       its faulty wrapper, a copy that is not committed (bench record of the
+       derivative), and the seed run
+   * - W3
+     - Counting release 1.0's 6,398 flops into chains of 800, the 1,536
+       holding flops seemed to need two more ``clk_core`` chains a tile, and
+       so 32 more scan ports at the block.
+     - not a fault
+     - None needed. Release 1.3's tile has 11 ``clk_core`` chains of 572 or
+       573 flops and one ``clk_ring`` chain of 61. With about 1,552 new flops
+       a ``clk_core`` chain holds about 717 flops against 800, and no scan
+       port changes (specification 17.7).
+     - Scan check of ``ste_tile_w256``: 11 ``clk_core`` chains, each within
+       800 flops
+   * - W4
+     - The statement of work names eight 256x64 banks a tile, four 256x128
+       tables and 84 macros. The derivative places 88 macros, all
+       fakeram7_64x256, and about 2,100 more cells a tile at synthesis, yet
+       the plan claimed that every target holds without naming the departure.
+     - medium
+     - The departure is stated in the specification and the README. The
+       levels with the statement's memories, releases 1.3 and 1.4, stay the
+       design of record with their ``tool:`` rows, and the derivative is
+       offered beside them without changing their verdict.
+     - Specification 17 and the README
+   * - W5
+     - make signoff was to sign off six levels, three rounds of block runs in
+       place of two. The derivative's layouts are about 1.6 (tile) and 1.5
+       (block) times release 1.3's, so the run would take near five hours and
+       leave no room in a working session.
+     - minor
+     - make signoff signs off the 1.0 GHz pair and the derivative's pair.
+       The 1.1 GHz grade's whole sign-off joins the earlier levels' target,
+       its layouts held by the checksum list, and the run's duration is
+       planned from each step's measured time (specification 17.8).
+     - The step list of make signoff (``scripts/signoff_steps.py --list``)
+   * - W6
+     - A square tile at the die-area ceiling of 42,000 um2 is 204.94 um on a
+       side. The block is then 865.76 x 511.88 um, 443,166 um2, above the
+       first block ceiling of 443,000 um2.
+     - minor
+     - The block ceiling is 443,400 um2, (4 x 205 + 46) x (2 x 205 + 102) um,
+       and the limits were written so before they were locked.
+     - Die-area limit of ``ste_trk_w256``
+   * - W7
+     - The hold plan said that the read path out of the macro pays for the
+       early macro clock. An early macro clock adds time to that path. The
+       time is taken from the paths into the macros, the longest of which
+       are the loader's lane 3 and the kernel data over about 250 um, with
+       about 750 ps left at SS (an estimate on the typical-only model).
+     - minor
+     - The plan names the paths into the macros, and the specification's
+       clock plan takes the skew from them (specification 17.5).
+     - Clock plan of specification 17.5, and the macro paths of each level's
+       sign-off timing
+
+The review worked the following through and found them to hold. The bank's
+row and lane mapping puts one azimuth and elevation line in a row, and a
+region beat's four words go to banks 2eb, 2eb + 1, 2eb + 4 and 2eb + 5
+mod 8. Each bank's lanes 0 to 3 arrive on the four beats of one region
+burst, so the row is whole in the cycle in which release 1.3 wrote lane 3,
+whatever kernel beats, 4 KB splits or error beats come between, and an abort
+or reset leaves stale lanes that the next load overwrites first. The eight
+lines of a gather group lie in eight banks, and the 4:1 lane multiplexer
+fits the macro-read cycle (about 500 ps at SS). The table mapping covers the
+1,024 nodes once each, and the read-modify-write stays atomic for every
+order of result writes, write-backs and dispatch reads. The macro and cell
+areas give a core of 39,926 um2 and a tile near 202 um, two columns of four
+banks (187.2 um) fit a 200 um core with their pins inward, and the block
+comes to 854 x 506 um (1.69 : 1). The block reads 578.4 mW before any logic
+growth. The peak workload's macro power is 288 mW for the banks and 10.3 mW
+for the kernel macros, and the power density over the tiles falls from about
+1.9 to about 1.5 W/mm2. The windows' cycle counts are unchanged. The slew of
+an AXI wire over about 217 um of tile could not be settled from the plan's
+figures and stays a named risk (specification 17.4).
