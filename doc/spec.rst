@@ -1697,3 +1697,355 @@ and ``make signoff`` fails when a rebuilt file differs from it. The grade is
 signed off when one such run gives SIGNOFF PASS at ``ste_tile_1100`` and
 ``ste_trk_1100`` and their own checks pass. Its results are given in the run
 record of the grade.
+
+17. Change 5 after release 1.4: a derivative on the 64x256 SRAM
+================================================================
+
+Change 5 adds a derivative of the tracking domain in which every macro is a
+fakeram7_64x256. Every level of releases 1.0 to 1.4 stays open on one item
+alone, rule M4.S.2 at the signal pins of the kit's fakeram_256x64 and
+fakeram_256x128, whose abstracts draw some signal pins 24 nm from a supply
+bar of the same macro against the rule's 40 nm ("DRC at the kit SRAM pins",
+section 3). The kit's fakeram7_64x256 keeps 60 nm there, and the tiles'
+kernel macros, which are of that kind, have never drawn a marker. The
+derivative is the first candidate for SIGNOFF PASS at both levels.
+
+The derivative departs from the statement of work in its memories. It places
+88 macros, all fakeram7_64x256, in place of the statement's 84 (eight 256x64
+banks and two 64x256 kernel macros a tile, and four 256x128 tables at the
+top), and a tile has about 2,100 more cells at synthesis for the banks'
+holding registers and lane multiplexers. Everything else of this
+specification holds. The levels with the statement's memories, those of
+releases 1.3 and 1.4, stay the design of record with their ``tool:`` rows,
+and releases 1.0 to 1.4 stay as they are, so make still rebuilds them. The
+derivative is offered beside them, and a chip takes it in a slot of its own,
+because its tiles grow with their macros.
+
+17.1 Function and levels
+------------------------
+
+The derivative has the function of release 1.3 (changes 1, 2 and 3) with the
+same ports, port names, modes, clocks, supplies and UPF. Every tile port has
+exactly the cycle behaviour of release 1.3's tile. ``clk_core`` runs at
+1.0 GHz, and every target of this specification holds: timing at SS and FF
+in every mode with the same uncertainties and 5% OCV, the IR shares, the Vt
+mix, the layers, the clamp and four-state results, scan, at most 6,500
+cycles per node, tiles near square at 53% utilization, channels of at most
+12 um and an outline of 1.6 to 1.9 : 1.
+
+The derivative adds two levels with their own sign-off configurations, given
+in the next table.
+
+=============== ================================== ============ ===================
+Level           Built from                         Modes        Notes
+=============== ================================== ============ ===================
+ste_tile_w256   Release 1.3's patched tree with    func, shift  Spare cells as in
+                the derivative's RTL patch, tile                15.1 to 15.3
+ste_trk_w256    The same tree, top, with the views func,        Spare cells as in
+                and report of ``ste_tile_w256``    trk_off,     15.1 to 15.3
+                                                   shift
+=============== ================================== ============ ===================
+
+Both levels keep the top modules ``ste_tile`` and ``ste_trk``. The RTL
+change is a patch of its own in ``eco/w256/``, which make applies after the
+patches of changes 1 to 3 to a copy of the frozen tree, so the frozen tree
+and every earlier level rebuild byte for byte. The limits are those of
+``ste_tile_spare`` and ``ste_trk_metal`` without their frozen-layout goals,
+with the budgets of 17.7.
+
+17.2 Region banks
+-----------------
+
+Each region bank is one fakeram7_64x256 behind a wrapper that keeps release
+1.3's 256x64 interface. Logical word w of a bank is held in row w div 4, lane
+w mod 4, which is bits 64 (w mod 4) to 64 (w mod 4) + 63 of the row. With the
+bank mapping of 2.3 a row holds the 32 range voxels of one azimuth and
+elevation line, and lane k holds range brick k of that line.
+
+A read is made as in release 1.3. The wrapper reads the row, and a 4:1
+multiplexer after the macro takes the lane within the macro-read cycle. The
+path from bank address to lane operand therefore stays exactly 4 cycles
+(address register, macro read, line buffer, operand register), and the
+gather, line buffer, funnel and search are those of release 1.3. The lane
+select is loaded only by a read, so the wrapper's read data holds the lane
+of the last read until the next read, as the 256x64 macro's read data does.
+
+The macro has no write mask, so every write is a whole row. The four lanes
+of a row arrive on the four beats of one region burst, range brick 0 to 3 in
+order, whatever kernel beats come between. The wrapper holds lanes 0 to 2 in
+registers beside the macro and writes the whole row with lane 3, in the cycle
+in which release 1.3 wrote lane 3. Each lane's holding register is
+clock-gated and loaded only on a write of its lane, so the 1,536 holding
+flops of a tile are idle through the search window. The loader's 64-bit
+data wires to each bank are unchanged, and the search starts in the same
+cycle as in release 1.3.
+
+The cycle behaviour of the bank wrapper is given in the next table, for a
+request at its inputs in cycle t.
+
+=============================== ================================ ==========================
+Request in cycle t              At the edge that ends cycle t    Read data from cycle t + 1
+=============================== ================================ ==========================
+Read of word w                  Macro reads row w div 4, lane    Lane w mod 4 of that row
+                                select loads w mod 4
+Write of word w, lane 0, 1, 2   Holding register of lane w mod 4 Unchanged
+                                loads the data, macro not
+                                enabled
+Write of word w, lane 3         Macro writes row w div 4 with    Unchanged
+                                the data as lane 3 and the held
+                                lanes 0 to 2
+No request                      Nothing changes                  Unchanged
+=============================== ================================ ==========================
+
+An abort or a core reset that cuts a load short can leave lanes of a row held
+without their lane 3 write. Those lanes are stale, and the row in the macro
+keeps its earlier contents. The next load writes lanes 0 to 2 of every row
+before its lane 3, so it overwrites every held lane before any row is
+written, and no stale lane reaches a macro. A beat with a read error is
+written like any other, as in release 1.3.
+
+The kernel store is release 1.3's, two fakeram7_64x256 with the mapping of
+2.4.
+
+17.3 Position tables
+--------------------
+
+The position tables are eight fakeram7_64x256 behind one wrapper that keeps
+release 1.3's interface to the dispatcher and the seed load. Node n's 128-bit
+word, {table 1 entry, table 0 entry} as the interface document gives it, is
+held in macro (n div 2) mod 8, row n div 16, half n mod 2 (bits 128 (n mod 2)
+to 128 (n mod 2) + 127). The mapping holds 1,024 nodes, each once. The four
+nodes of one seed beat fill two whole rows, one in each of two macros, so a
+seed beat is written as two whole rows with no read, in the cycle in which
+release 1.3 wrote it.
+
+A dispatch read reads the row and takes the node's half and then the entry of
+table v. Its latency from grant to entry is that of release 1.3.
+
+A result write or a write-back of a lost seed replaces one half of a row. The
+wrapper therefore reads the row, merges the new half with the other half of
+the row as read, and writes the whole row back. This read-modify-write is
+atomic on its macro: nothing else is granted to that macro between its read
+and its write, and a dispatch read that meets it waits. The wrapper grants a
+result write in the cycle in which release 1.3 granted it, so the
+dispatcher's AXI result write is not delayed. The next result write reaches
+the wrapper no earlier than three cycles after a grant, since the dispatcher
+sends its AXI write between, so a second write always finds the first row
+written.
+
+The cycle behaviour of the table wrapper is given in the next table, for a
+request granted in cycle t. The rows say which macro accesses each request
+makes and when.
+
+================================ ============================================= ==================================
+Request granted in cycle t       Macro accesses                                Result
+================================ ============================================= ==================================
+Dispatch read of node n          Read of row n div 16 of macro (n div 2) mod 8 Entry of table v of node n with
+                                 at the end of cycle t + 1                     read_valid in cycle t + 3, as in
+                                                                               release 1.3
+Result write or write-back of    Read of the row at the end of cycle t + 1,    Half n mod 2 holds the new word,
+node n                           write of the merged row at the end of cycle   the other half as it was
+                                 t + 2, no other access to that macro between
+Seed beat of nodes 4j to 4j + 3  Write of row j div 4 in macros 2j mod 8 and   Each of the four halves holds its
+                                 (2j + 1) mod 8 at the end of cycle t + 1,     node's seed entry in both tables
+                                 no read
+================================ ============================================= ==================================
+
+The priorities of release 1.3 hold: a seed write first, then a result write,
+then a dispatch read. A dispatch read of the macro that a read-modify-write
+holds waits, and its macro read follows the write.
+
+A reset of one domain acts on the table wrapper as follows. A core reset
+abandons a read-modify-write in flight, and nothing is written after the
+reset, so the row keeps its earlier contents. Starts are refused after a core
+reset until a seed load completes (interface 10.1), which rewrites every
+word. A ring reset alone does not reach the wrapper, which is in the core
+domain. The abort that it causes (interface 10.2) acts as any abort does. An
+abort lets the read-modify-write in flight complete, so the other node's half
+and table v of the row are kept. Table 1 - v is undefined after an abort, as
+in release 1.3.
+
+17.4 Floorplan
+--------------
+
+The outline of both levels is fixed before layout. The fakeram7_64x256 is
+33.25 x 46.8 um, with its pins on one 46.8 um edge on M4, so every macro
+stands with that edge vertical (R0 or MY) and facing the logic that it
+serves.
+
+The tile's area is derived in the next table.
+
+=================================================== ==============
+Item                                                Area (um2)
+=================================================== ==============
+Ten macros of 33.25 x 46.8 um                       15,560
+Cells and taps of release 1.3's tile                about 4,700
+1,536 holding flops and the hold buffers of about   about 900
+1,500 more macro inputs
+Core at 53% utilization                             about 39,900
+=================================================== ==============
+
+A square core of about 199.8 um, with a margin of 1.08 um on each side, is
+rounded to the die step of 2.16 um. The die is 94 steps, 203.04 um square,
+and the core 200.88 um square. The die takes 41,225 um2 against the ceiling
+of 42,000 um2 (17.7).
+
+The banks stand in two columns of four on the west and east edges, each
+column 4 x 46.8 + 3 x 4.32 = 200.16 um tall within the core's 200.88 um,
+with two macro halos of 2.16 um between neighbouring banks. The west column
+is mirrored (MY) and the east column stands in R0, so every bank's pins face
+the centre. The two kernel macros stand north of the middle between the
+columns, with their pins facing each other across a channel of 28.08 um. The
+SAD array and the gather stand between the columns, and the loader and the
+port registers along the south edge, which faces the spine and holds every
+signal pin, as in release 1.3. Routing uses M1 to M6 with the power pins on
+M6.
+
+The block keeps the form of 6.1, (4W + 46) x (2H + S + 10) um, with
+W = H = 203.04 um and the spine height S = 92 um of release 1.3. The die is
+858.16 x 508.08 um, 436,013 um2 against the ceiling of 443,400 um2, an aspect
+of 1.69 : 1, with channels of 12 um. The eight position-table macros stand
+in the spine, placed from the dispatcher's access path. The beam pipeline,
+the AXI manager, the clamps and the fences stand as in release 1.3.
+
+The north tiles are 43.2 um taller than release 1.3's, so every AXI wire
+crosses about 217 um of a north tile on M7, where no buffer may stand. The
+1.1 GHz grade read 337 ps of slew against 320 ps on a port wire that crossed
+175 um of a tile (design review, case G7). The AXI port wires therefore take twice the M7 width and spacing
+from the first route, and the AXI budget of 520 ps from the pin to the first
+register (10.1) is checked at placement.
+
+17.5 Macro input hold
+---------------------
+
+Every input of a kit SRAM has a hold requirement of 50 ps at every corner,
+from the kit's typical-only model. A derivative tile has about 2,640 macro
+inputs (256 data, 6 address and 2 enables on each of ten macros) against
+about 1,120 in release 1.3, whose tile needed about 2,860 hold cells. The
+tile's clock tree is planned for this. The registers that drive the macro
+inputs (the holding, address and enable registers) stand beside each macro.
+Each macro's clock pin comes off the tree earlier than those registers by a
+skew, so that they launch about the hold requirement after the macro's edge.
+
+The skew is taken from the paths into the macros. Such a path has the period
+less the setup uncertainty, the macro's setup of 50 ps and the skew, that is
+920 ps less the skew. The longest are the loader's lane 3 data and the kernel
+data, which run about 250 um from the loader and leave about 750 ps at SS (an
+estimate on the typical-only model), so they can give up the skew. The read
+path out of the macro gains the skew, since the macro's data leaves earlier.
+Hold buffers cover what the skew does not. The eight table macros at the top
+have the same plan.
+
+The planned figures are given in the next table as estimates. The run record
+of the derivative gives the measured figures.
+
+=========================================== =================== ====================
+Figure                                      Plan (estimate)     Measured
+=========================================== =================== ====================
+Macro clock pin ahead of the registers      about 50 ps         Run record
+that drive its inputs, FF
+Hold cells in the tile                      fewer than 6,740    Run record
+Hold cells at the top                       no estimate         Run record
+=========================================== =================== ====================
+
+Release 1.3's tile used about 2.55 hold cells for each macro input (2,860 for
+1,120), so the derivative's 2,640 inputs would take about 6,740 at that rate.
+The skew is meant to bring the count below it.
+
+17.6 IR drop
+------------
+
+The limit and its shares are those of 8.2: 2.4% at the peak workload itself,
+0.5% inside the tile and 1.9% at the top. The peak workload is that of 8.2,
+and its macro power with the derivative's macros is given in the next table.
+
+========================== ===== =============== ==============
+Macros                     Count Access rate     Power (mW)
+========================== ===== =============== ==============
+Region banks               64    every cycle     288
+Kernel macros              16    2 of 14 cycles  10.3
+Position tables            8     by activity     below 1
+========================== ===== =============== ==============
+
+The banks draw 288 mW at 4.5 mW each, against 192 mW in release 1.3. The
+tiles' area grows more than their power, so the power density over the tiles
+falls from about 1.9 to about 1.5 W/mm2 and the drop at each tile bump falls
+with it. Each level gets an IR run from its first placement. Every drop
+figure rests on the macro estimates and is an estimate.
+
+17.7 Budgets
+------------
+
+The power, window, area and scan budgets of the derivative are given in the
+next table.
+
+============================ =================== ==========================================
+Budget                       Value               Derivation
+============================ =================== ==========================================
+Block power                  602 mW              The block budget of change 2
+Tile power                   69.9 mW             (602 - 42.5) / 8, with release 1.3's top
+                                                 at 42.5 mW (482.4 - 8 x 54.99 mW)
+Tile window                  5,608 ns            The tile's search window of 8.3, held
+                                                 since change 2
+Block window                 2,296 ns            Release 1.1's block peak window, held
+                                                 since change 2
+Tile die area                42,000 um2          53% utilization, a square of 204.9 um
+Block die area               443,400 um2         (4 x 205 + 46) x (2 x 205 + 92 + 10) um
+Tile scan chains             11 ``clk_core``,    About 1,552 new flops, about 717 a
+                             1 ``clk_ring``      ``clk_core`` chain against 800
+============================ =================== ==========================================
+
+The tile's power includes the macro estimates of 45.0 mW (ten macros at
+4.5 mW), which leaves 24.9 mW of logic and clock power, 2.9 mW more than
+release 1.3's tile (21.99 mW). The position tables count by their activity,
+as in 8.3. The holding registers load only during a region load, so the
+larger clock tree is the main new cost, and the tile's power is broken down
+by unit from its first power run. The windows must not lengthen, so a slower
+tile cannot read as a lower average. The scan chains keep their number and
+ports, since about 1,552 new flops raise the ``clk_core`` chains from 572 or
+573 flops to about 717.
+
+17.8 Verification and sign-off
+------------------------------
+
+The benches of release 1.3 stay locked and run unchanged on the derivative's
+RTL and final netlists. The derivative tile's RTL runs in lockstep with
+release 1.3's tile RTL on every run of the tile bench, with every output
+compared in every cycle.
+
+New runs in new bench files check the tables' read-modify-write. Each of the
+first three is seen to fail once on the faulty wrapper that it targets, a
+copy that is not committed. The runs are listed in the next table.
+
+====== ================================================ ===============================================
+Run    Case                                             Faulty wrapper it must fail on
+====== ================================================ ===============================================
+a      Dispatch read of node n + 16 (same macro, next   Grants the other row between the read and the
+       row) in the cycle after the read of node n's     write, and takes the kept half from the macro
+       result write                                     output
+b      Results or write-backs of the two nodes of one   Reads the second row before it writes the first
+       row back to back
+c      Core reset between the read and the write of a   Still writes after the reset, with cleared data
+       result
+d      Seed load followed at once by dispatch           None claimed
+====== ================================================ ===============================================
+
+A volume in which every node is dispatched is timed against the bound of 5.2
+(design review, case E5) in the same new bench files. The tile's mutant check
+runs on the derivative's tile, and a surviving mutant is answered by a new
+run in a new bench file. Equivalence proves each final netlist against the
+synthesis of the derivative's tree. The project's own checks of release 1.4
+run on both levels: the scan shift through every chain, the four-state reset
+checks, the clamp simulation, the power intent check, flat timing on
+sign-off's extraction, the views against flat timing, the level report, the
+SLVT share, the spare reach and the SRAM pin gaps.
+
+The derivative's layouts are about 1.6 (tile) and 1.5 (block) times release
+1.3's, so a block's whole sign-off may take near two hours. ``make signoff``
+therefore runs the whole sign-off and the own checks of ``ste_tile_spare``
+and ``ste_trk_metal`` (1.0 GHz, the statement's memories) and of
+``ste_tile_w256`` and ``ste_trk_w256``. The 1.1 GHz grade's whole sign-off
+joins the earlier levels' target, its last whole run being release 1.4's,
+and its layouts are compared with the checksum list. The closing run's
+duration is planned from each step's measured time. The results of the
+derivative are given in its run record.
