@@ -942,3 +942,70 @@ testbench, and ``ste_tile``, the tile's own), or says that no run reaches it.
      - ``node_ready`` rises at the edge after the result transfer, and the top
        offers the next node only after it has taken the result (7.4).
      - ``ste_tile`` workload, ``ste_trk`` every volume run
+
+12. Derivative on the 64x256 SRAM
+=================================
+
+The derivative of change 5 (levels ``ste_tile_w256`` and ``ste_trk_w256``)
+has every port, register, protocol and cycle count given above for release
+1.3. Its macros differ inside the tile's banks and the top's position tables
+alone, as the specification gives in its section 17, and the meeting cases
+of the position tables change with them.
+
+12.1 Position table word
+------------------------
+
+The position table word keeps the layout of 5.3. Node n's word is held in
+table macro (n div 2) mod 8, row n div 16, half n mod 2, and a row holds the
+words of nodes 2k and 2k + 1. The four entries of one seed beat fill two whole
+rows, one in each of two macros. A result write or a write-back replaces one
+half of a row by a read-modify-write, which is atomic on its macro.
+
+12.2 Meeting requests on the position tables
+--------------------------------------------
+
+Where requests can meet on one table macro or one row of the derivative, the
+outcome is given in the next table. The other cases of section 11 are
+unchanged. The runs named a to d are the derivative's table runs in new bench
+files, listed in the specification's section 17.8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Case
+     - Outcome
+     - Checked by
+   * - Dispatch read and result write on one macro, other rows
+     - The write goes first when both are requested, as in section 11. Its
+       read-modify-write holds the macro from its read to its write, and a
+       dispatch read of that macro waits and reads after the write. The read
+       returns the node's entry of table v, which no write of the volume
+       changes, so the order stays free.
+     - Run a, a read of node n + 16 in the cycle after the read of node
+       n's result write
+   * - Dispatch read and result write on one row (nodes 2k and 2k + 1)
+     - As on one macro. The write keeps the other node's half as it read it,
+       and the dispatch read returns that node's entry of table v.
+     - ``ste_trk`` workload and table_words (every word of both tables)
+   * - Results or write-backs of the two nodes of one row, back to back
+     - The second's read follows the first's write, so the row holds both
+       new halves. The result writer sends its AXI write between the two
+       table writes, and the second reaches the tables no earlier than three
+       cycles after the first's grant.
+     - Run b
+   * - Seed beat and a dispatch read
+     - Cannot meet, as in section 11. A seed beat writes two whole rows with
+       no read, and a dispatch at once after the seed load reads the seeds
+       as loaded.
+     - Run d, with no fault claimed
+   * - Core reset during a read-modify-write
+     - The read-modify-write is abandoned, and nothing is written after the
+       reset, so the row keeps its earlier contents. A start is refused until
+       a seed load completes (10.1), and the seed load writes every row.
+     - Run c
+   * - Abort or ring reset during a read-modify-write
+     - The read-modify-write completes, so the other node's half and table v
+       are kept. A ring reset reaches the tables only through the abort that
+       it causes (10.2). Table 1 - v is undefined after an abort, as in 9.4.
+     - No run aims an abort at a read-modify-write
