@@ -568,3 +568,83 @@ grade's macro power estimates are those of section 10 scaled with the
 frequency, 3.3 mW for each 256x64 and 4.95 mW for each 64x256 or 256x128
 macro accessed every cycle, so its power and drop figures are estimates as
 well.
+
+15. The derivative on the 64x256 SRAM
+=====================================
+
+The derivative of change 5 is a third way to take the tracking domain, in
+which every macro is a fakeram7_64x256 (specification 17). It has the
+function, registers, AXI transactions, power sequence, clamps and cycle
+counts of release 1.3, with the same ports, port names, clocks, modes,
+supplies and UPF, at ``clk_core`` 1.0 GHz. Its tiles grow with their macros,
+so its outline is new and it is not pin-compatible in outline with release
+1.3's slot. A chip takes it in a slot of its own. The levels with the
+statement's memories (releases 1.3 and 1.4) stay the design of record.
+
+15.1 Slot and outline
+---------------------
+
+The outlines of the derivative are given in the next table beside release
+1.3's.
+
+=============== ==================== ==================== ======================
+Level           Release 1.3          Derivative           Derivative level
+=============== ==================== ==================== ======================
+Tile            159.84 x 159.84 um   203.04 x 203.04 um   ``ste_tile_w256``
+Block           684.72 x 422.01 um   858.16 x 508.08 um   ``ste_trk_w256``
+=============== ==================== ==================== ======================
+
+The block keeps its form: two rows of four tiles on either side of the
+west-east spine, channels of 12 um, and the pin groups, edges and layers of
+section 1. The AXI pins stay centred over tiles 1 and 2 on the north edge,
+and the beam pins within the spine's band on the west and east edges. Their
+positions along each edge move with the outline, and the block's LEF gives
+every pin's shape. The bumps keep the 50 um pitch and the nets of section 3,
+over the tiles and over the spine, and the block's grid stage writes their
+centres for the chip's bump plan, as for release 1.3.
+
+15.2 Views
+----------
+
+``make handoff-ste_tile_w256`` and ``make handoff-ste_trk_w256`` build the
+derivative's views into ``build/ste_tile_w256/views`` and
+``build/ste_trk_w256/views``. Every file keeps the name of its block
+(``ste_tile``, ``ste_trk``), as in section 14.1, so the LEF, Liberty, GDS,
+netlist, parasitics, constraints and UPF have the same names as release
+1.3's with contents of their own. A pair is taken whole. The block is timed
+and signed off with the derivative's tile views bound, and its GDS holds the
+derivative's tile layout.
+
+15.3 Macros
+-----------
+
+The derivative places 88 macros, all fakeram7_64x256: ten in each tile
+(eight region banks and two kernel macros) and eight position-table macros
+in the spine. Release 1.3 places 84 (eight 256x64 and two 64x256 a tile, four
+256x128 at the top). A chip needs the kit's views of that one kind alone.
+Its timing model is the kit's typical-only model, so every figure that rests
+on it is an estimate.
+
+15.4 Power
+----------
+
+The block of the derivative is held to at most 602 mW over the workload
+window, the budget of change 2, and each tile to at most 69.9 mW, so a chip
+that supplies 602 mW to release 1.3's block serves the derivative too. The
+static drop keeps the shares of section 3 and the specification. The macro
+estimates are 4.5 mW for each fakeram7_64x256 accessed every cycle, so the
+derivative's power and drop figures are estimates. The measured power and
+drop of each level are given in the run record of the derivative.
+
+15.5 Latency
+------------
+
+Every tile port has exactly the cycle behaviour of release 1.3's tile, and
+the block's AXI transactions and their order are those of release 1.3. The
+position tables' read latency is unchanged, and a result write reaches the
+AXI port in the cycle in which release 1.3 sends it, because the tables
+accept it with release 1.3's grant timing. The requirements of section 2 on
+the memory system, the port budgets of section 4.1 and the software
+sequences of section 5 hold unchanged. The clock insertion figures of
+section 4.1 do not apply to the derivative, whose block has its own clock
+tree. Its level report gives them in the run record of the derivative.
