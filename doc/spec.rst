@@ -1828,10 +1828,11 @@ the row as read, and writes the whole row back. This read-modify-write is
 atomic on its macro: nothing else is granted to that macro between its read
 and its write, and a dispatch read that meets it waits. The wrapper grants a
 result write in the cycle in which release 1.3 granted it, so the
-dispatcher's AXI result write is not delayed. The next result write reaches
-the wrapper no earlier than three cycles after a grant, since the dispatcher
-sends its AXI write between, so a second write always finds the first row
-written.
+dispatcher's AXI result write is not delayed. A second write that meets a
+read-modify-write on its macro waits in a queue register of one write until
+the first row is written. The dispatcher's writer sends its AXI write between
+two table writes and leaves at least three cycles between its grants, so the
+queue never fills, and an assertion in the wrapper checks this.
 
 The cycle behaviour of the table wrapper is given in the next table, for a
 request granted in cycle t. The rows say which macro accesses each request
@@ -1853,7 +1854,8 @@ Seed beat of nodes 4j to 4j + 3  Write of row j div 4 in macros 2j mod 8 and   E
 
 The priorities of release 1.3 hold: a seed write first, then a result write,
 then a dispatch read. A dispatch read of the macro that a read-modify-write
-holds waits, and its macro read follows the write.
+holds waits, and its macro read follows the write. A dispatch read of another
+macro is granted meanwhile.
 
 A reset of one domain acts on the table wrapper as follows. A core reset
 abandons a read-modify-write in flight, and nothing is written after the
