@@ -979,9 +979,10 @@ files, listed in the specification's section 17.8.
    * - Dispatch read and result write on one macro, other rows
      - The write goes first when both are requested, as in section 11. Its
        read-modify-write holds the macro from its read to its write, and a
-       dispatch read of that macro waits and reads after the write. The read
-       returns the node's entry of table v, which no write of the volume
-       changes, so the order stays free.
+       dispatch read of that macro waits and reads after the write. A dispatch
+       read of another macro is not held. The read returns the node's entry
+       of table v, which no write of the volume changes, so the order stays
+       free.
      - Run a, a read of node n + 16 in the cycle after the read of node
        n's result write
    * - Dispatch read and result write on one row (nodes 2k and 2k + 1)
