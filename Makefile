@@ -45,6 +45,7 @@ include flow/ste_tile.mk
 -include flow/ste_tile_w256.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
+-include flow/w256_checks.mk
 -include flow/power.mk
 -include flow/hierarchy.mk
 -include flow/view_check.mk

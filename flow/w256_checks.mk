@@ -1,0 +1,66 @@
+# ==============================================================================
+# w256_checks.mk : the derivative's own bench runs
+# ==============================================================================
+
+W256_CHECKS := $(BUILD)/checks/w256
+
+# ------------------------------------------------------------------------------
+# Release 1.3 tile copy
+# ------------------------------------------------------------------------------
+
+# Release 1.3's tile from the metal tree, every module renamed, its macro
+# models among them, so that the lockstep bench runs it beside the derivative
+# tile whatever macros the derivative's configuration lists
+W256_REFERENCE      := $(BUILD)/w256/reference/rel13_ste_tile.sv
+W256_REFERENCE_RTL   = $(addprefix $(METAL_TREE)/rtl/,common/clock_gate.sv common/sync_2ff.sv common/sram_256x64.sv \
+                         common/sram_64x256.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv) \
+                       $(sort $(wildcard $(METAL_TREE)/rtl/tile/*.sv))
+
+$(W256_REFERENCE): scripts/prefix_modules.py $(METAL_TREE)/applied
+	@mkdir -p $(@D)
+	python3 scripts/prefix_modules.py --prefix rel13_ --out $@ $(W256_REFERENCE_RTL)
+
+w256-reference: $(W256_REFERENCE)
+
+w256-tree: $(W256_REFERENCE)
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# $(1) log name, $(2) files, $(3) top, $(4) include folders, $(5) plusargs.
+# A run passes on exit 0 with a BENCH PASS line and no BENCH FAIL. The
+# lockstep count prints after BENCH PASS, from a final block.
+define w256_run
+	@mkdir -p $(W256_CHECKS)
+	@$(call simulate,$(2),$(3),$(4),$(5),,$(W256_CHECKS)/$(1).log); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS$$' $(W256_CHECKS)/$(1).log || grep -q 'BENCH FAIL' $(W256_CHECKS)/$(1).log; then \
+	    grep -m 3 -E 'Error|error|BENCH FAIL|LOCKSTEP|TABLE|E5 |MUTANT' $(W256_CHECKS)/$(1).log; \
+	    echo "W256 FAIL $(1)"; exit 1; \
+	  fi; echo "W256 PASS $(1)"
+endef
+
+# Derivative tile RTL
+W256_TILE_RTL = $(sort $(wildcard $(W256_TREE)/rtl/common/*.sv)) $(sort $(wildcard $(W256_TREE)/rtl/tile/*.sv)) \
+                $(sort $(wildcard $(W256_TREE)/rtl/models/*.sv))
+
+W256_LOCKSTEP_FILES = $(MODEL_FILES) $(MODEL_COPIES) $(W256_TILE_RTL) tb/ste_tile_tb.sv tb/w256/ste_tile_w256_lockstep.sv $(W256_REFERENCE)
+
+# Lockstep: every run of the tile bench with release 1.3's tile beside it
+W256_TILE_RUNS           := workload jitter edges fit errors backpressure reset ring jitter_seed7 errors_seed3
+W256_ARGS_jitter_seed7   := +test=jitter +seed=7
+W256_ARGS_errors_seed3   := +test=errors +seed=3
+
+w256_args = $(or $(W256_ARGS_$(1)),+test=$(1))
+
+define w256_lockstep_rule
+w256-lockstep-$(1): $(MODEL_COPIES) $(W256_TREE)/applied $(W256_REFERENCE)
+	$$(call w256_run,lockstep_$(1),$$(W256_LOCKSTEP_FILES),ste_tile_tb,tests/cases,$(call w256_args,$(1)))
+
+w256-lockstep: w256-lockstep-$(1)
+endef
+
+$(foreach run,$(W256_TILE_RUNS),$(eval $(call w256_lockstep_rule,$(run))))
+
+.PHONY: w256-reference w256-lockstep $(addprefix w256-lockstep-,$(W256_TILE_RUNS))
