@@ -88,3 +88,24 @@ endef
 $(foreach run,$(W256_TABLE_RUNS),$(eval $(call w256_table_rule,$(run))))
 
 .PHONY: w256-tables $(addprefix w256-tables-,$(W256_TABLE_RUNS))
+
+# ------------------------------------------------------------------------------
+# Fully dispatched volume
+# ------------------------------------------------------------------------------
+
+# The block bench's models from the tree, on the derivative's block and on
+# release 1.3's
+W256_BLOCK_HELPERS = $(addprefix $(1)/tb/,trk_axi_memory.sv trk_load_checker.sv trk_ring_driver.sv trk_regulator.sv \
+                       trk_beam_checker.sv)
+w256_block_rtl     = $(sort $(wildcard $(1)/rtl/common/*.sv)) $(sort $(wildcard $(1)/rtl/tile/*.sv)) \
+                     $(sort $(wildcard $(1)/rtl/top/*.sv)) $(sort $(wildcard $(1)/rtl/models/*.sv))
+
+w256-full-volume: $(MODEL_COPIES) $(W256_TREE)/applied
+	$(call w256_run,full_volume,$(MODEL_FILES) $(MODEL_COPIES) $(call w256_block_rtl,$(W256_TREE)) \
+	  $(call W256_BLOCK_HELPERS,$(W256_TREE)) tb/w256/ste_trk_full_volume_tb.sv,ste_trk_full_volume_tb,$(W256_TREE)/tests/cases,+test=full_volume)
+
+w256-full-volume-rel13: $(MODEL_COPIES) $(METAL_TREE)/applied
+	$(call w256_run,full_volume_rel13,$(MODEL_FILES) $(MODEL_COPIES) $(call w256_block_rtl,$(METAL_TREE)) \
+	  $(call W256_BLOCK_HELPERS,$(METAL_TREE)) tb/w256/ste_trk_full_volume_tb.sv,ste_trk_full_volume_tb,$(METAL_TREE)/tests/cases,+test=full_volume +cases=$(METAL_TREE)/tests/cases)
+
+.PHONY: w256-full-volume w256-full-volume-rel13
