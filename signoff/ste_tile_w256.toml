@@ -71,3 +71,18 @@ workload = "test=workload"
 from_ns  = "search_from_ns"
 to_ns    = "search_to_ns"
 macro_mw = { fakeram7_64x256 = 4.5 }
+
+# ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The tile bench's runs again with release 1.3's tile bound beside the
+# derivative, every output compared at every edge. make w256-tree writes the
+# renamed copy of release 1.3's tile, its macro models included.
+[[extra_bench]]
+top       = "ste_tile_tb"
+files     = ["tb/ste_tile_tb.sv", "tb/w256/ste_tile_w256_lockstep.sv", "build/w256/reference/rel13_ste_tile.sv"]
+inc       = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=jitter", "+test=edges", "+test=fit", "+test=errors", "+test=backpressure",
+             "+test=reset", "+test=ring", "+test=jitter +seed=7", "+test=errors +seed=3"]
