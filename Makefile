@@ -43,6 +43,7 @@ include flow/ste_tile.mk
 -include flow/ste_tile_1100.mk
 -include flow/ste_trk_1100.mk
 -include flow/ste_tile_w256.mk
+-include flow/ste_trk_w256.mk
 -include flow/lp_checks.mk
 -include flow/checks.mk
 -include flow/w256_checks.mk
@@ -51,7 +52,7 @@ include flow/ste_tile.mk
 -include flow/view_check.mk
 -include flow/spare_checks.mk
 
-LEVELS := ste_tile ste_trk ste_tile_lp ste_tile_1100 ste_trk_1100 ste_tile_w256
+LEVELS := ste_tile ste_trk ste_tile_lp ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256
 
 .PHONY: all synth cells tile top
 .DELETE_ON_ERROR:

@@ -35,6 +35,15 @@ build_clock_trees $clock_max_skew $clock_max_slew
 buffer_bare_clocks $block $clock_ports $clock_root_buffer
 detailed_placement
 
+# Where the level plans it, the SRAM clock gates move up the tree so that
+# each SRAM samples its inputs ahead of the registers that drive them
+if {$macro_clock_advance > 0} {
+  read_constraints_on_tree $clock_wire_layer
+  estimate_parasitics -placement
+  advance_macro_clocks $block clk_core $macro_clock_pin fast $macro_clock_advance $macro_clock_reach
+  detailed_placement
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -64,7 +73,7 @@ check_supplies $block
 # The tree builder gives each SRAM a leaf buffer of its own on the register
 # tree; no separate macro tree may clock them apart from their registers
 estimate_parasitics -placement
-check_macro_clock_arrival $block clk_core $macro_clock_pin $timing_corners $macro_clock_limit
+check_macro_clock_arrival $block clk_core $macro_clock_pin $timing_corners $macro_clock_limit $macro_clock_advance
 
 # ------------------------------------------------------------------------------
 # Report

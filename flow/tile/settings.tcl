@@ -112,6 +112,11 @@ set clock_root_buffer  BUFx4_ASAP7_75t_L
 # SRAM clock pins stay within this many ps of the registers' mean arrival
 set macro_clock_pin    clk
 set macro_clock_limit  40
+# Lead of the SRAM clocks over the registers at the fast corner, in ps, and
+# how far from its clock gate the tree net that gives it may reach, in um;
+# 0 keeps the SRAMs on the registers' leaves
+set macro_clock_advance 0
+set macro_clock_reach  30
 # Port buffers; scan_en and scan_mode are held by case analysis in each mode
 set port_buffer        BUFx2_ASAP7_75t_R
 set held_ports         {scan_en scan_mode}

@@ -35,6 +35,17 @@ set pin_column_clearance 2.16
 set m5_strap_pitch     2.7
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# A tile has 2,620 SRAM inputs, each with 50 ps of hold at every corner. On
+# the registers' leaves the SRAM clocks arrived 10 to 23 ps after the
+# registers' mean, behind their clock gates, and hold repair put 5,693
+# buffers on them. The clock gates move up the tree to lead by about 45 ps
+# at the fast corner, which the paths into the SRAMs pay for at setup.
+set macro_clock_advance 45
+
+# ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 

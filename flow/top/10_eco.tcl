@@ -105,7 +105,9 @@ if {[llength $port_wire_rule]} {
   set nets [slow_port_nets $block $port_wire_slew]
   puts "Port wires over $port_wire_slew ps: [llength $nets]"
   if {[llength $nets]} {
-    create_ndr -name port_wire {*}$port_wire_rule
+    if {[$block findNonDefaultRule port_wire] eq "NULL"} {
+      create_ndr -name port_wire {*}$port_wire_rule
+    }
     global_route -start_incremental
     foreach net $nets {
       puts "  [$net getName] under the rule port_wire"

@@ -97,7 +97,7 @@ add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ------------------------------------------------------------------------------
 
 # The spine's M5 straps pass over the tables and drop onto their M4 pins
-define_pdn_grid -name tables -macro -cells fakeram_256x128 -halo $macro_halo -voltage_domains CORE
+define_pdn_grid -name tables -macro -cells $table_cell -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid tables -layers {M4 M5}
 
 # Over the tables M6 is the only layer along the spine, and every net that
@@ -106,7 +106,7 @@ add_pdn_connect -grid tables -layers {M4 M5}
 # table to the grid above.
 set m6 [[ord::get_db_tech] findLayer M6]
 set obstructions {}
-foreach table [macros_of_master $block fakeram_256x128] {
+foreach table [macros_of_master $block $table_cell] {
   set box [$table getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   set half_band [dbu [expr {$table_m6_band / 2}]]

@@ -21,6 +21,22 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# Where the level asks for it, every port's wire that crosses a tile, which
+# no buffer may break, takes the port wire rule from the first route
+if {$port_wire_first_route && [llength $port_wire_rule]} {
+  create_ndr -name port_wire {*}$port_wire_rule
+  set port_wires 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    assign_ndr -ndr port_wire -net [$net getName]
+    incr port_wires
+  }
+  puts "Port wires under the rule port_wire: $port_wires"
+}
+
 # Gcells crowded during the route go to a report; an overflow left at the
 # end of either route fails the stage in its log check
 global_route -congestion_report_file $reports/8_congestion.rpt -congestion_iterations $congestion_rounds -verbose

@@ -25,6 +25,11 @@ set y_grid              0.270
 # to M4, and the channels carry the least traffic along the spine and have
 # no tile pins beside them.
 set table_pair_channels {1 3}
+set table_cell          fakeram_256x128
+set table_count         4
+# Gap between pairs that stand side by side in one group centred on the
+# spine; 0 places the pairs on the channels above
+set table_pair_gap      0
 set macro_halo          2.0
 # Strip along each table's pins that placement leaves for hold buffers
 set table_pin_strip     5.4
@@ -241,6 +246,8 @@ set eco_slew_margin     10
 # leaves them at the default rule
 set port_wire_rule      {}
 set port_wire_slew      200
+# 1 gives every port wire across a tile the rule from the first route on
+set port_wire_first_route 0
 
 # ------------------------------------------------------------------------------
 # Finish
