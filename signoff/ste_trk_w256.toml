@@ -138,3 +138,13 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
              "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
              "+test=scan_power"]
+
+# Review case E5: a volume of 16 nodes with every seed dispatched, each
+# result and the volume checked against the bound
+[[extra_bench]]
+top       = "ste_trk_full_volume_tb"
+files     = ["build/w256/tree/tb/trk_axi_memory.sv", "build/w256/tree/tb/trk_load_checker.sv", "build/w256/tree/tb/trk_ring_driver.sv",
+             "build/w256/tree/tb/trk_regulator.sv", "build/w256/tree/tb/trk_beam_checker.sv", "tb/w256/ste_trk_full_volume_tb.sv"]
+inc       = ["build/w256/tree/tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=full_volume"]

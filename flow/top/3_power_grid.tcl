@@ -134,12 +134,14 @@ foreach net {VDD VDD_TRK VSS} {
 lassign [dict get $geometry die] die_left die_bottom die_right die_top
 lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
 
+# Lines of bumps whose pads lie wholly inside low and high
 proc bump_lines {middle low high} {
+  set half_pad [expr {$::bump_pad_size / 2}]
   set lines {}
-  for {set at [expr {$middle - $::bump_pitch / 2}]} {$at > $low} {set at [expr {$at - $::bump_pitch}]} {
+  for {set at [expr {$middle - $::bump_pitch / 2}]} {$at - $half_pad > $low} {set at [expr {$at - $::bump_pitch}]} {
     lappend lines $at
   }
-  for {set at [expr {$middle + $::bump_pitch / 2}]} {$at < $high} {set at [expr {$at + $::bump_pitch}]} {
+  for {set at [expr {$middle + $::bump_pitch / 2}]} {$at + $half_pad < $high} {set at [expr {$at + $::bump_pitch}]} {
     lappend lines $at
   }
   return [lsort -real $lines]
