@@ -591,11 +591,11 @@ The outlines of the derivative are given in the next table beside release
 Level           Release 1.3          Derivative           Derivative level
 =============== ==================== ==================== ======================
 Tile            159.84 x 159.84 um   203.04 x 203.04 um   ``ste_tile_w256``
-Block           684.72 x 422.01 um   858.16 x 508.08 um   ``ste_trk_w256``
+Block           684.72 x 422.01 um   857.52 x 508.41 um   ``ste_trk_w256``
 =============== ==================== ==================== ======================
 
 The block keeps its form: two rows of four tiles on either side of the
-west-east spine, channels of 12 um, and the pin groups, edges and layers of
+west-east spine, channels of 11.664 um, and the pin groups, edges and layers of
 section 1. The AXI pins stay centred over tiles 1 and 2 on the north edge,
 and the beam pins within the spine's band on the west and east edges. Their
 positions along each edge move with the outline, and the block's LEF gives

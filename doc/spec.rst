@@ -1713,8 +1713,10 @@ derivative is the first candidate for SIGNOFF PASS at both levels.
 The derivative departs from the statement of work in its memories. It places
 88 macros, all fakeram7_64x256, in place of the statement's 84 (eight 256x64
 banks and two 64x256 kernel macros a tile, and four 256x128 tables at the
-top), and a tile has about 2,100 more cells at synthesis for the banks'
-holding registers and lane multiplexers. Everything else of this
+top), and a tile has more cells for the banks' holding registers and lane
+multiplexers: about 2,100 were planned, and synthesis gives 26,467 against
+release 1.3's 22,232, 4,235 more (run record of the derivative). Everything
+else of this
 specification holds. The levels with the statement's memories, those of
 releases 1.3 and 1.4, stay the design of record with their ``tool:`` rows,
 and releases 1.0 to 1.4 stay as they are, so make still rebuilds them. The
@@ -1904,18 +1906,27 @@ signal pin, as in release 1.3. Routing uses M1 to M6 with the power pins on
 M6.
 
 The block keeps the form of 6.1, (4W + 46) x (2H + S + 10) um, with
-W = H = 203.04 um and the spine height S = 92 um of release 1.3. The die is
-858.16 x 508.08 um, 436,013 um2 against the ceiling of 443,400 um2, an aspect
-of 1.69 : 1, with channels of 12 um. The eight position-table macros stand
-in the spine, placed from the dispatcher's access path. The beam pipeline,
-the AXI manager, the clamps and the fences stand as in release 1.3.
+W = H = 203.04 um and the spine height S = 92 um of release 1.3. On the
+top's placement grids (0.432 um across, 0.27 um up) the tile columns stand
+214.704 um apart, with channels of 11.664 um, and the die is
+857.52 x 508.41 um, 435,973 um2 against the ceiling of 443,400 um2, an
+aspect of 1.69 : 1. The eight position-table macros stand in the spine in
+four back-to-back pairs, one under the middle of each tile column, each
+table's pins facing out of its pair. The dispatcher reads and writes every
+one of them, so no place shortens all its paths, and the pairs are spread
+so that each pin edge faces open spine. Side by side in the middle of the
+spine, 24 um apart, they overflowed global routing by 120 tracks at a pin
+edge (run record of the derivative). A pair takes 46.8 um of the spine's
+92 um, which leaves rows above and below it for the clamp bands. The beam
+pipeline, the AXI manager, the clamps and the fences stand as in release 1.3.
 
 The north tiles are 43.2 um taller than release 1.3's, so every AXI wire
 crosses about 217 um of a north tile on M7, where no buffer may stand. The
 1.1 GHz grade read 337 ps of slew against 320 ps on a port wire that crossed
-175 um of a tile (design review, case G7). The AXI port wires therefore take twice the M7 width and spacing
-from the first route, and the AXI budget of 520 ps from the pin to the first
-register (10.1) is checked at placement.
+175 um of a tile (design review, case G7). Every port wire on the north
+and south edges, which crosses a tile, therefore takes twice the M7 width
+and spacing from the first route, and the AXI budget of 520 ps from the pin
+to the first register (10.1) is checked at placement.
 
 17.5 Macro input hold
 ---------------------
@@ -1928,6 +1939,10 @@ tile's clock tree is planned for this. The registers that drive the macro
 inputs (the holding, address and enable registers) stand beside each macro.
 Each macro's clock pin comes off the tree earlier than those registers by a
 skew, so that they launch about the hold requirement after the macro's edge.
+After the tree is built, each macro's clock gate is moved from its leaf to
+the net of the ungated tree whose sink nearest to the gate (within 30 um)
+arrives about 45 ps before the gate at FF. At SS the lead grows with the
+tree's delays.
 
 The skew is taken from the paths into the macros. Such a path has the period
 less the setup uncertainty, the macro's setup of 50 ps and the skew, that is
@@ -1944,7 +1959,7 @@ of the derivative gives the measured figures.
 =========================================== =================== ====================
 Figure                                      Plan (estimate)     Measured
 =========================================== =================== ====================
-Macro clock pin ahead of the registers      about 50 ps         Run record
+Macro clock pin ahead of the registers      about 45 ps         Run record
 that drive its inputs, FF
 Hold cells in the tile                      fewer than 6,740    Run record
 Hold cells at the top                       no estimate         Run record
@@ -2033,9 +2048,12 @@ d      Seed load followed at once by dispatch           None claimed
 ====== ================================================ ===============================================
 
 A volume in which every node is dispatched is timed against the bound of 5.2
-(design review, case E5) in the same new bench files. The tile's mutant check
-runs on the derivative's tile, and a surviving mutant is answered by a new
-run in a new bench file. Equivalence proves each final netlist against the
+(design review, case E5) in a new bench file. The tile's mutant check runs
+on the derivative's tile. The three tile mutants that survive the block
+bench (the node cycle counter's state bit, the kernel store's fill valid at
+reset and the compare unit's best azimuth on a stuck final_valid) cannot be
+told apart from the design at any tile port. Each has a written proof in
+the run record of the derivative's new benches and stays listed. Equivalence proves each final netlist against the
 synthesis of the derivative's tree. The project's own checks of release 1.4
 run on both levels: the scan shift through every chain, the four-state reset
 checks, the clamp simulation, the power intent check, flat timing on

@@ -50,9 +50,9 @@ dict for {tile inst} $tiles {
 # Position tables
 # ------------------------------------------------------------------------------
 
-# Back-to-back pairs, each table's pins facing out of its pair: two pairs
-# centred on channels between tile columns, or, where the level sets a gap
-# between pairs, every pair side by side in a group centred on the spine
+# Back-to-back pairs, each table's pins facing out of its pair: centred on
+# channels between tile columns, or, where the level names tile columns,
+# under the middle of each of those columns
 set tables [macros_of_master $block $table_cell]
 if {[llength $tables] != $table_count} {
   stage_error "found [llength $tables] position tables, not $table_count"
@@ -66,27 +66,20 @@ set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
 set columns [dict get $geometry columns]
 set tile_width [dict get $geometry tile_width]
 
-if {$table_pair_gap > 0} {
-  set pairs [expr {[llength $tables] / 2}]
-  set group_width [expr {$pairs * 2 * $table_width + ($pairs - 1) * $table_pair_gap}]
-  set west_x [snap_down [expr {($spine_left + $spine_right - $group_width) / 2}] $x_grid]
-  foreach {west east} $tables {
-    place_macro_snapped $west $west_x $table_y R0
-    place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
-    set west_x [snap_up [expr {$west_x + 2 * $table_width + $table_pair_gap}] $x_grid]
-  }
+if {[llength $table_pair_columns]} {
+  set pair_middles [lmap column $table_pair_columns {
+    expr {[lindex $columns $column] + $tile_width / 2}
+  }]
 } else {
   set pair_middles [lmap channel $table_pair_channels {
     expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}
   }]
+}
 
-  foreach {pair_middle west east} [list \
-      [lindex $pair_middles 0] [lindex $tables 0] [lindex $tables 1] \
-      [lindex $pair_middles 1] [lindex $tables 2] [lindex $tables 3]] {
-    set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
-    place_macro_snapped $west $west_x $table_y R0
-    place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
-  }
+foreach pair_middle $pair_middles {west east} $tables {
+  set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
+  place_macro_snapped $west $west_x $table_y R0
+  place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
 }
 
 # Room along each table's pins for the hold buffers of its inputs

@@ -25,10 +25,16 @@ foreach {layer share} $layer_adjustments {
 # no buffer may break, takes the port wire rule from the first route
 if {$port_wire_first_route && [llength $port_wire_rule]} {
   create_ndr -name port_wire {*}$port_wire_rule
+  set die [$block getDieArea]
   set port_wires 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$net isDoNotTouch] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    # Ports on the north and south edges, whose wires cross a tile
+    set pin [$bterm getBBox]
+    if {[$pin yMin] > [$die yMin] && [$pin yMax] < [$die yMax]} {
       continue
     }
     assign_ndr -ndr port_wire -net [$net getName]

@@ -27,9 +27,8 @@ set y_grid              0.270
 set table_pair_channels {1 3}
 set table_cell          fakeram_256x128
 set table_count         4
-# Gap between pairs that stand side by side in one group centred on the
-# spine; 0 places the pairs on the channels above
-set table_pair_gap      0
+# Tile columns under whose middles the pairs stand instead, where given
+set table_pair_columns  {}
 set macro_halo          2.0
 # Strip along each table's pins that placement leaves for hold buffers
 set table_pin_strip     5.4

@@ -11,13 +11,15 @@
 set frozen_die         {857.52 508.41}
 
 # Eight fakeram7_64x256 position tables, 46.8 um tall, in four back-to-back
-# pairs side by side in the middle of the spine, where the dispatcher that
-# reads and writes every one of them stands. Rows stay free above and below
-# them for the clamp bands. Facing pin edges of neighbouring pairs share a
-# gap that holds both pin strips and their hold buffers.
+# pairs, one under the middle of each tile column. Side by side in the
+# middle of the spine, with 24 um between pairs, the facing pin edges and
+# the 3,115 nets that cross the die's middle line overflowed global routing
+# by 120 tracks at a pair's pin edge. Spread out, each pair's pins face
+# about 150 um of spine, and rows stay free above and below every pair for
+# the clamp bands.
 set table_cell         fakeram7_64x256
 set table_count        8
-set table_pair_gap     24.0
+set table_pair_columns {0 1 2 3}
 
 # ------------------------------------------------------------------------------
 # Routing
