@@ -120,9 +120,12 @@ equivalence-$(1): $(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).odb
 	$$(call prove_equivalence,$(1),$(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).v,$(BUILD)/synth/$(1))
 
 # Floorplan, scan and layer checks of the placed level against its settings
+# and SRAM masters. Seen to fail on the derivative tile's placed DEF with the
+# core taken from its rows alone (79.4%, the bank columns span the core),
+# with the 1.3 tile's masters listed, and with one pin moved over a column.
 check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl TILE_VARIANT_SETTINGS=$($(1)_VARIANT_SETTINGS) CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
-	  MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
+	  CHECK_MACROS="$($(1)_MACROS)" MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.rpt; \
 	  status=$$$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(1)/reports/floorplan_check.rpt; exit $$$$status
 	python3 scripts/cell_mix.py --def $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \

@@ -1,9 +1,10 @@
 # ==============================================================================
 # floorplan_check.tcl : placed design against its floorplan and scan settings
 # ==============================================================================
-# Reads CHECK_SETTINGS (a level's settings.tcl) and CHECK_DEF, with the views
-# named by TECH_LEF, CELL_LEFS and MACRO_LEFS. Prints one line a check and
-# exits 1 if any fails.
+# Reads CHECK_SETTINGS (a level's settings.tcl, which sources the variant
+# that TILE_VARIANT_SETTINGS names) and CHECK_DEF, with the views named by
+# TECH_LEF, CELL_LEFS and MACRO_LEFS; CHECK_MACROS lists the SRAM masters
+# that the level places. Prints one line a check and exits 1 if any fails.
 
 source $::env(CHECK_SETTINGS)
 
@@ -50,7 +51,14 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 set die [$block getDieArea]
-set core [$block getCoreArea]
+
+# The core's box is that of its rows, which stop at a macro column that
+# spans the core's height (the derivative's banks), so the macros join it
+set boxes [lmap row [$block getRows] {$row getBBox}]
+lappend boxes {*}[lmap macro $macros {$macro getBBox}]
+set core [odb::Rect]
+$core init [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+  [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 lassign $frozen_die frozen_width frozen_height
 verdict outline [expr {abs([um [$die dx]] - $frozen_width) < 0.001 && abs([um [$die dy]] - $frozen_height) < 0.001}] \
@@ -67,8 +75,26 @@ verdict utilization [expr {abs($utilization - $core_utilization) <= 0.03}] \
     [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 
 # ------------------------------------------------------------------------------
-# Macros: orientation, pins toward the centre, keep-outs
+# Macros: masters, orientation, pins toward the centre, keep-outs
 # ------------------------------------------------------------------------------
+
+# Every SRAM is of a master that the level lists, and each listed master is placed
+set sram_masters {}
+foreach macro $macros {
+  set name [[$macro getMaster] getName]
+  if {[string match $centre_facing_masters $name]} {
+    dict incr sram_masters $name
+  }
+}
+set listed [expr {[info exists ::env(CHECK_MACROS)] ? $::env(CHECK_MACROS) : {}}]
+set foreign [lmap name [dict keys $sram_masters] {expr {$name in $listed ? [continue] : $name}}]
+set absent [lmap name $listed {expr {[dict exists $sram_masters $name] ? [continue] : $name}}]
+verdict macro_masters [expr {[llength $listed] && ![llength $foreign] && ![llength $absent]}] \
+  [format "%s; listed %s%s%s" \
+    [join [lmap {name count} $sram_masters {format "%d %s" $count $name}] ", "] \
+    [expr {[llength $listed] ? [join $listed ", "] : "none (CHECK_MACROS)"}] \
+    [expr {[llength $foreign] ? "; not listed: [join $foreign {, }]" : ""}] \
+    [expr {[llength $absent] ? "; not placed: [join $absent {, }]" : ""}]]
 
 # The kit's SRAMs have their pins on the west side in R0, the east side in MY
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -161,6 +187,40 @@ foreach bterm [$block getBTerms] {
 }
 verdict pin_side [expr {$signal_count && ![llength $stray]}] \
   [expr {[llength $stray] ? "off their edge or layers: [lrange $stray 0 5]" : "$signal_count signal pins on their edges and layers"}]
+
+# Where the banks stand in columns along the west and east edges (the
+# derivative), the signal pins lie between the columns' pin strips
+if {[info exists bank_column_size]} {
+  set west_edge [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMin}]] 0]
+  set east_edge [lindex [lsort -integer [lmap macro $macros {[$macro getBBox] xMax}]] end]
+  set west_column [lmap macro $macros {expr {[[$macro getBBox] xMin] == $west_edge ? $macro : [continue]}}]
+  set east_column [lmap macro $macros {expr {[[$macro getBBox] xMax] == $east_edge ? $macro : [continue]}}]
+  set reach [ord::microns_to_dbu [expr {$macro_halo + $bank_pin_strip}]]
+  set low [expr {[tcl::mathfunc::max {*}[lmap macro $west_column {[$macro getBBox] xMax}]] + $reach}]
+  set high [expr {[tcl::mathfunc::min {*}[lmap macro $east_column {[$macro getBBox] xMin}]] - $reach}]
+  set outside {}
+  set least {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$centre < $low || $centre > $high} {
+          lappend outside [$bterm getName]
+        }
+        lappend least [expr {min($centre - $low, $high - $centre)}]
+      }
+    }
+  }
+  set least [expr {[llength $least] ? [tcl::mathfunc::min {*}$least] : 0}]
+  verdict pin_columns [expr {[llength $west_column] == $bank_column_size && [llength $east_column] == $bank_column_size &&
+                             $signal_count && ![llength $outside]}] \
+    [format "%d and %d banks in the west and east columns; %s" [llength $west_column] [llength $east_column] \
+      [expr {[llength $outside] ? "pins over a column or its strip: [lrange $outside 0 5]" : \
+        [format "pins between %.2f and %.2f um, %.2f um clear of the strips at the least" \
+          [um $low] [um $high] [um $least]]}]]
+}
+
 set supply_layers [lsort -unique $supply_layers]
 verdict supply_pins [expr {$supply_layers eq $supply_pin_layer}] "supply pins on [join $supply_layers {, }]"
 
