@@ -8,14 +8,20 @@ CHECKS := $(BUILD)/checks
 
 .PHONY: checks checks-ste_trk_eco checks-ste_tile_lp checks-ste_trk_lp \
         checks-ste_tile_spare checks-ste_trk_spare checks-ste_trk_metal checks-ste_tile_1100 checks-ste_trk_1100 \
+        checks-ste_tile_w256 checks-ste_trk_w256 \
         scan-ste_tile scan-ste_trk scan-ste_trk_eco scan-ste_tile_lp scan-ste_trk_lp \
         scan-ste_tile_spare scan-ste_trk_spare scan-ste_trk_metal scan-ste_tile_1100 scan-ste_trk_1100 \
+        scan-ste_tile_w256 scan-ste_trk_w256 \
         xprop-ste_tile xprop-ste_trk xprop-ste_trk_eco xprop-ste_tile_lp xprop-ste_trk_lp \
         xprop-ste_tile_spare xprop-ste_trk_spare xprop-ste_trk_metal xprop-ste_tile_1100 xprop-ste_trk_1100 \
+        xprop-ste_tile_w256 xprop-ste_trk_w256 \
         clamp-ste_trk clamp-ste_trk_eco clamp-ste_trk_lp clamp-ste_trk_spare clamp-ste_trk_metal clamp-ste_trk_1100 \
+        clamp-ste_trk_w256 \
         upf-ste_trk upf-ste_trk_eco upf-ste_trk_lp upf-ste_trk_spare upf-ste_trk_metal upf-ste_trk_1100 \
+        upf-ste_trk_w256 \
         drc-pins-ste_tile drc-pins-ste_trk drc-pins-ste_trk_eco drc-pins-ste_tile_lp drc-pins-ste_trk_lp \
-        drc-pins-ste_tile_spare drc-pins-ste_trk_spare drc-pins-ste_trk_metal drc-pins-ste_tile_1100 drc-pins-ste_trk_1100
+        drc-pins-ste_tile_spare drc-pins-ste_trk_spare drc-pins-ste_trk_metal drc-pins-ste_tile_1100 drc-pins-ste_trk_1100 \
+        drc-pins-ste_tile_w256 drc-pins-ste_trk_w256
 
 checks: scan-ste_tile scan-ste_trk xprop-ste_tile xprop-ste_trk clamp-ste_trk upf-ste_trk
 
@@ -39,8 +45,14 @@ checks-ste_tile_1100: scan-ste_tile_1100 xprop-ste_tile_1100 xprop-netlist-ste_t
 checks-ste_trk_1100: scan-ste_trk_1100 xprop-ste_trk_1100 xprop-netlist-ste_trk_1100 clamp-ste_trk_1100 \
                      upf-ste_trk_1100 reach-ste_trk_1100 slvt-share-ste_trk_1100
 
+checks-ste_tile_w256: scan-ste_tile_w256 xprop-ste_tile_w256 xprop-netlist-ste_tile_w256 reach-ste_tile_w256 \
+                      slvt-share-ste_tile_w256
+
+checks-ste_trk_w256: scan-ste_trk_w256 xprop-ste_trk_w256 xprop-netlist-ste_trk_w256 clamp-ste_trk_w256 \
+                     upf-ste_trk_w256 reach-ste_trk_w256 slvt-share-ste_trk_w256
+
 # ------------------------------------------------------------------------------
-# Spare, metal-only and 1.1 GHz levels
+# Spare, metal-only, 1.1 GHz and derivative levels
 # ------------------------------------------------------------------------------
 
 # Their own files name their tops, macros, views and stages, which the rules
@@ -49,14 +61,17 @@ checks-ste_trk_1100: scan-ste_trk_1100 xprop-ste_trk_1100 xprop-netlist-ste_trk_
 # its level's file was not read.
 SPARE_LEVELS       := ste_tile_spare ste_trk_spare ste_trk_metal
 GRADE_LEVELS       := ste_tile_1100 ste_trk_1100
+W256_LEVELS        := ste_tile_w256 ste_trk_w256
 LEVEL_FILE_CHECKS  := checks scan xprop xprop-netlist clamp upf level-report view-ports slvt-share
 
-$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS),$(if $(and $(filter $(addsuffix -$(level),$(LEVEL_FILE_CHECKS)),$(MAKECMDGOALS)),$(if $($(level)_TOP),,missing)), \
+$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS) $(W256_LEVELS),$(if $(and $(filter $(addsuffix -$(level),$(LEVEL_FILE_CHECKS)),$(MAKECMDGOALS)),$(if $($(level)_TOP),,missing)), \
   $(error $(level): its level file was not read ahead of flow/checks.mk)))
 
 # The RTL of the metal-only level and of both 1.1 GHz levels is the copy of
-# make metal-tree
+# make metal-tree, and that of the derivative's levels the copy of make
+# w256-tree
 METAL_TREE_APPLIED := $(BUILD)/metal/tree/applied
+W256_TREE_APPLIED  := $(BUILD)/w256/tree/applied
 
 # ------------------------------------------------------------------------------
 # Cell views and models
@@ -125,6 +140,8 @@ SCAN_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 SCAN_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
 SCAN_NETLIST_ste_tile_1100  ?= $(call check_netlist,ste_tile_1100)
 SCAN_NETLIST_ste_trk_1100   ?= $(call check_netlist,ste_trk_1100)
+SCAN_NETLIST_ste_tile_w256  ?= $(call check_netlist,ste_tile_w256)
+SCAN_NETLIST_ste_trk_w256   ?= $(call check_netlist,ste_trk_w256)
 SCAN_BENCH                  := tb/checks/scan_shift_check.sv
 
 # $(1) level, $(2) Liberty views of its macros and blocks, $(3) more trace
@@ -159,6 +176,9 @@ scan-ste_tile_spare: $(MODEL_COPIES)
 scan-ste_tile_1100: $(MODEL_COPIES)
 	$(call scan_check,ste_tile_1100,$(call macro_libs,$(ste_tile_1100_MACROS)),,,)
 
+scan-ste_tile_w256: $(MODEL_COPIES)
+	$(call scan_check,ste_tile_w256,$(call macro_libs,$(ste_tile_w256_MACROS)),,,)
+
 # The top and its ECO and low-power levels: a stand-in tile holds the chains
 # of the tile level $(2) as traced
 define top_scan_rule
@@ -172,6 +192,7 @@ $(foreach level,ste_trk ste_trk_eco,$(eval $(call top_scan_rule,$(level),ste_til
 $(eval $(call top_scan_rule,ste_trk_lp,ste_tile_lp))
 $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call top_scan_rule,$(level),ste_tile_spare)))
 $(eval $(call top_scan_rule,ste_trk_1100,ste_tile_1100))
+$(eval $(call top_scan_rule,ste_trk_w256,ste_tile_w256))
 
 # ------------------------------------------------------------------------------
 # Control outputs known after reset, in the RTL and the final netlists
@@ -180,7 +201,8 @@ $(eval $(call top_scan_rule,ste_trk_1100,ste_tile_1100))
 # The ECO level's RTL is the patched copy, which make eco-tree writes, and
 # the low-power levels' is the copy of make lp-tree. The spare levels keep
 # the low-power levels' function, and the metal-only level's RTL is the copy
-# of make metal-tree, as is that of both 1.1 GHz levels.
+# of make metal-tree, as is that of both 1.1 GHz levels. The derivative's
+# levels read the copy of make w256-tree.
 XPROP_RTL_ste_tile       ?= $(ste_tile_RTL)
 XPROP_RTL_ste_trk        ?= $(ste_trk_RTL)
 XPROP_RTL_ste_trk_eco    ?= $(ste_trk_eco_RTL)
@@ -191,6 +213,8 @@ XPROP_RTL_ste_trk_spare  ?= $(ste_trk_lp_RTL)
 XPROP_RTL_ste_trk_metal  ?= $(ste_trk_metal_RTL)
 XPROP_RTL_ste_tile_1100  ?= $(ste_tile_1100_RTL)
 XPROP_RTL_ste_trk_1100   ?= $(ste_trk_1100_RTL)
+XPROP_RTL_ste_tile_w256  ?= $(ste_tile_w256_RTL)
+XPROP_RTL_ste_trk_w256   ?= $(ste_trk_w256_RTL)
 XPROP_BENCH_FILES_ste_tile       :=
 XPROP_BENCH_FILES_ste_trk        := tb/checks/check_ring_driver.sv tb/checks/check_axi_responder.sv
 XPROP_BENCH_FILES_ste_trk_eco    := $(XPROP_BENCH_FILES_ste_trk)
@@ -201,6 +225,8 @@ XPROP_BENCH_FILES_ste_trk_spare  := $(XPROP_BENCH_FILES_ste_trk)
 XPROP_BENCH_FILES_ste_trk_metal  := $(XPROP_BENCH_FILES_ste_trk)
 XPROP_BENCH_FILES_ste_tile_1100  := $(XPROP_BENCH_FILES_ste_tile)
 XPROP_BENCH_FILES_ste_trk_1100   := $(XPROP_BENCH_FILES_ste_trk)
+XPROP_BENCH_FILES_ste_tile_w256  := $(XPROP_BENCH_FILES_ste_tile)
+XPROP_BENCH_FILES_ste_trk_w256   := $(XPROP_BENCH_FILES_ste_trk)
 
 # $(1) level, $(2) design files, $(3) log, $(4) what they are
 define xprop_check
@@ -234,10 +260,13 @@ XPROP_NETLIST_ste_trk_spare  ?= $(call check_netlist,ste_trk_spare)
 XPROP_NETLIST_ste_trk_metal  ?= $(call check_netlist,ste_trk_metal)
 XPROP_NETLIST_ste_tile_1100  ?= $(call check_netlist,ste_tile_1100)
 XPROP_NETLIST_ste_trk_1100   ?= $(call check_netlist,ste_trk_1100)
+XPROP_NETLIST_ste_tile_w256  ?= $(call check_netlist,ste_tile_w256)
+XPROP_NETLIST_ste_trk_w256   ?= $(call check_netlist,ste_trk_w256)
 XPROP_TILE_NETLIST           ?= $(call check_netlist,ste_tile)
 XPROP_LP_TILE_NETLIST        ?= $(call check_netlist,ste_tile_lp)
 XPROP_SPARE_TILE_NETLIST     ?= $(call check_netlist,ste_tile_spare)
 XPROP_GRADE_TILE_NETLIST     ?= $(call check_netlist,ste_tile_1100)
+XPROP_W256_TILE_NETLIST      ?= $(call check_netlist,ste_tile_w256)
 
 # $(1) level, $(2) tile netlist in every copy
 define xprop_netlist_rule
@@ -254,6 +283,7 @@ $(foreach level,ste_trk ste_trk_eco,$(eval $(call xprop_netlist_rule,$(level),$(
 $(eval $(call xprop_netlist_rule,ste_trk_lp,$(XPROP_LP_TILE_NETLIST)))
 $(foreach level,ste_trk_spare ste_trk_metal,$(eval $(call xprop_netlist_rule,$(level),$(XPROP_SPARE_TILE_NETLIST))))
 $(eval $(call xprop_netlist_rule,ste_trk_1100,$(XPROP_GRADE_TILE_NETLIST)))
+$(eval $(call xprop_netlist_rule,ste_trk_w256,$(XPROP_W256_TILE_NETLIST)))
 
 # The tile's bench on the low-power tile's netlist alone, with a time limit,
 # since an unknown node_ready would hold the bench's wait forever. The spare
@@ -271,7 +301,7 @@ xprop-netlist-$(1): $(MODEL_COPIES)
 .PHONY: xprop-netlist-$(1)
 endef
 
-$(foreach level,ste_tile_lp ste_tile_spare ste_tile_1100,$(eval $(call tile_xprop_netlist_rule,$(level))))
+$(foreach level,ste_tile_lp ste_tile_spare ste_tile_1100 ste_tile_w256,$(eval $(call tile_xprop_netlist_rule,$(level))))
 
 # The patched files are listed only once the copy exists, so a missing copy
 # fails here instead of simulating an empty file list
@@ -295,6 +325,14 @@ endef
 
 $(foreach level,ste_trk_metal $(GRADE_LEVELS),$(eval $(call metal_xprop_rule,$(level))))
 
+define w256_xprop_rule
+xprop-$(1): $(MODEL_COPIES) $(W256_TREE_APPLIED)
+	@$$(call require,XPROP FAIL $(1),$$(or $$(firstword $$(XPROP_RTL_$(1))),$(dir $(W256_TREE_APPLIED))rtl))
+	$$(call xprop_check,$(1),$$(XPROP_RTL_$(1)),$(CHECKS)/$(1)/xprop.log,patched RTL)
+endef
+
+$(foreach level,$(W256_LEVELS),$(eval $(call w256_xprop_rule,$(level))))
+
 # ------------------------------------------------------------------------------
 # Clamps of the top netlist with every tile output unknown
 # ------------------------------------------------------------------------------
@@ -309,20 +347,23 @@ CLAMP_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 CLAMP_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 CLAMP_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
 CLAMP_NETLIST_ste_trk_1100  ?= $(call check_netlist,ste_trk_1100)
+CLAMP_NETLIST_ste_trk_w256  ?= $(call check_netlist,ste_trk_w256)
 CLAMP_STARTS  ?= zeros ones 1 2
 CLAMP_FILES   := tb/checks/ste_tile_unknown_stub.sv tb/checks/check_ring_driver.sv \
                  tb/checks/check_axi_responder.sv tb/checks/ste_trk_clamp_tb.sv
 
 # $(1) level: the top, its ECO level, the low-power block, the spare and
-# metal-only blocks or the 1.1 GHz block. Only flip-flops are probed, and a
-# spare cell's output follows its tie cell, so spares never read as unknown.
+# metal-only blocks, the 1.1 GHz block or the derivative's. Only flip-flops
+# are probed, and a spare cell's output follows its tie cell, so spares never
+# read as unknown. Every SRAM master of the level has its array and read
+# data filled.
 define clamp_rule
 clamp-$(1): $(MODEL_COPIES)
 	@$$(call require,CLAMP FAIL $(1),$(CLAMP_NETLIST_$(1)))
 	@mkdir -p $(CHECKS)/$(1)/clamp
 	@python3 scripts/flop_probes.py --netlist $(CLAMP_NETLIST_$(1)) --top $(call level_top,$(1)) \
 	  $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS)) \
-	  --macro fakeram_256x128=memory,rd_out --output $(CHECKS)/$(1)/clamp/flop_probes.svh \
+	  $(foreach macro,$($(1)_MACROS),--macro $(macro)=memory,rd_out) --output $(CHECKS)/$(1)/clamp/flop_probes.svh \
 	  > $(CHECKS)/$(1)/clamp/probes.log || { cat $(CHECKS)/$(1)/clamp/probes.log; exit 1; }
 	@failed=0; \
 	for state in $(CLAMP_STARTS); do \
@@ -342,7 +383,7 @@ clamp-$(1): $(MODEL_COPIES)
 	else echo "CLAMP FAIL $(1): $$$$failed of $(words $(CLAMP_STARTS)) start states, $(CLAMP_NETLIST_$(1))"; exit 1; fi
 endef
 
-$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100,$(eval $(call clamp_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100 ste_trk_w256,$(eval $(call clamp_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Power intent against the netlist and layout
@@ -356,24 +397,27 @@ UPF_NETLIST_ste_trk_lp    ?= $(call check_netlist,ste_trk_lp)
 UPF_NETLIST_ste_trk_spare ?= $(call check_netlist,ste_trk_spare)
 UPF_NETLIST_ste_trk_metal ?= $(call check_netlist,ste_trk_metal)
 UPF_NETLIST_ste_trk_1100  ?= $(call check_netlist,ste_trk_1100)
+UPF_NETLIST_ste_trk_w256  ?= $(call check_netlist,ste_trk_w256)
 UPF_DEF_ste_trk           ?= $(basename $(UPF_NETLIST_ste_trk)).def
 UPF_DEF_ste_trk_eco       ?= $(basename $(UPF_NETLIST_ste_trk_eco)).def
 UPF_DEF_ste_trk_lp        ?= $(basename $(UPF_NETLIST_ste_trk_lp)).def
 UPF_DEF_ste_trk_spare     ?= $(basename $(UPF_NETLIST_ste_trk_spare)).def
 UPF_DEF_ste_trk_metal     ?= $(basename $(UPF_NETLIST_ste_trk_metal)).def
 UPF_DEF_ste_trk_1100      ?= $(basename $(UPF_NETLIST_ste_trk_1100)).def
+UPF_DEF_ste_trk_w256      ?= $(basename $(UPF_NETLIST_ste_trk_w256)).def
 UPF_TREE_ste_trk_eco      := $(ECO_TREE)/applied
 UPF_TREE_ste_trk_lp       := $(LP_TREE)/applied
 UPF_TREE_ste_trk_spare    := $(LP_TREE)/applied
 UPF_TREE_ste_trk_metal    := $(METAL_TREE_APPLIED)
 UPF_TREE_ste_trk_1100     := $(METAL_TREE_APPLIED)
+UPF_TREE_ste_trk_w256     := $(W256_TREE_APPLIED)
 UPF_RTL_ste_trk_spare     ?= $(ste_trk_lp_RTL)
 
 # The isolation signals name RTL ports, which the flat netlist has lost: the
 # elaborated RTL leads each one to its register. The tile stays a black box,
 # and the clock gate cell is read from its Liberty view. The RTL of the ECO,
-# low-power, metal-only and 1.1 GHz levels is their patched copy, and the
-# spare block has the low-power block's. Spare cells are on the top's supply
+# low-power, metal-only, 1.1 GHz and derivative levels is their patched
+# copy, and the spare block has the low-power block's. Spare cells are on the top's supply
 # like every other cell of it, and their inputs load no tile output.
 define upf_rule
 $(CHECKS)/$(1)/rtl.json: $(or $(UPF_TREE_$(1)),$($(1)_RTL))
@@ -390,7 +434,7 @@ upf-$(1): $(CHECKS)/$(1)/rtl.json
 	  --examples $(UPF_EXAMPLES) $(call check_libs,$(call macro_libs,$($(1)_MACROS)) $($(1)_EXTRA_LIBS))
 endef
 
-$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100,$(eval $(call upf_rule,$(level))))
+$(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100 ste_trk_w256,$(eval $(call upf_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # DRC markers at the kit SRAM pins
@@ -405,13 +449,20 @@ $(foreach level,ste_trk ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_t
 # 0.1 um, a line cut short, one marker line removed, no report.json, and
 # the top's GDS given for the tile's.
 #
+# It is given the LEFs of the level's own SRAMs (a block's with its tile's),
+# each of which must have a copy in the GDS, so that the derivative, whose
+# fakeram7_64x256 draws no such gap, shows its macros placed and not an
+# empty set. Seen to fail on the 1.1 GHz tile's closing run given the
+# block's fakeram_256x128 as well (no copy in the GDS), and given
+# fakeram7_64x256 alone (18 of 18 markers in no gap).
+#
 # The ECO level's sign-off run samples windows as the top's does, so it may
 # miss the changed nets: four runs of its DRC alone with other seeds
 # (signoff run --only drc --seed N into DRC_SEED_RUN) are held to the same
 # check, each by drc-pins-ste_trk_eco-seedN. The low-power tile has four such
 # runs too (build/signoff/ste_tile_lp_drc_seedN, drc-pins-ste_tile_lp-seedN),
-# and every level of change 3 and of the 1.1 GHz grade has one
-# (build/signoff/LEVEL_drc_seed1, drc-pins-LEVEL-seed1).
+# and every level of change 3, of the 1.1 GHz grade and of the derivative has
+# one (build/signoff/LEVEL_drc_seed1, drc-pins-LEVEL-seed1).
 PYTHON_EXE             ?= python3
 DRC_RUN_ste_tile       ?= $(BUILD)/signoff/ste_tile
 DRC_RUN_ste_trk        ?= $(BUILD)/signoff/ste_trk
@@ -423,6 +474,8 @@ DRC_RUN_ste_trk_spare  ?= $(BUILD)/signoff/ste_trk_spare
 DRC_RUN_ste_trk_metal  ?= $(BUILD)/signoff/ste_trk_metal
 DRC_RUN_ste_tile_1100  ?= $(BUILD)/signoff/ste_tile_1100
 DRC_RUN_ste_trk_1100   ?= $(BUILD)/signoff/ste_trk_1100
+DRC_RUN_ste_tile_w256  ?= $(BUILD)/signoff/ste_tile_w256
+DRC_RUN_ste_trk_w256   ?= $(BUILD)/signoff/ste_trk_w256
 DRC_GDS_ste_tile       ?=
 DRC_GDS_ste_trk        ?=
 DRC_GDS_ste_trk_eco    ?=
@@ -433,16 +486,27 @@ DRC_GDS_ste_trk_spare  ?=
 DRC_GDS_ste_trk_metal  ?=
 DRC_GDS_ste_tile_1100  ?=
 DRC_GDS_ste_trk_1100   ?=
+DRC_GDS_ste_tile_w256  ?=
+DRC_GDS_ste_trk_w256   ?=
 DRC_SEEDS              := 1 2 3 4
 drc_seed_run            = $(BUILD)/signoff/$(1)_drc_seed$(2)
 DRC_SEED_RUN            = $(call drc_seed_run,ste_trk_eco,$(1))
-DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp ste_tile_spare ste_trk_spare ste_trk_metal $(GRADE_LEVELS)
-DRC_PINS_LEFS          := $(foreach lef,$(call macro_lefs,$(sort $(ste_tile_MACROS) $(ste_trk_MACROS))),--lef $(lef))
+DRC_SEED_LEVELS        := ste_trk_eco ste_tile_lp ste_tile_spare ste_trk_spare ste_trk_metal $(GRADE_LEVELS) $(W256_LEVELS)
+
+# The tile level whose GDS each block's merges
+DRC_PINS_TILE_ste_trk       := ste_tile
+DRC_PINS_TILE_ste_trk_eco   := ste_tile
+DRC_PINS_TILE_ste_trk_lp    := ste_tile_lp
+DRC_PINS_TILE_ste_trk_spare := ste_tile_spare
+DRC_PINS_TILE_ste_trk_metal := ste_tile_spare
+DRC_PINS_TILE_ste_trk_1100  := ste_tile_1100
+DRC_PINS_TILE_ste_trk_w256  := ste_tile_w256
+drc_pins_lefs = $(foreach lef,$(call macro_lefs,$(sort $($(1)_MACROS) $($(DRC_PINS_TILE_$(1))_MACROS))),--lef $(lef))
 
 # $(1) level, $(2) run folder
 define drc_pins_check
 	@$(PYTHON_EXE) scripts/sram_pin_gaps.py --config signoff/$(1).toml --run $(2) \
-	  $(if $(DRC_GDS_$(1)),--gds $(DRC_GDS_$(1))) $(DRC_PINS_LEFS)
+	  $(if $(DRC_GDS_$(1)),--gds $(DRC_GDS_$(1))) $(call drc_pins_lefs,$(1))
 endef
 
 drc-pins-ste_tile:
@@ -460,7 +524,7 @@ drc-pins-ste_tile_lp:
 drc-pins-ste_trk_lp:
 	$(call drc_pins_check,ste_trk_lp,$(DRC_RUN_ste_trk_lp))
 
-$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS),$(eval drc-pins-$(level): ; $$(call drc_pins_check,$(level),$(DRC_RUN_$(level)))))
+$(foreach level,$(SPARE_LEVELS) $(GRADE_LEVELS) $(W256_LEVELS),$(eval drc-pins-$(level): ; $$(call drc_pins_check,$(level),$(DRC_RUN_$(level)))))
 
 # $(1) level with seeded DRC runs
 define drc_seed_rules

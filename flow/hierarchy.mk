@@ -3,7 +3,7 @@
 # ==============================================================================
 
 .PHONY: timing-flat timing-flat-ste_trk_eco timing-flat-ste_trk_lp timing-flat-ste_trk_spare \
-        timing-flat-ste_trk_metal timing-flat-ste_trk_1100 level-report view-ports
+        timing-flat-ste_trk_metal timing-flat-ste_trk_1100 timing-flat-ste_trk_w256 level-report view-ports
 
 # ------------------------------------------------------------------------------
 # Inputs as they stand
@@ -54,8 +54,11 @@ $(eval $(call read_stamp_rule,view_ports))
 # low-power block, whose eight copies take the low-power tile's final
 # netlist and wires. FLAT_LEVEL=ste_trk_spare and ste_trk_metal take the
 # spare tile's in every copy. FLAT_LEVEL=ste_trk_1100 takes the 1.1 GHz
-# tile's in every copy and is timed by its own constraints at 909 ps; every
-# other level keeps the top's.
+# tile's in every copy and is timed by its own constraints at 909 ps.
+# FLAT_LEVEL=ste_trk_w256 takes the derivative tile's in every copy, timed
+# by the derivative block's constraints, with the derivative tile's SRAM
+# derate (its constraints name only fakeram7_64x256); every other level keeps
+# the top's. Each level's macros are its own and its tile's.
 #
 # Seen to fail: FLAT_STAGE=final while the top is unrouted (missing input);
 # a tile SPEF without 200 of its nets (1,600 loaded drivers without
@@ -68,7 +71,7 @@ FLAT_MODES   ?= func trk_off shift
 FLAT_CORNERS := slow fast
 FLAT         := $(BUILD)/flat/$(if $(filter ste_trk,$(FLAT_LEVEL)),,$(FLAT_LEVEL)_)$(FLAT_STAGE)
 
-FLAT_FINAL_LEVELS := ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100
+FLAT_FINAL_LEVELS := ste_trk_eco ste_trk_lp ste_trk_spare ste_trk_metal ste_trk_1100 ste_trk_w256
 
 ifeq ($(filter ste_trk $(FLAT_FINAL_LEVELS),$(FLAT_LEVEL)),)
 $(error FLAT_LEVEL is '$(FLAT_LEVEL)', not one of ste_trk $(FLAT_FINAL_LEVELS))
@@ -99,13 +102,18 @@ FLAT_TILE_ste_trk_lp    := ste_tile_lp
 FLAT_TILE_ste_trk_spare := ste_tile_spare
 FLAT_TILE_ste_trk_metal := ste_tile_spare
 FLAT_TILE_ste_trk_1100  := ste_tile_1100
+FLAT_TILE_ste_trk_w256  := ste_tile_w256
 FLAT_TILE_LEVEL      := $(or $(FLAT_TILE_$(FLAT_LEVEL)),ste_tile)
 FLAT_TILE_NETLIST    ?= $(BUILD)/$(FLAT_TILE_LEVEL)/final.v
 FLAT_TILE_PARASITICS ?= $(BUILD)/signoff/$(FLAT_TILE_LEVEL)/parasitics
 flat_tile_spef        = $(FLAT_TILE_PARASITICS)/$(FLAT_SPEF_$(1))
 
 FLAT_SDC_ste_trk_1100 := $(ste_trk_1100_SDC)
+FLAT_SDC_ste_trk_w256 := $(ste_trk_w256_SDC)
 FLAT_SDC              := $(or $(FLAT_SDC_$(FLAT_LEVEL)),$(ste_trk_SDC))
+FLAT_TILE_SDC         := $($(FLAT_TILE_LEVEL)_SDC)
+FLAT_MACROS           := $($(FLAT_LEVEL)_MACROS)
+FLAT_TILE_MACROS      := $($(FLAT_TILE_LEVEL)_MACROS)
 
 # Netlist and estimated SPEF of an unrouted top, from one reading of its database
 $(FLAT)/ste_trk.spef: $(call read_stamp,$(BUILD)/ste_trk/$(FLAT_STAGE).odb,flat) $(call stamp,scripts/placed_parasitics.tcl)
@@ -122,16 +130,16 @@ $(FLAT)/ste_trk.v: $(FLAT)/ste_trk.spef
 # One session: the report $(FLAT)/MODE_CORNER.rpt
 define flat_session
 $(FLAT)/$(1)_$(2).rpt: $(call flat_top_inputs,$(2)) $(call read_stamp,$(FLAT_TILE_NETLIST) $(call flat_tile_spef,$(2)),flat) \
-    $(call stamp,$(FLAT_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
+    $(call stamp,$(FLAT_SDC) $(FLAT_TILE_SDC) scripts/flat_timing.tcl flow/common/corners.tcl)
 	mkdir -p $(FLAT)/logs
 	LEVEL=ste_trk STAGE=flat RESULTS=$(FLAT) SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) \
 	FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_REPORT=$$@ \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(2)) \
-	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(ste_tile_MACROS)" \
+	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(FLAT_TILE_MACROS)" \
 	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(call flat_tile_spef,$(2)) \
 	SDC_FILES="$(FLAT_SDC)" \
-	MACRO_LIBS="$(call macro_libs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
-	MACRO_LEFS="$(call macro_lefs,$(ste_trk_MACROS) $(ste_tile_MACROS))" \
+	MACRO_LIBS="$(call macro_libs,$(sort $(FLAT_MACROS) $(FLAT_TILE_MACROS)))" \
+	MACRO_LEFS="$(call macro_lefs,$(sort $(FLAT_MACROS) $(FLAT_TILE_MACROS)))" \
 	$$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
 endef
 
@@ -160,6 +168,9 @@ timing-flat-ste_trk_metal:
 
 timing-flat-ste_trk_1100:
 	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_1100 FLAT_STAGE=final
+
+timing-flat-ste_trk_w256:
+	@$(MAKE) --no-print-directory timing-flat FLAT_LEVEL=ste_trk_w256 FLAT_STAGE=final
 
 # ------------------------------------------------------------------------------
 # Level reports
@@ -243,10 +254,23 @@ REPORT_DEF_ste_trk_1100   ?= $(BUILD)/ste_trk_1100/final.def
 REPORT_SPEF_ste_trk_1100  ?= $(BUILD)/ste_trk_1100/final.spef
 REPORT_VIEWS_ste_trk_1100 := $(BUILD)/ste_tile_1100/views/ste_tile_CORNER.lib
 
+# The derivative's levels have their final databases alone, the derivative
+# tile's views bound at the block
+REPORT_DB_ste_tile_w256    ?= $(BUILD)/ste_tile_w256/$(ste_tile_w256_VIEWS_STAGE).odb
+REPORT_DEF_ste_tile_w256   ?= $(BUILD)/ste_tile_w256/final.def
+REPORT_SPEF_ste_tile_w256  ?= $(BUILD)/ste_tile_w256/final.spef
+REPORT_VIEWS_ste_tile_w256 :=
+
+REPORT_DB_ste_trk_w256    ?= $(BUILD)/ste_trk_w256/$(ste_trk_w256_VIEWS_STAGE).odb
+REPORT_DEF_ste_trk_w256   ?= $(BUILD)/ste_trk_w256/final.def
+REPORT_SPEF_ste_trk_w256  ?= $(BUILD)/ste_trk_w256/final.spef
+REPORT_VIEWS_ste_trk_w256 := $(BUILD)/ste_tile_w256/views/ste_tile_CORNER.lib
+
 REPORT_UTILIZATION_ste_tile       := 53
 REPORT_UTILIZATION_ste_tile_lp    := $(REPORT_UTILIZATION_ste_tile)
 REPORT_UTILIZATION_ste_tile_spare := $(REPORT_UTILIZATION_ste_tile)
 REPORT_UTILIZATION_ste_tile_1100  := $(REPORT_UTILIZATION_ste_tile)
+REPORT_UTILIZATION_ste_tile_w256  := $(REPORT_UTILIZATION_ste_tile)
 
 # $(1) level: the session's figures, then the verdicts of the whole report
 define level_report
@@ -280,7 +304,7 @@ level-report-$(1): $(REPORT)/$(1)_clocks.txt $(call read_stamp,$(REPORT_DEF_$(1)
 endef
 
 REPORT_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
-                 ste_tile_1100 ste_trk_1100
+                 ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256
 
 $(foreach level,$(REPORT_LEVELS),$(eval $(call level_report,$(level))))
 
@@ -300,7 +324,7 @@ level-report: level-report-ste_tile level-report-ste_trk
 # of its DEF with two thirds of its RVT cells renamed to SLVT (62.8%, with
 # SLVT_SHARE_LIMIT=99), an empty DEF (no cells read) and a missing DEF.
 SLVT_SHARE_LIMIT  ?= 25
-SLVT_SHARE_LEVELS := ste_tile_1100 ste_trk_1100
+SLVT_SHARE_LEVELS := ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256
 
 # $(1) level
 define slvt_share_rule
@@ -408,8 +432,22 @@ VIEW_PORTS_FLAT_ste_trk_1100   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
                                   FLAT_BLOCK_NETLIST=$(VIEW_PORTS_GRADE_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_GRADE_TILE_SPEF)
 VIEW_PORTS_INPUTS_ste_trk_1100 := $(VIEW_PORTS_GRADE_TILE_NETLIST) $(VIEW_PORTS_GRADE_TILE_SPEF)
 
+# The derivative's levels, the block against the derivative tile's netlist
+# and wires
+VIEW_PORTS_NAMES_ste_tile_w256  := $(VIEW_PORTS_NAMES_ste_tile)
+VIEW_PORTS_MACROS_ste_tile_w256 := $(ste_tile_w256_MACROS)
+VIEW_PORTS_FLAT_ste_tile_w256   :=
+
+VIEW_PORTS_W256_TILE_NETLIST   ?= $(BUILD)/ste_tile_w256/final.v
+VIEW_PORTS_W256_TILE_SPEF      ?= $(BUILD)/ste_tile_w256/final.spef
+VIEW_PORTS_NAMES_ste_trk_w256  := $(VIEW_PORTS_NAMES_ste_trk)
+VIEW_PORTS_MACROS_ste_trk_w256 := $(sort $(ste_trk_w256_MACROS) $(ste_tile_w256_MACROS))
+VIEW_PORTS_FLAT_ste_trk_w256   := FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 \
+                                  FLAT_BLOCK_NETLIST=$(VIEW_PORTS_W256_TILE_NETLIST) FLAT_BLOCK_SPEF=$(VIEW_PORTS_W256_TILE_SPEF)
+VIEW_PORTS_INPUTS_ste_trk_w256 := $(VIEW_PORTS_W256_TILE_NETLIST) $(VIEW_PORTS_W256_TILE_SPEF)
+
 VIEW_PORTS_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
-                     ste_tile_1100 ste_trk_1100
+                     ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256
 
 # $(1) level, $(2) model (flat or view), $(3) corner: $(VIEW_PORTS)/LEVEL/MODEL_CORNER.txt
 define view_ports_session

@@ -24,6 +24,13 @@ REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 REACH_BOUND_ste_tile_1100  := 29
 REACH_BOUND_ste_trk_1100   := 46
 
+# The derivative's levels by the same rule, to be rewritten from the spare
+# stages of the closing run: the tile's from a trial layout (5.08 + 23.76 um,
+# 13,717 um2 of free rows over 34 clusters), the block's that of the 1.3
+# block until its first spare stage, which reach-bound-ste_trk_w256 reads
+REACH_BOUND_ste_tile_w256  := 29
+REACH_BOUND_ste_trk_w256   := 46
+
 # ------------------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------------------
@@ -43,12 +50,18 @@ REACH_DEF_ste_tile_1100     ?= $(BUILD)/ste_tile_1100/final.def
 REACH_SPARES_ste_tile_1100  ?= $(BUILD)/ste_tile_1100/reports/spares.csv
 REACH_DEF_ste_trk_1100      ?= $(BUILD)/ste_trk_1100/final.def
 REACH_SPARES_ste_trk_1100   ?= $(BUILD)/ste_trk_1100/reports/spares.csv
+REACH_DEF_ste_tile_w256     ?= $(BUILD)/ste_tile_w256/final.def
+REACH_SPARES_ste_tile_w256  ?= $(BUILD)/ste_tile_w256/reports/spares.csv
+REACH_DEF_ste_trk_w256      ?= $(BUILD)/ste_trk_w256/final.def
+REACH_SPARES_ste_trk_w256   ?= $(BUILD)/ste_trk_w256/reports/spares.csv
 
 REACH_OUT_ste_tile_spare ?= $(REACH)/ste_tile_spare
 REACH_OUT_ste_trk_spare  ?= $(REACH)/ste_trk_spare
 REACH_OUT_ste_trk_metal  ?= $(REACH)/ste_trk_metal
 REACH_OUT_ste_tile_1100  ?= $(REACH)/ste_tile_1100
 REACH_OUT_ste_trk_1100   ?= $(REACH)/ste_trk_1100
+REACH_OUT_ste_tile_w256  ?= $(REACH)/ste_tile_w256
+REACH_OUT_ste_trk_w256   ?= $(REACH)/ste_trk_w256
 
 reach_inputs = $(REACH_DEF_$(1)) $(REACH_SPARES_$(1)) $(REACH_USED_$(1)) $(REACH_FREED_$(1))
 reach_lists  = $(if $(REACH_USED_$(1)),--used $(REACH_USED_$(1))) $(if $(REACH_FREED_$(1)),--freed $(REACH_FREED_$(1)))
@@ -106,17 +119,19 @@ reach-selftest-$(1):
 .PHONY: reach-$(1) reach-selftest-$(1)
 endef
 
-REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal ste_tile_1100 ste_trk_1100
+REACH_LEVELS := ste_tile_spare ste_trk_spare ste_trk_metal ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256
 
 $(foreach level,$(REACH_LEVELS),$(eval $(call reach_rules,$(level))))
 
 # A rebuilt layout can change its free sites and cluster count, so each
-# 1.1 GHz level's reach checks first hold the bound above to the one that its
+# 1.1 GHz and derivative level's reach checks first hold the bound above to the one that its
 # spare stage derived by the same rule, and stop when they differ or the
 # stage's report has none. Seen to fail: the block rebuilt with 31 clusters
 # (46 um) against the 47 um of its first layout with 30.
 REACH_STAGE_REPORT_ste_tile_1100 ?= $(BUILD)/ste_tile_1100/reports/1_spares.rpt
 REACH_STAGE_REPORT_ste_trk_1100  ?= $(BUILD)/ste_trk_1100/reports/1_spares.rpt
+REACH_STAGE_REPORT_ste_tile_w256 ?= $(BUILD)/ste_tile_w256/reports/1_spares.rpt
+REACH_STAGE_REPORT_ste_trk_w256  ?= $(BUILD)/ste_trk_w256/reports/1_spares.rpt
 
 define reach_bound_rule
 reach-bound-$(1):
@@ -131,7 +146,7 @@ reach-$(1) reach-selftest-$(1): reach-bound-$(1)
 .PHONY: reach-bound-$(1)
 endef
 
-$(foreach level,ste_tile_1100 ste_trk_1100,$(eval $(call reach_bound_rule,$(level))))
+$(foreach level,ste_tile_1100 ste_trk_1100 ste_tile_w256 ste_trk_w256,$(eval $(call reach_bound_rule,$(level))))
 
 reach: $(addprefix reach-,$(REACH_LEVELS))
 

@@ -6,8 +6,9 @@
 kit SRAM's LEF draws between one of its own signal pins and one of its own
 supply bars, on a placed copy of that macro. The placements are read from the
 GDS that the run checked, whose checksum must match the run's report. Exits 1
-on a marker elsewhere, a missing or unread report, a line it cannot parse, or
-a GDS that is not the run's."""
+on a marker elsewhere, a missing or unread report, a line it cannot parse, a
+GDS that is not the run's, or a macro of the given LEFs with no copy in it, so
+that a level whose macros draw no gap still shows them placed."""
 
 import argparse
 import collections
@@ -34,7 +35,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="sign-off configuration of the level")
     parser.add_argument("--run", required=True, help="output folder of the sign-off run")
-    parser.add_argument("--lef", action="append", default=[], help="kit SRAM LEF, repeated")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of a kit SRAM that the level places, repeated")
     parser.add_argument("--gds", help="the GDS as a file elsewhere; default: the configuration's")
     parser.add_argument("--examples", type=int, default=5)
     return parser.parse_args()
@@ -107,7 +108,13 @@ def read_lef(path):
         if not words:
             continue
         keyword = words[0]
-        if keyword == "MACRO":
+        # Property definitions name object types (MACRO width INTEGER), not macros
+        if keyword == "PROPERTYDEFINITIONS":
+            section = "PROPERTIES"
+        elif section == "PROPERTIES":
+            if words[:2] == ["END", "PROPERTYDEFINITIONS"]:
+                section = None
+        elif keyword == "MACRO":
             macro = words[1]
             macros[macro] = [0.0, 0.0, []]
         elif keyword == "SIZE" and macro:
@@ -188,6 +195,9 @@ def main():
         if not macros:
             raise Failure("no macro LEF given")
         top, dbu, placed = placements(gds, macros)
+        unplaced = sorted(name for name in macros if not placed.get(name))
+        if unplaced:
+            raise Failure(f"no copy of {', '.join(unplaced)} in {gds}")
     except (Failure, OSError, ValueError, KeyError, RuntimeError, tomllib.TOMLDecodeError) as error:
         print(f"DRC PINS FAIL: {error}")
         return 1
@@ -224,7 +234,7 @@ def main():
         gaps_hit.add(hit)
 
     tally = ", ".join(f"{name} {count}" for name, count in sorted(found.items())) or "none"
-    die = ", ".join(f"{name} {total[name]} on {len(placed[name])} copies" for name in sorted(total)) or "none placed"
+    die = ", ".join(f"{name} {total[name]} on {len(placed[name])} copies" for name in sorted(placed))
     print(f"{len(markers)} {RULE} markers in {run}, {len(markers) - len(stray)} in {len(gaps_hit)} "
           f"pin-to-own-bar gaps ({tally})")
     print(f"gaps under {SPACING_UM * 1000:.0f} nm in the die of {top}: {die}")
