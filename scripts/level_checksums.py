@@ -15,7 +15,7 @@ import sys
 
 LIST = "signoff/level_checksums.txt"
 LEVELS = ["ste_tile", "ste_trk", "ste_trk_eco", "ste_tile_lp", "ste_trk_lp",
-          "ste_tile_spare", "ste_trk_spare", "ste_trk_metal"]
+          "ste_tile_spare", "ste_trk_spare", "ste_trk_metal", "ste_tile_1100", "ste_trk_1100"]
 FILES = ["final.def", "final.v"]
 
 
