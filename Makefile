@@ -189,12 +189,13 @@ ci:
 
 # Steps side by side within 15 threads, outside CI (scripts/signoff_steps.py,
 # whose --list prints the steps and a plan). make signoff takes every level
-# to GDS and views, compares the earlier levels with the checksum list, and
-# runs the whole sign-off and the own checks of the levels that a chip takes
-# today: ste_tile_spare, ste_trk_metal, ste_tile_1100 and ste_trk_1100.
-# make signoff-earlier does the same for the six earlier levels, and make
-# signoff-seeds the seeded DRC runs. RECORD=1 writes the runs' figures into
-# runs/signoff.csv.
+# to GDS and views, compares the earlier levels and the 1.1 GHz grade with
+# the checksum list, and runs the whole sign-off and the own checks of
+# ste_tile_spare and ste_trk_metal (1.0 GHz, the statement's memories) and of
+# the derivative's ste_tile_w256 and ste_trk_w256. make signoff-earlier does
+# the same for the six earlier levels and the 1.1 GHz grade, and make
+# signoff-seeds the seeded DRC runs of the 1.1 GHz and derivative levels.
+# RECORD=1 writes the runs' figures into runs/signoff.csv.
 SIGNOFF_THREADS    ?= 15
 SIGNOFF_STEPS       = python3 scripts/signoff_steps.py --threads $(SIGNOFF_THREADS)
 

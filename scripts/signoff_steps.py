@@ -30,8 +30,10 @@ PROOF = 4        # an equivalence proof, whose job asks for 4
 HEAVY_AT_ONCE = 2
 
 # Minutes that a step took in release 1.3's closing run, for the plan that
-# --list prints; a block's whole run took 71 to 92 minutes beside another
-MINUTES = {"build": 1, "check": 3, "proof": 5, "tile": 25, "top": 85}
+# --list prints; a block's whole run took 71 to 92 minutes beside another.
+# The derivative's (tile to GDS 6, block 25, whole runs 35 and 120) are
+# estimates until its closing run measures them.
+MINUTES = {"build": 1, "check": 3, "proof": 5, "tile": 25, "top": 85, "w256_tile": 35, "w256_top": 120}
 
 LOGS = {"signoff": "build/signoff_steps", "earlier": "build/signoff_steps_earlier",
         "seeds": "build/signoff_steps_seeds"}
@@ -68,11 +70,17 @@ LEVELS = {
     "metal": ("ste_trk_metal", "block"),
     "tile_1100": ("ste_tile_1100", "tile"),
     "trk_1100": ("ste_trk_1100", "block"),
+    "tile_w256": ("ste_tile_w256", "tile"),
+    "trk_w256": ("ste_trk_w256", "block"),
 }
-EARLIER = ["tile", "top", "eco", "tile_lp", "lp_block", "spare_block"]
-TODAY = ["tile_spare", "metal", "tile_1100", "trk_1100"]
-SPARES = ["tile_spare", "spare_block", "metal", "tile_1100", "trk_1100"]
-GRADE = ["tile_1100", "trk_1100"]
+# The earlier levels, whose whole sign-off is make signoff-earlier's, and the
+# levels that make signoff signs off: the 1.0 GHz pair with the statement's
+# memories and the derivative on the 64x256 SRAM
+EARLIER = ["tile", "top", "eco", "tile_lp", "lp_block", "spare_block", "tile_1100", "trk_1100"]
+TODAY = ["tile_spare", "metal", "tile_w256", "trk_w256"]
+SPARES = ["tile_spare", "spare_block", "metal", "tile_1100", "trk_1100", "tile_w256", "trk_w256"]
+SLVT_COUNTED = ["tile_1100", "trk_1100", "tile_w256", "trk_w256"]
+W256 = ["tile_w256", "trk_w256"]
 
 
 def steps(record, tile_lp_seeds, eco_seeds):
@@ -89,23 +97,26 @@ def steps(record, tile_lp_seeds, eco_seeds):
     step("eco_tree", make("eco-tree", 1), threads=1, rank=0)
     step("lp_tree", make("lp-tree", 1), ["eco_tree"], threads=1, rank=0)
     step("metal_tree", make("metal-tree", 1), ["lp_tree"], threads=1, rank=0)
+    step("w256_tree", make("w256-tree", 1), ["metal_tree"], threads=1, rank=0)
 
-    # Every level to GDS and views: the grade first, since its block's run
-    # ends last, then the tiles that the grade's and the metal level's runs
-    # read, then the chain of blocks to the metal level. A level waits for the
-    # views of the level that it starts from or binds, so that no two steps
-    # make the same file.
-    step("tile_1100_gds", make("gds-ste_tile_1100"), ["metal_tree"], minutes=4)
-    step("tile_1100_views", make("handoff-ste_tile_1100"), ["tile_1100_gds"])
-    step("trk_1100_synthesis", make("synth-ste_trk_1100"), ["metal_tree", "tile_1100_views"], minutes=2)
-    # The grade block takes its pins from the metal-only level's final layout
-    step("trk_1100_gds", make("gds-ste_trk_1100"), ["trk_1100_synthesis", "tile_1100_views", "metal_views"],
-         minutes=21)
-    step("trk_1100_views", make("handoff-ste_trk_1100"), ["trk_1100_gds"])
+    # Every level to GDS and views: the derivative first, since its block's
+    # run ends last, then the low-power and spare tiles, whose run the metal
+    # level's reads, the 1.1 GHz tile, the chain of blocks to the metal level,
+    # whose final layout gives the 1.1 GHz block its pins, and that block. A
+    # level waits for the views of the level that it starts from or binds, so
+    # that no two steps make the same file.
+    step("tile_w256_gds", make("gds-ste_tile_w256"), ["w256_tree"], minutes=6)
+    step("tile_w256_views", make("handoff-ste_tile_w256"), ["tile_w256_gds"])
+    step("trk_w256_synthesis", make("synth-ste_trk_w256"), ["w256_tree", "tile_w256_views"], minutes=2)
+    step("trk_w256_gds", make("gds-ste_trk_w256"), ["trk_w256_synthesis", "tile_w256_views"], minutes=25)
+    step("trk_w256_views", make("handoff-ste_trk_w256"), ["trk_w256_gds"])
     step("tile_lp_gds", make("gds-ste_tile_lp"), ["lp_tree"], minutes=2)
     step("tile_lp_views", make("handoff-ste_tile_lp"), ["tile_lp_gds"])
     step("tile_spare_gds", make("gds-ste_tile_spare"), ["tile_lp_views"])
     step("tile_spare_views", make("handoff-ste_tile_spare"), ["tile_spare_gds"])
+    step("tile_1100_gds", make("gds-ste_tile_1100"), ["metal_tree"], minutes=4)
+    step("tile_1100_views", make("handoff-ste_tile_1100"), ["tile_1100_gds"])
+    step("trk_1100_synthesis", make("synth-ste_trk_1100"), ["metal_tree", "tile_1100_views"], minutes=2)
     step("tile_gds", make("gds-ste_tile"), minutes=2)
     step("tile_views", make("handoff-ste_tile"), ["tile_gds"])
     step("top_gds", make("gds-ste_trk"), ["tile_views"], minutes=17)
@@ -121,8 +132,13 @@ def steps(record, tile_lp_seeds, eco_seeds):
     step("metal_synthesis", make("synth-ste_trk_metal"), ["metal_tree", "tile_spare_views"], minutes=2)
     step("metal_gds", make("gds-ste_trk_metal"), ["spare_block_views", "metal_synthesis"], minutes=4)
     step("metal_views", make("handoff-ste_trk_metal"), ["metal_gds"])
+    # The grade block takes its pins from the metal-only level's final layout
+    step("trk_1100_gds", make("gds-ste_trk_1100"), ["trk_1100_synthesis", "tile_1100_views", "metal_views"],
+         minutes=21)
+    step("trk_1100_views", make("handoff-ste_trk_1100"), ["trk_1100_gds"])
 
-    # Each earlier level's final DEF and netlist against the checksum list
+    # Each earlier level's final DEF and netlist against the checksum list;
+    # the derivative's levels are not in it before their closing run
     for short in EARLIER + ["tile_spare", "metal"]:
         step(f"checksums_{short}", make(f"checksums-{LEVELS[short][0]}", 1), [f"{short}_views"], 1,
              sets=["signoff", "earlier"] if short in EARLIER else ["signoff"], rank=2)
@@ -135,27 +151,37 @@ def steps(record, tile_lp_seeds, eco_seeds):
     proof("tile_equivalence", "ste_tile", ["tile_gds"], ["earlier"])
     proof("top_equivalence", "ste_trk", ["top_gds"], ["earlier"])
     proof("tile_lp_equivalence", "ste_tile_lp", ["tile_lp_gds"], ["earlier"])
-    proof("tile_1100_equivalence", "ste_tile_1100", ["tile_1100_gds"], ["signoff"])
-    proof("trk_1100_equivalence", "ste_trk_1100", ["trk_1100_gds"], ["signoff"])
+    proof("tile_1100_equivalence", "ste_tile_1100", ["tile_1100_gds"], ["earlier"])
+    proof("trk_1100_equivalence", "ste_trk_1100", ["trk_1100_gds"], ["earlier"])
+    proof("tile_w256_equivalence", "ste_tile_w256", ["tile_w256_gds"], ["signoff"])
+    proof("trk_w256_equivalence", "ste_trk_w256", ["trk_w256_gds"], ["signoff"])
     step("tile_lp_view_check", make("view-check-ste_tile_lp", CHECK), ["tile_lp_views", "tile_views"], CHECK,
          sets=["earlier"], minutes=MINUTES["check"], rank=2)
 
     # Whole sign-off runs. A block's run reads its tile's report, and a grade
     # level's run reads the 1.3 level that its [frozen] table starts from.
     # Another set that needs a run keeps its report when there is one.
+    def minutes(short, kind):
+        prefix = "w256_" if short in W256 else ""
+        return MINUTES[prefix + ("top" if kind == "block" else "tile")]
+
+    # A tile's run goes ahead of the builds, since its block's run reads its
+    # report
     def whole(short, needs, sets):
         level, kind = LEVELS[short]
         threads = TOP if kind == "block" else TILE
         step(f"signoff_{short}", signoff(level, level, threads, record=record), needs, threads,
-             heavy=kind == "block", sets=sets, minutes=MINUTES["top" if kind == "block" else "tile"],
-             keep=f"build/signoff/{level}/report.json", rank=0 if kind == "block" else 1.5)
+             heavy=kind == "block", sets=sets, minutes=minutes(short, kind),
+             keep=f"build/signoff/{level}/report.json", rank=0)
 
     whole("tile", ["tile_views"], ["earlier"])
     whole("tile_lp", ["tile_lp_views"], ["earlier"])
     whole("tile_spare", ["tile_spare_views"], ["signoff"])
-    whole("tile_1100", ["tile_1100_views", "tile_spare_views"], ["signoff"])
+    whole("tile_w256", ["tile_w256_views", "w256_tree"], ["signoff"])
+    whole("tile_1100", ["tile_1100_views", "tile_spare_views"], ["earlier"])
+    whole("trk_w256", ["trk_w256_views", "trk_w256_synthesis", "signoff_tile_w256"], ["signoff"])
     whole("metal", ["metal_views", "metal_synthesis", "signoff_tile_spare"], ["signoff"])
-    whole("trk_1100", ["trk_1100_views", "trk_1100_synthesis", "signoff_tile_1100", "metal_views"], ["signoff"])
+    whole("trk_1100", ["trk_1100_views", "trk_1100_synthesis", "signoff_tile_1100", "metal_views"], ["earlier"])
     whole("spare_block", ["spare_block_views", "lp_block_synthesis", "signoff_tile_spare"], ["earlier"])
     whole("lp_block", ["lp_block_views", "lp_block_synthesis", "signoff_tile_lp"], ["earlier"])
     whole("eco", ["eco_views", "signoff_tile"], ["earlier"])
@@ -171,16 +197,19 @@ def steps(record, tile_lp_seeds, eco_seeds):
     inputs = {short: [f"{short}_views", f"signoff_{short}"] for short in LEVELS}
     for short in ["metal", "trk_1100"]:
         inputs[short].append("metal_tree")
+    for short in W256:
+        inputs[short].append("w256_tree")
     # A block's scan check runs its tile's again first, so it waits for every
     # other check in the same set that runs the same tile's
     scan_before = {"top": ["scan_tile"], "eco": ["scan_tile", "scan_top"], "lp_block": ["scan_tile_lp"],
-                   "metal": ["scan_tile_spare"], "trk_1100": ["scan_tile_1100"]}
+                   "metal": ["scan_tile_spare"], "trk_1100": ["scan_tile_1100"], "trk_w256": ["scan_tile_w256"]}
     for short in EARLIER + TODAY:
         level, kind = LEVELS[short]
         sets = ["earlier"] if short in EARLIER else ["signoff"]
         needs = inputs[short]
         check(f"scan_{short}", f"scan-{level}", needs + scan_before.get(short, []), sets)
-        check(f"xprop_{short}", f"xprop-{level}", ["lp_tree", "metal_tree"], sets)
+        check(f"xprop_{short}", f"xprop-{level}", ["lp_tree", "metal_tree"] + (["w256_tree"] if short in W256 else []),
+              sets)
         if short != "tile":
             check(f"xprop_netlist_{short}", f"xprop-netlist-{level}", needs, sets)
         if kind == "block":
@@ -193,25 +222,26 @@ def steps(record, tile_lp_seeds, eco_seeds):
         if short in SPARES:
             check(f"reach_{short}", f"reach-{level}", needs, sets)
             check(f"reach_selftest_{short}", f"reach-selftest-{level}", needs, sets)
-        if short in GRADE:
+        if short in SLVT_COUNTED:
             check(f"slvt_share_{short}", f"slvt-share-{level}", needs, sets)
     check("rates_tile", "rates-ste_tile", ["tile_views"], ["earlier"])
     check("rates_top", "rates-ste_trk", ["top_views"], ["earlier"])
 
     # DRC alone on other samples of windows, with the pin gap check of each:
-    # seed 1 at every level of changes 3 and 4, and any asked for before
+    # seed 1 at every level of the 1.1 GHz grade and of the derivative, and
+    # any asked for before
     def seeded(short, seed):
         level, kind = LEVELS[short]
         threads = TOP if kind == "block" else TILE
-        tile = {"eco": "tile", "metal": "tile_spare", "spare_block": "tile_spare", "trk_1100": "tile_1100"}.get(short)
+        tile = {"eco": "tile", "metal": "tile_spare", "spare_block": "tile_spare", "trk_1100": "tile_1100",
+                "trk_w256": "tile_w256"}.get(short)
         needs = [f"{short}_views"] + ([f"signoff_{tile}"] if tile else [])
         name = f"signoff_{short}_drc_seed{seed}"
         step(name, signoff(level, f"{level}_drc_seed{seed}", threads, "--only", "drc", "--seed", str(seed)),
-             needs, threads, heavy=kind == "block", sets=["seeds"], minutes=MINUTES["top" if kind == "block" else "tile"],
-             rank=0)
+             needs, threads, heavy=kind == "block", sets=["seeds"], minutes=minutes(short, kind), rank=0)
         check(f"drc_pins_{short}_seed{seed}", f"drc-pins-{level}-seed{seed}", [name], ["seeds"])
 
-    for short in ["metal", "trk_1100", "spare_block", "tile_spare", "tile_1100"]:
+    for short in ["trk_w256", "trk_1100", "tile_w256", "tile_1100"]:
         seeded(short, 1)
     for seed in tile_lp_seeds:
         seeded("tile_lp", seed)
@@ -373,8 +403,9 @@ def run(table, budget, logs, results):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", choices=sorted(LOGS), default="signoff",
-                        help="signoff: every level to GDS and the levels a chip takes today; earlier: the six "
-                             "earlier levels' sign-off; seeds: the seeded DRC runs")
+                        help="signoff: every level to GDS and the sign-off of the 1.0 GHz pair and the "
+                             "derivative; earlier: that of the six earlier levels and the 1.1 GHz grade; "
+                             "seeds: the seeded DRC runs")
     parser.add_argument("--threads", type=int, default=15)
     parser.add_argument("--record", action="store_true")
     parser.add_argument("--tile-lp-seeds", default="")
