@@ -120,9 +120,12 @@ equivalence-$(1): $(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).odb
 	$$(call prove_equivalence,$(1),$(BUILD)/$(1)/$($(1)_EQUIVALENCE_STAGE).v,$(BUILD)/synth/$(1))
 
 # Floorplan, scan and layer checks of the placed level against its settings
+# and SRAM masters. Seen to fail on the derivative tile's placed DEF with the
+# core taken from its rows alone (79.4%, the bank columns span the core),
+# with the 1.3 tile's masters listed, and with one pin moved over a column.
 check-$(1): $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).odb
 	CHECK_SETTINGS=$($(1)_FLOW_DIR)/settings.tcl TILE_VARIANT_SETTINGS=$($(1)_VARIANT_SETTINGS) CHECK_DEF=$(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
-	  MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
+	  CHECK_MACROS="$($(1)_MACROS)" MACRO_LEFS="$(call macro_lefs,$($(1)_MACROS)) $($(1)_EXTRA_LEFS)" \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/$(1)/reports/floorplan_check.rpt; \
 	  status=$$$$?; grep -v "^\[\|^read \|generated-by" $(BUILD)/$(1)/reports/floorplan_check.rpt; exit $$$$status
 	python3 scripts/cell_mix.py --def $(BUILD)/$(1)/$(lastword $($(1)_STAGES)).def \
@@ -186,12 +189,13 @@ ci:
 
 # Steps side by side within 15 threads, outside CI (scripts/signoff_steps.py,
 # whose --list prints the steps and a plan). make signoff takes every level
-# to GDS and views, compares the earlier levels with the checksum list, and
-# runs the whole sign-off and the own checks of the levels that a chip takes
-# today: ste_tile_spare, ste_trk_metal, ste_tile_1100 and ste_trk_1100.
-# make signoff-earlier does the same for the six earlier levels, and make
-# signoff-seeds the seeded DRC runs. RECORD=1 writes the runs' figures into
-# runs/signoff.csv.
+# to GDS and views, compares the earlier levels and the 1.1 GHz grade with
+# the checksum list, and runs the whole sign-off and the own checks of
+# ste_tile_spare and ste_trk_metal (1.0 GHz, the statement's memories) and of
+# the derivative's ste_tile_w256 and ste_trk_w256. make signoff-earlier does
+# the same for the six earlier levels and the 1.1 GHz grade, and make
+# signoff-seeds the seeded DRC runs of the 1.1 GHz and derivative levels.
+# RECORD=1 writes the runs' figures into runs/signoff.csv.
 SIGNOFF_THREADS    ?= 15
 SIGNOFF_STEPS       = python3 scripts/signoff_steps.py --threads $(SIGNOFF_THREADS)
 
@@ -221,7 +225,8 @@ signoff-seeds:
 # final.def with one filler moved, and on a build without the files:
 #   make checksums-ste_tile BUILD=/tmp/changed_build
 #   LEVEL CHECKSUMS FAIL: 1 of 2 files of ste_tile equal in /tmp/changed_build
-CHECKSUM_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal
+CHECKSUM_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
+                   ste_tile_1100 ste_trk_1100
 CHECKSUM_BUILD  ?= $(BUILD)
 
 checksums-compare:
