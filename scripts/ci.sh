@@ -73,26 +73,29 @@ ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Function of the 1.1 GHz grade, whose sources change in this release: the
-# tile's, then the block's, the longest step
+# Function of the derivative, whose sources change in this release: the
+# tile's with its lockstep runs, then the block's, the longest step
 function_lane() {
   local threads=$FUNCTION_THREADS
-  step signoff_tile_1100_function signoff run signoff/ste_tile_1100.toml -j "$threads" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_1100
-  step signoff_trk_1100_function signoff run signoff/ste_trk_1100.toml -j "$threads" \
-    --only lock,design,bench,mutants,coverage --out build/signoff/ci_trk_1100
+  step signoff_tile_w256_function signoff run signoff/ste_tile_w256.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_w256
+  step signoff_trk_w256_function signoff run signoff/ste_trk_w256.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_trk_w256
 }
 
-# The grade tile's flow to placement with its equivalence and floorplan and
-# scan check, its views and the grade block's synthesis; then the views and
-# syntheses that the other levels' early runs read, and the early runs of the
-# last three. The earlier levels' flows are not run: their sources are those
-# of the frozen sources check.
+# The derivative tile's flow to placement with its equivalence and
+# floorplan and scan check, its views and the derivative block's synthesis;
+# then the views and syntheses that the other levels' early runs read, and
+# the early runs of the last four. The earlier levels' and the 1.1 GHz
+# grade's flows to placement are not run: their sources are those of the
+# frozen sources check.
 layout_lane() {
   local threads=$LAYOUT_THREADS
-  step tile_1100_global_place make THREADS="$threads" 4_global_place-ste_tile_1100
-  step tile_1100_equivalence make THREADS="$threads" equivalence-ste_tile_1100
-  step tile_1100_floorplan_check make THREADS="$threads" check-ste_tile_1100
+  step tile_w256_global_place make THREADS="$threads" place-ste_tile_w256
+  step tile_w256_equivalence make THREADS="$threads" equivalence-ste_tile_w256
+  step tile_w256_floorplan_check make THREADS="$threads" check-ste_tile_w256
+  step tile_w256_views make THREADS="$threads" views-ste_tile_w256
+  step trk_w256_synthesis make THREADS="$threads" synth-ste_trk_w256
   step tile_1100_views make THREADS="$threads" views-ste_tile_1100
   step trk_1100_synthesis make THREADS="$threads" synth-ste_trk_1100
   step tile_views make THREADS="$threads" views-ste_tile
@@ -108,6 +111,8 @@ layout_lane() {
     --early build/ste_trk_lp/1_synth.v --out build/signoff/ci_block_spare_early
   step metal_early signoff run signoff/ste_trk_metal.toml -j "$threads" \
     --early build/ste_trk_metal/1_synth.v --out build/signoff/ci_metal_early
+  step trk_w256_early signoff run signoff/ste_trk_w256.toml -j "$threads" \
+    --early build/ste_trk_w256/1_synth.v --out build/signoff/ci_trk_w256_early
 }
 
 # Early runs of the other levels as the layout lane writes their inputs: a
@@ -117,7 +122,9 @@ layout_lane() {
 # low-power block's.
 early_lane() {
   local threads=$EARLY_THREADS
-  after tile_1100_floorplan_check tile_1100_early signoff run signoff/ste_tile_1100.toml -j "$threads" \
+  after tile_w256_floorplan_check tile_w256_early signoff run signoff/ste_tile_w256.toml -j "$threads" \
+    --early build/ste_tile_w256/5_detail_place.def --out build/signoff/ci_tile_w256_early
+  after tile_1100_views tile_1100_early signoff run signoff/ste_tile_1100.toml -j "$threads" \
     --early build/ste_tile_1100/5_detail_place.def --out build/signoff/ci_tile_1100_early
   after trk_1100_synthesis trk_1100_early signoff run signoff/ste_trk_1100.toml -j "$threads" \
     --early build/ste_trk_1100/1_synth.v --out build/signoff/ci_trk_1100_early
@@ -137,16 +144,18 @@ early_lane() {
 # Steps before the lanes
 # ------------------------------------------------------------------------------
 
-# Reference model, then the patched trees of releases 1.1 to 1.3, which every
-# lane reads and none may build again while the others run
+# Reference model, then the patched trees of releases 1.1 to 1.3 and of the
+# derivative, which every lane reads and none may build again while the
+# others run
 step model_self_test python3 model/test_model.py
 step eco_tree make THREADS=1 eco-tree
 step lp_tree make THREADS=1 lp-tree
 step metal_tree make THREADS=1 metal-tree
+step w256_tree make THREADS=1 w256-tree
 
-# The 1.0 GHz levels' RTL, benches, vectors, patches, constraints and
-# configurations against their recorded checksums, in place of their bench,
-# mutant and coverage runs
+# The 1.0 GHz levels' and the 1.1 GHz grade's RTL, benches, vectors,
+# patches, constraints and configurations against their recorded checksums,
+# in place of their bench, mutant and coverage runs
 step frozen_sources python3 scripts/frozen_sources.py --check
 
 # ------------------------------------------------------------------------------
