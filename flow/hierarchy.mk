@@ -138,8 +138,8 @@ $(FLAT)/$(1)_$(2).rpt: $(call flat_top_inputs,$(2)) $(call read_stamp,$(FLAT_TIL
 	FLAT_BLOCK=ste_tile FLAT_BLOCK_COPIES=8 FLAT_BLOCK_MACROS="$(FLAT_TILE_MACROS)" \
 	FLAT_BLOCK_NETLIST=$(FLAT_TILE_NETLIST) FLAT_BLOCK_SPEF=$(call flat_tile_spef,$(2)) \
 	SDC_FILES="$(FLAT_SDC)" \
-	MACRO_LIBS="$(call macro_libs,$(sort $(FLAT_MACROS) $(FLAT_TILE_MACROS)))" \
-	MACRO_LEFS="$(call macro_lefs,$(sort $(FLAT_MACROS) $(FLAT_TILE_MACROS)))" \
+	MACRO_LIBS="$(call macro_libs,$(FLAT_MACROS) $(filter-out $(FLAT_MACROS),$(FLAT_TILE_MACROS)))" \
+	MACRO_LEFS="$(call macro_lefs,$(FLAT_MACROS) $(filter-out $(FLAT_MACROS),$(FLAT_TILE_MACROS)))" \
 	$$(call layout_check,scripts/flat_timing.tcl,$(FLAT)/logs/$(1)_$(2).log)
 endef
 
