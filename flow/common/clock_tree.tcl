@@ -163,4 +163,32 @@ proc advance_macro_clocks {block clock clock_pin corner advance reach} {
     puts [format "Macro clock gate %s on %s, %.1f ps from the wanted arrival" [$gate getName] [$best getName] $best_error]
   }
   puts "Macro clock gates moved up the tree: $moved"
+
+  # A gate whose macro still leads by less than half the advance moves on to
+  # the net that drives its net's driver, one level nearer the root, twice
+  # at most
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock $corner]
+    set raised 0
+    foreach inst [$block getInsts] {
+      if {![is_macro $inst]} continue
+      set offset [expr {[pin_arrival "[$inst getName]/$clock_pin" $clock $corner] - $mean}]
+      if {$offset <= -$advance / 2.0} continue
+      set gate [[[[$inst findITerm $clock_pin] getNet] getFirstOutput] getInst]
+      while {[is_repeater $gate]} {
+        set gate [[[[lindex [clock_inputs $gate] 0] getNet] getFirstOutput] getInst]
+      }
+      set gate_clock [lindex [clock_inputs $gate] 0]
+      set driver [[$gate_clock getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]] || [$gate_clock getNet] ni $tree_nets} continue
+      set parent [[lindex [clock_inputs [$driver getInst]] 0] getNet]
+      $gate_clock disconnect
+      $gate_clock connect $parent
+      incr raised
+      puts [format "Macro clock gate %s on %s, its macro at %+.1f ps" [$gate getName] [$parent getName] $offset]
+    }
+    puts "Macro clock gates raised a level in round $round: $raised"
+    if {!$raised} break
+  }
 }

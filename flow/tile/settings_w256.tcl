@@ -42,7 +42,10 @@ set m5_strap_pitch     2.7
 # the registers' leaves the SRAM clocks arrived 10 to 23 ps after the
 # registers' mean, behind their clock gates, and hold repair put 5,693
 # buffers on them. The clock gates move up the tree to lead by about 45 ps
-# at the fast corner, which the paths into the SRAMs pay for at setup.
+# at the fast corner, which the paths into the SRAMs pay for at setup. Moved
+# once to the net with the nearest sink's arrival, 3 of 10 SRAMs still
+# arrived within 6 ps of the mean, so a gate whose SRAM leads by less than
+# half of it climbs a level, up to twice.
 set macro_clock_advance 45
 
 # ------------------------------------------------------------------------------
