@@ -51,8 +51,9 @@ dict for {tile inst} $tiles {
 # ------------------------------------------------------------------------------
 
 # Back-to-back pairs, each table's pins facing out of its pair: centred on
-# channels between tile columns, or, where the level names tile columns,
-# under the middle of each of those columns
+# channels between tile columns, under the middle of the tile columns that
+# the level names, or side by side in one group centred on the spine with
+# the gap between pairs that the level gives
 set tables [macros_of_master $block $table_cell]
 if {[llength $tables] != $table_count} {
   stage_error "found [llength $tables] position tables, not $table_count"
@@ -66,7 +67,15 @@ set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
 set columns [dict get $geometry columns]
 set tile_width [dict get $geometry tile_width]
 
-if {[llength $table_pair_columns]} {
+if {$table_pair_gap > 0} {
+  set pairs [expr {[llength $tables] / 2}]
+  set pitch [expr {2 * $table_width + $table_pair_gap}]
+  set first [expr {($spine_left + $spine_right) / 2 - ($pairs - 1) * $pitch / 2}]
+  set pair_middles {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend pair_middles [expr {$first + $pair * $pitch}]
+  }
+} elseif {[llength $table_pair_columns]} {
   set pair_middles [lmap column $table_pair_columns {
     expr {[lindex $columns $column] + $tile_width / 2}
   }]

@@ -27,8 +27,10 @@ set y_grid              0.270
 set table_pair_channels {1 3}
 set table_cell          fakeram_256x128
 set table_count         4
-# Tile columns under whose middles the pairs stand instead, where given
+# Tile columns under whose middles the pairs stand instead, where given, or
+# the gap between pairs side by side in one group centred on the spine
 set table_pair_columns  {}
+set table_pair_gap      0
 set macro_halo          2.0
 # Strip along each table's pins that placement leaves for hold buffers
 set table_pin_strip     5.4

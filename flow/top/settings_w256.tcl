@@ -11,15 +11,18 @@
 set frozen_die         {857.52 508.41}
 
 # Eight fakeram7_64x256 position tables, 46.8 um tall, in four back-to-back
-# pairs, one under the middle of each tile column. Side by side in the
-# middle of the spine, with 24 um between pairs, the facing pin edges and
-# the 3,115 nets that cross the die's middle line overflowed global routing
-# by 120 tracks at a pair's pin edge. Spread out, each pair's pins face
-# about 150 um of spine, and rows stay free above and below every pair for
-# the clamp bands.
+# pairs side by side in the middle of the spine, where the dispatcher that
+# reads and writes every one of them stands. With 24 um between pairs, the
+# facing pin edges overflowed global routing by 120 tracks. Spread under the
+# tile columns, the tables' 4,096 data wires ran along the spine to the
+# dispatcher: wire length doubled against release 1.3's block (2.99 against
+# 1.51 m) and detailed routing left 253,000 violations in the spine. The
+# pairs stand together again, 40 um apart, which leaves 25 um between the
+# pin strips of facing edges, and rows stay free above and below every pair
+# for the clamp bands.
 set table_cell         fakeram7_64x256
 set table_count        8
-set table_pair_columns {0 1 2 3}
+set table_pair_gap     40.0
 
 # ------------------------------------------------------------------------------
 # Routing
