@@ -67,7 +67,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ste_tile.sdc"
+      "constraints/ste_tile_w256.sdc"
     ]
   },
   "goal": {

@@ -66,14 +66,13 @@
   "spec": "doc/spec.rst",
   "model": "build/w256/tree/model/ste_model.py",
   "macros": [
-    "fakeram7_64x256",
-    "ste_tile"
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/ste_trk.sdc"
+      "constraints/ste_trk_w256.sdc"
     ]
   },
   "goal": {

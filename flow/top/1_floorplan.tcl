@@ -50,11 +50,13 @@ dict for {tile inst} $tiles {
 # Position tables
 # ------------------------------------------------------------------------------
 
-# Two back-to-back pairs, each centred on a channel between tile columns;
-# each table's pins face out of its pair
-set tables [macros_of_master $block fakeram_256x128]
-if {[llength $tables] != 4} {
-  stage_error "found [llength $tables] position tables, not 4"
+# Back-to-back pairs, each table's pins facing out of its pair: centred on
+# channels between tile columns, under the middle of the tile columns that
+# the level names, or side by side in one group centred on the spine with
+# the gap between pairs that the level gives
+set tables [macros_of_master $block $table_cell]
+if {[llength $tables] != $table_count} {
+  stage_error "found [llength $tables] position tables, not $table_count"
 }
 
 lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
@@ -64,13 +66,26 @@ set table_height [microns [$table_master getHeight]]
 set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
 set columns [dict get $geometry columns]
 set tile_width [dict get $geometry tile_width]
-set pair_middles [lmap channel $table_pair_channels {
-  expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}
-}]
 
-foreach {pair_middle west east} [list \
-    [lindex $pair_middles 0] [lindex $tables 0] [lindex $tables 1] \
-    [lindex $pair_middles 1] [lindex $tables 2] [lindex $tables 3]] {
+if {$table_pair_gap > 0} {
+  set pairs [expr {[llength $tables] / 2}]
+  set pitch [expr {2 * $table_width + $table_pair_gap}]
+  set first [expr {($spine_left + $spine_right) / 2 - ($pairs - 1) * $pitch / 2}]
+  set pair_middles {}
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    lappend pair_middles [expr {$first + $pair * $pitch}]
+  }
+} elseif {[llength $table_pair_columns]} {
+  set pair_middles [lmap column $table_pair_columns {
+    expr {[lindex $columns $column] + $tile_width / 2}
+  }]
+} else {
+  set pair_middles [lmap channel $table_pair_channels {
+    expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}
+  }]
+}
+
+foreach pair_middle $pair_middles {west east} $tables {
   set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
   place_macro_snapped $west $west_x $table_y R0
   place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
