@@ -66,7 +66,8 @@
   "spec": "doc/spec.rst",
   "model": "build/w256/tree/model/ste_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ste_tile"
   ],
   "platform": "asap7",
   "flow": {
