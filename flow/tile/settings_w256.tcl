@@ -18,7 +18,13 @@ set frozen_die         {203.04 203.04}
 # signal pins on one edge, so each bank gets the kernel SRAMs' strip.
 set bank_column_size   4
 set bank_pin_strip     6.48
-set kernel_strip_below 2.16
+# The lower pin corner of the east kernel SRAM, where its 256 read data wires
+# turn south, ended global routing one vertical track over (21 of 21 with
+# 22 asked) once the SRAM clock gates had moved. The bank columns leave 134
+# um between them, so the kernel channel widens from 28.08 to 38.88 um and
+# the free strip reaches 16 rows below the kernel SRAMs.
+set kernel_channel     38.88
+set kernel_strip_below 4.32
 # The kernel SRAMs stand this far below the core's north edge, so that the
 # band above them carries the wires between the bank columns
 set kernel_top_gap     8.64
@@ -45,15 +51,20 @@ set m5_strap_pitch     2.7
 # at the fast corner, which the paths into the SRAMs pay for at setup. Moved
 # once to the net with the nearest sink's arrival, 3 of 10 SRAMs still
 # arrived within 6 ps of the mean, so a gate whose SRAM leads by less than
-# half of it climbs a level, up to twice.
+# half of it climbs a level once. The banks then lead by 12 to 50 ps at FF.
 set macro_clock_advance 45
 
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
 
-# As the 1.1 GHz tile with the same strap pitch
-set layer_adjustments  {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.1}
+# As the 1.1 GHz tile with the same strap pitch, but for the vertical M3 and
+# M5, which global routing takes whole: with the wider kernel channel the
+# lower pin corner of the east kernel SRAM still ended two vertical tracks
+# over, at a gcell whose M3 the SRAM covers and whose M5 the straps every
+# 2.7 um thin out. The detailed router ended every run of the tile with no
+# violation, so the global router may count every vertical track there.
+set layer_adjustments  {M2 0.05 M3 0.0 M4 0.05 M5 0.0 M6 0.1}
 
 # ------------------------------------------------------------------------------
 # Repair on the routed tile
