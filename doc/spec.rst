@@ -1771,6 +1771,8 @@ path from bank address to lane operand therefore stays exactly 4 cycles
 gather, line buffer, funnel and search are those of release 1.3. The lane
 select is loaded only by a read, so the wrapper's read data holds the lane
 of the last read until the next read, as the 256x64 macro's read data does.
+The lane select register runs on the ungated clock, not on the macro's,
+because the macro's clock leads the registers' clock (17.5).
 
 The macro has no write mask, so every write is a whole row. The four lanes
 of a row arrive on the four beats of one region burst, range brick 0 to 3 in
@@ -1822,7 +1824,9 @@ seed beat is written as two whole rows with no read, in the cycle in which
 release 1.3 wrote it.
 
 A dispatch read reads the row and takes the node's half and then the entry of
-table v. Its latency from grant to entry is that of release 1.3.
+table v. The entry is chosen beside each macro, so that 64 wires of each
+macro run to the read data register. Its latency from grant to entry is
+that of release 1.3.
 
 A result write or a write-back of a lost seed replaces one half of a row. The
 wrapper therefore reads the row, merges the new half with the other half of
