@@ -73,7 +73,8 @@ W256_TILE_ROUTED := $(BUILD)/ste_tile_w256/10_final.spef
 $(W256_TILE_ROUTED): $(call w256_stamp,$(BUILD)/ste_tile_w256/10_final.odb)
 	cp $(BUILD)/ste_tile_w256/final.spef $@
 
-W256_TILE_INPUTS := flow/tile/settings.tcl flow/tile/settings_lp.tcl $(ste_tile_w256_VARIANT_SETTINGS) \
+W256_SPARE_SETTINGS := flow/spare/settings_w256.tcl
+W256_TILE_INPUTS := $(W256_SPARE_SETTINGS) flow/tile/settings.tcl flow/tile/settings_lp.tcl $(ste_tile_w256_VARIANT_SETTINGS) \
                      flow/spare/settings.tcl flow/spare/clusters.tcl \
                      $(ste_tile_w256_SDC) $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl
 
@@ -82,7 +83,7 @@ define w256_tile_stage
 $(BUILD)/ste_tile_w256/$(1).odb: $(call w256_stamp,$(2) $(W256_TILE_INPUTS) $(3))
 	mkdir -p $(BUILD)/ste_tile_w256/logs $(BUILD)/ste_tile_w256/reports
 	LEVEL=ste_tile STAGE=$(1) PREVIOUS=$(4) START_DB=$(BUILD)/ste_tile_w256/10_final.odb START_SPEF=$(W256_TILE_ROUTED) \
-	TILE_VARIANT_SETTINGS=$(ste_tile_w256_VARIANT_SETTINGS) \
+	TILE_VARIANT_SETTINGS=$(ste_tile_w256_VARIANT_SETTINGS) SPARE_VARIANT_SETTINGS=$(W256_SPARE_SETTINGS) \
 	SDC_FILES="$(ste_tile_w256_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_tile_w256_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_tile_w256_MACROS))" \

@@ -46,7 +46,7 @@ flow/top/power_sources_w256.toml: $(BUILD)/ste_trk_w256/3_power_grid.odb
 # Clock tree, routing and finish
 # ------------------------------------------------------------------------------
 
-W256_BLOCK_INPUTS := flow/top/settings.tcl $(W256_BLOCK_SETTINGS) flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl \
+W256_BLOCK_INPUTS := flow/spare/settings_w256.tcl flow/top/settings.tcl $(W256_BLOCK_SETTINGS) flow/top/corners.tcl flow/top/clock_trunk.tcl flow/top/repair.tcl \
                       flow/top/spine_repeaters.tcl $(ste_trk_w256_SDC) \
                       $(wildcard flow/common/*.tcl) tools/layout_hooks.tcl $(ste_trk_w256_EXTRA_LEFS) $(W256_TILE_LIBS)
 
@@ -56,7 +56,7 @@ define w256_block_stage
 $(BUILD)/ste_trk_w256/$(1).odb: $(call w256_stamp,$(2) $(W256_BLOCK_INPUTS) $(3))
 	mkdir -p $(BUILD)/ste_trk_w256/logs $(BUILD)/ste_trk_w256/reports
 	LEVEL=ste_trk STAGE=$(1) PREVIOUS=$(4) $(if $(5),START_DB=$(5) START_SPEF=$(6) SIGNOFF_MODE=func) \
-	TOP_VARIANT_SETTINGS=$(W256_BLOCK_SETTINGS) \
+	TOP_VARIANT_SETTINGS=$(W256_BLOCK_SETTINGS) SPARE_VARIANT_SETTINGS=flow/spare/settings_w256.tcl \
 	SDC_FILES="$(ste_trk_w256_SDC)" \
 	MACRO_LIBS="$(call macro_libs,$(ste_trk_w256_MACROS))" \
 	MACRO_LEFS="$(call macro_lefs,$(ste_trk_w256_MACROS)) $(ste_trk_w256_EXTRA_LEFS)" \
@@ -124,3 +124,22 @@ doc/pictures/ste_trk_w256.png: $(call w256_stamp,$(BUILD)/ste_trk_w256/13_final.
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/spare/picture.tcl > $(BUILD)/ste_trk_w256/logs/picture.log 2>&1
 
 .PHONY: gds-ste_trk_w256
+
+# ------------------------------------------------------------------------------
+# AXI budget at placement
+# ------------------------------------------------------------------------------
+
+# Each way's worst path between the AXI pins and the registers, on the placed
+# block's estimated wires at SS in the functional mode
+$(BUILD)/ste_trk_w256/reports/axi_budget.rpt: $(call w256_stamp,$(BUILD)/ste_trk_w256/6_detail_place.odb flow/top/axi_budget.tcl $(ste_trk_w256_SDC))
+	LEVEL=ste_trk STAGE=6_detail_place SIGNOFF_MODE=func TOP_VARIANT_SETTINGS=$(W256_BLOCK_SETTINGS) \
+	SDC_FILES="$(ste_trk_w256_SDC)" \
+	MACRO_LIBS="$(call macro_libs,$(ste_trk_w256_MACROS)) $(ste_trk_w256_EXTRA_LIBS)" \
+	MACRO_LEFS="$(call macro_lefs,$(ste_trk_w256_MACROS)) $(ste_trk_w256_EXTRA_LEFS)" \
+	RESULTS=$(BUILD)/ste_trk_w256 \
+	$(call layout_check,flow/top/axi_budget.tcl,$(BUILD)/ste_trk_w256/logs/axi_budget.log)
+	cat $@
+
+axi-budget-ste_trk_w256: $(BUILD)/ste_trk_w256/reports/axi_budget.rpt
+
+.PHONY: axi-budget-ste_trk_w256

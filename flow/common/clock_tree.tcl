@@ -165,9 +165,10 @@ proc advance_macro_clocks {block clock clock_pin corner advance reach} {
   puts "Macro clock gates moved up the tree: $moved"
 
   # A gate whose macro still leads by less than half the advance moves on to
-  # the net that drives its net's driver, one level nearer the root, twice
-  # at most
-  for {set round 1} {$round <= 2} {incr round} {
+  # the net that drives its net's driver, one level nearer the root. A
+  # second round led by up to 132 ps at SS, more than the paths into the
+  # macros were planned to give.
+  for {set round 1} {$round <= 1} {incr round} {
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock $corner]
     set raised 0

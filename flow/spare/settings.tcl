@@ -81,3 +81,13 @@ set spare_units [dict create \
 # clamp bands run along every tile's pin edge. The clock root rows stay for
 # the root buffers alone.
 set spare_fences       {beam_first beam_second clamp_*}
+
+# ------------------------------------------------------------------------------
+# Variant
+# ------------------------------------------------------------------------------
+
+# A level may change some of the values above in a file of its own, which
+# make names
+if {[info exists ::env(SPARE_VARIANT_SETTINGS)] && $::env(SPARE_VARIANT_SETTINGS) ne ""} {
+  source $::env(SPARE_VARIANT_SETTINGS)
+}
