@@ -50,10 +50,8 @@ dict for {tile inst} $tiles {
 # Position tables
 # ------------------------------------------------------------------------------
 
-# Back-to-back pairs, each table's pins facing out of its pair: centred on
-# channels between tile columns, under the middle of the tile columns that
-# the level names, or side by side in one group centred on the spine with
-# the gap between pairs that the level gives
+# Back-to-back pairs centred on channels between tile columns; each table's
+# pins face out of its pair
 set tables [macros_of_master $block $table_cell]
 if {[llength $tables] != $table_count} {
   stage_error "found [llength $tables] position tables, not $table_count"
@@ -67,22 +65,15 @@ set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
 set columns [dict get $geometry columns]
 set tile_width [dict get $geometry tile_width]
 
-if {$table_pair_gap > 0} {
-  set pairs [expr {[llength $tables] / 2}]
-  set pitch [expr {2 * $table_width + $table_pair_gap}]
-  set first [expr {($spine_left + $spine_right) / 2 - ($pairs - 1) * $pitch / 2}]
-  set pair_middles {}
-  for {set pair 0} {$pair < $pairs} {incr pair} {
-    lappend pair_middles [expr {$first + $pair * $pitch}]
+# A channel named more than once takes that many pairs side by side,
+# centred on it, with the level's gap between pairs
+set pair_middles {}
+foreach channel [lsort -unique -integer $table_pair_channels] {
+  set middle [expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}]
+  set count [llength [lsearch -all $table_pair_channels $channel]]
+  for {set pair 0} {$pair < $count} {incr pair} {
+    lappend pair_middles [expr {$middle + ($pair - ($count - 1) / 2.0) * (2 * $table_width + $table_pair_gap)}]
   }
-} elseif {[llength $table_pair_columns]} {
-  set pair_middles [lmap column $table_pair_columns {
-    expr {[lindex $columns $column] + $tile_width / 2}
-  }]
-} else {
-  set pair_middles [lmap channel $table_pair_channels {
-    expr {([lindex $columns [expr {$channel - 1}]] + $tile_width + [lindex $columns $channel]) / 2}
-  }]
 }
 
 foreach pair_middle $pair_middles {west east} $tables {
@@ -93,7 +84,7 @@ foreach pair_middle $pair_middles {west east} $tables {
 
 # Room along each table's pins for the hold buffers of its inputs
 foreach table $tables {
-  add_pin_strip $block $table $macro_halo $table_pin_strip
+  add_pin_strip $block $table $macro_halo $table_pin_strip $table_strip_below
 }
 
 # ------------------------------------------------------------------------------

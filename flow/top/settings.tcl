@@ -27,13 +27,13 @@ set y_grid              0.270
 set table_pair_channels {1 3}
 set table_cell          fakeram_256x128
 set table_count         4
-# Tile columns under whose middles the pairs stand instead, where given, or
-# the gap between pairs side by side in one group centred on the spine
-set table_pair_columns  {}
+# Gap between pairs that share a channel
 set table_pair_gap      0
 set macro_halo          2.0
-# Strip along each table's pins that placement leaves for hold buffers
+# Strip along each table's pins that placement leaves for hold buffers, and
+# its reach below the table's lower edge
 set table_pin_strip     5.4
+set table_strip_below   0
 
 # Fences: a band of the spine along each tile's pin edge for its clamps and
 # pin buffers, and a strip by each edge's beam pins for one beam register

@@ -11,22 +11,39 @@
 set frozen_die         {857.52 508.41}
 
 # Eight fakeram7_64x256 position tables, 46.8 um tall, in four back-to-back
-# pairs side by side in the middle of the spine, where the dispatcher that
-# reads and writes every one of them stands. With 24 um between pairs, the
-# facing pin edges overflowed global routing by 120 tracks. Spread under the
-# tile columns, the tables' 4,096 data wires ran along the spine to the
-# dispatcher: wire length doubled against release 1.3's block (2.99 against
-# 1.51 m) and detailed routing left 253,000 violations in the spine. The
-# pairs stand together again, 40 um apart, which leaves 25 um between the
-# pin strips of facing edges, and rows stay free above and below every pair
-# for the clamp bands.
+# pairs, two side by side on each of the channels of release 1.3's pairs, so
+# that the middle of the spine stays free for the dispatcher and the AXI
+# manager, as in release 1.3. Spread under the tile columns, the tables'
+# data wires ran the spine's length: wire length doubled against release
+# 1.3's block (2.99 against 1.51 m) and detailed routing left 253,000
+# violations. Side by side in the middle, with the dispatcher, the AXI
+# manager and every wire to the tiles, global routing at a tenth of every
+# layer overflowed 4,640 tracks, most in the middle of the spine. Each pin
+# edge carries 520 pins on 46.8 um, 3.4 times as dense as release 1.3's
+# tables, so each keeps a strip of 8.64 um that reaches 4.32 um below the
+# table; pairs on one channel stand 40 um apart, and rows stay free above
+# and below every pair for the clamp bands.
 set table_cell         fakeram7_64x256
 set table_count        8
+set table_pair_channels {1 1 3 3}
 set table_pair_gap     40.0
+set table_pin_strip    8.64
+set table_strip_below  4.32
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+
+# Release 1.3's tables took the spine's whole height on M1 to M4, so its
+# horizontal layers gave global routing every track. With those at 0.0 the
+# derivative's global routes closed with the tables in the middle of the
+# spine, yet detailed routing left 220,000 violations, up to 180 nets over
+# the tracks at the tables' pin corners. With the tables on the channels and
+# a tenth of every layer kept, 17 tracks stayed over, in the gaps between
+# the pairs of a channel. With half as much on the horizontal layers, 15
+# stayed over on M6 at the tables' pin edges, where M6 alone crosses a
+# table, as in release 1.3, which gave M6 every track.
+set layer_adjustments   {M2 0.05 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 
 # The north tiles are 43 um taller than release 1.3's, so every AXI wire
 # crosses about 200 um of tile on M7 without a buffer; the 1.1 GHz grade
