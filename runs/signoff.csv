@@ -72,6 +72,24 @@ ste_tile_spare,setup_slack_ns,0.059946
 ste_tile_spare,synth_cells,22232
 ste_tile_spare,timed_endpoints,28008
 ste_tile_spare,wire_length_um,312668
+ste_tile_w256,bench_node_cycles,6356
+ste_tile_w256,bench_search_from_ns,7286
+ste_tile_w256,bench_search_read_beats_per_cycle,0
+ste_tile_w256,bench_search_to_ns,12894
+ste_tile_w256,cell_area_um2,5407.75
+ste_tile_w256,core_area_um2,26120.8
+ste_tile_w256,die_area_um2,41225.2
+ste_tile_w256,excepted_endpoints,128
+ste_tile_w256,exceptions,6
+ste_tile_w256,hold_slack_ns,0.004697
+ste_tile_w256,max_delays_ns,1
+ste_tile_w256,period_ns,1
+ste_tile_w256,power_mw,67.3082
+ste_tile_w256,search_window_ns,5608
+ste_tile_w256,setup_slack_ns,0.075416
+ste_tile_w256,synth_cells,26449
+ste_tile_w256,timed_endpoints,37304
+ste_tile_w256,wire_length_um,388618
 ste_trk,bench_max_outstanding_reads,64
 ste_trk,bench_node_cycles,6346
 ste_trk,bench_peak_beam_toggle_pct,50.01

@@ -42,8 +42,10 @@ set table_strip_below  4.32
 # a tenth of every layer kept, 17 tracks stayed over, in the gaps between
 # the pairs of a channel. With half as much on the horizontal layers, 15
 # stayed over on M6 at the tables' pin edges, where M6 alone crosses a
-# table, as in release 1.3, which gave M6 every track.
-set layer_adjustments   {M2 0.05 M3 0.1 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+# table, as in release 1.3, which gave M6 every track. Then 6 stayed over
+# on the vertical layers at the tables' lower pin corners, which now keep
+# half as much too.
+set layer_adjustments   {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.0 M7 0.1}
 
 # The north tiles are 43 um taller than release 1.3's, so every AXI wire
 # crosses about 200 um of tile on M7 without a buffer; the 1.1 GHz grade
