@@ -1915,22 +1915,28 @@ top's placement grids (0.432 um across, 0.27 um up) the tile columns stand
 214.704 um apart, with channels of 11.664 um, and the die is
 857.52 x 508.41 um, 435,973 um2 against the ceiling of 443,400 um2, an
 aspect of 1.69 : 1. The eight position-table macros stand in the spine in
-four back-to-back pairs, one under the middle of each tile column, each
+four back-to-back pairs, two side by side on each of release 1.3's table
+channels (between tile columns 0 and 1, and 2 and 3), 40 um apart, each
 table's pins facing out of its pair. The dispatcher reads and writes every
-one of them, so no place shortens all its paths, and the pairs are spread
-so that each pin edge faces open spine. Side by side in the middle of the
-spine, 24 um apart, they overflowed global routing by 120 tracks at a pin
-edge (run record of the derivative). A pair takes 46.8 um of the spine's
-92 um, which leaves rows above and below it for the clamp bands. The beam
+one of them, and the middle of the spine stays free for it and for the AXI
+manager, as in release 1.3. Each pin edge carries 520 pins on 46.8 um and
+keeps a free strip of 8.64 um that reaches 4.32 um below the table. A pair
+takes 46.8 um of the spine's 92 um and stands 2.16 um above its middle,
+which leaves rows above and below it for the clamp bands. The run record of
+the derivative gives the arrangements that were tried first. The beam
 pipeline, the AXI manager, the clamps and the fences stand as in release 1.3.
 
 The north tiles are 43.2 um taller than release 1.3's, so every AXI wire
 crosses about 217 um of a north tile on M7, where no buffer may stand. The
 1.1 GHz grade read 337 ps of slew against 320 ps on a port wire that crossed
-175 um of a tile (design review, case G7). Every port wire on the north
-and south edges, which crosses a tile, therefore takes twice the M7 width
-and spacing from the first route, and the AXI budget of 520 ps from the pin
-to the first register (10.1) is checked at placement.
+175 um of a tile (design review, case G7). The plan gave every port wire
+on the north and south edges twice the M7 width and spacing from the first
+route. On the derivative's block the detailed router then rested after its
+first pass with over 200,000 violations, so, as at the 1.1 GHz grade, the
+routed block's input port wires whose slew reads over 200 ps are routed
+again under that rule, and the port slew is judged by sign-off. The AXI
+budget of 520 ps from the pin to the first register (10.1) is checked at
+placement (``make axi-budget-ste_trk_w256``).
 
 17.5 Macro input hold
 ---------------------
@@ -1954,8 +1960,9 @@ less the setup uncertainty, the macro's setup of 50 ps and the skew, that is
 data, which run about 250 um from the loader and leave about 750 ps at SS (an
 estimate on the typical-only model), so they can give up the skew. The read
 path out of the macro gains the skew, since the macro's data leaves earlier.
-Hold buffers cover what the skew does not. The eight table macros at the top
-have the same plan.
+Hold buffers cover what the skew does not. At the top, the eight table
+macros stay on the register tree's leaves, as release 1.3's tables did, and
+hold repair covers their inputs; the run record gives the count.
 
 The planned figures are given in the next table as estimates. The run record
 of the derivative gives the measured figures.

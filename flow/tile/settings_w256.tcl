@@ -54,6 +54,11 @@ set m5_strap_pitch     2.7
 # half of it climbs a level once. The banks then lead by 12 to 50 ps at FF.
 set macro_clock_advance 45
 
+# The working sign-off run read +4.7 ps of hold at FF where the flow's own
+# extraction read +6.2 ps, and hold inside a block reads 4 to 6 ps worse in
+# flat timing of the level above, so repair aims 4 ps further
+set hold_margin        10
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------

@@ -61,7 +61,7 @@ lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
 set table_master [[lindex $tables 0] getMaster]
 set table_width [microns [$table_master getWidth]]
 set table_height [microns [$table_master getHeight]]
-set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2}]
+set table_y [expr {($spine_bottom + $spine_top - $table_height) / 2 + $table_lift}]
 set columns [dict get $geometry columns]
 set tile_width [dict get $geometry tile_width]
 
@@ -79,7 +79,7 @@ foreach channel [lsort -unique -integer $table_pair_channels] {
 foreach pair_middle $pair_middles {west east} $tables {
   set west_x [snap_down [expr {$pair_middle - $table_width}] $x_grid]
   place_macro_snapped $west $west_x $table_y R0
-  place_macro_snapped $east [snap_up [expr {$west_x + $table_width}] $x_grid] $table_y MY
+  place_macro_snapped $east [snap_up [expr {$west_x + $table_width + $table_pair_space}] $x_grid] $table_y MY
 }
 
 # Room along each table's pins for the hold buffers of its inputs

@@ -27,8 +27,12 @@ set y_grid              0.270
 set table_pair_channels {1 3}
 set table_cell          fakeram_256x128
 set table_count         4
-# Gap between pairs that share a channel
+# Gap between pairs that share a channel, and the tables' lift above the
+# spine's middle
 set table_pair_gap      0
+set table_lift          0
+# Least space between the two tables of a pair
+set table_pair_space    0
 set macro_halo          2.0
 # Strip along each table's pins that placement leaves for hold buffers, and
 # its reach below the table's lower edge

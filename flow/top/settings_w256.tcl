@@ -29,27 +29,38 @@ set table_pair_channels {1 1 3 3}
 set table_pair_gap     40.0
 set table_pin_strip    8.64
 set table_strip_below  4.32
+# Every overflow that stayed at global routing lay in the gcell row (0.57
+# um) that a table's lower edge cut into, at a lower pin corner, where
+# global routing counts the cut row's tracks as taken; lifted by 2.16 um the
+# table took the overflow up with it. The tables stand so that their lower
+# edges lie on that row's upper boundary.
+set table_lift         2.36
+# The two tables of a pair stood 0.014 um apart after snapping, which broke
+# the spacing rule between their obstructions on M1 to M4
+set table_pair_space   0.432
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # Release 1.3's tables took the spine's whole height on M1 to M4, so its
-# horizontal layers gave global routing every track. With those at 0.0 the
-# derivative's global routes closed with the tables in the middle of the
-# spine, yet detailed routing left 220,000 violations, up to 180 nets over
-# the tracks at the tables' pin corners. With the tables on the channels and
-# a tenth of every layer kept, 17 tracks stayed over, in the gaps between
-# the pairs of a channel. With half as much on the horizontal layers, 15
-# stayed over on M6 at the tables' pin edges, where M6 alone crosses a
-# table, as in release 1.3, which gave M6 every track. Then 6 stayed over
-# on the vertical layers at the tables' lower pin corners, which now keep
-# half as much too.
-set layer_adjustments   {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.0 M7 0.1}
+# horizontal layers gave global routing every track. With a tenth of every
+# layer kept, 17 tracks stayed over on the derivative, in the gaps between
+# the pairs of a channel; with half as much on the horizontal layers, 15 on
+# M6 at the tables' pin edges, where M6 alone crosses a table, as in release
+# 1.3, which gave M6 every track; then 6 on the vertical layers at the
+# tables' lower pin corners, which are taken whole as well.
+set layer_adjustments   {M2 0.05 M3 0.0 M4 0.05 M5 0.0 M6 0.0 M7 0.1}
 
 # The north tiles are 43 um taller than release 1.3's, so every AXI wire
 # crosses about 200 um of tile on M7 without a buffer; the 1.1 GHz grade
-# read 337 ps of slew on a 175 um port wire at the default rule. Every port
-# wire across a tile takes twice the M7 width and spacing from the first route.
+# read 337 ps of slew on a 175 um port wire at the default rule. Given from
+# the first route to the 880 port wires of the north and south edges, the
+# rule left 220,000 to 320,000 violations after the detailed router's first
+# pass, with wires of the rule written as taper wherever their vias could
+# not keep it, and the router rested there in every run; without it the
+# same layout converged to a few violations within the first start. The
+# routed block's input port wires over 200 ps take the rule, as at the
+# 1.1 GHz grade.
 set port_wire_rule      {-width {M7 *2} -spacing {M7 *2}}
-set port_wire_first_route 1
+set port_wire_first_route 0
