@@ -225,6 +225,9 @@ def steps(record, tile_lp_seeds, eco_seeds):
         if short in SLVT_COUNTED:
             check(f"slvt_share_{short}", f"slvt-share-{level}", needs, sets)
     check("rates_tile", "rates-ste_tile", ["tile_views"], ["earlier"])
+    # The derivative's table wrapper runs and the block's AXI budget at placement
+    check("tables_w256", "w256-tables", ["w256_tree"], ["signoff"])
+    check("axi_budget_trk_w256", "axi-budget-ste_trk_w256", ["trk_w256_gds"], ["signoff"])
     check("rates_top", "rates-ste_trk", ["top_views"], ["earlier"])
 
     # DRC alone on other samples of windows, with the pin gap check of each:
