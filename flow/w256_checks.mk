@@ -72,7 +72,7 @@ $(foreach run,$(W256_TILE_RUNS),$(eval $(call w256_lockstep_rule,$(run))))
 # The derivative's wrapper alone against the bench's word model. W256_TABLES
 # names another copy of the wrapper, such as a faulty one in the build folder.
 W256_TABLES      ?= $(W256_TREE)/rtl/top/position_tables.sv
-W256_TABLE_FILES  = $(MODEL_FILES) $(MODEL_COPIES) $(W256_TABLES) $(sort $(wildcard $(W256_TREE)/rtl/common/*.sv)) \
+W256_TABLE_FILES  = $(MODEL_FILES) $(MODEL_COPIES) $(W256_TABLES) $(W256_TREE)/rtl/top/table_entry_select.sv $(sort $(wildcard $(W256_TREE)/rtl/common/*.sv)) \
                     $(sort $(wildcard $(W256_TREE)/rtl/models/*.sv)) tb/w256/position_tables_tb.sv
 W256_TABLE_RUNS  := next_row row_pair reset seed_dispatch random random_seed2
 W256_ARGS_random_seed2 := +test=random +seed=2
