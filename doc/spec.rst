@@ -1824,9 +1824,11 @@ seed beat is written as two whole rows with no read, in the cycle in which
 release 1.3 wrote it.
 
 A dispatch read reads the row and takes the node's half and then the entry of
-table v. The entry is chosen beside each macro, so that 64 wires of each
-macro run to the read data register. Its latency from grant to entry is
-that of release 1.3.
+table v. The entry is chosen beside each macro, in a module of its own
+(``table_entry_select``) that synthesis keeps whole, so that 64 wires of
+each macro run to the read data register. Each macro's row multiplexer has
+its own copies of the seed and half select registers. Its latency from
+grant to entry is that of release 1.3.
 
 A result write or a write-back of a lost seed replaces one half of a row. The
 wrapper therefore reads the row, merges the new half with the other half of
@@ -1964,21 +1966,25 @@ Hold buffers cover what the skew does not. At the top, the eight table
 macros stay on the register tree's leaves, as release 1.3's tables did, and
 hold repair covers their inputs; the run record gives the count.
 
-The planned figures are given in the next table as estimates. The run record
-of the derivative gives the measured figures.
+The planned and measured figures are given in the next table. The measured
+ones come from the layouts of the derivative's run record (the tile's hold
+cells at its clock tree and routed repair, the top's at its clock tree and
+global routing stages) and rest on the kit's typical-only SRAM model, so
+they are estimates.
 
-=========================================== =================== ====================
+=========================================== =================== =============================
 Figure                                      Plan (estimate)     Measured
-=========================================== =================== ====================
-Macro clock pin ahead of the registers      about 45 ps         Run record
-that drive its inputs, FF
-Hold cells in the tile                      fewer than 6,740    Run record
-Hold cells at the top                       no estimate         Run record
-=========================================== =================== ====================
+=========================================== =================== =============================
+Macro clock pin ahead of the registers      about 45 ps         38 to 49 ps on 9 of 10
+that drive its inputs, FF                                       SRAMs, 2 ps on bank 4
+The same, SS                                                    35 to 110 ps
+Hold cells in the tile                      fewer than 6,740    about 2,420 (5,822 with the
+                                                                SRAMs on the registers' leaves)
+Hold cells at the top                       no estimate         about 1,330
+=========================================== =================== =============================
 
 Release 1.3's tile used about 2.55 hold cells for each macro input (2,860 for
 1,120), so the derivative's 2,640 inputs would take about 6,740 at that rate.
-The skew is meant to bring the count below it.
 
 17.6 IR drop
 ------------

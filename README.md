@@ -8,14 +8,16 @@ search region with a 64-lane sum-of-absolute-differences array, and fit each
 axis to 1/32 voxel. The always-on top holds the dispatcher, the position
 tables, a 256-bit AXI4 manager, the register ring, the power sequencer, the
 tile clamps and the beam-bus pipeline. The block is built in ASAP7 in two
-speed grades, 1.0 GHz and 1.1 GHz, which a chip takes in the same place
-(integration notes, section 14).
+speed grades with the statement's memories, 1.0 GHz and 1.1 GHz, which a
+chip takes in the same place (integration notes, section 14), and as a
+derivative on the kit's 64x256 SRAM, which takes a slot of its own
+(integration notes, section 15).
 
-![Routed block of the 1.1 GHz grade](doc/pictures/ste_trk_1100.png)
+![Routed block of the derivative on the 64x256 SRAM](doc/pictures/ste_trk_w256.png)
 
-The picture shows the routed block of the 1.1 GHz grade (`ste_trk_1100`)
-with its spare cell clusters marked in the always-on spine between the two
-rows of tiles.
+The picture shows the routed derivative block (`ste_trk_w256`): eight tiles
+in two rows, and the spine between them with two pairs of position tables on
+each of two channels and the spare cell clusters marked.
 
 ## Releases
 
@@ -26,10 +28,22 @@ rows of tiles.
 | 1.2 | `v1.2` | change 2: clock gates on the tile's SRAMs | `ste_tile_lp`, `ste_trk_lp` |
 | 1.3 | `v1.3` | change 3: spare cells, and a metal-only change of the error flags' clear rule | `ste_tile_spare`, `ste_trk_spare`, `ste_trk_metal` |
 | 1.4 | `v1.4` | change 4: a 1.1 GHz grade of release 1.3's function, pin-compatible with it | `ste_tile_1100`, `ste_trk_1100` |
+| 1.5 | `v1.5` | change 5: a derivative of release 1.3's function in which every SRAM is a fakeram7_64x256 | `ste_tile_w256`, `ste_trk_w256` |
 
 A chip takes the 1.0 GHz grade as `ste_tile_spare` with `ste_trk_metal`, or
 the 1.1 GHz grade as `ste_tile_1100` with `ste_trk_1100` (specification,
-section 16).
+section 16), or the derivative as `ste_tile_w256` with `ste_trk_w256`
+(specification, section 17).
+
+The derivative departs from the statement of work in its memories alone: 88
+macros, all fakeram7_64x256, in place of 84 (eight 256x64 banks and two
+64x256 kernel macros a tile, four 256x128 position tables), and 4,217 more
+cells a tile at synthesis for the banks' holding registers and lane
+multiplexers. Every level of releases 1.0 to 1.4 stays open on rule M4.S.2
+at the signal pins of the kit's fakeram_256x64 and fakeram_256x128, which
+fakeram7_64x256 does not draw. The levels with the statement's memories
+(releases 1.3 and 1.4) stay the design of record; the derivative is offered
+beside them, on a new outline of 857.52 x 508.41 um.
 
 ## Targets and results
 
