@@ -64,3 +64,12 @@ set layer_adjustments   {M2 0.05 M3 0.0 M4 0.05 M5 0.0 M6 0.0 M7 0.1}
 # 1.1 GHz grade.
 set port_wire_rule      {-width {M7 *2} -spacing {M7 *2}}
 set port_wire_first_route 0
+
+# ------------------------------------------------------------------------------
+# Repair on the routed block
+# ------------------------------------------------------------------------------
+
+# Two rounds took the routed block from -29.9 to -2.0 ps of setup at SS on
+# the beam bus's middle segment, which crosses the whole 847 um spine in one
+# cycle; a third round runs where any miss is left
+set eco_rounds          3
