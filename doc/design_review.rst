@@ -1295,3 +1295,60 @@ for the kernel macros, and the power density over the tiles falls from about
 1.9 to about 1.5 W/mm2. The windows' cycle counts are unchanged. The slew of
 an AXI wire over about 217 um of tile could not be settled from the plan's
 figures and stays a named risk (specification 17.4).
+
+7.1 Faults found by the derivative's own runs
+---------------------------------------------
+
+The derivative's layouts found four more faults in the plan, which the next
+table lists in the same way. Their figures are those of the runs named in
+the run record of the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W8
+     - With every SRAM on the registers' clock leaves, behind its clock gate,
+       the SRAM clocks arrived 10 to 23 ps after the registers' mean, and
+       hold repair put 5,822 buffers on the tile's 2,620 SRAM inputs.
+     - medium
+     - Each SRAM's clock gate moves up the tree to lead by about 45 ps at FF,
+       a lane select register that ran on the SRAM's gated clock moves to
+       the ungated clock, and the tile's hold buffers fall to about 2,420
+       (specification 17.5).
+     - The tile's clock tree stage, which stops on an SRAM clock outside its
+       bounds, and the clock and slack checks of the tile's sign-off
+   * - W9
+     - The plan gave every port wire of the north and south edges the wide
+       M7 rule from the first route. On the derivative's block, 880 nets
+       under the rule left the detailed router resting after its first pass
+       with 220,000 to 320,000 violations.
+     - serious
+     - The rule takes only the routed block's input port wires whose slew
+       reads over 200 ps, as at the 1.1 GHz grade (specification 17.4).
+     - The block's detailed routing stage, and the electrical check of the
+       block's sign-off
+   * - W10
+     - Eight tables of 520 pins an edge in the spine: under the tile columns
+       they doubled the block's wire length, and in the middle of the spine
+       beside the dispatcher and the AXI manager they overflowed global
+       routing by 4,640 tracks.
+     - medium
+     - Two pairs on each of release 1.3's two table channels, 40 um apart,
+       with wider pin strips (specification 17.4).
+     - The block's global routing stage, which fails on any overflow
+   * - W11
+     - The table wrapper's entry selection, written beside each macro, was
+       folded by synthesis into gates that joined bits of tables on both
+       channels, and one select register drove 4,096 pins; the routed block
+       read -462.5 ps of setup at SS.
+     - serious
+     - The entry selection is a module that synthesis keeps whole beside
+       each macro, and each macro's row multiplexer has select registers of
+       its own (specification 17.3).
+     - The slack check of the block's sign-off, and the table runs

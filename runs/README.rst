@@ -186,6 +186,39 @@ is "Run record of the 1.1 GHz grade".
                                                                                       kept, taken
 ==  =============  ========  ========================================  ======  =====  ==============================  ===========
 
+The next table lists the runs of change 5, the derivative on the 64x256
+SRAM: the tile ``ste_tile_w256`` and the block ``ste_trk_w256``. Setup and
+hold are those of the flow's final or repair stage at SS and FF, or of
+sign-off where the result says so. Overflow is that of global routing's
+last route, and DRC the detailed router's count. The record is "Run record
+of the derivative on the 64x256 SRAM", whose sections the last column names.
+
+==  =============  ========  ========================================  ======  =====  ================================  ======
+#   Level          Stage     Change                                    WNS     Hold   Result                            Record
+==  =============  ========  ========================================  ======  =====  ================================  ======
+1   ste_tile_w256  10_final  own floorplan, SRAMs on the registers'    +79.6   +6.1   5,822 hold buffers                1.1
+                             leaves (trial bank wrapper)
+2   ste_tile_w256  10_final  SRAM clock gates moved up the tree        +46.2   +3.3   2,115 hold buffers                1.1
+3   ste_tile_w256  12_final  the derivative's RTL, one climb           +62.8   +5.4   sign-off: port skew 94 ps at SS   1.1
+4   ste_tile_w256  7_global  lane select on the ungated clock          -       -      one vertical track over           1.2
+5   ste_tile_w256  11_spare  kernel channel 38.88 um, M3 and M5 whole  +67.3   +6.2   33 clusters short of their aim    1.2
+6   ste_tile_w256  12_final  30 minimax rounds                         +67.3   +6.2   sign-off +75.4 / +4.7 ps,         1.3
+                                                                                      67.3 mW, no DRC marker
+7   ste_tile_w256  12_final  hold margin 10 ps                         +85.1   +10.1  taken                             1.3
+8   ste_trk_w256   9_route   four pairs in the middle, 24 um apart     -       -      120 tracks over                   2, 2.1
+9   ste_trk_w256   9_route   one pair under each tile column           -       -      253,000 router violations         2, 2.1
+10  ste_trk_w256   9_route   pairs in the middle 40 um apart, entry    -       -      220,000 router violations         2, 2.1
+                             chosen beside each macro
+11  ste_trk_w256   8_global  two pairs on each of two channels         -       -      17 tracks over                    2, 2.1
+12  ste_trk_w256   8_global  layer adjustments, table lifts            -       -      15, 6, 2 and 1 tracks over        2, 2.1
+13  ste_trk_w256   9_route   wide M7 rule off at the first route       -       -      257,710 to 0 violations in the    2.2
+                                                                                      router's first start
+14  ste_trk_w256   10_eco    tables on a gcell row boundary, 0.432 um  -462.5  -10.2  table read path through gates    2.3
+                             within a pair                                            placed between the channels
+15  ste_trk_w256   10_eco    entry module kept, select registers per   -1.2    +1.4   beam middle segment at SS         2.3
+                             macro
+==  =============  ========  ========================================  ======  =====  ================================  ======
+
 The record below reads the markers of sign-off runs and changed no layout.
 
 ========================  =============================  =================================================

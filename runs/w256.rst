@@ -180,3 +180,35 @@ violations within the router's first start:
 The rule now takes only the routed block's input port wires whose slew reads
 over 200 ps, rerouted in the ECO stage, as at the 1.1 GHz grade, and
 sign-off judges the slew of every port wire.
+
+2.3 Table read path and repair
+------------------------------
+
+With the tables on the channels and the router closing, the routed block
+read -462.5 ps of setup at SS before repair (run 14). The worst paths ran
+from a table's read data to the dispatch read data register: synthesis had
+folded the eight macros' entry selection and the final multiplexer into
+single gates (``AO332``) that took bits of tables on both channels, and the
+placer put them between the channels, 1,057 ps behind a macro output on
+110 fF. One register also drove the 4,096 row multiplexer select pins of all
+eight tables, and the seed data ran the same way.
+
+.. code-block:: text
+
+   u_position_tables.g_table[1].u_table.u_macro/rd_out[237]   239.8   239.8 v
+   u_position_tables._11499_/Y (AO332x1_ASAP7_75t_R)         1056.7  1296.5 v
+   ...
+   -431.2   slack (VIOLATED)
+
+The table entry is now chosen in a module of its own,
+``table_entry_select``, which synthesis keeps whole, so that 64 wires of
+each macro reach the final multiplexer, and each macro's row multiplexer
+has its own copies of the seed and half select registers. Global routing
+then read -68.6 ps at SS (against -275.2 ps), with the beam bus's middle
+segment, which crosses the 847 um spine in one cycle, as the worst path, and
+the repair stage took the routed block to -1.2 ps at SS and +1.4 ps at FF
+after two rounds (run 15). A third repair round runs where a miss is left.
+The repair stage's incremental global route ended 399 tracks over its
+adjusted capacity on 394 edges, each with free tracks, and the detailed
+router then left no violation, so the layout log check now judges such a
+stage by the router's count.
