@@ -50,6 +50,37 @@ dict for {tile inst} $tiles {
 }
 
 # ------------------------------------------------------------------------------
+# Position table clock gates
+# ------------------------------------------------------------------------------
+
+# A table that its wrapper clocks through a clock gate of its own gets that
+# gate beside its clock pin, just outside its keep-out on the pin side:
+# placed near its enable's logic, a gate drove its
+# table's clock pin over 70 um of wire at 98 ps of slew
+set moved_gates 0
+foreach table [macros_of_master $block $table_cell] {
+  set pin [$table findITerm $table_clock_pin]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set box [$pin getBBox]
+  set gate_width [microns [[$gate getMaster] getWidth]]
+  if {[pin_side $table] eq "west"} {
+    set x [expr {[microns [[$table getBBox] xMin]] - $macro_halo - $gate_width - 0.5}]
+  } else {
+    set x [expr {[microns [[$table getBBox] xMax]] + $macro_halo + 0.5}]
+  }
+  $gate setLocation [dbu $x] [$box yCenter]
+  $gate setPlacementStatus PLACED
+  puts "Table clock gate [$gate getName] beside [$table getName]"
+  incr moved_gates
+}
+if {$moved_gates} {
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # clk_core trunk
 # ------------------------------------------------------------------------------
 
