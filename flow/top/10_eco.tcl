@@ -121,7 +121,32 @@ if {[llength $port_wire_rule]} {
       -top_routing_layer $routing_layer_max \
       -droute_end_iter $route_passes \
       -output_drc $reports/10_eco_port_drc.rpt
-    puts "Router violations left: [count_route_violations $reports/10_eco_port_drc.rpt]"
+    set violations [count_route_violations $reports/10_eco_port_drc.rpt]
+    puts "Router violations left: $violations"
+
+    # Wide wires beside each other at the pin pitch can end touching, which
+    # extraction refuses; their nets are routed again, as in the detailed
+    # routing stage
+    for {set round 1} {$round <= $reroute_rounds && $violations} {incr round} {
+      set rerouted [violation_nets $reports/10_eco_port_drc.rpt]
+      puts "Port wire reroute $round: [llength $rerouted] nets, such as [lrange $rerouted 0 3]"
+      foreach name $rerouted {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route \
+        -bottom_routing_layer $routing_layer_min \
+        -top_routing_layer $routing_layer_max \
+        -droute_end_iter $route_passes \
+        -output_drc $reports/10_eco_port_drc.rpt
+      set violations [count_route_violations $reports/10_eco_port_drc.rpt]
+      puts "Router violations left: $violations"
+    }
+    if {$violations} {
+      stage_error "$violations router violations after the port wires' route, see $reports/10_eco_port_drc.rpt"
+    }
 
     extract_wires $results/10_eco_port.spef
     report_corner_slacks $timing_corners
