@@ -64,6 +64,9 @@ foreach table [macros_of_master $block $table_cell] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
+  if {$table_clock_gate_cell ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $table_clock_gate_cell]
+  }
   set box [$pin getBBox]
   set gate_width [microns [[$gate getMaster] getWidth]]
   if {[pin_side $table] eq "west"} {

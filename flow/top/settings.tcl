@@ -213,6 +213,8 @@ set tile_balance_limit  30
 set tile_balance_tolerance 15
 # Position table clock pins stay within this many ps of the registers' mean
 set table_clock_pin     clk
+# Cell that a table's own clock gate takes, where the level names one
+set table_clock_gate_cell {}
 set table_clock_limit   40
 # Hold repair aims this far past the hold checks, in ps, and may use the
 # kit's delay cells

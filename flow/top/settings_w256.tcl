@@ -66,6 +66,14 @@ set port_wire_rule      {-width {M7 *2} -spacing {M7 *2}}
 set port_wire_first_route 0
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Beside its table's clock pin, the wrapper's ICGx2 still gave 79 ps of
+# slew at the typical corner into the table's 25 fF clock pin, against 60
+set table_clock_gate_cell ICGx5_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Repair on the routed block
 # ------------------------------------------------------------------------------
 
