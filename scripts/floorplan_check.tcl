@@ -288,7 +288,7 @@ proc scan_successors {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       set output [$inst getFirstOutput]
       if {$output ne "NULL"} {
         lappend found {*}[scan_successors [$output getNet]]
@@ -307,7 +307,7 @@ proc reaches_port {net port} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
+    if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       set output [[$iterm getInst] getFirstOutput]
       if {$output ne "NULL" && [reaches_port [$output getNet] $port]} {
         return 1
