@@ -217,6 +217,9 @@ of the derivative on the 64x256 SRAM", whose sections the last column names.
                              within a pair                                            placed between the channels
 15  ste_trk_w256   10_eco    entry module kept, select registers per   -1.2    +1.4   beam middle segment at SS         2.3
                              macro
+16  ste_trk_w256   11_final  three repair rounds, port wire reroute    +15.2   +6.7   clock slew 98 ps at a table's     2.4
+                             rounds                                                   clock pin
+17  ste_trk_w256   13_final  table clock gates beside the pins, ICGx5  +15.2   +6.7   taken                             2.4
 ==  =============  ========  ========================================  ======  =====  ================================  ======
 
 The record below reads the markers of sign-off runs and changed no layout.

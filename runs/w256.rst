@@ -212,3 +212,35 @@ The repair stage's incremental global route ended 399 tracks over its
 adjusted capacity on 394 edges, each with free tracks, and the detailed
 router then left no violation, so the layout log check now judges such a
 stage by the router's count.
+
+2.4 Final stages
+----------------
+
+Three more faults showed in the stages after repair, each fixed in the
+stage that met it:
+
+- The port wires over 200 ps, routed again under the wide M7 rule, were 80
+  on the derivative against a handful at the 1.1 GHz grade; the router left
+  23 violations, 8 of them AXI wires touching, and extraction refused the
+  layout (``RCX-0577``). The rerouted wires now get the detailed routing
+  stage's reroute rounds, which ended with none left, and the stage stops
+  on any that remain.
+- The final stage's clock slew check read 98 ps at a table's clock pin
+  against 60: the table's own clock gate stood by its enable's logic, 70 um
+  away. Placed beside the pin by the clock tree stage, the wrapper's ICGx2
+  still gave 79 ps into the table's 25 fF clock pin, and the gate is now an
+  ICGx5; the worst clock slew then read 52.5 ps, at a tile's clock pin.
+- The floorplan check in CI stopped chain 5 of the tile after 145 flops at a
+  ``CKINVDCx20`` that repair had put on the chain, while the scan shift
+  simulation of the final netlist passed every chain. The check now follows
+  chains through clock inverters and buffers too.
+
+The block's flow then ended as the next lines of its final stage give, with
+28.89 um from the farthest register to a spare against a bound of 42 um:
+
+.. code-block:: text
+
+   Corner slow     setup worst     15.2  TNS        0.0  hold worst      9.3  TNS        0.0
+   Corner typical  setup worst    179.0  TNS        0.0  hold worst     13.4  TNS        0.0
+   Corner fast     setup worst    270.6  TNS        0.0  hold worst      6.7  TNS        0.0
+   Worst clock slew at a register, typical corner: 52.5 ps at u_tile4/clk_core
