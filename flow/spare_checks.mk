@@ -28,8 +28,8 @@ REACH_BOUND_ste_trk_1100   := 46
 # stages of the closing run: the tile's from a trial layout (5.08 + 23.76 um,
 # 13,717 um2 of free rows over 34 clusters), the block's that of the 1.3
 # block until its first spare stage, which reach-bound-ste_trk_w256 reads
-REACH_BOUND_ste_tile_w256  := 29
-REACH_BOUND_ste_trk_w256   := 46
+REACH_BOUND_ste_tile_w256  := 30
+REACH_BOUND_ste_trk_w256   := 42
 
 # ------------------------------------------------------------------------------
 # Inputs

@@ -60,10 +60,11 @@ dict for {tile inst} $tiles {
 set moved_gates 0
 foreach table [macros_of_master $block $table_cell] {
   set pin [$table findITerm $table_clock_pin]
-  set gate [[[$pin getNet] getFirstOutput] getInst]
-  if {![string match ICG* [[$gate getMaster] getName]]} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  set gate [$driver getInst]
   if {$table_clock_gate_cell ne ""} {
     $gate swapMaster [[ord::get_db] findMaster $table_clock_gate_cell]
   }
