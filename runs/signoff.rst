@@ -430,3 +430,61 @@ run with seed 1, and ``make drc-pins-ste_trk_spare-seed1`` passed::
 CI (``make ci``) ran alone in a clean clone of b08f448 with an empty HOME
 before the closing run and passed all 29 steps in 13 min 37 s (the longest
 step, the grade block's bench, mutant and coverage runs, took 701 s).
+
+11. Closing runs of release 1.5
+===============================
+
+``RECORD=1 make signoff`` was started from clean clones of the derivative's
+commits as its block's flow was finished; the runs at 7eaf17a, 230cbf5,
+9917483 and 12ce36c were stopped within their first hour, each when the
+derivative block's own flow, run beside it in the working build, met a
+fault in a later stage (run record of the derivative, sections 2.3 and
+2.4). The run from commit 61a8771 went on. Its lines so far::
+
+    PASS  checksums_tile  (5 s)
+    PASS  checksums_tile_lp  (5 s)
+    PASS  checksums_tile_spare  (5 s)
+    PASS  checksums_tile_1100  (5 s)
+    PASS  signoff_tile_spare  (1350 s)
+    PASS  signoff_tile_w256  (1870 s)
+    FAIL  top_gds  (80 s)
+    FAIL  reach_tile_w256  (5 s)
+    signoff_tile_w256: SIGNOFF PASS ste_tile_w256: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff_tile_spare: SIGNOFF OPEN ste_tile_spare: 27 passed; open: drc
+
+The derivative tile signed off: setup +93.3 ps at SS, hold +9.4 ps at FF,
+67.37 mW against 69.9 mW, 0.208% of drop inside the tile, no DRC marker of
+the deck (so no M4.S.2 marker), 26,449 cells at synthesis and 34,046 placed,
+mutants 90% of the design's own bench, and every own check but the spare
+reach. The spare tile read as in release 1.4 (+59.9 ps, 55.0 mW), and the
+four tile levels' final DEF and netlist equalled the checksum list.
+
+The 1.0 GHz block (``ste_trk``) could not be built: the step that puts each
+derivative table's clock gate beside its clock pin asked the earlier
+levels' tables, whose clock pins hang on the clock port's net itself, for a
+driving cell, and the block's clock tree stage stopped (``invalid command
+name "NULL"``). Every block of the 1.0 GHz chain, the metal-only level's
+whole sign-off and own checks, and the 1.1 GHz block's rebuild failed after
+it. The reach check of the derivative tile failed on its bound, 29 um in
+``flow/spare_checks.mk`` against the 30 um that its spare stage computes.
+Both were fixed at commit 663c7f5, which changes no earlier level's flow
+where its tables have no clock gate of their own. The rebuild of every
+earlier level at 663c7f5 against the checksum list, and the derivative
+block's whole sign-off in this run, are given below where they ended.
+
+The derivative block's layout was also judged by a working run at the same
+commit's layout (``signoff run signoff/ste_trk_w256.toml --only
+slack,clocks,electrical``)::
+
+    FAIL  electrical   10 of 19 items passed, 465 s
+            fail slew/func/SS: 12 pins over; worst input90165/A 0.5883 ns (at most 0.32), input90079/A 0.4745 ns (at most 0.32)
+    PASS  slack        66 of 66 items passed, 465 s
+    PASS  clocks       24 of 24 items passed, 1918 s
+    figures: period_ns=1 setup_slack_ns=0.001021 hold_slack_ns=0.003053
+
+The pins are the input buffers of AXI read data ports (``axi_rdata[46]``,
+``axi_rdata[19]`` and ten more), whose wires cross about 200 um of a north
+tile on M7; the repair stage had routed them again at twice the M7 width
+and spacing, but the router wrote most of those wires at the least width
+(taper), and no buffer may stand over a tile. The miss is listed in
+``signoff/pending``.

@@ -47,54 +47,61 @@ beside them, on a new outline of 857.52 x 508.41 um.
 
 ## Targets and results
 
-The next table gives the specification's targets against the closing run of
-release 1.4 (`RECORD=1 make signoff` from a clean clone of commit b08f448,
-[runs/signoff.rst](runs/signoff.rst), section 10; the grade's record is
-[runs/grade_1100.rst](runs/grade_1100.rst)).
+The next table gives the specification's targets against the last closing
+runs. The 1.0 GHz and 1.1 GHz columns come from the closing run of release
+1.4 (`RECORD=1 make signoff` from a clean clone of commit b08f448,
+[runs/signoff.rst](runs/signoff.rst), section 10); their layouts are
+rebuilt byte for byte and compared with the checksum list. The derivative's
+tile column comes from the closing run started at commit 61a8771, and its
+block column from a working sign-off run of the same layout (section 11 of
+the sign-off runs, and [runs/w256.rst](runs/w256.rst)).
 
-| Target | Specification | 1.0 GHz (`ste_trk_metal`, tile `ste_tile_spare`) | 1.1 GHz (`ste_trk_1100`, tile `ste_tile_1100`) |
-|---|---|---|---|
-| Setup at SS, every mode | met at the grade's period | +87.5 ps (tile +59.9 ps) | +5.5 ps (tile +63.6 ps) |
-| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +10.1 ps (tile +5.4 ps) |
-| Flat timing, 8 tiles, SS and FF | met | +70.6 ps, +5.8 ps | +56.1 ps, +6.2 ps |
-| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) |
-| Power, workload window | block 602 mW, grade tile 68.6 mW | 482.4 mW (tile 55.0 mW) | 531.2 mW (tile 60.6 mW) |
-| Windows | 1.0 GHz 5,608 / 2,296 ns; 1.1 GHz 5,098 / 2,088 ns | 5,608 ns, 2,296 ns | 5,098 ns, 2,087 ns |
-| Static IR drop, per rail | at most 1.9% (tile 0.5%) | VDD 1.604%, VSS 1.478%, VDD_TRK 0.969% (tile 0.430%) | VDD 1.76%, VSS 1.62%, VDD_TRK 1.07% (tile 0.183%) |
-| SLVT share | at most 25% | 10.5% (tile 2.5%) | 9.7% (tile 1.7%) |
-| Spare reach | tile 29 um, block 46 um | 16.5 um, 33.6 um | 17.0 um, 32.8 um |
-| Mutants, all and control | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Pins, pin order, outline | those of release 1.3 | kept | kept (frozen check passes) |
-| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24) | none (block 772, tile 18) |
-| CI | about 20 minutes | 29 steps passed in 13 min 37 s, alone, clean clone of b08f448, empty HOME | |
+| Target | Specification | 1.0 GHz (`ste_trk_metal`, tile `ste_tile_spare`) | 1.1 GHz (`ste_trk_1100`, tile `ste_tile_1100`) | Derivative (`ste_trk_w256`, tile `ste_tile_w256`) |
+|---|---|---|---|---|
+| Setup at SS, every mode | met at the grade's period | +87.5 ps (tile +59.9 ps) | +5.5 ps (tile +63.6 ps) | +1.0 ps (tile +93.3 ps) |
+| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +10.1 ps (tile +5.4 ps) | +3.1 ps (tile +9.4 ps) |
+| Slew at port buffers | at most 320 ps | met | met | **12 AXI read data inputs over, worst 588 ps** (tile met) |
+| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) | tile bench 6,356 |
+| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | 531.2 mW (tile 60.6 mW) | tile 67.4 mW; block not run |
+| Static IR drop, per rail | at most 1.9% (tile 0.5%) | VDD 1.604%, VSS 1.478%, VDD_TRK 0.969% (tile 0.430%) | VDD 1.76%, VSS 1.62%, VDD_TRK 1.07% (tile 0.183%) | tile 0.208%; block not run |
+| Mutants, all and control | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | tile 90%, 90% |
+| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | none (block 772, tile 18 in pin gaps) | tile none, and no pin gap marker; block not run |
+| Outline | 1.6 to 1.9 : 1; derivative tile 42,000 um2, block 443,400 um2 | 684.72 x 422.01 um | the 1.0 GHz outline | 857.52 x 508.41 um (1.69 : 1), tile 203.04 um square |
 
 ## Sign-off
 
-`make signoff` builds every level of every release to GDS and hand-off views,
-compares each earlier level's final DEF and netlist with
-`signoff/level_checksums.txt`, and runs the whole sign-off and the project's
-own checks of the four levels that a chip can take today: `ste_tile_spare`
-and `ste_trk_metal` (1.0 GHz), and `ste_tile_1100` and `ste_trk_1100`
-(1.1 GHz). The six earlier levels (`ste_tile`, `ste_trk`, `ste_trk_eco`,
-`ste_tile_lp`, `ste_trk_lp`, `ste_trk_spare`) keep their whole sign-off in
-`make signoff-earlier`; their last whole runs are those of release 1.3
-(tag `v1.3`, [runs/signoff.rst](runs/signoff.rst), section 9). Seeded DRC
-repeats run in `make signoff-seeds`.
+`make signoff` builds every level of every release to GDS and hand-off
+views, compares each earlier level's final DEF and netlist with
+`signoff/level_checksums.txt`, and runs the whole sign-off and the
+project's own checks of `ste_tile_spare` and `ste_trk_metal` (1.0 GHz, the
+statement's memories) and of `ste_tile_w256` and `ste_trk_w256` (the
+derivative). The 1.1 GHz grade and the six earlier levels keep their whole
+sign-off in `make signoff-earlier`; the grade's last whole runs are those of
+release 1.4. Seeded DRC runs of the grade's and the derivative's levels are
+in `make signoff-seeds`.
 
-The design is **not signed off**. All four levels read SIGNOFF OPEN with 27
-checks passed each: rule M4.S.2 at the kit SRAMs' own pin gaps, which the
-command's deck does not allow for (`tool:` rows in `signoff/pending`; `make
-drc-pins-LEVEL` stands in and passes), and at the blocks the level check,
-since a tile's report is open. Every own check passed.
+The design is **not signed off**, and release 1.5 is not tagged. The levels
+with the statement's memories stay at their release 1.4 verdicts, SIGNOFF
+OPEN on rule M4.S.2 at the kit SRAMs' own pin gaps (`tool:` rows). The
+derivative tile `ste_tile_w256` reads **SIGNOFF PASS**, 27 checks passed,
+with no DRC marker. The derivative block `ste_trk_w256` misses the slew
+limit on 12 AXI read data input wires that cross a north tile (pending rows
+in `signoff/pending`). The closing run started at 61a8771 could not build
+the 1.0 GHz block: a step added to the block's clock tree stage for the
+derivative's table clock gates stopped on the earlier levels' tables, which
+hang on the clock port's net (fixed at 663c7f5, section 11 of the sign-off
+runs).
 
 ## Open items
 
-- M4.S.2 at the kit SRAM pins, every level (`tool:`, tried again with sign-off 1.6d); see [runs/drc_sram_pins.rst](runs/drc_sram_pins.rst).
-- The 1.1 GHz block's worst setup path is +5.5 ps, the core reset's assertion into the AXI handshake outputs ([runs/grade_1100.rst](runs/grade_1100.rst), section 3).
-- No seeded DRC run of the grade levels; the IR run from the grade tile's first placement was made on its routed layout instead.
-- `ste_trk_lp` frozen check (`tool:`) and the low-power tile's view check (1,037 faults) stand from release 1.3; the six earlier levels were last signed off whole at release 1.3.
+- Release 1.5's closing run: no `make signoff` run has passed at one commit; the derivative block's whole sign-off, its own checks and the 1.0 GHz levels' rebuild at the fixed commit are recorded in [runs/signoff.rst](runs/signoff.rst), section 11, as far as they ran.
+- `ste_trk_w256`: slew at 12 AXI read data input buffers over 320 ps (worst 588 ps), on wires that cross a north tile, which no buffer may break; setup +1.0 ps and hold +3.1 ps are thin.
+- M4.S.2 at the kit SRAM pins, every level with the statement's memories (`tool:`); see [runs/drc_sram_pins.rst](runs/drc_sram_pins.rst).
+- The derivative departs from the statement's memories (88 macros, 4,217 more cells a tile, against about 2,100 planned); the IR run from the first placement could not be made, since sign-off's IR check needs routed wires.
+- The 1.1 GHz block's worst setup path is +5.5 ps; no seeded DRC run of the grade or derivative levels.
+- `ste_trk_lp` frozen check (`tool:`) and the low-power tile's view check (1,037 faults) stand from release 1.3.
 - Change 2's power saving rests on the kit's SRAM model; spares have never been used by a fix of the tile; the metal-only patch finder rests on random simulation.
-- Three surviving tile mutants of the block bench; thin hold (+5.4 to +6.6 ps); review case E5; the change 2 tile equivalence proof; top cell growth; the core reset crossing of scheme other.
+- Three tile mutants that survive the block bench cannot be told apart at any tile port (written proofs in [runs/w256_bench.rst](runs/w256_bench.rst)); thin hold; the change 2 tile equivalence proof; top cell growth; the core reset crossing of scheme other.
 
 ## Use
 
@@ -103,10 +110,11 @@ The test command is
     make ci
 
 It checks the reference model, the patched trees and the recorded checksums
-of the 1.0 GHz levels' sources, then runs in three lanes within 15 threads:
-the lock, design, bench, mutant and coverage checks of the 1.1 GHz grade, the
-grade tile's flow through global placement with equivalence and the
-floorplan and scan check, and the early sign-off of every level. `make
+of the earlier levels' sources, then runs in three lanes within 15 threads:
+the lock, design, bench, mutant and coverage checks of the derivative's
+tile and block, the derivative tile's flow through global placement with
+equivalence and the floorplan and scan check, and the early sign-off of
+every level. `make
 signoff`, `make signoff-earlier` and `make signoff-seeds` run outside CI
 (`scripts/signoff_steps.py --list` prints their steps), and `RECORD=1`
 records their figures in `runs/signoff.csv`. Synthesis, layout stages and
@@ -131,9 +139,9 @@ The project needs these tools:
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/`, `upf/` | RTL of the tile, the top and the macro models; power intent |
 | `model/`, `tests/cases/`, `tb/` | reference model, vectors and testbenches |
-| `constraints/` | constraints of both levels by mode, for each grade |
+| `constraints/` | constraints of both levels by mode, for each grade and the derivative |
 | `flow/` | layout scripts by level and stage, hand-off views, make settings |
-| `eco/` | patches of changes 1 to 3 to the RTL, model, vectors and testbench |
+| `eco/` | patches of changes 1 to 3 and 5 to the RTL, model, vectors and testbench |
 | `scripts/` | the project's own checks and reports |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configurations, locked limits, checksum lists, open items |
