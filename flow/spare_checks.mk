@@ -24,10 +24,8 @@ REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 REACH_BOUND_ste_tile_1100  := 29
 REACH_BOUND_ste_trk_1100   := 46
 
-# The derivative's levels by the same rule, to be rewritten from the spare
-# stages of the closing run: the tile's from a trial layout (5.08 + 23.76 um,
-# 13,717 um2 of free rows over 34 clusters), the block's that of the 1.3
-# block until its first spare stage, which reach-bound-ste_trk_w256 reads
+# The derivative's levels by the same rule, as their spare stages compute
+# them on the layouts of commit 61a8771 (tile 30 um, block 42 um)
 REACH_BOUND_ste_tile_w256  := 30
 REACH_BOUND_ste_trk_w256   := 42
 
