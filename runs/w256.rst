@@ -244,3 +244,27 @@ The block's flow then ended as the next lines of its final stage give, with
    Corner typical  setup worst    179.0  TNS        0.0  hold worst     13.4  TNS        0.0
    Corner fast     setup worst    270.6  TNS        0.0  hold worst      6.7  TNS        0.0
    Worst clock slew at a register, typical corner: 52.5 ps at u_tile4/clk_core
+
+2.5 AXI budget and port wires
+-----------------------------
+
+The AXI pin-to-register check on the placed block (``make
+axi-budget-ste_trk_w256``, run in the closing run at 61a8771) read:
+
+.. code-block:: text
+
+   axi in  worst slack     96.7 ps  axi_arready -> u_axi_manager.address_entry[15]$_SDFFE_PP0P_/D
+   axi out worst slack     46.7 ps  rst_core_n -> axi_bready
+
+The final layout's final DEF in the closing run equalled the working build's
+byte for byte, so the working sign-off run of section 11 of the sign-off
+runs judged the same layout: setup +1.0 ps and hold +3.1 ps, and 12 AXI read
+data input buffers over the slew limit of 320 ps, the worst axi_rdata[46] at
+588 ps at SS. Those wires cross about 200 um of a north tile, the named risk
+of the plan. The repair stage routed the 80 input wires over 200 ps again at
+twice the M7 width and spacing, yet the router wrote most of each at the
+least width (taper) where the rule's vias did not fit, and 15 stayed over
+200 ps. What was not tried: a rule of three or four times the width on those
+wires alone, or pins of the AXI read data placed over the channel between
+tiles 1 and 2, where a buffer may stand. The miss stays in
+``signoff/pending``.
