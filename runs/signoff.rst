@@ -488,3 +488,23 @@ tile on M7; the repair stage had routed them again at twice the M7 width
 and spacing, but the router wrote most of those wires at the least width
 (taper), and no buffer may stand over a tile. The miss is listed in
 ``signoff/pending``.
+
+Every earlier level was then built again from a clean clone of commit
+e9bce75 (which holds the fix) in the order of ``make signoff``'s steps, and
+its final DEF and netlist compared with the checksum list
+(``make checksums-LEVEL``)::
+
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_tile equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk_eco equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_tile_lp equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk_lp equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_tile_spare equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk_spare equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk_metal equal in build
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_tile_1100 equal in build
+
+So the layouts of releases 1.0 to 1.4 rebuild byte for byte with the
+derivative's flow changes, and the 1.0 GHz pair's release 1.4 sign-off
+verdicts stand for them. The metal-only level's whole sign-off and own
+checks were not run again at this commit.
