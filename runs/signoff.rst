@@ -508,3 +508,23 @@ So the layouts of releases 1.0 to 1.4 rebuild byte for byte with the
 derivative's flow changes, and the 1.0 GHz pair's release 1.4 sign-off
 verdicts stand for them. The metal-only level's whole sign-off and own
 checks were not run again at this commit.
+    LEVEL CHECKSUMS PASS: 2 of 2 files of ste_trk_1100 equal in build
+
+The tenth level, ``ste_trk_1100``, equalled the list too. The closing run's
+derivative block sign-off ended last::
+
+    PASS  lvs          7 of 7 items passed, 778 s
+    PASS  slack        66 of 66 items passed, 797 s
+    PASS  power        4 of 4 items passed, 1344 s
+    PASS  ir           3 of 3 items passed, 1963 s
+    PASS  drc          3 of 3 items passed, 6245 s
+    PASS  levels       1 of 1 items passed, 0 s
+    signoff_trk_w256: SIGNOFF FAIL ste_trk_w256 (not signed off): 27 passed; failed: electrical
+
+Its figures: setup +1.0 ps at SS, hold +3.1 ps at FF, 583.9 mW against
+602 mW, 1.187% of drop on the worst rail, no DRC marker, 21,491 cells at
+synthesis and 41,760 placed, mutants 90% and control 95%. The electrical
+failure is the port wire slew of the working run above, now in
+``signoff/pending``. The block's own checks (scan, four-state, clamps,
+power intent, flat timing, views, level report, pin gaps, reach) wait on
+its sign-off in ``make signoff`` and did not run.
