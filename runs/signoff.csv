@@ -76,20 +76,20 @@ ste_tile_w256,bench_node_cycles,6356
 ste_tile_w256,bench_search_from_ns,7286
 ste_tile_w256,bench_search_read_beats_per_cycle,0
 ste_tile_w256,bench_search_to_ns,12894
-ste_tile_w256,cell_area_um2,5407.75
+ste_tile_w256,cell_area_um2,5479.46
 ste_tile_w256,core_area_um2,26120.8
 ste_tile_w256,die_area_um2,41225.2
 ste_tile_w256,excepted_endpoints,128
 ste_tile_w256,exceptions,6
-ste_tile_w256,hold_slack_ns,0.004697
+ste_tile_w256,hold_slack_ns,0.009399
 ste_tile_w256,max_delays_ns,1
 ste_tile_w256,period_ns,1
-ste_tile_w256,power_mw,67.3082
+ste_tile_w256,power_mw,67.3714
 ste_tile_w256,search_window_ns,5608
-ste_tile_w256,setup_slack_ns,0.075416
+ste_tile_w256,setup_slack_ns,0.093348
 ste_tile_w256,synth_cells,26449
 ste_tile_w256,timed_endpoints,37304
-ste_tile_w256,wire_length_um,388618
+ste_tile_w256,wire_length_um,388830
 ste_trk,bench_max_outstanding_reads,64
 ste_trk,bench_node_cycles,6346
 ste_trk,bench_peak_beam_toggle_pct,50.01
@@ -230,3 +230,27 @@ ste_trk_spare,setup_slack_ns,0.087377
 ste_trk_spare,synth_cells,17461
 ste_trk_spare,timed_endpoints,45030
 ste_trk_spare,wire_length_um,1.44338e+06
+ste_trk_w256,bench_lost_runs_load_spacing,578
+ste_trk_w256,bench_lost_runs_node_cycles,6414
+ste_trk_w256,bench_max_outstanding_reads,64
+ste_trk_w256,bench_node_cycles,6342
+ste_trk_w256,bench_peak_beam_toggle_pct,50.01
+ste_trk_w256,bench_peak_from_ns,15300
+ste_trk_w256,bench_peak_read_beats_per_cycle,0.3145
+ste_trk_w256,bench_peak_to_ns,17596
+ste_trk_w256,bench_tile_node_cycles,6369
+ste_trk_w256,bench_volume_cycles,14495
+ste_trk_w256,cell_area_um2,7290.03
+ste_trk_w256,core_area_um2,79827.1
+ste_trk_w256,die_area_um2,435972
+ste_trk_w256,excepted_endpoints,6594
+ste_trk_w256,exceptions,16
+ste_trk_w256,hold_slack_ns,0.003053
+ste_trk_w256,max_delays_ns,1
+ste_trk_w256,peak_window_ns,2296
+ste_trk_w256,period_ns,1
+ste_trk_w256,power_mw,583.858
+ste_trk_w256,setup_slack_ns,0.001021
+ste_trk_w256,synth_cells,21491
+ste_trk_w256,timed_endpoints,51822
+ste_trk_w256,wire_length_um,1.95429e+06
