@@ -30,7 +30,8 @@ their own clock, so the logic behind them leaves reset at the second rising
 edge of that clock after the pin rises. "Reset ends" below means that edge.
 At the tile, both resets are synchronous and come from top registers, and
 reset ends at the first ``clk_core`` (or ``clk_ring``) edge at which the tile
-samples its reset high. The tile's outputs are still 0 at that edge.
+samples its reset high. The tile's outputs are still 0 at that edge. A
+tile's ``rst_core_n`` is held low for at least two ``clk_core`` edges.
 
 A valid and ready pair follows the usual rule. A transfer takes place at every
 rising clock edge at which both are high. A sender that has raised valid keeps
@@ -265,7 +266,7 @@ Bits     Field        Meaning
 31..16   pos_a        Azimuth position, unsigned 11.5
 47..32   pos_e        Elevation position, unsigned 11.5
 48       lost         The node is not tracked. From release 1.1 also set on
-                      the result in which the node reached the volume edge
+                      the result in which a position saturated to the volume
                       (below)
 49       read_error   A beat of this node's load came with a nonzero RRESP
 50       flat_r       Range fit had a zero or negative denominator
@@ -289,11 +290,11 @@ The positions, the flat and edge flags, read_error and best_sum stay as the
 tile gave them. That entry is the result write of the node and its new entry
 in table 1 - v (5.3). In the next volume the node is therefore not
 dispatched, and its result is its seed entry with lost set, so every later
-result of the node repeats the position at which it reached the edge, until
-seeds are loaded again. In release 1.0 such a result has lost clear, and the
-next volume searches around the saturated position again. From release 1.1
-a node that reaches the edge therefore has lost set, with the edge flags of
-the tile's result, in the result of that volume and in every later one.
+result of the node repeats its saturated position, until seeds are loaded
+again. In release 1.0 such a result has lost clear, and the next volume
+searches around the saturated position again. From release 1.1 a node whose
+position saturates therefore has lost set, with the edge flags of the tile's
+result, in the result of that volume and in every later one.
 
 5.2 Tile result
 ---------------
@@ -350,10 +351,14 @@ first when two first requests arrive in one cycle. Within a load the requests
 are issued in the order the tile made them. The next tile's requests may be
 issued while read data of the previous load is still outstanding.
 
-The manager keeps at most 64 read bursts outstanding (issued and not yet
-ended by their last beat). It issues a burst in every cycle in which a request
-waits and fewer than 64 are outstanding. The memory system must accept 64
-outstanding reads for the load to reach its budget.
+The manager keeps at most 64 read bursts outstanding. It counts a burst from
+the cycle in which the burst enters its address register, or the skid register
+behind it, before the address handshake, and stops counting it in the cycle
+after its last beat reaches its input register. It loads a burst into those
+registers in every cycle in which a request waits, the skid register is empty
+and fewer than 64 bursts are counted. It can therefore hold a waiting request
+while 61 to 64 bursts are issued and unfinished at the port. The memory system
+must accept 64 outstanding reads for the load to reach its budget.
 
 ``axi_rready`` is 1 whenever the core is out of reset. A beat with
 ``axi_rid`` = {x, k} is sent to tile k with ``rd_kernel`` = x and
@@ -399,6 +404,7 @@ RRESP on a seed beat     Entries written as received, read_error status bit
                          set, seeds_valid stays 0 at the end of the seed load
 BRESP on a result write  write_error status bit set, the node still counts
                          as done
+RRESP after an abort     Beat discarded, read_error status bit set
 ======================== ======================================================
 
 From release 1.3 (change 3) read_error and write_error hold every error since
@@ -439,9 +445,11 @@ next only after the previous result.
 From release 1.1 (change 1) the top raises ``node_valid`` at any tile no
 earlier than 576 cycles after the edge that transferred the previous node to
 any tile, in every part of the volume. The first node of a volume is offered
-at once. Release 1.0 spaces only the first node of each tile, tile k's no
-earlier than 576k cycles after the start, so after a run of lost seeds two
-tiles can take nodes a few cycles apart. The specification gives the reason
+at once. When node 0 is dispatched, ``node_valid`` rises at the fifth
+``clk_core`` edge after the edge at which the start is accepted. Release 1.0
+spaces only the first node of each tile, tile k's no earlier than 576k cycles
+after the start, so after a run of lost seeds two tiles can take nodes a few
+cycles apart. The specification gives the reason
 in its section on performance.
 
 From the seed and the configured sizes the tile derives a block centre per
@@ -656,6 +664,9 @@ Start is accepted when all of the following hold, and refused otherwise:
 * node_count is 1 to 1024,
 * each size is a multiple of its step and within the limits of section 3.
 
+node_count must not exceed that of the last seed load. The top does not check
+this, and a start with a larger count dispatches words that no seed load wrote.
+
 Seed load is accepted when busy is 0 and node_count is 1 to 1024. An accepted
 start or seed load clears aborted, refused and nodes_done and sets busy. An
 accepted seed load also clears read_error and write_error. From release 1.3
@@ -677,9 +688,32 @@ beat had an error. An accepted seed load clears seeds_valid at its start.
 pwr_good, pwr_armed, power_fault and bypass are ``clk_ring`` registers. The
 other status bits are ``clk_core`` state, reset by ``rst_core_n``, and reach
 the capture through synchronizers. A change is seen by a capture at most 3
-``clk_ring`` cycles later. nodes_done crosses as a Gray code, so a capture
-taken while it steps by one returns its old or its new value. Its clear at an
-accepted start or seed load is settled 3 ``clk_ring`` cycles later.
+``clk_ring`` cycles later. The next table gives, for each ``clk_core`` status
+bit, the events that change it and the largest number of ``clk_core`` cycles
+from the event to the bit's status register. An event at an AXI port is the
+edge of its transfer.
+
+=========== ================================================================ ======
+Bit         Events                                                           Cycles
+=========== ================================================================ ======
+tile_ready  Release of the tile core resets after 16 cycles, step 4 of            0
+            leaving run (9.1)
+clamped     tile_ready set, step 1 of leaving run                                 1
+busy        Accepted command, last seed beat, last write response of a            2
+            volume, last response of an abort (no earlier than 21 cycles
+            after the abort is taken)
+seeds_valid Accepted seed load, last seed beat                                    1
+parity      Last seed beat, last write response of a volume                       2
+aborted     Abort command taken, step 1 of leaving run while a volume runs        1
+refused     Refused command                                                       0
+read_error  Read beat with a nonzero RRESP, accepted seed load                    1
+write_error Write response with a nonzero BRESP, accepted seed load               1
+nodes_done  Write response, accepted command                                      2
+=========== ================================================================ ======
+
+nodes_done crosses as a Gray code, so a capture taken while it steps by one
+returns its old or its new value. Its clear at an accepted start or seed load
+is settled 3 ``clk_ring`` cycles later.
 
 From release 1.3 (change 3) read_error and write_error are cleared only by an
 accepted seed load or a core reset (6.4), so a capture shows whether any error
@@ -758,10 +792,10 @@ serves and the loads waiting behind it, because a reset tile never makes the
 rest of its requests. Every read burst already issued completes and its data
 is discarded.
 Every write whose address was issued completes with its data, and its
-response is taken. No new AXI transaction starts. aborted is set when the
-abort is taken and busy clears when nothing is outstanding. parity does not
-flip, and table 1 - v is undefined. Table v is unchanged, so the same volume
-can be started again.
+response is taken. nodes_done stops counting when the abort is taken. No new
+AXI transaction starts. aborted is set when the abort is taken and busy clears
+when nothing is outstanding. parity does not flip, and table 1 - v is
+undefined. Table v is unchanged, so the same volume can be started again.
 
 An abort command during a seed load stops it in the same way and leaves
 seeds_valid at 0. Leaving run does not affect a seed load, which uses no
@@ -800,8 +834,8 @@ its start. The ``clk_core`` status changes only through that abort.
 ----------------
 
 A tile's ``rst_core_n`` alone clears its node, load, search and result state
-and its nodes_done counter. Its ring segment keeps working. A tile's
-``rst_ring_n`` alone clears its ring shift stage only.
+and its nodes_done and node_cycles counters. Its ring segment keeps working.
+A tile's ``rst_ring_n`` alone clears its ring shift stage only.
 
 10.4 Transfers and reset
 ------------------------
@@ -874,9 +908,13 @@ testbench, and ``ste_tile``, the tile's own), or says that no run reaches it.
        and every node is written exactly once.
      - Every volume run (the memory model and the traffic checker)
    * - Results of several tiles waiting for the result writer
-     - The lowest tile number first. A tile result goes before the write-back
-       of a seed that is not dispatched. Each result writes its table word
-       before its AXI write, and the node is done at the write response.
+     - The lowest tile number first. A tile result counts as waiting from its
+       transfer, and it goes before the write-back of a seed that is not
+       dispatched, except a write-back that the writer took before. The
+       dispatcher takes a result only after its ``res_ready`` pulse, so up to
+       two write-backs can go before a result that is already offered. Each
+       result writes its table word before its AXI write, and the node is done
+       at the write response.
      - ``ste_trk`` workload and table_words check every result and table
        word; the order among waiting tiles is not checked
    * - Dispatch read, result write and seed load write on the position tables
@@ -1003,7 +1041,8 @@ files, listed in the specification's section 17.8.
    * - Core reset during a read-modify-write
      - The read-modify-write is abandoned, and nothing is written after the
        reset, so the row keeps its earlier contents. A start is refused until
-       a seed load completes (10.1), and the seed load writes every row.
+       a seed load completes (10.1), and the seed load writes the rows of its N
+       nodes.
      - Run c
    * - Abort or ring reset during a read-modify-write
      - The read-modify-write completes, so the other node's half and table v

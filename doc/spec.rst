@@ -298,10 +298,11 @@ bit i. It runs only when ``|N| < 2D``, so 5 bits hold the quotient.
 --------------------------
 
 Per axis the new position is P + displacement, saturated to
-[0, 32 x size - 1]. An axis that saturates sets its edge flag. The result entry
-carries the three positions, lost = 0, the read error flag of the load, the
-three flat and three edge flags and bits 18 to 11 of the best sum after
-refinement. The bit layout is given in the interface document, section 5.
+[0, 32 x size - 1]. An axis that saturates sets its edge flag. A position that
+lands exactly on 0 or 32 x size - 1 is not saturated and sets no edge flag.
+The result entry carries the three positions, lost = 0, the read error flag of
+the load, the three flat and three edge flags and bits 18 to 11 of the best
+sum after refinement. The bit layout is given in the interface document, section 5.
 
 The tile's result never has lost set. From release 1.1 (change 1) the top sets
 lost in the result of every dispatched node whose tile result has any of
@@ -461,6 +462,9 @@ cycles from the first read request to the result for the eight first nodes at
 150 cycles of latency, and 6,391 to 6,444 cycles at 192. The workload run of
 the top testbench prints ``FIGURE node_cycles 6346``. Neither is a sign-off
 figure.
+
+At 32 lanes each of the 173 candidates takes 32 cycles more, so the budget is
+6,500 + 173 x 32 = 12,036 cycles. No recorded run measures the 32-lane tile.
 
 5.2 Volume time
 ---------------
@@ -1868,10 +1872,10 @@ macro is granted meanwhile.
 A reset of one domain acts on the table wrapper as follows. A core reset
 abandons a read-modify-write in flight, and nothing is written after the
 reset, so the row keeps its earlier contents. Starts are refused after a core
-reset until a seed load completes (interface 10.1), which rewrites every
-word. A ring reset alone does not reach the wrapper, which is in the core
-domain. The abort that it causes (interface 10.2) acts as any abort does. An
-abort lets the read-modify-write in flight complete, so the other node's half
+reset until a seed load completes (interface 10.1), which rewrites the words
+of its N nodes. A ring reset alone does not reach the wrapper, which is in the
+core domain. The abort that it causes (interface 10.2) acts as any abort does.
+An abort lets the read-modify-write in flight complete, so the other node's half
 and table v of the row are kept. Table 1 - v is undefined after an abort, as
 in release 1.3.
 
