@@ -464,7 +464,10 @@ the top testbench prints ``FIGURE node_cycles 6346``. Neither is a sign-off
 figure.
 
 At 32 lanes each of the 173 candidates takes 32 cycles more, so the budget is
-6,500 + 173 x 32 = 12,036 cycles. No recorded run measures the 32-lane tile.
+6,500 + 173 x 32 = 12,036 cycles. A copy of the tile testbench with LANES =
+32 measured 11,892 cycles at 150 cycles of latency (scratch run at commit
+97dde7a), about 11,900 and 144 cycles inside the budget. It is not a
+sign-off figure.
 
 5.2 Volume time
 ---------------
@@ -532,7 +535,7 @@ lost nodes at the start of a volume all eight tiles take nodes together, and
 the last of them takes about 10,400 cycles (design review, case E1). Such
 runs are rare in release 1.0, where only seeds outside the volume or loaded
 as lost are not dispatched. From release 1.1 they are common, because a node
-that reaches the volume edge is lost and never returns.
+whose position saturates to the volume is lost and never returns.
 
 The offer spacing of release 1.1 (4.2) keeps every load alone on the read
 channel in every part of the volume, so each node takes the cycles of 5.1
