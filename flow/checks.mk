@@ -567,3 +567,69 @@ rates-ste_trk: $(MODEL_COPIES)
 	$(call rates_check,ste_trk)
 
 .PHONY: rates-ste_tile rates-ste_trk
+
+# ------------------------------------------------------------------------------
+# Power requests with VDD_TRK kept on
+# ------------------------------------------------------------------------------
+
+# The kept-on bench on the metal and derivative trees, where every run must
+# pass, and on the metal tree with the power request mend taken out, where
+# every run must fail on the refused request. A run that does not build, or
+# fails on anything else there, fails the check.
+KEPT_ON_CHECKS   := $(CHECKS)/kept_on
+KEPT_ON_RUNS     := kept_on reset_ring_kept_on
+KEPT_ON_MEND     := eco/metal/5_power_rtl.patch
+KEPT_ON_UNMENDED := $(BUILD)/power/unmended
+KEPT_ON_BENCH    := tb/power/trk_kept_on_regulator.sv tb/power/ste_trk_kept_on_tb.sv
+KEPT_ON_REFUSAL  := power request refused with VDD_TRK on
+
+kept_on_files = $(MODEL_FILES) $(MODEL_COPIES) \
+                $(sort $(wildcard $(1)/rtl/common/*.sv)) $(sort $(wildcard $(1)/rtl/tile/*.sv)) \
+                $(sort $(wildcard $(1)/rtl/top/*.sv)) $(sort $(wildcard $(1)/rtl/models/*.sv)) \
+                $(addprefix $(1)/tb/,trk_axi_memory.sv trk_load_checker.sv trk_ring_driver.sv trk_beam_checker.sv) \
+                $(KEPT_ON_BENCH)
+
+# The metal tree with the mend reversed, so that it differs from the metal
+# tree in the mend alone
+$(KEPT_ON_UNMENDED)/applied: $(METAL_TREE)/applied $(call stamp,$(KEPT_ON_MEND))
+	rm -rf $(KEPT_ON_UNMENDED)
+	mkdir -p $(KEPT_ON_UNMENDED)
+	cp -r $(addprefix $(METAL_TREE)/,$(ECO_COPIED)) $(KEPT_ON_UNMENDED)/
+	patch -d $(KEPT_ON_UNMENDED) -p1 -R --batch --silent --no-backup-if-mismatch < $(KEPT_ON_MEND)
+	touch $@
+
+# $(1) log name, $(2) tree, $(3) run, $(4) verdict wanted, pass or fail
+define kept_on_run
+	@mkdir -p $(KEPT_ON_CHECKS)
+	@$(call simulate,$(call kept_on_files,$(2)),ste_trk_kept_on_tb,$(2)/tests/cases,+test=$(3) +cases=$(2)/tests/cases,,$(KEPT_ON_CHECKS)/$(1).log); \
+	  status=$$?; log=$(KEPT_ON_CHECKS)/$(1).log; \
+	  passed=no; grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log && [ $$status -eq 0 ] && passed=yes; \
+	  if [ "$(4)" = pass ]; then \
+	    if [ $$passed = yes ]; then echo "KEPT-ON PASS $(1): $$(grep -h 'volume of' $$log | tail -1 | sed 's/.*: //')"; \
+	    else grep -m 5 -E 'Error|error|CHECK FAIL' $$log; echo "KEPT-ON FAIL $(1): see $$log"; exit 1; fi; \
+	  else \
+	    refusal=$$(grep -m 1 'CHECK FAIL.*$(KEPT_ON_REFUSAL)' $$log); \
+	    if [ $$passed = no ] && grep -q '^BENCH FAIL$$' $$log && [ -n "$$refusal" ]; then \
+	      echo "KEPT-ON PASS $(1): fails without the mend, $$(echo "$$refusal" | sed 's/.*CHECK FAIL [a-z_]*: //')"; \
+	    else grep -m 5 -E 'Error|error|CHECK FAIL' $$log; echo "KEPT-ON FAIL $(1): not seen to fail on the refused request, see $$log"; exit 1; fi; \
+	  fi
+endef
+
+define kept_on_rule
+power-kept-on-unmended-$(1): $(MODEL_COPIES) $(KEPT_ON_UNMENDED)/applied
+	$$(call kept_on_run,unmended_$(1),$(KEPT_ON_UNMENDED),$(1),fail)
+
+power-kept-on-metal-$(1): $(MODEL_COPIES) $(METAL_TREE)/applied
+	$$(call kept_on_run,metal_$(1),$(METAL_TREE),$(1),pass)
+
+power-kept-on-w256-$(1): $(MODEL_COPIES) $(W256_TREE)/applied
+	$$(call kept_on_run,w256_$(1),$(W256_TREE),$(1),pass)
+
+power-kept-on: power-kept-on-unmended-$(1) power-kept-on-metal-$(1) power-kept-on-w256-$(1)
+
+.PHONY: power-kept-on-unmended-$(1) power-kept-on-metal-$(1) power-kept-on-w256-$(1)
+endef
+
+$(foreach run,$(KEPT_ON_RUNS),$(eval $(call kept_on_rule,$(run))))
+
+.PHONY: power-kept-on
