@@ -55,3 +55,14 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=workload", "+test=jitter", "+test=seeds", "+test=reset_core", "+test=reset_ring",
              "+test=power", "+test=glitch", "+test=errors", "+test=abort", "+test=table_words", "+test=lost_runs",
              "+test=scan_power"]
+
+# Power requests with a regulator that keeps VDD_TRK on while pwr_req is 0,
+# the four-step power sequence and a ring reset alone, each with a checked
+# volume
+[[extra_bench]]
+top       = "ste_trk_kept_on_tb"
+files     = ["build/metal/tree/tb/trk_axi_memory.sv", "build/metal/tree/tb/trk_load_checker.sv", "build/metal/tree/tb/trk_ring_driver.sv",
+             "build/metal/tree/tb/trk_beam_checker.sv", "tb/power/trk_kept_on_regulator.sv", "tb/power/ste_trk_kept_on_tb.sv"]
+inc       = ["build/metal/tree/tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=kept_on", "+test=reset_ring_kept_on"]

@@ -148,3 +148,14 @@ files     = ["build/w256/tree/tb/trk_axi_memory.sv", "build/w256/tree/tb/trk_loa
 inc       = ["build/w256/tree/tests/cases"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=full_volume"]
+
+# Power requests with a regulator that keeps VDD_TRK on while pwr_req is 0,
+# the four-step power sequence and a ring reset alone, each with a checked
+# volume
+[[extra_bench]]
+top       = "ste_trk_kept_on_tb"
+files     = ["build/w256/tree/tb/trk_axi_memory.sv", "build/w256/tree/tb/trk_load_checker.sv", "build/w256/tree/tb/trk_ring_driver.sv",
+             "build/w256/tree/tb/trk_beam_checker.sv", "tb/power/trk_kept_on_regulator.sv", "tb/power/ste_trk_kept_on_tb.sv"]
+inc       = ["build/w256/tree/tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=kept_on +cases=build/w256/tree/tests/cases", "+test=reset_ring_kept_on +cases=build/w256/tree/tests/cases"]
