@@ -912,8 +912,10 @@ its sign-off.
 
 Each case of the next table is covered by one run of a testbench, named as
 bench and run: ``ste_trk`` is the block's testbench and ``ste_tile`` the
-tile's own. Besides the outcome named in the table, every run checks its
-results against the model and the protocol and reset values of every port
+tile's own. ``ste_trk_kept_on`` is a block testbench of its own whose
+regulator keeps VDD_TRK on while pwr_req is 0, as section 3 of the
+integration notes allows. Besides the outcome named in the table, every run
+checks its results against the model and the protocol and reset values of every port
 that its bench drives or watches. A reset "ends" at the edge that the interface document defines
 in its section 1.
 
@@ -963,8 +965,10 @@ in its section 1.
        ring fields at reset values
    * - Access at the first edge after rst_ring_n ends
      - ``ste_trk`` reset_ring
-     - Shift and update before the end do nothing, a power request at the
-       first edge is refused until pwr_good was seen low
+     - Shift and update before the end do nothing. A power request at the
+       first edge, given while pwr_good is still high, may be accepted or
+       refused, and the power-up of the integration notes must complete
+       either way
    * - Power-down in mid-traffic
      - ``ste_trk`` power
      - Clamps, tile_ready, abort drained, ring bypassed with VDD_TRK off
@@ -977,6 +981,19 @@ in its section 1.
    * - pwr_good dip
      - ``ste_trk`` glitch
      - iso_req and power_fault kept, restart through the power-up sequence
+   * - Power-up, power-down and two more power-ups with VDD_TRK kept on
+     - ``ste_trk_kept_on`` kept_on
+     - Every power request accepted, pwr_req at the port as captured,
+       pwr_armed kept by the first request and cleared by the second,
+       pwr_good held at 1, clamps engaged at a capture within the 16-cycle
+       tile reset, tile counts cleared at every entry into run, a checked
+       volume after each power-up
+   * - rst_ring_n alone in mid-traffic with VDD_TRK kept on
+     - ``ste_trk_kept_on`` reset_ring_kept_on
+     - pwr_req cleared at the first ring edge, volume aborted and drained,
+       pwr_armed 0 with pwr_good high, a power request at the first edge
+       after the reset ends accepted, tile counts cleared, a volume from the
+       kept seeds checked
    * - Scan mode
      - ``ste_trk`` scan_power
      - pwr_req held at 1 in scan mode
@@ -995,6 +1012,10 @@ in its section 1.
    * - Access at the first edge after the tile's rst_ring_n ends
      - ``ste_tile`` reset
      - A capture at that edge reads the running node's state
+
+Both kept-on runs also run on the metal tree with its power request patch
+reversed, where each must fail on the refused request (``make
+power-kept-on``).
 
 The clamps of a tile open in the cycle after its core reset is released, so
 the tile run that offers a node from the first cycle after the reset covers
