@@ -96,10 +96,12 @@ errors and abort, and the tile's own testbench is ste_tile_tb.
        still-high pwr_good as power-up.
      - serious
      - Changed with the new sequencer rules. A pwr_good fall sets isolation,
-       tile_ready clears whenever the tiles stop, every entry into run resets
-       the tiles for 16 cycles, and a power request is accepted only after
-       pwr_good was seen low.
-     - glitch, reset_ring
+       tile_ready clears whenever the tiles stop, and every entry into run
+       resets the tiles for 16 cycles after the synchronized pwr_good, so a
+       power request is accepted whatever pwr_good reads. A regulator may
+       keep VDD_TRK on while pwr_req is 0, and a request gated on pwr_good
+       seen low would then be refused for as long as VDD_TRK stays on.
+     - glitch, reset_ring, kept_on, reset_ring_kept_on
    * - R8
      - A core reset with 38 reads outstanding and one write address without its
        data lets stale beats fill the next node's region and pairs the next

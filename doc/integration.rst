@@ -226,9 +226,8 @@ once they are in.
 The sequence for power-up is:
 
 #. Write pwr_req = 1, keeping iso_req = 1.
-#. Capture and check that pwr_req reads 1. If it reads 0, the power request
-   was refused because pwr_good had not been seen low since the last request.
-   Wait until pwr_good reads 0 and write pwr_req = 1 again.
+#. Capture and check that pwr_req reads 1. pwr_good may already read 1 where
+   the regulator kept VDD_TRK on.
 #. Wait until pwr_good reads 1.
 #. Write iso_req = 0.
 #. Wait until tile_ready reads 1 and clamped reads 0.

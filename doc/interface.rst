@@ -629,10 +629,15 @@ and power_fault as 1. Otherwise both stay set. The shift stage holds
 power_fault = 1 only after a capture taken since the fault, so a write
 prepared from an older capture cannot clear the fault.
 
-An update that writes pwr_req to 1 while it is 0 is accepted only when
-pwr_armed is 1. Otherwise pwr_req stays 0, which a capture shows. An accepted
-request clears pwr_armed. pwr_armed is set while the synchronized pwr_good is
-0. Writing pwr_req to 0 is always accepted.
+An update that writes pwr_req is always accepted, whatever pwr_good reads,
+because the regulator may keep VDD_TRK on while pwr_req is 0. The tiles enter
+run only after the synchronized pwr_good and the 16-cycle tile reset (9.2).
+pwr_armed shows whether pwr_good has been seen low since the last accepted
+request, and gates nothing. It is set while the synchronized pwr_good is 0 and
+cleared by an update that writes pwr_req from 0 to 1 and by a ring reset. When
+both meet at one edge the set wins, so pwr_armed stays 1. The levels before
+release 1.5 (``ste_trk`` to ``ste_trk_spare``) accept a request that sets
+pwr_req only while pwr_armed is 1, and otherwise leave pwr_req at 0.
 
 8.4 Commands
 ------------
@@ -974,8 +979,10 @@ testbench, and ``ste_tile``, the tile's own), or says that no run reaches it.
        back as 1. Otherwise both stay set.
      - ``ste_trk`` glitch
    * - Power request before pwr_good was seen low
-     - Not accepted, and pwr_req reads 0.
-     - ``ste_trk`` reset_ring
+     - Accepted, and pwr_req reads 1. The tiles enter run only after the
+       synchronized pwr_good and the 16-cycle tile reset (9.2).
+     - ``ste_trk_kept_on`` kept_on and reset_ring_kept_on, ``ste_trk``
+       reset_ring
    * - Result transfer and the next node at one tile
      - ``node_ready`` rises at the edge after the result transfer, and the top
        offers the next node only after it has taken the result (7.4).
