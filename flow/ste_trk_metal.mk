@@ -90,7 +90,7 @@ METAL_LIBERTY  := $(foreach lib,$(SLOW_CELL_LIBS),$(if $(findstring _RVT_,$(lib)
 
 # Both flags differ from release 1.2's only at an accepted start with a flag
 # or an error set, which 16,384 random patterns never reached; 131,072 find
-# both points, on each of two seeds
+# both points, on each of two seeds, and the power request's point as well
 METAL_PATTERNS := 131072
 METAL_FINDER    = python3 scripts/eco_patch.py --patched $(BUILD)/ste_trk_metal/1_synth.v --top ste_trk \
                   $(METAL_LIBERTY) --hold scan_en --hold scan_mode --patterns $(METAL_PATTERNS) --prefix patch
