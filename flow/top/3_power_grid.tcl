@@ -128,24 +128,17 @@ foreach net {VDD VDD_TRK VSS} {
 # Bumps
 # ------------------------------------------------------------------------------
 
-# Each tile has its own array of bumps, centred on the tile, and the spine
-# two rows along its middle line, the nets alternating in both directions.
-# Each bump feeds every M9 strap of its net under its pad at a few points.
+# Every bump stands on one lattice at the bump pitch, whose columns run
+# through the die's middle line and whose rows stand half a pitch either
+# side of the spine's middle line. A site whose pad lies wholly over a tile
+# takes VDD_TRK or VSS, one over the spine VDD or VSS, and one over a
+# channel or a tile's edge VSS alone. Each bump feeds every M9 strap of its
+# net under its pad at a few points.
 lassign [dict get $geometry die] die_left die_bottom die_right die_top
 lassign [dict get $geometry spine] spine_left spine_bottom spine_right spine_top
-
-# Lines of bumps whose pads lie wholly inside low and high
-proc bump_lines {middle low high} {
-  set half_pad [expr {$::bump_pad_size / 2}]
-  set lines {}
-  for {set at [expr {$middle - $::bump_pitch / 2}]} {$at - $half_pad > $low} {set at [expr {$at - $::bump_pitch}]} {
-    lappend lines $at
-  }
-  for {set at [expr {$middle + $::bump_pitch / 2}]} {$at + $half_pad < $high} {set at [expr {$at + $::bump_pitch}]} {
-    lappend lines $at
-  }
-  return [lsort -real $lines]
-}
+set lattice_x [expr {($die_left + $die_right) / 2 + $bump_column_offset}]
+set lattice_y [expr {($spine_bottom + $spine_top) / 2 + $bump_row_offset}]
+set half_pad [expr {$bump_pad_size / 2}]
 
 proc m9_straps {net} {
   set straps {}
@@ -159,47 +152,85 @@ proc m9_straps {net} {
   return $straps
 }
 
-# Tile bumps: rows and columns in bump pitches from the tile's centre
-set bump_places {}
+proc pad_inside {x y box} {
+  lassign $box left bottom right top
+  set half_pad [expr {$::bump_pad_size / 2}]
+  expr {$x - $half_pad >= $left && $x + $half_pad <= $right && $y - $half_pad >= $bottom && $y + $half_pad <= $top}
+}
+
+proc pad_overlaps {x y box} {
+  lassign $box left bottom right top
+  set half_pad [expr {$::bump_pad_size / 2}]
+  expr {$x + $half_pad > $left && $x - $half_pad < $right && $y + $half_pad > $bottom && $y - $half_pad < $top}
+}
+
+# Tile outlines and the lattice column nearest each tile's centre line, on
+# which the drop check draws the tile's current
+set tile_boxes {}
 dict for {tile inst} [tile_instances $block] {
   set box [$inst getBBox]
-  set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set centre_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  foreach column $tile_bump_columns i [lsearch -all $tile_bump_columns *] {
-    foreach row $tile_bump_rows j [lsearch -all $tile_bump_rows *] {
-      set net [lindex $tile_bump_nets [expr {($i + $j) % 2}]]
-      lappend bump_places [list $net [expr {$centre_x + $column * $bump_pitch}] [expr {$centre_y + $row * $bump_pitch}]]
+  set outline [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set centre_x [expr {([lindex $outline 0] + [lindex $outline 2]) / 2}]
+  set centre_y [expr {([lindex $outline 1] + [lindex $outline 3]) / 2}]
+  set column [expr {round(($centre_x - $lattice_x) / $bump_pitch)}]
+  set row [expr {round(($centre_y - $lattice_y) / $bump_pitch)}]
+  dict set tile_boxes $tile [list $outline $column $row \
+    [expr {$centre_x - ($lattice_x + $column * $bump_pitch)}]]
+}
+
+set first_column [expr {int(ceil(($die_left + $half_pad - $lattice_x) / $bump_pitch))}]
+set last_column [expr {int(floor(($die_right - $half_pad - $lattice_x) / $bump_pitch))}]
+set first_row [expr {int(ceil(($die_bottom + $half_pad - $lattice_y) / $bump_pitch))}]
+set last_row [expr {int(floor(($die_top - $half_pad - $lattice_y) / $bump_pitch))}]
+
+set bump_places {}
+for {set i $first_column} {$i <= $last_column} {incr i} {
+  for {set j $first_row} {$j <= $last_row} {incr j} {
+    set x [expr {$lattice_x + $i * $bump_pitch}]
+    set y [expr {$lattice_y + $j * $bump_pitch}]
+    set net ""
+    set over_tile 0
+    dict for {tile entry} $tile_boxes {
+      lassign $entry outline column row
+      if {[pad_inside $x $y $outline]} {
+        set net [tile_bump_net [expr {$i - $column}] [expr {$j - $row}]]
+      }
+      if {[pad_overlaps $x $y $outline]} {
+        set over_tile 1
+      }
     }
+    if {$net eq "" && !$over_tile && [pad_inside $x $y [list $die_left $spine_bottom $die_right $spine_top]]} {
+      set net [lindex $spine_bump_nets [expr {($i + $j) % 2}]]
+    }
+    if {$net eq ""} {
+      set net VSS
+    }
+    lappend bump_places [list $net $x $y]
   }
 }
 
-# Spine bumps
-set middle_x [expr {($die_left + $die_right) / 2}]
-set middle_y [expr {($spine_bottom + $spine_top) / 2}]
-set bump_columns [bump_lines $middle_x $die_left $die_right]
-foreach x $bump_columns i [lsearch -all $bump_columns *] {
-  foreach row $spine_bump_rows j [lsearch -all $spine_bump_rows *] {
-    set net [lindex $spine_bump_nets [expr {($i + $j) % 2}]]
-    lappend bump_places [list $net $x [expr {$middle_y + $row * $bump_pitch}]]
+# Every bump on the lattice, inside the die, and on a site of its own
+set sites {}
+foreach place $bump_places {
+  lassign $place net x y
+  set i [expr {($x - $lattice_x) / $bump_pitch}]
+  set j [expr {($y - $lattice_y) / $bump_pitch}]
+  if {abs($i - round($i)) * $bump_pitch > 1e-3 || abs($j - round($j)) * $bump_pitch > 1e-3} {
+    stage_error "the $net bump at $x $y is off the lattice"
   }
-}
-
-# No two bumps closer than the pitch
-foreach first $bump_places {
-  foreach second $bump_places {
-    lassign $first net1 x1 y1
-    lassign $second net2 x2 y2
-    set distance [expr {hypot($x1 - $x2, $y1 - $y2)}]
-    if {$distance > 0 && $distance < $bump_pitch - 1e-3} {
-      stage_error "bumps at $x1 $y1 and $x2 $y2 stand [format %.1f $distance] um apart"
-    }
+  if {![pad_inside $x $y [list $die_left $die_bottom $die_right $die_top]]} {
+    stage_error "the $net bump at $x $y has its pad outside the die"
   }
+  set site "[expr {round($i)}] [expr {round($j)}]"
+  if {[dict exists $sites $site]} {
+    stage_error "two bumps on lattice site $site"
+  }
+  dict set sites $site $net
 }
 
 set straps [dict create VDD [m9_straps VDD] VDD_TRK [m9_straps VDD_TRK] VSS [m9_straps VSS]]
 set sources [dict create VDD {} VDD_TRK {} VSS {}]
 set bumps {}
-set half_pad [expr {$bump_pad_size / 2}]
 foreach place $bump_places {
   lassign $place net x y
   set points 0
@@ -235,6 +266,11 @@ foreach net {VDD VDD_TRK VSS} {
 close $toml
 
 write_report $reports/bumps.rpt {
+  puts [format "Lattice: columns at x = %.3f + k x %.1f um, rows at y = %.3f + k x %.1f um" \
+    $lattice_x $bump_pitch $lattice_y $bump_pitch]
+  dict for {tile entry} $tile_boxes {
+    puts [format "Tile %d: centre line %.3f um from lattice column %d" $tile [lindex $entry 3] [lindex $entry 1]]
+  }
   puts [format "%-8s %9s %9s %6s" net x y points]
   foreach bump $bumps {
     puts [format "%-8s %9.3f %9.3f %6d" {*}$bump]

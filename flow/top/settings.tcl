@@ -128,17 +128,19 @@ set m8_m9_cut_pitch     0.114
 set bump_pitch         50.0
 set bump_pad_size      16.0
 set bump_feed_steps    {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
-# Each tile has its own 3 x 3 bumps, in pitches from its centre, so that
-# every tile sees the same bumps. The drop check draws a tile's current at
-# the middle of each of its M6 supply pins, and the middle column stands
-# over that line. VDD_TRK takes the centre and the corners, VSS the four
-# between. Neighbouring tiles' bumps stand 71.5 um apart across a channel.
-set tile_bump_columns  {-1 0 1}
-set tile_bump_rows     {-1 0 1}
-set tile_bump_nets     {VDD_TRK VSS}
-# Two rows about the spine's middle line, in columns centred on the die,
-# VSS first; each position table pair has a VDD and a VSS bump over it
-set spine_bump_rows    {-0.5 0.5}
+# The lattice's columns run through the die's middle line, which puts one
+# column 7.3 um from the centre lines of tiles 0, 3, 4 and 7 and one 14.3 um
+# from those of the others; its rows stand half a pitch either side of the
+# spine's middle line, which puts one on each tile row's centre line.
+set bump_column_offset 0.0
+set bump_row_offset    25.0
+# Over a tile the nets alternate in both directions, and VDD_TRK takes the
+# site nearest the middle of the tile's centre line, where the drop check
+# draws the tile's current. Column and row count from that site.
+proc tile_bump_net {column row} {
+  lindex {VDD_TRK VSS} [expr {($column + $row) % 2 != 0}]
+}
+# Over the spine the nets alternate in both directions, VSS first
 set spine_bump_nets    {VSS VDD}
 
 # ------------------------------------------------------------------------------
