@@ -73,14 +73,21 @@ ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
 # Lanes
 # ------------------------------------------------------------------------------
 
-# Function of the derivative, whose sources change in this release: the
-# tile's with its lockstep runs, then the block's, the longest step
+# Function of the levels whose sources change in this release: the
+# derivative's tile with its lockstep runs and its block, the block of the
+# 1.0 GHz grade and that of the 1.1 GHz grade, which take the power request
+# patch, and the kept-on runs with their failing run without it
 function_lane() {
   local threads=$FUNCTION_THREADS
+  step power_kept_on make THREADS="$threads" power-kept-on
   step signoff_tile_w256_function signoff run signoff/ste_tile_w256.toml -j "$threads" \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_w256
   step signoff_trk_w256_function signoff run signoff/ste_trk_w256.toml -j "$threads" \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_trk_w256
+  step signoff_metal_function signoff run signoff/ste_trk_metal.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_metal
+  step signoff_trk_1100_function signoff run signoff/ste_trk_1100.toml -j "$threads" \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_trk_1100
 }
 
 # The derivative tile's flow to placement with its equivalence and

@@ -28,25 +28,20 @@ LEVELS = {
     "ste_trk_lp": {},
     "ste_tile_spare": {},
     "ste_trk_spare": {},
-    "ste_trk_metal": {},
     "ste_tile_1100": {},
-    "ste_trk_1100": {},
 }
 
 # Files that the configuration reaches only through make: the ECO level's
 # tree is the release 1.0 tree with these patches applied, and release 1.2's
 # tree, which the low-power and spare levels read, that tree with change 2's;
-# the metal-only level and the 1.1 GHz grade read release 1.3's, which adds
-# change 3's
+# the 1.1 GHz tile reads release 1.3's, which adds change 3's
 PATCHES = {
     "ste_trk_eco": ["eco/[0-9]_*.patch"],
     "ste_tile_lp": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
     "ste_trk_lp": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
     "ste_tile_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
     "ste_trk_spare": ["eco/[0-9]_*.patch", "eco/lp/*.patch"],
-    "ste_trk_metal": ["eco/[0-9]_*.patch", "eco/lp/*.patch", "eco/metal/*.patch"],
     "ste_tile_1100": ["eco/[0-9]_*.patch", "eco/lp/*.patch", "eco/metal/*.patch"],
-    "ste_trk_1100": ["eco/[0-9]_*.patch", "eco/lp/*.patch", "eco/metal/*.patch"],
 }
 
 VARIABLE = re.compile(r"\$(\w+)")
