@@ -64,6 +64,9 @@ set layer_adjustments   {M2 0.05 M3 0.0 M4 0.05 M5 0.0 M6 0.0 M7 0.1}
 # 1.1 GHz grade.
 set port_wire_rule      {-width {M7 *2} -spacing {M7 *2}}
 set port_wire_first_route 0
+# Two neighbouring wide port wires over tile 1 were still shorted after two
+# reroute rounds (11, 2 and 1 violations); each round halves what is left
+set reroute_rounds      4
 
 # ------------------------------------------------------------------------------
 # Clock tree
