@@ -431,8 +431,16 @@ class Patch:
         return net
 
     def routed_port(self, port):
-        for net, driver in self.routed.netlist.drivers.items():
+        """The routed net of an input port: its input buffer's output where
+        the port meets a buffer alone, since a port may meet no other logic."""
+        netlist = self.routed.netlist
+        for net, driver in netlist.drivers.items():
             if driver == ("port", port):
+                loads = netlist.loads.get(net, [])
+                if len(loads) == 1:
+                    instance = netlist.instances[loads[0][0]]
+                    if instance.cell.startswith("BUF") and "Y" in instance.pins:
+                        return instance.pins["Y"]
                 return net
         raise PatchError(f"input port {port} is not in the routed netlist")
 
