@@ -130,11 +130,29 @@ if {[llength $port_wire_rule]} {
     for {set round 1} {$round <= $reroute_rounds && $violations} {incr round} {
       set rerouted [violation_nets $reports/10_eco_port_drc.rpt]
       puts "Port wire reroute $round: [llength $rerouted] nets, such as [lrange $rerouted 0 3]"
+      # Two wide wires that the router keeps on one track stay shorted however
+      # often they are routed again, so the last round routes all but the
+      # first of the nets in a violation at the default rule, on new guides
+      set last [expr {$round == $reroute_rounds}]
+      if {$last} {
+        global_route -start_incremental
+      }
+      set kept_rule 0
       foreach name $rerouted {
         set net [$block findNet $name]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          if {$last} {
+            if {$kept_rule} {
+              puts "  $name back to the default rule"
+              $net setNonDefaultRule NULL
+            }
+            set kept_rule 1
+          }
           odb::dbWire_destroy [$net getWire]
         }
+      }
+      if {$last} {
+        global_route -end_incremental
       }
       detailed_route \
         -bottom_routing_layer $routing_layer_min \
