@@ -633,3 +633,15 @@ endef
 $(foreach run,$(KEPT_ON_RUNS),$(eval $(call kept_on_rule,$(run))))
 
 .PHONY: power-kept-on
+
+# ------------------------------------------------------------------------------
+# Bump lattice check of the grid stage
+# ------------------------------------------------------------------------------
+
+# The grid stage's check of the bumps, on a good list and on lists with a
+# bump off the lattice, two on one site, VDD over a tile and a pad outside
+# the die, each of which must stop it
+bump-lattice-refusal:
+	tclsh scripts/bump_lattice_refusal.tcl
+
+.PHONY: bump-lattice-refusal

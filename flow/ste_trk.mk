@@ -33,6 +33,8 @@ $(BUILD)/ste_trk/1_floorplan.odb: $(call top_stamp,$(ste_trk_EXTRA_LEFS) $(ste_t
 
 # Placement takes a repair setting from the hooks, and its planned repeaters
 # and scan chains from scripts of its own
+# The grid stage places the bumps with procedures of their own
+$(BUILD)/ste_trk/3_power_grid.odb: $(call top_stamp,flow/top/bumps.tcl)
 $(BUILD)/ste_trk/5_global_place.odb: $(call top_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl \
   flow/top/scan_chains.tcl)
 

@@ -40,6 +40,8 @@ GRADE_PIN_START := $(BUILD)/ste_trk_metal/final.def
 $(BUILD)/ste_trk_1100/2_pin_place.odb: private export PIN_START_DEF := $(GRADE_PIN_START)
 $(BUILD)/ste_trk_1100/2_pin_place.odb: $(call grade_stamp,$(GRADE_PIN_START))
 
+# The grid stage places the bumps with procedures of their own
+$(BUILD)/ste_trk_1100/3_power_grid.odb: $(call grade_stamp,flow/top/bumps.tcl)
 $(BUILD)/ste_trk_1100/5_global_place.odb: $(call grade_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl \
   flow/top/scan_chains.tcl)
 

@@ -35,6 +35,8 @@ ste_trk_w256_EXTRA_LIBS := $(W256_TILE_VIEWS)/ste_tile_slow.lib
 
 $(BUILD)/ste_trk_w256/1_synth.v: $(W256_TREE)/applied $(call w256_stamp,$(ste_trk_w256_EXTRA_LIBS))
 $(BUILD)/ste_trk_w256/1_floorplan.odb: $(call w256_stamp,$(ste_trk_w256_EXTRA_LEFS) $(ste_trk_w256_EXTRA_LIBS))
+# The grid stage places the bumps with procedures of their own
+$(BUILD)/ste_trk_w256/3_power_grid.odb: $(call w256_stamp,flow/top/bumps.tcl)
 $(BUILD)/ste_trk_w256/5_global_place.odb: $(call w256_stamp,tools/layout_hooks.tcl flow/top/spine_repeaters.tcl \
   flow/top/scan_chains.tcl)
 

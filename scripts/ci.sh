@@ -80,6 +80,7 @@ ECO_UNBUILT=removed_cells=signoff/ste_trk_eco_unbuilt.toml
 function_lane() {
   local threads=$FUNCTION_THREADS
   step power_kept_on make THREADS="$threads" power-kept-on
+  step bump_lattice_refusal make bump-lattice-refusal
   step signoff_tile_w256_function signoff run signoff/ste_tile_w256.toml -j "$threads" \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_tile_w256
   step signoff_trk_w256_function signoff run signoff/ste_trk_w256.toml -j "$threads" \

@@ -128,11 +128,12 @@ set m8_m9_cut_pitch     0.114
 set bump_pitch         50.0
 set bump_pad_size      16.0
 set bump_feed_steps    {-7.2 -5.6 -4.0 -2.4 -0.8 0.8 2.4 4.0 5.6 7.2}
-# The lattice's columns run through the die's middle line, which puts one
-# column 7.3 um from the centre lines of tiles 0, 3, 4 and 7 and one 14.3 um
-# from those of the others; its rows stand half a pitch either side of the
-# spine's middle line, which puts one on each tile row's centre line.
-set bump_column_offset 0.0
+# The lattice's columns stand half a pitch either side of the die's middle
+# line, which puts one over the middle of each pair of position tables and
+# one within 17.7 um of each tile's centre line; its rows stand half a pitch
+# either side of the spine's middle line, which puts one on each tile row's
+# centre line.
+set bump_column_offset 25.0
 set bump_row_offset    25.0
 # Over a tile the nets alternate in both directions, and VDD_TRK takes the
 # site nearest the middle of the tile's centre line, where the drop check
@@ -140,8 +141,32 @@ set bump_row_offset    25.0
 proc tile_bump_net {column row} {
   lindex {VDD_TRK VSS} [expr {($column + $row) % 2 != 0}]
 }
-# Over the spine the nets alternate in both directions, VSS first
-set spine_bump_nets    {VSS VDD}
+# Over the spine VDD takes both rows of the column over the middle of each
+# pair of position tables and VSS both rows of the columns either side,
+# since the tables' supply pins were the worst points of both rails at the
+# peak workload; elsewhere the nets alternate in both directions, VSS first.
+proc spine_bump_net {column row x y} {
+  set middles {}
+  foreach table [macros_of_master [ord::get_db_block] $::table_cell] {
+    set box [$table getBBox]
+    lappend middles [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set middles [lsort -real $middles]
+  set net ""
+  foreach {first second} $middles {
+    set distance [expr {abs(($first + $second) / 2 - $x)}]
+    if {$distance <= $::bump_pitch / 2} {
+      return VDD
+    }
+    if {$distance <= 1.5 * $::bump_pitch} {
+      set net VSS
+    }
+  }
+  if {$net ne ""} {
+    return $net
+  }
+  lindex {VSS VDD} [expr {($column + $row) % 2}]
+}
 
 # ------------------------------------------------------------------------------
 # Scan
