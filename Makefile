@@ -225,8 +225,7 @@ signoff-seeds:
 # final.def with one filler moved, and on a build without the files:
 #   make checksums-ste_tile BUILD=/tmp/changed_build
 #   LEVEL CHECKSUMS FAIL: 1 of 2 files of ste_tile equal in /tmp/changed_build
-CHECKSUM_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_trk_metal \
-                   ste_tile_1100 ste_trk_1100
+CHECKSUM_LEVELS := ste_tile ste_trk ste_trk_eco ste_tile_lp ste_trk_lp ste_tile_spare ste_trk_spare ste_tile_1100
 CHECKSUM_BUILD  ?= $(BUILD)
 
 checksums-compare:

@@ -14,8 +14,10 @@ import subprocess
 import sys
 
 LIST = "signoff/level_checksums.txt"
+# ste_trk_metal and ste_trk_1100 take the power request patch in release 1.5,
+# so their layouts of releases 1.3 and 1.4 rebuild only from those tags
 LEVELS = ["ste_tile", "ste_trk", "ste_trk_eco", "ste_tile_lp", "ste_trk_lp",
-          "ste_tile_spare", "ste_trk_spare", "ste_trk_metal", "ste_tile_1100", "ste_trk_1100"]
+          "ste_tile_spare", "ste_trk_spare", "ste_tile_1100"]
 FILES = ["final.def", "final.v"]
 
 

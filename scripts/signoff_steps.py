@@ -74,10 +74,10 @@ LEVELS = {
     "trk_w256": ("ste_trk_w256", "block"),
 }
 # The earlier levels, whose whole sign-off is make signoff-earlier's, and the
-# levels that make signoff signs off: the 1.0 GHz pair with the statement's
-# memories and the derivative on the 64x256 SRAM
-EARLIER = ["tile", "top", "eco", "tile_lp", "lp_block", "spare_block", "tile_1100", "trk_1100"]
-TODAY = ["tile_spare", "metal", "tile_w256", "trk_w256"]
+# levels that make signoff signs off: the 1.0 GHz and 1.1 GHz pairs with the
+# statement's memories and the derivative on the 64x256 SRAM
+EARLIER = ["tile", "top", "eco", "tile_lp", "lp_block", "spare_block"]
+TODAY = ["tile_spare", "metal", "tile_1100", "trk_1100", "tile_w256", "trk_w256"]
 SPARES = ["tile_spare", "spare_block", "metal", "tile_1100", "trk_1100", "tile_w256", "trk_w256"]
 SLVT_COUNTED = ["tile_1100", "trk_1100", "tile_w256", "trk_w256"]
 W256 = ["tile_w256", "trk_w256"]
@@ -138,8 +138,9 @@ def steps(record, tile_lp_seeds, eco_seeds):
     step("trk_1100_views", make("handoff-ste_trk_1100"), ["trk_1100_gds"])
 
     # Each earlier level's final DEF and netlist against the checksum list;
-    # the derivative's levels are not in it before their closing run
-    for short in EARLIER + ["tile_spare", "metal"]:
+    # the blocks that take the power request patch and the derivative's
+    # levels are not in it
+    for short in EARLIER + ["tile_spare", "tile_1100"]:
         step(f"checksums_{short}", make(f"checksums-{LEVELS[short][0]}", 1), [f"{short}_views"], 1,
              sets=["signoff", "earlier"] if short in EARLIER else ["signoff"], rank=2)
 
@@ -151,8 +152,8 @@ def steps(record, tile_lp_seeds, eco_seeds):
     proof("tile_equivalence", "ste_tile", ["tile_gds"], ["earlier"])
     proof("top_equivalence", "ste_trk", ["top_gds"], ["earlier"])
     proof("tile_lp_equivalence", "ste_tile_lp", ["tile_lp_gds"], ["earlier"])
-    proof("tile_1100_equivalence", "ste_tile_1100", ["tile_1100_gds"], ["earlier"])
-    proof("trk_1100_equivalence", "ste_trk_1100", ["trk_1100_gds"], ["earlier"])
+    proof("tile_1100_equivalence", "ste_tile_1100", ["tile_1100_gds"], ["signoff"])
+    proof("trk_1100_equivalence", "ste_trk_1100", ["trk_1100_gds"], ["signoff"])
     proof("tile_w256_equivalence", "ste_tile_w256", ["tile_w256_gds"], ["signoff"])
     proof("trk_w256_equivalence", "ste_trk_w256", ["trk_w256_gds"], ["signoff"])
     step("tile_lp_view_check", make("view-check-ste_tile_lp", CHECK), ["tile_lp_views", "tile_views"], CHECK,
@@ -178,10 +179,10 @@ def steps(record, tile_lp_seeds, eco_seeds):
     whole("tile_lp", ["tile_lp_views"], ["earlier"])
     whole("tile_spare", ["tile_spare_views"], ["signoff"])
     whole("tile_w256", ["tile_w256_views", "w256_tree"], ["signoff"])
-    whole("tile_1100", ["tile_1100_views", "tile_spare_views"], ["earlier"])
+    whole("tile_1100", ["tile_1100_views", "tile_spare_views"], ["signoff"])
     whole("trk_w256", ["trk_w256_views", "trk_w256_synthesis", "signoff_tile_w256"], ["signoff"])
     whole("metal", ["metal_views", "metal_synthesis", "signoff_tile_spare"], ["signoff"])
-    whole("trk_1100", ["trk_1100_views", "trk_1100_synthesis", "signoff_tile_1100", "metal_views"], ["earlier"])
+    whole("trk_1100", ["trk_1100_views", "trk_1100_synthesis", "signoff_tile_1100", "metal_views"], ["signoff"])
     whole("spare_block", ["spare_block_views", "lp_block_synthesis", "signoff_tile_spare"], ["earlier"])
     whole("lp_block", ["lp_block_views", "lp_block_synthesis", "signoff_tile_lp"], ["earlier"])
     whole("eco", ["eco_views", "signoff_tile"], ["earlier"])
