@@ -102,25 +102,30 @@ before the tiles' outputs become unknown. The ``clk_core`` clamps take about 6
 ns and the ``clk_ring`` clamps at most about 66 ns. ``pwr_req`` is forced to 1
 while ``scan_mode`` is 1, so VDD_TRK stays on through scan test.
 
-Bumps stand on a 50 um pitch. Each tile has a 3 x 3 array of VDD_TRK and VSS
-bumps centred on it, and the spine two rows of VDD and VSS bumps, as the
-specification gives in its section on the power grid and IR drop. M8 and M9
-carry power only.
+Bumps stand on one lattice of 50 um pitch, VDD_TRK and VSS over the tiles
+and VDD and VSS over the spine, as the specification gives in its section on
+the power grid and IR drop. The lattice's columns stand 25 um either side of
+the die's middle line and its rows 25 um either side of the spine's middle
+line, so the chip's bump array must take the block at a place where its own
+lattice meets these lines. M8 and M9 carry power only.
 
 The block's supply pins and bumps are given in the next table. The pins are
 the straps of each net in the block's LEF, and the bumps stand over the M9
 straps of their net. The grid stage writes each bump's centre and its feed
 points to ``build/ste_trk/reports/bumps.rpt`` and
-``flow/top/power_sources.toml``, which the chip's bump plan must match.
+``flow/top/power_sources.toml`` (``flow/top/power_sources_w256.toml`` for
+the derivative), which the chip's bump plan must match. The counts are those
+of the 1.0 GHz and 1.1 GHz blocks, with the derivative's in parentheses.
 
-=========== ============================ ====== ==========================================
-Net         Pin layers in the LEF        Bumps  Bump centres
-=========== ============================ ====== ==========================================
-VDD_TRK     M7, M8, M9                   40     Over the tiles, 5 of each 3 x 3 array
-VSS         M1 to M3, M5 to M9           46     4 of each tile's array, 14 over the spine
-VDD         M1 to M3, M5 to M9           14     Over the spine, two rows 25 um either
-                                                side of its middle line
-=========== ============================ ====== ==========================================
+=========== ============================ ========= ==========================================
+Net         Pin layers in the LEF        Bumps     Bump centres
+=========== ============================ ========= ==========================================
+VDD_TRK     M7, M8, M9                   40 (56)   Over the tiles, 5 a tile (6 or 8)
+VSS         M1 to M3, M5 to M9           60 (90)   Over the tiles and channels, and the
+                                                   spine columns beside each table pair
+VDD         M1 to M3, M5 to M9           12 (14)   Over the spine, both rows over each
+                                                   table pair and alternate sites elsewhere
+=========== ============================ ========= ==========================================
 
 3.1 Clamps
 ----------

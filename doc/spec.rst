@@ -698,23 +698,28 @@ the regulator that ``pwr_req`` controls.
 8.2 Power grid and IR drop
 --------------------------
 
-Bumps stand on a 50 um pitch, VDD_TRK and VSS over the tiles and VDD and VSS
-over the spine. Each tile has its own 3 x 3 array of bumps centred on the
-tile, so that every tile sees the same bumps and the middle column stands over
-the centre line of the tile's M6 supply pins. VDD_TRK takes the centre and the
-four corners of each array and VSS the four bumps between them. The arrays of
-neighbouring tiles stand 71.5 um apart across a channel. The spine has two
-rows of bumps, 25 um either side of its middle line, in columns centred on the
-die, VDD and VSS alternating, so that each pair of position tables has one
-bump of each over it. The next table gives the bumps of each net.
+Bumps stand on one lattice of 50 um pitch, VDD_TRK and VSS over the tiles
+and VDD and VSS over the spine, so that a chip's bump array can take the
+block under it. The lattice's columns stand 25 um either side of the die's
+middle line and its rows 25 um either side of the spine's middle line. A
+column then stands over the middle of each pair of position tables, and one
+within 17.7 um of each tile's centre line (10.8 um at tiles 0, 3, 4 and 7).
+A row lies on the centre line of each tile row. Over a tile VDD_TRK and VSS
+alternate in both directions, and VDD_TRK takes the site nearest the middle
+of the tile's centre line. Over the spine VDD takes both rows of the column
+over each table pair and VSS both rows of the columns either side, and the
+nets alternate elsewhere. A site over a channel or a tile's edge takes VSS.
+The grid stage stops on a bump off the lattice, two bumps on one site, a VDD
+bump outside the spine or a pad outside the die. The next table gives the
+bumps of each net.
 
-========= ================ ============ ======
-Net       Over the tiles   Over spine   Total
-========= ================ ============ ======
-VDD_TRK   40 (5 a tile)    0            40
-VSS       32 (4 a tile)    14           46
-VDD       0                14           14
-========= ================ ============ ======
+========= =========================== ============ ======
+Net       Over the tiles and channels Over spine   Total
+========= =========================== ============ ======
+VDD_TRK   40 (5 a tile)               0            40
+VSS       44                          16           60
+VDD       0                           12           12
+========= =========================== ============ ======
 
 The limit is a static drop of 3% per rail at 1.25 times the peak workload.
 Static drop is linear in current, so at the peak workload itself the limit
@@ -745,7 +750,7 @@ tile rails two straps in five. The drop analysis draws each tile's current at
 the middle of each M6 supply pin, which puts the whole of it on the tile's
 centre line. Over each tile the M7 straps alternate VSS and VDD_TRK every
 1.35 um, and the strap nearest that line (0.40 um from it) is VDD_TRK's,
-since the bump array gives VDD_TRK one bump on the line against two of VSS.
+since VDD_TRK takes the bump site nearest the middle of that line.
 
 8.3 Workload window
 -------------------
@@ -2032,8 +2037,11 @@ Position tables            8     by activity     below 1
 The banks draw 288 mW at 4.5 mW each, against 192 mW in release 1.3. The
 tiles' area grows more than their power, so the power density over the tiles
 falls from about 1.9 to about 1.5 W/mm2 and the drop at each tile bump falls
-with it. Each level gets an IR run from its first placement. Every drop
-figure rests on the macro estimates and is an estimate.
+with it. The bumps stand on the derivative's own lattice, placed by the
+rules of 8.2: a column stands 2.9 um from the centre lines of tiles 0, 3, 4
+and 7 and 17.6 um from those of the others, and the spine has 14 VDD and 18
+VSS bumps. Every drop figure rests on the macro estimates and is an
+estimate.
 
 17.7 Budgets
 ------------
