@@ -545,28 +545,59 @@ $(foreach level,$(DRC_SEED_LEVELS),$(eval $(call drc_seed_rules,$(level))))
 # bound into the macro model. The bench itself reads only ports, so the trace
 # stays out of it and out of sign-off. Seen to fail on a log without the
 # window figures and on a trace with an unparsed line.
+design_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
+
 RATES_BENCH_ste_tile := tb/ste_tile_tb.sv
-RATES_BENCH_ste_trk  := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ste_trk.json"))["bench"]["files"]))')
+RATES_BENCH_ste_trk  := $(call design_bench,designs/ste_trk.json,files)
 RATES_ARGS_ste_tile  := +test=workload
 RATES_ARGS_ste_trk   := +test=workload +ring_period_ns=20
 RATES_WINDOW_ste_tile := --banks 8 --from-figure search_from_ns --to-figure search_to_ns --prefix search
 RATES_WINDOW_ste_trk  := --banks 64 --from-figure peak_from_ns --to-figure peak_to_ns --prefix peak
 
+# Tiles of the levels that a chip takes, each on its own tree and period.
+# The derivative's banks are counted at their wrapper, since the kernel store
+# has the same macro.
+RATES_BENCH_ste_tile_spare   := $(call design_bench,designs/ste_tile_spare.json,files)
+RATES_BENCH_ste_tile_1100    := $(call design_bench,designs/ste_tile_1100.json,files)
+RATES_BENCH_ste_tile_w256    := $(call design_bench,designs/ste_tile_w256.json,files)
+RATES_ARGS_ste_tile_spare    := +test=workload
+RATES_ARGS_ste_tile_1100     := +test=workload +period_ns=0.909
+RATES_ARGS_ste_tile_w256     := +test=workload
+RATES_WINDOW_ste_tile_spare  := $(RATES_WINDOW_ste_tile)
+RATES_WINDOW_ste_tile_1100   := $(RATES_WINDOW_ste_tile) --period-ns 0.909
+RATES_WINDOW_ste_tile_w256   := $(RATES_WINDOW_ste_tile)
+RATES_MEASURE_ste_tile_w256  := tb/measure/bank_reads.sv tb/measure/bank_reads_w256.sv
+
+# The grade's half period of 454.5 ps needs a precision of 100 fs, forced
+# over the cell models' own timescale
+RATES_OPTIONS_ste_tile_1100  := --timescale-override 1ns/100fs
+
+# $(1) level, $(2) bench top
 define rates_check
 	@mkdir -p $(CHECKS)/$(1)
-	@$(call simulate,-D BENCH_TOP=$(1)_tb $(CELL_MODELS) $($(1)_RTL) $(wildcard rtl/models/*.sv) $(RATES_BENCH_$(1)) tb/measure/bank_reads.sv,$(1)_tb,tests/cases,$(RATES_ARGS_$(1)) +bank_trace=$(CHECKS)/$(1)/bank_reads.txt,,$(CHECKS)/$(1)/rates.log); \
+	@$(call simulate,-D BENCH_TOP=$(2) $(RATES_OPTIONS_$(1)) $(CELL_MODELS) $($(1)_RTL) $(wildcard rtl/models/*.sv) $(RATES_BENCH_$(1)) $(or $(RATES_MEASURE_$(1)),tb/measure/bank_reads.sv),$(2),tests/cases,$(RATES_ARGS_$(1)) +bank_trace=$(CHECKS)/$(1)/bank_reads.txt,,$(CHECKS)/$(1)/rates.log); \
 	  status=$$?; if [ $$status -ne 0 ]; then tail -20 $(CHECKS)/$(1)/rates.log; echo "RATES FAIL $(1): workload run"; exit 1; fi
-	@python3 scripts/bank_rates.py --log $(CHECKS)/$(1)/rates.log --trace $(CHECKS)/$(1)/bank_reads.txt $(RATES_WINDOW_$(1))
+	@set -o pipefail; python3 scripts/bank_rates.py --log $(CHECKS)/$(1)/rates.log --trace $(CHECKS)/$(1)/bank_reads.txt $(RATES_WINDOW_$(1)) \
+	  | tee $(CHECKS)/$(1)/rates.txt
 	@grep -h "^FIGURE" $(CHECKS)/$(1)/rates.log
 endef
 
 rates-ste_tile: $(MODEL_COPIES)
-	$(call rates_check,ste_tile)
+	$(call rates_check,ste_tile,ste_tile_tb)
 
 rates-ste_trk: $(MODEL_COPIES)
-	$(call rates_check,ste_trk)
+	$(call rates_check,ste_trk,ste_trk_tb)
 
-.PHONY: rates-ste_tile rates-ste_trk
+rates-ste_tile_spare: $(MODEL_COPIES) $(LP_TREE)/applied
+	$(call rates_check,ste_tile_spare,ste_tile_tb)
+
+rates-ste_tile_1100: $(MODEL_COPIES) $(METAL_TREE_APPLIED)
+	$(call rates_check,ste_tile_1100,ste_tile_tb)
+
+rates-ste_tile_w256: $(MODEL_COPIES) $(W256_TREE_APPLIED)
+	$(call rates_check,ste_tile_w256,ste_tile_tb)
+
+.PHONY: rates-ste_tile rates-ste_trk rates-ste_tile_spare rates-ste_tile_1100 rates-ste_tile_w256
 
 # ------------------------------------------------------------------------------
 # Power requests with VDD_TRK kept on
@@ -645,3 +676,40 @@ bump-lattice-refusal:
 	tclsh scripts/bump_lattice_refusal.tcl
 
 .PHONY: bump-lattice-refusal
+
+# ------------------------------------------------------------------------------
+# Full-rate read window of the blocks
+# ------------------------------------------------------------------------------
+
+# The workload run of each block with a trace of its AXI read and beam bus
+# ports bound into the bench top. The window is the last tile's first load,
+# from its first read beat to its last, while the seven other tiles search,
+# and the check fails unless a beat is taken at every edge of it. Its ends
+# are the from_ns and to_ns of the block's peak sign-off configuration.
+# Seen to fail on a trace with one beat taken out and on an unparsed line.
+PEAK_LEVELS := ste_trk_metal ste_trk_1100 ste_trk_w256
+
+# Every file takes the time precision of the level's design description,
+# 100 fs at the grade's 909 ps. It is forced, because the cell models' own
+# timescale would otherwise carry over to the bench and round its half period.
+design_timescale = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["timescale"])' $(1))
+
+PEAK_PERIOD_ste_trk_metal  := 1.0
+PEAK_PERIOD_ste_trk_1100   := 0.909
+PEAK_PERIOD_ste_trk_w256   := 1.0
+PEAK_TREE_ste_trk_metal    := $(METAL_TREE_APPLIED)
+PEAK_TREE_ste_trk_1100     := $(METAL_TREE_APPLIED)
+PEAK_TREE_ste_trk_w256     := $(W256_TREE_APPLIED)
+
+# $(1) level
+define peak_window_check
+	@mkdir -p $(CHECKS)/$(1)
+	@$(call simulate,-D BENCH_TOP=ste_trk_tb --timescale-override $(call design_timescale,designs/$(1).json) $(CELL_MODELS) $($(1)_RTL) $(wildcard rtl/models/*.sv) $(call design_bench,designs/$(1).json,files) tb/measure/peak_traffic.sv,ste_trk_tb,$(call design_bench,designs/$(1).json,inc),+test=workload +ring_period_ns=20 +period_ns=$(PEAK_PERIOD_$(1)) +traffic_trace=$(CHECKS)/$(1)/peak_traffic.txt,,$(CHECKS)/$(1)/peak_window.log); \
+	  status=$$?; if [ $$status -ne 0 ]; then tail -20 $(CHECKS)/$(1)/peak_window.log; echo "PEAK WINDOW FAIL $(1): workload run"; exit 1; fi
+	@set -o pipefail; python3 scripts/peak_window.py --log $(CHECKS)/$(1)/peak_window.log --trace $(CHECKS)/$(1)/peak_traffic.txt \
+	  --period-ns $(PEAK_PERIOD_$(1)) | tee $(CHECKS)/$(1)/peak_window.txt
+endef
+
+$(foreach level,$(PEAK_LEVELS),$(eval peak-window-$(level): $$(MODEL_COPIES) $(PEAK_TREE_$(level)) ; $$(call peak_window_check,$(level))))
+
+.PHONY: $(addprefix peak-window-,$(PEAK_LEVELS))

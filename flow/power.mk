@@ -2,7 +2,8 @@
 # power.mk : power breakdown and SRAM clock-gate shares
 # ==============================================================================
 
-.PHONY: breakdown-ste_tile breakdown-ste_tile_lp breakdown-ste_trk_eco gate-shares-ste_tile_lp
+.PHONY: breakdown-ste_tile breakdown-ste_tile_lp breakdown-ste_trk_eco gate-shares-ste_tile_lp \
+        read-path-ste_tile_spare read-path-ste_tile_1100 read-path-ste_tile_w256
 
 # Runs are read from the build named by POWER_BUILD, which can be the clean
 # build of an earlier release, and the gates' run before from POWER_OLD_BUILD
@@ -41,3 +42,24 @@ gate-shares-ste_tile_lp:
 	set -o pipefail; python3 scripts/gate_shares.py --new $(POWER_BUILD)/signoff/ste_tile_lp --old $(POWER_OLD_BUILD)/signoff/ste_tile \
 	  $(foreach lib,$(call macro_libs,$(ste_tile_MACROS)),--liberty $(lib)) \
 	  --rst $(POWER_REPORTS)/gate_shares.rst | tee $(POWER_REPORTS)/gate_shares.txt
+
+# ------------------------------------------------------------------------------
+# Bank read path at the peak workload
+# ------------------------------------------------------------------------------
+
+# Dynamic power of each tile's bank read path over its whole sign-off run's
+# window, and the extra power at a read in every cycle from the share of
+# bank-cycles that its rates check measures. The peak configurations in
+# signoff/peak add it to the bank macros. Seen to fail on a power table cut
+# short.
+READ_PATH_LEVELS := ste_tile_spare ste_tile_1100 ste_tile_w256
+
+# $(1) level
+define read_path
+	@mkdir -p $(POWER_REPORTS)
+	set -o pipefail; python3 scripts/read_path_power.py --top ste_tile --run $(POWER_BUILD)/signoff/$(1) \
+	  --netlist $(POWER_BUILD)/$(1)/final.v $(call power_libs,$(call macro_libs,$($(1)_MACROS))) \
+	  --rates $(CHECKS)/$(1)/rates.txt --estimates-from signoff/$(1).toml | tee $(POWER_REPORTS)/$(1)_read_path.txt
+endef
+
+$(foreach level,$(READ_PATH_LEVELS),$(eval read-path-$(level): rates-$(level) ; $$(call read_path,$(level))))
