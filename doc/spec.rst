@@ -773,16 +773,32 @@ first load (``peak_from_ns``) to the first result write of a tracked node
 while the eighth loads at the full AXI read rate, and then all eight search.
 Each tile counts at the power of its own level's window.
 
-The windows fall short of the peak workload of 8.2 in two ways, as the
+These windows fall short of the peak workload of 8.2 in two ways, as the
 measured rates in the next table show. The tiles' banks read in about a third
 of the cycles, since a search reads them only to fill its candidate groups,
 and the tiles' fill cycles are staggered. The AXI reads run at full rate only
 while the last tile loads, 576 of the window's 2,314 cycles. The power and IR
 analyses count every bank and kernel macro at its estimate for an access in
 every cycle (33 mW a tile, 264 mW in all, above the 202 mW of the table in
-8.2), so the macro power stays at or above the peak. The position tables count
-by their activity. The logic power is that of the busiest stretch that the
-design produces.
+8.2). The position tables count by their activity.
+
+The drop at the peak workload itself comes from a second sign-off
+configuration of each level that a chip takes (``signoff/peak/``), run with
+its power and ir checks alone, on the same layout, limits and bump feed
+points. Its windows lie inside the same workload runs, as the next table
+shows. Every tile counts at its peak run's power at the block, so all eight
+tiles read every bank in every cycle there.
+
+=========== ========================================= ====================================
+Level       Peak window                               Measured by
+=========== ========================================= ====================================
+Tile        Four cycles of the second node's coarse   The bank read trace of ``make
+            search in which all eight banks read at   rates-LEVEL``, read at the four
+            every edge (one candidate group's fill)   edges
+Block       The last tile's first load, 576 cycles,   ``make peak-window-LEVEL``: a read
+            while the seven others search             beat at every edge, beam bus bits
+                                                      changing at 50.0%
+=========== ========================================= ====================================
 
 =================================== =============== ===============
 Rate in the window                  Tile            Top

@@ -45,15 +45,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
 
-# Peak workload: the level's own search window at 909 ps, with every bank
-# reading in every cycle. The banks read in 31.72% of the window's
-# bank-cycles (make rates-ste_tile_1100), so the read path's 1.599 mW of
-# dynamic power over the window (make read-path-ste_tile_1100 on the level's
-# power run) rises by 1.599 x (1 / 0.3172 - 1) = 3.442 mW. That extra power
-# is added to the eight bank macros, 3.3 + 3.442 / 8 = 3.730 mW each, and the
-# kernel macros keep their scaled estimate.
+# Peak workload: four clk_core cycles of the second node's coarse search in
+# which all eight banks read at every edge (9,175.90 to 9,178.63 ns), the fill of one
+# candidate group, as make rates-ste_tile_1100 traces it in the workload run. The
+# window ends hold four edges at the 909 ps period. Each macro keeps the
+# estimate of an access in every cycle (3.3 mW and 4.95 mW).
 [power]
 workload = "test=workload"
-from_ns  = "search_from_ns"
-to_ns    = "search_to_ns"
-macro_mw = { fakeram_256x64 = 3.730, fakeram7_64x256 = 4.95 }
+from_ns  = 9175.5
+to_ns    = 9179.136
+macro_mw = { fakeram_256x64 = 3.3, fakeram7_64x256 = 4.95 }

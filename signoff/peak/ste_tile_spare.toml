@@ -45,15 +45,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
 
-# Peak workload: the level's own search window, with every bank reading in
-# every cycle. The banks read in 31.72% of the window's bank-cycles (make
-# rates-ste_tile_spare), so the read path's 1.433 mW of dynamic power over
-# the window (make read-path-ste_tile_spare on the level's whole sign-off
-# run) rises by 1.433 x (1 / 0.3172 - 1) = 3.085 mW. That extra power is
-# added to the eight bank macros, 3.0 + 3.085 / 8 = 3.386 mW each, and the
-# kernel macros keep their estimate.
+# Peak workload: four clk_core cycles of the second node's coarse search in
+# which all eight banks read at every edge (9,996.5 to 9,999.5 ns), the fill of one
+# candidate group, as make rates-ste_tile_spare traces it in the workload run. The
+# window ends hold four edges at the 1.0 ns period. Each macro keeps the
+# estimate of an access in every cycle (3.0 mW and 4.5 mW).
 [power]
 workload = "test=workload"
-from_ns  = "search_from_ns"
-to_ns    = "search_to_ns"
-macro_mw = { fakeram_256x64 = 3.386, fakeram7_64x256 = 4.5 }
+from_ns  = 9996.0
+to_ns    = 10000.0
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 4.5 }

@@ -41,16 +41,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched by the layout flow after synthesis"
 
-# Peak workload: the level's own search window, with every bank reading in
-# every cycle. The banks read in 31.72% of the window's bank-cycles (make
-# rates-ste_tile_w256), so the read path's 1.565 mW of dynamic power over
-# the window (make read-path-ste_tile_w256 on the level's whole sign-off
-# run) rises by 1.565 x (1 / 0.3172 - 1) = 3.369 mW. That extra power goes
-# to the eight banks, 4.5 + 3.369 / 8 = 4.921 mW each. The two kernel
-# macros have the same master and so take it too, which adds 0.842 mW more
-# than the peak needs.
+# Peak workload: four clk_core cycles of the second node's coarse search in
+# which all eight banks read at every edge (10,094.5 to 10,097.5 ns), the fill of one
+# candidate group, as make rates-ste_tile_w256 traces it in the workload run. The
+# window ends hold four edges at the 1.0 ns period. Each macro keeps the
+# estimate of an access in every cycle (4.5 mW).
 [power]
 workload = "test=workload"
-from_ns  = "search_from_ns"
-to_ns    = "search_to_ns"
-macro_mw = { fakeram7_64x256 = 4.921 }
+from_ns  = 10094.0
+to_ns    = 10098.0
+macro_mw = { fakeram7_64x256 = 4.5 }

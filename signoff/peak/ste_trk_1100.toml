@@ -67,9 +67,9 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow a
 # measures the ends, 55960.867 and 56484.451 ns at 909 ps, at which
 # the read channel carries 1.0000 beats a cycle. Each tile counts at the
 # power_mw of its own peak run (signoff/peak/ste_tile_1100.toml, run with
-# --only power,ir), 63.998 mW.
+# --only power,ir), 80.509 mW.
 [power]
 workload = "test=workload +ring_period_ns=20"
 from_ns  = 55960.867
 to_ns    = 56484.451
-macro_mw = { ste_tile = 63.998 }
+macro_mw = { ste_tile = 80.509 }

@@ -59,9 +59,9 @@ reason = "scan flops are swapped in and the chains stitched by the layout flow a
 # measures the ends, 56346.1 and 56922.1 ns at 1 ns, at which
 # the read channel carries 1.0000 beats a cycle. Each tile counts at the
 # power_mw of its own peak run (signoff/peak/ste_tile_w256.toml, run with
-# --only power,ir), 71.581 mW.
+# --only power,ir), 86.012 mW.
 [power]
 workload = "test=workload +ring_period_ns=20"
 from_ns  = 56346.1
 to_ns    = 56922.1
-macro_mw = { ste_tile = 71.581 }
+macro_mw = { ste_tile = 86.012 }
