@@ -188,6 +188,17 @@ def steps(record, tile_lp_seeds, eco_seeds):
     whole("eco", ["eco_views", "signoff_tile"], ["earlier"])
     whole("top", ["top_views", "signoff_tile"], ["earlier"])
 
+    # Drop at the peak workload: each tile's power and ir checks over a fill
+    # in which every bank reads, then its block's with the tile at that power
+    for tile_short, block_short in [("tile_spare", "metal"), ("tile_1100", "trk_1100"), ("tile_w256", "trk_w256")]:
+        tile_level = LEVELS[tile_short][0]
+        block_level = LEVELS[block_short][0]
+        step(f"peak_{tile_short}", signoff(f"peak/{tile_level}", f"{tile_level}_peak", TILE, "--only", "power,ir"),
+             [f"{tile_short}_views"], TILE, sets=["signoff"], minutes=MINUTES["check"] * 5, rank=0)
+        step(f"peak_{block_short}", signoff(f"peak/{block_level}", f"{block_level}_peak", TOP, "--only", "power,ir"),
+             [f"{block_short}_views", f"peak_{tile_short}"], TOP, sets=["signoff"],
+             minutes=MINUTES["check"] * 8, rank=0)
+
     # Own checks on the final netlists
     step("check_models", make("check-models", 1), threads=1, rank=0)
 
@@ -226,6 +237,12 @@ def steps(record, tile_lp_seeds, eco_seeds):
         if short in SLVT_COUNTED:
             check(f"slvt_share_{short}", f"slvt-share-{level}", needs, sets)
     check("rates_tile", "rates-ste_tile", ["tile_views"], ["earlier"])
+    # Peak windows, the kept-on power requests and the bump lattice check
+    for block_short in ["metal", "trk_1100", "trk_w256"]:
+        check(f"peak_window_{block_short}", f"peak-window-{LEVELS[block_short][0]}", ["metal_tree", "w256_tree"],
+              ["signoff"])
+    check("power_kept_on", "power-kept-on", ["metal_tree", "w256_tree"], ["signoff"])
+    check("bump_lattice_refusal", "bump-lattice-refusal", [], ["signoff"])
     # The derivative's table wrapper runs and the block's AXI budget at placement
     check("tables_w256", "w256-tables", ["w256_tree"], ["signoff"])
     check("axi_budget_trk_w256", "axi-budget-ste_trk_w256", ["trk_w256_gds"], ["signoff"])

@@ -28,7 +28,7 @@ each of two channels and the spare cell clusters marked.
 | 1.2 | `v1.2` | change 2: clock gates on the tile's SRAMs | `ste_tile_lp`, `ste_trk_lp` |
 | 1.3 | `v1.3` | change 3: spare cells, and a metal-only change of the error flags' clear rule | `ste_tile_spare`, `ste_trk_spare`, `ste_trk_metal` |
 | 1.4 | `v1.4` | change 4: a 1.1 GHz grade of release 1.3's function, pin-compatible with it | `ste_tile_1100`, `ste_trk_1100` |
-| 1.5 | `v1.5` | change 5: a derivative of release 1.3's function in which every SRAM is a fakeram7_64x256 | `ste_tile_w256`, `ste_trk_w256` |
+| 1.5 | `v1.5` | change 5: a derivative of release 1.3's function in which every SRAM is a fakeram7_64x256; at every block that a chip takes, power requests accepted while VDD_TRK stays on (metal-only at the 1.0 GHz block) and bumps on one 50 um lattice | `ste_tile_w256`, `ste_trk_w256`, and new layouts of `ste_trk_metal` and `ste_trk_1100` |
 
 A chip takes the 1.0 GHz grade as `ste_tile_spare` with `ste_trk_metal`, or
 the 1.1 GHz grade as `ste_tile_1100` with `ste_trk_1100` (specification,
