@@ -55,7 +55,7 @@ for {set round 1} {$round <= $eco_rounds && [eco_needed $timing_corners $hold_ma
   # a margin
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   repair_design_with_held_ports $held_ports $clock_wire_layer
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold_under_margin $hold_margin
   join_fences $block
   detailed_placement
@@ -169,6 +169,32 @@ if {[llength $port_wire_rule]} {
     extract_wires $results/10_eco_port.spef
     report_corner_slacks $timing_corners
     puts "Port wires over $port_wire_slew ps after: [llength [slow_port_nets $block $port_wire_slew]]"
+
+    # The rerouted wires change the hold of their inputs' paths and the
+    # coupling of the wires beside them, so where the level asks for it one
+    # more repair round follows on the extracted wires
+    if {$port_wire_repair && [eco_needed $timing_corners $hold_margin]} {
+      puts "ECO round after the port wires"
+      global_route -start_incremental
+      repair_timing -setup -setup_margin $eco_setup_margin
+      repair_hold_under_margin $hold_margin
+      join_fences $block
+      detailed_placement
+      global_route -end_incremental
+
+      detailed_route \
+        -bottom_routing_layer $routing_layer_min \
+        -top_routing_layer $routing_layer_max \
+        -droute_end_iter $route_passes \
+        -output_drc $reports/10_eco_port_repair_drc.rpt
+      set violations [count_route_violations $reports/10_eco_port_repair_drc.rpt]
+      puts "Router violations left: $violations"
+      if {$violations} {
+        stage_error "$violations router violations after the repair round, see $reports/10_eco_port_repair_drc.rpt"
+      }
+      extract_wires $results/10_eco_port_repair.spef
+      report_corner_slacks $timing_corners
+    }
   }
 }
 

@@ -192,8 +192,10 @@ set place_density       0.55
 set port_buffer         BUFx3_ASAP7_75t_SL
 set beam_input_buffer   HB4xp67_ASAP7_75t_R
 set max_fanout          24
-# Setup repair at placement aims this far past the clock, in ps
+# Setup repair at placement aims this far past the clock, in ps, and repair
+# on the routed wires as far unless the level says otherwise
 set setup_margin        20
+set eco_setup_margin    $setup_margin
 # Planned repeaters along the spine: the beam bus between its registers and
 # every net to all eight tiles
 set spine_repeater      BUFx16f_ASAP7_75t_L
@@ -273,6 +275,8 @@ set congestion_rounds   50
 # left are routed again from scratch in up to this many rounds
 set route_passes        16
 set reroute_rounds      2
+# No repair round after the port wires' route unless the level asks for one
+set port_wire_repair    0
 set eco_rounds          2
 set eco_slew_margin     10
 # Rule of create_ndr for the wires from an input port to its buffer whose

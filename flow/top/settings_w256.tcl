@@ -67,6 +67,13 @@ set port_wire_first_route 0
 # Two neighbouring wide port wires over tile 1 were still shorted after two
 # reroute rounds (11, 2 and 1 violations); each round halves what is left
 set reroute_rounds      4
+# The port wires' route left a read data input 0.4 ps short of hold at SS
+# in sign-off, where the repair stage read -10.1 ps after it and did not
+# repair it; a round on the extracted wires follows the route
+set port_wire_repair    1
+# Sign-off read the beam pipeline's west-to-east path at -5.4 ps where this
+# stage read +20.3 ps, after the port wires beside it were routed again
+set eco_setup_margin    40
 
 # ------------------------------------------------------------------------------
 # Clock tree
