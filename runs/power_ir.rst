@@ -76,6 +76,26 @@ on the same cells"). The last round now takes the rule off every net of a
 violation but the first and routes them again from new global guides
 (commit bf59b4c), which left no violation.
 
+The closing run at commit 78b3d4b then read two slack misses at the
+derivative block:
+
+::
+
+   fail setup/func/SS: -0.005407 ns (at least 0), u_beam_pipeline.west_stage[83]$_DFF_P_/QN to u_beam_pipeline.east_stage[83]$_DFF_P_/D; 1 of 16314 endpoints miss
+   fail hold/func/SS: -0.000433 ns (at least 0), axi_rdata[41] to u_axi_manager.beat_data[41]$_DFF_P_/D; 1 of 16288 endpoints miss
+
+The repair stage had read the slow corner's hold at -10.1 ps after the port
+wires were routed again and repaired nothing after that route in the
+functional mode, and it read the beam path at +20.3 ps. A level may now ask
+for one more repair round on the extracted wires after the port wires'
+route (``port_wire_repair``), and the derivative's repair on routed wires
+aims 40 ps past the clock (``eco_setup_margin``), commit e4cdedf. The stage
+then read +40.4 ps of setup and +6.3 ps of hold at the slow corner, and a
+working sign-off run of the slack, electrical and clock checks on that
+layout passed slack (66 of 66). Its port wire slew at the AXI read data
+input buffers stays open, with 9 pins over 320 ps at SS (worst 430 ps at
+``axi_rdata[51]``'s buffer, against 588 ps before).
+
 3. Bump lattice
 ===============
 
