@@ -816,26 +816,30 @@ rates from the workload runs themselves (commit 92cc982).
 8.4 IR and clamp results
 ------------------------
 
-The drops of each rail in the tile and in the top, their sum and that sum at
-1.25 times the peak workload are given in the next table, from the whole
-sign-off runs of the closing ``make signoff`` run at commit 0dff7e5 (tile run
-4 and top run 5 of the sign-off run records). The tile's VDD pin is the top's
-VDD_TRK, and VDD has no drop inside a tile. The sum adds each level's worst
-point, wherever it lies, so it bounds the drop at any one point from above.
-All figures are estimates, since the macro power is the estimate of 8.2.
+The drops of each rail at the peak workload, in the tile and in the top,
+their sum and that sum at 1.25 times the peak workload are given in the next
+table. They come from the peak configurations of 8.3, run with their power
+and ir checks alone on the layouts of the closing ``make signoff`` run at
+commit 78b3d4b (the working build's final DEFs equal that run's), with the
+bump feed points of that commit. The tile's VDD pin is the top's VDD_TRK,
+and VDD has no drop inside a tile. The sum adds each level's worst point,
+wherever it lies, so it bounds the drop at any one point from above. All
+figures are estimates, since the macro power is the estimate of 8.2.
 
 =========== ============ ============ ============ ================ ========
 Rail        Tile         Top          Sum          Sum at 1.25 x    Limit
 =========== ============ ============ ============ ================ ========
-VDD         none         1.604%       1.604%       2.005%           3%
-VDD_TRK     0.428%       1.305%       1.733%       2.166%           3%
-VSS         0.455%       1.490%       1.945%       2.431%           3%
+VDD         none         1.584%       1.584%       1.980%           3%
+VDD_TRK     0.397%       1.818%       2.215%       2.769%           3%
+VSS         0.434%       1.686%       2.120%       2.650%           3%
 =========== ============ ============ ============ ================ ========
 
-At the top the worst VDD and VSS points are the position tables' own supply
-pins (11.2 mV at table 3 on VDD, 10.4 mV at table 1 on VSS), and the worst
-VDD_TRK point is tile 4 (9.14 mV). Each level also meets its own share: the
-tile 0.5% and the top 1.9%.
+At the top the worst VDD point is position table 1's supply pin, and the
+worst VDD_TRK and VSS points are tiles 7 and 3, whose centre lines stand
+17.7 um from the nearest bump column. Each level also meets its own share,
+the tile 0.5% and the top 1.9%. At the workload window the whole sign-off
+runs of the same closing run read 0.430% in the tile and VDD 1.518%,
+VDD_TRK 1.370% and VSS 1.575% at the top.
 
 The clamp simulation runs on the final top netlist, after its ECO, with every
 tile output unknown while VDD_TRK is off, from four start states of the top's
@@ -1641,6 +1645,13 @@ at its scaled estimate for an access in every cycle, 36.3 mW a tile
 stays at or above the peak, as in 8.3. Every drop figure of the grade is
 therefore an estimate.
 
+At the peak workload of 8.3 the grade's tile reads 0.236% on VDD and 0.226%
+on VSS, and the block 1.738% on VDD, 2.006% on VDD_TRK and 1.861% on VSS,
+from the same runs as 8.4. VDD_TRK misses the block's 1.9% share at tile 7,
+whose centre line stands 17.7 um from the nearest bump column, while the
+rail's sum, 2.242%, stays within the 2.4% that the limit allows at the peak
+itself. The miss stands in the pending list.
+
 16.6 Power
 ----------
 
@@ -2056,8 +2067,10 @@ falls from about 1.9 to about 1.5 W/mm2 and the drop at each tile bump falls
 with it. The bumps stand on the derivative's own lattice, placed by the
 rules of 8.2: a column stands 2.9 um from the centre lines of tiles 0, 3, 4
 and 7 and 17.6 um from those of the others, and the spine has 14 VDD and 18
-VSS bumps. Every drop figure rests on the macro estimates and is an
-estimate.
+VSS bumps. At the peak workload of 8.3 the tile reads 0.252% on VDD and
+0.268% on VSS, and the block 1.521% on VDD, 1.479% on VDD_TRK and 1.682% on
+VSS, from the same runs as 8.4. Every drop figure rests on the macro
+estimates and is an estimate.
 
 17.7 Budgets
 ------------
