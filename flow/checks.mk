@@ -423,7 +423,7 @@ define upf_rule
 $(CHECKS)/$(1)/rtl.json: $(or $(UPF_TREE_$(1)),$($(1)_RTL))
 	@mkdir -p $$(@D)
 	@yosys -q -l $(CHECKS)/$(1)/rtl.log -p "read_liberty -lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib; \
-	  read_slang --top $(call level_top,$(1)) --blackboxed-module ste_tile $$(or $$(UPF_RTL_$(1)),$$($(1)_RTL)) $(wildcard rtl/models/*.sv); \
+	  read_slang --ignore-assertions --top $(call level_top,$(1)) --blackboxed-module ste_tile $$(or $$(UPF_RTL_$(1)),$$($(1)_RTL)) $(wildcard rtl/models/*.sv); \
 	  hierarchy -top $(call level_top,$(1)); proc; flatten; opt_clean; write_json $$@"
 
 upf-$(1): $(CHECKS)/$(1)/rtl.json
