@@ -1354,3 +1354,50 @@ the run record of the derivative.
        each macro, and each macro's row multiplexer has select registers of
        its own (specification 17.3).
      - The slack check of the block's sign-off, and the table runs
+
+8. Faults found after release 1.4
+=================================
+
+Three faults of the plan were found in the blocks that a chip takes after
+release 1.4. The next table lists them in the same way; their figures are
+those of the run record of the power request mend, the bump lattice and
+peak IR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 36 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A regulator that keeps VDD_TRK on while pwr_req is 0 never lowers
+       pwr_good, so after a second power-down, or a ring reset alone, every
+       power request was refused and the tiles could not be powered up
+       again.
+     - serious
+     - A request is accepted whatever pwr_good reads, and pwr_armed only
+       reports a low pwr_good; the tiles still enter run only after the
+       synchronized pwr_good and the 16-cycle tile reset (interface 8.3).
+     - kept_on, reset_ring_kept_on, and their failing runs without the patch
+   * - P2
+     - The bumps stood in an array centred on each tile, 71.5 um apart
+       across a channel and off the spine's columns, which no chip array at
+       50 um can match.
+     - serious
+     - Every bump stands on one lattice, checked in the grid stage, with
+       VDD over the table pairs and VSS beside them (specification 8.2).
+     - The grid stage, make bump-lattice-refusal, the ir checks
+   * - P3
+     - The drop was judged at a window in which the banks read in a third
+       of the cycles and the read channel at a third of its rate, below the
+       peak workload that the limit names.
+     - moderate
+     - A peak configuration of each level takes the design's own peak: a
+       fill in which every bank reads, and the last tile's load at full
+       rate with every tile at its peak power. The 1.1 GHz block misses its
+       VDD_TRK share there, 2.006% against 1.9%, while the rail's sum stays
+       within the limit.
+     - The peak configurations' power and ir checks

@@ -222,6 +222,27 @@ of the derivative on the 64x256 SRAM", whose sections the last column names.
 17  ste_trk_w256   13_final  table clock gates beside the pins, ICGx5  +15.2   +6.7   taken                             2.4
 ==  =============  ========  ========================================  ======  =====  ================================  ======
 
+The next table lists the block runs of release 1.5's repair: the power
+request patch at the three blocks that a chip takes and the bump lattice.
+Setup and hold are sign-off's at SS and FF, or the repair stage's where the
+result says so. The record is "Run record of the power request mend, the
+bump lattice and peak IR", whose sections the last column names.
+
+==  =============  ========  ========================================  ======  =====  ================================  ======
+#   Level          Stage     Change                                    WNS     Hold   Result                            Record
+==  =============  ========  ========================================  ======  =====  ================================  ======
+1   ste_trk_metal  2_final   power request patch on spares, three      -       -      sign-off: ring_update meets a     1.1
+                             points                                                   spare gate with no buffer
+2   ste_trk_metal  2_final   port nets taken behind their input        +87.4   +6.6   closing run: every check but      1.1
+                             buffers                                                  the tool rows passes, taken
+3   ste_trk_w256   10_eco    power request patch, four reroute rounds  -       -      one short left, router resting    2
+4   ste_trk_w256   13_final  last round at the default rule, new       -5.4    -0.4   closing run: setup and hold at    2
+                             guides                                                   SS missed
+5   ste_trk_w256   13_final  repair round after the port wires,        +40.4   +6.3   sign-off slack passes, slew at    2
+                             routed-wire repair 40 ps past the clock                  9 inputs (430 ps), taken
+6   ste_trk_1100   13_final  power request patch, bump lattice         @G1@   @G2@   @G3@  -
+==  =============  ========  ========================================  ======  =====  ================================  ======
+
 The record below reads the markers of sign-off runs and changed no layout.
 
 ========================  =============================  =================================================

@@ -528,3 +528,45 @@ failure is the port wire slew of the working run above, now in
 ``signoff/pending``. The block's own checks (scan, four-state, clamps,
 power intent, flat timing, views, level report, pin gaps, reach) wait on
 its sign-off in ``make signoff`` and did not run.
+
+12. Closing run of release 1.5's repair
+=======================================
+
+``RECORD=1 SIGNOFF_THREADS=22 make signoff`` ran from a clean clone of
+commit 78b3d4b, with the power request patch and the bump lattice, and now
+signs off the 1.1 GHz pair beside the 1.0 GHz pair and the derivative. A
+first start at 15 threads was stopped within its first 40 minutes, since
+the 1.0 GHz block chain waited on three tile runs, and restarted at 22
+threads in the same build. Its main lines::
+
+    PASS  checksums_tile  (5 s)
+    PASS  checksums_top  (5 s)
+    PASS  checksums_eco  (5 s)
+    PASS  checksums_tile_lp  (5 s)
+    PASS  checksums_lp_block  (5 s)
+    PASS  checksums_tile_spare  (5 s)
+    PASS  checksums_spare_block  (5 s)
+    PASS  checksums_tile_1100  (5 s)
+    signoff_tile_spare: SIGNOFF OPEN ste_tile_spare (not signed off): 27 passed; open: drc
+    signoff_tile_1100: SIGNOFF OPEN ste_tile_1100 (not signed off): 27 passed; open: drc
+    signoff_tile_w256: SIGNOFF PASS ste_tile_w256: 27 passed
+    signoff_metal: SIGNOFF OPEN ste_trk_metal (not signed off): 27 passed; open: drc, levels
+    signoff_trk_w256: SIGNOFF FAIL ste_trk_w256 (not signed off): 26 passed; failed: slack; open: electrical
+
+The eight levels that stay as they were equal the checksum list. The 1.0
+GHz pair reads SIGNOFF OPEN on the `tool:` rows alone, the M4.S.2 markers at
+the kit SRAMs' own pin gaps (24 in the tile and 772 in the block, the same
+as before) and the block's levels check, which reads the tile's OPEN. The
+metal-only level's figures: setup +87.4 ps at SS, hold +6.6 ps at FF,
+482.4 mW, drop VDD 1.518%, VDD_TRK 1.370% and VSS 1.575% at the workload
+window, mutants 93.3% and control 95%, and every own check passed (scan,
+four-state, clamps, power intent, flat timing, views, level report, pin
+gaps, reach). The 1.1 GHz tile read +63.6 ps and +5.4 ps, 60.56 mW and
+0.183%. The derivative tile signed off as before.
+
+The derivative block failed on slack at SS, setup -5.4 ps on the beam
+pipeline and hold -0.4 ps at an AXI read data input (run record of the power
+request mend, section 2), with 584.0 mW, drop 1.400% on the worst rail and
+no DRC marker; its own checks wait on its sign-off and did not run. Its
+layout was mended at commit e4cdedf and signed off again in the working
+build (below).

@@ -47,62 +47,62 @@ beside them, on a new outline of 857.52 x 508.41 um.
 
 ## Targets and results
 
-The next table gives the specification's targets against the last closing
-runs. The 1.0 GHz and 1.1 GHz columns come from the closing run of release
-1.4 (`RECORD=1 make signoff` from a clean clone of commit b08f448,
-[runs/signoff.rst](runs/signoff.rst), section 10); their layouts are
-rebuilt byte for byte and compared with the checksum list. The derivative's
-column comes from the closing run from commit 61a8771 (section 11 of the
-sign-off runs, and [runs/w256.rst](runs/w256.rst)).
+The next table gives the specification's targets against the closing run of
+release 1.5 (`RECORD=1 make signoff` from a clean clone of commit 78b3d4b,
+[runs/signoff.rst](runs/signoff.rst), section 12), except where a cell names
+another run. The derivative block's layout changed after that run, to mend
+two slack misses that it read; its column comes from the whole sign-off run
+of that layout at commit e4cdedf. The drops at the peak workload come from
+the peak configurations (`signoff/peak/`, power and ir checks alone) on
+layouts equal to the closing run's ([runs/power_ir.rst](runs/power_ir.rst),
+section 4).
 
 | Target | Specification | 1.0 GHz (`ste_trk_metal`, tile `ste_tile_spare`) | 1.1 GHz (`ste_trk_1100`, tile `ste_tile_1100`) | Derivative (`ste_trk_w256`, tile `ste_tile_w256`) |
 |---|---|---|---|---|
-| Setup at SS, every mode | met at the grade's period | +87.5 ps (tile +59.9 ps) | +5.5 ps (tile +63.6 ps) | +1.0 ps (tile +93.3 ps) |
-| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +10.1 ps (tile +5.4 ps) | +3.1 ps (tile +9.4 ps) |
-| Slew at port buffers | at most 320 ps | met | met | **12 AXI read data inputs over, worst 588 ps** (tile met) |
-| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) | tile bench 6,356 |
-| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | 531.2 mW (tile 60.6 mW) | 583.9 mW (tile 67.4 mW) |
-| Static IR drop, per rail | at most 1.9% (tile 0.5%) | VDD 1.604%, VSS 1.478%, VDD_TRK 0.969% (tile 0.430%) | VDD 1.76%, VSS 1.62%, VDD_TRK 1.07% (tile 0.183%) | 1.187% worst rail (tile 0.208%) |
-| Mutants, all and control | 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 90%, 95% (tile 90%, 90%) |
-| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | none (block 772, tile 18 in pin gaps) | none, and no pin gap marker (tile none) |
+| Setup at SS, every mode | met at the grade's period | +87.4 ps (tile +59.9 ps) | @G_SETUP@ (tile +63.6 ps) | @W_SETUP@ (tile +93.3 ps) |
+| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | @G_HOLD@ (tile +5.4 ps) | @W_HOLD@ (tile +9.4 ps) |
+| Slew at port buffers | at most 320 ps | met | met | **9 AXI read data inputs over, worst 430 ps** (tile met) |
+| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | @G_CYCLES@ (tile bench 6,356) | @W_CYCLES@ (tile bench 6,356) |
+| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | @G_POWER@ (tile 60.6 mW) | @W_POWER@ (tile 67.4 mW) |
+| Static IR drop at the workload window, per rail | at most 1.9% (tile 0.5%) | VDD 1.518%, VDD_TRK 1.370%, VSS 1.575% (tile 0.430%) | @G_IR@ (tile 0.183%) | @W_IR@ (tile 0.208%) |
+| Static IR drop at the peak workload, per rail | at most 1.9% (tile 0.5%) | VDD 1.584%, VDD_TRK 1.818%, VSS 1.686% (tile 0.434%) | VDD 1.738%, **VDD_TRK 2.006%**, VSS 1.861% (tile 0.236%) | VDD 1.521%, VDD_TRK 1.479%, VSS 1.682% (tile 0.268%) |
+| Power requests with VDD_TRK kept on | power-up completes | `make power-kept-on` passes (metal tree) | same RTL | `make power-kept-on` passes (derivative tree) |
+| Bumps | one 50 um lattice | 112 bumps, checked in the grid stage | the 1.0 GHz bumps | 160 bumps, checked in the grid stage |
+| Mutants, all and control | 85% and 70% | 93.3%, 95% (tile 90%, 85%) | @G_MUT@ (tile 90%, 85%) | @W_MUT@ (tile 90%, 90%) |
+| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | @G_DRC@ | @W_DRC@ |
 | Outline | 1.6 to 1.9 : 1; derivative tile 42,000 um2, block 443,400 um2 | 684.72 x 422.01 um | the 1.0 GHz outline | 857.52 x 508.41 um (1.69 : 1), tile 203.04 um square |
+
+The peak workload is the one that the limit names: in a tile, four cycles of
+coarse search in which all eight banks read at every edge; at a block, the
+last tile's first load, with a read beat at every edge and the beam bus bits
+changing at 50%, and every tile at its own peak power.
 
 ## Sign-off
 
 `make signoff` builds every level of every release to GDS and hand-off
-views, compares each earlier level's final DEF and netlist with
-`signoff/level_checksums.txt`, and runs the whole sign-off and the
-project's own checks of `ste_tile_spare` and `ste_trk_metal` (1.0 GHz, the
-statement's memories) and of `ste_tile_w256` and `ste_trk_w256` (the
-derivative). The 1.1 GHz grade and the six earlier levels keep their whole
-sign-off in `make signoff-earlier`; the grade's last whole runs are those of
-release 1.4. Seeded DRC runs of the grade's and the derivative's levels are
-in `make signoff-seeds`.
+views, compares the final DEF and netlist of each level that stays as it
+was with `signoff/level_checksums.txt`, and runs the whole sign-off, the
+peak configurations and the project's own checks of the three pairs that a
+chip takes: `ste_tile_spare` with `ste_trk_metal` and `ste_tile_1100` with
+`ste_trk_1100` (the statement's memories), and `ste_tile_w256` with
+`ste_trk_w256` (the derivative). The six earlier levels keep their whole
+sign-off in `make signoff-earlier`. Seeded DRC runs of the grade's and the
+derivative's levels are in `make signoff-seeds`.
 
-The design is **not signed off**, and release 1.5 is not tagged. The levels
-with the statement's memories stay at their release 1.4 verdicts, SIGNOFF
-OPEN on rule M4.S.2 at the kit SRAMs' own pin gaps (`tool:` rows). The
-derivative tile `ste_tile_w256` reads **SIGNOFF PASS**, 27 checks passed,
-with no DRC marker. The derivative block `ste_trk_w256` read SIGNOFF FAIL in
-the closing run, 27 checks passed, with no DRC marker, on one check alone:
-the slew limit at 12 AXI read data input wires that cross a north tile
-(now pending rows in `signoff/pending`). Every earlier level rebuilt at
-e9bce75 equals the checksum list. The closing run started at 61a8771 could not build
-the 1.0 GHz block: a step added to the block's clock tree stage for the
-derivative's table clock gates stopped on the earlier levels' tables, which
-hang on the clock port's net (fixed at 663c7f5, section 11 of the sign-off
-runs).
+The design is **not signed off**, and release 1.5 is not tagged. @SIGNOFF@
 
 ## Open items
 
-- Release 1.5's closing run: no `make signoff` run has passed at one commit; at 61a8771 the 1.0 GHz block chain did not build (fixed at 663c7f5, every earlier level then equal to the checksum list), and the derivative block's own checks did not run after its sign-off failed ([runs/signoff.rst](runs/signoff.rst), section 11).
-- `ste_trk_w256`: slew at 12 AXI read data input buffers over 320 ps (worst 588 ps), on wires that cross a north tile, which no buffer may break; setup +1.0 ps and hold +3.1 ps are thin.
-- M4.S.2 at the kit SRAM pins, every level with the statement's memories (`tool:`); see [runs/drc_sram_pins.rst](runs/drc_sram_pins.rst).
-- The derivative departs from the statement's memories (88 macros, 4,217 more cells a tile, against about 2,100 planned); the IR run from the first placement could not be made, since sign-off's IR check needs routed wires.
-- The 1.1 GHz block's worst setup path is +5.5 ps; no seeded DRC run of the grade or derivative levels.
-- `ste_trk_lp` frozen check (`tool:`) and the low-power tile's view check (1,037 faults) stand from release 1.3.
-- Change 2's power saving rests on the kit's SRAM model; spares have never been used by a fix of the tile; the metal-only patch finder rests on random simulation.
-- Three tile mutants that survive the block bench cannot be told apart at any tile port (written proofs in [runs/w256_bench.rst](runs/w256_bench.rst)); thin hold; the change 2 tile equivalence proof; top cell growth; the core reset crossing of scheme other.
+- Release 1.5 is not tagged: no `make signoff` run has given SIGNOFF PASS or OPEN on `tool:` rows alone at every level at one commit. In the closing run at 78b3d4b the derivative block failed on slack; its layout was mended at e4cdedf and signed off again only in the working build.
+- `ste_trk_1100`: static drop on VDD_TRK at the peak workload, 2.006% against the block's 1.9% share, at tile 7 (17.7 um from a bump column); the rail's sum with the tile, 2.242%, is within the 2.4% allowed at the peak itself (pending row, [runs/power_ir.rst](runs/power_ir.rst), section 4).
+- `ste_trk_w256`: slew at 9 AXI read data input buffers over 320 ps (worst 430 ps at `axi_rdata[51]`), on wires that cross a north tile, which no buffer may break.
+- M4.S.2 at the kit SRAM pins, every level with the statement's memories, and the `ste_trk_lp` frozen check (`tool:` rows): tried again with sign-off 1.6d in this release, with the same markers and the same refusal; see [runs/drc_sram_pins.rst](runs/drc_sram_pins.rst).
+- The drops at the peak workload come from the peak configurations run with their power and ir checks alone, on layouts equal to the closing run's; `make signoff` runs them from commit e178bee on, after the closing run's commit.
+- The kept-on bench's check that the clamps stay engaged until the tile reset has ended was not seen to fail (the status crossing hides an early release); the earlier block levels' benches passed with the new locked testbench, but their mutant and coverage runs were not repeated.
+- The block testbench's jitter run failed at some random seeds in scratch runs (its slow third volume outlasts the 31 status reads); interface section 9.1, step 4, is exact only when no volume runs.
+- CI at the final commit was not timed alone; it now runs the function checks of the 1.0 GHz and 1.1 GHz blocks too, and may take longer than its 20 minute aim. No seeded DRC run of the grade or the derivative.
+- The derivative departs from the statement's memories (88 macros, 4,217 more cells a tile, against about 2,100 planned).
+- Carried over: the low-power tile's view check (1,037 faults); change 2's power saving rests on the kit's SRAM model; spares have never been used by a fix of the tile; the metal-only patch finder rests on random simulation; three tile mutants that survive the block bench (written proofs in [runs/w256_bench.rst](runs/w256_bench.rst)); the change 2 tile equivalence proof; top cell growth; the core reset crossing of scheme other.
 
 ## Use
 
@@ -112,8 +112,10 @@ The test command is
 
 It checks the reference model, the patched trees and the recorded checksums
 of the earlier levels' sources, then runs in three lanes within 15 threads:
-the lock, design, bench, mutant and coverage checks of the derivative's
-tile and block, the derivative tile's flow through global placement with
+the kept-on power request runs (`make power-kept-on`) and the bump lattice
+check (`make bump-lattice-refusal`), the lock, design, bench, mutant and
+coverage checks of the derivative's tile and block and of the 1.0 GHz and
+1.1 GHz blocks, the derivative tile's flow through global placement with
 equivalence and the floorplan and scan check, and the early sign-off of
 every level. `make
 signoff`, `make signoff-earlier` and `make signoff-seeds` run outside CI
