@@ -19,10 +19,10 @@ REACH_BOUND_ste_trk_spare  := 46
 REACH_BOUND_ste_trk_metal  := $(REACH_BOUND_ste_trk_spare)
 
 # The same rule on the 1.1 GHz layouts, from their spare stages' reports
-# (tile 7.61 + 20.91 um, 12,237 um2 of rows over 28 clusters; block 5.51 +
-# 40.37 um, 50,534 um2 over 31 clusters)
+# (tile 7.61 + 20.91 um, 12,237 um2 of rows over 28 clusters; block 6.53 +
+# 41.04 um on the layout with the power request patch, commit 78b3d4b)
 REACH_BOUND_ste_tile_1100  := 29
-REACH_BOUND_ste_trk_1100   := 46
+REACH_BOUND_ste_trk_1100   := 48
 
 # The derivative's levels by the same rule, as their spare stages compute
 # them on the layouts of commit 61a8771 (tile 30 um, block 42 um)
