@@ -121,20 +121,20 @@ ste_trk_1100,bench_peak_read_beats_per_cycle,0.3145
 ste_trk_1100,bench_peak_to_ns,17015
 ste_trk_1100,bench_tile_node_cycles,6369
 ste_trk_1100,bench_volume_cycles,14494
-ste_trk_1100,cell_area_um2,5373.46
+ste_trk_1100,cell_area_um2,5318.33
 ste_trk_1100,core_area_um2,63544.2
 ste_trk_1100,die_area_um2,288959
 ste_trk_1100,excepted_endpoints,6482
 ste_trk_1100,exceptions,16
-ste_trk_1100,hold_slack_ns,0.010104
+ste_trk_1100,hold_slack_ns,0.005374
 ste_trk_1100,max_delays_ns,0.909
 ste_trk_1100,peak_window_ns,2087
 ste_trk_1100,period_ns,0.909
-ste_trk_1100,power_mw,531.226
-ste_trk_1100,setup_slack_ns,0.005458
-ste_trk_1100,synth_cells,17562
+ste_trk_1100,power_mw,531.106
+ste_trk_1100,setup_slack_ns,0.056799
+ste_trk_1100,synth_cells,17547
 ste_trk_1100,timed_endpoints,45030
-ste_trk_1100,wire_length_um,1.42637e+06
+ste_trk_1100,wire_length_um,1.42779e+06
 ste_trk_eco,bench_lost_runs_load_spacing,578
 ste_trk_eco,bench_lost_runs_node_cycles,6414
 ste_trk_eco,bench_max_outstanding_reads,64
@@ -197,15 +197,15 @@ ste_trk_metal,core_area_um2,63544.2
 ste_trk_metal,die_area_um2,288959
 ste_trk_metal,excepted_endpoints,6482
 ste_trk_metal,exceptions,16
-ste_trk_metal,hold_slack_ns,0.006561
+ste_trk_metal,hold_slack_ns,0.00656
 ste_trk_metal,max_delays_ns,1
 ste_trk_metal,peak_window_ns,2296
 ste_trk_metal,period_ns,1
-ste_trk_metal,power_mw,482.439
-ste_trk_metal,setup_slack_ns,0.087541
-ste_trk_metal,synth_cells,17853
+ste_trk_metal,power_mw,482.44
+ste_trk_metal,setup_slack_ns,0.087359
+ste_trk_metal,synth_cells,17528
 ste_trk_metal,timed_endpoints,45030
-ste_trk_metal,wire_length_um,1.44351e+06
+ste_trk_metal,wire_length_um,1.44366e+06
 ste_trk_spare,bench_lost_runs_load_spacing,578
 ste_trk_spare,bench_lost_runs_node_cycles,6414
 ste_trk_spare,bench_max_outstanding_reads,64
@@ -240,17 +240,17 @@ ste_trk_w256,bench_peak_read_beats_per_cycle,0.3145
 ste_trk_w256,bench_peak_to_ns,17596
 ste_trk_w256,bench_tile_node_cycles,6369
 ste_trk_w256,bench_volume_cycles,14495
-ste_trk_w256,cell_area_um2,7290.03
+ste_trk_w256,cell_area_um2,7252.28
 ste_trk_w256,core_area_um2,79827.1
 ste_trk_w256,die_area_um2,435972
-ste_trk_w256,excepted_endpoints,6594
+ste_trk_w256,excepted_endpoints,6588
 ste_trk_w256,exceptions,16
-ste_trk_w256,hold_slack_ns,0.003053
+ste_trk_w256,hold_slack_ns,-0.000433
 ste_trk_w256,max_delays_ns,1
 ste_trk_w256,peak_window_ns,2296
 ste_trk_w256,period_ns,1
-ste_trk_w256,power_mw,583.858
-ste_trk_w256,setup_slack_ns,0.001021
-ste_trk_w256,synth_cells,21491
+ste_trk_w256,power_mw,584.047
+ste_trk_w256,setup_slack_ns,-0.005407
+ste_trk_w256,synth_cells,21342
 ste_trk_w256,timed_endpoints,51822
-ste_trk_w256,wire_length_um,1.95429e+06
+ste_trk_w256,wire_length_um,1.9115e+06
