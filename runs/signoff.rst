@@ -552,6 +552,9 @@ threads in the same build. Its main lines::
     signoff_tile_w256: SIGNOFF PASS ste_tile_w256: 27 passed
     signoff_metal: SIGNOFF OPEN ste_trk_metal (not signed off): 27 passed; open: drc, levels
     signoff_trk_w256: SIGNOFF FAIL ste_trk_w256 (not signed off): 26 passed; failed: slack; open: electrical
+    signoff_trk_1100: SIGNOFF OPEN ste_trk_1100 (not signed off): 27 passed; open: drc, levels
+    FAIL  reach_trk_1100  (5 s)
+    FAIL  reach_selftest_trk_1100  (5 s)
 
 The eight levels that stay as they were equal the checksum list. The 1.0
 GHz pair reads SIGNOFF OPEN on the `tool:` rows alone, the M4.S.2 markers at
@@ -563,6 +566,15 @@ window, mutants 93.3% and control 95%, and every own check passed (scan,
 four-state, clamps, power intent, flat timing, views, level report, pin
 gaps, reach). The 1.1 GHz tile read +63.6 ps and +5.4 ps, 60.56 mW and
 0.183%. The derivative tile signed off as before.
+
+The 1.1 GHz block reads SIGNOFF OPEN on the same rows (772 pin gap markers,
+and the levels check reading the tile's OPEN): setup +56.8 ps at SS, hold
++5.4 ps at FF, 531.1 mW, drop VDD 1.666%, VDD_TRK 1.509% and VSS 1.725% at
+the workload window, mutants 93.3% and control 95%. Its own checks passed
+but the reach check and its self-test, which stopped on the recorded bound:
+the spare stage derives 48 um on the new layout (6.53 + 41.04 um) against
+the 46 um recorded. With the bound as derived (commit 050061d) both pass on
+the same layout, farthest register 31.3 um from a cluster.
 
 The derivative block failed on slack at SS, setup -5.4 ps on the beam
 pipeline and hold -0.4 ps at an AXI read data input (run record of the power

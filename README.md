@@ -59,17 +59,17 @@ section 4).
 
 | Target | Specification | 1.0 GHz (`ste_trk_metal`, tile `ste_tile_spare`) | 1.1 GHz (`ste_trk_1100`, tile `ste_tile_1100`) | Derivative (`ste_trk_w256`, tile `ste_tile_w256`) |
 |---|---|---|---|---|
-| Setup at SS, every mode | met at the grade's period | +87.4 ps (tile +59.9 ps) | run not ended (tile +63.6 ps) | run not ended (tile +93.3 ps) |
-| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | run not ended (tile +5.4 ps) | run not ended (tile +9.4 ps) |
+| Setup at SS, every mode | met at the grade's period | +87.4 ps (tile +59.9 ps) | +56.8 ps (tile +63.6 ps) | run not ended (tile +93.3 ps) |
+| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +5.4 ps (tile +5.4 ps) | run not ended (tile +9.4 ps) |
 | Slew at port buffers | at most 320 ps | met | met | **9 AXI read data inputs over, worst 430 ps** (tile met) |
-| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | run not ended (tile bench 6,356) | run not ended (tile bench 6,356) |
-| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | run not ended (tile 60.6 mW) | run not ended (tile 67.4 mW) |
-| Static IR drop at the workload window, per rail | at most 1.9% (tile 0.5%) | VDD 1.518%, VDD_TRK 1.370%, VSS 1.575% (tile 0.430%) | run not ended (tile 0.183%) | run not ended (tile 0.208%) |
+| Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) | run not ended (tile bench 6,356) |
+| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | 531.1 mW (tile 60.6 mW) | run not ended (tile 67.4 mW) |
+| Static IR drop at the workload window, per rail | at most 1.9% (tile 0.5%) | VDD 1.518%, VDD_TRK 1.370%, VSS 1.575% (tile 0.430%) | VDD 1.666%, VDD_TRK 1.509%, VSS 1.725% (tile 0.183%) | run not ended (tile 0.208%) |
 | Static IR drop at the peak workload, per rail | at most 1.9% (tile 0.5%) | VDD 1.584%, VDD_TRK 1.818%, VSS 1.686% (tile 0.434%) | VDD 1.738%, **VDD_TRK 2.006%**, VSS 1.861% (tile 0.236%) | VDD 1.521%, VDD_TRK 1.479%, VSS 1.682% (tile 0.268%) |
 | Power requests with VDD_TRK kept on | power-up completes | `make power-kept-on` passes (metal tree) | same RTL | `make power-kept-on` passes (derivative tree) |
 | Bumps | one 50 um lattice | 112 bumps, checked in the grid stage | the 1.0 GHz bumps | 160 bumps, checked in the grid stage |
-| Mutants, all and control | 85% and 70% | 93.3%, 95% (tile 90%, 85%) | run not ended (tile 90%, 85%) | run not ended (tile 90%, 90%) |
-| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | run not ended | run not ended |
+| Mutants, all and control | 85% and 70% | 93.3%, 95% (tile 90%, 85%) | 93.3%, 95% (tile 90%, 85%) | run not ended (tile 90%, 90%) |
+| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | none (block 772, tile 18 in pin gaps) | run not ended |
 | Outline | 1.6 to 1.9 : 1; derivative tile 42,000 um2, block 443,400 um2 | 684.72 x 422.01 um | the 1.0 GHz outline | 857.52 x 508.41 um (1.69 : 1), tile 203.04 um square |
 
 The peak workload is the one that the limit names: in a tile, four cycles of
@@ -89,7 +89,7 @@ chip takes: `ste_tile_spare` with `ste_trk_metal` and `ste_tile_1100` with
 sign-off in `make signoff-earlier`. Seeded DRC runs of the grade's and the
 derivative's levels are in `make signoff-seeds`.
 
-The design is **not signed off**, and release 1.5 is not tagged. In the closing run at 78b3d4b the 1.0 GHz pair reads SIGNOFF OPEN on its `tool:` rows alone (M4.S.2 at the kit SRAMs' own pin gaps, and the block's levels check, which reads the tile's OPEN), with every own check passed; the derivative tile reads **SIGNOFF PASS**; the derivative block read SIGNOFF FAIL on slack at SS, mended at e4cdedf; the 1.1 GHz block's run had not ended.
+The design is **not signed off**, and release 1.5 is not tagged. In the closing run at 78b3d4b the 1.0 GHz pair reads SIGNOFF OPEN on its `tool:` rows alone (M4.S.2 at the kit SRAMs' own pin gaps, and the block's levels check, which reads the tile's OPEN), with every own check passed; the derivative tile reads **SIGNOFF PASS**; the 1.1 GHz pair reads SIGNOFF OPEN on the same `tool:` rows alone, with every own check passed but the reach checks, which failed on a recorded bound that the new layout's spare stage derives 2 um larger (mended at 050061d, both pass on the same layout); the derivative block read SIGNOFF FAIL on slack at SS, mended at e4cdedf.
 
 ## Open items
 
