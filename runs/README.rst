@@ -240,8 +240,8 @@ bump lattice and peak IR", whose sections the last column names.
                              guides                                                   SS missed
 5   ste_trk_w256   13_final  repair round after the port wires,        +40.4   +6.3   sign-off slack passes, slew at    2
                              routed-wire repair 40 ps past the clock                  9 inputs (430 ps), taken
-6   ste_trk_1100   13_final  power request patch                       +56.8   +5.4   closing run: the tool rows and    signoff
-                                                                                      the reach bound, 48 um            runs 12
+6   ste_trk_1100   13_final  power request patch                       +56.8   +5.4   closing run: tool rows alone,     4
+                                                                                      drop at the peak missed
 ==  =============  ========  ========================================  ======  =====  ================================  ======
 
 The record below reads the markers of sign-off runs and changed no layout.
