@@ -213,7 +213,7 @@ of the derivative on the 64x256 SRAM", whose sections the last column names.
 12  ste_trk_w256   8_global  layer adjustments, table lifts            -       -      15, 6, 2 and 1 tracks over        2, 2.1
 13  ste_trk_w256   9_route   wide M7 rule off at the first route       -       -      257,710 to 0 violations in the    2.2
                                                                                       router's first start
-14  ste_trk_w256   10_eco    tables on a gcell row boundary, 0.432 um  -462.5  -10.2  table read path through gates    2.3
+14  ste_trk_w256   10_eco    tables on a gcell row boundary, 0.432 um  -462.5  -10.2  table read path through gates     2.3
                              within a pair                                            placed between the channels
 15  ste_trk_w256   10_eco    entry module kept, select registers per   -1.2    +1.4   beam middle segment at SS         2.3
                              macro
