@@ -582,3 +582,10 @@ request mend, section 2), with 584.0 mW, drop 1.400% on the worst rail and
 no DRC marker; its own checks wait on its sign-off and did not run. Its
 layout was mended at commit e4cdedf and signed off again in the working
 build (below).
+
+On the mended layout the working build ran the derivative block's own
+checks, which all passed (scan, four-state, clamps, power intent after its
+RTL reader was told to leave the assertions out, flat timing, views, level
+report, reach and its self-test, SLVT share), and a whole sign-off run,
+which had passed every check but the port wire slew of the pending rows
+when its DRC and mutant checks were still running at the last landing.
