@@ -586,6 +586,13 @@ build (below).
 On the mended layout the working build ran the derivative block's own
 checks, which all passed (scan, four-state, clamps, power intent after its
 RTL reader was told to leave the assertions out, flat timing, views, level
-report, reach and its self-test, SLVT share), and a whole sign-off run,
-which had passed every check but the port wire slew of the pending rows
-when its DRC and mutant checks were still running at the last landing.
+report, reach and its self-test, SLVT share), and a whole sign-off run::
+
+    FAIL  record       25 of 26 items passed, 0 s
+            fail setup_slack_ns: 0.017706, recorded as -0.005407 (within 0.02)
+    SIGNOFF FAIL ste_trk_w256 (not signed off): 28 passed; failed: record; open: electrical
+
+Every other check passed: setup +17.7 ps, hold +1.1 ps, 584.0 mW, drop
+1.396% on the worst rail, no DRC marker, mutants 90% and control 95%. The
+record check compares with the figure that the closing run recorded for the
+layout before the mend; the next ``RECORD=1`` run writes the new one.

@@ -51,27 +51,28 @@ The next table gives the specification's targets against the closing run of
 release 1.5 (`RECORD=1 make signoff` from a clean clone of commit 78b3d4b,
 [runs/signoff.rst](runs/signoff.rst), section 12), except where a cell names
 another run. The derivative block's layout changed after that run, to mend
-two slack misses that it read. Its whole sign-off run on the mended layout
-(working build, commit e4cdedf) had passed every check but the listed port
-wire slew when this README was written, with its DRC and mutant checks not
-ended; the other cells of its column are the closing run's. The drops at the peak workload come from
+two slack misses that it read. Its column comes from the whole sign-off run on the mended layout
+(working build, commit e4cdedf), which read SIGNOFF FAIL on the record check
+alone (its setup slack, +17.7 ps, differs from the -5.4 ps that the closing
+run recorded in `runs/signoff.csv`) with the port wire slew open, and every
+other check passed; the workload-window drop is the closing run's. The drops at the peak workload come from
 the peak configurations (`signoff/peak/`, power and ir checks alone) on
 layouts equal to the closing run's ([runs/power_ir.rst](runs/power_ir.rst),
 section 4).
 
 | Target | Specification | 1.0 GHz (`ste_trk_metal`, tile `ste_tile_spare`) | 1.1 GHz (`ste_trk_1100`, tile `ste_tile_1100`) | Derivative (`ste_trk_w256`, tile `ste_tile_w256`) |
 |---|---|---|---|---|
-| Setup at SS, every mode | met at the grade's period | +87.4 ps (tile +59.9 ps) | +56.8 ps (tile +63.6 ps) | met, slack check passed in a working run at e4cdedf (closing run at 78b3d4b: -5.4 ps) (tile +93.3 ps) |
-| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +5.4 ps (tile +5.4 ps) | met, as above (closing run: -0.4 ps at SS) (tile +9.4 ps) |
+| Setup at SS, every mode | met at the grade's period | +87.4 ps (tile +59.9 ps) | +56.8 ps (tile +63.6 ps) | +17.7 ps at e4cdedf (closing run at 78b3d4b: -5.4 ps) (tile +93.3 ps) |
+| Hold at FF, every mode | met | +6.6 ps (tile +6.0 ps) | +5.4 ps (tile +5.4 ps) | +1.1 ps at e4cdedf (closing run: -0.4 ps at SS) (tile +9.4 ps) |
 | Slew at port buffers | at most 320 ps | met | met | **9 AXI read data inputs over, worst 430 ps** (tile met) |
 | Cycles per node, load included | at most 6,500 | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) | 6,342 (tile bench 6,356) (tile bench 6,356) |
-| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | 531.1 mW (tile 60.6 mW) | 584.0 mW at 78b3d4b (tile 67.4 mW) |
+| Power, workload window | block 602 mW; derivative tile 69.9 mW | 482.4 mW (tile 55.0 mW) | 531.1 mW (tile 60.6 mW) | 584.0 mW (tile 67.4 mW) |
 | Static IR drop at the workload window, per rail | at most 1.9% (tile 0.5%) | VDD 1.518%, VDD_TRK 1.370%, VSS 1.575% (tile 0.430%) | VDD 1.666%, VDD_TRK 1.509%, VSS 1.725% (tile 0.183%) | VDD 1.400%, VDD_TRK 1.158%, VSS 1.316% at 78b3d4b (tile 0.208%) |
 | Static IR drop at the peak workload, per rail | at most 1.9% (tile 0.5%) | VDD 1.584%, VDD_TRK 1.818%, VSS 1.686% (tile 0.434%) | VDD 1.738%, **VDD_TRK 2.006%**, VSS 1.861% (tile 0.236%) | VDD 1.521%, VDD_TRK 1.479%, VSS 1.682% (tile 0.268%) |
 | Power requests with VDD_TRK kept on | power-up completes | `make power-kept-on` passes (metal tree) | same RTL | `make power-kept-on` passes (derivative tree) |
 | Bumps | one 50 um lattice | 112 bumps, checked in the grid stage | the 1.0 GHz bumps | 160 bumps, checked in the grid stage |
-| Mutants, all and control | 85% and 70% | 93.3%, 95% (tile 90%, 85%) | 93.3%, 95% (tile 90%, 85%) | 90%, 95% at 78b3d4b (tile 90%, 90%) |
-| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | none (block 772, tile 18 in pin gaps) | none, and no pin gap marker, at 78b3d4b (tile none) |
+| Mutants, all and control | 85% and 70% | 93.3%, 95% (tile 90%, 85%) | 93.3%, 95% (tile 90%, 85%) | 90%, 95% (tile 90%, 90%) |
+| DRC beyond the kit SRAM pin gaps | none | none (block 772, tile 24 in pin gaps) | none (block 772, tile 18 in pin gaps) | none, and no pin gap marker (tile none) |
 | Outline | 1.6 to 1.9 : 1; derivative tile 42,000 um2, block 443,400 um2 | 684.72 x 422.01 um | the 1.0 GHz outline | 857.52 x 508.41 um (1.69 : 1), tile 203.04 um square |
 
 The peak workload is the one that the limit names: in a tile, four cycles of
@@ -91,7 +92,7 @@ chip takes: `ste_tile_spare` with `ste_trk_metal` and `ste_tile_1100` with
 sign-off in `make signoff-earlier`. Seeded DRC runs of the grade's and the
 derivative's levels are in `make signoff-seeds`.
 
-The design is **not signed off**, and release 1.5 is not tagged. In the closing run at 78b3d4b the 1.0 GHz pair reads SIGNOFF OPEN on its `tool:` rows alone (M4.S.2 at the kit SRAMs' own pin gaps, and the block's levels check, which reads the tile's OPEN), with every own check passed; the derivative tile reads **SIGNOFF PASS**; the 1.1 GHz pair reads SIGNOFF OPEN on the same `tool:` rows alone, with every own check passed but the reach checks, which failed on a recorded bound that the new layout's spare stage derives 2 um larger (mended at 050061d, both pass on the same layout); the derivative block read SIGNOFF FAIL on slack at SS, mended at e4cdedf. On the mended layout, in the working build, the derivative block's own checks passed (scan, four-state, clamps, power intent, flat timing, views, level report, reach, SLVT share), and its whole sign-off run had passed every check but the listed slew when this was written.
+The design is **not signed off**, and release 1.5 is not tagged. In the closing run at 78b3d4b the 1.0 GHz pair reads SIGNOFF OPEN on its `tool:` rows alone (M4.S.2 at the kit SRAMs' own pin gaps, and the block's levels check, which reads the tile's OPEN), with every own check passed; the derivative tile reads **SIGNOFF PASS**; the 1.1 GHz pair reads SIGNOFF OPEN on the same `tool:` rows alone, with every own check passed but the reach checks, which failed on a recorded bound that the new layout's spare stage derives 2 um larger (mended at 050061d, both pass on the same layout); the derivative block read SIGNOFF FAIL on slack at SS, mended at e4cdedf. On the mended layout, in the working build, the derivative block's own checks passed (scan, four-state, clamps, power intent, flat timing, views, level report, reach, SLVT share), and its whole sign-off run passed every check but the record check (the recorded setup slack is the old layout's) and the listed slew.
 
 ## Open items
 
