@@ -98,7 +98,7 @@ The design is **not signed off**, and release 1.5 is not tagged. In the closing 
 
 - Release 1.5 is not tagged: no `make signoff` run has given SIGNOFF PASS or OPEN on `tool:` rows alone at every level at one commit. In the closing run at 78b3d4b the derivative block failed on slack; its layout was mended at e4cdedf and signed off again only in the working build.
 - `ste_trk_1100`: static drop on VDD_TRK at the peak workload, 2.006% against the block's 1.9% share, at tile 7 (17.7 um from a bump column); the rail's sum with the tile, 2.242%, is within the 2.4% allowed at the peak itself (pending row, [runs/power_ir.rst](runs/power_ir.rst), section 4).
-- `ste_trk_w256`: slew at 9 AXI read data input buffers over 320 ps (worst 430 ps at `axi_rdata[51]`), on wires that cross a north tile, which no buffer may break.
+- `ste_trk_w256`: slew at 9 AXI read data input buffers over 320 ps (worst 430 ps at `axi_rdata[51]`), on wires that cross a north tile, which no buffer may break; hold +1.1 ps is thin, and its record check reads the old layout's setup slack until the next `RECORD=1` run.
 - M4.S.2 at the kit SRAM pins, every level with the statement's memories, and the `ste_trk_lp` frozen check (`tool:` rows): tried again with sign-off 1.6d in this release, with the same markers and the same refusal; see [runs/drc_sram_pins.rst](runs/drc_sram_pins.rst).
 - The drops at the peak workload come from the peak configurations run with their power and ir checks alone, on layouts equal to the closing run's; `make signoff` runs them from commit e178bee on, after the closing run's commit.
 - The kept-on bench's check that the clamps stay engaged until the tile reset has ended was not seen to fail (the status crossing hides an early release); the earlier block levels' benches passed with the new locked testbench, but their mutant and coverage runs were not repeated.
